@@ -1,0 +1,50 @@
+# Scan shift mode (ps, fF)
+
+# Clocks
+# The test controller drives clk_shift onto both clock ports, so every flip-flop shifts
+# on one clock.
+create_clock -name clk_shift -period 10000 [get_ports {clk_core clk_reg}]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Scan on
+# Shift holds scan_en high, which selects the scan inputs and opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM has a typical view only, so it gets twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {pix_* reg_req reg_we reg_addr* reg_wdata* scan_en scan_in*}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk_core clk_reg rst_core_n rst_reg_n}]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_shift]
+
+# Scan ports
+set_input_delay {*}$outside -max 4000 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Functional ports
+# The neighbouring blocks shift on clk_shift too, so the pixel, window and register
+# ports get the scan ports' budget.
+set_input_delay {*}$outside -max 4000 [get_ports {pix_* reg_req reg_we reg_addr* reg_wdata*}]
+set_input_delay {*}$outside -min 0 [get_ports {pix_* reg_req reg_we reg_addr* reg_wdata*}]
+set_output_delay {*}$outside -max 4000 [get_ports {win_* reg_ack reg_rdata*}]
+set_output_delay {*}$outside -min 0 [get_ports {win_* reg_ack reg_rdata*}]
+
+# Resets
+# Both resets stay asynchronous at the port in shift. The synchronisers' first stages
+# get the same one-cycle bound as in functional mode, and hold has no launching clock.
+set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]

@@ -1,0 +1,58 @@
+# Venosa-HDR sign-off configuration
+include = "signoff/venosa_hdr.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/venosa_hdr.v"
+def = "build/layout/venosa_hdr.def"
+gds = "build/layout/venosa_hdr.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SRAM
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# Resets
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "in shift every synchroniser stage takes its scan input, so a reset port reaches no first stage"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "asynchronous at the port, each into two-flop synchronisers (rst_core_n also into the register port's own copy)"
+
+# Register port crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.core_req", "u_reg_file.core_ack"]
+reason = "four-phase request and acknowledge, each a level held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.core_write", "u_reg_port.core_address", "u_reg_port.core_write_data"]
+reason = "held from the edge that raises the request until it falls; the core acts on its synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.core_read_data"]
+reason = "held while the acknowledge is high; the port takes it on its synchronised acknowledge"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement; the RTL ties the scan outputs low"
