@@ -51,11 +51,6 @@ def exposures(row):
     long_row = np.minimum(4095, radiance(row, 3060 + 8 * row) + noise(row, 1, 48))
     short_row = np.minimum(4095, (radiance(row, 3100 + 8 * row) + noise(row, 2, 48)) >> 4)
 
-    # saturated static patch: long 4,095 under short 1,000
-    patch = (x >= 1200) & (x < 1264)
-    long_row = np.where(patch, 4095, long_row)
-    short_row = np.where(patch, 1000, short_row)
-
     # isolated defects, hot and dead, in either exposure
     for stream, target in ((3, "long"), (4, "short")):
         pick = noise(row, stream, 389)
@@ -65,6 +60,11 @@ def exposures(row):
             long_row = np.where(hot, 4095, np.where(dead, 0, long_row))
         else:
             short_row = np.where(hot, 4095, np.where(dead, 0, short_row))
+
+    # saturated static patch: long 4,095 under short 1,000
+    patch = (x >= 1200) & (x < 1264)
+    long_row = np.where(patch, 4095, long_row)
+    short_row = np.where(patch, 1000, short_row)
 
     # defects at both edges and in the last words of the row
     edge_columns = {0: 4095, 1: 0, 4093: 4095, 4095: 0, 4089: 4095, 4040 + row: 4095}

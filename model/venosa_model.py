@@ -271,6 +271,12 @@ class Framer:
         self.taken_from = 0
         self.last_ended_by = None
 
+    def new_program(self):
+        """Cycles restart at a program; the previous one ended with its frames finished."""
+        self.idle_from = 0
+        self.ignored_until = -1
+        self.taken_from = 0
+
     def after_reset(self, release_edge):
         self.idle_from = 0
         self.ignored_until = release_edge + 1

@@ -1,0 +1,245 @@
+"""Bench run builder: keeps the model in step with the commands it writes."""
+
+import numpy as np
+
+import venosa_model as vm
+
+# Command codes
+END = 0x00
+WAIT_CORE = 0x01
+WAIT_REG = 0x02
+WRITE = 0x03
+READ = 0x04
+FIGURE = 0x05
+PROGRAM = 0x06
+WAIT_PROGRAM = 0x07
+RESET = 0x08
+WAIT_RESET = 0x09
+CROSS = 0x0A
+LATENCY = 0x0B
+LATENCY_REPORT = 0x0C
+POLL = 0x0D
+
+RESET_CORE = 1
+RESET_REG = 2
+RESET_BOTH = 3
+
+POLL_UNTIL_RESET = 1
+POLL_UNTIL_PROGRAM_END = 2
+
+FIGURES = {
+    "row_cycles": 0,
+    "release_margin_cycles": 1,
+    "stall_row_write": 2,
+    "stall_corrector": 3,
+    "stall_binner": 4,
+    "stall_write_back": 5,
+}
+
+# Reset held for 89 core cycles (80.9 ns at 0.909 ns), just over the 80 ns minimum
+RESET_HOLD_CYCLES = 89
+
+
+def command(code, *fields):
+    """fields: (value, low bit, width) triples."""
+    word = code << 56
+    for value, low, width in fields:
+        assert 0 <= value < (1 << width), (code, value, width)
+        word |= value << low
+    return word
+
+
+class Frame:
+    """Beat segments of one frame at full rate, with hooks for protocol faults."""
+
+    def __init__(self, rows, offset=0, scene_start=0, scene_rows=16):
+        self.rows = rows
+        self.offset = offset
+        self.segments = []
+        self.scene_start = scene_start
+        self.scene_rows = scene_rows
+        self.eof_row = rows - 1
+        self.drop = set()
+        self.splits = {}
+
+    def scene_row(self, r):
+        return (self.scene_start + r) % self.scene_rows
+
+    def build(self):
+        segments = []
+        for r in range(self.rows):
+            line = self.offset + vm.LINE_CYCLES * r
+            for kind, start, pool_row in (("long", line, self.scene_row(r)),
+                                          ("short", line + vm.SHORT_OFFSET,
+                                           self.scene_rows + self.scene_row(r))):
+                if (r, kind) in self.drop:
+                    continue
+                eof = int(kind == "short" and r == self.eof_row)
+                sof = int(kind == "long" and r == 0)
+                gaps = sorted(self.splits.get((r, kind), []))
+                segments.extend(row_segments(start, pool_row, sof, eof, gaps))
+        return segments
+
+    def length(self):
+        """Cycles up to three blank line times after the last row."""
+        return self.offset + vm.LINE_CYCLES * (self.rows + 3)
+
+
+def row_segments(start, pool_row, sof, eof, gaps):
+    """A row's 512 beats; each gap (word, valid, sol, eol) replaces one beat."""
+    segments = []
+    word = 0
+    for gap_word, valid, sol, eol in gaps + [(vm.ROW_WORDS, None, None, None)]:
+        if gap_word > word:
+            segments.append(dict(offset=start + word, pool_row=pool_row, first_word=word,
+                                 count=gap_word - word, valid=1, sof=sof if word == 0 else 0,
+                                 sol=int(word == 0), eof=eof if gap_word == vm.ROW_WORDS else 0,
+                                 eol=int(gap_word == vm.ROW_WORDS)))
+        if valid is None:
+            break
+        segments.append(dict(offset=start + gap_word, pool_row=pool_row, first_word=gap_word,
+                             count=1, valid=valid, sof=0, sol=sol,
+                             eof=eof if gap_word == vm.ROW_WORDS - 1 else 0, eol=eol))
+        word = gap_word + 1
+    return segments
+
+
+class Run:
+    def __init__(self, name, pool_rows):
+        self.name = name
+        self.pool_words = pool_rows.reshape(-1, 8)
+        self.commands = []
+        self.beats = []
+        self.expect = []
+        self.data = []
+        self.registers = vm.Registers()
+        self.framer = vm.Framer(self.pool_words)
+        self.status_unknown = 0
+        self.frames = []
+
+    # Register port
+
+    def write(self, address, data):
+        self.commands.append(command(WRITE, (address, 48, 8), (data, 0, 16)))
+        self.registers.write(address, data)
+        if address == vm.STATUS:
+            self.status_unknown &= ~data
+
+    def read(self, address, expect=None, mask=0xFFFF, alternative=None):
+        if expect is None:
+            expect = self.registers.read(address)
+            if address == vm.STATUS:
+                mask &= ~self.status_unknown
+        alternative = expect if alternative is None else alternative
+        self.commands.append(command(READ, (address, 48, 8), (expect & mask, 32, 16),
+                                     (mask, 16, 16), (alternative & mask, 0, 16)))
+
+    def figure(self, address, name, low, high):
+        self.commands.append(command(FIGURE, (address, 48, 8), (FIGURES[name], 40, 8),
+                                     (low, 16, 16), (high, 0, 16)))
+
+    def wait_core(self, cycles):
+        self.commands.append(command(WAIT_CORE, (cycles, 0, 32)))
+
+    def wait_reg(self, cycles):
+        self.commands.append(command(WAIT_REG, (cycles, 0, 32)))
+
+    def poll(self, mode, address=vm.ID, expect=vm.ID_VALUE):
+        self.commands.append(command(POLL, (mode, 48, 8), (address, 40, 8), (expect, 0, 16)))
+
+    def latency(self, window):
+        self.commands.append(command(LATENCY, (window, 0, 2)))
+
+    def latency_report(self):
+        self.commands.append(command(LATENCY_REPORT))
+
+    def cross(self, kind, write, address, cycle, new, old, reset_value):
+        """Access with a reset asserted in clk_reg cycle `cycle` of its handshake."""
+        self.commands.append(command(CROSS, (kind, 48, 8), (int(write), 47, 1),
+                                     (address, 32, 8), (cycle, 0, 8)))
+        self.commands.append((new << 32) | (old << 16) | reset_value)
+
+    def end(self):
+        self.commands.append(command(END))
+
+    # Pixel programs
+
+    def program(self, segments, length, resets=(), during=()):
+        """Launch a pixel program, issue commands alongside it, and wait for its end.
+
+        resets: (kind, offset) pairs in time order, each held RESET_HOLD_CYCLES from
+        that program cycle. during: one callable per phase (before the first reset,
+        then after each), called with the run once the phase's first frame has
+        started in the model, so that its register writes land after that frame start.
+        """
+        stream = vm.PixelStream(length)
+        beats_index = len(self.beats)
+        for segment in sorted(segments, key=lambda s: s["offset"]):
+            stream.add_segment(**segment)
+            self.beats.append(
+                (1 << 60) | (segment["offset"] << 36) | (segment["pool_row"] << 28)
+                | (segment["first_word"] << 19) | ((segment["count"] - 1) << 9)
+                | (segment["valid"] << 8) | (segment["sof"] << 7) | (segment["eof"] << 6)
+                | (segment["sol"] << 5) | (segment["eol"] << 4))
+        self.beats.append((2 << 60) | (length << 36))
+        expect_index = len(self.expect)
+        self.commands.append(command(PROGRAM, (expect_index, 32, 24), (beats_index, 0, 24)))
+
+        self.framer.new_program()
+        phases = list(during) + [None] * (len(resets) + 1 - len(during))
+        segments_out = []
+        cycle = 0
+        for phase in range(len(resets) + 1):
+            if phase > 0:
+                self.commands.append(command(WAIT_RESET))
+                kind, offset = resets[phase - 1]
+                if kind != RESET_REG:
+                    self.registers.reset()
+                    self.framer.after_reset(offset + RESET_HOLD_CYCLES)
+                    self.status_unknown = 0
+                    cycle = offset + RESET_HOLD_CYCLES + 1
+            if phase < len(resets):
+                kind, offset = resets[phase]
+                self.commands.append(command(RESET, (kind, 48, 8), (RESET_HOLD_CYCLES, 32, 16),
+                                             (offset, 0, 32)))
+            stop = length
+            for kind, offset in resets[phase:]:
+                if kind != RESET_REG:
+                    stop = offset
+                    break
+            phase_stop = resets[phase][1] if phase < len(resets) else length
+            frames, status, unknown, cycle = self.framer.run(stream, cycle, max(phase_stop, cycle))
+            pending = phases[phase]
+            for frame in frames:
+                config = self.registers.frame_start()
+                if pending is not None:
+                    pending(self)
+                    pending = None
+                found, merged, corrected, binned = vm.process_frame(frame, config)
+                segments_out += [s for s in found if s["cycle"] < stop]
+                if frame["finish"] <= stop:
+                    self.registers.frame_rows = frame["n"]
+                self.frames.append((frame, config, merged, corrected, binned))
+            if pending is not None:
+                pending(self)
+            self.registers.status |= status
+            self.status_unknown |= unknown & ~self.registers.status
+
+        # Expected window beats, by window then cycle
+        for segment in sorted(segments_out, key=lambda s: (s["window"], s["cycle"])):
+            pointer = len(self.data)
+            self.data.extend(segment["data"])
+            self.expect.append(
+                (1 << 62) | (segment["window"] << 60) | (segment["cycle"] << 36)
+                | ((len(segment["data"]) - 1) << 25) | (pointer << 2)
+                | (int(segment["sof"]) << 1) | int(segment["eof"]))
+        self.expect.append(2 << 62)
+        self.commands.append(command(WAIT_PROGRAM))
+        return stream
+
+
+def write_hex(path, header, values, digits):
+    with open(path, "w") as handle:
+        handle.write("// " + header + "\n")
+        for value in values:
+            handle.write(format(value, "0{}x".format(digits)) + "\n")
