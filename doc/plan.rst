@@ -1,0 +1,679 @@
+=========================
+Venosa-HDR specification
+=========================
+
+Venosa-HDR (``venosa_hdr``) is the image pipeline of the sensor's logic die. It
+takes the column readout's dual-exposure rows, merges each long and short pair
+into one 16-bit linear row, replaces defective pixels by a 3x3 median, and bins
+the corrected image 3x3 with stride 2 into up to four region windows for the
+output formatter. It is one flat block in ASAP7 at 1.1 GHz, with about 50,000
+cells and ten fakeram_256x128 single-port SRAMs.
+
+This document gives the architecture, the floorplan and the clocking, and
+derives the main sizes and margins. The behaviour at the ports and registers,
+cycle by cycle, is given in the interface specification (Venosa-HDR interface),
+and the chip-level view in the integration notes.
+
+
+Line and frame timing
+=====================
+
+The sensor runs at 250 fps, so a frame lasts 4 ms. The readout sends one sensor
+row per line time of 1,280 ns, which is 3,125 line times a frame. At 1.1 GHz a
+line time is 1,408 clk_core cycles, and this is how the clock frequency was
+chosen. Of the 3,125 line times, 3,072 carry rows of 4,096 pixels (12.58
+Mpixel) and 53 are blank.
+
+A row comes twice, first as the long exposure and then as the short one. Each
+exposure is 4,096 pixels at eight pixels a beat, so 512 beats. The two rows
+take 1,024 of the 1,408 cycles and leave 384 idle. We fix the short row's start
+704 cycles after the long row's start, which splits the idle time evenly (192
+cycles after each row). The readout must keep this distance, because the block
+tells a long row from a short one by its start time alone.
+
+We number the rows of a frame from 0 and count line times from the beat that
+carries ``pix_sof``. For row r the long row starts at L(r) and the short row at
+S(r) = L(r) + 704, with L(r) = L(0) + 1,408 r. Every fixed latency in the block
+counts from S(r). S(r) is defined for every line of the frame, including lines
+whose rows were lost and the two tail lines after the last row, so the output
+timing never depends on which exposures arrived.
+
+A frame holds 4 to 3,072 rows. The block follows the frame marks, so the
+testbench can use short frames (6 to 12 rows) that run on the same schedule as
+a full one.
+
+
+Data path
+=========
+
+The pipeline runs at one merged, corrected row per line time. The table lists
+the units and the cell estimate of each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 42 14
+
+   * - Unit
+     - Modules
+     - Function
+     - Cells (estimate)
+   * - Input framer
+     - ``pixel_framer``
+     - Registers the pixel port, checks the marks, keeps the line timer and
+       row count, and classifies each row by its start time
+     - in the 12,000 below
+   * - Alignment buffer
+     - ``align_buffer``
+     - Holds the long row in two macros (512 words of 96 bits, even words in
+       one and odd words in the other) and reads each word back in step with
+       the short row
+     - in the 12,000 below
+   * - Merge
+     - ``hdr_merge``, 8 x ``merge_lane``
+     - Scales the short pixel by the exposure ratio, forms saturation and
+       motion weights and blends to 16-bit linear
+     - 14,000
+   * - Line-buffer pool
+     - ``line_pool``, ``bank_scheduler``
+     - Eight macros hold four merged rows. The scheduler grants each bank to
+       one requester a cycle
+     - 6,000
+   * - Defect corrector
+     - ``defect_corrector``, N x ``median_lane``
+     - 3x3 median of the eight neighbours, replaces an outlying pixel and
+       writes the row back
+     - 12,000
+   * - Binner and windows
+     - ``binner``, 4 x ``window_stream``
+     - 1-2-1 by 1-2-1 weighted bin at stride 2, two binned pixels a cycle, cut
+       into four region windows
+     - 6,000
+   * - Control and registers
+     - ``reg_port`` (clk_reg), ``reg_file`` (clk_core)
+     - Four-phase register port, one handshake crossing, configuration
+       shadowed at frame start, status
+     - 12,000 with framer and alignment control
+
+The total is 50,000 cells. The corrector dominates the throughput. With
+``CORRECTOR_LANES`` = 4 it takes four columns a cycle, which is 1,024 cycles a
+row and leaves 384 of the 1,408 spare. With five lanes it takes 820 cycles.
+
+The lane count is a parameter of the top module with the values 4 and 5. It is
+chosen by cell count, as the value that brings the whole block nearest 50,000
+cells, and the RTL must meet the latency at both values. **The value is set by
+the first synthesis of the full design, and the chosen value with the cell
+counts at both settings is recorded in the run records.**
+
+
+Merge
+=====
+
+Each of the eight lanes merges one pixel of the beat. L is the 12-bit long
+pixel and s the 12-bit short pixel of the same column. The registers RATIO
+(u5.6, 11 bits), KNEE, SAT_SLOPE, SAT_LEVEL, MOT_THRESH and MOT_SLOPE (12 bits
+each) set the curve. The arithmetic is exact integer arithmetic, with ``>>``
+a right shift that drops the fraction.
+
+.. code-block:: text
+
+   S'    = min(65535, (s * RATIO + 32) >> 6)
+   w_sat = min(64, (max(0, L - KNEE) * SAT_SLOPE) >> 10)
+   d     = |L - min(S', SAT_LEVEL)|
+   w_mot = min(64, (max(0, d - MOT_THRESH) * MOT_SLOPE) >> 10)
+   w     = (w_sat * (64 - w_mot)) >> 6
+   out   = clip(L + floor((S' - L) * w / 64), 0, 65535)
+
+The product (S' - L) * w is signed, and the division by 64 rounds toward minus
+infinity (an arithmetic shift). The weight w runs from 0 (long pixel only) to
+64 (scaled short pixel only). Saturation pushes w up as L rises past the knee,
+and motion pulls it down when the long pixel and the scaled short pixel
+disagree.
+
+The motion term compares L with S' clipped to the saturation level. A
+saturated long pixel over a bright, static scene has a large S', and without
+the clip it would count as motion and keep the clipped long value. A row with
+one exposure missing is merged from the other: out = L when the short row is
+missing and out = S' when the long row is missing.
+
+Some cases at the reset values (RATIO 16.0, KNEE 3,071, SAT_SLOPE 64,
+SAT_LEVEL 4,095, MOT_THRESH 256, MOT_SLOPE 64):
+
+.. list-table::
+   :header-rows: 1
+
+   * - L
+     - s
+     - S'
+     - w_sat
+     - d
+     - w_mot
+     - w
+     - out
+   * - 4,095
+     - 1,000
+     - 16,000
+     - 64
+     - 0
+     - 0
+     - 64
+     - 16,000
+   * - 3,583
+     - 200
+     - 3,200
+     - 32
+     - 383
+     - 7
+     - 28
+     - 3,415
+   * - 3,839
+     - 100
+     - 1,600
+     - 48
+     - 2,239
+     - 64
+     - 0
+     - 3,839
+   * - 2,000
+     - 125
+     - 2,000
+     - 0
+     - 0
+     - 0
+     - 0
+     - 2,000
+
+In the second case (S' - L) * w = -10,724, which divided by 64 and rounded down
+gives -168. The merged word w of row r holds columns 8w to 8w+7, pixel i in bits
+16i+15:16i.
+
+
+Defect corrector
+================
+
+The corrector looks at each merged pixel p at row r, column c, with its eight
+neighbours. The row above is taken in its corrected form and the centre and
+lower rows as merged. This makes the corrector identical in every row, because
+the row above has already been written back when row r is corrected.
+
+Let s4 and s5 be the 4th and 5th smallest of the eight neighbours (the centre is
+excluded). The median is m = floor((s4 + s5) / 2), and the corrected pixel is m
+when ``|p - m| > DEFECT_THRESH`` and p otherwise.
+
+At the frame edges the outermost row or column is replicated:
+
+* column -1 reads column 0, and column 4,096 reads column 4,095, of the same row
+  version (corrected for the row above, merged for the others),
+* row -1 reads row 0 as merged,
+* row n reads row n-1 as merged, where n is the frame's row count.
+
+For example, at (0, 0) the neighbours are the merged pixels (0, 0) three times,
+(0, 1) twice, (1, 0) twice and (1, 1) once.
+
+Row r is corrected in the 1,408 cycles that follow S(r+1), trailing the pool
+write of merged row r+1, and written back into its own pool slot.
+
+
+Binner
+======
+
+Binned row j is centred on input row 2j, and binned pixel x on input column 2x,
+with j = 0 to ceil(n/2) - 1 and x = 0 to 2,047. The binner works on the
+corrected image C:
+
+.. code-block:: text
+
+   sum    = sum over dy, dx in {-1, 0, 1} of wy * wx * C(2j+dy, 2x+dx)
+            with weights 1, 2, 1 in each direction
+   binned = (sum + 8) >> 4
+
+Edges replicate on the corrected image (row -1 reads row 0, row n reads row
+n-1, column -1 reads column 0). Column 4,096 is never needed. For example the
+top left binned pixel is (9 C(0,0) + 3 C(0,1) + 3 C(1,0) + C(1,1) + 8) >> 4.
+Row n is only needed when n is odd.
+
+The binner produces two binned pixels a cycle (a pair), so a full-width binned
+row is 1,024 beats. Binned row j needs corrected row 2j+1, which is corrected
+in the 1,408 cycles that follow S(2j+2), so row j is produced and released in
+that line. The lines in between produce no binned row, and the binner's clock
+is gated there.
+
+
+Line-buffer pool
+================
+
+Slots and bank mapping
+----------------------
+
+A merged row is 512 words of 128 bits. The pool holds four rows in eight banks
+of 256 words. Row r lives in slot s = r mod 4, and word w of slot s is stored
+in bank (w + 2s) mod 8 at address 64s + floor(w / 8).
+
+Each bank holds 64 words of each slot, so the four slots fill the 256 words.
+The shift of 2s banks a slot puts the same word of the four slots in four
+different banks, so the corrector's three reads of one word never meet in a
+bank.
+
+As an example take the line after S(8), with r = 6. Row 8 is being written,
+row 7 is corrected from rows 6, 7 and 8, and binned row 3 is made from
+corrected rows 5, 6 and 7. For word 13:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Slot
+     - Bank
+     - Address
+     - Access in this line
+   * - 5
+     - 1
+     - 7
+     - 65
+     - binner read (corrected)
+   * - 6
+     - 2
+     - 1
+     - 129
+     - corrector read of the row above, binner read
+   * - 7
+     - 3
+     - 3
+     - 193
+     - corrector read of the centre, write-back, binner read
+   * - 8
+     - 0
+     - 5
+     - 1
+     - row write, corrector read of the row below
+
+Row 8 reuses slot 0 of row 4. Row 4 was last read in the line after S(6), so
+the slot is free. In general the row written in the line after S(r+2) is r+2,
+and the oldest row read in that line is r-1, so exactly four rows are live.
+
+Access schedule
+---------------
+
+In the line that follows S(r+2) the pool serves these requesters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requester
+     - Rows
+     - Accesses a line
+     - Rate
+   * - Row write from the merge
+     - r+2
+     - 512
+     - one a cycle
+   * - Corrector reads
+     - r (corrected), r+1, r+2
+     - 1,536
+     - 1.5 a cycle at four lanes, behind the row write
+   * - Write-back
+     - r+1 (corrected)
+     - 512
+     - 0.5 a cycle
+   * - Binner reads, even r only
+     - r-1, r, r+1 (corrected)
+     - 1,536
+     - 1.5 a cycle
+
+That is at most 4,096 of the 8 x 1,408 = 11,264 bank-cycles of a line (36%).
+The pool's capacity is not the limit. The limit is the short-term meeting of
+requesters on one bank.
+
+Priorities and stall budget
+---------------------------
+
+The scheduler grants each bank to one requester a cycle in this order:
+
+1. the row write,
+2. the corrector's read of the row below and the binner's read of row r+1
+   (the two time-critical reads),
+3. the write-back,
+4. the prefetch reads of complete rows (rows r and r+1 for the corrector, rows
+   r-1 and r for the binner) into small FIFOs.
+
+The row write moves one bank a cycle, and the below-row read of the same row
+moves at half that rate. The writer therefore comes back to the reader's bank
+every 16 cycles and stays one cycle, which is about 32 meetings in a 512-cycle
+row. The binner's read of row r+1 meets the row write as often. The write-back
+of row r+1 runs six words behind the below-row read of row r+2 in the plan,
+and the two then always fall in the same bank (word c of slot s+1 and word c-6 of slot s are
+both in bank (c + 2s + 2) mod 8).
+
+At four lanes the corrector and the binner both move four columns a cycle,
+which is the output's rate, so a cycle lost on a binning line is never made up.
+The time-critical reads are therefore issued one cycle before their data is
+needed, into a one-word buffer. A read refused by the row write is granted in
+the next cycle, when the write has moved to the next bank, and no output cycle
+is lost. The write-back can wait a cycle, because the next corrected word comes
+two cycles later.
+
+The stall budget on binning lines is the latency slack of 28 cycles (see
+Latency), shared by the below-row read, the write-back and the binner's read of
+row r+1 over the whole row. The 384 spare cycles of a line help only on odd
+lines, where nothing is binned, and the corrector's own reads at five lanes.
+The block keeps the least distance between a word's write-back and the
+binner's read of it in the RELEASE_MARGIN register, and the scheduler's
+refusals per requester in the STALL registers. The measured values are in the
+run records.
+
+Two orders keep the data right whatever the grant order. The row write reuses
+the slot of row r-2, whose last read was at least a line before, and the binner
+never reads a column of row r+1 before its write-back. Assertions in the RTL
+check both.
+
+Fixed paths
+-----------
+
+The scheduler's grant registers drive bank address, enable, write strobe and
+the busy state in one cycle. Read data goes from the macro through the 8:1 bank
+mux into the consumer's window registers in the access cycle. The macro model's
+output is undefined in a cycle after its enable was low, so read data is taken
+only in the cycle after a granted read.
+
+
+Latency
+=======
+
+All figures count from S(r+2), the first short beat of the row that completes
+the neighbourhood of binned row r/2 (r even).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles after S(r+2), planned
+   * - Short beat in the input register
+     - 1
+   * - Alignment read of the matching long word, merge pipeline
+     - 2 to 9
+   * - Pool write of word 0
+     - 10 to 12
+   * - Corrector reads word 0 and 1 of rows r, r+1, r+2
+     - 13 to 14
+   * - Median, compare and replace
+     - 15 to 24
+   * - Write-back of corrected row r+1, word 0
+     - 25 to 26
+   * - Binner reads, weighted sum, output register
+     - 27 to 36
+   * - Release of binned row r/2, pair 0
+     - 64
+
+A pixel reaches the pool at most 12 cycles after its beat on the port (word w
+of row k is written no later than cycle S(k) + 12 + w). The merge delivers
+word w in cycle S(k) + 9 + w, so the row write may be held up to 2 cycles.
+
+The release is driven by a counter from S(2j+2) and never by data arrival, so
+the latency is fixed. Binned row j, centred on row 2j, leaves at
+S(2j+2) + 64 = S(2j) + 2 x 1,408 + 64 = S(2j) + 2,880. The pairs follow on
+consecutive cycles. The 28 cycles between the planned 36 and the release at 64
+are the latency slack of the previous section.
+
+After the last row of a frame the line timer runs two more line times, so the
+last rows are corrected and binned on the same schedule with the bottom edge
+replicated. The frame is finished at S(n+2), which is why the readout must
+leave at least 3 blank line times between frames.
+
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - clk_core
+     - sensor PLL, port ``clk_core`` on the west edge
+     - 0.909 ns (1.1 GHz)
+     - all logic except the port side of the register interface
+   * - clk_reg
+     - serial-control block, port ``clk_reg`` on the south edge
+     - 20 ns (50 MHz), asynchronous to clk_core
+     - ``reg_port``
+   * - clk_shift
+     - chip test controller, on both clock ports in scan shift
+     - 10 ns (100 MHz)
+     - every flip-flop, shift only
+
+The block contains no clock mux. There are two modes. In ``func`` the scan
+enable is 0. In ``shift`` the scan enable is 1, clk_shift is applied on both
+clock ports, and every clock gate is open through its test enable. The
+uncertainty is 27 ps for setup and 8 ps for hold on every clock.
+
+The register crossing is one four-phase handshake. ``reg_port`` raises a
+request, ``reg_file`` sees it through a two-flop synchroniser, performs the
+access once and raises an acknowledge, which returns through another
+synchroniser. Address, write data and read data are held in registers while the
+handshake is up, so only the request and acknowledge cross through
+synchronisers.
+
+Each domain has its own active-low reset (``rst_core_n``, ``rst_reg_n``).
+It is asynchronous at the port and passes a two-flop ``reset_sync`` before it
+is used as a synchronous reset. We use synchronous resets so that every
+flip-flop is a plain D flip-flop that can be swapped for a scan flip-flop,
+because the ASAP7 library has no scan flip-flop with an asynchronous reset.
+The synchroniser delays both reset edges by 2 to 3 cycles, and the interface
+specification gives the resulting cycle windows.
+
+The minimum reset length is 4 clk_reg cycles (80 ns) at the port, for either
+reset and for both together. The clk_reg domain needs it. Its synchroniser
+takes up to 3 edges to assert the reset and one more edge applies it, and
+``reg_port`` must also see a core reset through its own synchroniser of
+``rst_core_n``. At clk_core, 80 ns is 88 cycles, well beyond the synchroniser
+and every pipeline, because each gated register sees the reset through an
+opened gate.
+
+Clock gating
+------------
+
+Clock gates (``clock_gate``, a wrapper around the library's ICG cell with its
+test enable on ``scan_en``) stop these groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Enable
+   * - Merge lanes
+     - short row in progress or any merge stage valid
+   * - Defect corrector
+     - corrector active
+   * - Binner
+     - binning line
+   * - Shadow registers
+     - shadow load cycle
+
+An enable covers its unit's pipeline until the last stage has drained, so the
+last words of a row are not frozen in the merge when the short row ends. The
+domain's synchronised reset also opens every gate, so registers behind a shut
+gate are reset within the minimum reset length.
+
+Scan
+----
+
+The design has full scan with 16 chains (``scan_in[i]`` to ``scan_out[i]``).
+A chain holds flip-flops of one clock domain only, so shift paths never run
+between the clk_core and clk_reg trees. The chains are stitched after the first
+global placement, within the clock tree's leaf clusters where possible, to
+keep the shift paths short and need few hold buffers. In the RTL the scan
+outputs are tied low. The number of flip-flops and the chain lengths come from
+the scan run and are in the run records.
+
+The design is flat. Synthesis and layout treat ``venosa_hdr`` as one level with
+no hardened partition inside it, so a check of flat timing across a hierarchy
+does not apply.
+
+
+Floorplan
+=========
+
+Size and outline
+----------------
+
+The outline is set by a starting utilization of 54%, counted as standard cells
+plus macros over the core area, on the synthesized netlist. The expected
+figures give the size:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area
+   * - Standard cells, 50,000 at about 0.14 um2
+     - 7,000 um2 (estimate)
+   * - Macros, 10 x 16.72 x 84 um
+     - 14,045 um2
+   * - Core at 54%
+     - 21,045 / 0.54 = about 39,000 um2
+   * - Outline, 2:1 long west to east
+     - 280 x 140 um (39,200 um2, 53.7%)
+
+The outline is recomputed from the cell area of the first full synthesis, and
+the figure that was used is in the run records.
+
+Macros and logic
+----------------
+
+The ten macros stand upright (16.72 um wide, 84 um tall) in one row along the
+north edge, in five facing pairs. The two macros of a pair face each other
+across a 14 um pin channel, one mirrored so both pin edges face the channel.
+The row takes 10 x 16.72 + 5 x 14 = 237 um of the 280 um, and the rest goes to
+the gaps between pairs and the ends.
+
+The alignment pair sits at the west end next to the pixel input. The pool's
+four pairs follow eastward, with the scheduler and the bank muxes in the
+channels and under the pairs. The logic band along the south edge, 56 um tall,
+holds the merge in the west, the corrector in the middle and the binner and
+windows in the east, so the data flows west to east as it does through the
+pipeline. The register port and scan sit on the south edge close to
+``reg_file``.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - West
+     - ``pix_valid``, ``pix_sof``, ``pix_eof``, ``pix_sol``, ``pix_eol``
+       (5), ``pix_data`` (96), ``clk_core`` (1)
+     - 102
+   * - East
+     - ``win_valid``, ``win_sof``, ``win_eof``, ``win_sol``, ``win_eol``
+       (5 x 4), ``win_data`` (128)
+     - 148
+   * - South
+     - ``reg_req``, ``reg_we``, ``reg_ack`` (3), ``reg_addr`` (8),
+       ``reg_wdata`` (16), ``reg_rdata`` (16), ``scan_en`` (1),
+       ``scan_in`` (16), ``scan_out`` (16), ``clk_reg``, ``rst_core_n``,
+       ``rst_reg_n`` (3)
+     - 79
+   * - North
+     - none (macro row)
+     - 0
+
+The east edge is the densest, with 148 pins on 140 um, which is about one pin
+per micrometre and well within the track capacity of one routing layer.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails under the cells, M5 and M6 straps, and an M8 and
+M9 mesh. The M5 straps run over the macros' M4 supply pins and connect to
+them. The M9 straps are the block's supply pins (VDD, VSS). Signals use M1 to
+M7.
+
+For IR analysis each macro draws 1.2 mW, its figure at full access rate, which
+is 12 mW for the ten. The standard cells' power comes from the workload
+simulation's activity. The static drop must stay within 2.5% of the supply on
+each rail, which is 17.5 mV at the nominal 0.7 V. Because the design is flat,
+this budget is not divided inside the block. It counts from the block's M9
+pins, and the chip's own drop down to those pins is outside it. The measured
+drop is in the run records.
+
+
+Clock tree and skew schedule
+============================
+
+The clk_core root is on the west edge. A trunk on the upper routing layers
+runs to the centre of the logic band, and the tree below it is balanced to an
+insertion delay of at most 350 ps and a register skew of at most 80 ps. The
+port registers stay within 30 ps of the mean arrival, so the port budgets hold
+against one reference.
+
+The SRAM clock pins are the one deliberate offset. Two fixed paths end or begin
+at the macros (grant to address, and read data to window registers), so moving
+the macro clock helps one and hurts the other. We clock the macros early
+against the mean register arrival, by 100 ps at SS. This has three effects:
+
+* Hold at the 1,316 timed macro inputs (8 pool macros with 138 inputs each,
+  2 alignment macros with 106 used inputs each) gains the offset. The macro
+  model's hold time is 50 ps, which is 55 ps with the 10% derate for a
+  typical-only view.
+* The read-to-window path starts at a 240 ps access (the model's 218 ps with
+  that derate) and gains the offset for setup.
+* The grant-to-address path loses the offset and keeps about 370 ps of slack at
+  SS in the plan.
+
+The offset is made of skipped buffer stages, which is cell delay. At FF a cell
+is about 0.56 times as slow as at SS while wire delay is the same, so the same
+tree gives about 55 ps at FF. The skew schedule therefore plans the offset per
+corner, 100 ps at SS and about 55 ps at FF, and every achieved latency must be
+within 15 ps of its plan at each corner. The registers that launch into the
+macros (grant, address, enable and write data) are held to a listed latency
+near the mean, so that register skew does not use up the hold credit. If the
+credit were lost at FF, the macro inputs would need about five hold buffers
+each, which is 6.9% of the cell area against the 8% limit.
+
+The skew schedule lists the offset at each corner, the paths it serves and each
+achieved latency. The HB delay cells may be used for hold. The hold-buffer area
+is derived from the first routed tree, and it and the achieved latencies are
+in the run records.
+
+
+Timing and cell targets
+=======================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - Setup corner
+     - SS, 0.63 V, 100 C
+   * - Hold corners
+     - SS and FF
+   * - On-chip variation
+     - 5% on cells and nets, 10% on the typical-only macros
+   * - clk_core
+     - 1.1 GHz, 27 ps setup and 8 ps hold uncertainty
+   * - Insertion delay and skew
+     - at most 350 ps and 80 ps, outside the planned offset
+   * - SLVT share
+     - at most 32% of cells, LVT unrestricted
+   * - Hold buffers
+     - under 8% of standard-cell area
+   * - Starting utilization
+     - 54%
+   * - Static IR drop
+     - at most 2.5% on each rail
+   * - Throughput
+     - at most 1,408 corrector cycles on any row, stalls included
+   * - Latency
+     - 2,880 cycles on every binned line
+
+Figures that rest on the fakeram macro model, whose timing is typical only,
+are estimates. Every measured figure (cell count, area and utilization, slack,
+insertion delay and skew, the skew schedule, Vt share, hold-buffer area, IR
+drop, stall counts and release margin) comes from a named run in the run
+records.
