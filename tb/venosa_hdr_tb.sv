@@ -382,15 +382,16 @@ module venosa_hdr_tb;
         end
     end
 
-    // Register port checks, sampled at the falling edge of clk_reg
+    // Register port checks: resets counted in the clk_reg edges that sampled them,
+    // outputs sampled at the falling edge
     always @(posedge clk_reg) begin
         req_sampled <= reg_req;
+        reg_low_cycles <= rst_reg_n ? 0 : reg_low_cycles + 1;
+        core_low_reg_cycles <= rst_core_n ? 0 : core_low_reg_cycles + 1;
+        core_high_reg_cycles <= rst_core_n ? core_high_reg_cycles + 1 : 0;
     end
 
     always @(negedge clk_reg) begin
-        reg_low_cycles = rst_reg_n ? 0 : reg_low_cycles + 1;
-        core_low_reg_cycles = rst_core_n ? 0 : core_low_reg_cycles + 1;
-        core_high_reg_cycles = rst_core_n ? core_high_reg_cycles + 1 : 0;
         if (reg_low_cycles >= 4 && (reg_ack !== 1'b0 || reg_rdata !== 16'h0)) begin
             fail($sformatf("register port: reg_ack %b reg_rdata %h in clk_reg reset", reg_ack, reg_rdata));
         end
