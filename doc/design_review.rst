@@ -1,0 +1,200 @@
+========================
+Venosa-HDR design review
+========================
+
+The plan was reviewed against the statement of work before design work began,
+by working concrete cases through it: area and pins against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and
+the design's own hazards. Each finding below has a failing case, and the fix is
+part of the Venosa-HDR specification and the Venosa-HDR interface. Findings
+R12 to R15 came from a second reading of the plan, and R16 and R17 were found
+while the interface was specified. Bench runs are named as in the testbench's
+run list. A named run or check covers the case, and its result is in the
+testbench log or the run records, not in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A saturated long pixel (L = 4,095) over a bright, static scene
+       (S' = 16,000) counts as motion, so w = 0 and the output is 4,095
+       instead of 16,000. Bright areas never rise above about 4,700.
+     - high
+     - The motion test compares L with S' clipped to SAT_LEVEL.
+     - directed bench run (saturated static patch expects 16,000), and the
+       reference model's test case for the same pixel
+   * - R2
+     - At four lanes, row-write conflicts with the corrector's below-row read
+       and the binner's read of row r+1 are never made up on binning lines.
+       After about 28 lost cycles the counter releases pairs ahead of their
+       write-back, and the binner reads stale data.
+     - high
+     - Time-critical reads are issued a cycle early into a one-word buffer and
+       retried next cycle. They rank just below the row write and above the
+       write-back. The stall budget on binning lines is the 28-cycle latency
+       slack.
+     - RTL assertion that the binner never reads a word before its
+       write-back, and the workload bench run (every binned pixel against the
+       model over all slot rotations, release margin above 0)
+   * - R3
+     - The below-row read of row r+2 and the write-back of row r+1 always
+       share a bank, and the row write joins them in about 62 two-cycle
+       windows a line.
+     - medium
+     - The below-row read ranks above the write-back, which can wait a cycle.
+       The stall counts are kept in registers.
+     - workload bench run (STALL registers), with the figures in the run
+       records
+   * - R4
+     - The throughput figure of at most 1,408 corrector cycles a row cannot
+       catch a latency miss. A row with 60 scattered stalls takes 1,084
+       cycles and passes, while the binner has already overtaken the
+       write-back.
+     - medium
+     - The 1,408 bound stays for throughput, and the RELEASE_MARGIN register
+       measures the latency slack.
+     - workload bench run, which fails when the release margin is 0 or less
+   * - R5
+     - Clock gates freeze the merge flush and skip reset. The last words of a
+       row sit in the merge pipeline when the short row ends and are written a
+       line late. With synchronous resets, a register behind a shut gate is
+       not reset.
+     - high
+     - A gate's enable covers its pipeline until the last stage drains, and
+       the synchronised reset opens every gate.
+     - workload bench run (last words of every row), the four-state reset
+       simulation (no unknown control output), and the reset bench runs from a
+       random start state
+   * - R6
+     - A core reset can follow the acknowledge of a write that it then erases.
+       The core writes and acknowledges, ``rst_core_n`` falls, and the port
+       raises ``reg_ack`` while the register already holds its reset value.
+     - medium
+     - The port keeps its own synchronised copy of the core reset,
+       acknowledges only with it inactive, and withdraws and reissues an
+       unacknowledged request. A risen ``reg_ack`` always completes. The
+       residual window is specified.
+     - crossing_core bench run (core reset moved through every clk_reg cycle
+       of a write and of a read)
+   * - R7
+     - Pairing rows by order swaps long and short for the rest of the frame
+       after one lost row, and every later line moves by 512 to 896 cycles.
+     - medium
+     - Each row is classified by start time against the line timer, which
+       restarts at every accepted ``pix_sof``. An unpaired row is merged from
+       the exposure present and sets a sticky status bit.
+     - protocol_rows bench run (one long and one short row dropped mid-frame)
+   * - R8
+     - One SRAM clock offset for both corners loses about half its hold credit
+       at FF, because the offset is cell delay. With register skew around the
+       mean the credit can vanish, and about five hold buffers per macro input
+       would cost 6.9% of cell area.
+     - medium
+     - The offset is planned per corner (100 ps at SS, about 55 ps at FF) and
+       held within 15 ps at each. Registers launching into the macros are held
+       near the mean latency. HB delay cells are allowed, and scan is stitched
+       within leaf clusters.
+     - clock-tree run, latency report at SS and FF against the skew schedule,
+       and the hold-buffer area check on the routed design
+   * - R9
+     - The reset synchronisers delay both edges. A ``pix_sof`` one cycle after
+       the reset ends is dropped with its frame, and the windows run on into
+       a reset.
+     - low
+     - The interface gives both windows in clk_core cycles (``pix_sof`` taken
+       from edge E+4, outputs 0 from edge F+3).
+     - reset_core bench run (``pix_sof`` at E+1 and E+4, outputs after the
+       reset edge)
+   * - R10
+     - ``win_eof`` never comes when the frame ends above the region's last
+       row, so a full-image window on a 6-row frame has no end mark.
+     - low
+     - A region ends at its last row or the frame's last binned row,
+       whichever comes first. Empty, inverted and out-of-frame regions send
+       nothing.
+     - edges bench run (full-image, edge, one-pair, empty, inverted and
+       out-of-frame regions on short frames)
+   * - R11
+     - A lane count chosen by cell count alone can leave four lanes with no
+       margin for slips.
+     - low
+     - Four lanes must meet the latency with the R2 fix. The lane count is
+       still set by cell count, and the reason is recorded.
+     - workload bench run at both lane counts, and the first synthesis run
+       record
+   * - R12
+     - A ``pix_sof`` between two register writes gives the frame half of a new
+       configuration. Moving a window from pairs 0 to 99 to pairs 500 to 599
+       loads start 500 with end 99, and the window sends nothing for a frame.
+     - medium
+     - A COMMIT bit. An accepted frame start loads every shadow at once only
+       when COMMIT is pending, then clears it. The outcome of a COMMIT write in
+       the load cycle is specified.
+     - registers bench run (frame start between two writes, COMMIT, COMMIT
+       withdrawn, COMMIT during a frame)
+   * - R13
+     - Losing the last short row also loses ``pix_eof``, so nothing ends the
+       frame. The last binned row has no ``win_eof``, and stale lines follow
+       until the next ``pix_sof``.
+     - medium
+     - A frame ends at ``pix_eof`` or at the first line with neither exposure,
+       whichever is first. The second case sets FRAME_CUT, and later rows are
+       ignored until the next ``pix_sof``. A middle row that loses both
+       exposures therefore cuts the frame.
+     - protocol_rows bench run (last short row lost, and both exposures of a
+       middle row lost)
+   * - R14
+     - A core reset can repeat a write that was already acknowledged. If the
+       core request follows ``reg_req``, it is still high after the reset, and
+       the core performs the write again on the reset registers.
+     - medium
+     - The port withdraws the core request during every core reset and issues
+       it again only if ``reg_ack`` has not risen. An acknowledged access is
+       never repeated.
+     - crossing_core bench run (reset after ``reg_ack`` leaves the reset
+       value)
+   * - R15
+     - The distance from long-row start to short-row start was not fixed, yet
+       the framer needs it to classify rows and to place S(r) when a short row
+       is missing. A wrong guess moves binned row 0 by up to 192 cycles
+       against the formatter's header timing.
+     - medium
+     - The distance is a pixel-port rule of 704 cycles, and S(r) is derived
+       from ``pix_sof`` plus that distance.
+     - protocol_rows bench run (short row 0 missing)
+   * - R16
+     - In the residual window a read is acknowledged after the core's reset
+       has begun, and the core's read data can change under the clk_reg
+       sample. The read data can then be the old value, the reset value or a
+       mix of the two.
+     - low
+     - No design change. The interface leaves the read data unspecified in
+       that window, and software repeats a read acknowledged within two
+       clk_reg edges of a core reset.
+     - crossing_core bench run (acknowledge timing in the window). A mixed
+       value cannot arise in a zero-delay simulation, so that part is
+       unchecked.
+   * - R17
+     - A master that holds ``reg_req`` through a clk_reg reset has its access
+       taken as a new request when the reset ends, so an access cut by the
+       reset can be performed twice (a W1C write twice can clear a newer
+       event).
+     - low
+     - No design change. The interface requires the master to drop
+       ``reg_req`` while ``rst_reg_n`` is low.
+     - reset_reg and crossing_reg bench runs, whose master follows the rule.
+       A master that breaks it is not simulated.
+
+Worked through in the same review and found sound: pool capacity and slot
+reuse, the bank-cycle total, the alignment buffer's even and odd access, merge
+bit widths, binner centring and the 2,880-cycle latency, the frame tail within
+three blank lines, five-lane rates, the four-phase port in normal use,
+shadowing at frame start, area and utilization (about 53.7% at 280 x 140 um),
+pin counts (102 west, 148 east, 79 south), both macro setup paths, the port
+budgets, and static IR with the M9 straps as block pins.
