@@ -1,0 +1,135 @@
+# Venosa-HDR implementation flow
+# Each stage reruns when the checksums of its inputs change, not their dates.
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+CORRECTOR_LANES ?= 4
+BUILD ?= build
+RESULTS ?= $(BUILD)/flow
+SYNTH_DIR = $(RESULTS)/synth
+STAMPS = $(RESULTS)/stamps
+
+include tools/flow.mk
+
+RTL_FILES = $(sort $(wildcard rtl/*.sv))
+NETLIST = $(SYNTH_DIR)/venosa_hdr.v
+LEF_FILES = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+            $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+            $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+LIB_FILES = $(foreach vt,LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,\
+            SIMPLE_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+            AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
+EQ_LIBS = $(LIB_FILES)
+
+# Constraints
+# Until the functional SDC is written, a scratch file gives the two clocks.
+SDC = $(if $(wildcard constraints/func.sdc),constraints/func.sdc,$(RESULTS)/scratch.sdc)
+
+.PHONY: all synth floorplan place cell-counts ci ci-flow eqcheck signoff-early check-floorplan \
+        test-flow images clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+$(RESULTS)/scratch.sdc: | $(RESULTS)
+	printf '%s\n' \
+	    'create_clock -name clk_core -period 909 [get_ports clk_core]' \
+	    'create_clock -name clk_reg -period 20000 [get_ports clk_reg]' \
+	    'set_clock_groups -asynchronous -group clk_core -group clk_reg' \
+	    'set_clock_uncertainty -setup 27 [all_clocks]' \
+	    'set_clock_uncertainty -hold 8 [all_clocks]' \
+	    'set_timing_derate -early 0.95' \
+	    'set_timing_derate -late 1.05' \
+	    'set_input_delay 364 -clock clk_core [get_ports pix_*]' \
+	    'set_output_delay 409 -clock clk_core [get_ports win_*]' > $@
+
+$(RESULTS) $(STAMPS):
+	mkdir -p $@
+
+# Synthesis
+synth: $(NETLIST)
+
+$(STAMPS)/synth: $(RTL_FILES) $(SDC) tools/synth.tcl FORCE | $(STAMPS)
+	$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) --setting "lanes=$(CORRECTOR_LANES)" \
+	    --setting "tool=$(SYNTH_VERSION)" --setting "platform=$(PLATFORM_DIR)"
+
+$(NETLIST): $(STAMPS)/synth
+	$(call synthesize,$(SYNTH_DIR),$(CORRECTOR_LANES),)
+
+# Cell counts by unit at both lane counts, from runs that keep the units apart
+cell-counts: $(RESULTS)/cell_counts.txt
+
+$(RESULTS)/cell_counts.txt: $(STAMPS)/synth scripts/cell_counts.py
+	$(call synthesize,$(RESULTS)/counts/lanes4,4,$(UNITS))
+	$(call synthesize,$(RESULTS)/counts/lanes5,5,$(UNITS))
+	$(PYTHON) scripts/cell_counts.py --run 4=$(RESULTS)/counts/lanes4 --run 5=$(RESULTS)/counts/lanes5 > $@
+	cat $@
+
+UNITS = pixel_framer align_buffer hdr_merge line_pool defect_corrector binner reg_port reg_file
+
+# Floorplan
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(STAMPS)/floorplan: $(NETLIST) $(SDC) scripts/floorplan.py scripts/pins.py scripts/netlist.py \
+                     flow/floorplan.tcl flow/libraries.tcl flow/settings.tcl flow/pdn.tcl flow/scan_swap.tcl FORCE
+	$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) --setting "tool=$(PNR_VERSION)"
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
+	$(PYTHON) scripts/floorplan.py --netlist $(NETLIST) --lef $(LEF_FILES) \
+	    --tcl $(RESULTS)/floorplan_plan.tcl --json $(RESULTS)/floorplan_plan.json
+	$(PYTHON) scripts/pins.py --netlist $(NETLIST) --plan $(RESULTS)/floorplan_plan.json --tcl $(RESULTS)/pins.tcl
+	$(call layout_stage,floorplan)
+
+# Placement: a first global placement, the scan stitch by location, then the
+# timing-driven placement and repair
+$(STAMPS)/place_first: $(RESULTS)/2_floorplan.odb flow/place_first.tcl FORCE
+	$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(RESULTS)/2_floorplan.def --setting "tool=$(PNR_VERSION)"
+
+$(RESULTS)/3_1_first.odb: $(STAMPS)/place_first
+	$(call layout_stage,place_first)
+
+$(STAMPS)/place_global: $(RESULTS)/3_1_first.odb scripts/scan_stitch.py flow/place_global.tcl FORCE
+	$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(RESULTS)/3_1_first.def $(LEF_FILES) \
+	    --setting "tool=$(PNR_VERSION)"
+
+$(RESULTS)/3_2_global.odb: $(STAMPS)/place_global
+	$(PYTHON) scripts/scan_stitch.py --def $(RESULTS)/3_1_first.def --lef $(LEF_FILES) \
+	    --settings flow/settings.tcl --tcl $(RESULTS)/scan_chains.tcl --report $(RESULTS)/reports/scan_chains.txt
+	$(call layout_stage,place_global)
+
+$(STAMPS)/place: $(RESULTS)/3_2_global.odb flow/place.tcl FORCE
+	$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(RESULTS)/3_2_global.def --setting "tool=$(PNR_VERSION)"
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place
+	$(call layout_stage,place)
+	$(call draw,$(RESULTS)/3_place.def,$(RESULTS)/3_place.png)
+
+place: $(RESULTS)/3_place.odb
+
+# Checks
+check-floorplan: $(RESULTS)/3_2_global.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS)/3_2_global.def --plan $(RESULTS)/floorplan_plan.json \
+	    --netlist $(NETLIST) --lef $(LEF_FILES) --settings flow/settings.tcl
+
+ci-flow: $(RESULTS)/3_2_global.odb
+	$(call layout_stage,ci_checks)
+
+eqcheck: $(RESULTS)/eq/eqcheck.log
+
+$(STAMPS)/eqcheck: $(RESULTS)/3_2_global.odb $(RTL_FILES) tools/eqcheck_job.py tools/strip_port.py FORCE
+	$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(RESULTS)/3_2_global.v --setting "tool=$(EQ_VERSION)"
+
+$(RESULTS)/eq/eqcheck.log: $(STAMPS)/eqcheck
+	$(call prove_equal,$(RESULTS)/3_2_global.v,$(RESULTS)/eq)
+
+signoff-early: $(RESULTS)/3_place.odb
+	$(SIGNOFF) run signoff/venosa_hdr.toml --early $(RESULTS)/3_place.def --out $(BUILD)/signoff-early
+
+test-flow:
+	$(PYTHON) scripts/run_flow_cases.py tests/cases
+
+ci: test-flow ci-flow check-floorplan eqcheck signoff-early
+
+clean:
+	rm -rf $(RESULTS)
+
+FORCE:

@@ -1,0 +1,35 @@
+# Repair and detailed placement at the slow corner
+source $::env(FLOW_DIR)/flow/libraries.tcl
+source $::env(FLOW_DIR)/flow/settings.tcl
+
+read_db $::env(RESULTS)/3_2_global.odb
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set_max_fanout $max_fanout [current_design]
+
+# Repair
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+# Legal places
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# Reports
+set reports $::env(RESULTS)/reports
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > $reports/3_place_wns.txt
+report_tns -digits 1 >> $reports/3_place_wns.txt
+report_checks -path_delay max -group_path_count 20 -format end > $reports/3_place_endpoints.txt
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $reports/3_place_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.txt
+report_design_area > $reports/3_place_area.txt
+report_design_area
+
+write_db $::env(RESULTS)/3_place.odb
+write_def $::env(RESULTS)/3_place.def
+write_verilog $::env(RESULTS)/3_place.v

@@ -1,0 +1,13 @@
+# First global placement, which only gives the scan stitch its locations
+source $::env(FLOW_DIR)/flow/libraries.tcl
+source $::env(FLOW_DIR)/flow/settings.tcl
+
+read_db $::env(RESULTS)/2_floorplan.odb
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+global_placement -density $place_density -random_seed $place_seed
+
+write_db $::env(RESULTS)/3_1_first.odb
+write_def $::env(RESULTS)/3_1_first.def

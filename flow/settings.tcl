@@ -1,0 +1,23 @@
+# Flow settings by stage
+
+# Floorplan
+set site asap7sc7p5t
+set macro_master fakeram_256x128
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set macro_halo_x 1.08
+set macro_halo_y 1.08
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Scan
+set scan_chains 16
+
+# Placement
+set place_density 0.62
+set place_seed 1
+set max_fanout 24
+set setup_margin 0
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
