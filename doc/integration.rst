@@ -1,0 +1,208 @@
+============================
+Venosa-HDR integration notes
+============================
+
+Venosa-HDR is the only instance on the sensor's logic die. It sits between the
+column readout to the west and the output formatter to the east, with the
+register port and scan on the south edge and the ten SRAM macros along the
+north edge. These notes give what the die's top level has to provide and what
+it can rely on. The exact cycle rules are in the Venosa-HDR interface, and the
+design behind them in the Venosa-HDR specification.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Source
+     - Frequency
+     - Edge
+   * - ``clk_core``
+     - sensor PLL
+     - 1.1 GHz (0.909 ns), 1,408 cycles per 1,280 ns line
+     - west
+   * - ``clk_reg``
+     - serial-control block, asynchronous to clk_core
+     - 50 MHz (20 ns)
+     - south
+   * - clk_shift
+     - test controller, applied on both clock ports in scan shift
+     - 100 MHz (10 ns)
+     - west and south
+
+The block is timed with 27 ps setup and 8 ps hold uncertainty on every clock,
+and the source's jitter must fit within it. The block contains no clock mux,
+so the switch between the functional clocks and clk_shift is made outside it.
+The block's own clock tree has an insertion delay of at most 350 ps, and the
+Liberty model carries the achieved latency for the top's balancing.
+
+
+Resets
+======
+
+``rst_core_n`` resets the clk_core domain and ``rst_reg_n`` the clk_reg domain.
+Both are active low and may be asserted and released asynchronously, because
+each passes a two-flop synchroniser inside the block. Each must stay low for at
+least 80 ns (4 clk_reg cycles), alone or together, and with its clock running.
+
+The two resets are independent. A core reset alone clears the pixel path and
+every register, and the register port waits for it to end. A clk_reg reset
+alone returns the register port to idle, and the pixel and window streams run
+on. The register master must drop ``reg_req`` while ``rst_reg_n`` is low. The
+first frame after a core reset must start at least 4 clk_core cycles after the
+block samples the reset released, or it is dropped.
+
+
+Port budgets
+============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside the block
+     - Assumed driver and load
+   * - ``pix_*``
+     - clk_core
+     - input delay 364 ps, hold 0
+     - BUFx2_ASAP7_75t_L driver
+   * - ``win_*``
+     - clk_core
+     - output delay 409 ps, hold 0
+     - 4 fF load
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - clk_reg
+     - input delay 10 ns, hold 0
+     - BUFx2_ASAP7_75t_L driver
+   * - ``reg_ack``, ``reg_rdata``
+     - clk_reg
+     - output delay 10 ns, hold 0
+     - 4 fF load
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - clk_shift
+     - 4 ns in and out, hold 0
+     - BUFx2_ASAP7_75t_L driver, 4 fF load
+   * - clocks and resets
+     -
+     -
+     - BUFx4_ASAP7_75t_L driver
+
+The budgets count from the mean clock arrival at the block's registers, and
+the port registers are held within 30 ps of that mean. Every output comes from
+a register. The resets and the asynchronous register crossing need nothing
+from the top beyond the minimum reset length.
+
+
+Pixel port
+==========
+
+The readout must keep these rules, or rows are lost and status bits set:
+
+* each row is sent as the long exposure and then the short exposure, 512 beats
+  of eight 12-bit pixels each, the short one starting exactly 704 cycles after
+  the long one,
+* rows of a frame start 1,408 cycles apart,
+* the frame's first beat carries ``pix_sof`` and ``pix_sol``, every row starts
+  with ``pix_sol`` and ends with ``pix_eol``, and the last short row ends with
+  ``pix_eof``,
+* a frame holds 4 to 3,072 rows,
+* at least 3 blank line times follow the last row of a frame before the next
+  ``pix_sof``.
+
+The block tolerates a lost exposure. A row missing one exposure is merged from
+the other, and a line with neither ends the frame. The STATUS register reports
+both, along with protocol errors and ignored frame starts.
+
+
+What the formatter can rely on
+==============================
+
+Every binned line leaves at a fixed time, so the formatter can place its line
+headers by counting from ``pix_sof``. With the ``pix_sof`` beat in cycle L(0),
+the first pair of binned row j is on the window ports in cycle
+L(0) + 3,584 + 2,816 j, which is 2,880 cycles after the first short beat of
+its centre row 2j. Pair k follows k cycles later, so a full-width line is 1,024
+consecutive beats, and binned lines come every 2,816 cycles. A frame of n rows
+gives ceil(n/2) binned rows.
+
+Each window carries only its own region, with ``win_sol``, ``win_eol``,
+``win_sof`` and ``win_eof`` on its first and last pairs and rows. A window's
+outputs are all 0 whenever its ``win_valid`` is 0. The streams have no
+backpressure, so the formatter must take every beat.
+
+
+Register port
+=============
+
+The register port is a four-phase request and acknowledge handshake on
+clk_reg, with an 8-bit address and 16-bit data. The register map and the
+handshake timing are in the Venosa-HDR interface.
+
+Configuration registers (ratio, knee, slopes, thresholds and window regions)
+take effect only at a frame start. To change them, software writes the new
+values, writes COMMIT (bit 0 of CTRL) to 1, and waits until COMMIT reads 0
+before writing the next set. The next accepted frame then uses the whole new
+set, and never a mix of old and new values. Without COMMIT, writes wait in the
+working registers.
+
+At reset, window 0 sends the whole binned image and windows 1 to 3 are off.
+Software should read STATUS after each frame and clear it by writing back the
+bits it has seen.
+
+
+Scan
+====
+
+The block has full scan in 16 chains, ``scan_in[i]`` to ``scan_out[i]``. Each
+chain holds flip-flops of one clock domain. In shift, ``scan_en`` is 1 and
+clk_shift is applied on both ``clk_core`` and ``clk_reg``. In functional mode
+``scan_en`` must be 0. Shift is the only test mode that the block's constraints
+time. The chain lengths are in the run records.
+
+
+Power
+=====
+
+The supply pins (``VDD``, ``VSS``) are the M9 straps of the block's power mesh,
+and the top connects to them on M9. M8 and M9 carry power only, and signals use
+M1 to M7. The static IR drop inside the block is held within 2.5% of the supply
+on each rail, counted from the M9 pins, so the die's own drop down to those
+pins is an extra share for the top to budget. Each SRAM is taken at 1.2 mW at
+full access rate. The block's total power at the workload activity is in the
+run records.
+
+
+Hand-off views
+==============
+
+The Makefile builds these views from the final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - the block's layout, SRAM macros merged
+   * - LEF
+     - outline, pins and obstructions
+   * - Liberty
+     - timing model at SS and FF
+   * - Netlist
+     - the routed netlist
+   * - SPEF
+     - extracted parasitics of the routed block
+   * - SDC
+     - one file per mode (``func`` and ``shift``)
+   * - Skew schedule
+     - the deliberate SRAM clock offset at each corner, the paths it serves
+       and each achieved latency
+
+Figures that rest on the SRAM model, whose timing is typical only, are
+estimates. The sign-off status, every open miss with its figure, and the
+layout that the views come from are given in the README and the run records.
+Views built before sign-off carry the misses listed there.
