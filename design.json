@@ -25,7 +25,7 @@
   "model": "model/venosa_model.py",
   "macros": ["fakeram_256x128"],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
   "goal": null,
   "lineage": {"kind": "own", "documents": []}
 }

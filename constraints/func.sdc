@@ -21,8 +21,8 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {pix_* reg_req reg_we reg_addr* reg_wdata* scan_en scan_in*}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk_core clk_reg rst_core_n rst_reg_n}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {pix_* reg_req reg_we reg_addr* reg_wdata*}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {scan_en scan_in* clk_core clk_reg rst_core_n rst_reg_n}]
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -43,10 +43,15 @@ set_input_delay {*}$outside -min 0 [get_ports {reg_req reg_we reg_addr* reg_wdat
 set_output_delay {*}$outside -max 10000 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$outside -min 0 [get_ports {reg_ack reg_rdata*}]
 
-# Scan outputs
-# In functional mode a scan output only shows the last flip-flop of its chain, and the
-# test controller reads it in shift alone, so nothing outside times it.
-set_false_path -to [get_ports scan_out*]
+# Scan ports
+# Nothing samples the scan ports in functional mode, and they have no budget here. We
+# hold them to the time that shift leaves inside the block (10 ns period less the 4 ns
+# budget), so that this mode never needs a slower path.
+set_max_delay 6000 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+
+# Scan outputs get the same 10 ns less their 4 ns budget.
+set_max_delay 6000 -ignore_clock_latency -to [get_ports scan_out*]
 
 # Resets
 # Both resets are asynchronous at the port and enter two-flop synchronisers. We bound

@@ -22,8 +22,8 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {pix_* reg_req reg_we reg_addr* reg_wdata* scan_en scan_in*}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk_core clk_reg rst_core_n rst_reg_n}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {scan_en scan_in*}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {pix_* reg_req reg_we reg_addr* reg_wdata* clk_core clk_reg rst_core_n rst_reg_n}]
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -36,12 +36,22 @@ set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Functional ports
-# The neighbouring blocks shift on clk_shift too, so the pixel, window and register
-# ports get the scan ports' budget.
-set_input_delay {*}$outside -max 4000 [get_ports {pix_* reg_req reg_we reg_addr* reg_wdata*}]
-set_input_delay {*}$outside -min 0 [get_ports {pix_* reg_req reg_we reg_addr* reg_wdata*}]
-set_output_delay {*}$outside -max 4000 [get_ports {win_* reg_ack reg_rdata*}]
-set_output_delay {*}$outside -min 0 [get_ports {win_* reg_ack reg_rdata*}]
+# In shift every flip-flop takes its scan input, so nothing samples the pixel, window
+# and register ports, and they have no budget here. We hold each one to the time that
+# functional mode leaves inside the block (its period less its budget), so that shift
+# never needs a slower path. Pixel inputs get 909 ps less their 364 ps budget.
+set_max_delay 545 -ignore_clock_latency -from [get_ports pix_*]
+set_false_path -hold -from [get_ports pix_*]
+
+# Window outputs get 909 ps less their 409 ps budget.
+set_max_delay 500 -ignore_clock_latency -to [get_ports win_*]
+
+# Register port inputs get 20 ns less their 10 ns budget.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set_false_path -hold -from [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+
+# Register port outputs get 20 ns less their 10 ns budget.
+set_max_delay 10000 -ignore_clock_latency -to [get_ports {reg_ack reg_rdata*}]
 
 # Resets
 # Both resets stay asynchronous at the port in shift. The synchronisers' first stages

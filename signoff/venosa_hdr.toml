@@ -23,12 +23,6 @@ model = ["tb/models/fakeram_256x128.sv"]
 
 # Resets
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_reg_n"]
-modes = ["shift"]
-reason = "in shift every synchroniser stage takes its scan input, so a reset port reaches no first stage"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
