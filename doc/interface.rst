@@ -5,10 +5,9 @@ Venosa-HDR interface
 Venosa-HDR has three interfaces. The pixel port on the west edge takes the
 readout's dual-exposure rows, the four window streams on the east edge carry
 the binned image to the output formatter, and the register port on the south
-edge configures the block and reads its status. This document states what is
-seen at the ports and registers, cycle by cycle, to the level a testbench
-checks. The architecture behind it is described in the Venosa-HDR
-specification.
+edge configures the block and reads its status. Every rule below can be
+checked at the ports. The architecture behind them is described in the
+Venosa-HDR specification.
 
 
 Ports

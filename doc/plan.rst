@@ -9,10 +9,9 @@ the corrected image 3x3 with stride 2 into up to four region windows for the
 output formatter. It is one flat block in ASAP7 at 1.1 GHz, with about 50,000
 cells and ten fakeram_256x128 single-port SRAMs.
 
-This document gives the architecture, the floorplan and the clocking, and
-derives the main sizes and margins. The behaviour at the ports and registers,
-cycle by cycle, is given in the interface specification (Venosa-HDR interface),
-and the chip-level view in the integration notes.
+The behaviour at the ports and registers, cycle by cycle, is given in the
+Venosa-HDR interface, and the chip-level view in the Venosa-HDR integration
+notes.
 
 
 Line and frame timing
