@@ -3,9 +3,9 @@ include = "signoff/venosa_hdr.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/synth/venosa_hdr.v"
-def = "build/layout/venosa_hdr.def"
-gds = "build/layout/venosa_hdr.gds"
+synth = "build/flow/synth/venosa_hdr.v"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
 
 # Modes
 [[mode]]
