@@ -44,11 +44,13 @@ source $::env(RESULTS)/pins.tcl
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
-# Power grid
-source $::env(FLOW_DIR)/flow/pdn.tcl
-
 # Scan flip-flops
 source $::env(FLOW_DIR)/flow/scan_swap.tcl
+
+# Power grid
+source $::env(FLOW_DIR)/flow/pdn.tcl
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 report_design_area
 write_db $::env(RESULTS)/2_floorplan.odb

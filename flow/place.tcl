@@ -19,6 +19,11 @@ detailed_placement
 improve_placement
 check_placement -verbose
 
+# New cells on the supplies, and the grid reaches them all
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 # Reports
 set reports $::env(RESULTS)/reports
 estimate_parasitics -placement

@@ -17,6 +17,7 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_design_area
 
+global_connect
 write_db $::env(RESULTS)/3_2_global.odb
 write_def $::env(RESULTS)/3_2_global.def
 write_verilog $::env(RESULTS)/3_2_global.v

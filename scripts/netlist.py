@@ -184,3 +184,13 @@ class Def:
 
     def um(self, value):
         return value / self.units
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as f:
+        for line in f:
+            match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2).strip("{}")
+    return settings

@@ -5,23 +5,13 @@ import re
 import sys
 from collections import defaultdict
 
-from netlist import Def, lef_macros
+from netlist import Def, lef_macros, read_settings
 
 SCAN_MASTER = re.compile(r"^SDFH")
 # First stages of the synchronisers: `stage1` of sync_2ff and `stages[0]` of
 # reset_sync. A chain that ends there would put scan_out behind a crossing.
 SYNC_FIRST = re.compile(r"\.(stage1(\[\d+\])?|stages\[0\])(\$|$)")
 BAND_UM = 5.4
-
-
-def read_settings(path):
-    settings = {}
-    with open(path) as f:
-        for line in f:
-            match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2).strip("{}")
-    return settings
 
 
 class Connectivity:
