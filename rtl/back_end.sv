@@ -1,0 +1,402 @@
+// Back end: line-buffer pool, bank scheduler, defect corrector, binner and the four
+// region windows, driven by the front end's merged words and line pulses. The corrector
+// runs behind its own clock gate while it has a row, and the binner and windows behind
+// another on binning lines; the synchronised reset opens both.
+module back_end #(
+    parameter int CORRECTOR_LANES = 4
+) (
+    input  logic                clk,
+    input  logic                reset,
+    input  logic                scan_en,
+
+    input  logic                line_go,
+    input  logic [11:0]         line_num,
+    input  logic                frame_rows_valid,
+    input  logic [11:0]         frame_rows,
+    input  logic                merged_valid,
+    input  logic [8:0]          merged_word,
+    input  logic [11:0]         merged_row,
+    input  logic [127:0]        merged_data,
+
+    input  logic [15:0]         cfg_defect_thresh,
+    input  logic [3:0]          cfg_win_enable,
+    input  logic [3:0][9:0]     cfg_win_x_start,
+    input  logic [3:0][9:0]     cfg_win_x_end,
+    input  logic [3:0][10:0]    cfg_win_y_start,
+    input  logic [3:0][10:0]    cfg_win_y_end,
+
+    output logic                stat_valid,
+    output logic [10:0]         stat_row_cycles,
+    output logic                stat_row_cycles_valid,
+    output logic [10:0]         stat_margin,
+    output logic                stat_margin_valid,
+    output logic [10:0]         stat_stall_row_write,
+    output logic [10:0]         stat_stall_corrector,
+    output logic [10:0]         stat_stall_binner,
+    output logic [10:0]         stat_stall_write_back,
+
+    output logic [3:0]          win_valid,
+    output logic [3:0]          win_sof,
+    output logic [3:0]          win_eof,
+    output logic [3:0]          win_sol,
+    output logic [3:0]          win_eol,
+    output logic [127:0]        win_data
+);
+
+    localparam int ROW_WRITE = 0;
+    localparam int CORRECTOR_BELOW = 1;
+    localparam int BINNER_BELOW = 2;
+    localparam int WRITE_BACK = 3;
+    localparam int CORRECTOR_ABOVE = 4;
+    localparam int CORRECTOR_CENTRE = 5;
+    localparam int BINNER_ABOVE = 6;
+    localparam int BINNER_CENTRE = 7;
+
+    // Line sequencer
+    logic        line_start;
+    logic [10:0] phase;
+    logic        correct;
+    logic        correct_top;
+    logic        correct_bottom;
+    logic        bin;
+    logic        bin_top;
+    logic        bin_bottom;
+    logic        bin_last_row;
+    logic [10:0] binned_row;
+    logic [1:0]  slot_row;
+    logic [1:0]  slot_back1;
+    logic [1:0]  slot_back2;
+    logic [1:0]  slot_back3;
+
+    line_sequencer u_sequencer (
+        .clk              (clk),
+        .reset            (reset),
+        .line_go          (line_go),
+        .line_num         (line_num),
+        .frame_rows_valid (frame_rows_valid),
+        .frame_rows       (frame_rows),
+        .line_start       (line_start),
+        .phase            (phase),
+        .correct          (correct),
+        .correct_top      (correct_top),
+        .correct_bottom   (correct_bottom),
+        .bin              (bin),
+        .bin_top          (bin_top),
+        .bin_bottom       (bin_bottom),
+        .bin_last_row     (bin_last_row),
+        .binned_row       (binned_row),
+        .slot_row         (slot_row),
+        .slot_back1       (slot_back1),
+        .slot_back2       (slot_back2),
+        .slot_back3       (slot_back3)
+    );
+
+    // Requests to the scheduler
+    logic [7:0]        request;
+    logic [7:0][2:0]   request_bank;
+    logic [7:0][7:0]   request_address;
+    logic [7:0]        granted;
+    logic [7:0]        refused;
+    logic [7:0]        read_valid;
+    logic [7:0][2:0]   landing_bank;
+    logic [7:0][127:0] read_data;
+    logic [7:0]        bank_enable;
+    logic [7:0]        bank_write;
+    logic [7:0]        bank_write_back;
+    logic [7:0][7:0]   bank_address;
+
+    assign request[ROW_WRITE] = merged_valid;
+    assign request_bank[ROW_WRITE] = merged_word[2:0] + {merged_row[1:0], 1'b0};
+    assign request_address[ROW_WRITE] = {merged_row[1:0], merged_word[8:3]};
+
+    bank_scheduler u_scheduler (
+        .clk             (clk),
+        .reset           (reset),
+        .request         (request),
+        .request_bank    (request_bank),
+        .request_address (request_address),
+        .granted         (granted),
+        .refused         (refused),
+        .bank_enable     (bank_enable),
+        .bank_write      (bank_write),
+        .bank_write_back (bank_write_back),
+        .bank_address    (bank_address),
+        .read_valid      (read_valid),
+        .landing_bank    (landing_bank)
+    );
+
+    logic [127:0] write_back_data;
+
+    line_pool u_pool (
+        .clk             (clk),
+        .bank_enable     (bank_enable),
+        .bank_write      (bank_write),
+        .bank_write_back (bank_write_back),
+        .bank_address    (bank_address),
+        .row_write_load  (granted[ROW_WRITE]),
+        .row_write_data  (merged_data),
+        .write_back_load (granted[WRITE_BACK]),
+        .write_back_data (write_back_data),
+        .landing_bank    (landing_bank),
+        .read_data       (read_data)
+    );
+
+    // Words of the current row already in the pool
+    logic [9:0] row_written;
+
+    always_ff @(posedge clk) begin
+        if (reset | line_start) begin
+            row_written <= '0;
+        end else if (granted[ROW_WRITE]) begin
+            row_written <= row_written + 10'd1;
+        end
+    end
+
+    // Corrector clock gate, open from the line start until the row is written back
+    logic corrector_busy;
+    logic corrector_done;
+    logic corrector_enable;
+    logic corrector_clk;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            corrector_busy <= 1'b0;
+        end else if (line_start & correct) begin
+            corrector_busy <= 1'b1;
+        end else if (corrector_done) begin
+            corrector_busy <= 1'b0;
+        end
+    end
+
+    assign corrector_enable = reset | (line_start & correct) | corrector_busy;
+
+    clock_gate u_corrector_clock_gate (
+        .clk         (clk),
+        .enable      (corrector_enable),
+        .test_enable (scan_en),
+        .gated_clk   (corrector_clk)
+    );
+
+    // Defect corrector
+    logic [2:0]        corrector_request;
+    logic [2:0][2:0]   corrector_bank;
+    logic [2:0][7:0]   corrector_address;
+    logic [2:0]        corrector_reading;
+    logic [2:0][1:0]   corrector_slot;
+    logic [9:0]        write_back_count;
+    logic [9:0]        corrector_below_word;
+    logic              corrector_running;
+
+    assign request[CORRECTOR_ABOVE] = corrector_request[0];
+    assign request[CORRECTOR_CENTRE] = corrector_request[1];
+    assign request[CORRECTOR_BELOW] = corrector_request[2];
+    assign request_bank[CORRECTOR_ABOVE] = corrector_bank[0];
+    assign request_bank[CORRECTOR_CENTRE] = corrector_bank[1];
+    assign request_bank[CORRECTOR_BELOW] = corrector_bank[2];
+    assign request_address[CORRECTOR_ABOVE] = corrector_address[0];
+    assign request_address[CORRECTOR_CENTRE] = corrector_address[1];
+    assign request_address[CORRECTOR_BELOW] = corrector_address[2];
+
+    defect_corrector #(
+        .LANES (CORRECTOR_LANES)
+    ) u_corrector (
+        .clk                (corrector_clk),
+        .reset              (reset),
+        .start              (line_start),
+        .correct            (correct),
+        .top_edge           (correct_top),
+        .bottom_edge        (correct_bottom),
+        .slot_above         (slot_back2),
+        .slot_centre        (slot_back1),
+        .slot_below         (slot_row),
+        .phase              (phase),
+        .threshold          (cfg_defect_thresh),
+        .read_request       (corrector_request),
+        .read_bank          (corrector_bank),
+        .read_address       (corrector_address),
+        .read_granted       ({granted[CORRECTOR_BELOW], granted[CORRECTOR_CENTRE], granted[CORRECTOR_ABOVE]}),
+        .read_valid         ({read_valid[CORRECTOR_BELOW], read_valid[CORRECTOR_CENTRE], read_valid[CORRECTOR_ABOVE]}),
+        .read_data          ({read_data[CORRECTOR_BELOW], read_data[CORRECTOR_CENTRE], read_data[CORRECTOR_ABOVE]}),
+        .read_active        (corrector_reading),
+        .read_slot          (corrector_slot),
+        .below_word         (corrector_below_word),
+        .write_back_request (request[WRITE_BACK]),
+        .write_back_bank    (request_bank[WRITE_BACK]),
+        .write_back_address (request_address[WRITE_BACK]),
+        .write_back_data    (write_back_data),
+        .write_back_granted (granted[WRITE_BACK]),
+        .write_back_count   (write_back_count),
+        .running            (corrector_running),
+        .done               (corrector_done)
+    );
+
+    // Binner clock gate, open through the binning line's last beat
+    localparam logic [10:0] BINNER_END_PHASE = 11'd1100;
+
+    logic binner_busy;
+    logic binner_enable;
+    logic binner_clk;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            binner_busy <= 1'b0;
+        end else if (line_start & bin) begin
+            binner_busy <= 1'b1;
+        end else if (phase == BINNER_END_PHASE) begin
+            binner_busy <= 1'b0;
+        end
+    end
+
+    assign binner_enable = reset | (line_start & bin) | binner_busy;
+
+    clock_gate u_binner_clock_gate (
+        .clk         (clk),
+        .enable      (binner_enable),
+        .test_enable (scan_en),
+        .gated_clk   (binner_clk)
+    );
+
+    // Binner
+    logic [2:0]        binner_request;
+    logic [2:0][2:0]   binner_bank;
+    logic [2:0][7:0]   binner_address;
+    logic [2:0]        binner_reading;
+    logic [2:0][1:0]   binner_slot;
+    logic [9:0]        binner_below_word;
+    logic              beat_valid;
+    logic [9:0]        beat_pair;
+    logic [10:0]       beat_row;
+    logic              beat_last_row;
+    logic [31:0]       beat_data;
+
+    assign request[BINNER_ABOVE] = binner_request[0];
+    assign request[BINNER_CENTRE] = binner_request[1];
+    assign request[BINNER_BELOW] = binner_request[2];
+    assign request_bank[BINNER_ABOVE] = binner_bank[0];
+    assign request_bank[BINNER_CENTRE] = binner_bank[1];
+    assign request_bank[BINNER_BELOW] = binner_bank[2];
+    assign request_address[BINNER_ABOVE] = binner_address[0];
+    assign request_address[BINNER_CENTRE] = binner_address[1];
+    assign request_address[BINNER_BELOW] = binner_address[2];
+
+    binner u_binner (
+        .clk           (binner_clk),
+        .reset         (reset),
+        .start         (line_start),
+        .bin           (bin),
+        .top_edge      (bin_top),
+        .bottom_edge   (bin_bottom),
+        .slot_above    (slot_back3),
+        .slot_centre   (slot_back2),
+        .slot_below    (slot_back1),
+        .phase         (phase),
+        .row_number    (binned_row),
+        .last_row      (bin_last_row),
+        .read_request  (binner_request),
+        .read_bank     (binner_bank),
+        .read_address  (binner_address),
+        .read_granted  ({granted[BINNER_BELOW], granted[BINNER_CENTRE], granted[BINNER_ABOVE]}),
+        .read_valid    ({read_valid[BINNER_BELOW], read_valid[BINNER_CENTRE], read_valid[BINNER_ABOVE]}),
+        .read_data     ({read_data[BINNER_BELOW], read_data[BINNER_CENTRE], read_data[BINNER_ABOVE]}),
+        .read_active   (binner_reading),
+        .read_slot     (binner_slot),
+        .below_word    (binner_below_word),
+        .out_valid     (beat_valid),
+        .out_pair      (beat_pair),
+        .out_row       (beat_row),
+        .out_last_row  (beat_last_row),
+        .out_data      (beat_data)
+    );
+
+    // Region windows
+    for (genvar m = 0; m < 4; m++) begin : g_window
+        window_stream u_window (
+            .clk        (binner_clk),
+            .reset      (reset),
+            .enable     (cfg_win_enable[m]),
+            .x_start    (cfg_win_x_start[m]),
+            .x_end      (cfg_win_x_end[m]),
+            .y_start    (cfg_win_y_start[m]),
+            .y_end      (cfg_win_y_end[m]),
+            .beat_valid (beat_valid),
+            .pair       (beat_pair),
+            .row        (beat_row),
+            .last_row   (beat_last_row),
+            .beat_data  (beat_data),
+            .win_valid  (win_valid[m]),
+            .win_sof    (win_sof[m]),
+            .win_eof    (win_eof[m]),
+            .win_sol    (win_sol[m]),
+            .win_eol    (win_eol[m]),
+            .win_data   (win_data[32*m +: 32])
+        );
+    end
+
+    // Status figures
+    line_statistics u_statistics (
+        .clk                     (clk),
+        .reset                   (reset),
+        .line_start              (line_start),
+        .phase                   (phase),
+        .correct                 (correct),
+        .margin_line             (bin & ~bin_bottom),
+        .corrector_running       (corrector_running),
+        .row_write_refused       (refused[ROW_WRITE]),
+        .corrector_below_refused (refused[CORRECTOR_BELOW]),
+        .binner_below_refused    (refused[BINNER_BELOW]),
+        .write_back_refused      (refused[WRITE_BACK]),
+        .write_back_granted      (granted[WRITE_BACK]),
+        .write_back_word         (write_back_count[8:0]),
+        .stat_valid              (stat_valid),
+        .stat_row_cycles         (stat_row_cycles),
+        .stat_row_cycles_valid   (stat_row_cycles_valid),
+        .stat_margin             (stat_margin),
+        .stat_margin_valid       (stat_margin_valid),
+        .stat_stall_row_write    (stat_stall_row_write),
+        .stat_stall_corrector    (stat_stall_corrector),
+        .stat_stall_binner       (stat_stall_binner),
+        .stat_stall_write_back   (stat_stall_write_back)
+    );
+
+    // Pool order checks
+    logic [1:0] row_write_slot;
+    logic       old_slot_read;
+
+    assign row_write_slot = merged_row[1:0];
+    assign old_slot_read = (corrector_reading[0] & (corrector_slot[0] == row_write_slot))
+                         | (corrector_reading[1] & (corrector_slot[1] == row_write_slot))
+                         | (binner_reading[0] & (binner_slot[0] == row_write_slot))
+                         | (binner_reading[1] & (binner_slot[1] == row_write_slot))
+                         | (binner_reading[2] & (binner_slot[2] == row_write_slot));
+
+    a_binner_after_write_back: assert property (@(posedge clk) disable iff (reset)
+        granted[BINNER_BELOW] |-> (write_back_count > binner_below_word));
+
+    a_row_write_slot_free: assert property (@(posedge clk) disable iff (reset)
+        granted[ROW_WRITE] |-> ~old_slot_read);
+
+    function automatic logic row_write_seen(input logic [2:0] bank, input logic [7:0] address,
+                                            input logic [7:0] enable, input logic [7:0] write,
+                                            input logic [7:0] write_back, input logic [7:0][7:0] pins);
+        return enable[bank] & write[bank] & ~write_back[bank] & (pins[bank] == address);
+    endfunction
+
+    a_row_write_in_time: assert property (@(posedge clk) disable iff (reset)
+        $past(merged_valid, 3) |->
+            (row_write_seen($past(request_bank[ROW_WRITE], 3), $past(request_address[ROW_WRITE], 3),
+                            $past(bank_enable, 2), $past(bank_write, 2), $past(bank_write_back, 2), $past(bank_address, 2))
+           | row_write_seen($past(request_bank[ROW_WRITE], 3), $past(request_address[ROW_WRITE], 3),
+                            $past(bank_enable, 1), $past(bank_write, 1), $past(bank_write_back, 1), $past(bank_address, 1))
+           | row_write_seen($past(request_bank[ROW_WRITE], 3), $past(request_address[ROW_WRITE], 3),
+                            bank_enable, bank_write, bank_write_back, bank_address)));
+
+    a_corrector_below_once: assert property (@(posedge clk) disable iff (reset)
+        refused[CORRECTOR_BELOW] |=> ~refused[CORRECTOR_BELOW]);
+
+    a_binner_below_once: assert property (@(posedge clk) disable iff (reset)
+        refused[BINNER_BELOW] |=> ~refused[BINNER_BELOW]);
+
+    a_below_row_written: assert property (@(posedge clk) disable iff (reset)
+        granted[CORRECTOR_BELOW] |-> (row_written > corrector_below_word));
+
+endmodule
