@@ -116,6 +116,7 @@ module venosa_hdr_tb;
     int segment_index [4];
     bit segment_open [4];
     longint unsigned dont_care_until;
+    longint unsigned beats_compared;
 
     // Scheduled reset
     bit reset_scheduled;
@@ -135,6 +136,9 @@ module venosa_hdr_tb;
     int latency_value;
     int latency_lines;
     bit latency_seen_sof;
+
+    // Reset crossing outcomes by reset kind and access, as abandoned, before, residual, after
+    int crossing_outcomes [4][2][4];
 
     // Register port observation
     int reg_low_cycles;
@@ -299,6 +303,9 @@ module venosa_hdr_tb;
             end
             actual = {win_valid[m], win_sof[m], win_eof[m], win_sol[m], win_eol[m], win_data[32 * m +: 32]};
 
+            if (cycle > dont_care_until && expected[36]) begin
+                beats_compared++;
+            end
             if (cycle > dont_care_until && actual !== expected) begin
                 fail($sformatf("window %0d cycle %0d (program offset %0d): expected valid %b sof %b eof %b sol %b eol %b data %h, got valid %b sof %b eof %b sol %b eol %b data %h",
                                m, cycle, longint'(cycle - program_origin),
@@ -564,6 +571,8 @@ module venosa_hdr_tb;
             outcome = "after";
         end
 
+        crossing_outcomes[kind][write][ack_at < 0 ? 0 : ack_at <= at ? 1 : ack_at <= at + 2 ? 2 : 3]++;
+
         if (kind == RESET_CORE && outcome == "abandoned") begin
             fail($sformatf("reset crossing: core reset in cycle %0d, access never acknowledged", at));
         end
@@ -756,6 +765,7 @@ module venosa_hdr_tb;
         expect_base = 0;
         beat_index = 0;
         dont_care_until = 3;
+        beats_compared = 0;
         reset_scheduled = 1'b0;
         reset_asserted = 1'b0;
         reset_released = 1'b0;
@@ -776,6 +786,7 @@ module venosa_hdr_tb;
         ack_previous = 1'b0;
         req_sampled = 1'b0;
         foreach (short_start[r]) short_start[r] = 0;
+        foreach (crossing_outcomes[i, j, k]) crossing_outcomes[i][j][k] = 0;
         for (int m = 0; m < 4; m++) begin
             segment_open[m] = 1'b0;
             segment_index[m] = 0;
@@ -822,11 +833,28 @@ module venosa_hdr_tb;
         run_commands();
 
         repeat (4) @(negedge clk_reg);
+        for (int kind = RESET_CORE; kind <= RESET_BOTH; kind++) begin
+            for (int write = 0; write < 2; write++) begin
+                int total;
+                total = 0;
+                for (int outcome = 0; outcome < 4; outcome++) total += crossing_outcomes[kind][write][outcome];
+                if (total > 0) begin
+                    string reset_name;
+                    string access_name;
+                    reset_name = kind == RESET_CORE ? "core" : kind == RESET_REG ? "clk_reg" : "both";
+                    access_name = write ? "write" : "read";
+                    $display("reset crossing, %0s reset during a %0s: %0d abandoned, %0d acknowledged before, %0d in the residual window, %0d after",
+                             reset_name, access_name,
+                             crossing_outcomes[kind][write][0], crossing_outcomes[kind][write][1],
+                             crossing_outcomes[kind][write][2], crossing_outcomes[kind][write][3]);
+                end
+            end
+        end
         if (program_running) begin
             fail("commands ended inside a pixel program");
         end
         if (!failed) begin
-            $display("%0d core cycles", cycle);
+            $display("%0d core cycles, %0d window beats compared", cycle, beats_compared);
             $display("BENCH PASS");
         end
         $finish;
