@@ -8,6 +8,7 @@ PATTERNS = [
     re.compile(r"\[(WARNING|ERROR) STA-\d+\].*\bnot found\b"),
     re.compile(r"\[(WARNING|ERROR) STA-\d+\].*\bmatch(es)? nothing\b", re.I),
     re.compile(r"\bno (port|pin|cell|net|clock)s? match", re.I),
+    re.compile(r"\[WARNING STA-\d+\].* is dropped\b"),
 ]
 
 

@@ -22,7 +22,7 @@ read_lef $env(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 # Cells barred
 # DFFHQx4 has no scan twin, scan cells come in after the floorplan, and the
 # weak xp/x1p cells crowd the pins.
-set_dont_use {DFFHQx4_* DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7* DFFASRHQN* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* TAPCELL* FILLER* DECAP*}
+set_dont_use {DFFHQx4_* DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7* DFFASRHQN* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
 
 # Design
 read_rtl -top venosa_hdr -parameter CORRECTOR_LANES=$env(CORRECTOR_LANES) {*}$env(RTL_FILES)
