@@ -59,12 +59,18 @@ $(NETLIST): $(STAMPS)/synth
 cell-counts: $(RESULTS)/cell_counts.txt
 
 $(RESULTS)/cell_counts.txt: $(STAMPS)/synth scripts/cell_counts.py
-	$(call synthesize,$(RESULTS)/counts/lanes4,4,$(UNITS))
-	$(call synthesize,$(RESULTS)/counts/lanes5,5,$(UNITS))
-	$(PYTHON) scripts/cell_counts.py --run 4=$(RESULTS)/counts/lanes4 --run 5=$(RESULTS)/counts/lanes5 > $@
+	$(call synthesize,$(RESULTS)/counts/flat4,4,)
+	$(call synthesize,$(RESULTS)/counts/flat5,5,)
+	$(call synthesize,$(RESULTS)/counts/units4,4,$(UNITS))
+	$(call synthesize,$(RESULTS)/counts/units5,5,$(UNITS))
+	$(PYTHON) scripts/cell_counts.py --flat 4=$(RESULTS)/counts/flat4 --flat 5=$(RESULTS)/counts/flat5 \
+	    --units 4=$(RESULTS)/counts/units4 --units 5=$(RESULTS)/counts/units5 > $@
 	cat $@
 
-UNITS = pixel_framer align_buffer hdr_merge line_pool defect_corrector binner reg_port reg_file
+# The register port and file stay flat, since the constraints name their
+# crossing registers by flat names; they are counted with the top.
+UNITS = pixel_framer align_buffer hdr_merge line_pool bank_scheduler defect_corrector binner window_stream \
+        line_sequencer line_statistics
 
 # Floorplan
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -101,6 +107,9 @@ $(STAMPS)/place: $(RESULTS)/3_2_global.odb flow/place.tcl FORCE
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place
 	$(call layout_stage,place)
+	$(PYTHON) scripts/check_floorplan.py --legal --def $(RESULTS)/3_place.def --plan $(RESULTS)/floorplan_plan.json \
+	    --lef $(LEF_FILES) --settings flow/settings.tcl > $(RESULTS)/reports/3_place_check.txt \
+	    || { grep FAULT $(RESULTS)/reports/3_place_check.txt; exit 1; }
 	$(call draw,$(RESULTS)/3_place.def,$(RESULTS)/3_place.png)
 
 place: $(RESULTS)/3_place.odb
@@ -108,7 +117,7 @@ place: $(RESULTS)/3_place.odb
 # Checks
 check-floorplan: $(RESULTS)/3_2_global.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS)/3_2_global.def --plan $(RESULTS)/floorplan_plan.json \
-	    --netlist $(NETLIST) --lef $(LEF_FILES) --settings flow/settings.tcl
+	    --lef $(LEF_FILES) --settings flow/settings.tcl
 
 ci-flow: $(RESULTS)/3_2_global.odb
 	$(call layout_stage,ci_checks)

@@ -4,8 +4,6 @@ source $::env(FLOW_DIR)/flow/settings.tcl
 
 read_verilog $::env(NETLIST)
 link_design venosa_hdr
-read_sdc $::env(SDC_FILE)
-source $platform/setRC.tcl
 
 # Outline
 source $::env(RESULTS)/floorplan_plan.tcl
@@ -46,6 +44,12 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 
 # Scan flip-flops
 source $::env(FLOW_DIR)/flow/scan_swap.tcl
+
+# Constraints
+# Read after the swap, which makes the flip-flops anew: exceptions read
+# before it would lose the registers that they name.
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
 
 # Power grid
 source $::env(FLOW_DIR)/flow/pdn.tcl

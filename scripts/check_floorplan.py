@@ -250,7 +250,6 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--legal", action="store_true", help="the DEF is legally placed: cells must avoid halos")
-    parser.add_argument("--netlist", help="accepted for the record; the plan holds its areas")
     args = parser.parse_args()
 
     with open(args.plan) as f:
