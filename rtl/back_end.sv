@@ -43,12 +43,18 @@ module back_end #(
     output logic [127:0]        win_data
 );
 
+    // Requester numbers, in the scheduler's order of priority. With four lanes every
+    // stream has its own bank in its cycle and the order only matters against the row
+    // write. With five lanes the corrector's streams run faster than the binner's and
+    // rank above them: a slower stream on top would hold a faster one to its own pace
+    // once they meet on a bank.
+    localparam bit FIVE = CORRECTOR_LANES == 5;
     localparam int ROW_WRITE = 0;
     localparam int CORRECTOR_BELOW = 1;
-    localparam int BINNER_BELOW = 2;
-    localparam int WRITE_BACK = 3;
-    localparam int CORRECTOR_ABOVE = 4;
-    localparam int CORRECTOR_CENTRE = 5;
+    localparam int BINNER_BELOW = FIVE ? 5 : 2;
+    localparam int WRITE_BACK = FIVE ? 2 : 3;
+    localparam int CORRECTOR_ABOVE = FIVE ? 3 : 4;
+    localparam int CORRECTOR_CENTRE = FIVE ? 4 : 5;
     localparam int BINNER_ABOVE = 6;
     localparam int BINNER_CENTRE = 7;
 
@@ -109,7 +115,9 @@ module back_end #(
     assign request_bank[ROW_WRITE] = merged_word[2:0] + {merged_row[1:0], 1'b0};
     assign request_address[ROW_WRITE] = {merged_row[1:0], merged_word[8:3]};
 
-    bank_scheduler u_scheduler (
+    bank_scheduler #(
+        .WRITE_BACK (WRITE_BACK)
+    ) u_scheduler (
         .clk             (clk),
         .reset           (reset),
         .request         (request),
@@ -127,7 +135,9 @@ module back_end #(
 
     logic [127:0] write_back_data;
 
-    line_pool u_pool (
+    line_pool #(
+        .WRITE_BACK (WRITE_BACK)
+    ) u_pool (
         .clk             (clk),
         .bank_enable     (bank_enable),
         .bank_write      (bank_write),
@@ -210,6 +220,7 @@ module back_end #(
         .slot_centre        (slot_back1),
         .slot_below         (slot_row),
         .phase              (phase),
+        .below_available    (row_written),
         .threshold          (cfg_defect_thresh),
         .read_request       (corrector_request),
         .read_bank          (corrector_bank),
@@ -279,7 +290,9 @@ module back_end #(
     assign request_address[BINNER_CENTRE] = binner_address[1];
     assign request_address[BINNER_BELOW] = binner_address[2];
 
-    binner u_binner (
+    binner #(
+        .QUEUED_READS (FIVE)
+    ) u_binner (
         .clk           (binner_clk),
         .reset         (reset),
         .start         (line_start),
@@ -292,6 +305,7 @@ module back_end #(
         .phase         (phase),
         .row_number    (binned_row),
         .last_row      (bin_last_row),
+        .below_available (write_back_count),
         .read_request  (binner_request),
         .read_bank     (binner_bank),
         .read_address  (binner_address),
@@ -390,11 +404,15 @@ module back_end #(
            | row_write_seen($past(request_bank[ROW_WRITE], 3), $past(request_address[ROW_WRITE], 3),
                             bank_enable, bank_write, bank_write_back, bank_address)));
 
-    a_corrector_below_once: assert property (@(posedge clk) disable iff (reset)
-        refused[CORRECTOR_BELOW] |=> ~refused[CORRECTOR_BELOW]);
+    // With five lanes both reads go into queues at no fixed phase, so a second refusal
+    // only costs queue slack.
+    if (!FIVE) begin : g_fixed_checks
+        a_corrector_below_once: assert property (@(posedge clk) disable iff (reset)
+            refused[CORRECTOR_BELOW] |=> ~refused[CORRECTOR_BELOW]);
 
-    a_binner_below_once: assert property (@(posedge clk) disable iff (reset)
-        refused[BINNER_BELOW] |=> ~refused[BINNER_BELOW]);
+        a_binner_below_once: assert property (@(posedge clk) disable iff (reset)
+            refused[BINNER_BELOW] |=> ~refused[BINNER_BELOW]);
+    end
 
     a_below_row_written: assert property (@(posedge clk) disable iff (reset)
         granted[CORRECTOR_BELOW] |-> (row_written > corrector_below_word));

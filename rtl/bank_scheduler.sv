@@ -1,8 +1,10 @@
 // Bank scheduler of the line-buffer pool: every cycle each bank goes to its highest
-// requester, and the grant registers drive the bank pins in the next cycle. From the top
-// the order is the row write, the two time-critical reads, the write-back and the
-// reads of complete rows. Read data lands two cycles after the grant, on read_valid.
-module bank_scheduler (
+// requester, and the grant registers drive the bank pins in the next cycle. Requester 0
+// is the row write and the others follow in the order the back end numbers them. Read
+// data lands two cycles after the grant, on read_valid.
+module bank_scheduler #(
+    parameter int WRITE_BACK = 3
+) (
     input  logic                clk,
     input  logic                reset,
 
@@ -22,7 +24,6 @@ module bank_scheduler (
 );
 
     localparam int ROW_WRITE = 0;
-    localparam int WRITE_BACK = 3;
 
     logic [7:0] blocked;
 

@@ -4,7 +4,9 @@
 // the row write still lands in time, and enters the windows at 57 + 2u. Row k-1 is
 // written back 20 cycles ahead of these reads. Vertical 1-2-1 sums come first, then the
 // horizontal ones; pair p leaves the output register at phase 63 + p.
-module binner (
+module binner #(
+    parameter bit QUEUED_READS = 1'b0
+) (
     input  logic                clk,
     input  logic                reset,
 
@@ -18,6 +20,7 @@ module binner (
     input  logic [10:0]         phase,
     input  logic [10:0]         row_number,
     input  logic                last_row,
+    input  logic [9:0]          below_available,
 
     output logic [2:0]          read_request,
     output logic [2:0][2:0]     read_bank,
@@ -44,6 +47,9 @@ module binner (
 
     logic         read_issue;
     logic         window_load;
+    logic [2:0]   enable_row;
+    logic         use_above;
+    logic         use_below;
     logic [9:0]   load_count;
     logic         stream_on;
     logic [127:0] buffer [3];
@@ -53,27 +59,63 @@ module binner (
     assign read_issue = phase[0] & (phase >= READ_PHASE);
 
     for (genvar r = 0; r < 3; r++) begin : g_reader
-        logic [127:0] landing;
+        logic       enable;
+        logic [1:0] first_slot;
 
-        row_reader u_reader (
-            .clk          (clk),
-            .reset        (reset),
-            .start        (start),
-            .start_enable (bin & ((r == ABOVE) ? ~top_edge : ((r == BELOW) ? ~bottom_edge : 1'b1))),
-            .start_slot   ((r == ABOVE) ? slot_above : ((r == CENTRE) ? slot_centre : slot_below)),
-            .issue        (read_issue),
-            .request      (read_request[r]),
-            .bank         (read_bank[r]),
-            .address      (read_address[r]),
-            .granted      (read_granted[r]),
-            .read_valid   (read_valid[r]),
-            .read_data    (read_data[r]),
-            .reading      (read_active[r]),
-            .slot         (read_slot[r]),
-            .word         (reader_word[r]),
-            .buffer       (buffer[r]),
-            .landing      (landing)
-        );
+        assign enable = bin & ((r == ABOVE) ? ~top_edge : ((r == BELOW) ? ~bottom_edge : 1'b1));
+        assign first_slot = (r == ABOVE) ? slot_above : ((r == CENTRE) ? slot_centre : slot_below);
+
+        // Next to the five-lane corrector every row is read ahead into a queue, row k-1
+        // only as far as it is written back, because the corrector's streams rank higher
+        // and take banks at no fixed phase.
+        if (QUEUED_READS) begin : g_queued
+            logic head_valid;
+
+            row_queue_reader u_reader (
+                .clk          (clk),
+                .reset        (reset),
+                .start        (start),
+                .start_enable (enable),
+                .start_slot   (first_slot),
+                .available    ((r == BELOW) ? below_available : 10'd512),
+                .pop          (window_load & enable_row[r]),
+                .request      (read_request[r]),
+                .bank         (read_bank[r]),
+                .address      (read_address[r]),
+                .granted      (read_granted[r]),
+                .read_valid   (read_valid[r]),
+                .read_data    (read_data[r]),
+                .reading      (read_active[r]),
+                .slot         (read_slot[r]),
+                .word         (reader_word[r]),
+                .head_valid   (head_valid),
+                .head_data    (buffer[r])
+            );
+
+            a_queue_ready: assert property (@(posedge clk) disable iff (reset) (window_load & enable_row[r]) |-> head_valid);
+        end else begin : g_fixed
+            logic [127:0] landing;
+
+            row_reader u_reader (
+                .clk          (clk),
+                .reset        (reset),
+                .start        (start),
+                .start_enable (enable),
+                .start_slot   (first_slot),
+                .issue        (read_issue),
+                .request      (read_request[r]),
+                .bank         (read_bank[r]),
+                .address      (read_address[r]),
+                .granted      (read_granted[r]),
+                .read_valid   (read_valid[r]),
+                .read_data    (read_data[r]),
+                .reading      (read_active[r]),
+                .slot         (read_slot[r]),
+                .word         (reader_word[r]),
+                .buffer       (buffer[r]),
+                .landing      (landing)
+            );
+        end
     end
 
     assign below_word = reader_word[BELOW];
@@ -100,8 +142,7 @@ module binner (
         end
     end
 
-    logic use_above;
-    logic use_below;
+    assign enable_row = {use_below, 1'b1, use_above};
 
     always_ff @(posedge clk) begin
         if (reset) begin

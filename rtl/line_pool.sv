@@ -2,7 +2,9 @@
 // and word w of slot s in bank (w + 2s) mod 8 at address 64s + w/8. The bank pins come
 // straight from the scheduler's grant registers; read data goes through one 8:1 bank mux
 // per reading requester into that requester's own registers.
-module line_pool (
+module line_pool #(
+    parameter int WRITE_BACK = 3
+) (
     input  logic                clk,
 
     input  logic [7:0]          bank_enable,
@@ -20,7 +22,6 @@ module line_pool (
 );
 
     localparam int ROW_WRITE = 0;
-    localparam int WRITE_BACK = 3;
 
     // Write data, held through the access cycle
     logic [127:0] row_write_hold;
