@@ -51,12 +51,12 @@ endef
 define prove_equal
 	rm -rf $(2) && mkdir -p $(2)/in
 	$(GATESYN) ref --top venosa_hdr -G CORRECTOR_LANES=$(CORRECTOR_LANES) \
-	    --lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib --blackbox fakeram_256x128 \
+	    $(addprefix --lib ,$(EQ_LIBS)) --lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 	    --remove-port scan_out --findings $(2)/in/findings.txt -o $(2)/in/ref.v $(RTL_FILES) \
 	    > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
 	$(PYTHON) tools/strip_port.py --port scan_out $(1) $(2)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(2)/in/stages
-	$(PYTHON) tools/eqcheck_job.py --libs "$(EQ_LIBS)" --findings $(2)/in/findings.txt > $(2)/job.yaml
+	$(PYTHON) tools/eqcheck_job.py --libs "$(EQ_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib" --findings $(2)/in/findings.txt > $(2)/job.yaml
 	cd $$(realpath $(2)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	    status=$$?; tail -15 eqcheck.log; \
 	    if [ $$status -ne 0 ]; then echo "equivalence: eqcheck ended with $$status, which is no pass"; exit 1; fi
