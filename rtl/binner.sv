@@ -94,8 +94,6 @@ module binner #(
 
             a_queue_ready: assert property (@(posedge clk) disable iff (reset) (window_load & enable_row[r]) |-> head_valid);
         end else begin : g_fixed
-            logic [127:0] landing;
-
             row_reader u_reader (
                 .clk          (clk),
                 .reset        (reset),
@@ -112,8 +110,7 @@ module binner #(
                 .reading      (read_active[r]),
                 .slot         (read_slot[r]),
                 .word         (reader_word[r]),
-                .buffer       (buffer[r]),
-                .landing      (landing)
+                .buffer       (buffer[r])
             );
         end
     end

@@ -1,8 +1,9 @@
 // Four-lane defect corrector on a fixed grid of line phases. Word v of the row above
 // (already corrected), the centre row and the row below (merged, read just behind the
-// row write) is read at line phase 15 + 2v and enters the row windows at 18 + 2v. The
-// lanes take half a word a cycle, and corrected word v is written back at phase 33 + 2v,
-// which keeps the write-back off the banks that the other streams use in that cycle.
+// row write) is read at line phase 15 + 2v, lands in a one-word buffer and enters the
+// row windows at 19 + 2v. The lanes take half a word a cycle, and corrected word v is
+// written back at phase 33 + 2v, which keeps the write-back off the banks that the other
+// streams use in that cycle.
 module corrector_four_lanes (
     input  logic                clk,
     input  logic                reset,
@@ -43,7 +44,7 @@ module corrector_four_lanes (
     localparam int BELOW = 2;
 
     localparam logic [10:0] READ_PHASE = 11'd15;
-    localparam logic [10:0] PRIME_PHASE = 11'd18;
+    localparam logic [10:0] PRIME_PHASE = 11'd19;
     localparam logic [10:0] WRITE_BACK_PHASE = 11'd33;
 
     typedef enum logic [1:0] {
@@ -60,7 +61,7 @@ module corrector_four_lanes (
     logic         use_below;
     logic         read_issue;
 
-    logic [127:0] landing [3];
+    logic [127:0] buffer [3];
     logic [9:0]   reader_word [3];
 
     logic         prime_now;
@@ -72,8 +73,6 @@ module corrector_four_lanes (
     assign read_issue = phase[0] & (phase >= READ_PHASE);
 
     for (genvar r = 0; r < 3; r++) begin : g_reader
-        logic [127:0] buffer;
-
         row_reader u_reader (
             .clk          (clk),
             .reset        (reset),
@@ -90,17 +89,16 @@ module corrector_four_lanes (
             .reading      (read_active[r]),
             .slot         (read_slot[r]),
             .word         (reader_word[r]),
-            .buffer       (buffer),
-            .landing      (landing[r])
+            .buffer       (buffer[r])
         );
     end
 
     assign below_word = reader_word[BELOW];
 
-    // Word grid: take at even phases, first half odd, second half even
+    // Word grid: take at odd phases, first half even, second half odd
     assign last_word = word == 9'd511;
     assign prime_now = (state == PRIME) & (phase == PRIME_PHASE);
-    assign first_half_now = (state == RUN) & ~second_half & phase[0];
+    assign first_half_now = (state == RUN) & ~second_half & ~phase[0];
     assign second_half_now = (state == RUN) & second_half;
 
     always_ff @(posedge clk) begin
@@ -166,12 +164,12 @@ module corrector_four_lanes (
         always_ff @(posedge clk) begin
             if (prime_now) begin
                 for (int i = 0; i < 8; i++) begin
-                    current[r][i] <= landing[r][16*i +: 16];
+                    current[r][i] <= buffer[r][16*i +: 16];
                 end
-                previous_last[r] <= landing[r][15:0];
+                previous_last[r] <= buffer[r][15:0];
             end else if (second_half_now) begin
                 for (int i = 0; i < 8; i++) begin
-                    current[r][i] <= landing[r][16*i +: 16];
+                    current[r][i] <= buffer[r][16*i +: 16];
                 end
                 previous_last[r] <= current[r][7];
             end
@@ -190,7 +188,7 @@ module corrector_four_lanes (
                 for (int i = 0; i < 5; i++) begin
                     columns[r][i] = current[r][i+3];
                 end
-                columns[r][5] = last_word ? current[r][7] : landing[r][15:0];
+                columns[r][5] = last_word ? current[r][7] : buffer[r][15:0];
             end else begin
                 columns[r][0] = previous_last[r];
                 for (int i = 0; i < 5; i++) begin
@@ -259,7 +257,7 @@ module corrector_four_lanes (
     // Word assembly and write-back queue
     logic [63:0]  low_half;
     logic [127:0] corrected_word;
-    logic [127:0] queue [3];
+    logic [127:0] queue [2];
     logic [1:0]   queue_count;
     logic [1:0]   queue_entry;
     logic         push;
@@ -285,11 +283,11 @@ module corrector_four_lanes (
     assign queue_entry = queue_count - {1'b0, write_back_granted};
 
     always_ff @(posedge clk) begin
-        for (int i = 0; i < 3; i++) begin
+        for (int i = 0; i < 2; i++) begin
             if (push & (queue_entry == 2'(i))) begin
                 queue[i] <= corrected_word;
-            end else if (write_back_granted & (i < 2)) begin
-                queue[i] <= queue[(i + 1) % 3];
+            end else if (write_back_granted & (i < 1)) begin
+                queue[i] <= queue[(i + 1) % 2];
             end
         end
     end
@@ -317,7 +315,7 @@ module corrector_four_lanes (
     assign write_back_address = {slot_centre, write_back_count[8:3]};
 
     // Checks
-    a_queue_room: assert property (@(posedge clk) disable iff (reset) push |-> ((queue_count != 2'd3) | write_back_granted));
+    a_queue_room: assert property (@(posedge clk) disable iff (reset) push |-> ((queue_count != 2'd2) | write_back_granted));
     a_write_back_once: assert property (@(posedge clk) disable iff (reset) write_back_retry |-> write_back_granted);
 
 endmodule

@@ -1,7 +1,7 @@
 // One read stream of a pool row, one word every two cycles at fixed line phases.
 // The consumer strobes issue on its phase; a read refused by the row write retries in
 // the next cycle, which no other stream uses. Data lands in a one-word buffer two or
-// three cycles after the first try, and the landing view shows it in the landing cycle.
+// three cycles after the first try, so the consumer takes it four cycles after.
 module row_reader (
     input  logic         clk,
     input  logic         reset,
@@ -21,8 +21,7 @@ module row_reader (
     output logic         reading,
     output logic [1:0]   slot,
     output logic [9:0]   word,
-    output logic [127:0] buffer,
-    output logic [127:0] landing
+    output logic [127:0] buffer
 );
 
     logic active;
@@ -61,8 +60,6 @@ module row_reader (
             buffer <= read_data;
         end
     end
-
-    assign landing = read_valid ? read_data : buffer;
 
     a_one_retry: assert property (@(posedge clk) disable iff (reset) retry |-> granted);
 
