@@ -71,7 +71,9 @@ module binner #(
         if (QUEUED_READS) begin : g_queued
             logic head_valid;
 
-            row_queue_reader u_reader (
+            row_queue_reader #(
+                .DEPTH (3)
+            ) u_reader (
                 .clk          (clk),
                 .reset        (reset),
                 .start        (start),

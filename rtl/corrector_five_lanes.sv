@@ -1,5 +1,5 @@
 // Five-lane defect corrector: five pixels a cycle, 820 cycles a row. The rows are read
-// into four-word queues as fast as the pool allows, the below row just behind the row
+// into three-word queues as fast as the pool allows, the below row just behind the row
 // write. A two-word window per row and a column offset feed the lanes seven columns at
 // a time, and the window moves on a word when the offset passes eight; we wait a cycle
 // whenever a queue has not caught up. Corrected pixels are packed back into words for
@@ -73,7 +73,9 @@ module corrector_five_lanes (
     assign used = {use_below, 1'b1, use_above};
 
     for (genvar r = 0; r < 3; r++) begin : g_reader
-        row_queue_reader u_reader (
+        row_queue_reader #(
+            .DEPTH (3)
+        ) u_reader (
             .clk          (clk),
             .reset        (reset),
             .start        (start),

@@ -1,7 +1,9 @@
-// One read stream of a pool row into a four-word queue, for the five-lane corrector.
+// One read stream of a pool row into a short queue, used next to the five-lane corrector.
 // We ask for the next word whenever the queue, counting reads in flight, has room and
 // the word is already in the pool, so a refused read only costs queue slack.
-module row_queue_reader (
+module row_queue_reader #(
+    parameter int DEPTH = 3
+) (
     input  logic         clk,
     input  logic         reset,
 
@@ -24,8 +26,6 @@ module row_queue_reader (
     output logic         head_valid,
     output logic [127:0] head_data
 );
-
-    localparam int DEPTH = 4;
 
     logic         active;
     logic [2:0]   reserved;

@@ -245,8 +245,22 @@ module back_end_smoke_tb #(
             && (p >= int'(cfg_win_x_start[m])) && (p <= int'(cfg_win_x_end[m]));
     endfunction
 
+    // Outside a frame, and from the first edge that samples reset, every output is 0
+    logic reset_sampled = 1'b1;
+
+    always @(posedge clk) begin
+        reset_sampled <= reset;
+    end
+
     always @(negedge clk) begin
-        if (!reset && (frame_base >= 0)) begin
+        if (reset_sampled || (frame_base < 0)) begin
+            if ((win_valid | win_sof | win_eof | win_sol | win_eol) != 4'd0 || (win_data != '0)) begin
+                errors++;
+                if (errors <= 10) begin
+                    $display("MISMATCH cycle %0d: window outputs not 0 outside a frame or in reset", cycle);
+                end
+            end
+        end else begin
             int since;
             int line;
             int offset;
@@ -322,6 +336,22 @@ module back_end_smoke_tb #(
         frame_base = -1;
     endtask
 
+    // A frame cut by reset in the middle of a binning line
+    task automatic run_frame_with_reset(input int rows, input int seed, input int cut_cycles);
+        make_frame(rows, seed);
+        reference(rows, int'(cfg_defect_thresh));
+        @(posedge clk);
+        frame_n = rows;
+        rows_known_line = rows;
+        frame_base = cycle + 10;
+        repeat (cut_cycles) @(posedge clk);
+        reset = 1'b1;
+        frame_base = -1;
+        repeat (8) @(posedge clk);
+        reset = 1'b0;
+        repeat (2 * LINE) @(posedge clk);
+    endtask
+
     initial begin
         cfg_win_enable = 4'b1111;
         cfg_win_x_start = {10'd1023, 10'd600, 10'd5, 10'd0};
@@ -346,13 +376,16 @@ module back_end_smoke_tb #(
         // Eight rows so that every slot rotation is seen twice
         cfg_defect_thresh = 16'd4096;
         run_frame(9, 11, 9);
+        // Reset in binning line 2 after pair 300, then a frame of the minimum height
+        run_frame_with_reset(8, 5, 10 + 704 + 2 * LINE + 364);
+        run_frame(4, 13, 4);
 
         $display("FIGURE row_cycles %0d", worst_row_cycles);
         $display("FIGURE release_margin_cycles %0d", least_margin);
         $display("beats per window: %0d %0d %0d %0d, sof/eof marks: %0d %0d %0d %0d", beats[0], beats[1], beats[2], beats[3],
                  marks[0], marks[1], marks[2], marks[3]);
-        if (beats[0] != 1024 * (4 + 3 + 5)) begin
-            $display("window 0 beat count %0d, expected %0d", beats[0], 1024 * 12);
+        if (beats[0] != 1024 * (4 + 3 + 5 + 2) + 301) begin
+            $display("window 0 beat count %0d, expected %0d", beats[0], 1024 * 14 + 301);
             errors++;
         end
         if ((worst_row_cycles == 0) || (worst_row_cycles > LINE) || (least_margin <= 0) || (stat_lines == 0)) begin
