@@ -24,14 +24,16 @@ define synthesize
 	grep -E 'FLOW-04[0-6]|PROOF-001' $(1)/synth.log | cut -c1-200
 endef
 
-# One layout stage: flow/$(1).tcl, logged as $(RESULTS)/logs/$(1).log
+# One layout stage: flow/$(1).tcl, logged as $(RESULTS)/logs/$(2).log, with
+# settings $(3) in its environment
 define layout_stage
 	mkdir -p $(RESULTS)/logs $(RESULTS)/reports
-	env FLOW_DIR=$(CURDIR) RESULTS=$(RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST) SDC_FILE=$(SDC) \
-	    $(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit -log $(RESULTS)/logs/$(1).log \
+	env FLOW_DIR=$(CURDIR) RESULTS=$(RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST) SDC_FILE=$(SDC) $(3) \
+	    $(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit -log $(RESULTS)/logs/$(or $(2),$(1)).log \
 	    flow/$(1).tcl > /dev/null 2>&1 \
-	    || { grep -E '^(Error|\[ERROR)' $(RESULTS)/logs/$(1).log | head -20; tail -20 $(RESULTS)/logs/$(1).log; exit 1; }
-	$(LOG_CHECK) $(RESULTS)/logs/$(1).log
+	    || { grep -E '^(Error|\[ERROR)' $(RESULTS)/logs/$(or $(2),$(1)).log | head -20; \
+	         tail -20 $(RESULTS)/logs/$(or $(2),$(1)).log; exit 1; }
+	$(LOG_CHECK) $(RESULTS)/logs/$(or $(2),$(1)).log
 endef
 
 # Messages in a layout log that the flow takes as errors: a constraint that
