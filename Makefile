@@ -119,8 +119,13 @@ check-floorplan: $(RESULTS)/3_2_global.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS)/3_2_global.def --plan $(RESULTS)/floorplan_plan.json \
 	    --lef $(LEF_FILES) --settings flow/settings.tcl
 
+# An endpoint fails only if no mode constrains it: in the functional mode
+# scan_en holds the scan inputs off, and the shift mode times them.
 ci-flow: $(RESULTS)/3_2_global.odb
-	$(call layout_stage,ci_checks)
+	$(call layout_stage,ci_checks,ci_checks_func,CI_MODE=func SDC_FILE=constraints/func.sdc)
+	$(call layout_stage,ci_checks,ci_checks_shift,CI_MODE=shift SDC_FILE=constraints/shift.sdc)
+	$(PYTHON) scripts/ci_unconstrained.py $(RESULTS)/reports/ci_unconstrained_func.txt \
+	    $(RESULTS)/reports/ci_unconstrained_shift.txt
 
 eqcheck: $(RESULTS)/eq/eqcheck.log
 

@@ -7,16 +7,29 @@ read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 set faults [list]
 
-# Unconstrained endpoints
-set report $::env(RESULTS)/reports/ci_unconstrained.txt
+# Unconstrained endpoints of this mode
+# Endpoints that a set_max_delay alone bounds (the reset inputs) have a slack
+# and count as constrained. The list is judged against the other modes later.
+set report $::env(RESULTS)/reports/ci_check_setup_$::env(CI_MODE).txt
 check_setup -unconstrained_endpoints -verbose > $report
 set stream [open $report]
-set lines [split [string trim [read $stream]] "\n"]
+set lines [split [read $stream] "\n"]
 close $stream
-set endpoints [lsearch -all -inline -regexp $lines {^\s+\S}]
-if {[llength $endpoints] > 0} {
-    lappend faults "[llength $endpoints] unconstrained endpoints, such as [lrange $endpoints 0 4]"
+set unconstrained [list]
+foreach line $lines {
+    if {![regexp {^\s+(\S+)$} $line -> endpoint]} {
+        continue
+    }
+    set pins [get_pins -quiet $endpoint]
+    if {[llength $pins] == 1 && [get_property $pins slack_max] < 1e29} {
+        continue
+    }
+    lappend unconstrained $endpoint
 }
+set stream [open $::env(RESULTS)/reports/ci_unconstrained_$::env(CI_MODE).txt w]
+puts $stream [join $unconstrained "\n"]
+close $stream
+puts "ci checks: [llength $unconstrained] endpoints unconstrained in mode $::env(CI_MODE)"
 
 # Macros
 # Each must be placed and fixed, inside the core, on the manufacturing grid,

@@ -24,7 +24,7 @@ def module_counts(path):
     module = None
     with open(path) as f:
         for line in f:
-            header = re.match(r"=== (\S+) ===", line)
+            header = re.match(r"=== (.+?) ===", line)
             if header:
                 module = header.group(1)
                 counts[module] = [0, 0]
@@ -68,6 +68,7 @@ def main():
     for item in args.flat:
         count, folder = item.split("=", 1)
         modules = module_counts(f"{folder}/cell_usage.txt")
+        modules.pop("design hierarchy", None)
         flat[count] = sum(c[0] for c in modules.values())
 
     width = max(len(u) for u, _ in UNITS)
