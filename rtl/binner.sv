@@ -1,9 +1,9 @@
-// Binner: on a binning line k it bins rows k-3, k-2 and k-1 (corrected) into binned row
+// Binner: on a binning line k we bin rows k-3, k-2 and k-1 (corrected) into binned row
 // k/2-1, one pair of binned pixels a cycle, timed by the line phase alone. Word u of the
-// three rows is read at phase 53 + 2u, a cycle ahead of need, so that a read refused by
-// the row write still lands in time, and enters the windows at 57 + 2u. Row k-1 is
-// written back 20 cycles ahead of these reads. Vertical 1-2-1 sums come first, then the
-// horizontal ones; pair p leaves the output register at phase 63 + p.
+// three rows enters the windows at phase 57 + 2u. Next to the four-lane corrector it is
+// read at 53 + 2u, so that a read refused by the row write still lands in time, and next
+// to the five-lane one it is read ahead into queues. Vertical 1-2-1 sums come first,
+// then the horizontal ones, and pair p leaves the output register at phase 63 + p.
 module binner #(
     parameter bit QUEUED_READS = 1'b0
 ) (
