@@ -380,8 +380,8 @@ module back_end_smoke_tb #(
         run_frame_with_reset(8, 5, 10 + 704 + 2 * LINE + 364);
         run_frame(4, 13, 4);
 
-        $display("FIGURE row_cycles %0d", worst_row_cycles);
-        $display("FIGURE release_margin_cycles %0d", least_margin);
+        $display("most corrector cycles on one row: %0d", worst_row_cycles);
+        $display("least release margin: %0d cycles", least_margin);
         $display("beats per window: %0d %0d %0d %0d, sof/eof marks: %0d %0d %0d %0d", beats[0], beats[1], beats[2], beats[3],
                  marks[0], marks[1], marks[2], marks[3]);
         if (beats[0] != 1024 * (4 + 3 + 5 + 2) + 301) begin
