@@ -47,6 +47,13 @@ define draw
 	    || { tail -20 $(2).log; exit 1; }
 endef
 
+# GDS of a routed DEF, merged with the cells' layouts by KLayout
+define stream_gds
+	$(KLAYOUT) -zz -rd def_file=$(1) -rd out=$(2) -rd platform=$(PLATFORM_DIR) -rd top=venosa_hdr \
+	    -r scripts/merge_gds.py > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+	tail -1 $(2).log
+endef
+
 # Equivalence of the placed netlist $(1) with the RTL, in folder $(2)
 # eqcheck refuses paths through links and inputs in its own folder, so it
 # runs in the real folder with its inputs one level below.
