@@ -1,6 +1,7 @@
 # Venosa-HDR implementation flow
 # Each stage reruns when the checksums of its inputs change, not their dates.
 
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 CORRECTOR_LANES ?= 4
 BUILD ?= build
@@ -24,11 +25,11 @@ EQ_LIBS = $(LIB_FILES)
 # Until the functional SDC is written, a scratch file gives the two clocks.
 SDC = $(if $(wildcard constraints/func.sdc),constraints/func.sdc,$(RESULTS)/scratch.sdc)
 
-.PHONY: all synth floorplan place cell-counts ci ci-flow eqcheck signoff-early check-floorplan \
-        test-flow images clean FORCE
+.PHONY: all synth floorplan place cts route final cell-counts ci ci-flow eqcheck signoff-early signoff-ci check-floorplan \
+        test-flow clean FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: final
 
 $(RESULTS)/scratch.sdc: | $(RESULTS)
 	printf '%s\n' \
@@ -87,13 +88,14 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 
 # Placement: a first global placement, the scan stitch by location, then the
 # timing-driven placement and repair
-$(STAMPS)/place_first: $(RESULTS)/2_floorplan.odb flow/place_first.tcl FORCE
+$(STAMPS)/place_first: $(RESULTS)/2_floorplan.odb $(SDC) flow/place_first.tcl flow/libraries.tcl flow/settings.tcl FORCE
 	$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(RESULTS)/2_floorplan.def --setting "tool=$(PNR_VERSION)"
 
 $(RESULTS)/3_1_first.odb: $(STAMPS)/place_first
 	$(call layout_stage,place_first)
 
-$(STAMPS)/place_global: $(RESULTS)/3_1_first.odb scripts/scan_stitch.py flow/place_global.tcl FORCE
+$(STAMPS)/place_global: $(RESULTS)/3_1_first.odb $(SDC) scripts/scan_stitch.py flow/place_global.tcl flow/scan_stitch.tcl \
+                        flow/libraries.tcl flow/settings.tcl FORCE
 	$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(RESULTS)/3_1_first.def $(LEF_FILES) \
 	    --setting "tool=$(PNR_VERSION)"
 
@@ -102,7 +104,7 @@ $(RESULTS)/3_2_global.odb: $(STAMPS)/place_global
 	    --settings flow/settings.tcl --tcl $(RESULTS)/scan_chains.tcl --report $(RESULTS)/reports/scan_chains.txt
 	$(call layout_stage,place_global)
 
-$(STAMPS)/place: $(RESULTS)/3_2_global.odb flow/place.tcl FORCE
+$(STAMPS)/place: $(RESULTS)/3_2_global.odb $(SDC) flow/place.tcl flow/libraries.tcl flow/settings.tcl FORCE
 	$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(RESULTS)/3_2_global.def --setting "tool=$(PNR_VERSION)"
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place
@@ -113,6 +115,35 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place
 	$(call draw,$(RESULTS)/3_place.def,$(RESULTS)/3_place.png)
 
 place: $(RESULTS)/3_place.odb
+
+# Clock tree, with the SRAMs hung early on the register tree
+cts: $(RESULTS)/4_cts.odb
+
+$(STAMPS)/cts: $(RESULTS)/3_place.odb $(SDC) flow/cts.tcl flow/libraries.tcl flow/settings.tcl FORCE
+	$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(RESULTS)/3_place.def --setting "tool=$(PNR_VERSION)"
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts
+	$(call layout_stage,cts)
+
+# Routing
+route: $(RESULTS)/5_route.odb
+
+$(STAMPS)/route: $(RESULTS)/4_cts.odb $(SDC) flow/route.tcl flow/libraries.tcl flow/settings.tcl FORCE
+	$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(RESULTS)/4_cts.def --setting "tool=$(PNR_VERSION)"
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route
+	$(call layout_stage,route)
+
+# Fill, final views and GDS
+final: $(RESULTS)/6_final.gds
+
+$(STAMPS)/final: $(RESULTS)/5_route.odb flow/finish.tcl flow/libraries.tcl flow/settings.tcl scripts/merge_gds.py FORCE
+	$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(RESULTS)/5_route.def --setting "tool=$(PNR_VERSION)"
+
+$(RESULTS)/6_final.gds: $(STAMPS)/final
+	$(call layout_stage,finish)
+	$(call stream_gds,$(RESULTS)/6_final.def,$(RESULTS)/6_final.gds)
+	$(call draw,$(RESULTS)/6_final.def,$(RESULTS)/6_final.png)
 
 # Checks
 check-floorplan: $(RESULTS)/3_2_global.odb
@@ -138,10 +169,13 @@ $(RESULTS)/eq/eqcheck.log: $(STAMPS)/eqcheck
 signoff-early: $(RESULTS)/3_place.odb
 	$(SIGNOFF) run signoff/venosa_hdr.toml --early $(RESULTS)/3_place.def --out $(BUILD)/signoff-early
 
+signoff-ci:
+	$(SIGNOFF) run signoff/venosa_hdr.toml --only lock,design,bench
+
 test-flow:
 	$(PYTHON) scripts/run_flow_cases.py tests/cases
 
-ci: test-flow ci-flow check-floorplan eqcheck signoff-early
+ci: test-flow signoff-ci ci-flow check-floorplan eqcheck signoff-early
 
 clean:
 	rm -rf $(RESULTS)

@@ -21,3 +21,21 @@ set place_seed 1
 set max_fanout 24
 set setup_margin 0
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+
+# Clock tree
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_wire_layer M5
+set clock_max_skew 40
+set sram_clock_offset 100
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_buffer_delay 25
+set hold_margin 10
+
+# Routing
+set route_adjustment 0.25
+set route_iterations 64
+set route_seed 0
+
+# Finish
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
