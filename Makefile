@@ -25,7 +25,7 @@ EQ_LIBS = $(LIB_FILES)
 # Until the functional SDC is written, a scratch file gives the two clocks.
 SDC = $(if $(wildcard constraints/func.sdc),constraints/func.sdc,$(RESULTS)/scratch.sdc)
 
-.PHONY: all synth floorplan place cts route final cell-counts ci ci-flow eqcheck signoff-early signoff-ci check-floorplan \
+.PHONY: all synth floorplan place cts route final cell-counts ci ci-flow eqcheck signoff-early signoff-ci check-floorplan ci-checks-case \
         test-flow clean FORCE
 .DELETE_ON_ERROR:
 
@@ -172,8 +172,12 @@ signoff-early: $(RESULTS)/3_place.odb
 signoff-ci:
 	$(SIGNOFF) run signoff/venosa_hdr.toml --only lock,design,bench
 
-test-flow:
+# The checks' own cases; those of the CI checks change the placed design
+test-flow: $(RESULTS)/3_2_global.odb
 	$(PYTHON) scripts/run_flow_cases.py tests/cases
+
+ci-checks-case: $(RESULTS)/3_2_global.odb
+	$(call layout_stage,ci_checks,ci_checks_case,CI_MODE=case CI_EDIT=$(CI_EDIT))
 
 ci: test-flow signoff-ci ci-flow check-floorplan eqcheck signoff-early
 

@@ -5,6 +5,11 @@ source $::env(FLOW_DIR)/flow/settings.tcl
 read_db $::env(RESULTS)/3_2_global.odb
 read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
+
+# A test case's change to the design, to see the checks fail
+if {[info exists ::env(CI_EDIT)] && $::env(CI_EDIT) ne ""} {
+    source $::env(CI_EDIT)
+}
 set faults [list]
 
 # Unconstrained endpoints of this mode

@@ -37,5 +37,13 @@ lassign [split $signal_layers -] bottom top
 detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
     -droute_end_iter $route_iterations -or_seed $route_seed -verbose 1
 
+# Repair on extracted wires
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+    -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top -or_seed $route_seed]
+report_worst_slack -max -digits 1 > $reports/5_route_wns.txt
+report_tns -digits 1 >> $reports/5_route_wns.txt
+report_worst_slack -min -digits 1 >> $reports/5_route_wns.txt
+
 write_db $::env(RESULTS)/5_route.odb
 write_def $::env(RESULTS)/5_route.def

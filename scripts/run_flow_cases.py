@@ -19,7 +19,26 @@ def floorplan_command(folder):
             "--lef", *LEF]
 
 
-CHECKS = {"floorplan": floorplan_command}
+def unconstrained_command(folder):
+    return [sys.executable, os.path.join(HERE, "ci_unconstrained.py"), os.path.join(folder, "func.txt"),
+            os.path.join(folder, "shift.txt")]
+
+
+def log_command(folder):
+    return [sys.executable, os.path.join(HERE, "..", "tools", "log_check.py"), os.path.join(folder, "stage.log")]
+
+
+def ci_command(folder, edit=""):
+    # The CI checks run in a layout session on the placed design, through make.
+    return ["make", "-s", "-C", os.path.join(HERE, ".."), "ci-checks-case", f"CI_EDIT={edit}"]
+
+
+def ci_log():
+    return os.path.join(HERE, "..", os.environ.get("RESULTS", "build/flow"), "logs", "ci_checks_case.log")
+
+
+CHECKS = {"floorplan": floorplan_command, "unconstrained": unconstrained_command, "log": log_command,
+          "ci": ci_command}
 
 
 def run(command):
@@ -48,6 +67,18 @@ def main():
             print(f"FAIL {case}: fails as written\n{output}")
 
         for mutation in spec["mutation"]:
+            if "edit" in mutation:
+                status, output = run(command(folder, os.path.abspath(os.path.join(folder, mutation["edit"]))))
+                if os.path.exists(ci_log()):
+                    with open(ci_log(), errors="replace") as f:
+                        output += f.read()
+                if status != 0 and mutation["expect"] in output:
+                    passed += 1
+                    print(f"PASS {case}: {mutation['name']}")
+                else:
+                    failed += 1
+                    print(f"FAIL {case}: {mutation['name']}: exit {status}, expected '{mutation['expect']}'")
+                continue
             with tempfile.TemporaryDirectory() as scratch:
                 for name in os.listdir(folder):
                     shutil.copy(os.path.join(folder, name), scratch)

@@ -1,0 +1,2 @@
+# Remove the block pin of VSS
+odb::dbBTerm_destroy [$block findBTerm VSS]
