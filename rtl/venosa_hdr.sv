@@ -1,6 +1,6 @@
 // Venosa-HDR top: pixel framer, alignment buffer, merge, back end and register port
 module venosa_hdr #(
-    parameter int CORRECTOR_LANES = 4
+    parameter int CORRECTOR_LANES = 5
 ) (
     input  logic         clk_core,
     input  logic         clk_reg,
