@@ -372,6 +372,15 @@ module back_end #(
         .stat_stall_write_back   (stat_stall_write_back)
     );
 
+    // Checks wait for the first reset, because the state before it is arbitrary
+    bit assertions_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            assertions_armed <= 1'b1;
+        end
+    end
+
     // Pool order checks
     logic [1:0] row_write_slot;
     logic       old_slot_read;
@@ -383,10 +392,10 @@ module back_end #(
                          | (binner_reading[1] & (binner_slot[1] == row_write_slot))
                          | (binner_reading[2] & (binner_slot[2] == row_write_slot));
 
-    a_binner_after_write_back: assert property (@(posedge clk) disable iff (reset)
+    a_binner_after_write_back: assert property (@(posedge clk) disable iff (reset || !assertions_armed)
         granted[BINNER_BELOW] |-> (write_back_count > binner_below_word));
 
-    a_row_write_slot_free: assert property (@(posedge clk) disable iff (reset)
+    a_row_write_slot_free: assert property (@(posedge clk) disable iff (reset || !assertions_armed)
         granted[ROW_WRITE] |-> ~old_slot_read);
 
     function automatic logic row_write_seen(input logic [2:0] bank, input logic [7:0] address,
@@ -395,7 +404,7 @@ module back_end #(
         return enable[bank] & write[bank] & ~write_back[bank] & (pins[bank] == address);
     endfunction
 
-    a_row_write_in_time: assert property (@(posedge clk) disable iff (reset)
+    a_row_write_in_time: assert property (@(posedge clk) disable iff (reset || !assertions_armed)
         $past(merged_valid, 3) |->
             (row_write_seen($past(request_bank[ROW_WRITE], 3), $past(request_address[ROW_WRITE], 3),
                             $past(bank_enable, 2), $past(bank_write, 2), $past(bank_write_back, 2), $past(bank_address, 2))
@@ -407,14 +416,14 @@ module back_end #(
     // With five lanes both reads go into queues at no fixed phase, so a second refusal
     // only costs queue slack.
     if (!FIVE) begin : g_fixed_checks
-        a_corrector_below_once: assert property (@(posedge clk) disable iff (reset)
+        a_corrector_below_once: assert property (@(posedge clk) disable iff (reset || !assertions_armed)
             refused[CORRECTOR_BELOW] |=> ~refused[CORRECTOR_BELOW]);
 
-        a_binner_below_once: assert property (@(posedge clk) disable iff (reset)
+        a_binner_below_once: assert property (@(posedge clk) disable iff (reset || !assertions_armed)
             refused[BINNER_BELOW] |=> ~refused[BINNER_BELOW]);
     end
 
-    a_below_row_written: assert property (@(posedge clk) disable iff (reset)
+    a_below_row_written: assert property (@(posedge clk) disable iff (reset || !assertions_armed)
         granted[CORRECTOR_BELOW] |-> (row_written > corrector_below_word));
 
 endmodule

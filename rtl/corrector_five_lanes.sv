@@ -334,8 +334,17 @@ module corrector_five_lanes (
     assign write_back_bank = write_back_count[2:0] + {slot_centre, 1'b0};
     assign write_back_address = {slot_centre, write_back_count[8:3]};
 
+    // Checks wait for the first reset, because the state before it is arbitrary
+    bit assertions_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            assertions_armed <= 1'b1;
+        end
+    end
+
     // Checks
-    a_queue_room: assert property (@(posedge clk) disable iff (reset) push |-> ((queue_count != 2'd3) | write_back_granted));
-    a_pop_valid: assert property (@(posedge clk) disable iff (reset) ((pop & ~head_valid) == 3'd0));
+    a_queue_room: assert property (@(posedge clk) disable iff (reset || !assertions_armed) push |-> ((queue_count != 2'd3) | write_back_granted));
+    a_pop_valid: assert property (@(posedge clk) disable iff (reset || !assertions_armed) ((pop & ~head_valid) == 3'd0));
 
 endmodule

@@ -81,19 +81,28 @@ module hdr_merge (
         );
     end
 
+    // Checks wait for the first reset, because the state before it is arbitrary
+    bit assertions_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            assertions_armed <= 1'b1;
+        end
+    end
+
     // A row leaves exactly eight cycles after it entered, as 512 words from word 0
     merged_after_eight: assert property (
-        @(posedge clk) disable iff (reset)
+        @(posedge clk) disable iff (reset || !assertions_armed)
         $rose(merged_valid) |-> $past(merge_valid, 8) && !$past(merge_valid, 9)
     );
 
     merged_word_from_zero: assert property (
-        @(posedge clk) disable iff (reset)
+        @(posedge clk) disable iff (reset || !assertions_armed)
         $rose(merged_valid) |-> merged_word == 9'd0
     );
 
     merged_row_length: assert property (
-        @(posedge clk) disable iff (reset)
+        @(posedge clk) disable iff (reset || !assertions_armed)
         $fell(merged_valid) |-> $past(merged_word) == 9'd511
     );
 

@@ -296,24 +296,33 @@ module pixel_framer (
 
     assign frame_active = busy;
 
+    // Checks wait for the first reset, because the state before it is arbitrary
+    bit assertions_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            assertions_armed <= 1'b1;
+        end
+    end
+
     // Merge input on the short-row time, alignment read one cycle ahead of it
     merge_on_short_row: assert property (
-        @(posedge clk) disable iff (reset)
+        @(posedge clk) disable iff (reset || !assertions_armed)
         merge_valid |-> offset >= 11'(SHORT_FIRST) && offset <= 11'(SHORT_LAST)
     );
 
     merge_from_first_word: assert property (
-        @(posedge clk) disable iff (reset)
+        @(posedge clk) disable iff (reset || !assertions_armed)
         $rose(merge_valid) |-> at_short_first
     );
 
     merge_for_whole_row: assert property (
-        @(posedge clk) disable iff (reset)
+        @(posedge clk) disable iff (reset || !assertions_armed)
         $fell(merge_valid) |-> $past(at_short_last)
     );
 
     read_in_step: assert property (
-        @(posedge clk) disable iff (reset)
+        @(posedge clk) disable iff (reset || !assertions_armed)
         align_read |-> offset == 11'(align_read_word) + 11'(FINISH)
     );
 

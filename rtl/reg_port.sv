@@ -84,19 +84,28 @@ module reg_port (
         end
     end
 
+    // Checks wait for the first reset, because the state before it is arbitrary
+    bit assertions_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            assertions_armed <= 1'b1;
+        end
+    end
+
     // Handshake rules
     request_after_ack_low: assert property (
-        @(posedge clk) disable iff (reset)
+        @(posedge clk) disable iff (reset || !assertions_armed)
         $rose(core_req) |-> $past(~ack_seen)
     );
 
     ack_completes: assert property (
-        @(posedge clk) disable iff (reset)
+        @(posedge clk) disable iff (reset || !assertions_armed)
         reg_ack && reg_req |=> reg_ack
     );
 
     read_data_only_with_ack: assert property (
-        @(posedge clk) disable iff (reset)
+        @(posedge clk) disable iff (reset || !assertions_armed)
         !reg_ack |-> reg_rdata == 16'd0
     );
 

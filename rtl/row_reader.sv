@@ -61,6 +61,15 @@ module row_reader (
         end
     end
 
-    a_one_retry: assert property (@(posedge clk) disable iff (reset) retry |-> granted);
+    // Checks wait for the first reset, because the state before it is arbitrary
+    bit assertions_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            assertions_armed <= 1'b1;
+        end
+    end
+
+    a_one_retry: assert property (@(posedge clk) disable iff (reset || !assertions_armed) retry |-> granted);
 
 endmodule
