@@ -13,7 +13,9 @@ module line_statistics (
     input  logic        binner_below_refused,
     input  logic        write_back_refused,
     input  logic        write_back_granted,
-    input  logic [8:0]  write_back_word,
+    input  logic [9:0]  write_back_count,
+    input  logic        binner_read_granted,
+    input  logic [9:0]  binner_read_word,
 
     output logic        stat_valid,
     output logic [10:0] stat_row_cycles,
@@ -26,7 +28,6 @@ module line_statistics (
     output logic [10:0] stat_stall_write_back
 );
 
-    localparam logic [10:0] BINNER_READ_PHASE = 11'd53;
     localparam logic [10:0] REPORT_PHASE = 11'd1400;
 
     logic line_seen;
@@ -71,28 +72,46 @@ module line_statistics (
         end
     end
 
-    // Release margin: the binner reads word w at phase 53 + 2w, so we take that
-    // minus the phase of the word's write-back grant.
-    logic        grant_seen;
+    // Release margin: for every word of row r+1 that the binner reads, the cycles from
+    // its write-back grant to the binner's read grant. We keep the write-back phases of
+    // the last 16 words only. A word written back before those is at least 17 cycles
+    // old, so its margin counts as 17.
+    localparam int KEPT_WORDS = 16;
+    localparam logic [10:0] FAR_MARGIN = 11'(KEPT_WORDS + 1);
+
+    logic [10:0] write_back_phase [KEPT_WORDS];
+    logic [9:0]  words_ahead;
+
+    always_ff @(posedge clk) begin
+        if (write_back_granted) begin
+            write_back_phase[write_back_count[3:0]] <= phase;
+        end
+    end
+
+    assign words_ahead = write_back_count - binner_read_word;
+
+    logic        read_seen;
+    logic        read_far;
     logic [10:0] read_phase;
-    logic [10:0] grant_phase;
-    logic [11:0] difference;
+    logic [10:0] written_phase;
     logic        difference_valid;
+    logic [11:0] difference;
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            grant_seen <= 1'b0;
+            read_seen <= 1'b0;
             difference_valid <= 1'b0;
         end else begin
-            grant_seen <= write_back_granted;
-            difference_valid <= grant_seen;
+            read_seen <= binner_read_granted;
+            difference_valid <= read_seen;
         end
     end
 
     always_ff @(posedge clk) begin
-        read_phase <= BINNER_READ_PHASE + {1'b0, write_back_word, 1'b0};
-        grant_phase <= phase;
-        difference <= {1'b0, read_phase} - {1'b0, grant_phase};
+        read_far <= words_ahead > 10'(KEPT_WORDS);
+        read_phase <= phase;
+        written_phase <= write_back_phase[binner_read_word[3:0]];
+        difference <= read_far ? {1'b0, FAR_MARGIN} : ({1'b0, read_phase} - {1'b0, written_phase});
     end
 
     always_ff @(posedge clk) begin

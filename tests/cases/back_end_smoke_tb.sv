@@ -325,6 +325,51 @@ module back_end_smoke_tb #(
         end
     end
 
+    // Release margin of every line, rebuilt from the grants: a word's write-back grant to
+    // the binner's read grant of it, counted as 17 when the write-back was more than 16
+    // words ahead at the read
+    int write_back_cycle [WORDS];
+    bit write_back_seen [WORDS];
+    int line_margin = 65535;
+    int line_exact = 65535;
+    int least_exact = 65535;
+    int margin_lines = 0;
+
+    always @(posedge clk) begin
+        if (reset || dut.u_statistics.line_start) begin
+            foreach (write_back_seen[w]) write_back_seen[w] = 1'b0;
+            line_margin = 65535;
+            line_exact = 65535;
+        end else begin
+            if (dut.u_statistics.write_back_granted) begin
+                write_back_cycle[dut.u_statistics.write_back_count[8:0]] = cycle;
+                write_back_seen[dut.u_statistics.write_back_count[8:0]] = 1'b1;
+            end
+            if (dut.u_statistics.binner_read_granted) begin
+                int word;
+                int exact;
+                word = int'(dut.u_statistics.binner_read_word[8:0]);
+                if (!write_back_seen[word]) begin
+                    $display("binner read word %0d before its write-back", word);
+                    errors++;
+                end else begin
+                    exact = cycle - write_back_cycle[word];
+                    if (exact < line_exact) line_exact = exact;
+                    if (int'(dut.u_statistics.write_back_count) - word > 16) exact = 17;
+                    if (exact < line_margin) line_margin = exact;
+                end
+            end
+        end
+        if (!reset && stat_valid && stat_margin_valid) begin
+            margin_lines++;
+            if (line_exact < least_exact) least_exact = line_exact;
+            if (int'(stat_margin) != line_margin) begin
+                $display("release margin %0d, expected %0d (unclipped %0d)", stat_margin, line_margin, line_exact);
+                errors++;
+            end
+        end
+    end
+
     task automatic run_frame(input int rows, input int seed, input int known_line);
         make_frame(rows, seed);
         reference(rows, int'(cfg_defect_thresh));
@@ -381,14 +426,15 @@ module back_end_smoke_tb #(
         run_frame(4, 13, 4);
 
         $display("most corrector cycles on one row: %0d", worst_row_cycles);
-        $display("least release margin: %0d cycles", least_margin);
+        $display("least release margin: %0d cycles (unclipped %0d, %0d lines checked)", least_margin, least_exact,
+                 margin_lines);
         $display("beats per window: %0d %0d %0d %0d, sof/eof marks: %0d %0d %0d %0d", beats[0], beats[1], beats[2], beats[3],
                  marks[0], marks[1], marks[2], marks[3]);
         if (beats[0] != 1024 * (4 + 3 + 5 + 2) + 301) begin
             $display("window 0 beat count %0d, expected %0d", beats[0], 1024 * 14 + 301);
             errors++;
         end
-        if ((worst_row_cycles == 0) || (worst_row_cycles > LINE) || (least_margin <= 0) || (stat_lines == 0)) begin
+        if ((worst_row_cycles == 0) || (worst_row_cycles > LINE) || (least_margin <= 0) || (stat_lines == 0) || (margin_lines == 0)) begin
             $display("status figures out of range");
             errors++;
         end
