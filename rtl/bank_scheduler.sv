@@ -1,7 +1,12 @@
-// Bank scheduler of the line-buffer pool: every cycle each bank goes to its highest
-// requester, and the grant registers drive the bank pins in the next cycle. Requester 0
-// is the row write and the others follow in the order the back end numbers them. Read
-// data lands two cycles after the grant, on read_valid.
+// Bank scheduler of the line-buffer pool: every cycle each bank goes to its lowest-numbered
+// requester, the grant registers drive the bank pins in the next cycle, and read data
+// lands two cycles after the grant. At four lanes the order is the row write, the
+// corrector's below-row read, the binner's read of row r+1, the write-back, and then the
+// other reads (corrector above and centre, binner above and centre). At five lanes the
+// row write comes first, then the corrector's below-row read, write-back, above and centre
+// reads, then the binner's below, above and centre reads, because a slower binner stream
+// ranked above the faster corrector would hold it to the binner's pace on a shared bank.
+// The binner there reads ahead into queues, so a refusal costs queue slack, not an output.
 module bank_scheduler #(
     parameter int WRITE_BACK = 3
 ) (
