@@ -327,8 +327,10 @@ module reg_file (
         endcase
     end
 
+    // Read data is held through a core reset, because the port can still take it at the
+    // first clk_reg edges after the reset begins and must not sample a changing value.
     always_ff @(posedge clk) begin
-        if (access) begin
+        if (access & ~reset) begin
             core_read_data <= read_value;
         end
     end

@@ -144,6 +144,24 @@ module front_end_register_tb;
         if (!reg_ack && reg_rdata != 16'd0) fail("reg_rdata not 0 without reg_ack");
     end
 
+    // Core read data holds from the core's acknowledge until the port drops its request,
+    // a core reset in between included, so the port never takes a changing value
+    bit read_acked = 1'b0;
+    logic [15:0] read_data_held;
+
+    always @(posedge clk_core) begin
+        if (read_acked && core_req && core_read_data !== read_data_held) begin
+            fail($sformatf("core read data changed from 0x%04x to 0x%04x under an acknowledged request",
+                           read_data_held, core_read_data));
+        end
+        if (!core_req) begin
+            read_acked = 1'b0;
+        end else if (core_ack && !core_write && !read_acked) begin
+            read_acked = 1'b1;
+            read_data_held = core_read_data;
+        end
+    end
+
     // Master: inputs change 1 ns after a clk_reg edge. ack_edges counts from the edge
     // that first samples reg_req high (edge 0) to the edge that raises reg_ack.
     int ack_edges;
