@@ -55,15 +55,6 @@ module binner #(
     logic [127:0] buffer [3];
     logic [9:0]   reader_word [3];
 
-    // Checks wait for the first reset, because the state before it is arbitrary
-    bit assertions_armed = 1'b0;
-
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            assertions_armed <= 1'b1;
-        end
-    end
-
     // Row readers, edge rows replaced by the centre row
     assign read_issue = phase[0] & (phase >= READ_PHASE);
 
@@ -102,6 +93,15 @@ module binner #(
                 .head_valid   (head_valid),
                 .head_data    (buffer[r])
             );
+
+            // Checks wait for the first reset, because the state before it is arbitrary
+            bit assertions_armed = 1'b0;
+
+            always_ff @(posedge clk) begin
+                if (reset) begin
+                    assertions_armed <= 1'b1;
+                end
+            end
 
             a_queue_ready: assert property (@(posedge clk) disable iff (reset || !assertions_armed) (window_load & enable_row[r]) |-> head_valid);
         end else begin : g_fixed
