@@ -116,23 +116,31 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place
 
 place: $(RESULTS)/3_place.odb
 
-# Clock tree, with the SRAMs hung early on the register tree
+# Clock tree, with the SRAMs hung early on the register tree and the clk_reg
+# tree delayed to clk_core's latency, then hold repair in both modes: the
+# functional mode repairs setup too.
 cts: $(RESULTS)/4_cts.odb
 
-$(STAMPS)/cts: $(RESULTS)/3_place.odb $(SDC) flow/cts.tcl flow/libraries.tcl flow/settings.tcl FORCE
+$(STAMPS)/cts: $(RESULTS)/3_place.odb $(SDC) constraints/shift.sdc flow/cts.tcl flow/repair_mode.tcl \
+               flow/libraries.tcl flow/settings.tcl FORCE
 	$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(RESULTS)/3_place.def --setting "tool=$(PNR_VERSION)"
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	$(call layout_stage,cts)
+	$(call layout_stage,repair_mode,4_2_repair_func,REPAIR_MODE=func REPAIR_FROM=4_1_tree REPAIR_TO=4_2_repair)
+	$(call layout_stage,repair_mode,4_3_repair_shift,REPAIR_MODE=shift SDC_FILE=constraints/shift.sdc \
+	    REPAIR_FROM=4_2_repair REPAIR_TO=4_cts)
 
 # Routing
 route: $(RESULTS)/5_route.odb
 
-$(STAMPS)/route: $(RESULTS)/4_cts.odb $(SDC) flow/route.tcl flow/libraries.tcl flow/settings.tcl FORCE
+$(STAMPS)/route: $(RESULTS)/4_cts.odb $(SDC) constraints/shift.sdc flow/route.tcl flow/route_shift.tcl \
+                 flow/libraries.tcl flow/settings.tcl FORCE
 	$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(RESULTS)/4_cts.def --setting "tool=$(PNR_VERSION)"
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route
 	$(call layout_stage,route)
+	$(call layout_stage,route_shift,route_shift,SDC_FILE=constraints/shift.sdc)
 
 # Fill, final views and GDS
 final: $(RESULTS)/6_final.gds

@@ -118,29 +118,48 @@ foreach sram $srams {
 }
 close $report
 
-# Port budgets follow the tree
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-
-# Repair
-unset_dont_use {HB*}
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement -verbose
+# clk_reg latency matched to clk_core
+# In shift both ports carry clk_shift, so the crossing registers and the
+# clk_reg scan chain see the difference of the two trees as skew. A chain of
+# buffers ahead of the clk_reg tree brings its mean arrival to clk_core's.
+set reg_root [[$block findBTerm clk_reg] getNet]
+set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
+set port_box [[lindex [[$block findBTerm clk_reg] getBPins] 0] getBBox]
+set port_x [$port_box xMin]
+set port_y [$port_box yMax]
+for {set stage 0} {$stage < $clock_delay_stages} {incr stage} {
+    set reg_arrivals [list]
+    foreach pin [get_pins -of_objects [get_cells -hier -filter "is_sequential == 1"] -filter "is_register_clock == 1"] {
+        if {[get_property [get_property $pin clocks] name] eq "clk_reg"} {
+            lappend reg_arrivals [get_property $pin arrival_max_rise]
+        }
+    }
+    set reg_mean [expr {[tcl::mathop::+ {*}$reg_arrivals] / [llength $reg_arrivals]}]
+    if {$mean - $reg_mean < $clock_delay_step / 2.0} {
+        break
+    }
+    set loads [$reg_root getITerms]
+    set delay [odb::dbInst_create $block $delay_master clk_reg_delay_$stage]
+    set delayed [odb::dbNet_create $block clk_reg_delayed_$stage]
+    $delayed setSigType CLOCK
+    foreach load $loads {
+        $load disconnect
+        $load connect $delayed
+    }
+    [$delay findITerm A] connect $reg_root
+    [$delay findITerm Y] connect $delayed
+    $delay setLocation $port_x [expr {$port_y + 3000 + 1000 * $stage}]
+    $delay setPlacementStatus PLACED
+    estimate_parasitics -placement
+}
+puts "clock: clk_reg mean arrival [format %.1f $reg_mean] ps after $stage delay buffers"
 global_connect
+detailed_placement
+estimate_parasitics -placement
 
 # Reports
 set reports $::env(RESULTS)/reports
-estimate_parasitics -placement
-report_clock_latency -clock clk_core > $reports/4_cts_latency.txt
-report_worst_slack -max -digits 1 > $reports/4_cts_wns.txt
-report_tns -digits 1 >> $reports/4_cts_wns.txt
-report_worst_slack -min -digits 1 >> $reports/4_cts_wns.txt
-report_checks -path_delay max -group_path_count 10 -format end > $reports/4_cts_endpoints.txt
-report_checks -path_delay min -group_path_count 10 -format end >> $reports/4_cts_endpoints.txt
-report_design_area > $reports/4_cts_area.txt
+report_clock_latency > $reports/4_1_tree_latency.txt
 report_design_area
 
-write_db $::env(RESULTS)/4_cts.odb
-write_def $::env(RESULTS)/4_cts.def
+write_db $::env(RESULTS)/4_1_tree.odb

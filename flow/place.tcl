@@ -10,6 +10,8 @@ set_dont_use $dont_use_cells
 set_max_fanout $max_fanout [current_design]
 
 # Repair
+# Every port that switches gets a buffer of its own.
+buffer_ports
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin

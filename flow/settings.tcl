@@ -31,6 +31,9 @@ set sram_clock_offset 100
 set sram_clock_buffer BUFx4_ASAP7_75t_L
 set sram_buffer_delay 25
 set hold_margin 10
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_delay_step 25
+set clock_delay_stages 16
 
 # Routing
 set route_adjustment 0.25

@@ -182,7 +182,7 @@ def scan_loads(design, connectivity, flops, net, port_out):
                 reaches_out |= pin == port_out
             elif inst in flops and pin == "SI":
                 loads.append(inst)
-            elif inst not in flops and pin == "A" and design.components[inst]["master"].startswith(("BUF", "HB", "INV")):
+            elif inst not in flops and pin == "A" and design.components[inst]["master"].startswith(("BUF", "HB", "INV", "CKINV")):
                 pending.append(connectivity.net_of.get((inst, "Y")))
     return loads, reaches_out
 
