@@ -21,29 +21,17 @@ LIB_FILES = $(foreach vt,LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p
             AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
 EQ_LIBS = $(LIB_FILES)
 
-# Constraints
-# Until the functional SDC is written, a scratch file gives the two clocks.
-SDC = $(if $(wildcard constraints/func.sdc),constraints/func.sdc,$(RESULTS)/scratch.sdc)
+# Constraints by mode
+SDC = constraints/func.sdc
+SHIFT_SDC = constraints/shift.sdc
 
-.PHONY: all synth floorplan place cts route final cell-counts ci ci-flow eqcheck signoff-early signoff-ci check-floorplan ci-checks-case \
-        test-flow clean FORCE
+.PHONY: all synth floorplan place cts route final cell-counts ci ci-flow ci-checks-case check-floorplan \
+        eqcheck signoff-early signoff-ci test-flow clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
 
-$(RESULTS)/scratch.sdc: | $(RESULTS)
-	printf '%s\n' \
-	    'create_clock -name clk_core -period 909 [get_ports clk_core]' \
-	    'create_clock -name clk_reg -period 20000 [get_ports clk_reg]' \
-	    'set_clock_groups -asynchronous -group clk_core -group clk_reg' \
-	    'set_clock_uncertainty -setup 27 [all_clocks]' \
-	    'set_clock_uncertainty -hold 8 [all_clocks]' \
-	    'set_timing_derate -early 0.95' \
-	    'set_timing_derate -late 1.05' \
-	    'set_input_delay 364 -clock clk_core [get_ports pix_*]' \
-	    'set_output_delay 409 -clock clk_core [get_ports win_*]' > $@
-
-$(RESULTS) $(STAMPS):
+$(STAMPS):
 	mkdir -p $@
 
 # Synthesis
@@ -121,26 +109,26 @@ place: $(RESULTS)/3_place.odb
 # functional mode repairs setup too.
 cts: $(RESULTS)/4_cts.odb
 
-$(STAMPS)/cts: $(RESULTS)/3_place.odb $(SDC) constraints/shift.sdc flow/cts.tcl flow/repair_mode.tcl \
+$(STAMPS)/cts: $(RESULTS)/3_place.odb $(SDC) $(SHIFT_SDC) flow/cts.tcl flow/repair_mode.tcl \
                flow/libraries.tcl flow/settings.tcl FORCE
 	$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(RESULTS)/3_place.def --setting "tool=$(PNR_VERSION)"
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	$(call layout_stage,cts)
 	$(call layout_stage,repair_mode,4_2_repair_func,REPAIR_MODE=func REPAIR_FROM=4_1_tree REPAIR_TO=4_2_repair)
-	$(call layout_stage,repair_mode,4_3_repair_shift,REPAIR_MODE=shift SDC_FILE=constraints/shift.sdc \
+	$(call layout_stage,repair_mode,4_3_repair_shift,REPAIR_MODE=shift SDC_FILE=$(SHIFT_SDC) \
 	    REPAIR_FROM=4_2_repair REPAIR_TO=4_cts)
 
 # Routing
 route: $(RESULTS)/5_route.odb
 
-$(STAMPS)/route: $(RESULTS)/4_cts.odb $(SDC) constraints/shift.sdc flow/route.tcl flow/route_shift.tcl \
+$(STAMPS)/route: $(RESULTS)/4_cts.odb $(SDC) $(SHIFT_SDC) flow/route.tcl flow/route_shift.tcl \
                  flow/libraries.tcl flow/settings.tcl FORCE
 	$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(RESULTS)/4_cts.def --setting "tool=$(PNR_VERSION)"
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route
 	$(call layout_stage,route)
-	$(call layout_stage,route_shift,route_shift,SDC_FILE=constraints/shift.sdc)
+	$(call layout_stage,route_shift,route_shift,SDC_FILE=$(SHIFT_SDC))
 
 # Fill, final views and GDS
 final: $(RESULTS)/6_final.gds
@@ -161,8 +149,8 @@ check-floorplan: $(RESULTS)/3_2_global.odb
 # An endpoint fails only if no mode constrains it: in the functional mode
 # scan_en holds the scan inputs off, and the shift mode times them.
 ci-flow: $(RESULTS)/3_2_global.odb
-	$(call layout_stage,ci_checks,ci_checks_func,CI_MODE=func SDC_FILE=constraints/func.sdc)
-	$(call layout_stage,ci_checks,ci_checks_shift,CI_MODE=shift SDC_FILE=constraints/shift.sdc)
+	$(call layout_stage,ci_checks,ci_checks_func,CI_MODE=func SDC_FILE=$(SDC))
+	$(call layout_stage,ci_checks,ci_checks_shift,CI_MODE=shift SDC_FILE=$(SHIFT_SDC))
 	$(PYTHON) scripts/ci_unconstrained.py $(RESULTS)/reports/ci_unconstrained_func.txt \
 	    $(RESULTS)/reports/ci_unconstrained_shift.txt
 
