@@ -163,3 +163,4 @@ report_clock_latency > $reports/4_1_tree_latency.txt
 report_design_area
 
 write_db $::env(RESULTS)/4_1_tree.odb
+write_def $::env(RESULTS)/4_1_tree.def

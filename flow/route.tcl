@@ -46,3 +46,4 @@ report_tns -digits 1 >> $reports/5_route_wns.txt
 report_worst_slack -min -digits 1 >> $reports/5_route_wns.txt
 
 write_db $::env(RESULTS)/5_1_route.odb
+write_def $::env(RESULTS)/5_1_route.def
