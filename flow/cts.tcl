@@ -39,69 +39,84 @@ set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 set target [expr {$mean - $sram_clock_offset}]
 puts "clock: mean register arrival [format %.1f $mean] ps over [llength $arrivals] pins, SRAM target [format %.1f $target] ps"
 
-# SRAMs on the tree
-# Each SRAM gets a buffer of its own in its pin channel, fed from the tree net
-# whose arrival, plus the delay from that net to the SRAM, comes nearest the
-# target. That delay is first a guess by distance, then measured, so the
-# choice is made four times.
-set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
-# Taps are the buffers of the clk_core tree ahead of any clock gate, named by
-# the tree builder after the root net; a gated branch would stop the SRAMs.
+# SRAM clock branch
+# The SRAMs hang on a branch of their own from the first buffer of the tree:
+# a trunk buffer at the top of the middle pin channel drives one buffer at the
+# top of each pair's channel, beside the two clock pins. A pair that comes
+# out early by more than half a delay buffer gets one more ahead of its
+# buffer, round by round, until it lands on the target.
 set root [[[$block findBTerm clk_core] getNet] getName]
-set taps [list]
-foreach inst [$block getInsts] {
-    if {[string match "clkbuf_*_$root" [$inst getName]]} {
-        set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
-        lappend taps [list $inst $arrival]
-    }
+set first [$block findInst clkbuf_0_$root]
+if {$first eq "NULL"} {
+    error "clock: no first tree buffer clkbuf_0_$root"
 }
-set buffers [list]
+set pairs [dict create]
 foreach sram $srams {
-    set index [llength $buffers]
-    set pin [$sram findITerm clk]
-    lassign [$pin getAvgXY] - px py
-    set side [expr {[$sram getOrient] eq "MY" ? 1 : -1}]
-    set buffer [odb::dbInst_create $block $buffer_master sram_clkbuf_$index]
+    lassign [[$sram findITerm clk] getAvgXY] - px py
+    set channel [expr {[$sram getOrient] eq "MY" ? $px + $sram_channel_half : $px - $sram_channel_half}]
+    dict lappend pairs [expr {round($channel)}] $sram
+}
+set channels [lsort -integer [dict keys $pairs]]
+set middle [lindex $channels [expr {[llength $channels] / 2}]]
+set top_y [expr {$py - 2000}]
+
+set trunk [odb::dbInst_create $block [[ord::get_db] findMaster $sram_trunk_buffer] sram_clk_trunk]
+set trunk_net [odb::dbNet_create $block sram_clk_trunk]
+$trunk_net setSigType CLOCK
+[$trunk findITerm A] connect [[$first findITerm Y] getNet]
+[$trunk findITerm Y] connect $trunk_net
+$trunk setLocation $middle [expr {$top_y - 3000}]
+$trunk setPlacementStatus PLACED
+
+set delay_master [[ord::get_db] findMaster $sram_delay_buffer]
+set branches [list]
+foreach channel $channels {
+    set index [llength $branches]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clkbuf_$index]
     set net [odb::dbNet_create $block sram_clk_$index]
     $net setSigType CLOCK
+    [$buffer findITerm A] connect $trunk_net
     [$buffer findITerm Y] connect $net
-    $pin connect $net
-    $buffer setLocation [expr {$px + $side * 3000}] $py
+    foreach sram [dict get $pairs $channel] {
+        [$sram findITerm clk] connect $net
+    }
+    $buffer setLocation $channel $top_y
     $buffer setPlacementStatus PLACED
-    lappend buffers [list $sram $buffer {}]
+    lappend branches [list $buffer [dict get $pairs $channel] 0]
 }
 
-foreach round {1 2 3 4} {
-    set placed [list]
-    foreach entry $buffers {
-        lassign $entry sram buffer lag
-        lassign [$buffer getLocation] bx by
-        set best {}
-        set best_cost 1e30
-        foreach tap $taps {
-            lassign $tap inst arrival
-            lassign [$inst getLocation] x y
-            set distance [expr {(abs($x - $bx) + abs($y - $by)) / 1000.0}]
-            set delay [expr {$lag eq "" ? $sram_buffer_delay + 0.3 * $distance : $lag}]
-            set cost [expr {abs($arrival + $delay - $target) + 0.01 * $distance}]
-            if {$cost < $best_cost} {
-                set best_cost $cost
-                set best $tap
-            }
-        }
-        set input [$buffer findITerm A]
-        if {[$input getNet] ne "NULL"} {
-            $input disconnect
-        }
-        $input connect [[[lindex $best 0] findITerm Y] getNet]
-        lappend placed [list $sram $buffer [lindex $best 1]]
-    }
+set step 0
+for {set round 0} {$round < $sram_delay_rounds} {incr round} {
     estimate_parasitics -placement
-    set buffers [list]
-    foreach entry $placed {
-        lassign $entry sram buffer tap_arrival
-        set arrival [get_property [get_pins [$sram getName]/clk] arrival_max_rise]
-        lappend buffers [list $sram $buffer [expr {$arrival - $tap_arrival}]]
+    set grown 0
+    set next [list]
+    foreach branch $branches {
+        lassign $branch buffer pair length
+        set arrival 0
+        foreach sram $pair {
+            set arrival [expr {max($arrival, [get_property [get_pins [$sram getName]/clk] arrival_max_rise])}]
+        }
+        if {$target - $arrival > $sram_delay_step / 2.0} {
+            set input [$buffer findITerm A]
+            set feed [$input getNet]
+            $input disconnect
+            set delay [odb::dbInst_create $block $delay_master sram_clkdly_[incr step]]
+            set delayed [odb::dbNet_create $block sram_clkdly_$step]
+            $delayed setSigType CLOCK
+            [$delay findITerm A] connect $feed
+            [$delay findITerm Y] connect $delayed
+            $input connect $delayed
+            lassign [$buffer getLocation] bx by
+            $delay setLocation $bx [expr {$by - 1500 * ($length + 1)}]
+            $delay setPlacementStatus PLACED
+            incr length
+            incr grown
+        }
+        lappend next [list $buffer $pair $length]
+    }
+    set branches $next
+    if {$grown == 0} {
+        break
     }
 }
 global_connect

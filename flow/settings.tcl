@@ -28,8 +28,12 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_wire_layer M5
 set clock_max_skew 40
 set sram_clock_offset 100
-set sram_clock_buffer BUFx4_ASAP7_75t_L
-set sram_buffer_delay 25
+set sram_trunk_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+set sram_delay_buffer BUFx4_ASAP7_75t_L
+set sram_delay_step 20
+set sram_delay_rounds 12
+set sram_channel_half 7000
 set hold_margin 10
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_step 25
