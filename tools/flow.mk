@@ -59,7 +59,7 @@ endef
 # runs in the real folder with its inputs one level below.
 define prove_equal
 	rm -rf $(2) && mkdir -p $(2)/in
-	$(GATESYN) ref --top venosa_hdr -G CORRECTOR_LANES=$(CORRECTOR_LANES) \
+	$(GATESYN) ref --top venosa_hdr $(if $(CORRECTOR_LANES),-G CORRECTOR_LANES=$(CORRECTOR_LANES)) \
 	    $(addprefix --lib ,$(EQ_LIBS)) --lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 	    --remove-port scan_out --findings $(2)/in/findings.txt -o $(2)/in/ref.v $(RTL_FILES) \
 	    > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }

@@ -25,7 +25,12 @@ read_lef $env(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 set_dont_use {DFFHQx4_* DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7* DFFASRHQN* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
 
 # Design
-read_rtl -top venosa_hdr -parameter CORRECTOR_LANES=$env(CORRECTOR_LANES) {*}$env(RTL_FILES)
+# The lane count is the RTL's own unless a run names one.
+set parameters [list]
+if {$env(CORRECTOR_LANES) ne ""} {
+    lappend parameters -parameter CORRECTOR_LANES=$env(CORRECTOR_LANES)
+}
+read_rtl -top venosa_hdr {*}$parameters {*}$env(RTL_FILES)
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
