@@ -3,7 +3,8 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-CORRECTOR_LANES ?= 4
+# Empty: the lane count that the RTL sets
+CORRECTOR_LANES ?=
 BUILD ?= build
 RESULTS ?= $(BUILD)/flow
 SYNTH_DIR = $(RESULTS)/synth
