@@ -1,0 +1,134 @@
+# The project's own sign-off checks on the final layout, included by the Makefile
+
+CHECKS ?= $(BUILD)/checks
+CHECK_LEF = $(LEF_FILES)
+FINAL_DEF ?= $(RESULTS)/6_final.def
+FINAL_NETLIST ?= $(RESULTS)/6_final.v
+SYNTH_NETLIST ?= $(NETLIST)
+FLOORPLAN_DEF ?= $(RESULTS)/2_floorplan.def
+TREE_DEF ?= $(RESULTS)/4_1_tree.def
+STITCH_REPORT ?= $(RESULTS)/reports/scan_chains.txt
+SKEW_SCHEDULE ?= checks/skew_schedule.tsv
+SLEW_SDC ?= $(SDC) $(SHIFT_SDC)
+SLEW_RUNS ?= func:SS func:FF shift:SS shift:FF
+OWN_CHECKS = scan-shift reset-x utilization clock-tree skew-schedule vt-share hold-area clock-slew
+
+include tools/checks.mk
+
+.PHONY: own-checks test-checks signoff-run $(addprefix check-,$(OWN_CHECKS))
+
+# Every check runs, and the target fails at the end if any failed.
+own-checks:
+	mkdir -p $(CHECKS)
+	status=0; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory check-$$check || status=1; \
+	done; \
+	cat $(addprefix $(CHECKS)/,$(addsuffix .out,$(OWN_CHECKS))) > $(CHECKS)/summary.txt; \
+	grep -E '^(FIGURE|PASS|FAIL|NOT APPLICABLE)' $(CHECKS)/summary.txt; \
+	exit $$status
+
+# One check: its lines go to the screen and to $(CHECKS)/NAME.out
+define judge
+	$(1) > $(CHECKS)/$(2).out 2>&1; status=$$?; cat $(CHECKS)/$(2).out; exit $$status
+endef
+
+# Simulation models of the kit's cells
+$(CHECKS)/cells.v: checks/cell_models.py
+	mkdir -p $(CHECKS)
+	$(PYTHON) checks/cell_models.py --platform $(PLATFORM_DIR) --out $@
+
+# Scan shift through every chain of the final netlist
+check-scan-shift: $(CHECKS)/cells.v
+	mkdir -p $(CHECKS)/scan
+	$(PYTHON) checks/sim_netlist.py $(FINAL_NETLIST) --out $(CHECKS)/scan/netlist.v --chains $(CHECKS)/scan/chains.svh \
+	    --table $(CHECKS)/scan/chains.tsv --stitch-report $(STITCH_REPORT)
+	printf '%s\n' $(CHECKS)/cells.v tb/models/fakeram_256x128.sv $(CHECKS)/scan/netlist.v checks/scan_shift_tb.sv \
+	    > $(CHECKS)/scan/files.f
+	$(call simulate,$(CHECKS)/scan/files.f,scan_shift_tb,$(CHECKS)/scan,$(CHECKS)/scan/run.log)
+	$(call judge,$(PYTHON) checks/scan_shift.py --log $(CHECKS)/scan/run.log --chains $(CHECKS)/scan/chains.tsv \
+	    --report $(CHECKS)/scan_shift.txt,scan-shift)
+
+# Both resets from an unknown start, on the synthesized and the final netlist
+RESET_NETLISTS ?= synth:$(SYNTH_NETLIST) final:$(FINAL_NETLIST)
+
+check-reset-x: $(CHECKS)/cells.v
+	mkdir -p $(CHECKS)/reset
+	for run in $(RESET_NETLISTS); do \
+	    name=$${run%%:*}; \
+	    $(PYTHON) checks/sim_netlist.py $${run#*:} --out $(CHECKS)/reset/$$name.v || exit 1; \
+	    printf '%s\n' $(CHECKS)/cells.v tb/models/fakeram_256x128.sv $(CHECKS)/reset/$$name.v \
+	        checks/reset_x_tb.sv > $(CHECKS)/reset/$$name.f; \
+	    $(call simulate,$(CHECKS)/reset/$$name.f,reset_x_tb,$(CHECKS)/reset,$(CHECKS)/reset/$$name.log); \
+	done
+	$(call judge,$(PYTHON) checks/reset_x.py $(foreach run,$(RESET_NETLISTS),\
+	    --run $(firstword $(subst :, ,$(run))) $(CHECKS)/reset/$(firstword $(subst :, ,$(run))).log) \
+	    --report $(CHECKS)/reset_x.txt,reset-x)
+
+# Utilization at the floorplan
+check-utilization:
+	mkdir -p $(CHECKS)
+	$(call judge,$(PYTHON) checks/utilization.py --def $(FLOORPLAN_DEF) --lef $(CHECK_LEF) \
+	    --report $(CHECKS)/utilization.txt,utilization)
+
+# Extracted parasitics and clock arrivals, one corner a session
+$(CHECKS)/layout/final.spef: $(FINAL_DEF) checks/extract.tcl checks/rename_nets.tcl
+	mkdir -p $(CHECKS)/layout
+	env FLOW_DIR=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(FINAL_DEF) SPEF_FILE=$@ \
+	    $(OPENROAD) -no_init -no_splash -exit -threads 4 checks/extract.tcl > $(CHECKS)/layout/extract.log 2>&1 \
+	    || { rm -f $@; tail -5 $(CHECKS)/layout/extract.log; exit 1; }
+
+$(CHECKS)/layout/arrivals_%.tsv: $(CHECKS)/layout/final.spef $(SDC) checks/clock_arrivals.tcl
+	env FLOW_DIR=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$* DEF_FILE=$(FINAL_DEF) SPEF_FILE=$< SDC_FILE=$(SDC) \
+	    ARRIVALS=$@ $(OPENROAD) -no_init -no_splash -exit -threads 4 checks/clock_arrivals.tcl \
+	    > $(CHECKS)/layout/arrivals_$*.log 2>&1 || rm -f $@
+
+ARRIVAL_CORNERS = $(foreach corner,SS FF,--corner $(corner) $(CHECKS)/layout/arrivals_$(corner).tsv \
+                  $(CHECKS)/layout/arrivals_$(corner).log)
+
+check-clock-tree: $(CHECKS)/layout/arrivals_SS.tsv $(CHECKS)/layout/arrivals_FF.tsv
+	$(call judge,$(PYTHON) checks/clock_tree.py $(ARRIVAL_CORNERS) --report $(CHECKS)/clock_tree.txt,clock-tree)
+
+check-skew-schedule: $(CHECKS)/layout/arrivals_SS.tsv $(CHECKS)/layout/arrivals_FF.tsv
+	$(call judge,$(PYTHON) checks/skew_schedule.py --schedule $(SKEW_SCHEDULE) $(ARRIVAL_CORNERS) \
+	    --report $(CHECKS)/skew_schedule.txt,skew-schedule)
+
+# Cell mix of the final layout
+check-vt-share:
+	mkdir -p $(CHECKS)
+	$(call judge,$(PYTHON) checks/vt_share.py --def $(FINAL_DEF) --lef $(CHECK_LEF) \
+	    --report $(CHECKS)/vt_share.txt,vt-share)
+
+check-hold-area:
+	mkdir -p $(CHECKS)
+	$(call judge,$(PYTHON) checks/hold_area.py --def $(FINAL_DEF) --before $(TREE_DEF) --lef $(CHECK_LEF) \
+	    --report $(CHECKS)/hold_area.txt,hold-area)
+
+# Clock-path slew, measured only where an SDC sets a limit
+check-clock-slew:
+	mkdir -p $(CHECKS)/layout
+	if grep -qs -e '-clock_path' $(SLEW_SDC); then \
+	    $(MAKE) --no-print-directory $(CHECKS)/layout/final.spef || exit 1; \
+	    for run in $(SLEW_RUNS); do \
+	        mode=$${run%%:*}; corner=$${run#*:}; \
+	        sdc=$$(echo $(SLEW_SDC) | tr ' ' '\n' | grep "/$$mode.sdc$$"); \
+	        env FLOW_DIR=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner DEF_FILE=$(FINAL_DEF) \
+	            SPEF_FILE=$(CHECKS)/layout/final.spef SDC_FILE=$$sdc SLEWS=$(CHECKS)/layout/slews_$${mode}_$$corner.tsv \
+	            $(OPENROAD) -no_init -no_splash -exit -threads 4 checks/clock_slew.tcl \
+	            > $(CHECKS)/layout/slews_$${mode}_$$corner.log 2>&1; \
+	    done; \
+	fi
+	$(call judge,$(PYTHON) checks/clock_slew.py --sdc $(SLEW_SDC) --report $(CHECKS)/clock_slew.txt \
+	    $(if $(shell grep -s -e '-clock_path' $(SLEW_SDC)),--slews $(foreach run,$(SLEW_RUNS),\
+	    $(run):$(CHECKS)/layout/slews_$(subst :,_,$(run)).tsv:$(CHECKS)/layout/slews_$(subst :,_,$(run)).log)),clock-slew)
+
+# Each check fails on a bad input of its own
+test-checks: $(CHECKS)/cells.v
+	$(PYTHON) checks/run_cases.py tests/cases
+
+# The sign-off command, then the project's own checks
+signoff-run:
+	status=0; \
+	$(SIGNOFF) run signoff/venosa_hdr.toml --out $(BUILD)/signoff || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

@@ -1,0 +1,76 @@
+"""Runs the own checks' cases: a good input passes where a case has one, and every bad input fails as expected."""
+
+import os
+import shlex
+import shutil
+import subprocess
+import sys
+import tempfile
+import tomllib
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+PLATFORM = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
+
+
+def run(command, case, scratch):
+    text = command.format(case=case, scratch=scratch, root=ROOT, platform=PLATFORM)
+    result = subprocess.run(shlex.split(text), capture_output=True, text=True, cwd=ROOT)
+    return result.returncode, result.stdout + result.stderr
+
+
+def main():
+    folder = sys.argv[1]
+    cases = sorted(name for name in os.listdir(folder) if name.startswith("checks_"))
+    if not cases:
+        sys.exit(f"no checks_* cases in {folder}")
+    passed, failed = 0, 0
+    for name in cases:
+        source = os.path.abspath(os.path.join(folder, name))
+        with open(os.path.join(source, "case.toml"), "rb") as f:
+            spec = tomllib.load(f)
+        if "good" in spec:
+            with tempfile.TemporaryDirectory() as scratch:
+                case = os.path.join(scratch, "case")
+                shutil.copytree(source, case)
+                status, output = run(spec["command"], case, scratch)
+            if status == 0 and spec["good"] in output:
+                passed += 1
+                print(f"PASS {name}: passes as written")
+            else:
+                failed += 1
+                print(f"FAIL {name}: fails as written (exit {status})\n{output}")
+
+        for bad in spec["bad"]:
+            with tempfile.TemporaryDirectory() as scratch:
+                case = os.path.join(scratch, "case")
+                shutil.copytree(source, case)
+                if "file" in bad:
+                    path = os.path.join(case, bad["file"])
+                    with open(path) as f:
+                        text = f.read()
+                    if bad["old"] not in text:
+                        failed += 1
+                        print(f"FAIL {name}: {bad['name']}: the text to change is not in {bad['file']}")
+                        continue
+                    with open(path, "w") as f:
+                        f.write(text.replace(bad["old"], bad["new"]))
+                status, output = 0, ""
+                if "prepare" in bad:
+                    status, output = run(bad["prepare"], case, scratch)
+                    if status != 0:
+                        failed += 1
+                        print(f"FAIL {name}: {bad['name']}: the bad input could not be made\n{output}")
+                        continue
+                status, output = run(bad.get("command", spec["command"]), case, scratch)
+            if status != 0 and bad["expect"] in output:
+                passed += 1
+                print(f"PASS {name}: {bad['name']}")
+            else:
+                failed += 1
+                print(f"FAIL {name}: {bad['name']}: exit {status}, expected '{bad['expect']}' in\n{output[-3000:]}")
+    print(f"{passed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
