@@ -61,7 +61,7 @@ set middle [lindex $channels [expr {[llength $channels] / 2}]]
 set top_y [expr {$py - 2000}]
 
 set trunk [odb::dbInst_create $block [[ord::get_db] findMaster $sram_trunk_buffer] sram_clk_trunk]
-set trunk_net [odb::dbNet_create $block sram_clk_trunk]
+set trunk_net [odb::dbNet_create $block sram_trunk_clk]
 $trunk_net setSigType CLOCK
 [$trunk findITerm A] connect [[$first findITerm Y] getNet]
 [$trunk findITerm Y] connect $trunk_net
@@ -101,7 +101,7 @@ for {set round 0} {$round < $sram_delay_rounds} {incr round} {
             set feed [$input getNet]
             $input disconnect
             set delay [odb::dbInst_create $block $delay_master sram_clkdly_[incr step]]
-            set delayed [odb::dbNet_create $block sram_clkdly_$step]
+            set delayed [odb::dbNet_create $block sram_delayed_clk_$step]
             $delayed setSigType CLOCK
             [$delay findITerm A] connect $feed
             [$delay findITerm Y] connect $delayed
