@@ -15,6 +15,9 @@ OWN_CHECKS = scan-shift reset-x utilization clock-tree skew-schedule vt-share ho
 
 include tools/checks.mk
 
+# Sub-makes read the same files as this one
+CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
 .PHONY: own-checks test-checks signoff-run $(addprefix check-,$(OWN_CHECKS))
 
 # Every check runs, and the target fails at the end if any failed.
@@ -22,7 +25,7 @@ own-checks:
 	mkdir -p $(CHECKS)
 	status=0; \
 	for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory check-$$check || status=1; \
+	    $(CHECKS_MAKE) check-$$check || status=1; \
 	done; \
 	cat $(addprefix $(CHECKS)/,$(addsuffix .out,$(OWN_CHECKS))) > $(CHECKS)/summary.txt; \
 	grep -E '^(FIGURE|PASS|FAIL|NOT APPLICABLE)' $(CHECKS)/summary.txt; \
@@ -108,7 +111,7 @@ check-hold-area:
 check-clock-slew:
 	mkdir -p $(CHECKS)/layout
 	if grep -qs -e '-clock_path' $(SLEW_SDC); then \
-	    $(MAKE) --no-print-directory $(CHECKS)/layout/final.spef || exit 1; \
+	    $(CHECKS_MAKE) $(CHECKS)/layout/final.spef || exit 1; \
 	    for run in $(SLEW_RUNS); do \
 	        mode=$${run%%:*}; corner=$${run#*:}; \
 	        sdc=$$(echo $(SLEW_SDC) | tr ' ' '\n' | grep "/$$mode.sdc$$"); \
@@ -123,12 +126,12 @@ check-clock-slew:
 	    $(run):$(CHECKS)/layout/slews_$(subst :,_,$(run)).tsv:$(CHECKS)/layout/slews_$(subst :,_,$(run)).log)),clock-slew)
 
 # Each check fails on a bad input of its own
-test-checks: $(CHECKS)/cells.v
+test-checks:
 	$(PYTHON) checks/run_cases.py tests/cases
 
 # The sign-off command, then the project's own checks
 signoff-run:
 	status=0; \
 	$(SIGNOFF) run signoff/venosa_hdr.toml --out $(BUILD)/signoff || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(CHECKS_MAKE) own-checks || status=1; \
 	exit $$status

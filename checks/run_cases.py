@@ -12,8 +12,16 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PLATFORM = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
 
 
+def make_command():
+    """make with the checks' targets, whether or not the Makefile includes them yet."""
+    with open(os.path.join(ROOT, "Makefile")) as f:
+        included = "checks/checks.mk" in f.read()
+    files = ["Makefile"] if included else ["Makefile", "checks/checks.mk"]
+    return " ".join(["make", "-s", "-C", ROOT] + [f"-f {os.path.join(ROOT, name)}" for name in files])
+
+
 def run(command, case, scratch):
-    text = command.format(case=case, scratch=scratch, root=ROOT, platform=PLATFORM)
+    text = command.format(case=case, scratch=scratch, root=ROOT, platform=PLATFORM, make=make_command())
     result = subprocess.run(shlex.split(text), capture_output=True, text=True, cwd=ROOT)
     return result.returncode, result.stdout + result.stderr
 
