@@ -1,6 +1,11 @@
-# Push the west alignment SRAM 2 um past the west core edge
-set inst [$block findInst u_align.u_even_bank.u_macro]
-lassign [$inst getLocation] x y
-$inst setPlacementStatus PLACED
-$inst setLocation [expr {$x - 2000}] $y
-$inst setPlacementStatus FIRM
+# Push the westmost SRAM 2 um past the west core edge
+set west {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK" && ($west eq "" || [lindex [$inst getLocation] 0] < [lindex [$west getLocation] 0])} {
+        set west $inst
+    }
+}
+lassign [$west getLocation] x y
+$west setPlacementStatus PLACED
+$west setLocation [expr {$x - 2000}] $y
+$west setPlacementStatus FIRM

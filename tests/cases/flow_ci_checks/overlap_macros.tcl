@@ -1,6 +1,7 @@
-# Move the second alignment SRAM 5 um into the first
-set first [$block findInst u_align.u_even_bank.u_macro]
-set second [$block findInst u_align.u_odd_bank.u_macro]
+# Move the second SRAM 5 um into the first
+set macros [lsort [lmap inst [$block getInsts] {expr {[[$inst getMaster] getType] eq "BLOCK" ? [$inst getName] : [continue]}}]]
+set first [$block findInst [lindex $macros 0]]
+set second [$block findInst [lindex $macros 1]]
 lassign [$first getLocation] x y
 $second setPlacementStatus PLACED
 $second setLocation [expr {$x + 5000}] $y

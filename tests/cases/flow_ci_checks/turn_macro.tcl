@@ -1,5 +1,6 @@
-# Turn the west alignment SRAM on its side
-set inst [$block findInst u_align.u_even_bank.u_macro]
+# Turn the first SRAM on its side
+set macros [lsort [lmap inst [$block getInsts] {expr {[[$inst getMaster] getType] eq "BLOCK" ? [$inst getName] : [continue]}}]]
+set inst [$block findInst [lindex $macros 0]]
 $inst setPlacementStatus PLACED
 $inst setOrient R90
 $inst setPlacementStatus FIRM
