@@ -27,7 +27,7 @@ SDC = constraints/func.sdc
 SHIFT_SDC = constraints/shift.sdc
 
 .PHONY: all synth floorplan place cts route final cell-counts ci ci-flow ci-checks-case check-floorplan \
-        eqcheck signoff-early signoff-ci test-flow clean FORCE
+        eqcheck signoff-early signoff-ci signoff test-flow clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -176,9 +176,16 @@ test-flow: $(RESULTS)/3_2_global.odb
 ci-checks-case: $(RESULTS)/3_2_global.odb
 	$(call layout_stage,ci_checks,ci_checks_case,CI_MODE=case CI_EDIT=$(CI_EDIT))
 
-ci: test-flow signoff-ci ci-flow check-floorplan eqcheck signoff-early
+ci: test-flow test-checks signoff-ci ci-flow check-floorplan eqcheck signoff-early
+
+# The whole sign-off: the layout to GDS, the command, and the project's own checks
+signoff: $(RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory signoff-run
 
 clean:
 	rm -rf $(RESULTS)
 
 FORCE:
+
+# The project's own checks on the final layout
+include checks/checks.mk
