@@ -30,8 +30,8 @@ set clock_max_skew 40
 set sram_clock_offset 100
 set sram_trunk_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_buffer BUFx8_ASAP7_75t_L
-set sram_delay_buffer BUFx4_ASAP7_75t_L
-set sram_delay_step 20
+set sram_delay_buffer BUFx2_ASAP7_75t_L
+set sram_delay_step 12
 set sram_delay_rounds 12
 set sram_channel_half 7000
 set hold_margin 10

@@ -45,9 +45,14 @@ def main():
         sys.exit(f"floorplan: no instances of {args.top} in {args.netlist}")
 
     # Areas
+    # Flip-flops count at the size of their scan twins, which replace them
+    # in the floorplan stage.
     cell_area = 0.0
     macro_names = []
     for master, name in instances:
+        twin = re.match(r"DFFHQNx(\d)_ASAP7_75t_(\w+)$", master)
+        if twin:
+            master = f"SDFHx{twin.group(1)}_ASAP7_75t_{twin.group(2)}"
         if master not in masters:
             sys.exit(f"floorplan: no LEF for {master} ({name})")
         width, height = masters[master]["size"]
