@@ -8,9 +8,11 @@ timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards. Each finding below has a failing case, and the fix is
 part of the Venosa-HDR specification and the Venosa-HDR interface. Findings
 R12 to R15 came from a second reading of the plan, and R16 and R17 were found
-while the interface was specified. Bench runs are named as in the testbench's
-run list. A named run or check covers the case, and its result is in the
-testbench log or the run records, not in this table.
+while the interface was specified. R18 is a later change to the architecture,
+the scheduler's order at five lanes, found in a trial of the five-lane
+corrector. Bench runs are named as in the testbench's run list. A named run or
+check covers the case, and its result is in the testbench log or the run
+records, not in this table.
 
 .. list-table::
    :header-rows: 1
@@ -49,8 +51,8 @@ testbench log or the run records, not in this table.
      - medium
      - The below-row read ranks above the write-back, which can wait a cycle.
        The stall counts are kept in registers.
-     - workload bench run (STALL registers), with the figures in the run
-       records
+     - workload bench run (STALL registers), with the figures in the
+       Venosa-HDR specification, section Line-buffer pool
    * - R4
      - The throughput figure of at most 1,408 corrector cycles a row cannot
        catch a latency miss. A row with 60 scattered stalls takes 1,084
@@ -59,7 +61,10 @@ testbench log or the run records, not in this table.
      - medium
      - The 1,408 bound stays for throughput, and the RELEASE_MARGIN register
        measures the latency slack.
-     - workload bench run, which fails when the release margin is 0 or less
+     - workload bench run, which fails when the release margin is 0 or
+       less. The register is not reliable once a read comes before its
+       write-back (Venosa-HDR interface, section Register map), so the RTL
+       assertion of R2 is the check that catches an overtake.
    * - R5
      - Clock gates freeze the merge flush and skip reset. The last words of a
        row sit in the merge pipeline when the short row ends and are written a
@@ -89,7 +94,9 @@ testbench log or the run records, not in this table.
      - Each row is classified by start time against the line timer, which
        restarts at every accepted ``pix_sof``. An unpaired row is merged from
        the exposure present and sets a sticky status bit.
-     - protocol_rows bench run (one long and one short row dropped mid-frame)
+     - protocol_rows bench run (one long and one short row dropped
+       mid-frame, rows sent with ``pix_valid`` low, which are not present,
+       and a lost short row with MOT_SLOPE 0, which must still give out = L)
    * - R8
      - One SRAM clock offset for both corners loses about half its hold credit
        at FF, because the offset is cell delay. With register skew around the
@@ -126,8 +133,8 @@ testbench log or the run records, not in this table.
      - low
      - Four lanes must meet the latency with the R2 fix. The lane count is
        still set by cell count, and the reason is recorded.
-     - workload bench run at both lane counts, and the first synthesis run
-       record
+     - workload bench run at both lane counts, and run r02 lane count in the
+       run records
    * - R12
      - A ``pix_sof`` between two register writes gives the frame half of a new
        configuration. Moving a window from pairs 0 to 99 to pairs 500 to 599
@@ -136,8 +143,9 @@ testbench log or the run records, not in this table.
      - A COMMIT bit. An accepted frame start loads every shadow at once only
        when COMMIT is pending, then clears it. The outcome of a COMMIT write in
        the load cycle is specified.
-     - registers bench run (frame start between two writes, COMMIT, COMMIT
-       withdrawn, COMMIT during a frame)
+     - registers bench run (a one and a zero walked through every writable
+       bit, frame start between two writes, COMMIT, COMMIT withdrawn, COMMIT
+       during a frame)
    * - R13
      - Losing the last short row also loses ``pix_eof``, so nothing ends the
        frame. The last binned row has no ``win_eof``, and stale lines follow
@@ -174,12 +182,13 @@ testbench log or the run records, not in this table.
        sample. The read data can then be the old value, the reset value or a
        mix of the two.
      - low
-     - No design change. The interface leaves the read data unspecified in
-       that window, and software repeats a read acknowledged within two
-       clk_reg edges of a core reset.
-     - crossing_core bench run (acknowledge timing in the window). A mixed
-       value cannot arise in a zero-delay simulation, so that part is
-       unchecked.
+     - Fixed. The read data register holds through a core reset, so a read
+       in the residual window returns the value read before the reset.
+     - register smoke test, which fails if the core's read data changes
+       under an acknowledged request, a core reset included, and the
+       crossing_core and crossing_reg bench runs. The bench runs accept the
+       old or the reset value for a read in the window, so only the smoke
+       test checks the hold.
    * - R17
      - A master that holds ``reg_req`` through a clk_reg reset has its access
        taken as a new request when the reset ends, so an access cut by the
@@ -190,6 +199,20 @@ testbench log or the run records, not in this table.
        ``reg_req`` while ``rst_reg_n`` is low.
      - reset_reg and crossing_reg bench runs, whose master follows the rule.
        A master that breaks it is not simulated.
+   * - R18
+     - At five lanes the plan's order ranks the binner's read of row r+1
+       above the write-back and the corrector's other reads. The slower
+       binner stream then holds the faster corrector to its pace once they
+       meet on a bank. In a trial the corrector fell to 1,009 cycles a row,
+       and the binner read a word of row r+1 before its write-back.
+     - high
+     - At five lanes the order is the row write, the corrector's below-row
+       read, the write-back, the corrector's above and centre reads, then
+       the binner's three reads, which read ahead into three-word queues. At
+       four lanes the plan's order holds.
+     - RTL assertion that the binner never reads a word before its
+       write-back, the workload bench run, and the back-end smoke test at
+       both lane counts
 
 Worked through in the same review and found sound: pool capacity and slot
 reuse, the bank-cycle total, the alignment buffer's even and odd access, merge

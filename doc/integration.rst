@@ -59,37 +59,54 @@ block samples the reset released, or it is dropped.
 Port budgets
 ============
 
+Each port has a budget in its own mode only. The table gives it with the
+driver and load that the constraints assume there.
+
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Clock
+     - Mode and clock
      - Budget outside the block
      - Assumed driver and load
    * - ``pix_*``
-     - clk_core
+     - ``func``, clk_core
      - input delay 364 ps, hold 0
      - BUFx2_ASAP7_75t_L driver
    * - ``win_*``
-     - clk_core
+     - ``func``, clk_core
      - output delay 409 ps, hold 0
      - 4 fF load
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
-     - clk_reg
+     - ``func``, clk_reg
      - input delay 10 ns, hold 0
      - BUFx2_ASAP7_75t_L driver
    * - ``reg_ack``, ``reg_rdata``
-     - clk_reg
+     - ``func``, clk_reg
      - output delay 10 ns, hold 0
      - 4 fF load
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - clk_shift
-     - 4 ns in and out, hold 0
-     - BUFx2_ASAP7_75t_L driver, 4 fF load
+   * - ``scan_en``, ``scan_in``
+     - ``shift``, clk_shift
+     - input delay 4 ns, hold 0
+     - BUFx2_ASAP7_75t_L driver
+   * - ``scan_out``
+     - ``shift``, clk_shift
+     - output delay 4 ns, hold 0
+     - 4 fF load
    * - clocks and resets
-     -
+     - both
      -
      - BUFx4_ASAP7_75t_L driver
+
+Outside its own mode an input is taken with the default driver of the
+specification's limits, BUFx4_ASAP7_75t_L, so ``scan_en`` and ``scan_in`` have
+it in ``func`` and the pixel and register inputs have it in ``shift``. Every
+output keeps the 4 fF load in both modes. Nothing samples a port outside its
+mode, so it has no budget there. The constraints instead hold it to the time
+that its own mode leaves inside the block (its period less its budget), for
+example 545 ps from a pixel input in ``shift`` and 6 ns from ``scan_in`` in
+``func``, so that neither mode needs a slower path than the other. In ``func``
+``scan_en`` is held at 0 instead.
 
 The budgets count from the mean clock arrival at the block's registers, and
 the port registers are held within 30 ps of that mean. Every output comes from

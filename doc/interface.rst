@@ -339,6 +339,29 @@ bounds, and the testbench checks against them. Between accesses the port may
 wait for the core's acknowledge of the previous access to fall, and that wait
 counts within the bound of the next access.
 
+The design is faster than these bounds. Its figures are below, and the
+register smoke test fails unless ``reg_ack`` rises at the 3rd or 4th edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Event
+     - Design's figure, in clk_reg edges
+     - Source
+   * - ``reg_ack`` rises
+     - 3rd edge after the edge that first samples ``reg_req`` at 1
+     - register smoke test
+   * - ``reg_ack`` rises, request raised in the cycle ``reg_ack`` falls
+     - 4th edge after the edge that first samples ``reg_req`` at 1
+     - register smoke test
+   * - ``reg_ack`` falls
+     - the first edge that samples ``reg_req`` at 0
+     - read from the RTL, not measured
+   * - ``reg_ack`` of an access issued again after a core reset
+     - about 6 edges after ``rst_core_n`` rises
+     - read from the RTL, not measured
+
 An access is performed in clk_core, and its effect is seen by every later
 access. Dropping ``reg_req`` before ``reg_ack`` rises breaks the protocol, and
 the outcome is unspecified.
@@ -393,8 +416,8 @@ listed read 0 and ignore writes. The access types are:
      - RELEASE_MARGIN
      - RO/WS
      - 0xFFFF
-     - least cycles between a word's write-back and the binner's read of it
-       since cleared
+     - least margin since cleared, in cycles from the write-back grant of a
+       word to the binner's granted read of that word of row r+1 (see below)
    * - 0x05
      - STALL_ROW_WRITE
      - RO/WC
@@ -483,6 +506,15 @@ ROW_CYCLES, RELEASE_MARGIN and the STALL registers are updated once a line,
 ROW_CYCLES on lines where a row was corrected and RELEASE_MARGIN on binning
 lines.
 
+RELEASE_MARGIN counts to the binner's actual granted read, so refused reads
+and their retries are included. The RTL keeps the write-back times of the last
+16 words only, and a word read more than 16 words after its write-back counts
+as 17. The register is therefore exact when the true least margin is 17 or
+less, and otherwise reads 17 or more. It is not reliable for a read that comes
+before the word's write-back, because the time it then looks up belongs to
+another word. Simulation catches that case with the RTL assertion that the
+binner never reads a word before its write-back.
+
 Shadowing
 ---------
 
@@ -534,11 +566,14 @@ Requests that meet
    * - Overlapping window regions
      - Each window sends its own region from the same data.
    * - Several pool requesters on one bank in one cycle
-     - The bank goes to the row write, then to the corrector's below-row read
-       and the binner's read of row r+1, then to the write-back, then to the
-       prefetch reads. The order of grants changes only the stall counts. The
-       window data and timing do not depend on it while RELEASE_MARGIN stays
-       above 0.
+     - At four lanes the bank goes to the row write, then the corrector's
+       below-row read, the binner's read of row r+1, the write-back, the
+       corrector's above and centre reads, and last the binner's reads of rows
+       r-1 and r. At five lanes it goes to the row write, then the corrector's
+       below-row read, the write-back, the corrector's above and centre reads,
+       and last the binner's reads of rows r+1, r-1 and r. The order of grants
+       changes only the stall counts and RELEASE_MARGIN. The window data and
+       timing do not depend on it while RELEASE_MARGIN stays above 0.
    * - A reset against a transfer
      - See Resets.
 
@@ -591,9 +626,10 @@ these outcomes:
        reset (the residual window)
      - ``reg_ack`` can rise at the first or second clk_reg edge after
        ``rst_core_n`` falls, counting as edge 1 the first edge that samples
-       it low. The effect may already be erased, and the read data of a read
-       is unspecified. A ``reg_ack`` that rises later than the second edge
-       means the access was performed after the reset.
+       it low. The effect of a write may already be erased. A read returns
+       the value read before the reset, because the core's read data register
+       holds through a core reset. A ``reg_ack`` that rises later than the
+       second edge means the access was performed after the reset.
 
 A request that the master raises while the core is in reset, or in the first
 cycle after ``rst_core_n`` rises, waits at the port and is performed once the

@@ -93,15 +93,21 @@ the units and the cell estimate of each.
        shadowed at frame start, status
      - 12,000 with framer and alignment control
 
-The total is 50,000 cells. The corrector dominates the throughput. With
-``CORRECTOR_LANES`` = 4 it takes four columns a cycle, which is 1,024 cycles a
-row and leaves 384 of the 1,408 spare. With five lanes it takes 820 cycles.
+The estimates add up to 50,000 cells. The corrector dominates the throughput.
+With ``CORRECTOR_LANES`` = 4 it takes four columns a cycle, which is 1,024
+cycles a row and leaves 384 of the 1,408 spare. With five lanes it takes 820
+cycles.
 
-The lane count is a parameter of the top module with the values 4 and 5. It is
-chosen by cell count, as the value that brings the whole block nearest 50,000
-cells, and the RTL must meet the latency at both values. **The value is set by
-the first synthesis of the full design, and the chosen value with the cell
-counts at both settings is recorded in the run records.**
+The lane count is a parameter of the top module with the values 4 and 5, and
+the RTL meets the latency at both. We choose it by cell count, as the value
+that brings the whole block nearest 50,000 cells. The first synthesis of the
+full design counted 42,966 standard cells at four lanes and 55,246 at five,
+flat and without the ten SRAMs (run r02 lane count in the run records). Five
+lanes is nearer, so ``CORRECTOR_LANES`` is 5. A later synthesis, after the
+release-margin change in the RTL, counted 43,058 and 56,767. Five lanes stays
+nearer there too, by 175 cells, and we keep the count that the first synthesis
+fixed. No synthesis with the units kept apart is recorded, so the unit figures
+in the table are still the plan's estimates.
 
 
 Merge
@@ -308,11 +314,11 @@ In the line that follows S(r+2) the pool serves these requesters:
    * - Corrector reads
      - r (corrected), r+1, r+2
      - 1,536
-     - 1.5 a cycle at four lanes, behind the row write
+     - 1.5 a cycle at four lanes and about 1.9 at five, behind the row write
    * - Write-back
      - r+1 (corrected)
      - 512
-     - 0.5 a cycle
+     - 0.5 a cycle at four lanes and about 0.6 at five
    * - Binner reads, even r only
      - r-1, r, r+1 (corrected)
      - 1,536
@@ -325,39 +331,106 @@ requesters on one bank.
 Priorities and stall budget
 ---------------------------
 
-The scheduler grants each bank to one requester a cycle in this order:
+The scheduler grants each bank to one requester a cycle. The order depends on
+the lane count:
 
-1. the row write,
-2. the corrector's read of the row below and the binner's read of row r+1
-   (the two time-critical reads),
-3. the write-back,
-4. the prefetch reads of complete rows (rows r and r+1 for the corrector, rows
-   r-1 and r for the binner) into small FIFOs.
+.. list-table::
+   :header-rows: 1
+
+   * - Rank
+     - Four lanes
+     - Five lanes
+   * - 1
+     - row write
+     - row write
+   * - 2
+     - corrector's read of the row below
+     - corrector's read of the row below
+   * - 3
+     - binner's read of row r+1
+     - write-back
+   * - 4
+     - write-back
+     - corrector's reads of the rows above and centre, in that order
+   * - 5
+     - corrector's reads of the rows above and centre, then the binner's
+       reads of rows r-1 and r
+     - binner's reads of rows r+1, r-1 and r, in that order
 
 The row write moves one bank a cycle, and the below-row read of the same row
-moves at half that rate. The writer therefore comes back to the reader's bank
-every 16 cycles and stays one cycle, which is about 32 meetings in a 512-cycle
-row. The binner's read of row r+1 meets the row write as often. The write-back
-of row r+1 runs six words behind the below-row read of row r+2 in the plan,
-and the two then always fall in the same bank (word c of slot s+1 and word c-6 of slot s are
-both in bank (c + 2s + 2) mod 8).
+moves at half that rate at four lanes. The writer therefore comes back to the
+reader's bank every 16 cycles and stays one cycle, which is about 32 meetings
+in a 512-cycle row. The binner's read of row r+1 meets the row write as often.
+In the plan the write-back of row r+1 ran six words behind the below-row read
+of row r+2, and the two then always fell in the same bank (word c of slot s+1
+and word c-6 of slot s are both in bank (c + 2s + 2) mod 8). The four-lane
+corrector reads word v of its three rows at line phase 15 + 2v and writes it
+back at 33 + 2v, nine words behind, which keeps the write-back off the banks of
+its own reads in that cycle.
 
 At four lanes the corrector and the binner both move four columns a cycle,
 which is the output's rate, so a cycle lost on a binning line is never made up.
-The time-critical reads are therefore issued one cycle before their data is
-needed, into a one-word buffer. A read refused by the row write is granted in
-the next cycle, when the write has moved to the next bank, and no output cycle
-is lost. The write-back can wait a cycle, because the next corrected word comes
-two cycles later.
+Every read is therefore issued on a fixed grid of line phases, four cycles
+before its data is used, into a one-word buffer. A read refused by the row
+write is granted in the next cycle, when the write has moved to the next bank,
+and still lands in time, so no output cycle is lost. The write-back can wait a cycle, because the next corrected word comes
+two cycles later. The stall budget on binning lines is the latency slack of 28
+cycles (see Latency), shared by the below-row read, the write-back and the
+binner's read of row r+1 over the whole row. The 384 spare cycles of a line
+help only on odd lines, where nothing is binned.
 
-The stall budget on binning lines is the latency slack of 28 cycles (see
-Latency), shared by the below-row read, the write-back and the binner's read of
-row r+1 over the whole row. The 384 spare cycles of a line help only on odd
-lines, where nothing is binned, and the corrector's own reads at five lanes.
-The block keeps the least distance between a word's write-back and the
-binner's read of it in the RELEASE_MARGIN register, and the scheduler's
-refusals per requester in the STALL registers. The measured values are in the
-run records.
+At five lanes the corrector takes 820 cycles a row and reads its three rows
+into three-word queues as fast as the pool allows, the row below just behind
+the row write. The binner still moves at the output's rate, and it reads ahead
+into three-word queues of its own, so a refused binner read costs queue slack
+and not an output cycle. Every corrector stream and the write-back therefore
+rank above the binner. With the plan's order at five lanes, the slower binner
+stream ranked higher held the faster corrector to its pace whenever they met
+on a bank. In a trial the corrector fell to 1,009 cycles a row and the binner
+read a word of row r+1 before its write-back (Venosa-HDR design review, finding
+R18).
+
+The block measures the margin between each word's write-back and the binner's
+read of it in the RELEASE_MARGIN register, and the scheduler's refusals per
+requester in the STALL registers (Venosa-HDR interface, section Register map).
+The workload bench run reads them after its two 12-row frames:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, workload bench run
+     - Five lanes
+     - Four lanes
+   * - ROW_CYCLES
+     - 820
+     - 1,024
+   * - RELEASE_MARGIN
+     - 1
+     - 19
+   * - STALL_ROW_WRITE
+     - 0
+     - 0
+   * - STALL_CORRECTOR
+     - 23
+     - 32
+   * - STALL_BINNER
+     - 133
+     - 29
+   * - STALL_WRITE_BACK
+     - 23
+     - 30
+   * - Latency, every binned line
+     - 2,880
+     - 2,880
+
+At four lanes the binner reads each word of row r+1 at line phase 53 + 2v,
+about ten words after its write-back. Every read then falls within the 16
+words whose write-back times the RTL keeps, so the 19 is exact. At five lanes the binner's queued reads take
+each word one cycle after its write-back, so the margin is 1. The output is
+still on time there, because the release counter times it and an assertion in
+the binner checks that every queue holds its word when the window registers
+load. The 133 refusals of the binner's read at five lanes are the cost of its
+low rank, and the queues absorb them.
 
 Two orders keep the data right whatever the grant order. The row write reuses
 the slot of row r-2, whose last read was at least a line before, and the binner
@@ -504,10 +577,6 @@ global placement, within the clock tree's leaf clusters where possible, to
 keep the shift paths short and need few hold buffers. In the RTL the scan
 outputs are tied low. The number of flip-flops and the chain lengths come from
 the scan run and are in the run records.
-
-The design is flat. Synthesis and layout treat ``venosa_hdr`` as one level with
-no hardened partition inside it, so a check of flat timing across a hierarchy
-does not apply.
 
 
 Floorplan
@@ -671,8 +740,12 @@ Timing and cell targets
    * - Latency
      - 2,880 cycles on every binned line
 
+The design is flat. Synthesis and layout treat ``venosa_hdr`` as one level with
+no hardened partition inside it, so a check of flat timing across a hierarchy
+does not apply.
+
 Figures that rest on the fakeram macro model, whose timing is typical only,
-are estimates. Every measured figure (cell count, area and utilization, slack,
-insertion delay and skew, the skew schedule, Vt share, hold-buffer area, IR
-drop, stall counts and release margin) comes from a named run in the run
+are estimates. Every measured figure in this specification names the run that
+made it. The layout figures (area and utilization, slack, insertion delay and
+skew, the skew schedule, Vt share, hold-buffer area and IR drop) are in the run
 records.
