@@ -167,7 +167,7 @@ signoff-early: $(RESULTS)/3_place.odb
 	$(SIGNOFF) run signoff/venosa_hdr.toml --early $(RESULTS)/3_place.def --out $(BUILD)/signoff-early
 
 signoff-ci:
-	$(SIGNOFF) run signoff/venosa_hdr.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/venosa_hdr.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
 
 # The checks' own cases; those of the CI checks change the placed design
 test-flow: $(RESULTS)/3_2_global.odb

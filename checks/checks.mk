@@ -132,6 +132,6 @@ test-checks:
 # The sign-off command, then the project's own checks
 signoff-run:
 	status=0; \
-	$(SIGNOFF) run signoff/venosa_hdr.toml --out $(BUILD)/signoff || status=1; \
+	$(SIGNOFF) run signoff/venosa_hdr.toml --out $(BUILD)/signoff $(SIGNOFF_FLAGS) || status=1; \
 	$(CHECKS_MAKE) own-checks || status=1; \
 	exit $$status
