@@ -26,7 +26,7 @@ EQ_LIBS = $(LIB_FILES)
 SDC = constraints/func.sdc
 SHIFT_SDC = constraints/shift.sdc
 
-.PHONY: all synth floorplan place cts route final cell-counts ci ci-flow ci-checks-case check-floorplan \
+.PHONY: pictures all synth floorplan place cts route final cell-counts ci ci-flow ci-checks-case check-floorplan \
         eqcheck signoff-early signoff-ci signoff test-flow clean FORCE
 .DELETE_ON_ERROR:
 
@@ -177,6 +177,14 @@ ci-checks-case: $(RESULTS)/3_2_global.odb
 	$(call layout_stage,ci_checks,ci_checks_case,CI_MODE=case CI_EDIT=$(CI_EDIT))
 
 ci: test-flow test-checks signoff-ci ci-flow check-floorplan eqcheck signoff-early
+
+# Pictures for the run records: the final layout, small, and the congestion
+# markers of the first global route over the placed die
+pictures: export RESOLUTION = 0.5
+pictures: $(RESULTS)/6_final.gds
+	$(call draw,$(RESULTS)/6_final.def,$(RESULTS)/6_final_small.png)
+	$(PYTHON) scripts/congestion_map.py --def $(RESULTS)/3_place.def \
+	    --markers $(RESULTS)/reports/5_route_congestion.rpt --png $(RESULTS)/5_route_congestion.png
 
 # The whole sign-off: the layout to GDS, the command, and the project's own checks
 signoff: $(RESULTS)/6_final.gds

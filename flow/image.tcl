@@ -6,7 +6,17 @@ read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeram_256x128.lef
 read_def $::env(DEF_FILE)
 
-save_image -resolution 0.25 \
+# Congestion markers of the global route, where a report is given
+if {[info exists ::env(MARKERS)] && $::env(MARKERS) ne ""} {
+    gui::load_drc $::env(MARKERS)
+}
+
+set resolution 0.25
+if {[info exists ::env(RESOLUTION)]} {
+    set resolution $::env(RESOLUTION)
+}
+
+save_image -resolution $resolution \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Misc/Instances/Pins false} \
     $::env(IMAGE)

@@ -1,0 +1,84 @@
+====
+Runs
+====
+
+Each row is one layout or synthesis run of ``venosa_hdr`` that decided
+something. Slack is at SS (setup) and the worst of SS, TT and FF (hold) in
+either mode, as the sign-off command read it on extracted parasitics, unless the
+row says otherwise. Overflow is the global route's, against the layers' real
+capacity. DRC is the router's count at the end of detailed routing, or the
+sign-off deck where it ran. Area is standard-cell area without fill and taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Lanes
+     - Stage reached
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Outcome
+   * - r01 trial netlist
+     - 4
+     - placement
+     - +38.0 (placed, ideal clocks)
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 7,561
+     - placement timing met at 1.1 GHz, no RTL change needed
+   * - r02 lane count
+     - 4 and 5
+     - synthesis
+     - not timed
+     -
+     -
+     -
+     -
+     - 42,966 and 55,246 cells
+     - five lanes, nearer 50,000 cells
+   * - r03 first route
+     - 4
+     - routed, sign-off timing
+     - +29.2, then +37.2
+     - 0
+     - -174.5 (shift), then +12.0
+     - not kept
+     - 0 (router)
+     - 7,866
+     - shift-mode hold and 47 unbuffered ports found and fixed
+   * - r04 five lanes
+     - 5
+     - routed, sign-off timing, power, IR
+     - +33.1
+     - 0
+     - +12.5
+     - not kept
+     - 0 (router)
+     - 9,979
+     - utilization, SRAM offset and IR drop over their targets
+   * - r05 grid and outline
+     - 5
+     - routed, sign-off of layout, timing, DRC and LVS
+     - +55.5
+     - 0
+     - +12.1
+     - 0
+     - 0 (deck, 96 of 480 windows)
+     - 10,030
+     - every group run passes, all own checks pass
+   * - r06 clean sign-off
+     - 5
+     - whole sign-off from a clean checkout
+     - see record
+     - see record
+     - see record
+     - see record
+     - see record
+     - see record
+     - see record
