@@ -26,7 +26,7 @@ EQ_LIBS = $(LIB_FILES)
 SDC = constraints/func.sdc
 SHIFT_SDC = constraints/shift.sdc
 
-.PHONY: pictures all synth floorplan place cts route final cell-counts ci ci-flow ci-checks-case check-floorplan \
+.PHONY: test-units pictures all synth floorplan place cts route final cell-counts ci ci-flow ci-checks-case check-floorplan \
         eqcheck signoff-early signoff-ci signoff test-flow clean FORCE
 .DELETE_ON_ERROR:
 
@@ -176,7 +176,15 @@ test-flow: $(RESULTS)/3_2_global.odb
 ci-checks-case: $(RESULTS)/3_2_global.odb
 	$(call layout_stage,ci_checks,ci_checks_case,CI_MODE=case CI_EDIT=$(CI_EDIT))
 
-ci: test-flow test-checks signoff-ci ci-flow check-floorplan eqcheck signoff-early
+# The model's own cases, the vectors' regeneration and the units' smoke tests
+test-units:
+	$(PYTHON) tests/cases/model_test.py
+	$(PYTHON) tests/cases/vectors_test.py
+	sh tests/cases/run_back_end_smoke.sh 4 > $(BUILD)/back_end_smoke_4.log
+	sh tests/cases/run_back_end_smoke.sh 5 > $(BUILD)/back_end_smoke_5.log
+	sh tests/cases/front_end_run.sh tests/cases/front_end_framer_tb.sv tests/cases/front_end_register_tb.sv
+
+ci: test-units test-flow test-checks signoff-ci ci-flow check-floorplan eqcheck signoff-early
 
 # Pictures for the run records: the final layout, small, and the congestion
 # markers of the first global route over the placed die
