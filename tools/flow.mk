@@ -66,7 +66,7 @@ define prove_equal
 	$(PYTHON) tools/strip_port.py --port scan_out $(1) $(2)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(2)/in/stages
 	$(PYTHON) tools/eqcheck_job.py --libs "$(EQ_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib" --findings $(2)/in/findings.txt > $(2)/job.yaml
-	cd $$(realpath $(2)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
-	    status=$$?; tail -15 eqcheck.log; \
+	cd $$(realpath $(2)) && $(EQCHECK) --config job.yaml > proof.log 2>&1; \
+	    status=$$?; tail -15 proof.log; \
 	    if [ $$status -ne 0 ]; then echo "equivalence: eqcheck ended with $$status, which is no pass"; exit 1; fi
 endef
