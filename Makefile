@@ -27,7 +27,7 @@ SDC = constraints/func.sdc
 SHIFT_SDC = constraints/shift.sdc
 
 .PHONY: test-units pictures all synth floorplan place cts route final cell-counts ci ci-flow ci-checks-case check-floorplan \
-        eqcheck signoff-early signoff-ci signoff test-flow clean FORCE
+        equivalence signoff-early signoff-ci signoff test-flow clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -155,12 +155,12 @@ ci-flow: $(RESULTS)/3_2_global.odb
 	$(PYTHON) scripts/ci_unconstrained.py $(RESULTS)/reports/ci_unconstrained_func.txt \
 	    $(RESULTS)/reports/ci_unconstrained_shift.txt
 
-eqcheck: $(RESULTS)/eq/eqcheck.log
+equivalence: $(RESULTS)/eq/proof.log
 
-$(STAMPS)/eqcheck: $(RESULTS)/3_2_global.odb $(RTL_FILES) tools/eqcheck_job.py tools/strip_port.py FORCE
+$(STAMPS)/equivalence: $(RESULTS)/3_2_global.odb $(RTL_FILES) tools/*.py tools/flow.mk FORCE
 	$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(RESULTS)/3_2_global.v --setting "tool=$(EQ_VERSION)"
 
-$(RESULTS)/eq/eqcheck.log: $(STAMPS)/eqcheck
+$(RESULTS)/eq/proof.log: $(STAMPS)/equivalence
 	$(call prove_equal,$(RESULTS)/3_2_global.v,$(RESULTS)/eq)
 
 signoff-early: $(RESULTS)/3_place.odb
@@ -184,7 +184,7 @@ test-units:
 	sh tests/cases/run_back_end_smoke.sh 5 > $(BUILD)/back_end_smoke_5.log
 	sh tests/cases/front_end_run.sh tests/cases/front_end_framer_tb.sv tests/cases/front_end_register_tb.sv
 
-ci: test-units test-flow test-checks signoff-ci ci-flow check-floorplan eqcheck signoff-early
+ci: test-units test-flow test-checks signoff-ci ci-flow check-floorplan equivalence signoff-early
 
 # Pictures for the run records: the final layout, small, and the congestion
 # markers of the first global route over the placed die
