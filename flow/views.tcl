@@ -1,0 +1,39 @@
+# Hand-off views of the final layout, one corner or one mode a session
+set corner $::env(VIEW_CORNER)
+set timing_corners [list $corner]
+source $::env(FLOW_DIR)/flow/libraries.tcl
+set views $::env(VIEWS)
+
+read_db $::env(RESULTS)/6_final.odb
+set ::clock_tree_built 1
+
+if {[info exists ::env(VIEW_MODE)]} {
+    # Constraints of one mode, with the port budgets resolved against this
+    # layout's clock arrivals, so that they need no helper to be read
+    read_spef $views/venosa_hdr_$corner.spef
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+    write_sdc -digits 3 $views/venosa_hdr_$::env(VIEW_MODE).sdc
+} else {
+    # Abstract and netlist
+    if {[info exists ::env(VIEW_LAYOUT)]} {
+        write_abstract_lef -bloat_occupied_layers $views/venosa_hdr.lef
+        write_verilog $views/venosa_hdr.v
+    }
+
+    # Parasitics
+    # The platform has one set of extraction rules, so every corner gets the
+    # same wires and differs only in its cells.
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $views/venosa_hdr_$corner.spef
+    read_spef $views/venosa_hdr_$corner.spef
+
+    # Timing model
+    # The constraints are the functional ones without set_driving_cell, which
+    # the model would otherwise add to every arc from a port.
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    write_timing_model -library_name venosa_hdr_$corner $views/venosa_hdr_$corner.lib
+}
