@@ -211,6 +211,7 @@ test-units:
 	sh tests/cases/run_back_end_smoke.sh 4 > $(BUILD)/back_end_smoke_4.log
 	sh tests/cases/run_back_end_smoke.sh 5 > $(BUILD)/back_end_smoke_5.log
 	sh tests/cases/front_end_run.sh tests/cases/front_end_framer_tb.sv tests/cases/front_end_register_tb.sv
+	$(PYTHON) tests/cases/views_cases.py
 
 ci: test-units test-flow test-checks signoff-ci ci-flow check-floorplan equivalence signoff-early
 
@@ -223,7 +224,7 @@ pictures: $(RESULTS)/6_final.gds
 	    --markers $(RESULTS)/reports/5_route_congestion.rpt --png $(RESULTS)/5_route_congestion.png
 
 # The whole sign-off: the layout to GDS, the command, and the project's own checks
-signoff: $(RESULTS)/6_final.gds
+signoff: $(RESULTS)/6_final.gds views
 	$(MAKE) --no-print-directory signoff-run
 
 clean:
