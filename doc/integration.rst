@@ -196,7 +196,8 @@ run records.
 Hand-off views
 ==============
 
-The Makefile builds these views from the final layout:
+``make views`` builds these views from the final layout into
+build/flow/views/, and checks that each is complete:
 
 .. list-table::
    :header-rows: 1
@@ -208,18 +209,27 @@ The Makefile builds these views from the final layout:
    * - LEF
      - outline, pins and obstructions
    * - Liberty
-     - timing model at SS and FF
+     - timing model at SS, TT and FF, each written with one corner loaded and
+       without the port driving cells, so that no driver delay is counted twice
    * - Netlist
      - the routed netlist
    * - SPEF
-     - extracted parasitics of the routed block
+     - extracted parasitics of the routed block at each corner (the kit has one
+       set of extraction rules, so the three files hold the same values)
    * - SDC
-     - one file per mode (``func`` and ``shift``)
+     - one file per mode (``func`` and ``shift``), written back by the timer
+       with the port budgets fixed to their reference pins; the written
+       reasons of the exceptions stay in the constraints folder
    * - Skew schedule
-     - the deliberate SRAM clock offset at each corner, the paths it serves
-       and each achieved latency
+     - the deliberate SRAM clock offset at each corner and the paths it serves
+       (the skew schedule table in the checks folder), with each achieved
+       latency in the report of the skew schedule check
 
 Figures that rest on the SRAM model, whose timing is typical only, are
-estimates. The sign-off status, every open miss with its figure, and the
+estimates. The timing models leave out the exceptions that end on a port or a
+clock (the scan outputs' bound and the register-port crossings), so those arcs
+are tighter in the models than in the constraints. The LEF's obstructions
+cover the whole die on M1 to M9, pins included, which a top-level router must
+allow for. The sign-off status, every open miss with its figure, and the
 layout that the views come from are given in the README and the run records.
 Views built before sign-off carry the misses listed there.
