@@ -75,10 +75,13 @@ sign-off deck where it ran. Area is standard-cell area without fill and taps.
    * - r06 clean sign-off
      - 5
      - whole sign-off from a clean checkout
-     - see record
-     - see record
-     - see record
-     - see record
-     - see record
-     - see record
-     - see record
+     - +55.5
+     - 0
+     - +12.1
+     - 0
+     - 0 (deck, 96 of 480 windows)
+     - 10,030
+     - SIGNOFF PASS, all own checks pass
+
+runs/signoff.csv holds the main figures of r06, which later sign-off runs are
+compared with.

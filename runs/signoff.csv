@@ -1,0 +1,21 @@
+name,figure,value
+venosa_hdr,bench_latency_cycles,2880
+venosa_hdr,bench_release_margin_cycles,1
+venosa_hdr,bench_row_cycles,820
+venosa_hdr,bench_stall_binner,133
+venosa_hdr,bench_stall_corrector,23
+venosa_hdr,bench_stall_row_write,0
+venosa_hdr,bench_stall_write_back,23
+venosa_hdr,cell_area_um2,10029.5
+venosa_hdr,core_area_um2,42893.7
+venosa_hdr,die_area_um2,44808.4
+venosa_hdr,excepted_endpoints,1255
+venosa_hdr,exceptions,19
+venosa_hdr,hold_slack_ns,0.012062
+venosa_hdr,max_delays_ns,17.954
+venosa_hdr,period_ns,0.909
+venosa_hdr,power_mw,61.5726
+venosa_hdr,setup_slack_ns,0.055524
+venosa_hdr,synth_cells,56757
+venosa_hdr,timed_endpoints,52210
+venosa_hdr,wire_length_um,525473
