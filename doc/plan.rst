@@ -573,10 +573,12 @@ Scan
 The design has full scan with 16 chains (``scan_in[i]`` to ``scan_out[i]``).
 A chain holds flip-flops of one clock domain only, so shift paths never run
 between the clk_core and clk_reg trees. The chains are stitched after the first
-global placement, within the clock tree's leaf clusters where possible, to
-keep the shift paths short and need few hold buffers. In the RTL the scan
-outputs are tied low. The number of flip-flops and the chain lengths come from
-the scan run and are in the run records.
+global placement, by location. The plan was to stitch within the clock tree's
+leaf clusters, so that shift paths need few hold buffers, but the tree is built
+after the stitch, and the chains are cut into strips of the die instead. The
+hold buffers still take only 3.16% of the cell area (run r06). In the RTL the
+scan outputs are tied low. The 12,302 flip-flops form 15 chains of 816 or 817
+on clk_core and one of 50 on clk_reg (run r06).
 
 
 Floorplan
@@ -603,8 +605,10 @@ figures give the size:
    * - Outline, 2:1 long west to east
      - 280 x 140 um (39,200 um2, 53.7%)
 
-The outline is recomputed from the cell area of the first full synthesis, and
-the figure that was used is in the run records.
+The outline is recomputed from the cell area of the synthesized netlist, with
+each flip-flop counted at its scan twin's area because the floorplan swaps
+them in. For five lanes that gave 9,107 um2 of cells and a 292.03 x 146.88 um
+core at 53.97% (run r06).
 
 Macros and logic
 ----------------
@@ -693,7 +697,8 @@ against the mean register arrival, by 100 ps at SS. This has three effects:
 * The grant-to-address path loses the offset and keeps about 370 ps of slack at
   SS in the plan.
 
-The offset is made of skipped buffer stages, which is cell delay. At FF a cell
+The SRAMs hang on a clock trunk of their own, with one buffer for each pin
+channel, tuned by delay buffers, so the offset is cell delay. At FF a cell
 is about 0.56 times as slow as at SS while wire delay is the same, so the same
 tree gives about 55 ps at FF. The skew schedule therefore plans the offset per
 corner, 100 ps at SS and about 55 ps at FF, and every achieved latency must be
@@ -703,10 +708,12 @@ near the mean, so that register skew does not use up the hold credit. If the
 credit were lost at FF, the macro inputs would need about five hold buffers
 each, which is 6.9% of the cell area against the 8% limit.
 
-The skew schedule lists the offset at each corner, the paths it serves and each
-achieved latency. The HB delay cells may be used for hold. The hold-buffer area
-is derived from the first routed tree, and it and the achieved latencies are
-in the run records.
+The skew schedule lists the offset at each corner and the paths it serves, and
+the skew schedule check reports each achieved latency against it. In run r06
+the SRAMs were 97 to 108 ps early at SS and 55 to 61 ps at FF, and the
+registers that launch into them stayed within 8.1 ps of the mean. The HB delay
+cells may be used for hold. The hold-buffer area is measured on the routed
+layout (3.16% of the cell area in run r06).
 
 
 Timing and cell targets
