@@ -206,6 +206,7 @@ ci-checks-case: $(RESULTS)/3_2_global.odb
 
 # The model's own cases, the vectors' regeneration and the units' smoke tests
 test-units:
+	mkdir -p $(BUILD)
 	$(PYTHON) tests/cases/model_test.py
 	$(PYTHON) tests/cases/vectors_test.py
 	sh tests/cases/run_back_end_smoke.sh 4 > $(BUILD)/back_end_smoke_4.log
