@@ -214,6 +214,9 @@ test-units:
 	sh tests/cases/front_end_run.sh tests/cases/front_end_framer_tb.sv tests/cases/front_end_register_tb.sv
 	$(PYTHON) tests/cases/views_cases.py
 
+# The scan-shift check's failing case breaks a chain of the placed netlist
+test-checks: $(RESULTS)/3_place.odb
+
 ci: test-units test-flow test-checks signoff-ci ci-flow check-floorplan equivalence signoff-early
 
 # Pictures for the run records: the final layout, small, and the congestion

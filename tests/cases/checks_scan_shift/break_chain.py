@@ -1,4 +1,4 @@
-"""Copy of the final netlist in which one flip-flop of chain 7 is left out of the chain."""
+"""Copy of a stitched netlist in which one flip-flop of chain 7 is left out of the chain."""
 
 import re
 import sys
