@@ -218,6 +218,7 @@ test-units:
 test-checks: $(RESULTS)/3_place.odb
 
 ci: test-units test-flow test-checks signoff-ci ci-flow check-floorplan equivalence signoff-early
+	@echo "ci: $(words $^) passed, 0 failed"
 
 # Pictures for the run records: the final layout, small, and the congestion
 # markers of the first global route over the placed die
