@@ -106,17 +106,22 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place
 place: $(RESULTS)/3_place.odb
 
 # Clock tree, with the SRAMs hung early on the register tree and the clk_reg
-# tree delayed to clk_core's latency, then hold repair in both modes: the
-# functional mode repairs setup too.
+# tree delayed to clk_core's latency, the scan chains stitched again within
+# its leaf clusters, then hold repair in both modes: the functional mode
+# repairs setup too.
 cts: $(RESULTS)/4_cts.odb
 
-$(STAMPS)/cts: $(RESULTS)/3_place.odb $(SDC) $(SHIFT_SDC) flow/cts.tcl flow/repair_mode.tcl \
-               flow/libraries.tcl flow/settings.tcl FORCE
-	$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(RESULTS)/3_place.def --setting "tool=$(PNR_VERSION)"
+$(STAMPS)/cts: $(RESULTS)/3_place.odb $(SDC) $(SHIFT_SDC) flow/cts.tcl flow/scan_leaf.tcl flow/scan_stitch.tcl \
+               scripts/scan_stitch.py flow/repair_mode.tcl flow/libraries.tcl flow/settings.tcl FORCE
+	$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(RESULTS)/3_place.def $(LEF_FILES) \
+	    --setting "tool=$(PNR_VERSION)"
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	$(call layout_stage,cts)
-	$(call layout_stage,repair_mode,4_2_repair_func,REPAIR_MODE=func REPAIR_FROM=4_1_tree REPAIR_TO=4_2_repair)
+	$(PYTHON) scripts/scan_stitch.py --leaf --def $(RESULTS)/4_1_tree.def --lef $(LEF_FILES) \
+	    --settings flow/settings.tcl --tcl $(RESULTS)/scan_chains_leaf.tcl --report $(RESULTS)/reports/scan_chains.txt
+	$(call layout_stage,scan_leaf)
+	$(call layout_stage,repair_mode,4_2_repair_func,REPAIR_MODE=func REPAIR_FROM=4_1_scan REPAIR_TO=4_2_repair)
 	$(call layout_stage,repair_mode,4_3_repair_shift,REPAIR_MODE=shift SDC_FILE=$(SHIFT_SDC) \
 	    REPAIR_FROM=4_2_repair REPAIR_TO=4_cts)
 

@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/flow/libraries.tcl
 source $::env(FLOW_DIR)/flow/settings.tcl
 
 read_db $::env(RESULTS)/3_1_first.odb
+set scan_plan $::env(RESULTS)/scan_chains.tcl
 source $::env(FLOW_DIR)/flow/scan_stitch.tcl
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl

@@ -1,4 +1,5 @@
-"""Orders the scan flip-flops of a placed DEF into chains by location, one clock domain to a chain."""
+"""Orders the scan flip-flops of a placed DEF into chains by location, one clock domain to a chain, and
+with --leaf by the clock tree's leaf clusters."""
 
 import argparse
 import re
@@ -73,6 +74,40 @@ def chain_order(flops):
     return serpentine(by_x[:half], True) + serpentine(by_x[half:], False)
 
 
+def clusters_of(flops):
+    """Flip-flops by leaf clock net, with each cluster's centre."""
+    members = defaultdict(list)
+    for flop in flops:
+        members[flop["leaf"]].append(flop)
+    centres = {leaf: (sum(f["x"] for f in group) / len(group), sum(f["y"] for f in group) / len(group))
+               for leaf, group in members.items()}
+    return members, centres
+
+
+def leaf_chain_order(flops):
+    """As chain_order, but a leaf cluster at a time: up the west half of the strip and down the east half,
+    each cluster strung in bands in the direction of travel."""
+    members, centres = clusters_of(flops)
+    by_x = sorted(members, key=lambda leaf: centres[leaf])
+    west, count = [], 0
+    for leaf in by_x:
+        if count >= len(flops) // 2:
+            break
+        west.append(leaf)
+        count += len(members[leaf])
+    east = by_x[len(west):]
+    order = []
+    for leaf in sorted(west, key=lambda leaf: centres[leaf][1]):
+        order += serpentine(members[leaf], True)
+    for leaf in sorted(east, key=lambda leaf: -centres[leaf][1]):
+        order += serpentine(members[leaf], False)
+    return order
+
+
+def same_leaf_pairs(order):
+    return sum(a["leaf"] == b["leaf"] for a, b in zip(order, order[1:]))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -80,6 +115,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--leaf", action="store_true", help="the DEF has its clock tree: keep each leaf cluster together")
     args = parser.parse_args()
 
     chains = int(read_settings(args.settings)["scan_chains"])
@@ -97,7 +133,8 @@ def main():
         source = connectivity.clock_source(name)
         if source is None:
             sys.exit(f"scan: no clock port reaches {name}")
-        domains[source].append({"name": name, "x": design.um(component["x"]), "y": design.um(component["y"])})
+        domains[source].append({"name": name, "x": design.um(component["x"]), "y": design.um(component["y"]),
+                                "leaf": connectivity.net_of.get((name, "CLK"))})
     if set(domains) != {"clk_core", "clk_reg"}:
         sys.exit(f"scan: expected the domains clk_core and clk_reg, found {sorted(domains)}")
 
@@ -111,13 +148,21 @@ def main():
             sys.exit(f"scan: port scan_in[{index}] is not placed")
         return pin["x"]
 
+    # With the tree built, the strips are cut along the leaf clusters in order
+    # of their centres, so that only a cluster on a strip's edge is split.
+    # The chain lengths stay those of the first stitch.
+    order_of = leaf_chain_order if args.leaf else chain_order
     core_indexes = sorted(range(chains - 1), key=port_x)
-    core = sorted(domains["clk_core"], key=lambda f: f["x"])
-    plan = {chains - 1: ("clk_reg", chain_order(domains["clk_reg"]))}
+    if args.leaf:
+        _, centres = clusters_of(domains["clk_core"])
+        core = sorted(domains["clk_core"], key=lambda f: (centres[f["leaf"]][0], f["leaf"], f["x"]))
+    else:
+        core = sorted(domains["clk_core"], key=lambda f: f["x"])
+    plan = {chains - 1: ("clk_reg", order_of(domains["clk_reg"]))}
     for strip, index in enumerate(core_indexes):
         start = strip * len(core) // len(core_indexes)
         end = (strip + 1) * len(core) // len(core_indexes)
-        plan[index] = ("clk_core", chain_order(core[start:end]))
+        plan[index] = ("clk_core", order_of(core[start:end]))
 
     for index, (domain, order) in plan.items():
         if not order:
@@ -146,6 +191,10 @@ def main():
             f.write(f"{index} {domain} {len(order)} {order[0]['name']} {order[-1]['name']}\n")
     lengths = [len(plan[i][1]) for i in plan]
     print(f"scan: {chains} chains, {sum(lengths)} flip-flops, longest {max(lengths)}, shortest {min(lengths)}")
+    if args.leaf:
+        pairs = sum(length - 1 for length in lengths)
+        shared = sum(same_leaf_pairs(order) for _, order in plan.values())
+        print(f"scan: {shared} of {pairs} consecutive pairs ({100.0 * shared / pairs:.1f}%) share a leaf clock net")
 
 
 if __name__ == "__main__":
