@@ -572,13 +572,17 @@ Scan
 
 The design has full scan with 16 chains (``scan_in[i]`` to ``scan_out[i]``).
 A chain holds flip-flops of one clock domain only, so shift paths never run
-between the clk_core and clk_reg trees. The chains are stitched after the first
-global placement, by location. The plan was to stitch within the clock tree's
-leaf clusters, so that shift paths need few hold buffers, but the tree is built
-after the stitch, and the chains are cut into strips of the die instead. The
-hold buffers still take only 3.16% of the cell area (run r06). In the RTL the
-scan outputs are tied low. The 12,302 flip-flops form 15 chains of 816 or 817
-on clk_core and one of 50 on clk_reg (run r06).
+between the clk_core and clk_reg trees. The chains are stitched twice. The
+first stitch, by location after the first global placement, gives placement
+connected chains. Once the clock tree is built, each chain is stitched again
+within the tree's leaf clusters: the flops are grouped by their leaf clock net,
+the clusters are cut into 15 strips by their centres, and each cluster's flops
+are strung in turn. Consecutive flops then share a leaf clock net in 95% of
+the pairs (59.5% after the first stitch alone), so a shift path sees almost no
+clock skew and needs few hold buffers. The re-stitch happens before hold
+repair and keeps every chain's length. In the RTL the scan outputs are tied
+low. The 12,302 flip-flops form 15 chains of 816 or 817 on clk_core and one of
+50 on clk_reg (run r07).
 
 
 Floorplan
@@ -608,7 +612,7 @@ figures give the size:
 The outline is recomputed from the cell area of the synthesized netlist, with
 each flip-flop counted at its scan twin's area because the floorplan swaps
 them in. For five lanes that gave 9,107 um2 of cells and a 292.03 x 146.88 um
-core at 53.97% (run r06).
+core at 53.97% (runs r06 and r07).
 
 Macros and logic
 ----------------
@@ -709,11 +713,11 @@ credit were lost at FF, the macro inputs would need about five hold buffers
 each, which is 6.9% of the cell area against the 8% limit.
 
 The skew schedule lists the offset at each corner and the paths it serves, and
-the skew schedule check reports each achieved latency against it. In run r06
-the SRAMs were 97 to 108 ps early at SS and 55 to 61 ps at FF, and the
-registers that launch into them stayed within 8.1 ps of the mean. The HB delay
+the skew schedule check reports each achieved latency against it. In run r07
+the SRAMs were 97.5 to 106.8 ps early at SS and 54.3 to 60.2 ps at FF, and the
+registers that launch into them stayed within 9.3 ps of the mean. The HB delay
 cells may be used for hold. The hold-buffer area is measured on the routed
-layout (3.16% of the cell area in run r06).
+layout (1.04% of the cell area in run r07).
 
 
 Timing and cell targets
@@ -756,3 +760,36 @@ are estimates. Every measured figure in this specification names the run that
 made it. The layout figures (area and utilization, slack, insertion delay and
 skew, the skew schedule, Vt share, hold-buffer area and IR drop) are in the run
 records.
+
+
+Verification
+============
+
+The testbench is written from this specification and the Venosa-HDR
+interface, and its expected data comes from the bit-exact reference model. Its
+eleven runs cover the workload, each reset alone and together, the reset
+sweeps over a register transfer, the register map, the pixel-port protocol,
+frame edges and window regions, and the design review's directed cases. The
+four-state simulator runs the same bench.
+
+Three mutants of the sign-off draw survive, and no test can catch them,
+because none changes anything at the ports or registers that the
+specification allows to happen:
+
+* The binner's clock gate closes at line phase 1,100. A mutant that moves the
+  constant to 1,612 keeps the gate open through the rest of the line and into
+  odd lines. The binner then computes with ``bin`` low, every window register
+  holds 0 anyway, and the last pair has left at phase 1,087. Only power
+  changes.
+* The STALL_CORRECTOR counter saturates at 2,047. A mutant that saturates it at
+  1,919 never shows, because the counter clears at every line start and counts
+  at most one refusal a cycle, so it cannot pass 1,408.
+* The register port's ``pending`` flag matters only when ``reg_req`` falls
+  before ``reg_ack`` rises after a core-reset withdrawal, which the four-phase
+  protocol forbids. With a master that keeps the protocol, a held ``reg_req``
+  issues the same access again with the same address and data.
+
+At four lanes the RELEASE_MARGIN register cannot show a read that overtakes its
+write-back, because it then reads the stored time of another word; only the
+RTL assertion catches that case. Five lanes, the chosen count, cannot issue
+such a read.

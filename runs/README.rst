@@ -83,5 +83,16 @@ sign-off deck where it ran. Area is standard-cell area without fill and taps.
      - 10,030
      - SIGNOFF PASS, all own checks pass
 
-runs/signoff.csv holds the main figures of r06, which later sign-off runs are
+   * - r07 chains in leaf clusters
+     - 5
+     - whole sign-off from a clean checkout
+     - +36.1
+     - 0
+     - +12.4
+     - 0
+     - 0 (deck, 96 of 480 windows)
+     - 9,823
+     - SIGNOFF PASS, hold buffers down to 1.04%
+
+runs/signoff.csv holds the main figures of r07, which later sign-off runs are
 compared with.
