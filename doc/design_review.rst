@@ -107,8 +107,10 @@ records, not in this table.
        held within 15 ps at each. Registers launching into the macros are held
        near the mean latency. HB delay cells are allowed, and scan is stitched
        within leaf clusters.
-     - clock-tree run, latency report at SS and FF against the skew schedule,
-       and the hold-buffer area check on the routed design
+     - skew schedule check at SS and FF on the routed design (within 9.3 ps
+       of plan in run r07), and the hold-buffer area check (1.04% of cell
+       area in run r07, with 95% of consecutive chain pairs on one leaf clock
+       net)
    * - R9
      - The reset synchronisers delay both edges. A ``pix_sof`` one cycle after
        the reset ends is dropped with its frame, and the windows run on into
