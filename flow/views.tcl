@@ -9,7 +9,7 @@ set ::clock_tree_built 1
 
 if {[info exists ::env(VIEW_MODE)]} {
     # Constraints of one mode, with the port budgets resolved against this
-    # layout's clock arrivals, so that they need no helper to be read
+    # layout's clock arrivals, so that they read without the sign-off procedures
     read_spef $views/venosa_hdr_$corner.spef
     read_sdc $::env(SDC_FILE)
     set_propagated_clock [all_clocks]

@@ -27,7 +27,6 @@ pictures of r05 show this layout too.
    PASS  lvs          7 of 7 items passed
            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins
    PASS  goals        3 of 3 items passed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    SIGNOFF PASS venosa_hdr: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 The clone stood where the locked limits are not beside it, so the lock check

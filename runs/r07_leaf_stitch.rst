@@ -65,7 +65,6 @@ bdaceaa and took 26 minutes:
    PASS  ir           2 of 2 items passed
    PASS  drc          3 of 3 items passed
    PASS  lvs          7 of 7 items passed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    SIGNOFF PASS venosa_hdr: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 As in r06, the clone had no locked limits beside it. The lock check passes in
