@@ -78,3 +78,8 @@ max = 1408
 figure = "bench_latency_cycles"
 min = 2880
 max = 2880
+
+# Outline at the 54% starting utilization, fixed at RTL freeze (296.35 x 151.2 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 44810
