@@ -70,7 +70,7 @@ $(STAMPS)/floorplan: $(NETLIST) $(SDC) scripts/floorplan.py scripts/pins.py scri
 	$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) --setting "tool=$(PNR_VERSION)"
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
-	$(PYTHON) scripts/floorplan.py --netlist $(NETLIST) --lef $(LEF_FILES) \
+	$(PYTHON) scripts/floorplan.py --netlist $(NETLIST) --lef $(LEF_FILES) --settings flow/settings.tcl \
 	    --tcl $(RESULTS)/floorplan_plan.tcl --json $(RESULTS)/floorplan_plan.json
 	$(PYTHON) scripts/pins.py --netlist $(NETLIST) --plan $(RESULTS)/floorplan_plan.json --tcl $(RESULTS)/pins.tcl
 	$(call layout_stage,floorplan)
@@ -99,7 +99,7 @@ $(STAMPS)/place: $(RESULTS)/3_2_global.odb $(SDC) flow/place.tcl flow/libraries.
 $(RESULTS)/3_place.odb: $(STAMPS)/place
 	$(call layout_stage,place)
 	$(PYTHON) scripts/check_floorplan.py --legal --def $(RESULTS)/3_place.def --plan $(RESULTS)/floorplan_plan.json \
-	    --lef $(LEF_FILES) --settings flow/settings.tcl > $(RESULTS)/reports/3_place_check.txt \
+	    --lef $(LEF_FILES) --settings flow/settings.tcl --limits signoff/venosa_hdr.limits.toml > $(RESULTS)/reports/3_place_check.txt \
 	    || { grep FAULT $(RESULTS)/reports/3_place_check.txt; exit 1; }
 	$(call draw,$(RESULTS)/3_place.def,$(RESULTS)/3_place.png)
 
@@ -178,7 +178,7 @@ $(VIEWS)/check.txt: $(STAMPS)/views
 # Checks
 check-floorplan: $(RESULTS)/3_2_global.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS)/3_2_global.def --plan $(RESULTS)/floorplan_plan.json \
-	    --lef $(LEF_FILES) --settings flow/settings.tcl
+	    --lef $(LEF_FILES) --settings flow/settings.tcl --limits signoff/venosa_hdr.limits.toml
 
 # An endpoint fails only if no mode constrains it: in the functional mode
 # scan_en holds the scan inputs off, and the shift mode times them.

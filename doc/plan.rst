@@ -609,10 +609,16 @@ figures give the size:
    * - Outline, 2:1 long west to east
      - 280 x 140 um (39,200 um2, 53.7%)
 
-The outline is recomputed from the cell area of the synthesized netlist, with
-each flip-flop counted at its scan twin's area because the floorplan swaps
-them in. For five lanes that gave 9,107 um2 of cells and a 292.03 x 146.88 um
-core at 53.97% (runs r06 and r07).
+Until RTL freeze the outline was recomputed from the cell area of the
+synthesized netlist, with each flip-flop counted at its scan twin's area
+because the floorplan swaps them in. For five lanes that gave 9,107 um2 of
+cells and a 292.03 x 146.88 um core at 53.97% (runs r06 and r07). Since RTL
+freeze the outline is fixed: the die is 296.35 x 151.2 um (44,808 um2, under
+the die-area limit of 44,810 um2) with a 2.16 um margin to the core, and the
+flow settings hold both boxes. A new netlist now moves the starting
+utilization, which the floorplan and utilization checks still hold to 54%
+within one point, and never the die. The floorplan check also fails when the
+layout's die differs from the frozen outline or exceeds the limit.
 
 Macros and logic
 ----------------

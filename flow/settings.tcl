@@ -8,6 +8,10 @@ set tap_distance 25
 set macro_halo_x 1.08
 set macro_halo_y 1.08
 
+# Outline, frozen at RTL freeze: die, then core
+set die_area {0 0 296.352 151.2}
+set core_area {2.16 2.16 294.192 149.04}
+
 # Routing layers
 set signal_layers M2-M7
 set clock_layers M4-M7

@@ -4,6 +4,7 @@ import argparse
 import json
 import re
 import sys
+import tomllib
 from collections import Counter
 
 from netlist import Def, lef_macros, read_settings
@@ -36,20 +37,38 @@ class Checker:
         self.notes.append(text)
 
 
-def check_outline(check, design, plan, settings):
+def check_outline(check, design, plan, settings, limits):
+    die = [design.um(v) for v in design.die]
+    try:
+        frozen = [float(v) for v in settings["die_area"].split()]
+    except (KeyError, ValueError):
+        frozen = []
+    if len(frozen) != 4:
+        check.fault("outline: the settings give no frozen die_area of four numbers")
+    elif [round(v, 3) for v in die] != [round(v, 3) for v in frozen]:
+        check.fault(f"outline: DEF die {die} differs from the frozen outline {frozen}")
+
+    # Die area against the specification's limit
+    bounds = [g for g in limits.get("goal", []) if g.get("figure") == "die_area_um2" and "max" in g]
+    die_area = (die[2] - die[0]) * (die[3] - die[1])
+    if not bounds:
+        check.fault("outline: the limits give no die_area_um2 goal")
+    elif die_area > bounds[0]["max"]:
+        check.fault(f"outline: die area {die_area:,.0f} um2 is over the specification's limit of {bounds[0]['max']:,} um2")
+
     core = plan["core"]
     width, height = core[2] - core[0], core[3] - core[1]
     aspect = width / height
     if not ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1]:
         check.fault(f"outline: core {width:.1f} x {height:.1f} um is {aspect:.2f}:1, not 2:1")
-    die = [design.um(v) for v in design.die]
     if [round(v, 3) for v in die] != [round(v, 3) for v in plan["die"]]:
         check.fault(f"outline: DEF die {die} differs from the plan's {plan['die']}")
     target = float(plan["target_utilization"])
     utilization = (plan["cell_area_um2"] + plan["macro_area_um2"]) / (width * height)
     if abs(utilization - target) > UTILIZATION_TOLERANCE:
         check.fault(f"utilization: {100 * utilization:.2f}% at the floorplan, target {100 * target:.0f}%")
-    check.note(f"core {width:.2f} x {height:.2f} um, utilization at the floorplan {100 * utilization:.2f}%")
+    check.note(f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um ({die_area:,.0f} um2), core {width:.2f} x {height:.2f} um, "
+               f"utilization at the floorplan {100 * utilization:.2f}%")
 
 
 def check_macros(check, design, plan, masters):
@@ -249,17 +268,20 @@ def main():
     parser.add_argument("--plan", required=True, help="JSON of scripts/floorplan.py")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--limits", required=True, help="the specification's limits, with the die_area_um2 goal")
     parser.add_argument("--legal", action="store_true", help="the DEF is legally placed: cells must avoid halos")
     args = parser.parse_args()
 
     with open(args.plan) as f:
         plan = json.load(f)
     settings = read_settings(args.settings)
+    with open(args.limits, "rb") as f:
+        limits = tomllib.load(f)
     design = Def(args.def_file)
     masters = lef_macros(args.lef)
     check = Checker()
 
-    check_outline(check, design, plan, settings)
+    check_outline(check, design, plan, settings, limits)
     check_macros(check, design, plan, masters)
     check_keepouts(check, design, plan, settings, args.legal)
     check_pins(check, design, plan)

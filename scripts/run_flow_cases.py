@@ -16,7 +16,7 @@ LEF = [os.path.join(PLATFORM, "lef", name) for name in
 def floorplan_command(folder):
     return [sys.executable, os.path.join(HERE, "check_floorplan.py"), "--def", os.path.join(folder, "placed.def"),
             "--plan", os.path.join(folder, "plan.json"), "--settings", os.path.join(folder, "settings.tcl"),
-            "--lef", *LEF]
+            "--limits", os.path.join(HERE, "..", "signoff", "venosa_hdr.limits.toml"), "--lef", *LEF]
 
 
 def unconstrained_command(folder):
