@@ -27,7 +27,7 @@ SDC = constraints/func.sdc
 SHIFT_SDC = constraints/shift.sdc
 
 .PHONY: test-units pictures all synth floorplan place cts route final cell-counts ci ci-flow ci-checks-case check-floorplan \
-        equivalence signoff-early signoff-ci signoff test-flow clean FORCE
+        equivalence signoff-early signoff-ci signoff release test-flow clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -225,10 +225,13 @@ test-checks: $(RESULTS)/3_place.odb
 ci: test-units test-flow test-checks signoff-ci ci-flow check-floorplan equivalence signoff-early
 	@echo "ci: $(words $^) passed, 0 failed"
 
-# Pictures for the run records: the final layout, small, and the congestion
-# markers of the first global route over the placed die
+# Pictures for the README and the run records: the final floorplan without
+# routing, the final layout, small, and the congestion markers of the first
+# global route over the placed die
 pictures: export RESOLUTION = 0.5
 pictures: $(RESULTS)/6_final.gds
+	$(PYTHON) scripts/floorplan_picture.py --def $(RESULTS)/6_final.def --lef $(LEF_FILES) \
+	    --png $(RESULTS)/6_final_floorplan.png
 	$(call draw,$(RESULTS)/6_final.def,$(RESULTS)/6_final_small.png)
 	$(PYTHON) scripts/congestion_map.py --def $(RESULTS)/3_place.def \
 	    --markers $(RESULTS)/reports/5_route_congestion.rpt --png $(RESULTS)/5_route_congestion.png
@@ -236,6 +239,10 @@ pictures: $(RESULTS)/6_final.gds
 # The whole sign-off: the layout to GDS, the command, and the project's own checks
 signoff: $(RESULTS)/6_final.gds views
 	$(MAKE) --no-print-directory signoff-run
+
+# The same with the release bars, under which nothing may stay open
+release: $(RESULTS)/6_final.gds views
+	$(MAKE) --no-print-directory signoff-run SIGNOFF_FLAGS=--release SIGNOFF_OUT=$(BUILD)/signoff-release
 
 clean:
 	rm -rf $(RESULTS)

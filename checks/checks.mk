@@ -130,8 +130,10 @@ test-checks:
 	$(PYTHON) checks/run_cases.py tests/cases
 
 # The sign-off command, then the project's own checks
+SIGNOFF_OUT ?= $(BUILD)/signoff
+
 signoff-run:
 	status=0; \
-	$(SIGNOFF) run signoff/venosa_hdr.toml --out $(BUILD)/signoff $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/venosa_hdr.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(CHECKS_MAKE) own-checks || status=1; \
 	exit $$status

@@ -1,0 +1,135 @@
+"""Draws the floorplan of a placed or routed DEF as a PNG: die, core rows, macros, cell density and block pins."""
+
+import argparse
+import sys
+
+from congestion_map import write_png
+from netlist import Def, lef_macros
+
+BACKGROUND = (250, 250, 250)
+DIE = (40, 40, 40)
+CORE = (225, 225, 225)
+MACRO = (70, 110, 170)
+MACRO_EDGE = (30, 50, 90)
+# Cell density from empty to full core area
+EMPTY = (225, 225, 225)
+FULL = (20, 120, 60)
+PIN_COLOURS = [("pix_", (230, 120, 0)), ("win_", (150, 40, 160)), ("reg_", (200, 30, 30)),
+               ("scan_", (200, 30, 30)), ("clk_", (0, 0, 0)), ("rst_", (0, 0, 0))]
+PHYSICAL = ("CORE SPACER", "CORE WELLTAP", "CORE ENDCAP")
+
+
+def blend(low, high, fraction):
+    fraction = max(0.0, min(1.0, fraction))
+    return tuple(int(a + (b - a) * fraction) for a, b in zip(low, high))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--png", required=True)
+    parser.add_argument("--scale", type=float, default=2.0, help="pixels per um")
+    parser.add_argument("--bin", type=float, default=2.16, help="side of a density bin, um")
+    parser.add_argument("--border", type=int, default=8, help="pixels around the die, where the pins are drawn")
+    args = parser.parse_args()
+
+    design = Def(args.def_file)
+    masters = lef_macros(args.lef)
+    if design.die is None:
+        sys.exit(f"floorplan picture: {args.def_file} has no die")
+    die = [design.um(v) for v in design.die]
+    scale, border = args.scale, args.border
+    width = int((die[2] - die[0]) * scale) + 2 * border + 1
+    height = int((die[3] - die[1]) * scale) + 2 * border + 1
+    pixels = bytearray(BACKGROUND * (width * height))
+
+    def column(x):
+        return border + int((x - die[0]) * scale)
+
+    def line(y):
+        # Rows of the picture run from the top, the die's from the bottom
+        return border + int((die[3] - y) * scale)
+
+    def fill(x0, y0, x1, y1, colour):
+        left, right = max(0, column(x0)), min(width, max(column(x0) + 1, column(x1)))
+        top, bottom = max(0, line(y1)), min(height, max(line(y1) + 1, line(y0)))
+        for row in range(top, bottom):
+            start = (row * width + left) * 3
+            pixels[start:start + (right - left) * 3] = bytes(colour) * (right - left)
+
+    def outline(x0, y0, x1, y1, colour):
+        step = 1.0 / scale
+        fill(x0, y0, x1, y0 + step, colour)
+        fill(x0, y1 - step, x1, y1, colour)
+        fill(x0, y0, x0 + step, y1, colour)
+        fill(x1 - step, y0, x1, y1, colour)
+
+    # Die and rows
+    fill(*die, DIE)
+    rows = [(design.um(r["x"]), design.um(r["y"])) for r in design.rows]
+    if not rows:
+        sys.exit(f"floorplan picture: {args.def_file} has no rows")
+    core = (min(x for x, _ in rows), min(y for _, y in rows),
+            die[2] - (min(x for x, _ in rows) - die[0]), die[3] - (min(y for _, y in rows) - die[1]))
+    fill(*core, CORE)
+
+    # Cell area in square bins, drawn over the rows they cover
+    size = args.bin
+    columns = int((die[2] - die[0]) / size) + 1
+    bins = [0.0] * (columns * (int((die[3] - die[1]) / size) + 1))
+    macros = []
+    cells = 0
+    for name, component in design.components.items():
+        master = masters.get(component["master"])
+        if master is None:
+            sys.exit(f"floorplan picture: no LEF for {component['master']} ({name})")
+        if component["x"] is None or master["class"] in PHYSICAL:
+            continue
+        x, y = design.um(component["x"]), design.um(component["y"])
+        size_x, size_y = master["size"]
+        if component["orient"] in ("E", "W", "FE", "FW"):
+            size_x, size_y = size_y, size_x
+        if master["class"].startswith("BLOCK"):
+            macros.append((x, y, x + size_x, y + size_y))
+            continue
+        cells += 1
+        index = int((y + size_y / 2 - die[1]) / size) * columns + int((x + size_x / 2 - die[0]) / size)
+        bins[index] += size_x * size_y
+    for index, area in enumerate(bins):
+        if area > 0:
+            x0 = die[0] + (index % columns) * size
+            y0 = die[1] + (index // columns) * size
+            box = (max(x0, core[0]), max(y0, core[1]), min(x0 + size, core[2]), min(y0 + size, core[3]))
+            if box[0] < box[2] and box[1] < box[3]:
+                fill(*box, blend(EMPTY, FULL, area / (size * size)))
+
+    # Macros
+    for box in macros:
+        fill(*box, MACRO)
+        outline(*box, MACRO_EDGE)
+
+    # Block pins as ticks across the die edge
+    drawn = 0
+    for name, pin in design.pins.items():
+        if pin["x"] is None or pin["use"] in ("POWER", "GROUND"):
+            continue
+        colour = next((c for prefix, c in PIN_COLOURS if name.startswith(prefix)), (0, 0, 0))
+        x, y = design.um(pin["x"]), design.um(pin["y"])
+        tick = border / scale
+        if x <= die[0] + 1:
+            fill(x - tick, y - 0.5 / scale, x + tick / 2, y + 0.5 / scale, colour)
+        elif x >= die[2] - 1:
+            fill(x - tick / 2, y - 0.5 / scale, x + tick, y + 0.5 / scale, colour)
+        elif y <= die[1] + 1:
+            fill(x - 0.5 / scale, y - tick, x + 0.5 / scale, y + tick / 2, colour)
+        else:
+            fill(x - 0.5 / scale, y - tick / 2, x + 0.5 / scale, y + tick, colour)
+        drawn += 1
+
+    write_png(args.png, width, height, pixels)
+    print(f"floorplan picture: {cells} cells, {len(macros)} macros, {drawn} pins, {width} x {height} pixels")
+
+
+if __name__ == "__main__":
+    main()
