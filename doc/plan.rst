@@ -46,54 +46,88 @@ Data path
 =========
 
 The pipeline runs at one merged, corrected row per line time. The table lists
-the units and the cell estimate of each.
+the units with the plan's cell estimate of each and the count that synthesis
+gave at five lanes with each unit kept apart (run r02 lane count in the run
+records; standard cells, without the ten SRAMs).
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 26 42 14
+   :widths: 16 22 38 12 12
 
    * - Unit
      - Modules
      - Function
-     - Cells (estimate)
+     - Cells, plan
+     - Cells, r02
    * - Input framer
      - ``pixel_framer``
      - Registers the pixel port, checks the marks, keeps the line timer and
        row count, and classifies each row by its start time
      - in the 12,000 below
+     - 577
    * - Alignment buffer
      - ``align_buffer``
      - Holds the long row in two macros (512 words of 96 bits, even words in
        one and odd words in the other) and reads each word back in step with
        the short row
      - in the 12,000 below
+     - 112
    * - Merge
      - ``hdr_merge``, 8 x ``merge_lane``
      - Scales the short pixel by the exposure ratio, forms saturation and
        motion weights and blends to 16-bit linear
      - 14,000
+     - 15,336
    * - Line-buffer pool
      - ``line_pool``, ``bank_scheduler``
      - Eight macros hold four merged rows. The scheduler grants each bank to
        one requester a cycle
      - 6,000
+     - 6,152
    * - Defect corrector
      - ``defect_corrector``, N x ``median_lane``
      - 3x3 median of the eight neighbours, replaces an outlying pixel and
        writes the row back
      - 12,000
+     - 22,573
    * - Binner and windows
      - ``binner``, 4 x ``window_stream``
      - 1-2-1 by 1-2-1 weighted bin at stride 2, two binned pixels a cycle, cut
        into four region windows
      - 6,000
+     - 8,415
+   * - Line sequencer and statistics
+     - ``line_sequencer``, ``line_statistics``
+     - Line phases of the back end, release counter and the stall and margin
+       figures
+     - in the 12,000 below
+     - 738
    * - Control and registers
-     - ``reg_port`` (clk_reg), ``reg_file`` (clk_core)
+     - ``reg_port`` (clk_reg), ``reg_file`` (clk_core), top
      - Four-phase register port, one handshake crossing, configuration
        shadowed at frame start, status
-     - 12,000 with framer and alignment control
+     - 12,000 with framer, alignment and sequencer
+     - 2,577
+   * - Total
+     -
+     -
+     - 50,000
+     - 56,480 kept apart, 55,246 flat
 
-The estimates add up to 50,000 cells. The corrector dominates the throughput.
+The plan's estimates added up to 50,000 cells, and the measured size of the
+block is 55,246 cells flat at five lanes, which is the size we plan with from
+here. Two units differ from the plan by much more than an estimate's error.
+The five-lane corrector is nearly twice its estimate, because five lanes do
+not divide the 128-bit words of the pool. A gearbox turns words into five-pixel
+groups and back, and three-word read queues let the corrector run ahead of the
+binner, so it holds about 9,300 cells more than the same unit at four lanes.
+The binner reads through three-word queues of its own at five lanes, which
+adds about 3,200 cells. The control side goes the other way: framer,
+alignment control, sequencer, statistics, register port and register file
+come to about 4,000 cells, against 12,000 in the plan, because the register
+file holds 33 16-bit configuration and status registers and the framer's checks are
+counters and comparators. Nothing was added to reach the plan's size and no
+function was cut to stay under it. The corrector dominates the throughput.
 With ``CORRECTOR_LANES`` = 4 it takes four columns a cycle, which is 1,024
 cycles a row and leaves 384 of the 1,408 spare. With five lanes it takes 820
 cycles.
@@ -102,13 +136,10 @@ The lane count is a parameter of the top module with the values 4 and 5, and
 the RTL meets the latency at both. We choose it by cell count, as the value
 that brings the whole block nearest 50,000 cells. The first synthesis of the
 full design counted 42,966 standard cells at four lanes and 55,246 at five,
-flat and without the ten SRAMs (run r02 lane count in the run records). Five
-lanes is nearer, so ``CORRECTOR_LANES`` is 5. A later synthesis, after the
-release-margin change in the RTL, counted 43,058 and 56,767. Five lanes stays
-nearer there too, by 175 cells, and we keep the count that the first synthesis
-fixed. No synthesis with the units kept apart is recorded, so the unit figures
-in the table are still the plan's estimates.
-
+flat and without the ten SRAMs (run r02). Five lanes is nearer, so
+``CORRECTOR_LANES`` is 5. A later synthesis, after the release-margin change
+in the RTL, counted 43,058 and 56,767. Five lanes stays nearer there too, by
+175 cells, and we keep the count that the first synthesis fixed.
 
 Merge
 =====
