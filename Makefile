@@ -152,12 +152,13 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final
 # gives every model the slow corner's clock-to-output.
 VIEWS = $(RESULTS)/views
 VIEW_CORNERS = SS TT FF
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 .PHONY: views
 views: $(VIEWS)/check.txt
 
 $(STAMPS)/views: $(RESULTS)/6_final.gds $(SDC) $(SHIFT_SDC) rtl/venosa_hdr.sv flow/views.tcl flow/libraries.tcl \
-                 scripts/check_views.py FORCE
+                 scripts/check_views.py scripts/lef_openings.py FORCE
 	$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(RESULTS)/6_final.def --setting "tool=$(PNR_VERSION)"
 
 $(VIEWS)/check.txt: $(STAMPS)/views
@@ -165,6 +166,7 @@ $(VIEWS)/check.txt: $(STAMPS)/views
 	cp $(RESULTS)/6_final.gds $(VIEWS)/venosa_hdr.gds
 	grep -v '^set_driving_cell' $(SDC) > $(VIEWS)/model.sdc
 	$(call layout_stage,views,views_SS,VIEWS=$(VIEWS) VIEW_CORNER=SS VIEW_LAYOUT=1 SDC_FILE=$(VIEWS)/model.sdc)
+	$(PYTHON) scripts/lef_openings.py --lef $(VIEWS)/venosa_hdr.lef --tech $(TECH_LEF)
 	$(call layout_stage,views,views_TT,VIEWS=$(VIEWS) VIEW_CORNER=TT SDC_FILE=$(VIEWS)/model.sdc)
 	$(call layout_stage,views,views_FF,VIEWS=$(VIEWS) VIEW_CORNER=FF SDC_FILE=$(VIEWS)/model.sdc)
 	$(call layout_stage,views,views_func,VIEWS=$(VIEWS) VIEW_CORNER=SS VIEW_MODE=func SDC_FILE=$(SDC))
