@@ -158,7 +158,7 @@ TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 views: $(VIEWS)/check.txt
 
 $(STAMPS)/views: $(RESULTS)/6_final.gds $(SDC) $(SHIFT_SDC) rtl/venosa_hdr.sv flow/views.tcl flow/libraries.tcl \
-                 scripts/check_views.py scripts/lef_openings.py FORCE
+                 scripts/check_views.py scripts/lef_openings.py scripts/read_abstract.tcl FORCE
 	$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(RESULTS)/6_final.def --setting "tool=$(PNR_VERSION)"
 
 $(VIEWS)/check.txt: $(STAMPS)/views
@@ -173,7 +173,8 @@ $(VIEWS)/check.txt: $(STAMPS)/views
 	$(call layout_stage,views,views_shift,VIEWS=$(VIEWS) VIEW_CORNER=SS VIEW_MODE=shift SDC_FILE=$(SHIFT_SDC))
 	rm $(VIEWS)/model.sdc
 	$(PYTHON) scripts/check_views.py --views $(VIEWS) --top venosa_hdr --rtl rtl/venosa_hdr.sv \
-	    --def $(RESULTS)/6_final.def --corners $(VIEW_CORNERS) --modes func shift > $@ \
+	    --def $(RESULTS)/6_final.def --corners $(VIEW_CORNERS) --modes func shift \
+	    --tech $(TECH_LEF) --libraries $(LEF_FILES) --openroad $(OPENROAD) > $@ \
 	    || { cat $@; rm -f $@; exit 1; }
 	cat $@
 

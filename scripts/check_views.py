@@ -3,7 +3,10 @@
 import argparse
 import os
 import re
+import subprocess
 import sys
+
+from lef_openings import routing_spacings
 
 PORT = re.compile(r"\b(input|output|inout)\s+(?:(?:logic|wire|reg)\b)?\s*(?:\[(\d+):(\d+)\])?\s*(\w+)(?=\s*(?:[,;)]|$))")
 
@@ -71,7 +74,7 @@ def layout(path):
     return die, pins
 
 
-def check_lef(path, top, ports, die, placed, faults):
+def check_lef(path, top, ports, die, placed, spacings, faults):
     with open(path) as f:
         text = f.read()
     macro = re.search(rf"^MACRO\s+{top}\s*$(.*?)^END\s+{top}\s*$", text, re.S | re.M)
@@ -128,7 +131,8 @@ def check_lef(path, top, ports, die, placed, faults):
     extra = sorted(set(pins) - set(ports) - {"VDD", "VSS"})
     if extra:
         faults.append(f"lef: {len(extra)} pins that the RTL top lacks, such as {extra[0]}")
-    return len(pins)
+    layers = check_obstructions(body, pins, width, height, spacings, faults)
+    return len(pins), layers
 
 
 SIGNAL_LAYERS = {f"M{n}" for n in range(1, 8)}
@@ -150,6 +154,137 @@ def on_edge(rect, width, height):
     x0, y0, x1, y1 = rect
     return min(x0, x1) <= 0.001 or min(y0, y1) <= 0.001 or max(x0, x1) >= width - 0.001 \
         or max(y0, y1) >= height - 0.001
+
+
+SCALE = 1000
+
+
+def obstruction_rects(body):
+    """{layer: [rect]} of the macro's OBS block, in database units."""
+    block = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", body, re.S | re.M)
+    found = {}
+    if not block:
+        return found
+    for layer, rect in rects_by_layer(block.group(1)):
+        found.setdefault(layer, []).append(tuple(round(v * SCALE) for v in rect))
+    return found
+
+
+def groups(boxes):
+    """How many groups the boxes form, counting boxes that overlap as one."""
+    parent = list(range(len(boxes)))
+
+    def root(i):
+        while parent[i] != i:
+            i = parent[i]
+        return i
+
+    for i, (ax0, ay0, ax1, ay1) in enumerate(boxes):
+        for j, (bx0, by0, bx1, by1) in enumerate(boxes[:i]):
+            if ax0 < bx1 and bx0 < ax1 and ay0 < by1 and by0 < ay1:
+                parent[root(i)] = root(j)
+    return len({root(i) for i in range(len(boxes))})
+
+
+def check_obstructions(body, pins, width, height, spacings, faults):
+    """Counts of pins, openings and obstruction rectangles by layer.
+
+    The die is cut into cells at every edge of an obstruction, a pin and a pin
+    grown by its layer's spacing, so each cell lies wholly inside or outside
+    each of them. A cell under an obstruction must be outside every grown pin,
+    which also rules out an obstruction that only touches a pin, and a cell
+    outside every grown pin must be under an obstruction.
+    """
+    obstructions = obstruction_rects(body)
+    shapes = {}
+    for name, text in pins.items():
+        for layer, rect in rects_by_layer(text):
+            shapes.setdefault(layer, []).append((name, tuple(round(v * SCALE) for v in rect)))
+    unknown = sorted(set(shapes) - set(spacings))
+    if unknown:
+        faults.append(f"lef: pins on {unknown}, which the technology has no spacing for")
+        return {}
+
+    # The block owns every routing layer up to its highest pin layer
+    routing = list(spacings)
+    owned = routing[:max(routing.index(layer) for layer in shapes) + 1] if shapes else []
+    for layer in owned:
+        if layer not in obstructions:
+            faults.append(f"lef: no obstruction on {layer}")
+
+    die = (0, 0, round(width * SCALE), round(height * SCALE))
+    counts = {}
+    for layer in [layer for layer in owned if layer in obstructions]:
+        rects = obstructions[layer]
+        spacing = spacings[layer]
+        here = shapes.get(layer, [])
+        grown = [(name, (x0 - spacing, y0 - spacing, x1 + spacing, y1 + spacing)) for name, (x0, y0, x1, y1) in here]
+        boxes = rects + [box for _, box in here] + [box for _, box in grown]
+        xs = sorted({min(max(v, die[0]), die[2]) for box in boxes for v in (box[0], box[2])} | {die[0], die[2]})
+        ys = sorted({min(max(v, die[1]), die[3]) for box in boxes for v in (box[1], box[3])} | {die[1], die[3]})
+        covered, near, open_area, open_at = set(), set(), 0, None
+        for left, right in zip(xs, xs[1:]):
+            column = [r for r in rects if r[0] <= left and r[2] >= right]
+            column_pins = [(name, box) for name, box in here if box[0] <= left and box[2] >= right]
+            column_grown = [(name, box) for name, box in grown if box[0] <= left and box[2] >= right]
+            for bottom, top in zip(ys, ys[1:]):
+                blocked = any(r[1] <= bottom and r[3] >= top for r in column)
+                pin = next((name for name, box in column_pins if box[1] <= bottom and box[3] >= top), None)
+                close = next((name for name, box in column_grown if box[1] <= bottom and box[3] >= top), None)
+                if blocked and pin:
+                    covered.add(pin)
+                elif blocked and close:
+                    near.add(close)
+                elif not blocked and not close:
+                    open_area += (right - left) * (top - bottom)
+                    open_at = open_at or (left / SCALE, bottom / SCALE)
+        if covered:
+            faults.append(f"lef: {layer} obstruction covers {len(covered)} pins, such as {sorted(covered)[0]}")
+        if near:
+            faults.append(f"lef: {layer} obstruction comes within the spacing of {spacing / SCALE} um of "
+                          f"{len(near)} pins, such as {sorted(near)[0]}")
+        if open_area:
+            faults.append(f"lef: {layer} obstruction leaves {open_area / SCALE ** 2:.3f} um2 open away from the pins, "
+                          f"such as at {open_at}")
+        counts[layer] = (len({name for name, _ in here}), len(here), groups([box for _, box in grown]), len(rects),
+                         spacing)
+    return counts
+
+
+def read_in_openroad(openroad, tech, libraries, lef, top, width, height, spacings, layers, faults):
+    """Reads the abstract in OpenROAD with one instance of it, and compares what it counts."""
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "read_abstract.tcl")
+    env = dict(os.environ, TECH_LEF=tech, LIBRARY_LEFS=" ".join(libraries), ABSTRACT_LEF=lef, TOP=top)
+    try:
+        result = subprocess.run([openroad, "-no_init", "-no_splash", "-exit", script], env=env,
+                                capture_output=True, text=True, timeout=300)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        faults.append(f"openroad: cannot read the abstract: {error}")
+        return
+    output = result.stdout + result.stderr
+    messages = [line for line in output.splitlines() if re.match(r"\[(ERROR|WARNING)|Error", line)]
+    if result.returncode != 0 or messages:
+        faults.append(f"openroad: reading the abstract ended with {result.returncode} and "
+                      f"{len(messages)} errors or warnings: {(messages or output.splitlines()[-1:] or [''])[0]}")
+        return
+    read = {}
+    for line in output.splitlines():
+        words = line.split()
+        if words[:1] == ["abstract:"]:
+            read[tuple(words[1:-1])] = words[-1]
+    instance = [key for key in read if key[:1] == ("instance",)]
+    if not instance or instance[0][2:] != ("0", "0", str(round(width * SCALE))) \
+            or read[instance[0]] != str(round(height * SCALE)):
+        faults.append(f"openroad: no instance of {top} with the abstract's size")
+    for layer, spacing in spacings.items():
+        if read.get(("spacing", layer)) != str(spacing):
+            faults.append(f"openroad: spacing on {layer} is {read.get(('spacing', layer))}, against {spacing} here")
+    for layer, (_, shapes, _, rects, _) in layers.items():
+        if read.get(("pin_shapes", layer), "0") != str(shapes):
+            faults.append(f"openroad: {read.get(('pin_shapes', layer))} pin shapes on {layer}, against {shapes} here")
+        if read.get(("obstructions", layer)) != str(rects):
+            faults.append(f"openroad: {read.get(('obstructions', layer))} obstructions on {layer}, against {rects} here")
+    print(f"openroad: read the abstract with {read.get(('pins',))} pins and placed one instance of {top}")
 
 
 def liberty_groups(text, kind):
@@ -272,6 +407,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="the final layout, for the die's size")
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--tech", required=True, help="the kit's technology LEF")
+    parser.add_argument("--libraries", nargs="*", default=[], help="LEFs that a top level reads with the abstract")
+    parser.add_argument("--openroad", default="openroad")
     args = parser.parse_args()
 
     faults = []
@@ -300,9 +438,20 @@ def main():
     if die is None or not placed:
         sys.exit(f"FAIL views: no DIEAREA, UNITS or PINS in {args.def_file}")
 
+    try:
+        spacings = routing_spacings(args.tech)
+    except (OSError, ValueError) as error:
+        sys.exit(f"FAIL views: spacings of {args.tech}: {error}")
     if os.path.isfile(f"{name}.lef"):
-        count = check_lef(f"{name}.lef", args.top, ports, die, placed, faults)
-        print(f"lef: {count} pins, die {die[0]} by {die[1]} um")
+        result = check_lef(f"{name}.lef", args.top, ports, die, placed, spacings, faults)
+        if result:
+            count, layers = result
+            print(f"lef: {count} pins, die {die[0]} by {die[1]} um")
+            for layer, (pins, shapes, openings, rects, spacing) in layers.items():
+                print(f"lef {layer}: {pins} pins, {shapes} pin shapes, {openings} openings of {spacing / SCALE} um, "
+                      f"{rects} obstruction rectangles")
+            read_in_openroad(args.openroad, args.tech, args.libraries, f"{name}.lef", args.top, die[0], die[1],
+                             spacings, layers, faults)
 
     for corner in args.corners:
         if os.path.isfile(f"{name}_{corner}.lib"):

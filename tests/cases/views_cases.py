@@ -10,10 +10,13 @@ import tomllib
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
+PLATFORM = os.environ.get("PLATFORM_DIR",
+                          os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
 
 
 def run(command, case):
-    result = subprocess.run(shlex.split(command.format(root=ROOT, case=case)), capture_output=True, text=True)
+    command = command.format(root=ROOT, case=case, platform=PLATFORM)
+    result = subprocess.run(shlex.split(command), capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
 
@@ -30,7 +33,10 @@ def main():
         for change in changes:
             with tempfile.TemporaryDirectory() as scratch:
                 case = os.path.join(scratch, "case")
-                shutil.copytree(os.path.join(HERE, name), case)
+                # A case may take its files from another and change some
+                if "base" in spec:
+                    shutil.copytree(os.path.join(HERE, spec["base"]), case)
+                shutil.copytree(os.path.join(HERE, name), case, dirs_exist_ok=True)
                 if change is None:
                     label = "passes as written"
                 elif "remove" in change:

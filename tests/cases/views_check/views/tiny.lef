@@ -56,8 +56,30 @@ MACRO tiny
   OBS
     LAYER M1 ;
      RECT  0 0 10 5 ;
-    LAYER M4 ;
+    LAYER M2 ;
      RECT  0 0 10 5 ;
+    LAYER M3 ;
+     RECT  0 0 10 5 ;
+    LAYER M4 ;
+     RECT  0 0 0.156 1.128 ;
+     RECT  0 1.296 0.156 2.328 ;
+     RECT  0 2.496 0.156 3.528 ;
+     RECT  0 3.696 0.156 5 ;
+     RECT  0.156 0 9.844 5 ;
+     RECT  9.844 0 10 2.328 ;
+     RECT  9.844 2.496 10 5 ;
+    LAYER M5 ;
+     RECT  0 0 10 5 ;
+    LAYER M6 ;
+     RECT  0 0 10 5 ;
+    LAYER M7 ;
+     RECT  0 0 10 5 ;
+    LAYER M8 ;
+     RECT  0 0 10 5 ;
+    LAYER M9 ;
+     RECT  0 0 1 5 ;
+     RECT  4.6 0 5 5 ;
+     RECT  8.6 0 10 5 ;
   END
 END tiny
 END LIBRARY
