@@ -207,7 +207,7 @@ build/flow/views/, and checks that each is complete:
    * - GDS
      - the block's layout, SRAM macros merged
    * - LEF
-     - outline, pins and obstructions
+     - outline, pins and obstructions with an opening around each pin
    * - Liberty
      - timing model at SS, TT and FF, each written with one corner loaded and
        without the port driving cells, so that no driver delay is counted twice
@@ -229,7 +229,10 @@ Figures that rest on the SRAM model, whose timing is typical only, are
 estimates. The timing models leave out the exceptions that end on a port or a
 clock (the scan outputs' bound and the register-port crossings), so those arcs
 are tighter in the models than in the constraints. The LEF's obstructions
-cover the whole die on M1 to M9, pins included, which a top-level router must
-allow for. The sign-off status, every open miss with its figure, and the
+cover the whole die on M1 to M9 except for an opening around each pin on the
+pin's own layer. Each opening is the pin grown by the largest spacing of that
+layer in the kit's technology LEF (0.072 um on M4 and M5, 1 um on M9), so a
+top-level router reaches the signal pins from beyond the block's edge and the
+``VDD`` and ``VSS`` straps on M9. The sign-off status, every open miss with its figure, and the
 layout that the views come from are given in the README and the run records.
 Views built before sign-off carry the misses listed there.
