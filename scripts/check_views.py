@@ -160,13 +160,25 @@ SCALE = 1000
 
 
 def obstruction_rects(body):
-    """{layer: [rect]} of the macro's OBS block, in database units."""
+    """{layer: [rect]} of the macro's OBS block in database units, and the block's text."""
     block = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", body, re.S | re.M)
     found = {}
     if not block:
-        return found
+        return found, ""
     for layer, rect in rects_by_layer(block.group(1)):
         found.setdefault(layer, []).append(tuple(round(v * SCALE) for v in rect))
+    return found, block.group(1)
+
+
+def unread_shapes(text):
+    """Shape statements of a pin or OBS block other than a plain RECT."""
+    found = []
+    for line in text.splitlines():
+        words = line.split()
+        if words[:1] == ["RECT"] and (len(words) != 6 or words[5] != ";"):
+            found.append(line.strip())
+        elif words[:1] in (["POLYGON"], ["PATH"], ["VIA"], ["WIDTH"]):
+            found.append(line.strip())
     return found
 
 
@@ -195,7 +207,13 @@ def check_obstructions(body, pins, width, height, spacings, faults):
     which also rules out an obstruction that only touches a pin, and a cell
     outside every grown pin must be under an obstruction.
     """
-    obstructions = obstruction_rects(body)
+    obstructions, block = obstruction_rects(body)
+    unread = unread_shapes(block)
+    unread += [line for text in pins.values() for line in unread_shapes(text)]
+    if unread:
+        faults.append(f"lef: {len(unread)} pin or obstruction shapes that this check cannot read, "
+                      f"such as '{unread[0]}'")
+        return {}
     shapes = {}
     for name, text in pins.items():
         for layer, rect in rects_by_layer(text):
