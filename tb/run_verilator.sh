@@ -1,5 +1,6 @@
 #!/bin/sh
-# Builds the testbench in Verilator and runs every entry of tb/runs.txt, or those named
+# Builds the testbench with the binner's queue probe in Verilator and runs every entry
+# of tb/runs.txt, or those named
 set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -10,9 +11,9 @@ rtl=${RTL_FILES:-$(ls rtl/*.sv)}
 
 mkdir -p "$build"
 verilator --binary --timing -j 4 --timescale 1ns/1ps \
-    --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
+    --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style -DQUEUE_SLACK_PROBE \
     --top-module venosa_hdr_tb -Mdir "$build" -o venosa_hdr_tb \
-    $rtl tb/models/*.sv tb/venosa_hdr_tb.sv > "$build/build.log" 2>&1 || {
+    $rtl tb/models/*.sv tb/queue_slack_probe.sv tb/venosa_hdr_tb.sv > "$build/build.log" 2>&1 || {
     tail -30 "$build/build.log"
     echo "testbench build failed"
     exit 1

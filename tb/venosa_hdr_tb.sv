@@ -111,6 +111,7 @@ module venosa_hdr_tb;
     longint unsigned program_origin;
     int program_length;
     int beat_index;
+    int programs_run;
 
     // Expected window segments, one pointer per window
     int segment_index [4];
@@ -692,6 +693,7 @@ module venosa_hdr_tb;
                     end
                     @(negedge clk_core);
                     program_start = 1'b1;
+                    programs_run++;
                     wait (program_running);
                 end
                 OP_WAIT_PROGRAM: begin
@@ -744,6 +746,70 @@ module venosa_hdr_tb;
         end
     endtask
 
+    // Binner queue slack, measured by the probe that the bench's own runners bind into
+    // the binner. Sign-off builds the bench without it, because there the bench may
+    // not look inside the design.
+`ifdef QUEUE_SLACK_PROBE
+    // The probe samples at a rising edge, which ends the core cycle of that number
+    function automatic longint slack_cycle(input realtime edge_time);
+        return longint'(edge_time / period_ns + 0.5);
+    endfunction
+
+    task automatic report_queue_slack();
+        int least;
+        int queue;
+
+        if (queue_slack::probes != 1) begin
+            fail($sformatf("queue slack: %0d probes in the binner, expected 1", queue_slack::probes));
+            return;
+        end
+        if (queue_slack::empty_loads > 0 || queue_slack::other_words > 0) begin
+            fail($sformatf("queue slack: %0d window loads found their queue empty, %0d took another word",
+                           queue_slack::empty_loads, queue_slack::other_words));
+            return;
+        end
+        if (programs_run == 0) begin
+            $display("queue slack: no pixel frame in this run, so no window load");
+            return;
+        end
+
+        least = queue_slack::UNMEASURED;
+        queue = 0;
+        for (int q = 0; q < queue_slack::QUEUES; q++) begin
+            if (queue_slack::loads[q] == 0) begin
+                fail($sformatf("queue slack: no window load from the %s queue in a run with pixel frames",
+                               queue_slack::queue_name(q)));
+                return;
+            end
+            $display("queue slack, %s queue: least %0d cycles, first at word %0d of binned row %0d, line phase %0d, core cycle %0d, over %0d loads",
+                     queue_slack::queue_name(q), queue_slack::least[q], queue_slack::least_word[q],
+                     queue_slack::least_row[q], queue_slack::least_phase[q],
+                     slack_cycle(queue_slack::least_time[q]), queue_slack::loads[q]);
+            if (queue_slack::least[q] < least) begin
+                least = queue_slack::least[q];
+                queue = q;
+            end
+        end
+
+        // Four lanes read on a fixed phase grid into one-word buffers, where a retried
+        // read lands in the cycle of its load by design.
+        if (!queue_slack::queued) begin
+            $display("queue slack: four lanes, one-word buffers on a fixed grid, least %0d cycles, not judged", least);
+            return;
+        end
+        $display("FIGURE queue_slack_cycles %0d", least);
+        if (least < 1) begin
+            fail($sformatf("queue slack: word %0d of the %s queue, binned row %0d, landed %0d cycles before its window load at line phase %0d, core cycle %0d",
+                           queue_slack::least_word[queue], queue_slack::queue_name(queue), queue_slack::least_row[queue],
+                           least, queue_slack::least_phase[queue], slack_cycle(queue_slack::least_time[queue])));
+        end
+    endtask
+`else
+    task automatic report_queue_slack();
+        $display("queue slack: not measured, this build has no queue probe");
+    endtask
+`endif
+
     function automatic string vector_file(input string kind);
         return $sformatf("tb/vectors/%s.%s.hex", test_name, kind);
     endfunction
@@ -764,6 +830,7 @@ module venosa_hdr_tb;
         beats_base = 0;
         expect_base = 0;
         beat_index = 0;
+        programs_run = 0;
         dont_care_until = 3;
         beats_compared = 0;
         reset_scheduled = 1'b0;
@@ -853,6 +920,7 @@ module venosa_hdr_tb;
         if (program_running) begin
             fail("commands ended inside a pixel program");
         end
+        report_queue_slack();
         if (!failed) begin
             $display("%0d core cycles, %0d window beats compared", cycle, beats_compared);
             $display("BENCH PASS");
