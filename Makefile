@@ -26,7 +26,7 @@ EQ_LIBS = $(LIB_FILES)
 SDC = constraints/func.sdc
 SHIFT_SDC = constraints/shift.sdc
 
-.PHONY: test-units pictures all synth floorplan place cts route final cell-counts ci ci-flow ci-checks-case check-floorplan \
+.PHONY: bench test-units pictures all synth floorplan place cts route final cell-counts ci ci-flow ci-checks-case check-floorplan \
         equivalence signoff-early signoff-ci signoff test-flow clean FORCE
 .DELETE_ON_ERROR:
 
@@ -208,6 +208,11 @@ test-flow: $(RESULTS)/3_2_global.odb
 
 ci-checks-case: $(RESULTS)/3_2_global.odb
 	$(call layout_stage,ci_checks,ci_checks_case,CI_MODE=case CI_EDIT=$(CI_EDIT))
+
+# The testbench runs with the binner's queue probe, which sign-off's build of the
+# bench leaves out
+bench:
+	sh tb/run_verilator.sh
 
 # The model's own cases, the vectors' regeneration and the units' smoke tests
 test-units:
