@@ -426,11 +426,13 @@ The workload bench run reads them after its two 12-row frames:
 At four lanes the binner reads each word of row r+1 at line phase 53 + 2v,
 about ten words after its write-back. Every read then falls within the 16
 words whose write-back times the RTL keeps, so the 19 is exact. At five lanes the binner's queued reads take
-each word one cycle after its write-back, so the margin is 1. The output is
+the first three words of row r+1 one cycle after their write-back, so the
+margin is 1. Later words are read well after their write-back. The output is
 still on time there, because the release counter times it and an assertion in
 the binner checks that every queue holds its word when the window registers
 load. The 133 refusals of the binner's read at five lanes are the cost of its
-low rank, and the queues absorb them.
+low rank. The queues absorb them, but with no cycle to spare at some words
+(section Queue slack at five lanes).
 
 Two orders keep the data right whatever the grant order. The row write reuses
 the slot of row r-2, whose last read was at least a line before, and the binner
@@ -489,6 +491,160 @@ After the last row of a frame the line timer runs two more line times, so the
 last rows are corrected and binned on the same schedule with the bottom edge
 replicated. The frame is finished at S(n+2), which is why the readout must
 leave at least 3 blank line times between frames.
+
+Queue slack at five lanes
+-------------------------
+
+At five lanes the binner reads each of its three rows into a three-word queue,
+and the window registers take word u of all three at line phase 57 + 2u. The
+queue slack of a word is the number of cycles from its landing in the queue to
+the window load that takes it. A word with slack 0 lands in the cycle of its
+load, and one more cycle of delay would leave the queue empty there and put a
+stale word into the window. RELEASE_MARGIN does not show this, because it
+times the binner's read against the write-back and not against the load.
+
+A read granted in cycle g drives its bank in g + 1, its data and valid reach
+the queue in g + 2, and the word is in the queue from g + 3. A reader asks for
+its next word whenever the queue, counting reads in flight, has room, which is
+in the cycle of a load once the queue is full. The read of word u is therefore
+first asked at the load of word u - 3, at phase 51 + 2u, and is in the queue
+at 54 + 2u if it is granted at once. That is 3 cycles of slack, or 2D - 3 for
+a queue of D words.
+
+The first three words of a line have more. Rows r-1 and r are complete, and
+their first words are in the queues by phase 10, about 50 cycles early. Row r+1
+is written back during the same line, and the below queue asks for a word only
+after its write-back. The five-lane corrector writes back word x at about
+phase 26 + 1.6x (26 for word 0 in the bench runs), so the first three words
+land at phases 30, 32 and 33, which is 27 or 28 cycles early. From word 3 on
+the write-back is well ahead of the first ask (26 + 1.6x against 51 + 2x), and
+the write-back distance no longer limits the below queue.
+
+Refusals take the rest. The binner's reads rank lowest at five lanes, a
+refused read asks again in the next cycle, and each refused cycle costs its
+word one cycle of slack. The least slack is 3 less the longest run of cycles
+in which higher-ranked requesters hold the bank that a binner read asks for.
+Every stream moves to the next bank with each word, so such a run needs a
+different stream in each cycle. Rows in consecutive slots are two banks apart,
+so word v of row r+1 shares its bank with word v - 2 of row r+2, word v + 2 of
+row r and word v + 4 of row r-1.
+
+For the below queue, which reads row r+1, three streams line up:
+
+* The row write takes word w of row r+2 at phase 9 + w, when the merge
+  delivers it. At the first ask for word v, phase 51 + 2v, it writes word
+  42 + 2v, which is in the bank of word v whenever v is 4 modulo 8.
+* The corrector reads row r about ten words ahead of its write-back of row
+  r+1 (word 62 at phase 108 and word 52 at phase 109 of binned row 0 in the
+  directed bench run). Word c of row r shares its bank with word c - 10 of row
+  r+1, so each bank that the above-row read takes is taken by the write-back
+  in the next cycle.
+* At phase 53 + 2v the write-back takes word (27 + 2v) / 1.6, which is in the
+  bank of word v when v is 28 or 29 modulo 32. The corrector moves 1/8 of a
+  word a cycle faster than the binner, so this comes back every 64 cycles.
+
+At word v = 28 + 32j the row write, the corrector's above-row read and the
+write-back therefore hold the bank at phases 51 + 2v, 52 + 2v and 53 + 2v. The
+read is granted at 54 + 2v and lands at 57 + 2v, in the cycle of its load.
+Word v + 1 is asked only after that grant, meets the write-back once more on
+the next bank, and lands in the cycle of its load as well. The row write ends
+with word 511 at phase 520, before the first ask of word 235, so this happens
+at words 28 + 32j and 29 + 32j for j = 0 to 6. The slot drops out of every
+condition, so every binning line with a row write has the same pattern.
+
+For the above queue the same count puts two streams in a row on the bank, the
+row write and then the write-back, at words 16 + 32j, so its derived least
+slack is 1. For the centre queue the row write refuses the first ask of every
+word that is 2 modulo 8, and a corrector read of row r or r+1 often takes the
+bank in the next cycle, because the corrector's reads come in bursts as its
+window moves. This count finds no third stream in line for either queue, but
+it is not exact for the centre queue, where the bench finds slack 1 near every
+eighth word. The derived least is 0 for the below queue, so the derived figure
+is 0 for every run with a pixel frame.
+
+The testbench measures every word of every load with a probe in the binner
+(section Verification) and prints the least as ``FIGURE queue_slack_cycles``.
+It fails a run whose least slack is below 1 cycle, so every run with a frame
+fails at five lanes. This is open (Venosa-HDR design review, finding R19), and
+the RTL is unchanged. The bench runs measured, per queue:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Queue
+     - Derived least slack
+     - Measured least, every run with a frame
+   * - Above, row r-1
+     - 1, words 16 + 32j
+     - 1, first at word 16
+   * - Centre, row r
+     - 1, near words 2 modulo 8
+     - 1, first at word 10
+   * - Below, row r+1
+     - 0, words 28 + 32j and 29 + 32j
+     - 0, first at word 28
+
+and per run, at five lanes, where the first zero is word 28 of the below
+queue in the run's first binned line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench run
+     - Derived
+     - queue_slack_cycles
+     - First zero, core cycle
+   * - workload
+     - 0
+     - 0
+     - 6,278
+   * - reset_core
+     - 0
+     - 0
+     - 4,826
+   * - reset_reg
+     - 0
+     - 0
+     - 5,222
+   * - reset_both
+     - 0
+     - 0
+     - 4,826
+   * - registers
+     - 0
+     - 0
+     - 287,467
+   * - protocol_rows
+     - 0
+     - 0
+     - 3,902
+   * - protocol_marks
+     - 0
+     - 0
+     - 4,694
+   * - edges
+     - 0
+     - 0
+     - 6,278
+   * - directed
+     - 0
+     - 0
+     - 6,278
+   * - crossing_core, crossing_reg
+     - no frame
+     - not printed
+     - no window load
+
+Every run with a frame reaches 0, the runs with missing rows and a cut frame
+(protocol_rows), odd marks and a gap inside a row (protocol_marks), short
+frames and edge regions (edges) and resets in mid-frame included. The
+four-state simulator gives the same figures.
+
+At four lanes the binner has no queues. Its reads run on the fixed grid into
+one-word buffers, where a retried read lands in the cycle of its load by
+design (section Priorities and stall budget), so the bench prints that least
+(0 in every run with a frame) without judging it. All eleven runs pass at four
+lanes.
 
 
 Clocks, resets and modes
@@ -771,6 +927,15 @@ eleven runs cover the workload, each reset alone and together, the reset
 sweeps over a register transfer, the register map, the pixel-port protocol,
 frame edges and window regions, and the design review's directed cases. The
 four-state simulator runs the same bench.
+
+The bench's own runs (``make bench``, and the four-state runs) bind a probe
+into the binner that times every word from its landing in a queue to the
+window load that takes it (section Queue slack at five lanes). It also checks
+that each load takes the data of the word that it timed, and it fails a run
+with pixel frames in which any queue has no load, so a probe on the wrong
+signals cannot read as a large slack. The sign-off command builds the bench
+without the probe, because there the bench may not reach inside the design,
+and so ``queue_slack_cycles`` is not among the sign-off figures.
 
 Three mutants of the sign-off draw survive, and no test can catch them,
 because none changes anything at the ports or registers that the
