@@ -10,9 +10,10 @@ part of the Venosa-HDR specification and the Venosa-HDR interface. Findings
 R12 to R15 came from a second reading of the plan, and R16 and R17 were found
 while the interface was specified. R18 is a later change to the architecture,
 the scheduler's order at five lanes, found in a trial of the five-lane
-corrector. Bench runs are named as in the testbench's run list. A named run or
-check covers the case, and its result is in the testbench log or the run
-records, not in this table.
+corrector. R19 came from measuring the binner's queue slack at five lanes
+after the RTL was frozen. Bench runs are named as in the testbench's run list.
+A named run or check covers the case, and its result is in the testbench log
+or the run records, not in this table.
 
 .. list-table::
    :header-rows: 1
@@ -215,6 +216,26 @@ records, not in this table.
      - RTL assertion that the binner never reads a word before its
        write-back, the workload bench run, and the back-end smoke test at
        both lane counts
+   * - R19
+     - At five lanes RELEASE_MARGIN reads 1 only because the first three
+       reads of row r+1 follow the write-back, and nothing measured how near
+       the binner's three-word queues come to running dry. While the row
+       write runs, the row write, the corrector's above-row read and the
+       write-back take the bank of the binner's below-row read in three
+       cycles running, once every 64 cycles. Words 28 + 32j and 29 + 32j
+       (j = 0 to 6) of row r+1 then land in the cycle of their window load.
+       One more refused cycle empties the queue, and the window takes a
+       stale word.
+     - high
+     - Open. The RTL is frozen and unchanged, and the fix is not chosen.
+       The slack is derived in the Venosa-HDR specification, section Queue
+       slack at five lanes.
+     - the bench's own runs with the binner's queue probe, which print
+       ``FIGURE queue_slack_cycles`` and fail below 1 cycle. They measure 0
+       in every run with a frame (workload, reset_core, reset_reg,
+       reset_both, registers, protocol_rows, protocol_marks, edges,
+       directed), first at word 28 of binned row 0. Sign-off's build of the
+       bench leaves the probe out.
 
 Worked through in the same review and found sound: pool capacity and slot
 reuse, the bank-cycle total, the alignment buffer's even and odd access, merge
