@@ -67,12 +67,14 @@ module binner #(
 
         // Next to the five-lane corrector every row is read ahead into a queue, row k-1
         // only as far as it is written back, because the corrector's streams rank higher
-        // and take banks at no fixed phase.
+        // and take banks at no fixed phase. Four words keep two cycles of slack at the
+        // window load after the three refused cycles in a row that the row write, the
+        // corrector and the write-back can cause on one bank.
         if (QUEUED_READS) begin : g_queued
             logic head_valid;
 
             row_queue_reader #(
-                .DEPTH (3)
+                .DEPTH (4)
             ) u_reader (
                 .clk          (clk),
                 .reset        (reset),
