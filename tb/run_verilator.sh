@@ -25,14 +25,12 @@ while read -r plusargs; do
     if [ $# -gt 0 ] && ! echo " $* " | grep -q " $name "; then
         continue
     fi
-    start=$(date +%s.%N)
     "$build/venosa_hdr_tb" $plusargs +period_ns=$period > "$build/$name.log" 2>&1 || true
-    seconds=$(echo "$(date +%s.%N) - $start" | bc)
     result=$(grep -v "^- " "$build/$name.log" | tail -1)
     if [ "$result" != "BENCH PASS" ] || grep -q "BENCH FAIL\|%Error" "$build/$name.log"; then
         status=1
         result=$(grep -m1 "BENCH FAIL\|%Error" "$build/$name.log" || echo "$result")
     fi
-    printf '%-16s %6.2f s  %s\n' "$name" "$seconds" "$result"
+    printf '%-16s %s\n' "$name" "$result"
 done < tb/runs.txt
 exit $status
