@@ -36,8 +36,32 @@ Clocks
 The block is timed with 27 ps setup and 8 ps hold uncertainty on every clock,
 and the source's jitter must fit within it. The block contains no clock mux,
 so the switch between the functional clocks and clk_shift is made outside it.
-The block's own clock tree has an insertion delay of at most 350 ps, and the
-Liberty model carries the achieved latency for the top's balancing.
+Clock insertion delay
+---------------------
+
+The block's clock tree delays clk_core by about 300 ps at SS and 185 ps at FF
+from the port to the mean arrival at its registers (at most 350 ps by the
+specification; the achieved figures of the release layout are in the skew
+schedule view and the README). The top should treat the ``clk_core`` port as
+a sink with that much delay behind it. When it balances clk_core across the
+die, it should deliver the edge to the block's port earlier than to the
+registers that exchange data with the block (the column readout's last
+register stage and the formatter's first), by the insertion delay of the
+corner. The block's registers then switch with theirs, and the port budgets
+hold as stated, because they count from the mean arrival at the block's
+registers. If the port were balanced like a plain register pin instead, the
+block's registers would switch about 300 ps late at SS: the window outputs
+would lose that much of their 409 ps budget and the pixel inputs would need
+that much more hold.
+
+The timing models carry the insertion delay in their arcs, so a top timed
+with them and a propagated clock sees the effect either way. The tree builder
+does not read it from the arcs, so give it the figure as the block pin's
+insertion delay. The SRAM clock pins inside the block are reached about
+100 ps (SS) and 55 ps (FF) before the registers on purpose. That offset is
+internal and needs nothing from the top. clk_reg is delayed inside the block
+to clk_core's latency, but the two are asynchronous, so clk_reg needs only
+the same treatment against the register master's own registers.
 
 
 Resets
