@@ -147,29 +147,43 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final
 	$(call stream_gds,$(RESULTS)/6_final.def,$(RESULTS)/6_final.gds)
 	$(call draw,$(RESULTS)/6_final.def,$(RESULTS)/6_final.png)
 
-# Hand-off views of the final layout. Each corner's timing model and parasitics
-# come from a session with that corner alone, since a session with several
-# gives every model the slow corner's clock-to-output.
+# Hand-off views of the final layout. Each corner's parasitics, and each
+# mode's timing model at each corner, come from a session with that corner
+# alone, since a session with several gives every model the slow corner's
+# clock-to-output.
 VIEWS = $(RESULTS)/views
 VIEW_CORNERS = SS TT FF
+
+# Timing model of mode $(1) at corner $(2)
+define timing_model
+	$(call layout_stage,model,model_$(1)_$(2),VIEWS=$(VIEWS) VIEW_CORNER=$(2) VIEW_MODE=$(1) \
+	    SDC_FILE=$(VIEWS)/model_$(1).sdc)
+endef
 
 .PHONY: views
 views: $(VIEWS)/check.txt
 
-$(STAMPS)/views: $(RESULTS)/6_final.gds $(SDC) $(SHIFT_SDC) rtl/venosa_hdr.sv flow/views.tcl flow/libraries.tcl \
-                 scripts/check_views.py FORCE
+$(STAMPS)/views: $(RESULTS)/6_final.gds $(SDC) $(SHIFT_SDC) rtl/venosa_hdr.sv flow/views.tcl flow/model.tcl \
+                 flow/libraries.tcl scripts/check_views.py FORCE
 	$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(RESULTS)/6_final.def --setting "tool=$(PNR_VERSION)"
 
 $(VIEWS)/check.txt: $(STAMPS)/views
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/venosa_hdr.gds
-	grep -v '^set_driving_cell' $(SDC) > $(VIEWS)/model.sdc
-	$(call layout_stage,views,views_SS,VIEWS=$(VIEWS) VIEW_CORNER=SS VIEW_LAYOUT=1 SDC_FILE=$(VIEWS)/model.sdc)
-	$(call layout_stage,views,views_TT,VIEWS=$(VIEWS) VIEW_CORNER=TT SDC_FILE=$(VIEWS)/model.sdc)
-	$(call layout_stage,views,views_FF,VIEWS=$(VIEWS) VIEW_CORNER=FF SDC_FILE=$(VIEWS)/model.sdc)
+	$(call layout_stage,views,views_SS,VIEWS=$(VIEWS) VIEW_CORNER=SS VIEW_LAYOUT=1)
+	$(call layout_stage,views,views_TT,VIEWS=$(VIEWS) VIEW_CORNER=TT)
+	$(call layout_stage,views,views_FF,VIEWS=$(VIEWS) VIEW_CORNER=FF)
 	$(call layout_stage,views,views_func,VIEWS=$(VIEWS) VIEW_CORNER=SS VIEW_MODE=func SDC_FILE=$(SDC))
 	$(call layout_stage,views,views_shift,VIEWS=$(VIEWS) VIEW_CORNER=SS VIEW_MODE=shift SDC_FILE=$(SHIFT_SDC))
-	rm $(VIEWS)/model.sdc
+	grep -v '^set_driving_cell' $(SDC) > $(VIEWS)/model_func.sdc
+	grep -v '^set_driving_cell' $(SHIFT_SDC) > $(VIEWS)/model_shift.sdc
+	$(call timing_model,func,SS)
+	$(call timing_model,func,TT)
+	$(call timing_model,func,FF)
+	$(call timing_model,shift,SS)
+	$(call timing_model,shift,TT)
+	$(call timing_model,shift,FF)
+	rm $(VIEWS)/model_func.sdc $(VIEWS)/model_shift.sdc
 	$(PYTHON) scripts/check_views.py --views $(VIEWS) --top venosa_hdr --rtl rtl/venosa_hdr.sv \
 	    --def $(RESULTS)/6_final.def --corners $(VIEW_CORNERS) --modes func shift > $@ \
 	    || { cat $@; rm -f $@; exit 1; }

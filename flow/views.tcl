@@ -1,4 +1,4 @@
-# Hand-off views of the final layout, one corner or one mode a session
+# Layout, parasitics and constraints views of the final layout, one corner or one mode a session
 set corner $::env(VIEW_CORNER)
 set timing_corners [list $corner]
 source $::env(FLOW_DIR)/flow/libraries.tcl
@@ -26,14 +26,4 @@ if {[info exists ::env(VIEW_MODE)]} {
     # same wires and differs only in its cells.
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $views/venosa_hdr_$corner.spef
-    read_spef $views/venosa_hdr_$corner.spef
-
-    # Timing model
-    # The constraints are the functional ones without set_driving_cell, which
-    # the model would otherwise add to every arc from a port.
-    read_sdc $::env(SDC_FILE)
-    set_propagated_clock [all_clocks]
-    report_worst_slack -max -digits 1
-    report_worst_slack -min -digits 1
-    write_timing_model -library_name venosa_hdr_$corner $views/venosa_hdr_$corner.lib
 }

@@ -162,12 +162,17 @@ def liberty_groups(text, kind):
         yield match.group(1).strip(), text[match.end():end - 1]
 
 
-def check_liberty(path, top, ports, faults, corner):
+def check_liberty(path, top, ports, faults, label):
+    """Pins and arcs of a timing model against the RTL top"""
     with open(path) as f:
         text = f.read()
+    library = re.search(r"^\s*library\s*\(\s*\"?([^\")]*)\"?\s*\)", text, re.M)
+    stem = os.path.splitext(os.path.basename(path))[0]
+    if not library or library.group(1).strip() != stem:
+        faults.append(f"liberty {label}: library {library.group(1).strip() if library else None} is not named {stem}")
     cells = [body for name, body in liberty_groups(text, "cell") if name == top]
     if not cells:
-        faults.append(f"liberty {corner}: no cell {top}")
+        faults.append(f"liberty {label}: no cell {top}")
         return
     cell = cells[0]
 
@@ -200,19 +205,19 @@ def check_liberty(path, top, ports, faults, corner):
 
     for name, direction in ports.items():
         if name not in pins:
-            faults.append(f"liberty {corner}: port {name} has no pin")
+            faults.append(f"liberty {label}: port {name} has no pin")
         elif pins[name] != direction:
-            faults.append(f"liberty {corner}: pin {name} is {pins[name]}, not {direction}")
+            faults.append(f"liberty {label}: pin {name} is {pins[name]}, not {direction}")
 
     extra = sorted(set(pins) - set(ports))
     if extra:
-        faults.append(f"liberty {corner}: {len(extra)} pins that the RTL top lacks, such as {extra[0]}")
+        faults.append(f"liberty {label}: {len(extra)} pins that the RTL top lacks, such as {extra[0]}")
 
     clocked = {name for name, body in arcs if name in pins for _, timing in liberty_groups(body, "timing")
                if re.search(r"\brelated_pin\s*:\s*\"?clk_core\"?", timing)}
     if not clocked:
-        faults.append(f"liberty {corner}: no arc related to clk_core")
-    return len(pins), len(clocked)
+        faults.append(f"liberty {label}: no arc related to clk_core")
+    return {"count": len(pins), "clocked": len(clocked)}
 
 
 def bus_width(text, body):
@@ -276,7 +281,8 @@ def main():
 
     faults = []
     name = os.path.join(args.views, args.top)
-    files = [f"{name}.gds", f"{name}.lef", f"{name}.v"] + [f"{name}_{c}.lib" for c in args.corners] \
+    models = [(m, c) for m in args.modes for c in args.corners]
+    files = [f"{name}.gds", f"{name}.lef", f"{name}.v"] + [f"{name}_{m}_{c}.lib" for m, c in models] \
         + [f"{name}_{c}.spef" for c in args.corners] + [f"{name}_{m}.sdc" for m in args.modes]
     for path in files:
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
@@ -304,11 +310,14 @@ def main():
         count = check_lef(f"{name}.lef", args.top, ports, die, placed, faults)
         print(f"lef: {count} pins, die {die[0]} by {die[1]} um")
 
-    for corner in args.corners:
-        if os.path.isfile(f"{name}_{corner}.lib"):
-            result = check_liberty(f"{name}_{corner}.lib", args.top, ports, faults, corner)
-            if result:
-                print(f"liberty {corner}: {result[0]} pins, {result[1]} with an arc related to clk_core")
+    for mode, corner in models:
+        path = f"{name}_{mode}_{corner}.lib"
+        if not os.path.isfile(path):
+            continue
+        model = check_liberty(path, args.top, ports, faults, f"{mode} {corner}")
+        if not model:
+            continue
+        print(f"liberty {mode} {corner}: {model['count']} pins, {model['clocked']} with an arc related to clk_core")
 
     nets = set()
     if os.path.isfile(f"{name}.v"):

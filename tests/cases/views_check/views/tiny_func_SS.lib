@@ -1,4 +1,4 @@
-library (tiny_SS) {
+library (tiny_func_SS) {
   time_unit : "1ps";
   capacitive_load_unit (1,fF);
   type ("din") {
