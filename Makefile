@@ -154,18 +154,28 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final
 VIEWS = $(RESULTS)/views
 VIEW_CORNERS = SS TT FF
 
-# Timing model of mode $(1) at corner $(2)
+# The models' arcs are compared with the block's own timing of a few ports of
+# each group, at one input slew (ps) and the outputs' load (fF).
+MODEL_GROUPS = pix win reg scan
+MODEL_SLEW = 30
+MODEL_LOAD = 4
+
+# Timing model of mode $(1) at corner $(2), and the block's own timing of its
+# chosen arcs in a session of its own
 define timing_model
 	$(call layout_stage,model,model_$(1)_$(2),VIEWS=$(VIEWS) VIEW_CORNER=$(2) VIEW_MODE=$(1) \
 	    SDC_FILE=$(VIEWS)/model_$(1).sdc)
+	$(call layout_stage,model_arcs,model_arcs_$(1)_$(2),VIEWS=$(VIEWS) VIEW_CORNER=$(2) VIEW_MODE=$(1) \
+	    SDC_FILE=$(VIEWS)/model_$(1).sdc MODEL_GROUPS="$(MODEL_GROUPS)" MODEL_SLEW=$(MODEL_SLEW) MODEL_LOAD=$(MODEL_LOAD))
 endef
 
 .PHONY: views
 views: $(VIEWS)/check.txt
 
 $(STAMPS)/views: $(RESULTS)/6_final.gds $(SDC) $(SHIFT_SDC) rtl/venosa_hdr.sv flow/views.tcl flow/model.tcl \
-                 flow/libraries.tcl scripts/check_views.py FORCE
-	$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(RESULTS)/6_final.def --setting "tool=$(PNR_VERSION)"
+                 flow/model_arcs.tcl flow/libraries.tcl scripts/check_views.py FORCE
+	$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(RESULTS)/6_final.def --setting "tool=$(PNR_VERSION)" \
+	    --setting "model=$(MODEL_GROUPS) $(MODEL_SLEW) $(MODEL_LOAD)"
 
 $(VIEWS)/check.txt: $(STAMPS)/views
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
@@ -185,7 +195,7 @@ $(VIEWS)/check.txt: $(STAMPS)/views
 	$(call timing_model,shift,FF)
 	rm $(VIEWS)/model_func.sdc $(VIEWS)/model_shift.sdc
 	$(PYTHON) scripts/check_views.py --views $(VIEWS) --top venosa_hdr --rtl rtl/venosa_hdr.sv \
-	    --def $(RESULTS)/6_final.def --corners $(VIEW_CORNERS) --modes func shift > $@ \
+	    --def $(RESULTS)/6_final.def --corners $(VIEW_CORNERS) --modes func shift --groups $(MODEL_GROUPS) > $@ \
 	    || { cat $@; rm -f $@; exit 1; }
 	cat $@
 

@@ -1,6 +1,7 @@
 """Checks the hand-off views against the RTL top and the final layout."""
 
 import argparse
+import bisect
 import os
 import re
 import sys
@@ -163,7 +164,7 @@ def liberty_groups(text, kind):
 
 
 def check_liberty(path, top, ports, faults, label):
-    """Pins and arcs of a timing model against the RTL top"""
+    """Pins and arcs of a timing model against the RTL top; the model's text and pin groups for the arc check"""
     with open(path) as f:
         text = f.read()
     library = re.search(r"^\s*library\s*\(\s*\"?([^\")]*)\"?\s*\)", text, re.M)
@@ -217,7 +218,7 @@ def check_liberty(path, top, ports, faults, label):
                if re.search(r"\brelated_pin\s*:\s*\"?clk_core\"?", timing)}
     if not clocked:
         faults.append(f"liberty {label}: no arc related to clk_core")
-    return {"count": len(pins), "clocked": len(clocked)}
+    return {"text": text, "pins": dict(arcs), "count": len(pins), "clocked": len(clocked)}
 
 
 def bus_width(text, body):
@@ -269,6 +270,242 @@ def spef_nets(path):
     return annotated
 
 
+# The model's arcs against the block's own timing
+# A model arc may differ from the block's timing by TOLERANCE_PS plus the
+# estimated error of interpolating its table at the reference point. The model
+# is written from the same timing as the report, so what remains is the
+# writer's rounding to 0.01 ps and how it takes the worst path at each table
+# point, under 1 ps here. 2 ps stays well below the faults that the check is
+# for: the clock uncertainty (8 and 27 ps), the 5% derate on a clock-to-output
+# (about 20 ps), another corner's delays, and a clock port's slew taken at the
+# end of its range (8 to 40 ps).
+TOLERANCE_PS = 2.0
+
+TIME_UNITS = {"1ps": 1.0, "1ns": 1000.0}
+CAP_UNITS = {"ff": 1.0, "pf": 1000.0}
+
+# Timing types and tables of each check; setup, hold and the late delay take
+# the largest of parallel arcs and the early delay the smallest, as a timer does.
+CHECKS = {
+    "setup": ("setup_rising", {"rise": "rise_constraint", "fall": "fall_constraint"}, max),
+    "hold": ("hold_rising", {"rise": "rise_constraint", "fall": "fall_constraint"}, max),
+    "max": ("rising_edge", {"rise": "cell_rise", "fall": "cell_fall"}, max),
+    "min": ("rising_edge", {"rise": "cell_rise", "fall": "cell_fall"}, min),
+}
+
+
+def numbers(text):
+    return [float(v) for v in re.split(r"[,\s\\]+", text.strip()) if v]
+
+
+def templates(text):
+    """{name: [(variable, index)]} of a library's table templates"""
+    found = {}
+    for name, body in liberty_groups(text, "lu_table_template"):
+        axes = []
+        for number in (1, 2, 3):
+            variable = re.search(rf"\bvariable_{number}\s*:\s*(\w+)", body)
+            index = re.search(rf"\bindex_{number}\s*\(\s*\"([^\"]*)\"", body)
+            if variable:
+                axes.append((variable.group(1), numbers(index.group(1)) if index else None))
+        found[name] = axes
+    return found
+
+
+def table(timing, kind, library_templates):
+    """(axes, values) of a table in a timing group, or None; values are rows of index_1 by index_2"""
+    groups = list(liberty_groups(timing, kind))
+    if not groups:
+        return None
+    template, body = groups[0]
+    axes = [] if template == "scalar" else list(library_templates.get(template, [None]))
+    if None in axes:
+        raise ValueError(f"{kind} uses template {template}, which the library lacks")
+    for number in range(len(axes)):
+        index = re.search(rf"\bindex_{number + 1}\s*\(\s*\"([^\"]*)\"", body)
+        if index:
+            axes[number] = (axes[number][0], numbers(index.group(1)))
+    values = re.search(r"\bvalues\s*\((.*?)\)\s*;", body, re.S)
+    if not values:
+        raise ValueError(f"{kind}({template}) has no values")
+    rows = [numbers(row) for row in re.findall(r"\"([^\"]*)\"", values.group(1))]
+    shape = [len(index) for _, index in axes]
+    if (len(axes) == 0 and rows != [rows[0][:1]]) or (len(axes) == 1 and (len(rows) != 1 or len(rows[0]) != shape[0])) \
+            or (len(axes) == 2 and (len(rows) != shape[0] or any(len(row) != shape[1] for row in rows))) or len(axes) > 2:
+        raise ValueError(f"{kind}({template}) has values that do not fit its index")
+    return axes, rows
+
+
+def along(index, values, x):
+    """Linear interpolation at x, beyond the ends too, and the error that the
+    curvature of the neighbouring points gives it; the segment used"""
+    if len(index) == 1:
+        return values[0], 0.0, 0
+    segment = max(0, min(len(index) - 2, bisect.bisect_right(index, x) - 1))
+    x0, x1 = index[segment], index[segment + 1]
+    value = values[segment] + (values[segment + 1] - values[segment]) * (x - x0) / (x1 - x0)
+    error = 0.0
+    for first in (segment - 1, segment):
+        if first >= 0 and first + 2 < len(index):
+            a, b, c = index[first:first + 3]
+            fa, fb, fc = values[first:first + 3]
+            curvature = ((fc - fb) / (c - b) - (fb - fa) / (b - a)) / (c - a)
+            error = max(error, abs(curvature * (x - x0) * (x - x1)))
+    return value, error, segment
+
+
+def lookup(axes, rows, point):
+    """A table's value at point {variable: value}, and its interpolation error"""
+    if not axes:
+        return rows[0][0], 0.0
+    for variable, _ in axes:
+        if variable not in point:
+            raise ValueError(f"a table on {variable}, which this check does not read")
+    if len(axes) == 1:
+        value, error, _ = along(axes[0][1], rows[0], point[axes[0][0]])
+        return value, error
+    across = [along(axes[1][1], row, point[axes[1][0]]) for row in rows]
+    value, error, segment = along(axes[0][1], [v for v, _, _ in across], point[axes[0][0]])
+    nearby = across[segment:segment + 2]
+    return value, error + max(e for _, e, _ in nearby)
+
+
+def derates(path):
+    """Early and late cell-delay derates of a mode's constraints, 1 where none is set"""
+    found = {"early": 1.0, "late": 1.0}
+    with open(path) as f:
+        for line in f:
+            words = line.split()
+            if words[:1] != ["set_timing_derate"] or "[" in line:
+                continue
+            if ("-net_delay" in words or "-cell_check" in words) and "-cell_delay" not in words:
+                continue
+            for side in found:
+                if f"-{side}" in words:
+                    found[side] = float(words[-1])
+    return found
+
+
+def read_arcs(path, faults, label):
+    """Conditions, clocks and arcs of the block's own timing, written by the model's session"""
+    conditions, clocks, arcs = {}, {}, []
+    with open(path) as f:
+        for number, line in enumerate(f, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] in ("slew", "load") and len(words) == 2:
+                conditions[words[0]] = float(words[1])
+            elif words[0] == "clock" and len(words) >= 3:
+                clocks[words[1]] = words[2:]
+            elif words[0] == "arc" and len(words) == 10 and words[8] in ("rise", "fall") \
+                    and words[7] in CHECKS and words[4] in ("budget", "lifted"):
+                group, choice, port, bound, clock, via, check, edge, value = words[1:]
+                if value != "none":
+                    value = float(value)
+                arcs.append({"group": group, "choice": choice, "port": port, "bound": bound, "clock": clock,
+                             "via": via, "check": check, "edge": edge, "value": value})
+            else:
+                faults.append(f"arcs {label}: line {number} of {path} is not understood: {line.strip()}")
+    for name in ("slew", "load"):
+        if name not in conditions:
+            faults.append(f"arcs {label}: {path} gives no {name}")
+    return conditions, clocks, arcs
+
+
+def model_arc(model, arc, clocks, point, derate):
+    """The model's value of an arc at the reference point, its interpolation error and the clock pin that
+    it is related to; None where the model has no such arc"""
+    timing_type, kinds, pick = CHECKS[arc["check"]]
+    body = model["pins"].get(arc["port"])
+    if body is None:
+        return None
+    related = [arc["via"]] if arc["via"] != "-" else []
+    related += [p for p in clocks.get(arc["clock"], []) if p not in related]
+    for pin in related:
+        found = []
+        for _, timing in liberty_groups(body, "timing"):
+            if re.search(rf"\brelated_pin\s*:\s*\"?{re.escape(pin)}\"?\s*;", timing) \
+                    and re.search(rf"\btiming_type\s*:\s*\"?{timing_type}\"?\s*;", timing):
+                found.append(timing)
+        if not found:
+            continue
+        values = []
+        for timing in found:
+            parsed = table(timing, kinds[arc["edge"]], model["templates"])
+            if parsed is None:
+                raise ValueError(f"a {timing_type} arc without {kinds[arc['edge']]}")
+            value, error = lookup(*parsed, point)
+            values.append((value * derate, error * derate))
+        value, error = pick(values, key=lambda entry: entry[0])
+        return value, error, pin
+    return None
+
+
+def check_arcs(model, arcs_path, sdc_path, groups, faults, label):
+    """Setup, hold and clock-to-output of the chosen ports against the block's own timing"""
+    conditions, clocks, arcs = read_arcs(arcs_path, faults, label)
+    if len(conditions) < 2:
+        return
+    text = model["text"]
+    time_unit = re.search(r"\btime_unit\s*:\s*\"?(\w+)\"?", text)
+    cap_unit = re.search(r"\bcapacitive_load_unit\s*\(\s*1\s*,\s*(\w+)\s*\)", text)
+    if not time_unit or time_unit.group(1) not in TIME_UNITS or not cap_unit \
+            or cap_unit.group(1).lower() not in CAP_UNITS:
+        faults.append(f"arcs {label}: the model's time or capacitance unit is not one this check reads")
+        return
+    time_scale, cap_scale = TIME_UNITS[time_unit.group(1)], CAP_UNITS[cap_unit.group(1).lower()]
+    model["templates"] = templates(text)
+    derate = derates(sdc_path)
+    slew, load = conditions["slew"], conditions["load"]
+    print(f"arcs {label}: input slew {slew:g} ps, output load {load:g} fF, clock-to-output derated "
+          f"{derate['early']:g} early and {derate['late']:g} late as the top derates the model's delays")
+
+    worst = 0.0
+    compared = {group: 0 for group in groups}
+    for arc in arcs:
+        name = f"{arc['port']} ({arc['group']} {arc['choice']}{', bound lifted' if arc['bound'] == 'lifted' else ''}) " \
+               f"{arc['check']} {arc['edge']}"
+        body = model["pins"].get(arc["port"], "")
+        pin_cap = re.search(rf"\b{arc['edge']}_capacitance\s*:\s*([\d.eE+-]+)", body) \
+            or re.search(r"\bcapacitance\s*:\s*([\d.eE+-]+)", body)
+        point = {"related_pin_transition": slew / time_scale, "constrained_pin_transition": slew / time_scale,
+                 "input_net_transition": slew / time_scale,
+                 "total_output_net_capacitance": (load / cap_scale) + (float(pin_cap.group(1)) if pin_cap else 0.0)}
+        factor = {"max": derate["late"], "min": derate["early"]}.get(arc["check"], 1.0)
+        try:
+            found = model_arc(model, arc, clocks, point, factor)
+        except ValueError as error:
+            faults.append(f"arcs {label}: {name}: {error}")
+            continue
+        if arc["value"] == "none":
+            if found:
+                faults.append(f"arcs {label}: {name}: the model has an arc that the block's timing lacks")
+            else:
+                print(f"arc {label} {name}: none in the model or the block's timing")
+            continue
+        if found is None:
+            faults.append(f"arcs {label}: {name}: no arc related to {arc['via']} in the model")
+            continue
+        value, error, pin = found
+        value *= time_scale
+        error *= time_scale
+        difference = value - arc["value"]
+        tolerance = TOLERANCE_PS + error
+        worst = max(worst, abs(difference))
+        compared[arc["group"]] = compared.get(arc["group"], 0) + 1
+        moved = "" if pin == arc["via"] else f", related to {pin} in the model"
+        print(f"arc {label} {name} {arc['via']}: model {value:.2f} report {arc['value']:.2f} "
+              f"difference {difference:+.2f} tolerance {tolerance:.2f}{moved}")
+        if abs(difference) > tolerance:
+            faults.append(f"arcs {label}: {name}: the model's {value:.2f} ps differs from the block's "
+                          f"{arc['value']:.2f} ps by {difference:+.2f}, more than {tolerance:.2f}")
+    for group in groups:
+        if not compared.get(group):
+            faults.append(f"arcs {label}: no arc of group {group} compared")
+    print(f"arcs {label}: {sum(compared.values())} compared, largest difference {worst:.2f} ps")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True)
@@ -277,13 +514,15 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="the final layout, for the die's size")
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--groups", nargs="+", required=True, help="port groups whose arcs each model must match")
     args = parser.parse_args()
 
     faults = []
     name = os.path.join(args.views, args.top)
     models = [(m, c) for m in args.modes for c in args.corners]
     files = [f"{name}.gds", f"{name}.lef", f"{name}.v"] + [f"{name}_{m}_{c}.lib" for m, c in models] \
-        + [f"{name}_{c}.spef" for c in args.corners] + [f"{name}_{m}.sdc" for m in args.modes]
+        + [f"{name}_{c}.spef" for c in args.corners] + [f"{name}_{m}.sdc" for m in args.modes] \
+        + [os.path.join(args.views, "arcs", f"{args.top}_{m}_{c}.txt") for m, c in models]
     for path in files:
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             faults.append(f"missing or empty: {path}")
@@ -318,6 +557,9 @@ def main():
         if not model:
             continue
         print(f"liberty {mode} {corner}: {model['count']} pins, {model['clocked']} with an arc related to clk_core")
+        arcs = os.path.join(args.views, "arcs", f"{args.top}_{mode}_{corner}.txt")
+        if os.path.isfile(arcs) and os.path.isfile(f"{name}_{mode}.sdc"):
+            check_arcs(model, arcs, f"{name}_{mode}.sdc", args.groups, faults, f"{mode} {corner}")
 
     nets = set()
     if os.path.isfile(f"{name}.v"):
