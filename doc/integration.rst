@@ -209,8 +209,8 @@ build/flow/views/, and checks that each is complete:
    * - LEF
      - outline, pins and obstructions
    * - Liberty
-     - timing model at SS, TT and FF, each written with one corner loaded and
-       without the port driving cells, so that no driver delay is counted twice
+     - a timing model of each mode at SS, TT and FF (venosa_hdr_func_SS.lib
+       to venosa_hdr_shift_FF.lib), described below
    * - Netlist
      - the routed netlist
    * - SPEF
@@ -226,10 +226,68 @@ build/flow/views/, and checks that each is complete:
        latency in the report of the skew schedule check
 
 Figures that rest on the SRAM model, whose timing is typical only, are
-estimates. The timing models leave out the exceptions that end on a port or a
-clock (the scan outputs' bound and the register-port crossings), so those arcs
-are tighter in the models than in the constraints. The LEF's obstructions
+estimates. The LEF's obstructions
 cover the whole die on M1 to M9, pins included, which a top-level router must
 allow for. The sign-off status, every open miss with its figure, and the
 layout that the views come from are given in the README and the run records.
 Views built before sign-off carry the misses listed there.
+
+
+Timing models
+-------------
+
+Each model is written in a session with one corner loaded, from its mode's
+constraints without the set_driving_cell lines. Where one clock enters on both
+clock ports (clk_shift), the session makes it one clock a port, so every arc
+is related to the clock pin whose tree clocks it. Use the ``func`` models for
+the pixel, window and register ports and the ``shift`` models for the scan
+ports.
+
+``make views`` holds every model to the block's own timing of the same layout
+and corner. For the worst and the median port of each group (``pix``,
+``win``, ``reg`` and ``scan``, inputs and outputs apart) the timer reports
+setup, hold and clock-to-output with 30 ps of slew on every input and 4 fF on
+every output, each port's delay taken from the clock's edge at its clock
+port. The model's tables, interpolated at the same point, must agree within
+2 ps plus the estimated interpolation error, or the views fail. The
+comparison of each arc is listed in build/flow/views/check.txt.
+
+The model's clock-to-output and clock-tree arcs carry no on-chip variation,
+while its setup and hold arcs already hold the block's derated paths. The top
+should derate cell delays of the model by the sign-off's 5% (0.95 early, 1.05
+late), as the check does, and should not derate its cell checks, which would
+count the block's derate twice. What else the models leave out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Left out
+     - Effect at the top
+   * - Port bounds set by set_max_delay: the resets in both modes, the scan
+       ports in ``func``, and the pixel, window and register ports in
+       ``shift``
+     - The ports get ordinary setup and clock-to-output arcs against their
+       clock, and no hold arc where the mode has a hold false path. These
+       are pessimistic where the bound is longer than the clock period (6 ns
+       on the clk_core chains' scan ports against 909 ps) and optimistic
+       where it is shorter (545 ps from the pixel inputs against 10 ns, or
+       6 ns on the clk_reg chains' scan ports against 20 ns), unless the top
+       applies the mode's own exceptions.
+   * - ``scan_en``, held by case analysis in both modes
+     - No arc in either model, and the block does not time it either. The
+       top must keep ``scan_en`` steady around the clock edges where it
+       switches between shift and capture.
+   * - OCV on the clock-tree arcs
+     - The insertion delay that the top sees is nominal, about 5% narrower
+       than the block's derated latency at both ends. The top's timer does
+       not add these arcs to the model's checks, so they matter only for
+       balancing the top's tree, whose spread includes the SRAMs' deliberate
+       early clock.
+   * - The driver at each input
+     - The arcs start at the block's pins. The top's own driver and wire
+       give the slew at each pin, which the tables take, so nothing is lost
+       if the top times its drivers.
+   * - Wire corners
+     - The kit has one set of extraction rules, so the TT and FF models
+       carry the same wires as SS. Against slower wires at SS or faster ones
+       at FF they are optimistic by the wires' share of each arc.
