@@ -121,12 +121,13 @@ The five-lane corrector is nearly twice its estimate, because five lanes do
 not divide the 128-bit words of the pool. A gearbox turns words into five-pixel
 groups and back, and three-word read queues let the corrector run ahead of the
 binner, so it holds about 9,300 cells more than the same unit at four lanes.
-The binner reads through three-word queues of its own at five lanes, which
-adds about 3,200 cells. The control side goes the other way: framer,
-alignment control, sequencer, statistics, register port and register file
-come to about 4,000 cells, against 12,000 in the plan, because the register
-file holds 33 16-bit configuration and status registers and the framer's checks are
-counters and comparators. Nothing was added to reach the plan's size and no
+The binner reads through four-word queues of its own at five lanes. At three
+words each, as synthesized in run r02, they added about 3,200 cells. The
+control side goes the other way: framer, alignment control, sequencer,
+statistics, register port and register file come to about 4,000 cells,
+against 12,000 in the plan, because the register file holds 33 16-bit
+configuration and status registers and the framer's checks are counters and
+comparators. Nothing was added to reach the plan's size and no
 function was cut to stay under it. The corrector dominates the throughput.
 With ``CORRECTOR_LANES`` = 4 it takes four columns a cycle, which is 1,024
 cycles a row and leaves 384 of the 1,408 spare. With five lanes it takes 820
@@ -413,7 +414,7 @@ help only on odd lines, where nothing is binned.
 At five lanes the corrector takes 820 cycles a row and reads its three rows
 into three-word queues as fast as the pool allows, the row below just behind
 the row write. The binner still moves at the output's rate, and it reads ahead
-into three-word queues of its own, so a refused binner read costs queue slack
+into four-word queues of its own, so a refused binner read costs queue slack
 and not an output cycle. Every corrector stream and the write-back therefore
 rank above the binner. With the plan's order at five lanes, the slower binner
 stream ranked higher held the faster corrector to its pace whenever they met
@@ -445,7 +446,7 @@ The workload bench run reads them after its two 12-row frames:
      - 23
      - 32
    * - STALL_BINNER
-     - 133
+     - 161
      - 29
    * - STALL_WRITE_BACK
      - 23
@@ -457,13 +458,13 @@ The workload bench run reads them after its two 12-row frames:
 At four lanes the binner reads each word of row r+1 at line phase 53 + 2v,
 about ten words after its write-back. Every read then falls within the 16
 words whose write-back times the RTL keeps, so the 19 is exact. At five lanes the binner's queued reads take
-the first three words of row r+1 one cycle after their write-back, so the
+the first four words of row r+1 one cycle after their write-back, so the
 margin is 1. Later words are read well after their write-back. The output is
 still on time there, because the release counter times it and an assertion in
 the binner checks that every queue holds its word when the window registers
-load. The 133 refusals of the binner's read at five lanes are the cost of its
-low rank. The queues absorb them, but with no cycle to spare at some words
-(section Queue slack at five lanes).
+load. The 161 refusals of the binner's read at five lanes are the cost of its
+low rank. The queues absorb them with at least 2 cycles to spare (section
+Queue slack at five lanes).
 
 Two orders keep the data right whatever the grant order. The row write reuses
 the slot of row r-2, whose last read was at least a line before, and the binner
@@ -526,7 +527,7 @@ leave at least 3 blank line times between frames.
 Queue slack at five lanes
 -------------------------
 
-At five lanes the binner reads each of its three rows into a three-word queue,
+At five lanes the binner reads each of its three rows into a four-word queue,
 and the window registers take word u of all three at line phase 57 + 2u. The
 queue slack of a word is the number of cycles from its landing in the queue to
 the window load that takes it. A word with slack 0 lands in the cycle of its
@@ -538,66 +539,136 @@ A read granted in cycle g drives its bank in g + 1, its data and valid reach
 the queue in g + 2, and the word is in the queue from g + 3. A reader asks for
 its next word whenever the queue, counting reads in flight, has room, which is
 in the cycle of a load once the queue is full. The read of word u is therefore
-first asked at the load of word u - 3, at phase 51 + 2u, and is in the queue
-at 54 + 2u if it is granted at once. That is 3 cycles of slack, or 2D - 3 for
-a queue of D words.
+first asked at the load of word u - 4, at phase 49 + 2u, and is in the queue at
+52 + 2u if it is granted at once. That is 5 cycles of slack, or 2D - 3 for a
+queue of D words.
 
-The first three words of a line have more. Rows r-1 and r are complete, and
-their first words are in the queues by phase 10, about 50 cycles early. Row r+1
-is written back during the same line, and the below queue asks for a word only
-after its write-back. The five-lane corrector writes back word x at about
-phase 26 + 1.6x (26 for word 0 in the bench runs), so the first three words
-land at phases 30, 32 and 33, which is 27 or 28 cycles early. From word 3 on
-the write-back is well ahead of the first ask (26 + 1.6x against 51 + 2x), and
-the write-back distance no longer limits the below queue.
+The first four words of a line have more. Rows r-1 and r are complete, and
+their first four words are in the queues by phase 11, about 50 cycles early.
+Row r+1 is written back during the same line, and the below queue asks for a
+word only after its write-back. The five-lane corrector writes back word x at
+about phase 26 + 1.6x in the bench runs, so the first four words land at phases
+30, 32, 33 and 35, which is 27 or 28 cycles early. On the last binning line of
+a frame, which has no row write, the write-back starts at phase 20 and the
+words land earlier. From word 4 on the write-back is well ahead of the first
+ask (26 + 1.6x against 49 + 2x), and the write-back distance no longer limits
+the below queue.
 
-Refusals take the rest. The binner's reads rank lowest at five lanes, a
-refused read asks again in the next cycle, and each refused cycle costs its
-word one cycle of slack. The least slack is 3 less the longest run of cycles
-in which higher-ranked requesters hold the bank that a binner read asks for.
-Every stream moves to the next bank with each word, so such a run needs a
-different stream in each cycle. Rows in consecutive slots are two banks apart,
-so word v of row r+1 shares its bank with word v - 2 of row r+2, word v + 2 of
-row r and word v + 4 of row r-1.
+Refusals take the rest. The binner's reads rank lowest at five lanes, a refused
+read asks again in the next cycle, and each refused cycle costs its word one
+cycle of slack. A reader asks for one word at a time, so a word whose
+predecessor was granted late is also asked late. The least slack is 5 less the
+longest run of cycles, from a word's first possible ask, in which higher-ranked
+requesters hold the bank that it asks for. A stream moves to the next bank with
+each word that it is granted, so such a run needs a different stream in each
+cycle, or one that was itself refused. Rows in consecutive slots are two banks
+apart, so word v of row k shares its bank with word v - 2 of row k+1.
 
-For the below queue, which reads row r+1, three streams line up:
+At phase p the streams ranked above the binner are at these words:
 
-* The row write takes word w of row r+2 at phase 9 + w, when the merge
-  delivers it. At the first ask for word v, phase 51 + 2v, it writes word
-  42 + 2v, which is in the bank of word v whenever v is 4 modulo 8.
-* The corrector reads row r about ten words ahead of its write-back of row
-  r+1 (word 62 at phase 108 and word 52 at phase 109 of binned row 0 in the
-  directed bench run). Word c of row r shares its bank with word c - 10 of row
-  r+1, so each bank that the above-row read takes is taken by the write-back
-  in the next cycle.
-* At phase 53 + 2v the write-back takes word (27 + 2v) / 1.6, which is in the
-  bank of word v when v is 28 or 29 modulo 32. The corrector moves 1/8 of a
-  word a cycle faster than the binner, so this comes back every 64 cycles.
+.. list-table::
+   :header-rows: 1
 
-At word v = 28 + 32j the row write, the corrector's above-row read and the
-write-back therefore hold the bank at phases 51 + 2v, 52 + 2v and 53 + 2v. The
-read is granted at 54 + 2v and lands at 57 + 2v, in the cycle of its load.
-Word v + 1 is asked only after that grant, meets the write-back once more on
-the next bank, and lands in the cycle of its load as well. The row write ends
-with word 511 at phase 520, before the first ask of word 235, so this happens
-at words 28 + 32j and 29 + 32j for j = 0 to 6. The slot drops out of every
-condition, so every binning line with a row write has the same pattern.
+   * - Stream
+     - Row
+     - Word at phase p
+   * - Row write
+     - r+2
+     - p - 9, one word a cycle
+   * - Corrector reads
+     - r, r+1 and r+2, the same word of each in one cycle
+     - about (p - 8) / 1.6, five words in eight cycles, so three cycles in
+       eight have no new corrector read
+   * - Write-back
+     - r+1
+     - about (p - 26) / 1.6
 
-For the above queue the same count puts two streams in a row on the bank, the
-row write and then the write-back, at words 16 + 32j, so its derived least
-slack is 1. For the centre queue the row write refuses the first ask of every
-word that is 2 modulo 8, and a corrector read of row r or r+1 often takes the
-bank in the next cycle, because the corrector's reads come in bursts as its
-window moves. This count finds no third stream in line for either queue, but
-it is not exact for the centre queue, where the bench finds slack 1 near every
-eighth word. The derived least is 0 for the below queue, so the derived figure
-is 0 for every run with a pixel frame.
+The row write follows the merge exactly, and the corrector's figures are those
+of the bench runs on lines with a row write. From these positions, word v of
+each queue shares its bank with these words, modulo 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Queue
+     - Row write
+     - Corrector read of row r, r+1, r+2
+     - Write-back
+   * - Above, row r-1
+     - v + 2
+     - v - 2, v - 4, v + 2
+     - v + 4
+   * - Centre, row r
+     - v + 4
+     - v, v - 2, v + 4
+     - v - 2
+   * - Below, row r+1
+     - v - 2
+     - v + 2, v, v - 2
+     - v
+
+A corrector read of word c therefore takes the bank of word v whenever c - v is
+even, except at one offset for each queue (0 for the above queue, 2 for the
+centre and 4 for the below queue). The corrector and the write-back gain a
+quarter word on the binner with each word that the binner reads, so their
+offsets from v repeat every 32 words, while the row write's repeat every 8.
+
+For the above queue, which reads row r-1, three streams line up at words
+v = 17 + 32j:
+
+* At the first ask, phase p = 49 + 2v, the corrector reads word v + 30 + 8j of
+  row r (word 47 at phase 83 for j = 0), which is in the bank of word v.
+* At p + 1 the corrector has no read, and the row write takes word 41 + 2v,
+  which is in the bank of word v whenever v is 1 modulo 8.
+* At p + 2 the write-back takes word v + 20 + 8j (word 37 at phase 85), also in
+  the bank of word v.
+
+At p + 3 the corrector reads words v + 31 + 8j and v + 32 + 8j, which miss the
+bank, and the read is granted. It lands at 55 + 2v, 2 cycles before its load.
+Word v + 1 is first asked at p + 4, two cycles after its turn, meets the
+write-back once more on the next bank, and lands 2 cycles before its load as
+well. The row write ends with word 511 at phase 520, so this happens at j = 0
+to 6 in every binning line with a row write and a row above. The top binned row
+replicates row 0 and reads no row above, so the first case in a frame is in
+binned row 1. At words 1 and 9 modulo 32 a corrector read and the row write
+refuse the first two asks, and the write-back is elsewhere at p + 2, so those
+words land 3 cycles early.
+
+For the centre queue, which reads row r, the longest run is two cycles, at
+words v = 28 + 32j. The row write takes the bank at the first ask (word
+40 + 2v, in the bank of word v whenever v is 4 modulo 8), and the write-back
+takes word v + 22 + 8j in the next cycle. At p + 2 the corrector reads words
+v + 33 + 8j and v + 34 + 8j, which miss the bank, so the read lands 3 cycles
+before its load. Word v + 1 is asked one cycle late and refused once more by
+the write-back, so it lands 3 cycles early too.
+
+For the below queue, which reads row r+1, the row write refuses the first ask
+of every word that is 6 modulo 8 up to word 230, and another stream holds the
+bank in the next cycle. The corrector's offset at p + 1 grows by 2 every 8
+words, so at words 14, 22 and 30 modulo 32 its read of row r+2, r+1 and r in
+turn takes the bank. At words 6 + 32j the corrector is at offset 4 and misses,
+but the write-back takes word v + 16 + 8j (word 22 at phase 62). At p + 2 the
+corrector has no read and the write-back has moved on, so the read lands 3
+cycles before its load. At words 14, 22 and 30 modulo 32 the same corrector
+stream takes the next bank when words v + 1 and v + 2 ask, one cycle late each,
+and they land 3 cycles early as well.
+
+The derived least slack is therefore 2 for the above queue and 3 for the centre
+and below queues, so the derived figure is 2 for every run with a pixel frame.
+The count rests on the corrector's pace and idle cycles in the bench runs,
+which we read from a trace of the scheduler's requests (a temporary addition to
+the bench) and did not derive from the corrector's RTL. That trace of the nine
+runs with a frame shows exactly these runs of refusals, at the same words in
+every binning line with a row write, and none longer.
 
 The testbench measures every word of every load with a probe in the binner
 (section Verification) and prints the least as ``FIGURE queue_slack_cycles``.
-It fails a run whose least slack is below 1 cycle, so every run with a frame
-fails at five lanes. This is open (Venosa-HDR design review, finding R19), and
-the RTL is unchanged. The bench runs measured, per queue:
+It fails a run whose least slack is below 1 cycle. With the three-word queues
+of the RTL freeze the least was 0 in every run with a frame, at words 28 + 32j
+and 29 + 32j of the below queue, where three higher-ranked streams refused the
+binner's read three cycles in a row. That failed the bench, and the queues were
+deepened to four words after the freeze for this reason (Venosa-HDR design
+review, finding R19). The bench runs (``make bench``) now measure, per queue:
 
 .. list-table::
    :header-rows: 1
@@ -606,17 +677,18 @@ the RTL is unchanged. The bench runs measured, per queue:
      - Derived least slack
      - Measured least, every run with a frame
    * - Above, row r-1
-     - 1, words 16 + 32j
-     - 1, first at word 16
+     - 2, words 17 + 32j and 18 + 32j
+     - 2, first at word 17 of binned row 1
    * - Centre, row r
-     - 1, near words 2 modulo 8
-     - 1, first at word 10
+     - 3, words 28 + 32j and 29 + 32j
+     - 3, first at word 28 of binned row 0
    * - Below, row r+1
-     - 0, words 28 + 32j and 29 + 32j
-     - 0, first at word 28
+     - 3, words 6 modulo 8 and the two after each of those at 14, 22 and 30
+       modulo 32
+     - 3, first at word 6 of binned row 0
 
-and per run, at five lanes, where the first zero is word 28 of the below
-queue in the run's first binned line:
+and per run, at five lanes, where the first least is word 17 of the above queue
+in binned row 1:
 
 .. list-table::
    :header-rows: 1
@@ -624,51 +696,51 @@ queue in the run's first binned line:
    * - Bench run
      - Derived
      - queue_slack_cycles
-     - First zero, core cycle
+     - First least, core cycle
    * - workload
-     - 0
-     - 0
-     - 6,278
+     - 2
+     - 2
+     - 9,072
    * - reset_core
-     - 0
-     - 0
-     - 4,826
+     - 2
+     - 2
+     - 7,620
    * - reset_reg
-     - 0
-     - 0
-     - 5,222
+     - 2
+     - 2
+     - 8,016
    * - reset_both
-     - 0
-     - 0
-     - 4,826
+     - 2
+     - 2
+     - 7,620
    * - registers
-     - 0
-     - 0
-     - 287,467
+     - 2
+     - 2
+     - 290,261
    * - protocol_rows
-     - 0
-     - 0
-     - 3,902
+     - 2
+     - 2
+     - 6,696
    * - protocol_marks
-     - 0
-     - 0
-     - 4,694
+     - 2
+     - 2
+     - 7,488
    * - edges
-     - 0
-     - 0
-     - 6,278
+     - 2
+     - 2
+     - 9,072
    * - directed
-     - 0
-     - 0
-     - 6,278
+     - 2
+     - 2
+     - 9,072
    * - crossing_core, crossing_reg
      - no frame
      - not printed
      - no window load
 
-Every run with a frame reaches 0, the runs with missing rows and a cut frame
-(protocol_rows), odd marks and a gap inside a row (protocol_marks), short
-frames and edge regions (edges) and resets in mid-frame included. The
+Every run with a frame reaches 2 and passes, the runs with missing rows and a
+cut frame (protocol_rows), odd marks and a gap inside a row (protocol_marks),
+short frames and edge regions (edges) and resets in mid-frame included. The
 four-state simulator gives the same figures.
 
 At four lanes the binner has no queues. Its reads run on the fixed grid into
