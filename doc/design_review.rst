@@ -217,25 +217,29 @@ or the run records, not in this table.
        write-back, the workload bench run, and the back-end smoke test at
        both lane counts
    * - R19
-     - At five lanes RELEASE_MARGIN reads 1 only because the first three
-       reads of row r+1 follow the write-back, and nothing measured how near
-       the binner's three-word queues come to running dry. While the row
-       write runs, the row write, the corrector's above-row read and the
-       write-back take the bank of the binner's below-row read in three
-       cycles running, once every 64 cycles. Words 28 + 32j and 29 + 32j
-       (j = 0 to 6) of row r+1 then land in the cycle of their window load.
-       One more refused cycle empties the queue, and the window takes a
-       stale word.
+     - At five lanes RELEASE_MARGIN reads 1 only because the first reads of
+       row r+1 follow the write-back, and nothing measured how near the
+       binner's queues come to running dry. With the three-word queues of
+       the RTL freeze, the row write, the corrector's above-row read and the
+       write-back took the bank of the binner's below-row read in three
+       cycles running, once every 64 cycles while the row write runs. Words
+       28 + 32j and 29 + 32j (j = 0 to 6) of row r+1 then landed in the
+       cycle of their window load, with 0 cycles of slack. One more refused
+       cycle would have emptied the queue and put a stale word into the
+       window.
      - high
-     - Open. The RTL is frozen and unchanged, and the fix is not chosen.
-       The slack is derived in the Venosa-HDR specification, section Queue
-       slack at five lanes.
-     - the bench's own runs with the binner's queue probe, which print
-       ``FIGURE queue_slack_cycles`` and fail below 1 cycle. They measure 0
-       in every run with a frame (workload, reset_core, reset_reg,
-       reset_both, registers, protocol_rows, protocol_marks, edges,
-       directed), first at word 28 of binned row 0. Sign-off's build of the
-       bench leaves the probe out.
+     - Fixed. The binner's queues at five lanes are four words deep, an RTL
+       change made after freeze for this failing test. The longest run of
+       refusals is then three cycles, at words 17 + 32j of row r-1, and
+       leaves 2 cycles of slack. The slack is derived in the Venosa-HDR
+       specification, section Queue slack at five lanes.
+     - the bench's own runs with the binner's queue probe (``make bench``),
+       which print ``FIGURE queue_slack_cycles`` and fail below 1 cycle.
+       They measured 0 with three-word queues and measure 2 with four in
+       every run with a frame (workload, reset_core, reset_reg, reset_both,
+       registers, protocol_rows, protocol_marks, edges, directed), first at
+       word 17 of row r-1 in binned row 1. Sign-off's build of the bench
+       leaves the probe out.
 
 Worked through in the same review and found sound: pool capacity and slot
 reuse, the bank-cycle total, the alignment buffer's even and odd access, merge
