@@ -211,7 +211,7 @@ or the run records, not in this table.
      - high
      - At five lanes the order is the row write, the corrector's below-row
        read, the write-back, the corrector's above and centre reads, then
-       the binner's three reads, which read ahead into three-word queues. At
+       the binner's three reads, which read ahead into queues (four words deep since R19). At
        four lanes the plan's order holds.
      - RTL assertion that the binner never reads a word before its
        write-back, the workload bench run, and the back-end smoke test at
