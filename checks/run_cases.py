@@ -1,6 +1,7 @@
 """Runs the own checks' cases: a good input passes where a case has one, and every bad input fails as expected."""
 
 import os
+import re
 import shlex
 import shutil
 import subprocess
@@ -70,12 +71,15 @@ def main():
                         print(f"FAIL {name}: {bad['name']}: the bad input could not be made\n{output}")
                         continue
                 status, output = run(bad.get("command", spec["command"]), case, scratch)
-            if status != 0 and bad["expect"] in output:
+            # A case whose figures follow the design gives a pattern instead of a text
+            expected = bad.get("expect") or bad["expect_pattern"]
+            found = expected in output if "expect" in bad else re.search(expected, output)
+            if status != 0 and found:
                 passed += 1
                 print(f"PASS {name}: {bad['name']}")
             else:
                 failed += 1
-                print(f"FAIL {name}: {bad['name']}: exit {status}, expected '{bad['expect']}' in\n{output[-3000:]}")
+                print(f"FAIL {name}: {bad['name']}: exit {status}, expected '{expected}' in\n{output[-3000:]}")
     print(f"{passed} passed, {failed} failed")
     sys.exit(1 if failed else 0)
 

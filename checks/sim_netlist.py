@@ -49,7 +49,7 @@ def chain_table(statements, report):
             if master.startswith("SDFH"):
                 flops += 1
                 net = connections.get("SI", "")
-            elif master.startswith("INV"):
+            elif master.startswith(("INV", "CKINV")):
                 inverters += 1
                 net = connections.get("A", "")
             elif master.startswith(("BUF", "HB")):
