@@ -204,6 +204,17 @@ path-classes:
 	    || { cat $(PATH_REPORTS)/path_classes.txt; exit 1; }
 	cat $(PATH_REPORTS)/path_classes.txt
 
+# Hold cells of the final layout by whether their fanout reaches scan inputs or
+# functional pins
+.PHONY: hold-cells
+hold-cells:
+	mkdir -p $(PATH_REPORTS)
+	env PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(FINAL_DEF) TREE_DEF=$(TREE_DEF) REPORT=$(PATH_REPORTS)/hold_cells.txt \
+	    $(OPENROAD) -no_init -no_splash -exit -threads 4 flow/hold_cells.tcl > $(PATH_REPORTS)/hold_cells.log 2>&1 \
+	    || { grep -E '^(FAIL|Error)' $(PATH_REPORTS)/hold_cells.log; exit 1; }
+	grep '^hold cells: ' $(PATH_REPORTS)/hold_cells.log
+	cat $(PATH_REPORTS)/hold_cells.txt
+
 # Checks
 check-floorplan: $(RESULTS)/3_2_global.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS)/3_2_global.def --plan $(RESULTS)/floorplan_plan.json \

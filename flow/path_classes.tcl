@@ -71,13 +71,13 @@ foreach line [split [read $file] \n] {
         continue
     }
     set pin [get_pins -quiet $pin_name]
-    if {$pin eq ""} {
-        set pin [get_ports -quiet $pin_name]
-    }
-    if {$pin eq ""} {
+    if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $pin_name] ne ""} {
+        set net [get_nets -quiet $pin_name]
+    } else {
         fail "the annotation report names $pin_name, which is not in the design"
     }
-    set net [get_nets -quiet -of_objects $pin]
     if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
         lappend missing $pin_name
     }

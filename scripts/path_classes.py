@@ -18,6 +18,9 @@ def read_session(path, log):
         text = f.read()
     faults += re.findall(r"^FAIL path classes: \S+: (.*)$", text, re.M)
     faults += re.findall(r"^(?:Error|\[ERROR).*$", text, re.M)[:5]
+    lost = text.count("STA-1652")
+    if lost:
+        faults.append(f"{lost} SPEF nodes did not land on the layout's pins (STA-1652)")
     if "path classes: " not in text or " written to " not in text:
         faults.append(f"the session of {log} did not finish")
     if faults or not os.path.exists(path):
