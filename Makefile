@@ -175,46 +175,6 @@ $(VIEWS)/check.txt: $(STAMPS)/views
 	    || { cat $@; rm -f $@; exit 1; }
 	cat $@
 
-# Worst slack by path class on the final layout, one timing session for each
-# mode and corner. The parasitics are the own extraction at both corners, or
-# DIR/SS.spef and DIR/FF.spef with PATH_SPEF_DIR=DIR, such as the sign-off's.
-# Every session runs; the report then fails on any session that did not finish.
-PATH_REPORTS ?= $(RESULTS)/reports
-PATH_SESSIONS = func:SS func:FF shift:SS shift:FF
-PATH_WORST = 10
-
-.PHONY: path-classes
-path-classes:
-	mkdir -p $(PATH_REPORTS)/path_classes
-	$(if $(PATH_SPEF_DIR),,$(CHECKS_MAKE) $(CHECKS)/layout/final.spef)
-	for run in $(PATH_SESSIONS); do \
-	    mode=$${run%%:*}; corner=$${run#*:}; \
-	    sdc=$$(if [ $$mode = func ]; then echo $(SDC); else echo $(SHIFT_SDC); fi); \
-	    worst=$$(if [ $$run = func:SS ]; then echo $(PATH_WORST); else echo 0; fi); \
-	    env FLOW_DIR=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) MODE=$$mode CORNER=$$corner DEF_FILE=$(FINAL_DEF) \
-	        SPEF_FILE=$(if $(PATH_SPEF_DIR),$(PATH_SPEF_DIR)/$$corner.spef,$(CHECKS)/layout/final.spef) \
-	        SDC_FILE=$$sdc WORST=$$worst OUT=$(PATH_REPORTS)/path_classes \
-	        $(OPENROAD) -no_init -no_splash -exit -threads 4 flow/path_classes.tcl \
-	        > $(PATH_REPORTS)/path_classes/$${mode}_$$corner.log 2>&1 || true; \
-	done
-	$(PYTHON) scripts/path_classes.py $(foreach run,$(PATH_SESSIONS),--session $(subst :, ,$(run)) \
-	    $(PATH_REPORTS)/path_classes/$(subst :,_,$(run)).tsv $(PATH_REPORTS)/path_classes/$(subst :,_,$(run)).log) \
-	    --worst $(PATH_REPORTS)/path_classes/worst_func_SS.tsv $(PATH_WORST) --folder $(PATH_REPORTS)/path_classes \
-	    --report $(PATH_REPORTS)/path_classes.txt --table $(PATH_REPORTS)/path_classes.tsv \
-	    || { cat $(PATH_REPORTS)/path_classes.txt; exit 1; }
-	cat $(PATH_REPORTS)/path_classes.txt
-
-# Hold cells of the final layout by whether their fanout reaches scan inputs or
-# functional pins
-.PHONY: hold-cells
-hold-cells:
-	mkdir -p $(PATH_REPORTS)
-	env PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(FINAL_DEF) TREE_DEF=$(TREE_DEF) REPORT=$(PATH_REPORTS)/hold_cells.txt \
-	    $(OPENROAD) -no_init -no_splash -exit -threads 4 flow/hold_cells.tcl > $(PATH_REPORTS)/hold_cells.log 2>&1 \
-	    || { grep -E '^(FAIL|Error)' $(PATH_REPORTS)/hold_cells.log; exit 1; }
-	grep '^hold cells: ' $(PATH_REPORTS)/hold_cells.log
-	cat $(PATH_REPORTS)/hold_cells.txt
-
 # Checks
 check-floorplan: $(RESULTS)/3_2_global.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS)/3_2_global.def --plan $(RESULTS)/floorplan_plan.json \
@@ -284,3 +244,52 @@ FORCE:
 
 # The project's own checks on the final layout
 include checks/checks.mk
+
+# Worst slack by path class on the final layout, one timing session for each
+# mode and corner. The parasitics are the own extraction at both corners, or
+# DIR/SS.spef and DIR/FF.spef with PATH_SPEF_DIR=DIR, such as the sign-off's.
+# Every session runs; the report then fails on any session that did not finish.
+PATH_REPORTS ?= $(RESULTS)/reports
+PATH_SESSIONS = func:SS func:FF shift:SS shift:FF
+PATH_WORST = 10
+
+.PHONY: path-classes
+path-classes: $(PATH_REPORTS)/path_classes.tsv
+
+$(PATH_REPORTS)/path_classes.tsv: $(SDC) $(SHIFT_SDC) flow/path_classes.tcl scripts/path_classes.py \
+                                  $(if $(PATH_SPEF_DIR),,$(CHECKS)/layout/final.spef)
+	mkdir -p $(PATH_REPORTS)/path_classes
+	for run in $(PATH_SESSIONS); do \
+	    mode=$${run%%:*}; corner=$${run#*:}; \
+	    sdc=$$(if [ $$mode = func ]; then echo $(SDC); else echo $(SHIFT_SDC); fi); \
+	    worst=$$(if [ $$run = func:SS ]; then echo $(PATH_WORST); else echo 0; fi); \
+	    env FLOW_DIR=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) MODE=$$mode CORNER=$$corner DEF_FILE=$(FINAL_DEF) \
+	        SPEF_FILE=$(if $(PATH_SPEF_DIR),$(PATH_SPEF_DIR)/$$corner.spef,$(CHECKS)/layout/final.spef) \
+	        SDC_FILE=$$sdc WORST=$$worst OUT=$(PATH_REPORTS)/path_classes \
+	        $(OPENROAD) -no_init -no_splash -exit -threads 4 flow/path_classes.tcl \
+	        > $(PATH_REPORTS)/path_classes/$${mode}_$$corner.log 2>&1 || true; \
+	done
+	$(PYTHON) scripts/path_classes.py $(foreach run,$(PATH_SESSIONS),--session $(subst :, ,$(run)) \
+	    $(PATH_REPORTS)/path_classes/$(subst :,_,$(run)).tsv $(PATH_REPORTS)/path_classes/$(subst :,_,$(run)).log) \
+	    --worst $(PATH_REPORTS)/path_classes/worst_func_SS.tsv $(PATH_WORST) --folder $(PATH_REPORTS)/path_classes \
+	    --report $(PATH_REPORTS)/path_classes.txt --table $(PATH_REPORTS)/path_classes.tsv \
+	    || { cat $(PATH_REPORTS)/path_classes.txt; rm -f $(PATH_REPORTS)/path_classes.tsv; exit 1; }
+	cat $(PATH_REPORTS)/path_classes.txt
+
+# Hold cells of the final layout by whether their fanout reaches scan inputs or
+# functional pins
+.PHONY: hold-cells
+hold-cells:
+	mkdir -p $(PATH_REPORTS)
+	env PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(FINAL_DEF) TREE_DEF=$(TREE_DEF) REPORT=$(PATH_REPORTS)/hold_cells.txt \
+	    $(OPENROAD) -no_init -no_splash -exit -threads 4 flow/hold_cells.tcl > $(PATH_REPORTS)/hold_cells.log 2>&1 \
+	    || { grep -E '^(FAIL|Error)' $(PATH_REPORTS)/hold_cells.log; exit 1; }
+	grep '^hold cells: ' $(PATH_REPORTS)/hold_cells.log
+	cat $(PATH_REPORTS)/hold_cells.txt
+
+# The skew schedule of the final layout as a document for the chip's top level
+.PHONY: skew-view
+skew-view: $(CHECKS)/layout/arrivals_SS.tsv $(CHECKS)/layout/arrivals_FF.tsv $(PATH_REPORTS)/path_classes.tsv
+	mkdir -p $(VIEWS)
+	$(PYTHON) scripts/skew_schedule_view.py --schedule $(SKEW_SCHEDULE) $(ARRIVAL_CORNERS) \
+	    --path-classes $(PATH_REPORTS)/path_classes.tsv --out $(VIEWS)/skew_schedule.rst

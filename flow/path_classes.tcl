@@ -309,7 +309,7 @@ set worst_setup [get_property [lindex [find_timing_paths -path_delay max -sort_b
 set worst_hold [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack] 0] slack]
 puts $table "# worst setup [format %.1f $worst_setup] ps, worst hold [format %.1f $worst_hold] ps"
 puts $table [join {class mode corner check slack_ps startpoint endpoint launch_kind launch_clock_pin launch_latency_ps
-    capture_kind capture_clock_pin capture_latency_ps report} \t]
+    capture_kind capture_clock_pin capture_latency_ps sram_match report} \t]
 
 set classes [set ${mode}_classes]
 set membership [dict create]
@@ -329,6 +329,12 @@ foreach {class spec} $classes {
             fail "class $class: its end registers have no data pins"
         }
     }
+    set sram_match -
+    foreach side_spec [list [dict get $spec from] [dict get $spec to]] {
+        if {[lindex $side_spec 0] in {srams sram_pins}} {
+            set sram_match [lindex $side_spec 1]
+        }
+    }
     dict set membership $class [list [dict get $spec from] [names $from] \
         $end_kind [names $to] [lindex [dict get $spec to] 1]]
 
@@ -345,7 +351,7 @@ foreach {class spec} $classes {
             if {[llength $constrained] > 0} {
                 fail "class $class: $check is given as not timed ($reason), yet it has a timed path"
             }
-            puts $table [join [list $class $mode $corner $check - - - - - - - - - "not timed: $reason"] \t]
+            puts $table [join [list $class $mode $corner $check - - - - - - - - - $sram_match "not timed: $reason"] \t]
             continue
         }
         set found [path_ends [expr {$check eq "setup" ? "max" : "min"}] $from $to]
@@ -367,7 +373,7 @@ foreach {class spec} $classes {
         puts $table [join [list $class $mode $corner $check [format %.1f $slack] [get_full_name $start_pin] \
             [get_full_name $end_pin] [kind $launch] [expr {$launch eq "" ? "-" : [get_full_name $launch]}] \
             [latency $launch] [kind $capture] [expr {$capture eq "" ? "-" : [get_full_name $capture]}] \
-            [latency $capture] $report] \t]
+            [latency $capture] $sram_match $report] \t]
     }
 }
 close $table
