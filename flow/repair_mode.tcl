@@ -18,7 +18,7 @@ set_max_fanout $max_fanout [current_design]
 # Setup in the functional mode only: shift runs at 10 ns and needs hold alone.
 estimate_parasitics -placement
 if {$::env(REPAIR_MODE) eq "func"} {
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $tree_setup_margin
 }
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -35,6 +35,10 @@ set sram_delay_step 12
 set sram_delay_rounds 12
 set sram_channel_half 7000
 set hold_margin 10
+# The setup repair after the tree resizes every cell for area once any endpoint
+# fails its estimate, and takes met paths down to the margin. 30 ps keeps the
+# merge lanes' configuration paths off that floor.
+set tree_setup_margin 30
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_step 25
 set clock_delay_stages 16
