@@ -175,7 +175,7 @@ views: $(VIEWS)/check.txt
 
 $(STAMPS)/views: $(RESULTS)/6_final.gds $(SDC) $(SHIFT_SDC) rtl/venosa_hdr.sv flow/views.tcl flow/model.tcl \
                  flow/model_arcs.tcl flow/libraries.tcl scripts/check_views.py scripts/lef_openings.py \
-                 scripts/read_abstract.tcl FORCE
+                 scripts/read_abstract.tcl scripts/skew_schedule_view.py checks/skew_schedule.tsv FORCE
 	$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(RESULTS)/6_final.def --setting "tool=$(PNR_VERSION)" \
 	    --setting "model=$(MODEL_GROUPS) $(MODEL_SLEW) $(MODEL_LOAD)"
 
@@ -202,6 +202,7 @@ $(VIEWS)/check.txt: $(STAMPS)/views
 	    --tech $(TECH_LEF) --libraries $(LEF_FILES) --openroad $(OPENROAD) > $@ \
 	    || { cat $@; rm -f $@; exit 1; }
 	cat $@
+	$(MAKE) --no-print-directory skew-view
 
 # Checks
 check-floorplan: $(RESULTS)/3_2_global.odb
