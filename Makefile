@@ -273,10 +273,12 @@ pictures: $(RESULTS)/6_final.gds
 # The whole sign-off: the layout to GDS, the command, and the project's own checks
 signoff: $(RESULTS)/6_final.gds views
 	$(MAKE) --no-print-directory signoff-run
+	$(MAKE) --no-print-directory hold-cells
 
 # The same with the release bars, under which nothing may stay open
 release: $(RESULTS)/6_final.gds views
 	$(MAKE) --no-print-directory signoff-run SIGNOFF_FLAGS=--release SIGNOFF_OUT=$(BUILD)/signoff-release
+	$(MAKE) --no-print-directory hold-cells
 
 clean:
 	rm -rf $(RESULTS)

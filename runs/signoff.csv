@@ -2,20 +2,20 @@ name,figure,value
 venosa_hdr,bench_latency_cycles,2880
 venosa_hdr,bench_release_margin_cycles,1
 venosa_hdr,bench_row_cycles,820
-venosa_hdr,bench_stall_binner,133
+venosa_hdr,bench_stall_binner,161
 venosa_hdr,bench_stall_corrector,23
 venosa_hdr,bench_stall_row_write,0
 venosa_hdr,bench_stall_write_back,23
-venosa_hdr,cell_area_um2,9823.36
+venosa_hdr,cell_area_um2,10064.6
 venosa_hdr,core_area_um2,42893.7
 venosa_hdr,die_area_um2,44808.4
 venosa_hdr,excepted_endpoints,1255
 venosa_hdr,exceptions,19
-venosa_hdr,hold_slack_ns,0.01243
+venosa_hdr,hold_slack_ns,0.01113
 venosa_hdr,max_delays_ns,17.954
 venosa_hdr,period_ns,0.909
-venosa_hdr,power_mw,61.525
-venosa_hdr,setup_slack_ns,0.036071
-venosa_hdr,synth_cells,56757
-venosa_hdr,timed_endpoints,52210
-venosa_hdr,wire_length_um,531867
+venosa_hdr,power_mw,62.3869
+venosa_hdr,setup_slack_ns,0.052531
+venosa_hdr,synth_cells,58121
+venosa_hdr,timed_endpoints,53746
+venosa_hdr,wire_length_um,586358
