@@ -36,21 +36,23 @@ Clocks
 The block is timed with 27 ps setup and 8 ps hold uncertainty on every clock,
 and the source's jitter must fit within it. The block contains no clock mux,
 so the switch between the functional clocks and clk_shift is made outside it.
+
 Clock insertion delay
 ---------------------
 
-The block's clock tree delays clk_core by about 300 ps at SS and 185 ps at FF
-from the port to the mean arrival at its registers (at most 350 ps by the
-specification; the achieved figures of the release layout are in the skew
-schedule view and the README). The top should treat the ``clk_core`` port as
-a sink with that much delay behind it. When it balances clk_core across the
+The block's clock tree delays clk_core by 291 ps at SS and 175 ps at FF from
+the port to the mean arrival at its registers, and by 328 ps and 198 ps to the
+latest register (run r08; the specification allows at most 350 ps). The skew
+schedule view gives the mean of the layout it comes with. The top should treat
+the ``clk_core`` port as a sink with that much delay behind it. When it
+balances clk_core across the
 die, it should deliver the edge to the block's port earlier than to the
 registers that exchange data with the block (the column readout's last
 register stage and the formatter's first), by the insertion delay of the
 corner. The block's registers then switch with theirs, and the port budgets
 hold as stated, because they count from the mean arrival at the block's
 registers. If the port were balanced like a plain register pin instead, the
-block's registers would switch about 300 ps late at SS: the window outputs
+block's registers would switch about 290 ps late at SS: the window outputs
 would lose that much of their 409 ps budget and the pixel inputs would need
 that much more hold.
 
@@ -245,9 +247,11 @@ build/flow/views/, and checks that each is complete:
        with the port budgets fixed to their reference pins; the written
        reasons of the exceptions stay in the constraints folder
    * - Skew schedule
-     - the deliberate SRAM clock offset at each corner and the paths it serves
-       (the skew schedule table in the checks folder), with each achieved
-       latency in the report of the skew schedule check
+     - skew_schedule.rst, generated from the final layout: each SRAM clock
+       pin's planned and achieved offset at SS and FF against the mean
+       register arrival, the registers that launch into the SRAMs, and the
+       path classes each offset serves with their slack. The view fails when
+       an offset is more than 15 ps from plan
 
 Figures that rest on the SRAM model, whose timing is typical only, are
 estimates. The LEF's obstructions cover the whole die on M1 to M9 except for
