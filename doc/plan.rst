@@ -840,8 +840,8 @@ are strung in turn. Consecutive flops then share a leaf clock net in 95% of
 the pairs (59.5% after the first stitch alone), so a shift path sees almost no
 clock skew and needs few hold buffers. The re-stitch happens before hold
 repair and keeps every chain's length. In the RTL the scan outputs are tied
-low. The 12,302 flip-flops form 15 chains of 816 or 817 on clk_core and one of
-50 on clk_reg (run r07).
+low. The 12,686 flip-flops form 15 chains of 842 or 843 on clk_core and one of
+50 on clk_reg (run r08).
 
 
 Floorplan
@@ -877,7 +877,9 @@ the die-area limit of 44,810 um2) with a 2.16 um margin to the core, and the
 flow settings hold both boxes. A new netlist now moves the starting
 utilization, which the floorplan and utilization checks still hold to 54%
 within one point, and never the die. The floorplan check also fails when the
-layout's die differs from the frozen outline or exceeds the limit.
+layout's die differs from the frozen outline or exceeds the limit. With the
+four-word binner queues the same outline holds 9,334 um2 of cells at 54.50%
+(run r08).
 
 Macros and logic
 ----------------
@@ -978,12 +980,89 @@ credit were lost at FF, the macro inputs would need about five hold buffers
 each, which is 6.9% of the cell area against the 8% limit.
 
 The skew schedule lists the offset at each corner and the paths it serves, and
-the skew schedule check reports each achieved latency against it. In run r07
-the SRAMs were 97.5 to 106.8 ps early at SS and 54.3 to 60.2 ps at FF, and the
-registers that launch into them stayed within 9.3 ps of the mean. The HB delay
+the skew schedule check reports each achieved latency against it. In run r08
+the SRAMs were 92.8 to 106.7 ps early at SS and 53.0 to 58.6 ps at FF, and the
+registers that launch into them stayed within 11.7 ps of plan. The HB delay
 cells may be used for hold. The hold-buffer area is measured on the routed
-layout (1.04% of the cell area in run r07).
+layout (1.27% of the cell area in run r08).
 
+The table gives what the offset does to each path class in run r08, from the
+path-class report of the final layout (``make path-classes``, which reads the
+project's own extraction, about 5 ps kinder to setup than the sign-off's at
+the worst path). Skew is the capture clock less the launch clock of the worst
+path, so it adds to setup slack and takes from hold slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - Setup slack, SS
+     - Hold slack, FF
+     - Skew of the worst path, SS setup / FF hold
+   * - pixel port to framer
+     - +211.6 ps
+     - +30.8 ps
+     -
+   * - framer to alignment SRAMs
+     - +257.5 ps
+     - +44.3 ps
+     - -103.3 / -53.5 ps
+   * - alignment SRAM read to merge lanes
+     - +621.4 ps
+     - +119.3 ps
+     - +104.8 / +58.9 ps
+   * - merge to pool row write
+     - +308.6 ps
+     - +20.5 ps
+     -
+   * - grant to pool address, enable and write strobe
+     - +471.9 ps
+     - +31.5 ps
+     - -101.3 / -58.2 ps
+   * - pool write data
+     - +179.7 ps
+     - +38.5 ps
+     - -116.3 / -60.0 ps
+   * - pool read to corrector window registers
+     - +236.6 ps
+     - +149.1 ps
+     - +91.0 / +62.8 ps
+   * - pool read to binner window registers
+     - +235.7 ps
+     - +154.2 ps
+     - +95.7 / +62.2 ps
+   * - corrector write-back to the pool
+     - +147.3 ps
+     - +42.8 ps
+     -
+   * - binner to window registers
+     - +254.2 ps
+     - +35.0 ps
+     -
+   * - window registers to ``win_*``
+     - +184.1 ps
+     - +52.0 ps
+     -
+   * - register-port crossing, port to core
+     - +225.6 ps
+     - false path
+     -
+   * - clock-gate enables
+     - +227.7 ps
+     - +99.2 ps
+     -
+   * - scan chains, shift mode
+     - +5,761.3 ps
+     - +11.1 ps
+     -
+
+The paths into the SRAMs give up about 100 ps of setup at SS, of which they
+have plenty, and keep 31 to 44 ps of hold at FF. On the same wiring without
+the offset those hold slacks would read 9 to 27 ps negative, and hold repair
+would have to buffer the SRAM inputs. The read paths gain the offset for
+setup and have over 100 ps of hold to give. The worst setup paths of the
+block are in the merge lanes' multipliers and their configuration inputs
+(+57 to +67 ps in this report, +52.5 ps in the sign-off), not at the SRAMs.
 
 Timing and cell targets
 =======================
