@@ -140,7 +140,12 @@ full design counted 42,966 standard cells at four lanes and 55,246 at five,
 flat and without the ten SRAMs (run r02). Five lanes is nearer, so
 ``CORRECTOR_LANES`` is 5. A later synthesis, after the release-margin change
 in the RTL, counted 43,058 and 56,767. Five lanes stays nearer there too, by
-175 cells, and we keep the count that the first synthesis fixed.
+175 cells, and we keep the count that the first synthesis fixed. The
+four-word binner queues of finding R19 then took five lanes to 58,121 cells
+(run r08). Four lanes, which have no binner queues, stay near 43,060, so
+four lanes is now the nearer count by about 1,200 cells. The count stays at
+five, because the plan sets it once, after the first synthesis, and the
+layout, bench figures and sign-off of this release are all at five lanes.
 
 Merge
 =====
