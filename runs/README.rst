@@ -93,16 +93,16 @@ sign-off deck where it ran. Area is standard-cell area without fill and taps.
      - 0 (deck, 96 of 480 windows)
      - 9,823
      - SIGNOFF PASS, hold buffers down to 1.04%
-   * - r08 setup margin after the tree
+   * - r08 release 1.0
      - 5
-     - routed, sign-off timing and own checks
-     - +56.7
+     - whole sign-off and release bars from clean checkouts, lock beside
+     - +52.5
      - 0
-     - +12.0
-     - not read
-     - 0 (router)
-     - 9,850
-     - setup back above r06; power, IR, DRC and LVS not rerun
+     - +11.1
+     - 0 (276 edges over the adjusted capacity, all with free tracks)
+     - 0 (deck, 96 of 480 windows)
+     - 10,065
+     - SIGNOFF PASS in both runs, all own checks pass
 
-runs/signoff.csv holds the main figures of r07, which later sign-off runs are
+runs/signoff.csv holds the main figures of r08, which later sign-off runs are
 compared with.
