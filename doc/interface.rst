@@ -392,8 +392,9 @@ listed read 0 and ignore writes. The access types are:
    * - 0x00
      - ID
      - RO
-     - 0x7E01
-     - block identifier
+     - 0x7E02
+     - block identifier, revision 2 (release 1.2). The release 1.1 database
+       reads 0x7E01
    * - 0x01
      - CTRL
      - RW
@@ -444,6 +445,12 @@ listed read 0 and ignore writes. The access types are:
      - RO
      - 0x0000
      - [11:0] row count n of the last finished frame
+   * - 0x0A
+     - DEFECT_COUNT
+     - RO
+     - 0x0000
+     - [15:0] pixels that the corrector replaced in the last finished frame,
+       saturating at 0xFFFF (release 1.2; the release 1.1 database reads 0)
    * - 0x10
      - RATIO
      - RWS
@@ -507,6 +514,20 @@ ROW_CYCLES, RELEASE_MARGIN and the STALL registers are updated once a line,
 ROW_CYCLES on lines where a row was corrected and RELEASE_MARGIN on binning
 lines.
 
+DEFECT_COUNT counts the pixels of rows 0 to n-1 that the corrector replaced
+by the median, with the threshold in force for the frame, as defined in the
+Venosa-HDR specification (section Defect corrector). The count of a frame
+starts at 0 when its ``pix_sof`` is accepted, in cycle L(0) + 3, and is copied
+into DEFECT_COUNT when the frame finishes at S(n+2), in the same cycle as
+FRAME_ROWS. Both registers therefore always describe the same frame. A cut
+frame and a frame with missing exposures are counted over the rows they have.
+A frame that never finishes, because a core reset cut it, is never reported.
+A threshold written with COMMIT between frames applies from the next accepted
+frame. For example, a frame of 12 rows with one hot pixel at column 4,095 of
+row 5 and no other outlier reads 1, and a frame of 17 or more rows of random
+data at DEFECT_THRESH = 0 reads 0xFFFF, since every pixel that differs from its
+median counts.
+
 RELEASE_MARGIN counts to the binner's actual granted read, so refused reads
 and their retries are included. The RTL keeps the write-back times of the last
 16 words only, and a word read more than 16 words after its write-back counts
@@ -564,6 +585,9 @@ Requests that meet
    * - Read of a register in the cycle it is updated
      - The order is free. The read returns the value from before or after the
        update.
+   * - Read of DEFECT_COUNT in the cycle a frame finishes
+     - The order is free. The read returns the previous frame's count or the
+       new one, all 16 bits from the same frame.
    * - Overlapping window regions
      - Each window sends its own region from the same data.
    * - Several pool requesters on one bank in one cycle
@@ -594,7 +618,12 @@ working registers, shadows, status and figures take their reset values, COMMIT
 clears, no pixel is taken and no status is set by the pixel port, every
 ``win_*`` output is 0, and ``reg_ack`` stays low for an access that has not
 been acknowledged. A frame in progress is lost, and the pixel path is idle
-after the reset.
+after the reset. FRAME_ROWS and DEFECT_COUNT read 0 after a core reset. When a
+frame's finish at S(n+2) falls in the cycle in which the core reset takes
+effect, the reset wins: neither register takes the frame, and the frame is not
+reported. A finish in an earlier cycle is copied as usual and then cleared by
+the reset. A register-side reset alone leaves both registers and the running
+count as they are.
 
 Let F be the first clk_core edge that samples ``rst_core_n`` low and E the
 first edge that samples it high again.

@@ -254,6 +254,44 @@ For example, at (0, 0) the neighbours are the merged pixels (0, 0) three times,
 Row r is corrected in the 1,408 cycles that follow S(r+1), trailing the pool
 write of merged row r+1, and written back into its own pool slot.
 
+Defect count
+------------
+
+From release 1.2 the corrector also counts the pixels it replaces. A pixel
+counts when the corrector outputs the median in its place, that is when
+``|p - m| > DEFECT_THRESH`` under the threshold in force for the frame, over the
+4,096 columns of rows 0 to n-1. The edge rule above applies to the neighbours
+as usual, but a column that a lane computes past the row's edge is never
+counted, and neither is an output that the lanes hold through a stall or
+before the first and after the last step of a row.
+
+Each ``median_lane`` gives its compare result as a flag beside the corrected
+pixel, from the same register stage. At five lanes a step covers five
+columns, and the last step of a row (step 819) covers columns 4,095 to 4,099,
+of which only lane 0 holds a real pixel. The corrector therefore carries a
+five-bit lane-valid mask beside the output valid, with lanes 1 to 4 cleared on
+the last step. At four lanes every step is four real columns and the mask is
+all ones. The flags under the mask are added, at most five a cycle, in a
+register stage on the free-running clk_core, which is the counter's own clock.
+The corrector's lanes run on the gated corrector clock, and a sum register on
+that clock would hold its last value while the gate is closed and be added
+again every cycle.
+
+The count of a frame is a 16-bit saturating counter in clk_core. It is cleared
+when the frame is accepted (the cycle of the shadow load, L(0) + 3), adds each
+step's masked flag sum, and stops at 0xFFFF. When the frame finishes at
+S(n+2), in the same cycle as FRAME_ROWS, the counter is copied into the
+DEFECT_COUNT register. Row n-1 is corrected after S(n) and its last flags are
+added a few cycles after its write-back, well before S(n+2), so the copy holds
+the whole frame. A 12.6-Mpixel frame at a typical 0.1% defect rate gives about
+12,000 replacements, so 16 bits are enough. A reading of 0xFFFF means that the
+threshold is set too low or that the sensor is failing.
+
+A frame that never finishes is never reported, because only the finish copies
+the counter. A core reset clears both the counter and DEFECT_COUNT, and a
+register-side reset alone leaves them. The Venosa-HDR interface gives the
+register and its outcomes at the ports.
+
 
 Binner
 ======
@@ -755,6 +793,22 @@ design (section Priorities and stall budget), so the bench prints that least
 lanes.
 
 
+Register file
+=============
+
+``reg_file`` holds the configuration and status registers in clk_core and
+performs each access from the register port once. A read selects the register
+by address in a read multiplexer and loads the 16-bit read data register,
+which the port takes through the qualified crossing of the handshake. The ID
+register reads 0x7E02 from release 1.2, the block revision that tells software
+that DEFECT_COUNT (0x0A) is present. The database of release 1.1 reads 0x7E01
+at ID and 0 at 0x0A.
+
+DEFECT_COUNT and its counter are two new 16-bit registers in clk_core, read
+through the same multiplexer and read data register, so release 1.2 adds no
+clock-domain crossing. The counter sits beside the corrector and the
+register near ``reg_file``. The register map is in the Venosa-HDR interface.
+
 Clocks, resets and modes
 ========================
 
@@ -1151,6 +1205,66 @@ made it. The layout figures (area and utilization, slack, insertion delay and
 skew, the skew schedule, Vt share, hold-buffer area and IR drop) are in the run
 records.
 
+
+ECO for release 1.2
+===================
+
+Release 1.1 is signed off and handed off, so the defect count enters as a
+functional ECO on its routed database. The RTL, model, testbench and flow
+scripts of release 1.1 stay as they are, and ``make`` still rebuilds that
+database from them. The RTL, model and testbench changes are patches in
+``eco/defect_count/``, which make applies to a copy under ``build/eco/``. The
+ECO itself is a scripted sequence of stages on the 1.1 database, each saving a
+database:
+
+#. The patched copy is synthesized with the same script and settings, and
+   that netlist is proved equal to the patched RTL.
+#. The fan-in cones of the new and changed registers are copied from that
+   netlist into the 1.1 database. Registers keep their names, so a cone's
+   inputs are found at the register outputs, ports and macro pins of the
+   database. Gates that no longer drive anything are removed.
+#. The new cells are placed near their loads with every start cell locked.
+#. The new flip-flops become scan flip-flops on clk_core chains only, each
+   joining the chain next to a flip-flop on the same leaf clock net, and take
+   their clock from that leaf buffer. The ECO writes its own stitch report.
+#. Timing and hold are repaired on the changed nets only, in both modes.
+#. The changed nets are routed incrementally, the die is filled and the GDS
+   and hand-off views are written.
+
+The changed registers are the 16 bits of the read data register in
+``reg_file``. Every bit of its cone changes, because address 0x0A now returns
+the count, and bits 0 and 1 also change for the ID. The new registers are the
+five lane flags, the lane-valid mask, the flag sum, the counter and
+DEFECT_COUNT, about 60 flip-flops.
+
+The ECO's own goal on cells added is derived from the cones that it copies,
+not from the difference between the two netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+   * - Read multiplexer cone, copied whole
+     - about 225
+   * - Five flag cones, each a 17-bit compare copied from the lane
+     - about 175
+   * - Mask, flag sum, saturating counter and DEFECT_COUNT
+     - about 250
+   * - Repair on the changed nets (hold on the scan and short paths, buffers)
+     - about 100
+   * - Total
+     - about 750
+
+The goal is at most 1,000 cells added, which leaves a third of the estimate for
+the difference between the estimate and what synthesis gives. Taking a flag
+from the lane's existing compare net instead of copying the compare would save
+most of the 175. No start cell may move. The sign-off configuration of the ECO
+holds these goals, a frozen table on the 1.1 database (ports, pins and their
+order, the outline, the placement and the clock tree, with the removed cells
+and the added clock sinks listed as exceptions), and the same limits as the
+block. Every target of the Timing and cell targets section applies to the ECO
+layout as it did to release 1.1, and the project's own checks run on both.
 
 Verification
 ============
