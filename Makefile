@@ -352,3 +352,6 @@ skew-view: $(CHECKS)/layout/arrivals_SS.tsv $(CHECKS)/layout/arrivals_FF.tsv $(P
 	mkdir -p $(VIEWS)
 	$(PYTHON) scripts/skew_schedule_view.py --schedule $(SKEW_SCHEDULE) $(ARRIVAL_CORNERS) \
 	    --path-classes $(PATH_REPORTS)/path_classes.tsv --out $(VIEWS)/skew_schedule.rst
+
+# Release 1.2 ECO
+include eco/eco.mk
