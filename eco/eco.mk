@@ -24,3 +24,72 @@ $(ECO_SRC)/patched: $(ECO_PATCHES) $(RTL_FILES) $(wildcard model/*.py) $(wildcar
 # The patched testbench with the binner's queue probe
 eco-bench: $(ECO_SRC)/patched
 	BUILD_DIR=$(CURDIR)/$(ECO)/bench sh $(ECO_SRC)/tb/run_verilator.sh
+
+# The patched copy's RTL files: the frozen list and any file that the patch adds
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(sort $(RTL_FILES) \
+                $(shell sed -n 's#^+++ [^/]*/\(rtl/[^[:space:]]*\.sv\).*#\1#p' $(ECO_PATCH_DIR)/rtl.patch 2>/dev/null)))
+ECO_SYNTH = $(ECO)/synth
+ECO_NETLIST = $(ECO_SYNTH)/venosa_hdr.v
+ECO_RESULTS = $(ECO)/flow
+ECO_STAMPS = $(ECO_RESULTS)/stamps
+
+.PHONY: eco-synth eco-equivalence
+
+$(ECO_STAMPS):
+	mkdir -p $@
+
+# Synthesis of the patched copy, with the script and settings of release 1.1
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_STAMPS)/synth: $(ECO_SRC)/patched $(SDC) tools/synth.tcl FORCE | $(ECO_STAMPS)
+	$(PYTHON) scripts/stamp.py $@ $(ECO_RTL_FILES) $(SDC) tools/synth.tcl --setting "lanes=$(CORRECTOR_LANES)" \
+	    --setting "tool=$(SYNTH_VERSION)" --setting "platform=$(PLATFORM_DIR)"
+
+$(ECO_NETLIST): RTL_FILES := $(ECO_RTL_FILES)
+$(ECO_NETLIST): $(ECO_STAMPS)/synth
+	$(call synthesize,$(ECO_SYNTH),$(CORRECTOR_LANES),)
+
+# The ECO netlist proved equal to the patched RTL
+eco-equivalence: $(ECO)/eq/proof.log
+
+$(ECO_STAMPS)/equivalence: $(ECO_NETLIST) tools/*.py tools/flow.mk FORCE | $(ECO_STAMPS)
+	$(PYTHON) scripts/stamp.py $@ $(ECO_NETLIST) $(ECO_RTL_FILES) $(wildcard tools/*.py) tools/flow.mk \
+	    --setting "tool=$(EQ_VERSION)"
+
+$(ECO)/eq/proof.log: RTL_FILES := $(ECO_RTL_FILES)
+$(ECO)/eq/proof.log: SYNTH_DIR := $(ECO_SYNTH)
+$(ECO)/eq/proof.log: $(ECO_STAMPS)/equivalence
+	$(call prove_equal,$(ECO_NETLIST),$(ECO)/eq)
+
+# Layout stages on the release's routed database before fill, each saving a
+# database in $(ECO_RESULTS). The release's results are read, never written.
+FROZEN_RESULTS := $(RESULTS)
+ECO_START = $(FROZEN_RESULTS)/5_route.odb
+ECO_PLAN = $(ECO_RESULTS)/eco_cones_plan.tcl
+ECO_LAYOUT = FLOW_DIR=$(CURDIR) ECO_START=$(ECO_START) ECO_PLAN=$(ECO_PLAN)
+
+.PHONY: eco-cones eco-place eco-scan eco-repair eco-route eco-final eco
+
+eco: eco-final
+
+# Cones: new registers by name, changed ones by the function of their D cone,
+# copied into the database; gates left without loads are removed.
+eco-cones: $(ECO_RESULTS)/1_cones.odb
+
+$(ECO_STAMPS)/cone_plan: $(ECO_NETLIST) $(NETLIST) scripts/eco_cones.py scripts/netlist.py FORCE | $(ECO_STAMPS)
+	$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(LEF_FILES) $(LIB_FILES)
+
+$(ECO_PLAN): $(ECO_STAMPS)/cone_plan
+	mkdir -p $(ECO_RESULTS)/reports
+	$(PYTHON) scripts/eco_cones.py --before $(NETLIST) --after $(ECO_NETLIST) --lef $(LEF_FILES) \
+	    --liberty $(LIB_FILES) --folder $(ECO_RESULTS) --plan $@ --report $(ECO_RESULTS)/reports/eco_cones_analysis.txt
+
+$(ECO_STAMPS)/cones: $(ECO_PLAN) $(ECO_START) flow/eco_cones.tcl flow/eco_common.tcl flow/libraries.tcl flow/settings.tcl \
+                     FORCE | $(ECO_STAMPS)
+	$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(FROZEN_RESULTS)/5_route.def --setting "tool=$(PNR_VERSION)"
+
+$(ECO_RESULTS)/1_cones.odb: private RESULTS := $(ECO_RESULTS)
+$(ECO_RESULTS)/1_cones.odb: private NETLIST := $(ECO_NETLIST)
+$(ECO_RESULTS)/1_cones.odb: $(ECO_STAMPS)/cones
+	$(call layout_stage,eco_cones,,$(ECO_LAYOUT))
+	head -5 $(ECO_RESULTS)/reports/eco_cones.txt
