@@ -286,15 +286,30 @@ pictures: $(RESULTS)/6_final.gds
 	$(PYTHON) scripts/congestion_map.py --def $(RESULTS)/3_place.def \
 	    --markers $(RESULTS)/reports/5_route_congestion.rpt --png $(RESULTS)/5_route_congestion.png
 
-# The whole sign-off: the layout to GDS, the command, and the project's own checks
-signoff: $(RESULTS)/6_final.gds views
-	$(MAKE) --no-print-directory signoff-run
-	$(MAKE) --no-print-directory hold-cells
+# The whole sign-off of both databases, release 1.1 and the release 1.2 ECO on
+# it: each layout to GDS and views, the command, and the project's own checks.
+# Both run, and the target fails at the end if either failed.
+signoff: $(RESULTS)/6_final.gds views eco-source eco-views
+	status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory hold-cells || status=1; \
+	$(ECO_MAKE) signoff-run SIGNOFF_OUT=$(BUILD)/signoff-eco || status=1; \
+	$(ECO_MAKE) hold-cells || status=1; \
+	exit $$status
 
 # The same with the release bars, under which nothing may stay open
-release: $(RESULTS)/6_final.gds views
-	$(MAKE) --no-print-directory signoff-run SIGNOFF_FLAGS=--release SIGNOFF_OUT=$(BUILD)/signoff-release
-	$(MAKE) --no-print-directory hold-cells
+release: $(RESULTS)/6_final.gds views eco-source eco-views
+	status=0; \
+	$(MAKE) --no-print-directory signoff-run SIGNOFF_FLAGS=--release SIGNOFF_OUT=$(BUILD)/signoff-release || status=1; \
+	$(MAKE) --no-print-directory hold-cells || status=1; \
+	$(ECO_MAKE) signoff-run SIGNOFF_FLAGS=--release SIGNOFF_OUT=$(BUILD)/signoff-eco-release || status=1; \
+	$(ECO_MAKE) hold-cells || status=1; \
+	exit $$status
+
+# Hand-off views of each release by name: 1.1 from its own layout, 1.2 from the ECO
+.PHONY: views-1.1 views-1.2
+views-1.1: views
+views-1.2: eco-views
 
 clean:
 	rm -rf $(RESULTS)

@@ -131,9 +131,10 @@ test-checks:
 
 # The sign-off command, then the project's own checks
 SIGNOFF_OUT ?= $(BUILD)/signoff
+SIGNOFF_CONFIG ?= signoff/venosa_hdr.toml
 
 signoff-run:
 	status=0; \
-	$(SIGNOFF) run signoff/venosa_hdr.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(CHECKS_MAKE) own-checks || status=1; \
 	exit $$status

@@ -19,8 +19,28 @@ $(ECO_SRC)/patched: $(ECO_PATCHES) $(RTL_FILES) $(wildcard model/*.py) $(wildcar
 	done
 	mkdir -p $(ECO_SRC)/tb/vectors
 	cd $(ECO_SRC)/model && $(PYTHON) make_vectors.py ../tb/vectors > ../vectors.log
+	sed -i -E 's#"(rtl|tb|model)/#"$(ECO_SRC)/\1/#g; s#\+vectors=tb/vectors#+vectors=$(ECO_SRC)/tb/vectors#g' $(ECO_SRC)/design.json
 	touch $@
 
 # The patched testbench with the binner's queue probe
 eco-bench: $(ECO_SRC)/patched
 	BUILD_DIR=$(CURDIR)/$(ECO)/bench sh $(ECO_SRC)/tb/run_verilator.sh
+
+# Views, sign-off and own checks of the ECO layout: the 1.1 targets, run on the
+# ECO's folders. The ECO's GDS is built by its own stages, never by the 1.1 rules.
+ECO_CONFIG = signoff/venosa_hdr_defect_count.toml
+ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO)/flow/6_final.gds RESULTS=$(ECO)/flow \
+           NETLIST=$(ECO)/synth/venosa_hdr.v SYNTH_DIR=$(ECO)/synth CHECKS=$(ECO)/checks \
+           STITCH_REPORT=$(ECO)/flow/reports/scan_chains.txt FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def \
+           TREE_DEF=$(RESULTS)/4_1_tree.def SIGNOFF_CONFIG=$(ECO_CONFIG)
+
+.PHONY: eco-views eco-own-checks eco-hold-cells
+
+eco-views: $(ECO)/flow/6_final.gds
+	$(ECO_MAKE) views
+
+eco-own-checks: $(ECO)/flow/6_final.gds
+	$(ECO_MAKE) own-checks
+
+eco-hold-cells: $(ECO)/flow/6_final.gds
+	$(ECO_MAKE) hold-cells
