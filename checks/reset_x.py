@@ -6,6 +6,8 @@ import sys
 
 CONTROL = ("win_valid", "win_sof", "win_eof", "win_sol", "win_eol", "reg_ack")
 WINDOW = ("win_valid", "win_sof", "win_eof", "win_sol", "win_eol", "win_data")
+# ID, CTRL, STATUS, ROW_CYCLES, FRAME_ROWS, DEFECT_COUNT (0 before release 1.2), DEFECT_THRESH
+READS = ("00", "01", "02", "03", "09", "0A", "16")
 
 
 def main():
@@ -14,7 +16,8 @@ def main():
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
-    lines = ["Four-state runs from an unknown start: both resets low for 80 ns, then 500 clk_core cycles", ""]
+    lines = ["Four-state runs from an unknown start: both resets low for 80 ns, then 500 clk_core cycles",
+             "and register reads at " + ", ".join(f"0x{address}" for address in READS), ""]
     faults = []
     for name, path in args.run:
         with open(path, errors="replace") as f:
@@ -40,6 +43,16 @@ def main():
                 faults.append(f"{name}: {output} unknown in {unknown} cycles")
             if output in WINDOW and raised:
                 faults.append(f"{name}: {output} not 0 in {raised} cycles")
+        reads = re.findall(r"^READ ([0-9a-fA-F]{2}) (?:value (\S+) unknown (\d+)|timeout)$", log, re.M)
+        if len(reads) != len(READS):
+            faults.append(f"{name}: {len(reads)} register reads after reset, expected {len(READS)}")
+        for address, value, unknown in reads:
+            if not value:
+                faults.append(f"{name}: read of 0x{address} after reset not acknowledged")
+                continue
+            lines.append(f"  read 0x{address}  {value}")
+            if unknown != "0":
+                faults.append(f"{name}: read of 0x{address} after reset returned an unknown value ({value})")
         lines.append("")
 
     lines += [f"fault: {fault}" for fault in faults]
@@ -51,7 +64,7 @@ def main():
         for fault in faults:
             print(f"FAIL reset X: {fault}")
         sys.exit(1)
-    print("PASS reset X: no control output unknown and every window output 0 after reset, on every netlist")
+    print("PASS reset X: no control output unknown, every window output 0 and every register read known after reset, on every netlist")
 
 
 if __name__ == "__main__":

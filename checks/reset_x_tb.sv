@@ -15,6 +15,8 @@ module reset_x_tb;
 
     logic rst_core_n = 1'b0;
     logic rst_reg_n = 1'b0;
+    logic reg_req = 1'b0;
+    logic [7:0] reg_addr = '0;
     wire reg_ack;
     wire [15:0] reg_rdata;
     wire [3:0] win_valid;
@@ -38,9 +40,9 @@ module reset_x_tb;
         .pix_sol(1'b0),
         .pix_eol(1'b0),
         .pix_data('0),
-        .reg_req(1'b0),
+        .reg_req(reg_req),
         .reg_we(1'b0),
-        .reg_addr('0),
+        .reg_addr(reg_addr),
         .reg_wdata('0),
         .reg_ack(reg_ack),
         .reg_rdata(reg_rdata),
@@ -69,6 +71,33 @@ module reset_x_tb;
         end
     endtask
 
+    // Four-phase reads through the register port, changed on clk_reg's falling edge
+    localparam int READ_TIMEOUT = 64;
+    logic [7:0] READS [7] = '{8'h00, 8'h01, 8'h02, 8'h03, 8'h09, 8'h0A, 8'h16};
+
+    task automatic register_read(logic [7:0] address);
+        int waited;
+        @(negedge clk_reg);
+        reg_addr = address;
+        reg_req = 1'b1;
+        waited = 0;
+        while (reg_ack !== 1'b1 && waited < READ_TIMEOUT) begin
+            @(negedge clk_reg);
+            waited++;
+        end
+        if (reg_ack !== 1'b1) begin
+            $display("READ %02h timeout", address);
+        end else begin
+            $display("READ %02h value %04h unknown %0d", address, reg_rdata, $isunknown(reg_rdata));
+        end
+        reg_req = 1'b0;
+        waited = 0;
+        while (reg_ack !== 1'b0 && waited < READ_TIMEOUT) begin
+            @(negedge clk_reg);
+            waited++;
+        end
+    endtask
+
     initial begin
         for (int index = 0; index < OUTPUTS; index++) begin
             unknown[index] = 0;
@@ -91,6 +120,12 @@ module reset_x_tb;
             sample(5, win_data, 128, 1);
             sample(6, reg_ack, 1, 1);
             sample(7, reg_rdata, 16, 0);
+        end
+
+        // Reads after reset: every register that reads a flip-flop of its own
+        // must return a known value, the identifier and the frame figures included.
+        foreach (READS[index]) begin
+            register_read(READS[index]);
         end
 
         $display("CYCLES %0d", CYCLES);
