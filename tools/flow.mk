@@ -36,15 +36,22 @@ define layout_stage
 	$(LOG_CHECK) $(RESULTS)/logs/$(or $(2),$(1)).log
 endef
 
+# A session on a saved layout: the own checks' extraction and timing, the path
+# classes, the hold-cell report and the abstract's read at a top level
+LAYOUT_SESSION = $(LAYPNR) -no_init -no_splash -exit -threads 4
+
 # Messages in a layout log that the flow takes as errors: a constraint that
 # names nothing, a cell or pin that is not found.
 LOG_CHECK = $(PYTHON) tools/log_check.py
 
-# Picture of a DEF, drawn by OpenROAD's GUI without a display
+# Picture of a DEF, drawn by OpenROAD's GUI without a display, since laypnr
+# accepts save_image and writes no file
 define draw
+	rm -f $(2)
 	env QT_QPA_PLATFORM=offscreen FLOW_DIR=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(1) IMAGE=$(2) \
 	    $(OPENROAD) -no_init -no_splash -exit flow/image.tcl > $(2).log 2>&1 \
 	    || { tail -20 $(2).log; exit 1; }
+	test -s $(2) || { tail -20 $(2).log; echo "draw: no picture $(2)"; exit 1; }
 endef
 
 # GDS of a routed DEF, merged with the cells' layouts by KLayout
