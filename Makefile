@@ -214,7 +214,7 @@ $(VIEWS)/check.txt: $(STAMPS)/views
 	rm $(VIEWS)/model_func.sdc $(VIEWS)/model_shift.sdc
 	$(PYTHON) scripts/check_views.py --views $(VIEWS) --top venosa_hdr --rtl rtl/venosa_hdr.sv \
 	    --def $(RESULTS)/6_final.def --corners $(VIEW_CORNERS) --modes func shift --groups $(MODEL_GROUPS) \
-	    --mode-groups shift=$(MODEL_GROUPS_shift) --tech $(TECH_LEF) --libraries $(LEF_FILES) --openroad $(OPENROAD) \
+	    --mode-groups shift=$(MODEL_GROUPS_shift) --tech $(TECH_LEF) --libraries $(LEF_FILES) --session "$(LAYOUT_SESSION)" \
 	    --shapes $(OPENING_SHAPES) > $@ \
 	    || { cat $@; rm -f $@; exit 1; }
 	cat $@
@@ -299,6 +299,11 @@ release: $(RESULTS)/6_final.gds views
 clean:
 	rm -rf $(RESULTS)
 
+# The command of a layout session, for the runners of the checks' cases
+.PHONY: layout-session
+layout-session:
+	@echo '$(LAYOUT_SESSION)'
+
 FORCE:
 
 # The project's own checks on the final layout
@@ -325,7 +330,7 @@ $(PATH_REPORTS)/path_classes.tsv: $(SDC) $(SHIFT_SDC) flow/path_classes.tcl scri
 	    env FLOW_DIR=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) MODE=$$mode CORNER=$$corner DEF_FILE=$(FINAL_DEF) \
 	        SPEF_FILE=$(if $(PATH_SPEF_DIR),$(PATH_SPEF_DIR)/$$corner.spef,$(CHECKS)/layout/final.spef) \
 	        SDC_FILE=$$sdc WORST=$$worst OUT=$(PATH_REPORTS)/path_classes \
-	        $(OPENROAD) -no_init -no_splash -exit -threads 4 flow/path_classes.tcl \
+	        $(LAYOUT_SESSION) flow/path_classes.tcl \
 	        > $(PATH_REPORTS)/path_classes/$${mode}_$$corner.log 2>&1 || true; \
 	done
 	$(PYTHON) scripts/path_classes.py $(foreach run,$(PATH_SESSIONS),--session $(subst :, ,$(run)) \
@@ -341,7 +346,7 @@ $(PATH_REPORTS)/path_classes.tsv: $(SDC) $(SHIFT_SDC) flow/path_classes.tcl scri
 hold-cells:
 	mkdir -p $(PATH_REPORTS)
 	env PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(FINAL_DEF) TREE_DEF=$(TREE_DEF) REPORT=$(PATH_REPORTS)/hold_cells.txt \
-	    $(OPENROAD) -no_init -no_splash -exit -threads 4 flow/hold_cells.tcl > $(PATH_REPORTS)/hold_cells.log 2>&1 \
+	    $(LAYOUT_SESSION) flow/hold_cells.tcl > $(PATH_REPORTS)/hold_cells.log 2>&1 \
 	    || { grep -E '^(FAIL|Error)' $(PATH_REPORTS)/hold_cells.log; exit 1; }
 	grep '^hold cells: ' $(PATH_REPORTS)/hold_cells.log
 	cat $(PATH_REPORTS)/hold_cells.txt

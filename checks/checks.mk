@@ -75,15 +75,15 @@ check-utilization:
 	    --report $(CHECKS)/utilization.txt,utilization)
 
 # Extracted parasitics and clock arrivals, one corner a session
-$(CHECKS)/layout/final.spef: $(FINAL_DEF) checks/extract.tcl checks/rename_nets.tcl
+$(CHECKS)/layout/final.spef: $(FINAL_DEF) checks/extract.tcl checks/rename_nets.tcl tools/flow.mk
 	mkdir -p $(CHECKS)/layout
 	env FLOW_DIR=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(FINAL_DEF) SPEF_FILE=$@ \
-	    $(OPENROAD) -no_init -no_splash -exit -threads 4 checks/extract.tcl > $(CHECKS)/layout/extract.log 2>&1 \
+	    $(LAYOUT_SESSION) checks/extract.tcl > $(CHECKS)/layout/extract.log 2>&1 \
 	    || { rm -f $@; tail -5 $(CHECKS)/layout/extract.log; exit 1; }
 
 $(CHECKS)/layout/arrivals_%.tsv: $(CHECKS)/layout/final.spef $(SDC) checks/clock_arrivals.tcl
 	env FLOW_DIR=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$* DEF_FILE=$(FINAL_DEF) SPEF_FILE=$< SDC_FILE=$(SDC) \
-	    ARRIVALS=$@ $(OPENROAD) -no_init -no_splash -exit -threads 4 checks/clock_arrivals.tcl \
+	    ARRIVALS=$@ $(LAYOUT_SESSION) checks/clock_arrivals.tcl \
 	    > $(CHECKS)/layout/arrivals_$*.log 2>&1 || rm -f $@
 
 ARRIVAL_CORNERS = $(foreach corner,SS FF,--corner $(corner) $(CHECKS)/layout/arrivals_$(corner).tsv \
@@ -117,7 +117,7 @@ check-clock-slew:
 	        sdc=$$(echo $(SLEW_SDC) | tr ' ' '\n' | grep "/$$mode.sdc$$"); \
 	        env FLOW_DIR=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner DEF_FILE=$(FINAL_DEF) \
 	            SPEF_FILE=$(CHECKS)/layout/final.spef SDC_FILE=$$sdc SLEWS=$(CHECKS)/layout/slews_$${mode}_$$corner.tsv \
-	            $(OPENROAD) -no_init -no_splash -exit -threads 4 checks/clock_slew.tcl \
+	            $(LAYOUT_SESSION) checks/clock_slew.tcl \
 	            > $(CHECKS)/layout/slews_$${mode}_$$corner.log 2>&1; \
 	    done; \
 	fi

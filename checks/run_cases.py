@@ -21,8 +21,19 @@ def make_command():
     return " ".join(["make", "-s", "-C", ROOT] + [f"-f {os.path.join(ROOT, name)}" for name in files])
 
 
+def layout_session():
+    """The Makefile's command of a layout session, which the cases run their scripts in."""
+    result = subprocess.run(["make", "-s", "--no-print-directory", "-C", ROOT, "layout-session"],
+                            capture_output=True, text=True)
+    if result.returncode != 0 or not result.stdout.strip():
+        sys.exit(f"no layout session command from make layout-session: {result.stderr.strip()}")
+    return result.stdout.strip()
+
+
 def run(command, case, scratch):
-    text = command.format(case=case, scratch=scratch, root=ROOT, platform=PLATFORM, make=make_command())
+    session = layout_session() if "{session}" in command else ""
+    text = command.format(case=case, scratch=scratch, root=ROOT, platform=PLATFORM, make=make_command(),
+                          session=session)
     result = subprocess.run(shlex.split(text), capture_output=True, text=True, cwd=ROOT)
     return result.returncode, result.stdout + result.stderr
 

@@ -4,6 +4,7 @@ import argparse
 import bisect
 import os
 import re
+import shlex
 import subprocess
 import sys
 
@@ -358,20 +359,20 @@ def opening_metal(path, pins, rules, faults):
     return metal
 
 
-def read_in_openroad(openroad, tech, libraries, lef, top, width, height, spacings, layers, faults):
-    """Reads the abstract in OpenROAD with one instance of it, and compares what it counts."""
+def read_at_top(session, tech, libraries, lef, top, width, height, spacings, layers, faults):
+    """Reads the abstract in a layout session with one instance of it, and compares what it counts."""
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "read_abstract.tcl")
     env = dict(os.environ, TECH_LEF=tech, LIBRARY_LEFS=" ".join(libraries), ABSTRACT_LEF=lef, TOP=top)
     try:
-        result = subprocess.run([openroad, "-no_init", "-no_splash", "-exit", script], env=env,
+        result = subprocess.run(shlex.split(session) + [script], env=env,
                                 capture_output=True, text=True, timeout=300)
     except (OSError, subprocess.TimeoutExpired) as error:
-        faults.append(f"openroad: cannot read the abstract: {error}")
+        faults.append(f"top level: cannot read the abstract: {error}")
         return
     output = result.stdout + result.stderr
     messages = [line for line in output.splitlines() if re.match(r"\[(ERROR|WARNING)|Error", line)]
     if result.returncode != 0 or messages:
-        faults.append(f"openroad: reading the abstract ended with {result.returncode} and "
+        faults.append(f"top level: reading the abstract ended with {result.returncode} and "
                       f"{len(messages)} errors or warnings: {(messages or output.splitlines()[-1:] or [''])[0]}")
         return
     read = {}
@@ -382,16 +383,16 @@ def read_in_openroad(openroad, tech, libraries, lef, top, width, height, spacing
     instance = [key for key in read if key[:1] == ("instance",)]
     if not instance or instance[0][2:] != ("0", "0", str(round(width * SCALE))) \
             or read[instance[0]] != str(round(height * SCALE)):
-        faults.append(f"openroad: no instance of {top} with the abstract's size")
+        faults.append(f"top level: no instance of {top} with the abstract's size")
     for layer, spacing in spacings.items():
         if read.get(("spacing", layer)) != str(spacing):
-            faults.append(f"openroad: spacing on {layer} is {read.get(('spacing', layer))}, against {spacing} here")
+            faults.append(f"top level: spacing on {layer} is {read.get(('spacing', layer))}, against {spacing} here")
     for layer, (_, shapes, _, rects, _) in layers.items():
         if read.get(("pin_shapes", layer), "0") != str(shapes):
-            faults.append(f"openroad: {read.get(('pin_shapes', layer))} pin shapes on {layer}, against {shapes} here")
+            faults.append(f"top level: {read.get(('pin_shapes', layer))} pin shapes on {layer}, against {shapes} here")
         if read.get(("obstructions", layer)) != str(rects):
-            faults.append(f"openroad: {read.get(('obstructions', layer))} obstructions on {layer}, against {rects} here")
-    print(f"openroad: read the abstract with {read.get(('pins',))} pins and placed one instance of {top}")
+            faults.append(f"top level: {read.get(('obstructions', layer))} obstructions on {layer}, against {rects} here")
+    print(f"top level: read the abstract with {read.get(('pins',))} pins and placed one instance of {top}")
 
 
 def liberty_groups(text, kind):
@@ -757,7 +758,7 @@ def main():
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--tech", required=True, help="the kit's technology LEF")
     parser.add_argument("--libraries", nargs="*", default=[], help="LEFs that a top level reads with the abstract")
-    parser.add_argument("--openroad", default="openroad")
+    parser.add_argument("--session", required=True, help="command of a layout session, which takes a Tcl script")
     parser.add_argument("--groups", nargs="+", required=True, help="port groups whose arcs each model must match")
     parser.add_argument("--mode-groups", nargs="*", default=[], metavar="MODE=GROUP",
                         help="a further group whose arcs the models of one mode must match")
@@ -811,7 +812,7 @@ def main():
             for layer, (pins, shapes, openings, rects, spacing) in layers.items():
                 print(f"lef {layer}: {pins} pins, {shapes} pin shapes, {openings} openings of {spacing / SCALE} um, "
                       f"{rects} obstruction rectangles")
-            read_in_openroad(args.openroad, args.tech, args.libraries, f"{name}.lef", args.top, die[0], die[1],
+            read_at_top(args.session, args.tech, args.libraries, f"{name}.lef", args.top, die[0], die[1],
                              spacings, layers, faults)
 
     for mode, corner in models:

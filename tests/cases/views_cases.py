@@ -14,8 +14,18 @@ PLATFORM = os.environ.get("PLATFORM_DIR",
                           os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
 
 
+def layout_session():
+    """The Makefile's command of a layout session, which the cases run their scripts in."""
+    result = subprocess.run(["make", "-s", "--no-print-directory", "-C", ROOT, "layout-session"],
+                            capture_output=True, text=True)
+    if result.returncode != 0 or not result.stdout.strip():
+        sys.exit(f"no layout session command from make layout-session: {result.stderr.strip()}")
+    return result.stdout.strip()
+
+
 def run(command, case):
-    command = command.format(root=ROOT, case=case, platform=PLATFORM)
+    session = layout_session() if "{session}" in command else ""
+    command = command.format(root=ROOT, case=case, platform=PLATFORM, session=session)
     result = subprocess.run(shlex.split(command), capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
