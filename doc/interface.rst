@@ -252,8 +252,8 @@ frame finishes at S(n+2), and FRAME_ROWS then holds n. Odd n is allowed.
 
 These cases are unspecified, and a testbench must not check them:
 
-* the output of a frame with fewer than 4 rows (the block still returns to
-  idle at S(n+2)),
+* the output and the DEFECT_COUNT of a frame with fewer than 4 rows (the
+  block still returns to idle at S(n+2), and FRAME_ROWS holds n),
 * whether PROTOCOL is set by a valid beat after a frame ended by the second
   rule, or by a valid beat before the first frame after a reset,
 * the outcome when ``pix_eof`` falls in a long exposure that is followed by

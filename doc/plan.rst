@@ -38,7 +38,7 @@ whose rows were lost and the two tail lines after the last row, so the output
 timing never depends on which exposures arrived.
 
 A frame holds 4 to 3,072 rows. The block follows the frame marks, so the
-testbench can use short frames (6 to 12 rows) that run on the same schedule as
+testbench can use short frames (6 to 17 rows) that run on the same schedule as
 a full one.
 
 
@@ -271,15 +271,19 @@ columns, and the last step of a row (step 819) covers columns 4,095 to 4,099,
 of which only lane 0 holds a real pixel. The corrector therefore carries a
 five-bit lane-valid mask beside the output valid, with lanes 1 to 4 cleared on
 the last step. At four lanes every step is four real columns and the mask is
-all ones. The flags under the mask are added, at most five a cycle, in a
-register stage on the free-running clk_core, which is the counter's own clock.
-The corrector's lanes run on the gated corrector clock, and a sum register on
-that clock would hold its last value while the gate is closed and be added
-again every cycle.
+all ones. In a cycle with the output valid, the flags under the mask are
+added, at most five, in a register stage on the free-running clk_core, which
+is the counter's own clock, and that stage holds 0 in every other cycle. The
+lanes keep their last output through a stall and between rows, so it is the
+output valid, not the mask, that keeps those cycles out of the count. The
+corrector's clock gate closes only after ``done``, at least three cycles after
+the last valid output, so the output valid is 0 whenever the gate is closed. A
+sum register on the gated clock itself would hold its last value while the
+gate is closed and be added again every cycle.
 
 The count of a frame is a 16-bit saturating counter in clk_core. It is cleared
-when the frame is accepted (the cycle of the shadow load, L(0) + 3), adds each
-step's masked flag sum, and stops at 0xFFFF. When the frame finishes at
+in cycle L(0) + 3 of every accepted frame, whether or not COMMIT is pending,
+adds each step's masked flag sum, and stops at 0xFFFF. When the frame finishes at
 S(n+2), in the same cycle as FRAME_ROWS, the counter is copied into the
 DEFECT_COUNT register. Row n-1 is corrected after S(n) and its last flags are
 added a few cycles after its write-back, well before S(n+2), so the copy holds
@@ -1224,9 +1228,12 @@ database:
    inputs are found at the register outputs, ports and macro pins of the
    database. Gates that no longer drive anything are removed.
 #. The new cells are placed near their loads with every start cell locked.
-#. The new flip-flops become scan flip-flops on clk_core chains only, each
-   joining the chain next to a flip-flop on the same leaf clock net, and take
-   their clock from that leaf buffer. The ECO writes its own stitch report.
+#. The new flip-flops become scan flip-flops on clk_core chains only. Each
+   takes its clock from a leaf buffer of its own clock in the patched netlist
+   (the corrector's gated clock for the lane flags and the lane-valid mask,
+   the free-running clk_core for the flag sum, the counter and DEFECT_COUNT,
+   never the shadow registers' gated clock), and joins the chain next to a
+   flip-flop on that leaf net. The ECO writes its own stitch report.
 #. Timing and hold are repaired on the changed nets only, in both modes.
 #. The changed nets are routed incrementally, the die is filled and the GDS
    and hand-off views are written.
@@ -1245,8 +1252,9 @@ not from the difference between the two netlists:
 
    * - Part
      - Cells
-   * - Read multiplexer cone, copied whole
-     - about 225
+   * - Read multiplexer cone, copied whole (371 cells in the release 1.1
+       netlist)
+     - about 300 to 400
    * - Five flag cones, each a 17-bit compare copied from the lane
      - about 175
    * - Mask, flag sum, saturating counter and DEFECT_COUNT
@@ -1254,16 +1262,22 @@ not from the difference between the two netlists:
    * - Repair on the changed nets (hold on the scan and short paths, buffers)
      - about 100
    * - Total
-     - about 750
+     - about 825 to 925
 
-The goal is at most 1,000 cells added, which leaves a third of the estimate for
-the difference between the estimate and what synthesis gives. Taking a flag
+The goal is at most 1,000 cells added, which leaves at least 75 cells for the
+difference between the estimate and what synthesis gives. The copy stage
+reports the cells that it copies, so the figure can be checked before
+placement. Taking a flag
 from the lane's existing compare net instead of copying the compare would save
-most of the 175. No start cell may move. The sign-off configuration of the ECO
-holds these goals, a frozen table on the 1.1 database (ports, pins and their
-order, the outline, the placement and the clock tree, with the removed cells
-and the added clock sinks listed as exceptions), and the same limits as the
-block. Every target of the Timing and cell targets section applies to the ECO
+most of the 175. No start cell may move. The ECO has a sign-off configuration
+of its own name, ``signoff/venosa_hdr_defect_count.toml``, so its reports never
+replace those of release 1.1. It includes the locked limits of that name,
+``signoff/venosa_hdr_defect_count.limits.toml``, which hold the same limits as
+the block, and it names the patched copy's netlist as the synthesized netlist
+that the layout is proved against. It holds these goals and a frozen table on
+the 1.1 database (ports, pins and their order, the outline, the placement and
+the clock tree, with the removed cells and the added clock sinks listed as
+exceptions). Every target of the Timing and cell targets section applies to the ECO
 layout as it did to release 1.1, and the project's own checks run on both.
 
 Verification
@@ -1275,6 +1289,11 @@ eleven runs cover the workload, each reset alone and together, the reset
 sweeps over a register transfer, the register map, the pixel-port protocol,
 frame edges and window regions, and the design review's directed cases. The
 four-state simulator runs the same bench.
+
+Release 1.2 adds frames for the defect count. One of 12 rows with a single hot
+pixel at column 4,095 of row 5 reads 1 at DEFECT_COUNT. One of 17 rows of
+random data at DEFECT_THRESH = 0 reads 0xFFFF. A frame of 12 rows holds 49,152
+pixels, so only the longer frame reaches the saturation.
 
 The bench's own runs (``make bench``, and the four-state runs) bind a probe
 into the binner that times every word from its landing in a queue to the
