@@ -201,6 +201,13 @@ At reset, window 0 sends the whole binned image and windows 1 to 3 are off.
 Software should read STATUS after each frame and clear it by writing back the
 bits it has seen.
 
+From release 1.2, DEFECT_COUNT (0x0A) gives the number of pixels that the
+corrector replaced in the last finished frame, and ID reads 0x7E02. Software
+that finds ID at 0x7E01 is on a release 1.1 block, which reads 0 at 0x0A. The
+count is copied at the frame's finish together with FRAME_ROWS, so both can be
+read after the frame, before the next one finishes. A reading of 0xFFFF means
+that DEFECT_THRESH is set too low or that the sensor is failing.
+
 
 Scan
 ====
