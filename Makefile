@@ -255,9 +255,10 @@ ci-checks-case: $(RESULTS)/3_2_global.odb
 	$(call layout_stage,ci_checks,ci_checks_case,CI_MODE=case CI_EDIT=$(CI_EDIT))
 
 # The testbench runs with the binner's queue probe, which sign-off's build of the
-# bench leaves out
+# bench leaves out. BENCH_RUNS picks entries of tb/runs.txt by name.
+BENCH_RUNS ?=
 bench:
-	sh tb/run_verilator.sh
+	sh scripts/run_bench.sh $(BENCH_RUNS)
 
 # The model's own cases, the vectors' regeneration and the units' smoke tests
 test-units:

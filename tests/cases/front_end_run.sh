@@ -9,18 +9,13 @@ status=0
 for bench in "$@"; do
     name=$(basename "$bench" .sv)
     rm -rf "$out/$name"
-    if ! verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
-            --top-module "$name" -Mdir "$out/$name" \
-            "$root"/rtl/*.sv "$root"/tb/models/*.sv "$root/$bench" > "$out/$name.build.log" 2>&1; then
-        echo "$name: build failed, see $out/$name.build.log"
-        status=1
-        continue
-    fi
-    "$out/$name/V$name" > "$out/$name.log" 2>&1
+    exit_status=0
+    sh "$root/tools/simulate.sh" "$out/$name" "$name" \
+        "$root"/rtl/*.sv "$root"/tb/models/*.sv "$root/$bench" > "$out/$name.log" 2>&1 || exit_status=$?
     verdict=$(grep "^BENCH " "$out/$name.log" | tail -n 1)
-    if [ "$verdict" != "BENCH PASS" ] || grep -q "^BENCH FAIL\|Assertion failed\|%Error" "$out/$name.log"; then
+    if [ "$exit_status" -ne 0 ] || [ "$verdict" != "BENCH PASS" ] || grep -q "^BENCH FAIL" "$out/$name.log"; then
         status=1
-        verdict="BENCH FAIL (see $out/$name.log)"
+        verdict="BENCH FAIL (simulator exit $exit_status, see $out/$name.log)"
     fi
     echo "$name: $verdict"
 done
