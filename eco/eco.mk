@@ -24,7 +24,7 @@ $(ECO_SRC)/patched: $(ECO_PATCHES) $(RTL_FILES) $(wildcard model/*.py) $(wildcar
 
 # The patched testbench with the binner's queue probe
 eco-bench: $(ECO_SRC)/patched
-	BUILD_DIR=$(CURDIR)/$(ECO)/bench sh $(ECO_SRC)/tb/run_verilator.sh
+	SOURCE_DIR=$(CURDIR)/$(ECO_SRC) BUILD_DIR=$(CURDIR)/$(ECO)/bench sh scripts/run_bench.sh
 
 # The patched testbench in the ECO's sign-off configuration, beside the 1.1 one in CI
 eco-signoff-ci: $(ECO_SRC)/patched
