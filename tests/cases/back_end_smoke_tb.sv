@@ -1,5 +1,6 @@
 // Back-end smoke test: drives the front-end contract into back_end for short frames and
-// checks every window output cycle against an inline reference of correction and binning
+// checks every window output cycle against an inline reference of correction and binning.
+// With DEFECT_COUNT defined it runs on the release 1.2 RTL and checks the frame's count.
 `timescale 1ns/1ps
 
 module back_end_smoke_tb #(
@@ -9,7 +10,7 @@ module back_end_smoke_tb #(
     localparam int WIDTH = 4096;
     localparam int WORDS = 512;
     localparam int LINE = 1408;
-    localparam int MAX_ROWS = 12;
+    localparam int MAX_ROWS = 17;
 
     logic clk = 1'b0;
     logic reset = 1'b1;
@@ -17,6 +18,7 @@ module back_end_smoke_tb #(
     always #0.5 clk = ~clk;
 
     // Contract signals
+    logic                frame_start = 1'b0;
     logic                line_go = 1'b0;
     logic [11:0]         line_num = '0;
     logic                frame_rows_valid = 1'b0;
@@ -47,6 +49,7 @@ module back_end_smoke_tb #(
     logic [3:0]          win_sol;
     logic [3:0]          win_eol;
     logic [127:0]        win_data;
+    logic [15:0]         frame_defects;
 
     back_end #(
         .CORRECTOR_LANES (LANES)
@@ -54,6 +57,10 @@ module back_end_smoke_tb #(
         .clk                   (clk),
         .reset                 (reset),
         .scan_en               (1'b0),
+`ifdef DEFECT_COUNT
+        .frame_start           (frame_start),
+        .frame_defects         (frame_defects),
+`endif
         .line_go               (line_go),
         .line_num              (line_num),
         .frame_rows_valid      (frame_rows_valid),
@@ -89,6 +96,7 @@ module back_end_smoke_tb #(
     int merged [MAX_ROWS][WIDTH];
     int corrected [MAX_ROWS][WIDTH];
     int binned [MAX_ROWS][WIDTH/2];
+    int replaced_pixels;
 
     function automatic int clamp(input int value, input int low, input int high);
         return (value < low) ? low : ((value > high) ? high : value);
@@ -185,6 +193,7 @@ module back_end_smoke_tb #(
             end
         end
         $display("reference: %0d rows, %0d pixels replaced", rows, above);
+        replaced_pixels = above;
     endfunction
 
     // Frame driver
@@ -213,6 +222,7 @@ module back_end_smoke_tb #(
         cycle <= next;
         line_go <= 1'b0;
         merged_valid <= 1'b0;
+        frame_start <= (frame_base >= 0) && (next == frame_base + 3);
         if (frame_base >= 0) begin
             if (next == frame_base + 2) begin
                 frame_rows_valid <= 1'b0;
@@ -370,6 +380,19 @@ module back_end_smoke_tb #(
         end
     end
 
+    // Defect count, saturating at 0xFFFF
+    task automatic check_defects(input int expected);
+`ifdef DEFECT_COUNT
+        if (expected > 65535) begin
+            expected = 65535;
+        end
+        $display("defect count %0d, expected %0d", frame_defects, expected);
+        if (int'(frame_defects) != expected) begin
+            errors++;
+        end
+`endif
+    endtask
+
     task automatic run_frame(input int rows, input int seed, input int known_line);
         make_frame(rows, seed);
         reference(rows, int'(cfg_defect_thresh));
@@ -379,6 +402,7 @@ module back_end_smoke_tb #(
         frame_base = cycle + 10;
         repeat ((rows + 3) * LINE + 800) @(posedge clk);
         frame_base = -1;
+        check_defects(replaced_pixels);
     endtask
 
     // A frame cut by reset in the middle of a binning line
@@ -395,7 +419,10 @@ module back_end_smoke_tb #(
         repeat (8) @(posedge clk);
         reset = 1'b0;
         repeat (2 * LINE) @(posedge clk);
+        check_defects(0);
     endtask
+
+    int expected_beats = 1024 * (4 + 3 + 5 + 2) + 301;
 
     initial begin
         cfg_win_enable = 4'b1111;
@@ -424,14 +451,20 @@ module back_end_smoke_tb #(
         // Reset in binning line 2 after pair 300, then a frame of the minimum height
         run_frame_with_reset(8, 5, 10 + 704 + 2 * LINE + 364);
         run_frame(4, 13, 4);
+`ifdef DEFECT_COUNT
+        // Every pixel that differs from its median counts, past 0xFFFF in 17 rows
+        cfg_defect_thresh = 16'd0;
+        run_frame(17, 17, 17);
+        expected_beats += 1024 * 9;
+`endif
 
         $display("most corrector cycles on one row: %0d", worst_row_cycles);
         $display("least release margin: %0d cycles (unclipped %0d, %0d lines checked)", least_margin, least_exact,
                  margin_lines);
         $display("beats per window: %0d %0d %0d %0d, sof/eof marks: %0d %0d %0d %0d", beats[0], beats[1], beats[2], beats[3],
                  marks[0], marks[1], marks[2], marks[3]);
-        if (beats[0] != 1024 * (4 + 3 + 5 + 2) + 301) begin
-            $display("window 0 beat count %0d, expected %0d", beats[0], 1024 * 14 + 301);
+        if (beats[0] != expected_beats) begin
+            $display("window 0 beat count %0d, expected %0d", beats[0], expected_beats);
             errors++;
         end
         if ((worst_row_cycles == 0) || (worst_row_cycles > LINE) || (least_margin <= 0) || (stat_lines == 0) || (margin_lines == 0)) begin

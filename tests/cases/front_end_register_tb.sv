@@ -1,4 +1,5 @@
-// Register port and register file across the two clocks, with resets in mid-transfer
+// Register port and register file across the two clocks, with resets in mid-transfer.
+// With DEFECT_COUNT defined it runs on the release 1.2 RTL.
 `timescale 1ns/1ps
 
 module front_end_register_tb;
@@ -37,6 +38,7 @@ module front_end_register_tb;
     logic        frame_active = 1'b0;
     logic        frame_done = 1'b0;
     logic [11:0] frame_rows = '0;
+    logic [15:0] frame_defects = '0;
     logic        stat_valid = 1'b0;
     logic [10:0] stat_row_cycles = '0;
     logic        stat_row_cycles_valid = 1'b0;
@@ -105,6 +107,9 @@ module front_end_register_tb;
         .frame_active          (frame_active),
         .frame_done            (frame_done),
         .frame_rows            (frame_rows),
+`ifdef DEFECT_COUNT
+        .frame_defects         (frame_defects),
+`endif
         .stat_valid            (stat_valid),
         .stat_row_cycles       (stat_row_cycles),
         .stat_row_cycles_valid (stat_row_cycles_valid),
@@ -127,6 +132,15 @@ module front_end_register_tb;
         .cfg_win_y_start       (cfg_win_y_start),
         .cfg_win_y_end         (cfg_win_y_end)
     );
+
+    // Release 1.1 reads ID 0x7E01 and 0 at 0x0A
+`ifdef DEFECT_COUNT
+    localparam logic [15:0] ID_VALUE = 16'h7E02;
+    localparam bit COUNTED = 1'b1;
+`else
+    localparam logic [15:0] ID_VALUE = 16'h7E01;
+    localparam bit COUNTED = 1'b0;
+`endif
 
     int errors = 0;
 
@@ -304,6 +318,45 @@ module front_end_register_tb;
         edges_after_fall = ack_edge - fall_edge;
     endtask
 
+    // Defect count of the last finished frame, and a finish that meets a core reset. This
+    // runs as a process of its own and not inside the main sequence, because the simulator
+    // splits too long a process into functions that lose track of its forks.
+    event frame_figures_start;
+    event frame_figures_done;
+
+    initial begin
+        @(frame_figures_start);
+        @(posedge clk_core);
+        #0.1;
+        frame_defects = 16'hBEEF;
+        frame_done = 1'b1;
+        @(posedge clk_core);
+        #0.1;
+        frame_done = 1'b0;
+        frame_defects = 16'h0123;
+        check_read(8'h0A, COUNTED ? 16'hBEEF : 16'h0000);
+
+        // A finish in every cycle of a core reset, the last one included, is lost
+        frame_rows = 12'd55;
+        frame_defects = 16'h5A5A;
+        rst_core_n = 1'b0;
+        do begin
+            @(posedge clk_core);
+            #0.1;
+        end while (!core_reset);
+        frame_done = 1'b1;
+        #80;
+        rst_core_n = 1'b1;
+        do begin
+            @(posedge clk_core);
+            #0.1;
+        end while (core_reset);
+        frame_done = 1'b0;
+        check_read(8'h09, 16'd0);
+        check_read(8'h0A, 16'd0);
+        -> frame_figures_done;
+    end
+
     initial begin
         logic [15:0] value;
         int edges;
@@ -318,7 +371,7 @@ module front_end_register_tb;
         #100;
 
         // Reset values and the cycle figure
-        check_read(8'h00, 16'h7E01);
+        check_read(8'h00, ID_VALUE);
         min_edges = ack_edges;
         max_edges = ack_edges;
         check_read(8'h10, 16'h0400);
@@ -434,6 +487,9 @@ module front_end_register_tb;
         frame_rows = 12'd99;
         check_read(8'h09, 16'd37);
 
+        -> frame_figures_start;
+        @(frame_figures_done);
+
         // Back-to-back accesses, the second raised in the cycle reg_ack falls
         write_register(8'h11, 16'h0123);
         hurry = 1'b1;
@@ -515,7 +571,7 @@ module front_end_register_tb;
         rst_core_n = 1'b1;
         rst_reg_n = 1'b1;
         check_read(8'h13, 16'h0FFF);
-        check_read(8'h00, 16'h7E01);
+        check_read(8'h00, ID_VALUE);
 
         if (errors == 0) begin
             $display("BENCH PASS");

@@ -1,8 +1,10 @@
 #!/bin/sh
-# Builds and runs the front-end smoke tests; exits non-zero unless every one ends in BENCH PASS
+# Builds and runs the front-end smoke tests; exits non-zero unless every one ends in BENCH PASS.
+# RTL_DIR names another copy of the RTL, and DEFINES adds Verilator options.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out="$root/build/rtl_front"
+rtl=$(cd "${RTL_DIR:-$root/rtl}" && pwd)
+out=${BUILD_DIR:-$root/build/rtl_front}
 mkdir -p "$out"
 status=0
 
@@ -10,8 +12,8 @@ for bench in "$@"; do
     name=$(basename "$bench" .sv)
     rm -rf "$out/$name"
     if ! verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
-            --top-module "$name" -Mdir "$out/$name" \
-            "$root"/rtl/*.sv "$root"/tb/models/*.sv "$root/$bench" > "$out/$name.build.log" 2>&1; then
+            --top-module "$name" ${DEFINES:-} -Mdir "$out/$name" \
+            "$rtl"/*.sv "$root"/tb/models/*.sv "$root/$bench" > "$out/$name.build.log" 2>&1; then
         echo "$name: build failed, see $out/$name.build.log"
         status=1
         continue
