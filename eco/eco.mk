@@ -22,6 +22,17 @@ $(ECO_SRC)/patched: $(ECO_PATCHES) $(RTL_FILES) $(wildcard model/*.py) $(wildcar
 	sed -i -E 's#"(rtl|tb|model)/#"$(ECO_SRC)/\1/#g; s#\+vectors=tb/vectors#+vectors=$(ECO_SRC)/tb/vectors#g' $(ECO_SRC)/design.json
 	touch $@
 
+# The units' smoke tests on the patched RTL, with the defect count's checks
+.PHONY: eco-units
+
+eco-units: $(ECO_SRC)/patched
+	RTL_DIR=$(ECO_SRC)/rtl DEFINES=+define+DEFECT_COUNT BUILD_DIR=$(CURDIR)/$(ECO)/rtl_back \
+	    sh tests/cases/run_back_end_smoke.sh 4 > $(ECO)/back_end_smoke_4.log
+	RTL_DIR=$(ECO_SRC)/rtl DEFINES=+define+DEFECT_COUNT BUILD_DIR=$(CURDIR)/$(ECO)/rtl_back \
+	    sh tests/cases/run_back_end_smoke.sh 5 > $(ECO)/back_end_smoke_5.log
+	RTL_DIR=$(ECO_SRC)/rtl DEFINES=+define+DEFECT_COUNT BUILD_DIR=$(CURDIR)/$(ECO)/rtl_front \
+	    sh tests/cases/front_end_run.sh tests/cases/front_end_framer_tb.sv tests/cases/front_end_register_tb.sv
+
 # The patched testbench with the binner's queue probe
 eco-bench: $(ECO_SRC)/patched
 	BUILD_DIR=$(CURDIR)/$(ECO)/bench sh $(ECO_SRC)/tb/run_verilator.sh
