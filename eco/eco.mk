@@ -5,7 +5,7 @@ ECO_PATCHES = $(ECO_PATCH_DIR)/rtl.patch $(ECO_PATCH_DIR)/model.patch $(ECO_PATC
 ECO = $(BUILD)/eco
 ECO_SRC = $(ECO)/src
 
-.PHONY: eco-source eco-bench eco-signoff-ci
+.PHONY: eco-source eco-bench eco-test-model eco-signoff-ci
 
 # The frozen sources, copied and patched; the vectors come from the patched model
 eco-source: $(ECO_SRC)/patched
@@ -25,6 +25,10 @@ $(ECO_SRC)/patched: $(ECO_PATCHES) $(RTL_FILES) $(wildcard model/*.py) $(wildcar
 # The patched testbench with the binner's queue probe
 eco-bench: $(ECO_SRC)/patched
 	BUILD_DIR=$(CURDIR)/$(ECO)/bench sh $(ECO_SRC)/tb/run_verilator.sh
+
+# The defect-count cases of the patched model
+eco-test-model: $(ECO_SRC)/patched
+	$(PYTHON) tests/cases/defect_count_model_test.py $(ECO_SRC)/model
 
 # The patched testbench in the ECO's sign-off configuration, beside the 1.1 one in CI
 eco-signoff-ci: $(ECO_SRC)/patched
