@@ -5,7 +5,7 @@ ECO_PATCHES = $(ECO_PATCH_DIR)/rtl.patch $(ECO_PATCH_DIR)/model.patch $(ECO_PATC
 ECO = $(BUILD)/eco
 ECO_SRC = $(ECO)/src
 
-.PHONY: eco-source eco-bench eco-signoff-ci
+.PHONY: eco-source eco-bench eco-test-model eco-signoff-ci
 
 # The frozen sources, copied and patched; the vectors come from the patched model
 eco-source: $(ECO_SRC)/patched
@@ -36,6 +36,10 @@ eco-units: $(ECO_SRC)/patched
 # The patched testbench with the binner's queue probe
 eco-bench: $(ECO_SRC)/patched
 	SOURCE_DIR=$(CURDIR)/$(ECO_SRC) BUILD_DIR=$(CURDIR)/$(ECO)/bench sh scripts/run_bench.sh
+
+# The defect-count cases of the patched model
+eco-test-model: $(ECO_SRC)/patched
+	$(PYTHON) tests/cases/defect_count_model_test.py $(ECO_SRC)/model
 
 # The patched testbench in the ECO's sign-off configuration, beside the 1.1 one in CI
 eco-signoff-ci: $(ECO_SRC)/patched
