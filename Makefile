@@ -214,7 +214,7 @@ $(VIEWS)/check.txt: $(STAMPS)/views
 	rm $(VIEWS)/model_func.sdc $(VIEWS)/model_shift.sdc
 	$(PYTHON) scripts/check_views.py --views $(VIEWS) --top venosa_hdr --rtl rtl/venosa_hdr.sv \
 	    --def $(RESULTS)/6_final.def --corners $(VIEW_CORNERS) --modes func shift --groups $(MODEL_GROUPS) \
-	    --mode-groups shift=$(MODEL_GROUPS_shift) --tech $(TECH_LEF) --libraries $(LEF_FILES) --openroad $(OPENROAD) \
+	    --mode-groups shift=$(MODEL_GROUPS_shift) --tech $(TECH_LEF) --libraries $(LEF_FILES) --session "$(LAYOUT_SESSION)" \
 	    --shapes $(OPENING_SHAPES) > $@ \
 	    || { cat $@; rm -f $@; exit 1; }
 	cat $@
@@ -255,9 +255,10 @@ ci-checks-case: $(RESULTS)/3_2_global.odb
 	$(call layout_stage,ci_checks,ci_checks_case,CI_MODE=case CI_EDIT=$(CI_EDIT))
 
 # The testbench runs with the binner's queue probe, which sign-off's build of the
-# bench leaves out
+# bench leaves out. BENCH_RUNS picks entries of tb/runs.txt by name.
+BENCH_RUNS ?=
 bench:
-	sh tb/run_verilator.sh
+	sh scripts/run_bench.sh $(BENCH_RUNS)
 
 # The model's own cases, the vectors' regeneration and the units' smoke tests
 test-units:
@@ -272,7 +273,7 @@ test-units:
 # The scan-shift check's failing case breaks a chain of the placed netlist
 test-checks: $(RESULTS)/3_place.odb
 
-ci: test-units bench test-flow test-checks signoff-ci ci-flow check-floorplan equivalence signoff-early
+ci: test-units eco-units bench test-flow test-checks signoff-ci eco-signoff-ci ci-flow check-floorplan equivalence signoff-early
 	@echo "ci: $(words $^) passed, 0 failed"
 
 # Pictures for the README and the run records: the final floorplan without
@@ -286,18 +287,38 @@ pictures: $(RESULTS)/6_final.gds
 	$(PYTHON) scripts/congestion_map.py --def $(RESULTS)/3_place.def \
 	    --markers $(RESULTS)/reports/5_route_congestion.rpt --png $(RESULTS)/5_route_congestion.png
 
-# The whole sign-off: the layout to GDS, the command, and the project's own checks
-signoff: $(RESULTS)/6_final.gds views
-	$(MAKE) --no-print-directory signoff-run
-	$(MAKE) --no-print-directory hold-cells
+# The whole sign-off of both databases, release 1.1 and the release 1.2 ECO on
+# it: each layout to GDS and views, the command, and the project's own checks.
+# Both run, and the target fails at the end if either failed.
+signoff: $(RESULTS)/6_final.gds views eco-source eco-views
+	status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory hold-cells || status=1; \
+	$(ECO_MAKE) signoff-run SIGNOFF_OUT=$(BUILD)/signoff-eco || status=1; \
+	$(ECO_MAKE) hold-cells || status=1; \
+	exit $$status
 
 # The same with the release bars, under which nothing may stay open
-release: $(RESULTS)/6_final.gds views
-	$(MAKE) --no-print-directory signoff-run SIGNOFF_FLAGS=--release SIGNOFF_OUT=$(BUILD)/signoff-release
-	$(MAKE) --no-print-directory hold-cells
+release: $(RESULTS)/6_final.gds views eco-source eco-views
+	status=0; \
+	$(MAKE) --no-print-directory signoff-run SIGNOFF_FLAGS=--release SIGNOFF_OUT=$(BUILD)/signoff-release || status=1; \
+	$(MAKE) --no-print-directory hold-cells || status=1; \
+	$(ECO_MAKE) signoff-run SIGNOFF_FLAGS=--release SIGNOFF_OUT=$(BUILD)/signoff-eco-release || status=1; \
+	$(ECO_MAKE) hold-cells || status=1; \
+	exit $$status
+
+# Hand-off views of each release by name: 1.1 from its own layout, 1.2 from the ECO
+.PHONY: views-1.1 views-1.2
+views-1.1: views
+views-1.2: eco-views
 
 clean:
 	rm -rf $(RESULTS)
+
+# The command of a layout session, for the runners of the checks' cases
+.PHONY: layout-session
+layout-session:
+	@echo '$(LAYOUT_SESSION)'
 
 FORCE:
 
@@ -325,7 +346,7 @@ $(PATH_REPORTS)/path_classes.tsv: $(SDC) $(SHIFT_SDC) flow/path_classes.tcl scri
 	    env FLOW_DIR=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) MODE=$$mode CORNER=$$corner DEF_FILE=$(FINAL_DEF) \
 	        SPEF_FILE=$(if $(PATH_SPEF_DIR),$(PATH_SPEF_DIR)/$$corner.spef,$(CHECKS)/layout/final.spef) \
 	        SDC_FILE=$$sdc WORST=$$worst OUT=$(PATH_REPORTS)/path_classes \
-	        $(OPENROAD) -no_init -no_splash -exit -threads 4 flow/path_classes.tcl \
+	        $(LAYOUT_SESSION) flow/path_classes.tcl \
 	        > $(PATH_REPORTS)/path_classes/$${mode}_$$corner.log 2>&1 || true; \
 	done
 	$(PYTHON) scripts/path_classes.py $(foreach run,$(PATH_SESSIONS),--session $(subst :, ,$(run)) \
@@ -341,7 +362,7 @@ $(PATH_REPORTS)/path_classes.tsv: $(SDC) $(SHIFT_SDC) flow/path_classes.tcl scri
 hold-cells:
 	mkdir -p $(PATH_REPORTS)
 	env PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(FINAL_DEF) TREE_DEF=$(TREE_DEF) REPORT=$(PATH_REPORTS)/hold_cells.txt \
-	    $(OPENROAD) -no_init -no_splash -exit -threads 4 flow/hold_cells.tcl > $(PATH_REPORTS)/hold_cells.log 2>&1 \
+	    $(LAYOUT_SESSION) flow/hold_cells.tcl > $(PATH_REPORTS)/hold_cells.log 2>&1 \
 	    || { grep -E '^(FAIL|Error)' $(PATH_REPORTS)/hold_cells.log; exit 1; }
 	grep '^hold cells: ' $(PATH_REPORTS)/hold_cells.log
 	cat $(PATH_REPORTS)/hold_cells.txt

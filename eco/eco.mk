@@ -5,7 +5,7 @@ ECO_PATCHES = $(ECO_PATCH_DIR)/rtl.patch $(ECO_PATCH_DIR)/model.patch $(ECO_PATC
 ECO = $(BUILD)/eco
 ECO_SRC = $(ECO)/src
 
-.PHONY: eco-source eco-bench
+.PHONY: eco-source eco-bench eco-test-model eco-signoff-ci
 
 # The frozen sources, copied and patched; the vectors come from the patched model
 eco-source: $(ECO_SRC)/patched
@@ -19,11 +19,50 @@ $(ECO_SRC)/patched: $(ECO_PATCHES) $(RTL_FILES) $(wildcard model/*.py) $(wildcar
 	done
 	mkdir -p $(ECO_SRC)/tb/vectors
 	cd $(ECO_SRC)/model && $(PYTHON) make_vectors.py ../tb/vectors > ../vectors.log
+	sed -i -E 's#"(rtl|tb|model)/#"$(ECO_SRC)/\1/#g; s#\+vectors=tb/vectors#+vectors=$(ECO_SRC)/tb/vectors#g' $(ECO_SRC)/design.json
 	touch $@
+
+# The units' smoke tests on the patched RTL, with the defect count's checks
+.PHONY: eco-units
+
+eco-units: $(ECO_SRC)/patched
+	RTL_DIR=$(ECO_SRC)/rtl DEFINES=-DDEFECT_COUNT BUILD_DIR=$(CURDIR)/$(ECO)/rtl_back \
+	    sh tests/cases/run_back_end_smoke.sh 4 > $(ECO)/back_end_smoke_4.log
+	RTL_DIR=$(ECO_SRC)/rtl DEFINES=-DDEFECT_COUNT BUILD_DIR=$(CURDIR)/$(ECO)/rtl_back \
+	    sh tests/cases/run_back_end_smoke.sh 5 > $(ECO)/back_end_smoke_5.log
+	RTL_DIR=$(ECO_SRC)/rtl DEFINES=-DDEFECT_COUNT BUILD_DIR=$(CURDIR)/$(ECO)/rtl_front \
+	    sh tests/cases/front_end_run.sh tests/cases/front_end_framer_tb.sv tests/cases/front_end_register_tb.sv
 
 # The patched testbench with the binner's queue probe
 eco-bench: $(ECO_SRC)/patched
-	BUILD_DIR=$(CURDIR)/$(ECO)/bench sh $(ECO_SRC)/tb/run_verilator.sh
+	SOURCE_DIR=$(CURDIR)/$(ECO_SRC) BUILD_DIR=$(CURDIR)/$(ECO)/bench sh scripts/run_bench.sh
+
+# The defect-count cases of the patched model
+eco-test-model: $(ECO_SRC)/patched
+	$(PYTHON) tests/cases/defect_count_model_test.py $(ECO_SRC)/model
+
+# The patched testbench in the ECO's sign-off configuration, beside the 1.1 one in CI
+eco-signoff-ci: $(ECO_SRC)/patched
+	$(SIGNOFF) run signoff/venosa_hdr_defect_count.toml --only lock,design,bench --out $(BUILD)/signoff-ci-eco
+
+# Views, sign-off and own checks of the ECO layout: the 1.1 targets, run on the
+# ECO's folders. The ECO's GDS is built by its own stages, never by the 1.1 rules.
+ECO_CONFIG = signoff/venosa_hdr_defect_count.toml
+ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO)/flow/6_final.gds RESULTS=$(ECO)/flow \
+           NETLIST=$(ECO)/synth/venosa_hdr.v SYNTH_DIR=$(ECO)/synth CHECKS=$(ECO)/checks \
+           STITCH_REPORT=$(ECO)/flow/reports/scan_chains.txt FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def \
+           TREE_DEF=$(RESULTS)/4_1_tree.def SIGNOFF_CONFIG=$(ECO_CONFIG)
+
+.PHONY: eco-views eco-own-checks eco-hold-cells
+
+eco-views: $(ECO)/flow/6_final.gds
+	$(ECO_MAKE) views
+
+eco-own-checks: $(ECO)/flow/6_final.gds
+	$(ECO_MAKE) own-checks
+
+eco-hold-cells: $(ECO)/flow/6_final.gds
+	$(ECO_MAKE) hold-cells
 
 # The patched copy's RTL files: the frozen list and any file that the patch adds
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(sort $(RTL_FILES) \
@@ -63,7 +102,7 @@ $(ECO)/eq/proof.log: $(ECO_STAMPS)/equivalence
 
 # Layout stages on the release's routed database before fill, each saving a
 # database in $(ECO_RESULTS). The release's results are read, never written.
-FROZEN_RESULTS := $(RESULTS)
+FROZEN_RESULTS = $(BUILD)/flow
 ECO_START = $(FROZEN_RESULTS)/5_route.odb
 ECO_PLAN = $(ECO_RESULTS)/eco_cones_plan.tcl
 ECO_LAYOUT = FLOW_DIR=$(CURDIR) ECO_START=$(ECO_START) ECO_PLAN=$(ECO_PLAN)
