@@ -132,3 +132,37 @@ $(ECO_RESULTS)/1_cones.odb: private NETLIST := $(ECO_NETLIST)
 $(ECO_RESULTS)/1_cones.odb: $(ECO_STAMPS)/cones
 	$(call layout_stage,eco_cones,,$(ECO_LAYOUT))
 	head -5 $(ECO_RESULTS)/reports/eco_cones.txt
+
+# Placement near the loads, with every start cell locked and checked in place
+eco-place: $(ECO_RESULTS)/2_place.odb
+
+$(ECO_STAMPS)/place: $(ECO_RESULTS)/1_cones.odb flow/eco_place.tcl flow/eco_common.tcl flow/libraries.tcl \
+                     flow/settings.tcl FORCE | $(ECO_STAMPS)
+	$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(ECO_RESULTS)/1_cones.def --setting "tool=$(PNR_VERSION)"
+
+$(ECO_RESULTS)/2_place.odb: private RESULTS := $(ECO_RESULTS)
+$(ECO_RESULTS)/2_place.odb: private NETLIST := $(ECO_NETLIST)
+$(ECO_RESULTS)/2_place.odb: $(ECO_STAMPS)/place
+	$(call layout_stage,eco_place,,$(ECO_LAYOUT))
+	grep '^eco: ' $(ECO_RESULTS)/logs/eco_place.log
+
+# Scan: each new flip-flop after its nearest clk_core chain flip-flop with the
+# same clock source, on that flip-flop's leaf clock net
+eco-scan: $(ECO_RESULTS)/3_scan.odb
+
+$(ECO_STAMPS)/scan: $(ECO_RESULTS)/2_place.odb $(ECO_PLAN) $(FROZEN_RESULTS)/scan_chains_leaf.tcl scripts/eco_scan.py \
+                    scripts/scan_stitch.py scripts/netlist.py flow/eco_scan.tcl flow/libraries.tcl flow/settings.tcl \
+                    FORCE | $(ECO_STAMPS)
+	$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(ECO_RESULTS)/2_place.def $(LEF_FILES) \
+	    --setting "tool=$(PNR_VERSION)"
+
+$(ECO_RESULTS)/3_scan.odb: private RESULTS := $(ECO_RESULTS)
+$(ECO_RESULTS)/3_scan.odb: private NETLIST := $(ECO_NETLIST)
+$(ECO_RESULTS)/3_scan.odb: $(ECO_STAMPS)/scan
+	$(PYTHON) scripts/eco_scan.py --def $(ECO_RESULTS)/2_place.def --lef $(LEF_FILES) \
+	    --chains $(FROZEN_RESULTS)/scan_chains_leaf.tcl --plan $(ECO_PLAN) --tcl $(ECO_RESULTS)/eco_scan_plan.tcl \
+	    --report $(ECO_RESULTS)/reports/scan_chains.txt > $(ECO_RESULTS)/reports/eco_scan.txt \
+	    || { cat $(ECO_RESULTS)/reports/eco_scan.txt; exit 1; }
+	tail -1 $(ECO_RESULTS)/reports/eco_scan.txt
+	$(call layout_stage,eco_scan,,$(ECO_LAYOUT))
+	grep '^eco: .* stitched' $(ECO_RESULTS)/logs/eco_scan.log
