@@ -166,3 +166,36 @@ $(ECO_RESULTS)/3_scan.odb: $(ECO_STAMPS)/scan
 	tail -1 $(ECO_RESULTS)/reports/eco_scan.txt
 	$(call layout_stage,eco_scan,,$(ECO_LAYOUT))
 	grep '^eco: .* stitched' $(ECO_RESULTS)/logs/eco_scan.log
+
+# Repair of the changed nets on global-route parasitics, in both modes: setup
+# and hold in func, hold in shift
+eco-repair: $(ECO_RESULTS)/4_repair.odb
+
+$(ECO_STAMPS)/repair: $(ECO_RESULTS)/3_scan.odb $(SDC) $(SHIFT_SDC) flow/eco_repair.tcl flow/eco_common.tcl \
+                      flow/libraries.tcl flow/settings.tcl FORCE | $(ECO_STAMPS)
+	$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(ECO_RESULTS)/3_scan.def --setting "tool=$(PNR_VERSION)"
+
+$(ECO_RESULTS)/4_repair.odb: private RESULTS := $(ECO_RESULTS)
+$(ECO_RESULTS)/4_repair.odb: private NETLIST := $(ECO_NETLIST)
+$(ECO_RESULTS)/4_repair.odb: $(ECO_STAMPS)/repair
+	$(call layout_stage,eco_repair,eco_repair_func,$(ECO_LAYOUT) REPAIR_MODE=func REPAIR_FROM=3_scan \
+	    REPAIR_TO=4_1_repair)
+	$(call layout_stage,eco_repair,eco_repair_shift,$(ECO_LAYOUT) REPAIR_MODE=shift SDC_FILE=$(SHIFT_SDC) \
+	    REPAIR_FROM=4_1_repair REPAIR_TO=4_repair)
+	grep -h '^eco: ' $(ECO_RESULTS)/logs/eco_repair_func.log $(ECO_RESULTS)/logs/eco_repair_shift.log
+
+# Incremental route of the changed nets, then repair on extracted wires in
+# both modes
+eco-route: $(ECO_RESULTS)/5_route.odb
+
+$(ECO_STAMPS)/route: $(ECO_RESULTS)/4_repair.odb $(SDC) $(SHIFT_SDC) flow/eco_route.tcl flow/eco_common.tcl \
+                     flow/libraries.tcl flow/settings.tcl FORCE | $(ECO_STAMPS)
+	$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(ECO_RESULTS)/4_repair.def --setting "tool=$(PNR_VERSION)"
+
+$(ECO_RESULTS)/5_route.odb: private RESULTS := $(ECO_RESULTS)
+$(ECO_RESULTS)/5_route.odb: private NETLIST := $(ECO_NETLIST)
+$(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/route
+	$(call layout_stage,eco_route,eco_route_func,$(ECO_LAYOUT) ROUTE_MODE=func ROUTE_FROM=4_repair ROUTE_TO=5_1_route)
+	$(call layout_stage,eco_route,eco_route_shift,$(ECO_LAYOUT) ROUTE_MODE=shift SDC_FILE=$(SHIFT_SDC) \
+	    ROUTE_FROM=5_1_route ROUTE_TO=5_route)
+	grep -h '^eco: ' $(ECO_RESULTS)/logs/eco_route_func.log $(ECO_RESULTS)/logs/eco_route_shift.log

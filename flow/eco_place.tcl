@@ -85,15 +85,18 @@ check_placement -verbose
 
 # A copied input on a signal that the release buffers takes the nearest copy:
 # the net itself or the output of a buffer that it drives, through buffers
-# only, so that no new load hangs on a distant root (reset, scan enable).
+# of the release only, so that no new load hangs on a distant root (reset,
+# scan enable).
 proc buffered_copies {net} {
+    global start_inst
     set copies [list $net]
     set queue [list $net]
     while {[llength $queue] > 0} {
         set queue [lassign $queue current]
         foreach iterm [$current getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isOutputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            if {[$iterm isOutputSignal] || ![info exists start_inst([$inst getName])]
+                || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
                 continue
             }
             set output [[$inst findITerm Y] getNet]
