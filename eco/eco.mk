@@ -199,3 +199,21 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/route
 	$(call layout_stage,eco_route,eco_route_shift,$(ECO_LAYOUT) ROUTE_MODE=shift SDC_FILE=$(SHIFT_SDC) \
 	    ROUTE_FROM=5_1_route ROUTE_TO=5_route)
 	grep -h '^eco: ' $(ECO_RESULTS)/logs/eco_route_func.log $(ECO_RESULTS)/logs/eco_route_shift.log
+
+# Fill, final views, the ECO's figures against the start, GDS and pictures;
+# the ECO's own picture marks its new cells over the placed cells
+eco-final: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_STAMPS)/final: $(ECO_RESULTS)/5_route.odb flow/eco_finish.tcl flow/eco_common.tcl scripts/eco_picture.py \
+                     flow/libraries.tcl flow/settings.tcl scripts/merge_gds.py FORCE | $(ECO_STAMPS)
+	$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(ECO_RESULTS)/5_route.def --setting "tool=$(PNR_VERSION)"
+
+$(ECO_RESULTS)/6_final.gds: private RESULTS := $(ECO_RESULTS)
+$(ECO_RESULTS)/6_final.gds: private NETLIST := $(ECO_NETLIST)
+$(ECO_RESULTS)/6_final.gds: $(ECO_STAMPS)/final
+	$(call layout_stage,eco_finish,,$(ECO_LAYOUT))
+	grep '^eco: ' $(ECO_RESULTS)/logs/eco_finish.log
+	$(call stream_gds,$(ECO_RESULTS)/6_final.def,$(ECO_RESULTS)/6_final.gds)
+	$(call draw,$(ECO_RESULTS)/6_final.def,$(ECO_RESULTS)/6_final.png)
+	$(PYTHON) scripts/eco_picture.py --def $(ECO_RESULTS)/6_final.def --lef $(LEF_FILES) \
+	    --cells $(ECO_RESULTS)/reports/eco_cells.txt --png $(ECO_RESULTS)/6_final_eco.png

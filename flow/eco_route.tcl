@@ -82,6 +82,7 @@ if {[llength $moved] > 0} {
 
 # Reports
 set name $::env(ROUTE_TO)_$mode
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_worst_slack -max -digits 1 > $reports/${name}_wns.txt
 report_tns -digits 1 >> $reports/${name}_wns.txt
 report_worst_slack -min -digits 1 >> $reports/${name}_wns.txt
