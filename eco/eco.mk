@@ -70,7 +70,7 @@ ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(sort $(RTL_FILES) \
 ECO_SYNTH = $(ECO)/synth
 ECO_NETLIST = $(ECO_SYNTH)/venosa_hdr.v
 ECO_RESULTS = $(ECO)/flow
-ECO_STAMPS = $(ECO_RESULTS)/stamps
+ECO_STAMPS = $(ECO)/stamps
 
 .PHONY: eco-synth eco-equivalence
 
@@ -99,6 +99,16 @@ $(ECO)/eq/proof.log: RTL_FILES := $(ECO_RTL_FILES)
 $(ECO)/eq/proof.log: SYNTH_DIR := $(ECO_SYNTH)
 $(ECO)/eq/proof.log: $(ECO_STAMPS)/equivalence
 	$(call prove_equal,$(ECO_NETLIST),$(ECO)/eq)
+
+# The ECO scripts' own cases
+.PHONY: eco-test-cases
+eco-test-cases:
+	$(PYTHON) scripts/eco_cases.py tests/cases
+
+# The ECO's own views and checks run a sub-make with RESULTS set to its
+# folder, where these rules would stand over the release's: they are left out
+# there.
+ifneq ($(RESULTS),$(ECO_RESULTS))
 
 # Layout stages on the release's routed database before fill, each saving a
 # database in $(ECO_RESULTS). The release's results are read, never written.
@@ -217,3 +227,5 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_STAMPS)/final
 	$(call draw,$(ECO_RESULTS)/6_final.def,$(ECO_RESULTS)/6_final.png)
 	$(PYTHON) scripts/eco_picture.py --def $(ECO_RESULTS)/6_final.def --lef $(LEF_FILES) \
 	    --cells $(ECO_RESULTS)/reports/eco_cells.txt --png $(ECO_RESULTS)/6_final_eco.png
+
+endif

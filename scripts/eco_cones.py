@@ -383,9 +383,12 @@ class Logic:
                     f.write(".model cones\n.inputs " + " ".join(inputs) + "\n")
                     f.write(".outputs " + " ".join(outputs) + "\n")
                     f.write("\n".join(lines) + "\n.end\n")
-            result = __import__("subprocess").run(
-                [solver, "-c", f"cec -T 1200 -C 1000000 {folder}/eco_cones_0.blif {folder}/eco_cones_1.blif"],
-                capture_output=True, text=True)
+            try:
+                result = __import__("subprocess").run(
+                    [solver, "-c", f"cec -T 1200 -C 1000000 {folder}/eco_cones_0.blif {folder}/eco_cones_1.blif"],
+                    capture_output=True, text=True)
+            except OSError as error:
+                sys.exit(f"cones: FAULT the equivalence check did not run: {error}")
             text = result.stdout
             if result.returncode == 0 and "Networks are equivalent" in text:
                 return equal
