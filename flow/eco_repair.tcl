@@ -50,12 +50,16 @@ puts "eco: [llength $changed] changed nets free, $held_nets nets and $held_cells
 
 # Repair
 # Setup in the functional mode only: shift runs at 10 ns and needs hold alone.
+# The changed nets are repaired for hold to 15 ps, not the flow's 10: the
+# sign-off's extraction reads the ECO's short paths a few ps below this
+# session's, and 15 keeps them above release 1.1's worst hold.
+set eco_hold_margin 15
 global_route -start_incremental
 if {$mode eq "func"} {
     repair_design
     repair_timing -setup -setup_margin $setup_margin
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 
 # New cells legalised around the locked start cells
 foreach inst [$block getInsts] {

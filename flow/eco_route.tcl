@@ -60,15 +60,17 @@ if {$mode eq "func"} {
         -droute_end_iter $route_iterations -or_seed $route_seed -verbose 1
 }
 
-# Repair on extracted wires, the changed nets only
+# Repair on extracted wires, the changed nets only, to the hold margin of the
+# ECO's repair stage
+set eco_hold_margin 15
 set changed [eco_changed_nets $block]
 hold_unchanged $block $changed
 if {$mode eq "func"} {
-    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $eco_hold_margin \
         -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
         -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top -or_seed $route_seed]
 } else {
-    repair_routed_timing -hold_margin $hold_margin -skip_design \
+    repair_routed_timing -hold_margin $eco_hold_margin -skip_design \
         -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
         -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top -or_seed $route_seed]
 }
