@@ -38,7 +38,7 @@ whose rows were lost and the two tail lines after the last row, so the output
 timing never depends on which exposures arrived.
 
 A frame holds 4 to 3,072 rows. The block follows the frame marks, so the
-testbench can use short frames (6 to 17 rows) that run on the same schedule as
+testbench can use short frames (4 to 17 rows) that run on the same schedule as
 a full one.
 
 
@@ -1290,10 +1290,17 @@ sweeps over a register transfer, the register map, the pixel-port protocol,
 frame edges and window regions, and the design review's directed cases. The
 four-state simulator runs the same bench.
 
-Release 1.2 adds frames for the defect count. One of 12 rows with a single hot
-pixel at column 4,095 of row 5 reads 1 at DEFECT_COUNT. One of 17 rows of
-random data at DEFECT_THRESH = 0 reads 0xFFFF. A frame of 12 rows holds 49,152
-pixels, so only the longer frame reaches the saturation.
+Release 1.2 adds a twelfth run, ``defect_count``, and every run reads
+DEFECT_COUNT after each frame and compares it with the model. The new run has
+a frame of 12 rows with a single hot pixel at column 4,095 of row 5, which
+reads 1, a frame with defects planted in columns 0 and 4,095, in the top and
+bottom rows and in the middle, and a frame of 17 rows of random data at
+DEFECT_THRESH = 0, which reads 0xFFFF. A frame of 12 rows holds 49,152 pixels,
+so only the longer frame reaches the saturation. The run also steps a read
+through the update cycle over 69 frames of 4 rows and expects both the old and
+the new count to appear, and changes the threshold through COMMIT between
+frames. The reset runs place a core reset mid-frame and at the finish, one
+cycle before to three after, and a register-side reset alone during a frame.
 
 The bench's own runs (``make bench``, and the four-state runs) bind a probe
 into the binner that times every word from its landing in a queue to the
