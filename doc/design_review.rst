@@ -267,3 +267,133 @@ three blank lines, five-lane rates, the four-phase port in normal use,
 shadowing at frame start, area and utilization (about 53.7% at 280 x 140 um),
 pin counts (102 west, 148 east, 79 south), both macro setup paths, the port
 budgets, and static IR with the M9 straps as block pins.
+
+Release 1.2: defect count
+=========================
+
+The defect-count ECO changes the architecture, so its specification change was
+reviewed in the same way before the RTL patch was written, by one reviewer who
+had no part in it and read the requirements, the plan's ECO section, the
+specification and the RTL. The cases were worked on the release 1.1 netlists
+and on a stand-in implementation of the specification outside the project.
+E1 to E5 were raised with the plan and E6 to E10 in this review. Each fix is
+in the Venosa-HDR specification (sections Defect corrector, Register file and
+ECO for release 1.2) or the Venosa-HDR interface (Register map).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - At five lanes the last step of a row covers columns 4,095 to 4,099. A
+       hot pixel H at column 4,095, with neighbours A <= B < H above and
+       below, is flagged by lane 0 and by the four lanes past the edge, which
+       see the replicated column: a count of 5 for one defect. A flag sum on
+       the gated corrector clock would hold its last value while the gate is
+       closed and saturate the counter within about nine lines.
+     - high
+     - Fixed. A lane-valid mask travels beside the output valid with lanes 1
+       to 4 cleared on the last step, and only masked flags are added, in a
+       register stage on clk_core, the counter's own clock.
+     - bench run defect_count (one hot pixel at column 4,095 reads 1, and
+       planted defects in every lane of the first and last steps); every run
+       with a frame reads the count after each frame against the model
+   * - E2
+     - An ECO configuration named ``venosa_hdr_defect_count`` that includes
+       ``venosa_hdr.limits.toml`` fails the lock check, since a configuration
+       must include the locked limits of its own name, and one named
+       ``venosa_hdr`` would empty the 1.1 run's report folder.
+     - high
+     - Fixed. The ECO configuration has its own name and includes
+       ``venosa_hdr_defect_count.limits.toml``, which holds the same limits.
+     - sign-off's lock check on the ECO configuration (CI and run r10)
+   * - E3
+     - A goal of twice the netlists' cell difference cannot hold. The read
+       multiplexer cone changes on every bit for 0x0A and the ID, so its
+       whole cone is copied (371 cells in the 1.1 netlist, not the 225 first
+       estimated), and copied flag cones repeat the five 17-bit compares
+       (about 175). The netlists differ by only about 95 cells.
+     - medium
+     - Fixed. The goal counts the copied cones and the repair cells, at most
+       1,000, derived in the specification.
+     - the ECO's ``cells_added`` figure against its goal (run r10)
+   * - E4
+     - A chain that gains flip-flops traces more than the 1.1 stitch report
+       gives (843 against 842 with one more), so the scan shift check fails.
+       The DEFECT_COUNT flip-flops near ``reg_file`` could join the clk_reg
+       chain of ``reg_port``, mixing domains.
+     - medium
+     - Fixed. New flip-flops join only clk_core chains, next to a flip-flop
+       on the same leaf clock net, and the ECO writes its own stitch report,
+       which the scan check reads.
+     - ``make`` own scan shift check on the ECO netlist, all 16 chains (run
+       r10)
+   * - E5
+     - The bench's frames have 6 to 12 rows, at most 49,152 pixels, so
+       0xFFFF is never reached and a mutant that removes the saturation
+       survives (it reads 4,086 for a 17-row random frame at threshold 0 and
+       matches every shorter frame).
+     - medium
+     - Fixed. A bench frame of 17 rows of random data at DEFECT_THRESH = 0
+       expects 0xFFFF.
+     - bench run defect_count (17 rows at threshold 0 read 0xFFFF); the
+       sign-off command's mutants on the patched RTL
+   * - E6
+     - The first text added the flags under the mask without saying that
+       only cycles with the output valid count. The lanes hold their last
+       output through stalls and between rows, so read as written the count
+       grows every cycle: 5,103 for 456 replacements at five lanes and 4,480
+       at four.
+     - high
+     - Fixed. The sum stage adds in cycles with the output valid and holds
+       0 otherwise. The corrector gate closes at least three cycles after the
+       last valid output, so the output valid is 0 while the gate is closed.
+     - every bench run with a frame, the workload with its scheduler stalls
+       among them, compares each frame's count with the model
+   * - E7
+     - The first text let a new flip-flop take the clock of whichever chain
+       neighbour it joined. Near ``reg_file`` 16 leaf nets carry the shadow
+       registers' gated clock, on which DEFECT_COUNT would never load. Beside
+       the corrector the leaves carry the corrector's gated clock, on which the
+       counter would miss its clear, since the gate is closed at frame start.
+     - medium
+     - Fixed. Each new flip-flop takes a leaf of its own clock in the
+       patched netlist and joins the chain next to a flip-flop on that leaf.
+     - sign-off's equivalence and the ECO's clock-tree check (run r10)
+   * - E8
+     - The first text cleared the counter in the cycle of the shadow load,
+       which happens only with COMMIT pending, so a frame without COMMIT
+       would add to the previous frame's count.
+     - low
+     - Fixed. The counter clears at every accepted frame start.
+     - bench run defect_count (69 frames without COMMIT, each read against
+       the model)
+   * - E9
+     - The plan did not say which netlist the ECO configuration names as
+       synthesized. With the 1.1 netlist, equivalence with the ECO layout
+       fails.
+     - low
+     - Fixed. The configuration names the patched copy's netlist.
+     - sign-off's equivalence on the ECO configuration (run r10)
+   * - E10
+     - The interface left the output of a frame under 4 rows unspecified but
+       defined DEFECT_COUNT for every finished frame, so a testbench could
+       not tell whether to check it.
+     - low
+     - Fixed. DEFECT_COUNT of such a frame is unspecified as well.
+     - none needed (a bench must not check it)
+
+Worked through in the same review and found sound: normal, cut and
+missing-exposure frames (each row corrected and counted once), the top and
+bottom rows and corners, the last row against the copy at S(n+2) (the last flag
+lands about 1,760 to 1,980 cycles before it), frames that cannot overlap, the
+threshold taken at frame start while the corrector is idle and a change through
+COMMIT between frames, a core reset mid-frame and in the finish cycle, a
+clk_reg reset alone, a read in the update cycle, four lanes (exactly 4,096
+columns), the 16-bit saturating add at 1.1 GHz (about 17 gates deep, an
+estimate), and the unchanged read-data crossing.
