@@ -290,7 +290,7 @@ pictures: $(RESULTS)/6_final.gds
 # The whole sign-off of both databases, release 1.1 and the release 1.2 ECO on
 # it: each layout to GDS and views, the command, and the project's own checks.
 # Both run, and the target fails at the end if either failed.
-signoff: $(RESULTS)/6_final.gds views eco-source eco-views
+signoff: $(RESULTS)/6_final.gds views eco-source eco-views eco-frozen
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory hold-cells || status=1; \
@@ -299,7 +299,7 @@ signoff: $(RESULTS)/6_final.gds views eco-source eco-views
 	exit $$status
 
 # The same with the release bars, under which nothing may stay open
-release: $(RESULTS)/6_final.gds views eco-source eco-views
+release: $(RESULTS)/6_final.gds views eco-source eco-views eco-frozen
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run SIGNOFF_FLAGS=--release SIGNOFF_OUT=$(BUILD)/signoff-release || status=1; \
 	$(MAKE) --no-print-directory hold-cells || status=1; \

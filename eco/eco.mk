@@ -55,8 +55,13 @@ ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO)/flow/6_final.gds RESULTS=$(ECO
 
 .PHONY: eco-views eco-own-checks eco-hold-cells
 
-eco-views: $(ECO)/flow/6_final.gds
+# The 1.2 views, with pins and outline held to the 1.1 LEF
+eco-views: $(ECO)/flow/6_final.gds views
 	$(ECO_MAKE) views
+	$(PYTHON) scripts/compare_lef.py --reference $(RESULTS)/views/venosa_hdr.lef \
+	    --lef $(ECO)/flow/views/venosa_hdr.lef > $(ECO)/flow/views/lef_compare.txt \
+	    || { cat $(ECO)/flow/views/lef_compare.txt; exit 1; }
+	cat $(ECO)/flow/views/lef_compare.txt
 
 eco-own-checks: $(ECO)/flow/6_final.gds
 	$(ECO_MAKE) own-checks
@@ -227,5 +232,12 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_STAMPS)/final
 	$(call draw,$(ECO_RESULTS)/6_final.def,$(ECO_RESULTS)/6_final.png)
 	$(PYTHON) scripts/eco_picture.py --def $(ECO_RESULTS)/6_final.def --lef $(LEF_FILES) \
 	    --cells $(ECO_RESULTS)/reports/eco_cells.txt --png $(ECO_RESULTS)/6_final_eco.png
+
+# The committed frozen table must list exactly the cells that this ECO removed
+# and the clock sinks it added
+.PHONY: eco-frozen
+eco-frozen: $(ECO_RESULTS)/6_final.gds
+	$(PYTHON) scripts/eco_frozen.py --report $(ECO_RESULTS)/reports/eco_cones.txt \
+	    --check signoff/venosa_hdr_defect_count.frozen.toml
 
 endif
