@@ -273,7 +273,7 @@ test-units:
 # The scan-shift check's failing case breaks a chain of the placed netlist
 test-checks: $(RESULTS)/3_place.odb
 
-ci: test-units eco-units eco-test-model bench test-flow test-checks signoff-ci eco-signoff-ci ci-flow check-floorplan equivalence signoff-early
+ci: test-units eco-units eco-test-model eco-test-cases bench test-flow test-checks signoff-ci eco-signoff-ci ci-flow check-floorplan equivalence signoff-early
 	@echo "ci: $(words $^) passed, 0 failed"
 
 # Pictures for the README and the run records: the final floorplan without
