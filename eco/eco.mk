@@ -69,6 +69,11 @@ eco-own-checks: $(ECO)/flow/6_final.gds
 eco-hold-cells: $(ECO)/flow/6_final.gds
 	$(ECO_MAKE) hold-cells
 
+# The ECO's sign-off alone, then its own checks (SIGNOFF_FLAGS as for the release's)
+.PHONY: eco-signoff-run
+eco-signoff-run: $(ECO_SRC)/patched $(ECO)/flow/6_final.gds
+	$(ECO_MAKE) signoff-run SIGNOFF_OUT=$(BUILD)/signoff-eco
+
 # The patched copy's RTL files: the frozen list and any file that the patch adds
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(sort $(RTL_FILES) \
                 $(shell sed -n 's#^+++ [^/]*/\(rtl/[^[:space:]]*\.sv\).*#\1#p' $(ECO_PATCH_DIR)/rtl.patch 2>/dev/null)))
