@@ -113,7 +113,7 @@ $(ECO)/eq/proof.log: $(ECO_STAMPS)/equivalence
 # The ECO scripts' own cases
 .PHONY: eco-test-cases
 eco-test-cases:
-	$(PYTHON) scripts/eco_cases.py tests/cases
+	$(PYTHON) scripts/eco_cases.py tests/cases tools/cases
 
 # The ECO's own views and checks run a sub-make with RESULTS set to its
 # folder, where these rules would stand over the release's: they are left out
@@ -131,17 +131,21 @@ ECO_LAYOUT = FLOW_DIR=$(CURDIR) ECO_START=$(ECO_START) ECO_PLAN=$(ECO_PLAN)
 
 eco: eco-final
 
-# Cones: new registers by name, changed ones by the function of their D cone,
-# copied into the database; gates left without loads are removed.
+# Cones: new registers by name, changed ones by the equivalence point search
+# on their D pins, copied into the database; gates left without loads are
+# removed.
 eco-cones: $(ECO_RESULTS)/1_cones.odb
 
-$(ECO_STAMPS)/cone_plan: $(ECO_NETLIST) $(NETLIST) scripts/eco_cones.py scripts/netlist.py FORCE | $(ECO_STAMPS)
-	$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(LEF_FILES) $(LIB_FILES)
+$(ECO_STAMPS)/cone_plan: $(ECO_NETLIST) $(NETLIST) scripts/eco_cones.py scripts/netlist.py tools/eco_compare.py \
+                         tools/flow.mk FORCE | $(ECO_STAMPS)
+	$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(LEF_FILES) $(EQ_LIBS) \
+	    $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib --setting "tool=$(EQ_VERSION)"
 
 $(ECO_PLAN): $(ECO_STAMPS)/cone_plan
 	mkdir -p $(ECO_RESULTS)/reports
+	$(call compare_points,$(NETLIST),$(ECO_NETLIST),$(ECO)/points,$(ECO_RESULTS)/reports/eco_points.txt)
 	$(PYTHON) scripts/eco_cones.py --before $(NETLIST) --after $(ECO_NETLIST) --lef $(LEF_FILES) \
-	    --liberty $(LIB_FILES) --folder $(ECO_RESULTS) --plan $@ --report $(ECO_RESULTS)/reports/eco_cones_analysis.txt
+	    --changed $(ECO_RESULTS)/reports/eco_points.txt --plan $@ --report $(ECO_RESULTS)/reports/eco_cones_analysis.txt
 
 $(ECO_STAMPS)/cones: $(ECO_PLAN) $(ECO_START) flow/eco_cones.tcl flow/eco_common.tcl flow/libraries.tcl flow/settings.tcl \
                      FORCE | $(ECO_STAMPS)

@@ -9,6 +9,7 @@ import tempfile
 import tomllib
 
 HERE = os.path.dirname(os.path.abspath(__file__))
+TOOLS = os.path.join(os.path.dirname(HERE), "tools")
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 LEF = [os.path.join(PLATFORM, "lef", name) for name in
        ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x128.lef")]
@@ -20,9 +21,20 @@ LIBERTY = [os.path.join(PLATFORM, "lib", "NLDM", f"asap7sc7p5t_{kind}_{vt}_SS_nl
 
 def cones(folder):
     command = [sys.executable, os.path.join(HERE, "eco_cones.py"), "--before", os.path.join(folder, "before.v"),
-               "--after", os.path.join(folder, "after.v"), "--lef", *LEF, "--liberty", *LIBERTY, "--folder", folder,
+               "--after", os.path.join(folder, "after.v"), "--lef", *LEF, "--changed", os.path.join(folder, "changed.txt"),
                "--plan", os.path.join(folder, "plan.tcl"), "--report", os.path.join(folder, "report.txt")]
     return command, [os.path.join(folder, "report.txt")]
+
+
+def compare(folder, read=False):
+    command = [sys.executable, os.path.join(TOOLS, "eco_compare.py"), "--golden", os.path.join(folder, "before.v"),
+               "--candidate", os.path.join(folder, "after.v"), "--libs", *LIBERTY, "--clocks", "clk", "--constants",
+               "--folder", folder if read else os.path.join(folder, "run"), "--list", os.path.join(folder, "points.txt")]
+    return command + (["--read"] if read else []), [os.path.join(folder, "points.txt")]
+
+
+def compare_report(folder):
+    return compare(folder, read=True)
 
 
 def scan(folder):
@@ -33,7 +45,7 @@ def scan(folder):
     return command, [os.path.join(folder, "report.txt")]
 
 
-CHECKS = {"cones": cones, "scan": scan}
+CHECKS = {"cones": cones, "scan": scan, "compare": compare, "compare_report": compare_report}
 
 
 def run(check, folder):
@@ -52,12 +64,14 @@ def run(check, folder):
 
 
 def main():
-    root = sys.argv[1]
     passed, failed = 0, 0
-    cases = sorted(d for d in os.listdir(root) if d.startswith("eco_"))
-    if not cases:
-        sys.exit(f"no eco_* cases in {root}")
-    for case in cases:
+    cases = []
+    for root in sys.argv[1:]:
+        found = sorted((root, d) for d in os.listdir(root) if d.startswith("eco_"))
+        if not found:
+            sys.exit(f"no eco_* cases in {root}")
+        cases += found
+    for root, case in cases:
         with open(os.path.join(root, case, "case.toml"), "rb") as f:
             spec = tomllib.load(f)
         with tempfile.TemporaryDirectory() as scratch:

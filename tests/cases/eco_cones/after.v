@@ -5,6 +5,32 @@ module venosa_hdr(clk, a, b, d, o);
   input b;
   input [15:0] d;
   output o;
+  wire na;
+  wire nb;
+  wire n0;
+  wire q0;
+  wire n1;
+  wire q1;
+  wire n2;
+  wire q2;
+  wire n3;
+  wire q3;
+  wire pair0;
+  wire pair1;
+  wire pair2;
+  wire pair3;
+  wire pair4;
+  wire pair5;
+  wire pair6;
+  wire pair7;
+  wire quad0;
+  wire quad1;
+  wire quad2;
+  wire quad3;
+  wire half0;
+  wire half1;
+  wire wide;
+  wire q4;
   INVx1_ASAP7_75t_L v0 (
     .Y(na),
     .A(a)

@@ -5,6 +5,18 @@ module venosa_hdr(clk, a, b, d, o);
   input b;
   input [15:0] d;
   output o;
+  wire n0;
+  wire q0;
+  wire n1;
+  wire q1;
+  wire n2;
+  wire q2;
+  wire wide0;
+  wire wide1;
+  wire wide2;
+  wire wide3;
+  wire wide;
+  wire q4;
   AND2x2_ASAP7_75t_L u0 (
     .Y(n0),
     .A(a),
