@@ -115,3 +115,15 @@ proc eco_figures {block} {
     }
     return [list $added $removed $resized [llength [eco_moved_cells $block]]]
 }
+
+# Instance names as the database keeps those read from the netlist, with the
+# brackets of a flattened register name escaped, and back. A new register made
+# under the plain name is written to the DEF as a bus bit, and the extracted
+# parasitics then name an instance that the netlist does not have.
+proc eco_db_name {name} {
+    return [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
+}
+
+proc eco_plain_name {name} {
+    return [string map [list "\\\[" "\[" "\\\]" "\]"] $name]
+}

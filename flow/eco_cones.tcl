@@ -47,7 +47,7 @@ foreach {name master clock qn} $eco_new_registers {
     if {[$block findInst $name] ne "NULL"} {
         error "eco: the new register $name is in the database already"
     }
-    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    set inst [odb::dbInst_create $block [$db findMaster $master] [eco_db_name $name]]
     if {$qn ne ""} {
         [$inst findITerm QN] connect [eco_net $qn]
     }
@@ -104,7 +104,7 @@ foreach {name master pins} $eco_cells {
     if {$cell_master eq "NULL"} {
         error "eco: no master $master"
     }
-    set inst [odb::dbInst_create $block $cell_master $name]
+    set inst [odb::dbInst_create $block $cell_master [eco_db_name $name]]
     foreach {pin net} $pins {
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL"} {
@@ -175,7 +175,7 @@ while {[llength $released] > 0} {
             lappend inputs [[$iterm getNet] getName]
         }
     }
-    lappend removed "[$driver getName] [[$driver getMaster] getName]"
+    lappend removed "[eco_plain_name [$driver getName]] [[$driver getMaster] getName]"
     odb::dbInst_destroy $driver
     if {[llength [$net getITerms]] == 0} {
         odb::dbNet_destroy $net
