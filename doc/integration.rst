@@ -268,8 +268,14 @@ run records.
 Hand-off views
 ==============
 
-``make views`` builds these views from the final layout into
-build/flow/views/, and checks that each is complete:
+The delivered layout of release 1.2 is the defect-count ECO on the routed
+database of release 1.1. ``make views-1.2`` builds its views into
+build/eco/flow/views/, and ``make views-1.1`` (the same as ``make views``)
+builds those of release 1.1 into build/flow/views/. The ECO keeps the ports,
+pins, pin order and outline of release 1.1, and the 1.2 views are checked to
+have a LEF whose outline and every pin shape equal the 1.1 LEF's, so a top
+level built on the 1.1 abstract takes the 1.2 block unchanged. Both releases
+get the views below, each checked to be complete:
 
 .. list-table::
    :header-rows: 1

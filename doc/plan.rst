@@ -1267,7 +1267,15 @@ not from the difference between the two netlists:
 The goal is at most 1,000 cells added, which leaves at least 75 cells for the
 difference between the estimate and what synthesis gives. The copy stage
 reports the cells that it copies, so the figure can be checked before
-placement. Taking a flag
+placement.
+
+In run r10 the equivalence tool's point search between the 1.1 netlist and the
+patched one found the 16 read data bits changed and the 49 new flip-flops,
+and nothing else. The ECO copied 615 gates (298 in the read multiplexer cone,
+171 in the five flag cones, which repeat the lanes' compares, and 146 for the
+mask, flag sum, counter and DEFECT_COUNT) and the 49 flip-flops, and repair
+added 43 cells, for 707 cells added. It removed the 274 gates of the old read
+cone, moved and resized no start cell, and rerouted 1,457 nets. Taking a flag
 from the lane's existing compare net instead of copying the compare would save
 most of the 175. No start cell may move. The ECO has a sign-off configuration
 of its own name, ``signoff/venosa_hdr_defect_count.toml``, so its reports never
