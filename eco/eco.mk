@@ -242,6 +242,15 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_STAMPS)/final
 	$(PYTHON) scripts/eco_picture.py --def $(ECO_RESULTS)/6_final.def --lef $(LEF_FILES) \
 	    --cells $(ECO_RESULTS)/reports/eco_cells.txt --png $(ECO_RESULTS)/6_final_eco.png
 
+# Pictures of the ECO layout for the README and the run records: the floorplan
+# and the small layout picture as for the release, beside the ECO's own picture
+.PHONY: eco-pictures
+eco-pictures: export RESOLUTION = 0.5
+eco-pictures: $(ECO_RESULTS)/6_final.gds
+	$(PYTHON) scripts/floorplan_picture.py --def $(ECO_RESULTS)/6_final.def --lef $(LEF_FILES) \
+	    --png $(ECO_RESULTS)/6_final_floorplan.png
+	$(call draw,$(ECO_RESULTS)/6_final.def,$(ECO_RESULTS)/6_final_small.png)
+
 # The committed frozen table must list exactly the cells that this ECO removed
 # and the clock sinks it added
 .PHONY: eco-frozen
