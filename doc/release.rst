@@ -6,9 +6,9 @@ Venosa-HDR (``venosa_hdr``) is the HDR merge, defect-correcting and binning
 block of the sensor's logic die, laid out in ASAP7 at 1.1 GHz with five
 corrector lanes and ten fakeram_256x128 SRAMs on a 296.35 x 151.2 um die.
 Release 1.2 adds a per-frame defect count as a functional ECO on the routed
-database of release 1.1, and its sign-off from a fresh checkout, first as
-``make signoff`` and then with the release bars as ``make release``, is run
-r10 in the run records. Release 1.1 was commit ed7fd74, signed off in run
+database of release 1.1. It is cut at commit c243d04, and the sign-off of
+both databases from a fresh checkout, first as ``make signoff`` and then
+with the release bars as ``make release``, is run r10 in the run records. Release 1.1 was commit ed7fd74, signed off in run
 r09, and release 1.0 was commit cb02c13, signed off in run r08.
 
 

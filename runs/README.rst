@@ -113,6 +113,20 @@ sign-off deck where it ran. Area is standard-cell area without fill and taps.
      - 0 (deck, 96 of 480 windows)
      - 10,065
      - SIGNOFF PASS in ``make signoff`` and ``make release``, all own checks pass
+   * - r10 release 1.2, ECO on r09's routed database
+     - 5
+     - ECO to GDS, whole sign-off of both databases and release bars from a
+       clean checkout, limits provided
+     - +58.1
+     - 0
+     - +12.1
+     - 0 (527 tracks over the adjusted capacity in the incremental global
+       route, all routed clean in detailed routing)
+     - 0 (router and deck, 96 of 480 windows)
+     - 10,115
+     - SIGNOFF PASS of both databases in ``make signoff`` and ``make release``,
+       all own checks pass on both
 
-runs/signoff.csv holds the main figures of r09, which later sign-off runs are
-compared with.
+runs/signoff.csv holds the main figures of r09 under ``venosa_hdr`` and those
+of the r10 ECO layout under ``venosa_hdr_defect_count``, which later sign-off
+runs are compared with.
