@@ -245,8 +245,10 @@ brackets, so the DEF wrote the new flip-flops as bus bits and the parasitics
 named instances that the netlist does not have. The stage now escapes the
 brackets (``eco_db_name`` in flow/eco_common.tcl), and the next sign-off
 passed with every other figure unchanged. Its figures were recorded into
-runs/signoff.csv under ``venosa_hdr_defect_count`` with ``--record``, and the
-fresh-clone runs above compared with them.
+runs/signoff.csv under ``venosa_hdr_defect_count`` with ``--record`` in commit
+64623ac, and the fresh-clone runs above compared with them. Every figure of
+both configurations in the ``make release`` run equals its row there, as
+written, so the commit that records r10 leaves runs/signoff.csv as it is.
 
 What failed or went unchecked
 -----------------------------
