@@ -44,9 +44,9 @@ The block's clock tree delays clk_core by 290 ps at SS and 177 ps at FF from
 the port to the mean arrival at its registers, and by 329 ps and 204 ps to the
 latest register (the release 1.2 layout in run r10, by the project's own
 extraction; the specification allows at most 350 ps). The ECO left the tree
-as release 1.1 built it, and the 1.1 layout's latest arrivals are within 1 ps of these by the
-same extraction. The skew
-schedule view gives the mean of the layout it comes with. The top should treat
+as release 1.1 built it, and the 1.1 layout's latest arrivals are within 1 ps
+of these by the same extraction. The skew schedule view gives the mean of the
+layout it comes with. The top should treat
 the ``clk_core`` port as a sink with that much delay behind it. When it
 balances clk_core across the
 die, it should deliver the edge to the block's port earlier than to the
