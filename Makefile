@@ -264,6 +264,7 @@ bench:
 test-units:
 	mkdir -p $(BUILD)
 	$(PYTHON) tests/cases/model_test.py
+	$(PYTHON) tests/cases/defect_count_model_test.py
 	$(PYTHON) tests/cases/vectors_test.py
 	sh tests/cases/run_back_end_smoke.sh 4 > $(BUILD)/back_end_smoke_4.log
 	sh tests/cases/run_back_end_smoke.sh 5 > $(BUILD)/back_end_smoke_5.log
@@ -273,7 +274,7 @@ test-units:
 # The scan-shift check's failing case breaks a chain of the placed netlist
 test-checks: $(RESULTS)/3_place.odb
 
-ci: test-units eco-units eco-test-model eco-test-cases bench test-flow test-checks signoff-ci eco-signoff-ci ci-flow check-floorplan equivalence signoff-early
+ci: test-units bench test-flow test-checks signoff-ci ci-flow check-floorplan equivalence signoff-early
 	@echo "ci: $(words $^) passed, 0 failed"
 
 # Pictures for the README and the run records: the final floorplan without
@@ -287,30 +288,40 @@ pictures: $(RESULTS)/6_final.gds
 	$(PYTHON) scripts/congestion_map.py --def $(RESULTS)/3_place.def \
 	    --markers $(RESULTS)/reports/5_route_congestion.rpt --png $(RESULTS)/5_route_congestion.png
 
-# The whole sign-off of both databases, release 1.1 and the release 1.2 ECO on
-# it: each layout to GDS and views, the command, and the project's own checks.
-# Both run, and the target fails at the end if either failed.
-signoff: $(RESULTS)/6_final.gds views eco-source eco-views eco-frozen
+# The whole sign-off: the layout to GDS and views, the command, and the project's
+# own checks. Both run, and the target fails at the end if either failed.
+signoff: $(RESULTS)/6_final.gds views
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory hold-cells || status=1; \
-	$(ECO_MAKE) signoff-run SIGNOFF_OUT=$(BUILD)/signoff-eco || status=1; \
-	$(ECO_MAKE) hold-cells || status=1; \
 	exit $$status
 
 # The same with the release bars, under which nothing may stay open
-release: $(RESULTS)/6_final.gds views eco-source eco-views eco-frozen
+release: $(RESULTS)/6_final.gds views
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run SIGNOFF_FLAGS=--release SIGNOFF_OUT=$(BUILD)/signoff-release || status=1; \
 	$(MAKE) --no-print-directory hold-cells || status=1; \
-	$(ECO_MAKE) signoff-run SIGNOFF_FLAGS=--release SIGNOFF_OUT=$(BUILD)/signoff-eco-release || status=1; \
-	$(ECO_MAKE) hold-cells || status=1; \
 	exit $$status
 
-# Hand-off views of each release by name: 1.1 from its own layout, 1.2 from the ECO
-.PHONY: views-1.1 views-1.2
-views-1.1: views
-views-1.2: eco-views
+# Release 1.2 rebuilt from this repository's history: its commit checked out
+# under $(BUILD), and its own `make signoff` run there, which lays out release
+# 1.1, applies the defect-count ECO to it and signs off both databases. It is
+# not part of this release's sign-off.
+RELEASE_1_2_COMMIT = c243d04b343f337ea483d7384129b4acc43b65b9
+RELEASE_1_2_DIR = $(BUILD)/release-1.2
+
+.PHONY: release-1.2
+release-1.2:
+	rm -rf $(RELEASE_1_2_DIR)
+	git clone --quiet --no-checkout . $(RELEASE_1_2_DIR)
+	git -C $(RELEASE_1_2_DIR) checkout --quiet --detach $(RELEASE_1_2_COMMIT)
+	test "$$(git -C $(RELEASE_1_2_DIR) rev-parse HEAD)" = $(RELEASE_1_2_COMMIT)
+	cd $(RELEASE_1_2_DIR) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES make signoff \
+	    > signoff.log 2>&1; \
+	status=$$?; \
+	grep '^SIGNOFF ' signoff.log; \
+	tail -n 3 signoff.log; \
+	exit $$status
 
 clean:
 	rm -rf $(RESULTS)
@@ -374,5 +385,3 @@ skew-view: $(CHECKS)/layout/arrivals_SS.tsv $(CHECKS)/layout/arrivals_FF.tsv $(P
 	$(PYTHON) scripts/skew_schedule_view.py --schedule $(SKEW_SCHEDULE) $(ARRIVAL_CORNERS) \
 	    --path-classes $(PATH_REPORTS)/path_classes.tsv --out $(VIEWS)/skew_schedule.rst
 
-# Release 1.2 ECO
-include eco/eco.mk

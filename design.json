@@ -54,7 +54,8 @@
       "+test=protocol_rows",
       "+test=protocol_marks",
       "+test=edges",
-      "+test=directed"
+      "+test=directed",
+      "+test=defect_count +verilator+rand+reset+2 +verilator+seed+15"
     ]
   },
   "spec": "doc/plan.rst",

@@ -6,7 +6,7 @@ import sys
 
 CONTROL = ("win_valid", "win_sof", "win_eof", "win_sol", "win_eol", "reg_ack")
 WINDOW = ("win_valid", "win_sof", "win_eof", "win_sol", "win_eol", "win_data")
-# ID, CTRL, STATUS, ROW_CYCLES, FRAME_ROWS, DEFECT_COUNT (0 before release 1.2), DEFECT_THRESH
+# ID, CTRL, STATUS, ROW_CYCLES, FRAME_ROWS, DEFECT_COUNT, DEFECT_THRESH
 READS = ("00", "01", "02", "03", "09", "0A", "16")
 
 

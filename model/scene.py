@@ -76,8 +76,80 @@ def exposures(row):
 
 
 def pool():
-    """Pool rows 0 to 15 hold the long exposures, 16 to 31 the short ones."""
+    """Pool rows 0 to 15 hold the long exposures, 16 to 31 the short ones, and the rows
+    of the defect count follow as long and short pairs."""
     rows = np.zeros((2 * SCENE_ROWS, WIDTH), dtype=np.int64)
     for row in range(SCENE_ROWS):
         rows[row], rows[SCENE_ROWS + row] = exposures(row)
+    pairs = [smooth()] + [planted(defects) for defects in PLANTED] \
+        + [noisy(row) for row in range(NOISE_ROWS)]
+    return np.concatenate([rows] + [np.stack(pair) for pair in pairs])
+
+
+# Defect count rows
+
+HOT = 4095
+DEAD = 0
+
+# Planted frame rows: column to exposure value; rows not listed are smooth. Each defect
+# is at least two columns from the next, so that no neighbourhood holds two.
+PLANTED_ROWS = 9
+PLANTED_AT = {
+    0: {0: HOT, 2050: DEAD, 4095: HOT},
+    2: {3: HOT, 4094: DEAD},
+    4: {2: DEAD, 1000: HOT, 4091: HOT},
+    6: {4: DEAD, 4093: HOT, 4095: DEAD},
+    8: {0: HOT, 1: DEAD, 4092: HOT, 4095: HOT},
+}
+HOT_EDGE = {4095: HOT}
+PLANTED = [HOT_EDGE] + [PLANTED_AT[row] for row in sorted(PLANTED_AT)]
+NOISE_ROWS = 9
+FLAT_FROM = 4080
+
+SMOOTH = 2 * SCENE_ROWS
+HOT_EDGE_ROW = SMOOTH + 2
+PLANTED_FIRST = HOT_EDGE_ROW + 2
+NOISE_FIRST = PLANTED_FIRST + 2 * len(PLANTED_AT)
+POOL_ROWS = NOISE_FIRST + 2 * NOISE_ROWS
+
+
+def smooth():
+    """Ramp without outliers, below the knee, so the merged row is the long one."""
+    long_row = 800 + np.arange(WIDTH, dtype=np.int64) // 8
+    return long_row, long_row >> 4
+
+
+def planted(defects):
+    long_row, short_row = smooth()
+    for column, value in defects.items():
+        long_row[column] = value
+        short_row[column] = value
+    return long_row, short_row
+
+
+def noisy(row):
+    """Noise over the row but a flat end, so that the row's last replacements come in
+    steps of several lanes and not in the last step's one real column."""
+    long_row, short_row = noise(row, 5, 4096), noise(row, 6, 4096)
+    long_row[FLAT_FROM:] = 1000
+    short_row[FLAT_FROM:] = 1000 >> 4
+    return long_row, short_row
+
+
+def pair(index):
+    """Pool rows of the long and short exposures of a pair that starts at index."""
+    return index, index + 1
+
+
+def planted_frame_rows():
+    rows = []
+    for row in range(PLANTED_ROWS):
+        if row in PLANTED_AT:
+            rows.append(pair(PLANTED_FIRST + 2 * sorted(PLANTED_AT).index(row)))
+        else:
+            rows.append(pair(SMOOTH))
     return rows
+
+
+def noise_rows(first, count):
+    return [pair(NOISE_FIRST + 2 * ((first + r) % NOISE_ROWS)) for r in range(count)]

@@ -19,6 +19,9 @@ CROSS = 0x0A
 LATENCY = 0x0B
 LATENCY_REPORT = 0x0C
 POLL = 0x0D
+WAIT_OFFSET = 0x0E
+READ_EITHER = 0x0F
+EITHER_REPORT = 0x10
 
 RESET_CORE = 1
 RESET_REG = 2
@@ -52,12 +55,13 @@ def command(code, *fields):
 class Frame:
     """Beat segments of one frame at full rate, with hooks for protocol faults."""
 
-    def __init__(self, rows, offset=0, scene_start=0, scene_rows=16):
+    def __init__(self, rows, offset=0, scene_start=0, scene_rows=16, pool_rows=None):
         self.rows = rows
         self.offset = offset
         self.segments = []
         self.scene_start = scene_start
         self.scene_rows = scene_rows
+        self.pool_rows = pool_rows
         self.eof_row = rows - 1
         self.drop = set()
         self.splits = {}
@@ -65,13 +69,19 @@ class Frame:
     def scene_row(self, r):
         return (self.scene_start + r) % self.scene_rows
 
+    def exposure_rows(self, r):
+        """Pool rows of the long and short exposures of row r."""
+        if self.pool_rows is not None:
+            return self.pool_rows[r]
+        return self.scene_row(r), self.scene_rows + self.scene_row(r)
+
     def build(self):
         segments = []
         for r in range(self.rows):
             line = self.offset + vm.LINE_CYCLES * r
-            for kind, start, pool_row in (("long", line, self.scene_row(r)),
-                                          ("short", line + vm.SHORT_OFFSET,
-                                           self.scene_rows + self.scene_row(r))):
+            long_row, short_row = self.exposure_rows(r)
+            for kind, start, pool_row in (("long", line, long_row),
+                                          ("short", line + vm.SHORT_OFFSET, short_row)):
                 if (r, kind) in self.drop:
                     continue
                 eof = int(kind == "short" and r == self.eof_row)
@@ -125,14 +135,22 @@ class Run:
         if address == vm.STATUS:
             self.status_unknown &= ~data
 
-    def read(self, address, expect=None, mask=0xFFFF, alternative=None):
+    def read(self, address, expect=None, mask=0xFFFF, alternative=None, code=READ):
         if expect is None:
             expect = self.registers.read(address)
             if address == vm.STATUS:
                 mask &= ~self.status_unknown
         alternative = expect if alternative is None else alternative
-        self.commands.append(command(READ, (address, 48, 8), (expect & mask, 32, 16),
+        self.commands.append(command(code, (address, 48, 8), (expect & mask, 32, 16),
                                      (mask, 16, 16), (alternative & mask, 0, 16)))
+
+    def read_either(self, address, before, after):
+        """Read that meets an update: either value passes, and the bench counts which came."""
+        assert before != after
+        self.read(address, before, alternative=after, code=READ_EITHER)
+
+    def either_report(self):
+        self.commands.append(command(EITHER_REPORT))
 
     def figure(self, address, name, low, high):
         self.commands.append(command(FIGURE, (address, 48, 8), (FIGURES[name], 40, 8),
@@ -143,6 +161,10 @@ class Run:
 
     def wait_reg(self, cycles):
         self.commands.append(command(WAIT_REG, (cycles, 0, 32)))
+
+    def wait_offset(self, offset):
+        """Wait until the running program reaches this cycle."""
+        self.commands.append(command(WAIT_OFFSET, (offset, 0, 32)))
 
     def poll(self, mode, address=vm.ID, expect=vm.ID_VALUE):
         self.commands.append(command(POLL, (mode, 48, 8), (address, 40, 8), (expect, 0, 16)))
@@ -164,13 +186,16 @@ class Run:
 
     # Pixel programs
 
-    def program(self, segments, length, resets=(), during=()):
+    def program(self, segments, length, resets=(), during=(), finish_reads=()):
         """Launch a pixel program, issue commands alongside it, and wait for its end.
 
         resets: (kind, offset) pairs in time order, each held RESET_HOLD_CYCLES from
         that program cycle. during: one callable per phase (before the first reset,
         then after each), called with the run once the phase's first frame has
         started in the model, so that its register writes land after that frame start.
+        finish_reads: per taken frame, None or a lead in cycles; DEFECT_COUNT is then
+        read from that many cycles before the frame's finish, and either the old or
+        the new count passes.
         """
         stream = vm.PixelStream(length)
         beats_index = len(self.beats)
@@ -189,6 +214,7 @@ class Run:
         phases = list(during) + [None] * (len(resets) + 1 - len(during))
         segments_out = []
         cycle = 0
+        taken = 0
         for phase in range(len(resets) + 1):
             if phase > 0:
                 self.commands.append(command(WAIT_RESET))
@@ -217,8 +243,14 @@ class Run:
                     pending = None
                 found, merged, corrected, binned = vm.process_frame(frame, config)
                 segments_out += [s for s in found if s["cycle"] < stop]
+                lead = finish_reads[taken] if taken < len(finish_reads) else None
+                taken += 1
                 if frame["finish"] <= stop:
-                    self.registers.frame_rows = frame["n"]
+                    if lead is not None:
+                        self.wait_offset(frame["finish"] - lead)
+                        self.read_either(vm.DEFECT_COUNT, self.registers.defect_count,
+                                         frame["defects"])
+                    self.registers.frame_finish(frame)
                 self.frames.append((frame, config, merged, corrected, binned))
             if pending is not None:
                 pending(self)

@@ -28,6 +28,7 @@ STALL_CORRECTOR = 0x06
 STALL_BINNER = 0x07
 STALL_WRITE_BACK = 0x08
 FRAME_ROWS = 0x09
+DEFECT_COUNT = 0x0A
 RATIO = 0x10
 KNEE = 0x11
 SAT_SLOPE = 0x12
@@ -35,7 +36,8 @@ SAT_LEVEL = 0x13
 MOT_THRESH = 0x14
 MOT_SLOPE = 0x15
 DEFECT_THRESH = 0x16
-ID_VALUE = 0x7E01
+ID_VALUE = 0x7E02
+COUNT_LIMIT = 0xFFFF
 
 
 def win_x_start(m):
@@ -100,6 +102,7 @@ class Registers:
         self.commit = 0
         self.status = 0
         self.frame_rows = 0
+        self.defect_count = 0
 
     def write(self, address, data):
         data &= 0xFFFF
@@ -122,10 +125,17 @@ class Registers:
             return self.status
         if address == FRAME_ROWS:
             return self.frame_rows
+        if address == DEFECT_COUNT:
+            return self.defect_count
         if address in (ROW_CYCLES, RELEASE_MARGIN, STALL_ROW_WRITE, STALL_CORRECTOR,
                        STALL_BINNER, STALL_WRITE_BACK):
             return None
         return 0
+
+    def frame_finish(self, frame):
+        self.frame_rows = frame["n"]
+        # DEFECT_COUNT of a frame under 4 rows is unspecified, and a read of it fails here
+        self.defect_count = frame["defects"] if frame["n"] >= 4 else None
 
     def frame_start(self):
         if self.commit:
@@ -167,8 +177,14 @@ def pad_columns(row):
 
 def correct_frame(merged, threshold):
     """Corrected image: the row above is the corrected one, edges replicate."""
+    return correct_and_flag(merged, threshold)[0]
+
+
+def correct_and_flag(merged, threshold):
+    """Corrected image and the map of the pixels replaced by their median."""
     n = merged.shape[0]
     corrected = np.zeros_like(merged)
+    replaced = np.zeros(merged.shape, dtype=bool)
     for r in range(n):
         above = pad_columns(corrected[r - 1] if r > 0 else merged[0])
         centre = pad_columns(merged[r])
@@ -180,8 +196,14 @@ def correct_frame(merged, threshold):
         ])
         m = median_of_eight(neighbours)
         p = merged[r]
-        corrected[r] = np.where(np.abs(p - m) > threshold, m, p)
-    return corrected
+        replaced[r] = np.abs(p - m) > threshold
+        corrected[r] = np.where(replaced[r], m, p)
+    return corrected, replaced
+
+
+def defect_count(replaced):
+    """DEFECT_COUNT of a finished frame: replaced pixels, saturating."""
+    return min(int(np.count_nonzero(replaced)), COUNT_LIMIT)
 
 
 def bin_frame(corrected):
@@ -382,9 +404,12 @@ class Framer:
 
 
 def process_frame(frame, config):
-    """Expected window segments of one taken frame, cycles counted from the program start."""
+    """Expected window segments of one taken frame, cycles counted from the program start;
+    the frame takes its map of replaced pixels and its defect count."""
     merged = np.stack([merge_row(row["long"], row["short"], config) for row in frame["rows"]])
-    corrected = correct_frame(merged, config[DEFECT_THRESH])
+    corrected, replaced = correct_and_flag(merged, config[DEFECT_THRESH])
+    frame["replaced"] = replaced
+    frame["defects"] = defect_count(replaced)
     binned = bin_frame(corrected)
     segments = window_segments(binned, config)
     for segment in segments:

@@ -9,6 +9,7 @@ module back_end #(
     input  logic                reset,
     input  logic                scan_en,
 
+    input  logic                frame_start,
     input  logic                line_go,
     input  logic [11:0]         line_num,
     input  logic                frame_rows_valid,
@@ -34,6 +35,7 @@ module back_end #(
     output logic [10:0]         stat_stall_corrector,
     output logic [10:0]         stat_stall_binner,
     output logic [10:0]         stat_stall_write_back,
+    output logic [15:0]         frame_defects,
 
     output logic [3:0]          win_valid,
     output logic [3:0]          win_sof,
@@ -196,6 +198,9 @@ module back_end #(
     logic [9:0]        write_back_count;
     logic [9:0]        corrector_below_word;
     logic              corrector_running;
+    logic              corrected_valid;
+    logic [4:0]        corrected_lanes;
+    logic [4:0]        replaced;
 
     assign request[CORRECTOR_ABOVE] = corrector_request[0];
     assign request[CORRECTOR_CENTRE] = corrector_request[1];
@@ -237,9 +242,49 @@ module back_end #(
         .write_back_data    (write_back_data),
         .write_back_granted (granted[WRITE_BACK]),
         .write_back_count   (write_back_count),
+        .corrected_valid    (corrected_valid),
+        .corrected_lanes    (corrected_lanes),
+        .replaced           (replaced),
         .running            (corrector_running),
         .done               (corrector_done)
     );
+
+    // Defect count: replaced pixels a step, then the frame's saturating sum. Both sit on
+    // the free-running clock, because a sum behind the corrector's gate would hold its
+    // last value while the gate is shut and be added again every cycle.
+    logic [4:0]  replaced_real;
+    logic [2:0]  replaced_step;
+    logic [2:0]  replaced_sum;
+    logic [16:0] defects_next;
+
+    assign replaced_real = replaced & corrected_lanes;
+
+    always_comb begin
+        replaced_step = '0;
+        for (int l = 0; l < 5; l++) begin
+            replaced_step = replaced_step + {2'd0, replaced_real[l]};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset | ~corrected_valid) begin
+            replaced_sum <= '0;
+        end else begin
+            replaced_sum <= replaced_step;
+        end
+    end
+
+    assign defects_next = {1'b0, frame_defects} + {14'd0, replaced_sum};
+
+    always_ff @(posedge clk) begin
+        if (reset | frame_start) begin
+            frame_defects <= '0;
+        end else if (defects_next[16]) begin
+            frame_defects <= 16'hFFFF;
+        end else begin
+            frame_defects <= defects_next[15:0];
+        end
+    end
 
     // Binner clock gate, open through the binning line's last beat
     localparam logic [10:0] BINNER_END_PHASE = 11'd1100;
@@ -427,5 +472,12 @@ module back_end #(
 
     a_below_row_written: assert property (@(posedge clk) disable iff (reset || !assertions_armed)
         granted[CORRECTOR_BELOW] |-> (row_written > corrector_below_word));
+
+    // Defect count checks
+    a_corrected_gate_open: assert property (@(posedge clk) disable iff (reset || !assertions_armed)
+        corrected_valid |-> corrector_enable);
+
+    a_replaced_sum_lanes: assert property (@(posedge clk) disable iff (reset || !assertions_armed)
+        replaced_sum <= 3'(CORRECTOR_LANES));
 
 endmodule

@@ -35,6 +35,10 @@ module corrector_five_lanes (
     input  logic                write_back_granted,
     output logic [9:0]          write_back_count,
 
+    output logic                corrected_valid,
+    output logic [4:0]          corrected_lanes,
+    output logic [4:0]          replaced,
+
     output logic                running,
     output logic                done
 );
@@ -198,6 +202,7 @@ module corrector_five_lanes (
     // Seven-column slices, edge rows taken from the centre row
     logic [15:0] slice [3][7];
     logic        slice_valid;
+    logic        slice_last_step;
     logic [4:0]  column;
 
     assign column = {2'b0, offset};
@@ -220,6 +225,10 @@ module corrector_five_lanes (
         end
     end
 
+    always_ff @(posedge clk) begin
+        slice_last_step <= step_now & (step == LAST_STEP);
+    end
+
     // Lanes
     logic [15:0] lane_out [5];
 
@@ -234,11 +243,14 @@ module corrector_five_lanes (
             .neighbours (neighbours),
             .centre     (slice[CENTRE][l+1]),
             .threshold  (threshold),
-            .corrected  (lane_out[l])
+            .corrected  (lane_out[l]),
+            .replaced   (replaced[l])
         );
     end
 
+    // Lane tags, eight cycles behind the slice
     logic [7:0] out_valid;
+    logic [7:0] out_last_step;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -247,6 +259,14 @@ module corrector_five_lanes (
             out_valid <= {out_valid[6:0], slice_valid};
         end
     end
+
+    always_ff @(posedge clk) begin
+        out_last_step <= {out_last_step[6:0], slice_last_step};
+    end
+
+    // Lanes 1 to 4 of the last step lie past the row's edge
+    assign corrected_valid = out_valid[7];
+    assign corrected_lanes = {{4{~out_last_step[7]}}, 1'b1};
 
     // Packing five pixels a step into words; the last step carries four past the edge
     logic [15:0] pending [7];
@@ -346,5 +366,6 @@ module corrector_five_lanes (
     // Checks
     a_queue_room: assert property (@(posedge clk) disable iff (reset || !assertions_armed) push |-> ((queue_count != 2'd3) | write_back_granted));
     a_pop_valid: assert property (@(posedge clk) disable iff (reset || !assertions_armed) ((pop & ~head_valid) == 3'd0));
+    a_last_step_final: assert property (@(posedge clk) disable iff (reset || !assertions_armed) out_last_step[7] |-> (out_valid == 8'h80) & (state == DRAIN));
 
 endmodule

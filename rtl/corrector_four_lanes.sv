@@ -35,6 +35,9 @@ module corrector_four_lanes (
     input  logic                write_back_granted,
     output logic [9:0]          write_back_count,
 
+    output logic                corrected_valid,
+    output logic [3:0]          replaced,
+
     output logic                running,
     output logic                done
 );
@@ -234,7 +237,8 @@ module corrector_four_lanes (
             .neighbours (neighbours),
             .centre     (slice[CENTRE][l+1]),
             .threshold  (threshold),
-            .corrected  (lane_out[l])
+            .corrected  (lane_out[l]),
+            .replaced   (replaced[l])
         );
     end
 
@@ -253,6 +257,8 @@ module corrector_four_lanes (
     always_ff @(posedge clk) begin
         out_second_half <= {out_second_half[6:0], slice_second_half};
     end
+
+    assign corrected_valid = out_valid[7];
 
     // Word assembly and write-back queue
     logic [63:0]  low_half;

@@ -36,6 +36,10 @@ module defect_corrector #(
     input  logic                write_back_granted,
     output logic [9:0]          write_back_count,
 
+    output logic                corrected_valid,
+    output logic [4:0]          corrected_lanes,
+    output logic [4:0]          replaced,
+
     output logic                running,
     output logic                done
 );
@@ -68,6 +72,9 @@ module defect_corrector #(
             .write_back_data    (write_back_data),
             .write_back_granted (write_back_granted),
             .write_back_count   (write_back_count),
+            .corrected_valid    (corrected_valid),
+            .corrected_lanes    (corrected_lanes),
+            .replaced           (replaced),
             .running            (running),
             .done               (done)
         );
@@ -99,9 +106,15 @@ module defect_corrector #(
             .write_back_data    (write_back_data),
             .write_back_granted (write_back_granted),
             .write_back_count   (write_back_count),
+            .corrected_valid    (corrected_valid),
+            .replaced           (replaced[3:0]),
             .running            (running),
             .done               (done)
         );
+
+        // Every step of four lanes covers four real columns
+        assign corrected_lanes = 5'b01111;
+        assign replaced[4] = 1'b0;
     end
 
 endmodule

@@ -1,13 +1,15 @@
 // One corrector lane: median of the eight neighbours, then replace the centre pixel
 // when it lies more than the threshold away from it. We sort with Batcher's network,
 // pruned to the two middle ranks, one compare layer a stage; the median is the floor of
-// their mean. Eight cycles from the neighbours to the corrected pixel.
+// their mean. Eight cycles from the neighbours to the corrected pixel and the flag
+// that tells whether it was replaced.
 module median_lane (
     input  logic         clk,
     input  logic [127:0] neighbours,
     input  logic [15:0]  centre,
     input  logic [15:0]  threshold,
-    output logic [15:0]  corrected
+    output logic [15:0]  corrected,
+    output logic         replaced
 );
 
     logic [15:0] layer1 [8];
@@ -26,6 +28,7 @@ module median_lane (
     logic [15:0] centre_compare;
     logic [16:0] median_plus_threshold;
     logic        median_above;
+    logic        outlier;
 
     // Layer 1: pairs
     for (genvar i = 0; i < 4; i++) begin : g_layer1
@@ -102,12 +105,18 @@ module median_lane (
     end
 
     // Replace
+    assign outlier = median_above | ({1'b0, centre_compare} > median_plus_threshold);
+
     always_ff @(posedge clk) begin
-        if (median_above | ({1'b0, centre_compare} > median_plus_threshold)) begin
+        if (outlier) begin
             corrected <= median_compare;
         end else begin
             corrected <= centre_compare;
         end
+    end
+
+    always_ff @(posedge clk) begin
+        replaced <= outlier;
     end
 
 endmodule

@@ -20,6 +20,7 @@ module reg_file (
     input  logic              frame_active,
     input  logic              frame_done,
     input  logic [11:0]       frame_rows,
+    input  logic [15:0]       frame_defects,
 
     input  logic              stat_valid,
     input  logic [10:0]       stat_row_cycles,
@@ -52,6 +53,7 @@ module reg_file (
     localparam logic [7:0] ADDRESS_RELEASE_MARGIN = 8'h04;
     localparam logic [7:0] ADDRESS_STALL = 8'h05;
     localparam logic [7:0] ADDRESS_FRAME_ROWS = 8'h09;
+    localparam logic [7:0] ADDRESS_DEFECT_COUNT = 8'h0A;
     localparam logic [7:0] ADDRESS_RATIO = 8'h10;
     localparam logic [7:0] ADDRESS_KNEE = 8'h11;
     localparam logic [7:0] ADDRESS_SAT_SLOPE = 8'h12;
@@ -60,7 +62,7 @@ module reg_file (
     localparam logic [7:0] ADDRESS_MOT_SLOPE = 8'h15;
     localparam logic [7:0] ADDRESS_DEFECT_THRESH = 8'h16;
     localparam logic [3:0] ADDRESS_WINDOWS = 4'h2;
-    localparam logic [15:0] ID_VALUE = 16'h7E01;
+    localparam logic [15:0] ID_VALUE = 16'h7E02;
 
     // Request synchroniser
     logic request_seen;
@@ -288,6 +290,17 @@ module reg_file (
         end
     end
 
+    // Defect count of the last finished frame
+    logic [15:0] defect_count;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            defect_count <= '0;
+        end else if (frame_done) begin
+            defect_count <= frame_defects;
+        end
+    end
+
     // Read mux
     logic [15:0] read_value;
     logic [1:0]  read_window;
@@ -307,6 +320,7 @@ module reg_file (
             ADDRESS_STALL + 8'd2: read_value = {5'd0, stall[2]};
             ADDRESS_STALL + 8'd3: read_value = {5'd0, stall[3]};
             ADDRESS_FRAME_ROWS: read_value = {4'd0, last_frame_rows};
+            ADDRESS_DEFECT_COUNT: read_value = defect_count;
             ADDRESS_RATIO: read_value = {5'd0, ratio};
             ADDRESS_KNEE: read_value = {4'd0, knee};
             ADDRESS_SAT_SLOPE: read_value = {4'd0, sat_slope};

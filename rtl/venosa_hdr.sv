@@ -162,6 +162,7 @@ module venosa_hdr #(
     logic [10:0]       stat_stall_corrector;
     logic [10:0]       stat_stall_binner;
     logic [10:0]       stat_stall_write_back;
+    logic [15:0]       frame_defects;
 
     back_end #(
         .CORRECTOR_LANES (CORRECTOR_LANES)
@@ -169,6 +170,7 @@ module venosa_hdr #(
         .clk                   (clk_core),
         .reset                 (core_reset),
         .scan_en               (scan_en),
+        .frame_start           (frame_start),
         .line_go               (line_go),
         .line_num              (line_num),
         .frame_rows_valid      (frame_rows_valid),
@@ -192,6 +194,7 @@ module venosa_hdr #(
         .stat_stall_corrector  (stat_stall_corrector),
         .stat_stall_binner     (stat_stall_binner),
         .stat_stall_write_back (stat_stall_write_back),
+        .frame_defects         (frame_defects),
         .win_valid             (win_valid),
         .win_sof               (win_sof),
         .win_eof               (win_eof),
@@ -241,6 +244,7 @@ module venosa_hdr #(
         .frame_active          (frame_active),
         .frame_done            (frame_done),
         .frame_rows            (frame_rows),
+        .frame_defects         (frame_defects),
         .stat_valid            (stat_valid),
         .stat_row_cycles       (stat_row_cycles),
         .stat_row_cycles_valid (stat_row_cycles_valid),

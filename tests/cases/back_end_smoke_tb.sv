@@ -1,6 +1,6 @@
 // Back-end smoke test: drives the front-end contract into back_end for short frames and
 // checks every window output cycle against an inline reference of correction and binning.
-// With DEFECT_COUNT defined it runs on the release 1.2 RTL and checks the frame's count.
+// It also checks each frame's defect count.
 `timescale 1ns/1ps
 
 module back_end_smoke_tb #(
@@ -57,10 +57,8 @@ module back_end_smoke_tb #(
         .clk                   (clk),
         .reset                 (reset),
         .scan_en               (1'b0),
-`ifdef DEFECT_COUNT
         .frame_start           (frame_start),
         .frame_defects         (frame_defects),
-`endif
         .line_go               (line_go),
         .line_num              (line_num),
         .frame_rows_valid      (frame_rows_valid),
@@ -382,7 +380,6 @@ module back_end_smoke_tb #(
 
     // Defect count, saturating at 0xFFFF
     task automatic check_defects(input int expected);
-`ifdef DEFECT_COUNT
         if (expected > 65535) begin
             expected = 65535;
         end
@@ -390,7 +387,6 @@ module back_end_smoke_tb #(
         if (int'(frame_defects) != expected) begin
             errors++;
         end
-`endif
     endtask
 
     task automatic run_frame(input int rows, input int seed, input int known_line);
@@ -451,12 +447,10 @@ module back_end_smoke_tb #(
         // Reset in binning line 2 after pair 300, then a frame of the minimum height
         run_frame_with_reset(8, 5, 10 + 704 + 2 * LINE + 364);
         run_frame(4, 13, 4);
-`ifdef DEFECT_COUNT
         // Every pixel that differs from its median counts, past 0xFFFF in 17 rows
         cfg_defect_thresh = 16'd0;
         run_frame(17, 17, 17);
         expected_beats += 1024 * 9;
-`endif
 
         $display("most corrector cycles on one row: %0d", worst_row_cycles);
         $display("least release margin: %0d cycles (unclipped %0d, %0d lines checked)", least_margin, least_exact,

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Hand-worked defect-count cases for the patched reference model; each is also run once
-with a wrong answer. Use: defect_count_model_test.py [patched model folder]."""
+"""Hand-worked defect-count cases for the reference model; each is also run once with a
+wrong answer. Use: defect_count_model_test.py [model folder]."""
 
 import pathlib
 import sys
@@ -8,7 +8,7 @@ import sys
 import numpy as np
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
-MODEL = pathlib.Path(sys.argv[1]) if len(sys.argv) > 1 else ROOT / "build" / "eco" / "src" / "model"
+MODEL = pathlib.Path(sys.argv[1]) if len(sys.argv) > 1 else ROOT / "model"
 sys.path.insert(0, str(MODEL))
 
 import venosa_model as vm  # noqa: E402

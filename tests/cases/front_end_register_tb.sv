@@ -1,5 +1,4 @@
 // Register port and register file across the two clocks, with resets in mid-transfer.
-// With DEFECT_COUNT defined it runs on the release 1.2 RTL.
 `timescale 1ns/1ps
 
 module front_end_register_tb;
@@ -107,9 +106,7 @@ module front_end_register_tb;
         .frame_active          (frame_active),
         .frame_done            (frame_done),
         .frame_rows            (frame_rows),
-`ifdef DEFECT_COUNT
         .frame_defects         (frame_defects),
-`endif
         .stat_valid            (stat_valid),
         .stat_row_cycles       (stat_row_cycles),
         .stat_row_cycles_valid (stat_row_cycles_valid),
@@ -134,13 +131,7 @@ module front_end_register_tb;
     );
 
     // Release 1.1 reads ID 0x7E01 and 0 at 0x0A
-`ifdef DEFECT_COUNT
     localparam logic [15:0] ID_VALUE = 16'h7E02;
-    localparam bit COUNTED = 1'b1;
-`else
-    localparam logic [15:0] ID_VALUE = 16'h7E01;
-    localparam bit COUNTED = 1'b0;
-`endif
 
     int errors = 0;
 
@@ -334,7 +325,7 @@ module front_end_register_tb;
         #0.1;
         frame_done = 1'b0;
         frame_defects = 16'h0123;
-        check_read(8'h0A, COUNTED ? 16'hBEEF : 16'h0000);
+        check_read(8'h0A, 16'hBEEF);
 
         // A finish in every cycle of a core reset, the last one included, is lost
         frame_rows = 12'd55;

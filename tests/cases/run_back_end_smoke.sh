@@ -1,7 +1,6 @@
 #!/bin/sh
 # Builds and runs the back-end smoke test; the first argument is the corrector lane count.
-# RTL_DIR names another copy of the RTL, and DEFINES adds defines (for the release 1.2
-# copy: RTL_DIR=build/eco/src/rtl DEFINES=-DDEFECT_COUNT).
+# RTL_DIR names another copy of the RTL, and DEFINES adds defines.
 set -eu
 lanes=${1:-4}
 root=$(cd "$(dirname "$0")/../.." && pwd)
