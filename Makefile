@@ -155,6 +155,10 @@ VIEWS = $(RESULTS)/views
 VIEW_CORNERS = SS TT FF
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
+# The slot that every abstract keeps: release 1.2's outline and pins (name,
+# direction, layer, rectangle), written by scripts/lef_pins.py from its LEF
+PIN_REFERENCE = reference/venosa_hdr_1.2_pins.tsv
+
 # Block metal near the pins, which the LEF's openings must not expose
 OPENING_SHAPES = $(RESULTS)/reports/opening_shapes.txt
 
@@ -184,7 +188,8 @@ views: $(VIEWS)/check.txt
 $(STAMPS)/views: $(RESULTS)/6_final.gds $(SDC) $(SHIFT_SDC) rtl/venosa_hdr.sv flow/views.tcl flow/model.tcl \
                  flow/model_arcs.tcl flow/libraries.tcl flow/opening_shapes.tcl flow/trial_route.tcl \
                  scripts/check_views.py scripts/lef_openings.py scripts/read_abstract.tcl scripts/trial_top.py \
-                 scripts/trial_route.py scripts/skew_schedule_view.py checks/skew_schedule.tsv FORCE
+                 scripts/trial_route.py scripts/skew_schedule_view.py checks/skew_schedule.tsv \
+                 scripts/compare_lef.py scripts/lef_pins.py $(PIN_REFERENCE) FORCE
 	$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(RESULTS)/6_final.def --setting "tool=$(PNR_VERSION)" \
 	    --setting "model=$(MODEL_GROUPS) shift=$(MODEL_GROUPS_shift) $(MODEL_SLEW) $(MODEL_LOAD)"
 
@@ -215,8 +220,11 @@ $(VIEWS)/check.txt: $(STAMPS)/views
 	$(PYTHON) scripts/check_views.py --views $(VIEWS) --top venosa_hdr --rtl rtl/venosa_hdr.sv \
 	    --def $(RESULTS)/6_final.def --corners $(VIEW_CORNERS) --modes func shift --groups $(MODEL_GROUPS) \
 	    --mode-groups shift=$(MODEL_GROUPS_shift) --tech $(TECH_LEF) --libraries $(LEF_FILES) --session "$(LAYOUT_SESSION)" \
-	    --shapes $(OPENING_SHAPES) > $@ \
-	    || { cat $@; rm -f $@; exit 1; }
+	    --shapes $(OPENING_SHAPES) > $(VIEWS)/views_check.txt \
+	    || { cat $(VIEWS)/views_check.txt; exit 1; }
+	$(PYTHON) scripts/compare_lef.py --reference $(PIN_REFERENCE) --lef $(VIEWS)/venosa_hdr.lef \
+	    > $(VIEWS)/lef_compare.txt || { cat $(VIEWS)/lef_compare.txt; exit 1; }
+	cat $(VIEWS)/views_check.txt $(VIEWS)/lef_compare.txt > $@
 	cat $@
 	$(MAKE) --no-print-directory skew-view
 
@@ -322,6 +330,14 @@ release-1.2:
 	grep '^SIGNOFF ' signoff.log; \
 	tail -n 3 signoff.log; \
 	exit $$status
+
+# The pin reference written again from the rebuilt release 1.2 LEF, beside the
+# committed one, which it must equal
+.PHONY: pin-reference
+pin-reference:
+	$(PYTHON) scripts/lef_pins.py --lef $(RELEASE_1_2_DIR)/build/eco/flow/views/venosa_hdr.lef --release 1.2 \
+	    --out $(BUILD)/venosa_hdr_1.2_pins.tsv
+	diff $(PIN_REFERENCE) $(BUILD)/venosa_hdr_1.2_pins.tsv && echo "PASS pin reference: equal to $(PIN_REFERENCE)"
 
 clean:
 	rm -rf $(RESULTS)

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Holds a block's LEF to a reference LEF: the same outline, class and pins, shape for shape."""
+"""Holds a block's LEF to a reference pin table (lef_pins.py): the same outline, and every pin
+with the same direction, layer and rectangles."""
 
 import argparse
 import re
@@ -38,40 +39,68 @@ def read_lef(path):
     return macro
 
 
+def read_table(path):
+    """Rows of a pin table written by lef_pins.py, comment lines aside."""
+    rows = []
+    with open(path) as f:
+        for number, line in enumerate(f, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            row = tuple(line.rstrip("\n").split("\t"))
+            if len(row) != 5 or row[0] not in ("outline", "pin"):
+                raise ValueError(f"{path}:{number}: not a row of a pin table")
+            rows.append(row)
+    if sum(row[0] == "outline" for row in rows) != 1:
+        raise ValueError(f"{path}: expected one outline row")
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--reference", required=True, help="LEF of the release whose pins and outline must stay")
+    parser.add_argument("--reference", required=True,
+                        help="pin table (lef_pins.py) of the release whose slot must stay")
     parser.add_argument("--lef", required=True, help="LEF to hold to it")
     args = parser.parse_args()
 
+    from lef_pins import table_rows
     try:
-        reference = read_lef(args.reference)
+        reference = read_table(args.reference)
         lef = read_lef(args.lef)
+        rows = table_rows(lef)
     except (OSError, ValueError) as error:
         print(f"FAIL LEF comparison: {error}")
         sys.exit(1)
 
     faults = []
-    for key in ("name", "CLASS", "SIZE", "FOREIGN", "ORIGIN", "SYMMETRY", "SITE"):
-        if reference[key] != lef[key]:
-            faults.append(f"{key} {lef[key]} differs from {reference[key]}")
-    for name in sorted(set(reference["pins"]) - set(lef["pins"])):
+    old_outline = next(row for row in reference if row[0] == "outline")
+    if rows[0] != old_outline:
+        faults.append(f"outline {' / '.join(rows[0][1:])} differs from {' / '.join(old_outline[1:])}")
+    old_pins, new_pins = {}, {}
+    for table, pins in ((reference, old_pins), (rows, new_pins)):
+        for row in table:
+            if row[0] == "pin":
+                pins.setdefault(row[1], []).append(row[2:])
+    for name in sorted(set(old_pins) - set(new_pins)):
         faults.append(f"pin {name} missing")
-    for name in sorted(set(lef["pins"]) - set(reference["pins"])):
+    for name in sorted(set(new_pins) - set(old_pins)):
         faults.append(f"pin {name} added")
-    for name in sorted(set(reference["pins"]) & set(lef["pins"])):
-        for field in ("direction", "use", "shapes"):
-            if reference["pins"][name][field] != lef["pins"][name][field]:
-                faults.append(f"pin {name}: {field} differs")
+    for name in sorted(set(old_pins) & set(new_pins)):
+        old, new = old_pins[name], new_pins[name]
+        if [shape[0] for shape in old] != [shape[0] for shape in new]:
+            faults.append(f"pin {name}: direction differs")
+        if sorted(shape[1] for shape in old) != sorted(shape[1] for shape in new):
+            faults.append(f"pin {name}: layer {' '.join(shape[1] for shape in new)} differs from "
+                          f"{' '.join(shape[1] for shape in old)}")
+        elif sorted(old) != sorted(new):
+            faults.append(f"pin {name}: shapes differ")
 
-    shapes = sum(len(pin["shapes"]) for pin in lef["pins"].values())
-    print(f"LEF comparison: {len(lef['pins'])} pins, {shapes} pin shapes, size {lef['SIZE']}")
+    print(f"LEF comparison: {len(new_pins)} pins, {len(rows) - 1} pin shapes, size {lef['SIZE']}")
     for fault in faults[:50]:
         print(f"FAULT {fault}")
     if faults:
         print(f"FAIL LEF comparison: {len(faults)} differences from {args.reference}")
         sys.exit(1)
-    print(f"PASS LEF comparison: outline, class and every pin equal to {args.reference}")
+    print(f"PASS LEF comparison: outline and every pin's layer and rectangle equal to {args.reference}")
 
 
 if __name__ == "__main__":
