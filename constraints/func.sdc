@@ -1,7 +1,10 @@
 # Functional mode (ps, fF)
 
 # Clocks
-create_clock -name clk_core -period 909 [get_ports clk_core]
+# Every bound below that the specification states as one clk_core period, or as the
+# period less a budget, is derived from this one value.
+set clk_core_period 909
+create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
 create_clock -name clk_reg -period 20000 [get_ports clk_reg]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -58,7 +61,7 @@ set_max_delay 6000 -ignore_clock_latency -to [get_ports scan_out*]
 # the wire to one clk_core period so that either edge reaches every first stage within
 # one cycle, which keeps the 2-to-3-cycle delay of the synchronisers. Hold has no
 # launching clock here.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
+set_max_delay $clk_core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 
 # Register port crossing, clk_reg to clk_core
@@ -66,7 +69,7 @@ set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 # and write data are held from the edge that raises it until it falls. The core uses
 # them at least two of its cycles after the request reaches the first stage, so one
 # clk_core period bounds all of them. Hold is not timed across asynchronous clocks.
-set_max_delay 909 -ignore_clock_latency -from [get_cells u_reg_port.core_*] -to [get_clocks clk_core]
+set_max_delay $clk_core_period -ignore_clock_latency -from [get_cells u_reg_port.core_*] -to [get_clocks clk_core]
 set_false_path -hold -from [get_cells u_reg_port.core_*] -to [get_clocks clk_core]
 
 # Register port crossing, clk_core to clk_reg
@@ -75,5 +78,5 @@ set_false_path -hold -from [get_cells u_reg_port.core_*] -to [get_clocks clk_cor
 # the earliest, so one clk_reg period would do. We bound both at one clk_core period to
 # keep the wires as short as on the other side. Hold is not timed across asynchronous
 # clocks.
-set_max_delay 909 -ignore_clock_latency -from [get_cells {u_reg_file.core_ack* u_reg_file.core_read_data*}] -to [get_clocks clk_reg]
+set_max_delay $clk_core_period -ignore_clock_latency -from [get_cells {u_reg_file.core_ack* u_reg_file.core_read_data*}] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_cells {u_reg_file.core_ack* u_reg_file.core_read_data*}] -to [get_clocks clk_reg]

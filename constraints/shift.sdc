@@ -1,5 +1,10 @@
 # Scan shift mode (ps, fF)
 
+# Functional periods, from which the bounds on the functional ports and the resets below
+# are derived: clk_core's and clk_reg's, as in the functional mode's constraints
+set clk_core_period 909
+set clk_reg_period 20000
+
 # Clocks
 # The test controller drives clk_shift onto both clock ports, and every pulse, shift and
 # capture alike, reaches both of them together. Every flip-flop therefore shifts and
@@ -42,23 +47,23 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # one shift period after the capture pulse, so capture samples a settled value, and
 # hold is not timed from them. We hold each one to the time that functional mode leaves
 # inside the block (its period less its budget), so that test never needs a slower path.
-# Pixel inputs get 909 ps less their 364 ps budget.
-set_max_delay 545 -ignore_clock_latency -from [get_ports pix_*]
+# Pixel inputs get the clk_core period less their 364 ps budget.
+set_max_delay [expr {$clk_core_period - 364}] -ignore_clock_latency -from [get_ports pix_*]
 set_false_path -hold -from [get_ports pix_*]
 
-# Window outputs get 909 ps less their 409 ps budget.
-set_max_delay 500 -ignore_clock_latency -to [get_ports win_*]
+# Window outputs get the clk_core period less their 409 ps budget.
+set_max_delay [expr {$clk_core_period - 409}] -ignore_clock_latency -to [get_ports win_*]
 
-# Register port inputs get 20 ns less their 10 ns budget.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+# Register port inputs get the clk_reg period less their 10 ns budget.
+set_max_delay [expr {$clk_reg_period - 10000}] -ignore_clock_latency -from [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
 set_false_path -hold -from [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
 
-# Register port outputs get 20 ns less their 10 ns budget.
-set_max_delay 10000 -ignore_clock_latency -to [get_ports {reg_ack reg_rdata*}]
+# Register port outputs get the clk_reg period less their 10 ns budget.
+set_max_delay [expr {$clk_reg_period - 10000}] -ignore_clock_latency -to [get_ports {reg_ack reg_rdata*}]
 
 # Resets
 # Both resets stay asynchronous at the port in shift, and the top keeps them deasserted
 # through scan test. The synchronisers' first stages get the same one-cycle bound as in
 # functional mode, and hold has no launching clock.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
+set_max_delay $clk_core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
