@@ -77,12 +77,3 @@ define prove_equal
 	    status=$$?; tail -15 proof.log; \
 	    if [ $$status -ne 0 ]; then echo "equivalence: eqcheck ended with $$status, which is no pass"; exit 1; fi
 endef
-
-# Point search between the release's netlist $(1) and the ECO's $(2), run in
-# folder $(3) and listed in $(4). Only exit 2 with every point decided, or
-# exit 0, gives a list.
-define compare_points
-	env EQCHECK=$(EQCHECK) $(PYTHON) tools/eco_compare.py --golden $(1) --candidate $(2) \
-	    --libs $(EQ_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib --folder $(3) --list $(4) --threads $(THREADS) \
-	    || { tail -5 $(3)/compare.log 2> /dev/null; exit 1; }
-endef
