@@ -39,9 +39,6 @@ FIGURES = {
     "stall_write_back": 5,
 }
 
-# Reset held for 89 core cycles (80.9 ns at 0.909 ns), just over the 80 ns minimum
-RESET_HOLD_CYCLES = 89
-
 
 def command(code, *fields):
     """fields: (value, low bit, width) triples."""
@@ -189,9 +186,11 @@ class Run:
     def program(self, segments, length, resets=(), during=(), finish_reads=()):
         """Launch a pixel program, issue commands alongside it, and wait for its end.
 
-        resets: (kind, offset) pairs in time order, each held RESET_HOLD_CYCLES from
-        that program cycle. during: one callable per phase (before the first reset,
-        then after each), called with the run once the phase's first frame has
+        resets: (kind, offset) pairs in time order. The bench holds each for the fewest
+        core cycles that cover the minimum reset at its period. A core reset takes no
+        program cycles: the program resumes at its offset when it is released, so the
+        release edge is that offset. during: one callable per phase (before the first
+        reset, then after each), called with the run once the phase's first frame has
         started in the model, so that its register writes land after that frame start.
         finish_reads: per taken frame, None or a lead in cycles; DEFECT_COUNT is then
         read from that many cycles before the frame's finish, and either the old or
@@ -221,13 +220,12 @@ class Run:
                 kind, offset = resets[phase - 1]
                 if kind != RESET_REG:
                     self.registers.reset()
-                    self.framer.after_reset(offset + RESET_HOLD_CYCLES)
+                    self.framer.after_reset(offset)
                     self.status_unknown = 0
-                    cycle = offset + RESET_HOLD_CYCLES + 1
+                    cycle = offset + 1
             if phase < len(resets):
                 kind, offset = resets[phase]
-                self.commands.append(command(RESET, (kind, 48, 8), (RESET_HOLD_CYCLES, 32, 16),
-                                             (offset, 0, 32)))
+                self.commands.append(command(RESET, (kind, 48, 8), (offset, 0, 32)))
             stop = length
             for kind, offset in resets[phase:]:
                 if kind != RESET_REG:

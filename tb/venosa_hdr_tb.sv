@@ -131,6 +131,13 @@ module venosa_hdr_tb;
     int reset_offset;
     int reset_hold;
     longint unsigned reset_release_cycle;
+    int resume_beat_index;
+    longint unsigned cross_release_cycle;
+
+    // Reset lengths at the ports
+    realtime core_reset_fell = 0.0;
+    realtime reg_reset_fell = 0.0;
+    int resets_measured;
 
     // Latency measurement
     bit latency_on;
@@ -149,6 +156,9 @@ module venosa_hdr_tb;
     int either_before;
     int either_after;
     string either_order;
+    longint unsigned timed_offset;
+    longint unsigned request_cycle;
+    bit either_delays [64];
 
     // Register port observation
     int reg_low_cycles;
@@ -241,6 +251,10 @@ module venosa_hdr_tb;
         int word;
 
         offset = int'(cycle - program_origin);
+        if (offset >= program_length && core_held()) begin
+            drive_idle_pixels();
+            return;
+        end
         if (offset >= program_length) begin
             drive_idle_pixels();
             program_running = 1'b0;
@@ -363,12 +377,20 @@ module venosa_hdr_tb;
         latency_lines++;
     endtask
 
-    // Scheduled resets, timed in core cycles from the program start
+    // Scheduled resets, timed in core cycles from the program start. A core reset takes
+    // no program cycles: the pixels run on through the hold, and at the release the
+    // program goes back to the offset at which the reset was asserted, so that all that
+    // follows is timed from the release whatever the hold.
+    function automatic bit core_held();
+        return reset_asserted && !reset_released && reset_kind != RESET_REG;
+    endfunction
+
     task automatic drive_scheduled_reset();
         if (reset_scheduled && !reset_asserted && program_running
             && cycle == program_origin + longint'(reset_offset)) begin
             reset_asserted = 1'b1;
             reset_release_cycle = cycle + longint'(reset_hold);
+            resume_beat_index = beat_index;
             if (reset_kind != RESET_REG) begin
                 assert_core_reset();
             end
@@ -376,9 +398,28 @@ module venosa_hdr_tb;
                 rst_reg_n = 1'b0;
             end
         end else if (reset_asserted && !reset_released && cycle == reset_release_cycle) begin
+            if (reset_kind != RESET_REG) begin
+                program_origin += longint'(reset_hold);
+                beat_index = resume_beat_index;
+            end
             rst_core_n = 1'b1;
             rst_reg_n = 1'b1;
             reset_released = 1'b1;
+        end
+    endtask
+
+    // Every reset pulse at the ports, the crossing sweeps' included
+    always @(negedge rst_core_n) core_reset_fell = $realtime;
+    always @(negedge rst_reg_n) reg_reset_fell = $realtime;
+    always @(posedge rst_core_n) check_reset_length("rst_core_n", core_reset_fell);
+    always @(posedge rst_reg_n) check_reset_length("rst_reg_n", reg_reset_fell);
+
+    task automatic check_reset_length(input string port, input realtime fell);
+        realtime length;
+        length = $realtime - fell;
+        resets_measured++;
+        if (length < RESET_MIN_NS - 1.0e-6) begin
+            fail($sformatf("reset: %s held low %0.3f ns, under the %0.1f ns minimum", port, length, RESET_MIN_NS));
         end
     endtask
 
@@ -450,6 +491,7 @@ module venosa_hdr_tb;
         reg_addr = address;
         reg_wdata = wdata;
         reg_req = 1'b1;
+        request_cycle = cycle;
 
         waited = 0;
         forever begin
@@ -564,8 +606,10 @@ module venosa_hdr_tb;
             if (n == at) begin
                 assert_cross_reset(kind);
             end
+            // Released after the same hold as a scheduled reset, which falls between
+            // this clk_reg edge and the next at any period
             if (n == at + 4) begin
-                @(negedge clk_core);
+                do @(negedge clk_core); while (cycle < cross_release_cycle);
                 rst_core_n = 1'b1;
                 rst_reg_n = 1'b1;
             end
@@ -642,11 +686,37 @@ module venosa_hdr_tb;
 
     task automatic assert_cross_reset(input int kind);
         @(negedge clk_core);
+        cross_release_cycle = cycle + longint'(reset_hold);
         if (kind != RESET_REG) begin
             assert_core_reset();
         end
         if (kind != RESET_CORE) begin
             rst_reg_n = 1'b0;
+        end
+    endtask
+
+    // The timed reads' requests rise at the first clk_reg edge after their offset, and
+    // between them they must meet every core cycle of a clk_reg period.
+    task automatic report_either_delays();
+        int distinct;
+        int last;
+        int missing;
+
+        distinct = 0;
+        last = -1;
+        missing = -1;
+        for (int delay = 0; delay < 64; delay++) begin
+            if (either_delays[delay]) begin
+                distinct++;
+                last = delay;
+            end else if (missing < 0 && real'(delay + 1) * period_ns < REG_PERIOD_NS) begin
+                missing = delay;
+            end
+        end
+        $display("reads at an update: requests rose 0 to %0d cycles after their timed offsets, at %0d distinct delays",
+                 last, distinct);
+        if (missing >= 0) begin
+            fail($sformatf("reads at an update: no request rose %0d cycles after its timed offset", missing));
         end
     endtask
 
@@ -701,6 +771,9 @@ module venosa_hdr_tb;
                                        command[47:32]));
                     end
                     reg_read_check(command[55:48], command[47:32], command[31:16], command[15:0], 1'b1);
+                    if (request_cycle - program_origin - timed_offset < 64) begin
+                        either_delays[request_cycle - program_origin - timed_offset] = 1'b1;
+                    end
                 end
                 OP_WAIT_OFFSET: begin
                     if (!program_running || cycle > program_origin + longint'(command[31:0])) begin
@@ -709,6 +782,7 @@ module venosa_hdr_tb;
                     while (program_running && cycle < program_origin + longint'(command[31:0])) begin
                         @(negedge clk_core);
                     end
+                    timed_offset = command[31:0];
                 end
                 OP_EITHER_REPORT: begin
                     $display("reads at an update: %0d returned the value before it, %0d the value after, in order %s",
@@ -716,6 +790,7 @@ module venosa_hdr_tb;
                     if (either_before == 0 || either_after == 0) begin
                         fail("reads at an update: the sweep did not reach both sides of the update");
                     end
+                    report_either_delays();
                 end
                 OP_FIGURE: begin
                     print_figure(command[55:48], int'(command[47:40]), int'(command[31:16]), int'(command[15:0]));
@@ -744,11 +819,7 @@ module venosa_hdr_tb;
                 end
                 OP_RESET: begin
                     reset_kind = int'(command[55:48]);
-                    reset_hold = int'(command[47:32]);
                     reset_offset = int'(command[31:0]);
-                    if (real'(reset_hold) * period_ns < RESET_MIN_NS) begin
-                        fail($sformatf("reset of %0d cycles is shorter than %0.1f ns", reset_hold, RESET_MIN_NS));
-                    end
                     reset_asserted = 1'b0;
                     reset_released = 1'b0;
                     reset_scheduled = 1'b1;
@@ -881,8 +952,10 @@ module venosa_hdr_tb;
         reset_released = 1'b0;
         reset_kind = 0;
         reset_offset = 0;
-        reset_hold = 0;
         reset_release_cycle = 0;
+        resume_beat_index = 0;
+        cross_release_cycle = 0;
+        resets_measured = 0;
         latency_on = 1'b0;
         latency_window = 0;
         frame_origin = 0;
@@ -898,6 +971,9 @@ module venosa_hdr_tb;
         either_before = 0;
         either_after = 0;
         either_order = "";
+        timed_offset = 0;
+        request_cycle = 0;
+        foreach (either_delays[d]) either_delays[d] = 1'b0;
         foreach (short_start[r]) short_start[r] = 0;
         foreach (crossing_outcomes[i, j, k]) crossing_outcomes[i][j][k] = 0;
         for (int m = 0; m < 4; m++) begin
@@ -912,6 +988,17 @@ module venosa_hdr_tb;
         end
         if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0) begin
             fail("no +period_ns given");
+        end
+
+        // Reset hold: the fewest core cycles that cover the minimum, or as forced for
+        // the check's own failing case
+        reset_hold = int'(RESET_MIN_NS / period_ns);
+        while (real'(reset_hold) * period_ns < RESET_MIN_NS) reset_hold++;
+        while (reset_hold > 1 && real'(reset_hold - 1) * period_ns >= RESET_MIN_NS) reset_hold--;
+        if ($value$plusargs("reset_hold_cycles=%d", reset_hold)) begin
+            $display("resets held %0d core cycles, forced by +reset_hold_cycles", reset_hold);
+        end else begin
+            $display("resets held %0d core cycles (%0.3f ns)", reset_hold, real'(reset_hold) * period_ns);
         end
         if (!$value$plusargs("vectors=%s", vector_folder)) begin
             vector_folder = "tb/vectors";
@@ -971,7 +1058,8 @@ module venosa_hdr_tb;
         end
         report_queue_slack();
         if (!failed) begin
-            $display("%0d core cycles, %0d window beats compared", cycle, beats_compared);
+            $display("%0d core cycles, %0d window beats compared, %0d reset pulses measured", cycle, beats_compared,
+                     resets_measured);
             $display("BENCH PASS");
         end
         $finish;
