@@ -263,10 +263,20 @@ ci-checks-case: $(RESULTS)/3_2_global.odb
 	$(call layout_stage,ci_checks,ci_checks_case,CI_MODE=case CI_EDIT=$(CI_EDIT))
 
 # The testbench runs with the binner's queue probe, which sign-off's build of the
-# bench leaves out. BENCH_RUNS picks entries of tb/runs.txt by name.
+# bench leaves out, at each clk_core period of BENCH_PERIODS (ns) in a folder of its
+# own. BENCH_RUNS picks entries of tb/runs.txt by name.
 BENCH_RUNS ?=
+BENCH_PERIODS ?= 0.909 0.833
 bench:
-	sh scripts/run_bench.sh $(BENCH_RUNS)
+	status=0; \
+	for period in $(BENCH_PERIODS); do \
+	    echo "bench at $$period ns"; \
+	    start=$$(date +%s); \
+	    PERIOD_NS=$$period BUILD_DIR=$(CURDIR)/$(BUILD)/bench/$$period sh scripts/run_bench.sh $(BENCH_RUNS) \
+	        || status=1; \
+	    echo "bench at $$period ns took $$(( $$(date +%s) - start )) s"; \
+	done; \
+	exit $$status
 
 # The model's own cases, the vectors' regeneration and the units' smoke tests
 test-units:
@@ -274,6 +284,7 @@ test-units:
 	$(PYTHON) tests/cases/model_test.py
 	$(PYTHON) tests/cases/defect_count_model_test.py
 	$(PYTHON) tests/cases/vectors_test.py
+	sh tests/cases/reset_hold_case.sh
 	sh tests/cases/run_back_end_smoke.sh 4 > $(BUILD)/back_end_smoke_4.log
 	sh tests/cases/run_back_end_smoke.sh 5 > $(BUILD)/back_end_smoke_5.log
 	sh tests/cases/front_end_run.sh tests/cases/front_end_framer_tb.sv tests/cases/front_end_register_tb.sv

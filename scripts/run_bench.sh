@@ -7,6 +7,7 @@ source=${SOURCE_DIR:-$root}
 cd "$source"
 build=${BUILD_DIR:-$root/build/bench/run}
 period=${PERIOD_NS:-0.909}
+extra=${BENCH_PLUSARGS:-}
 rtl=${RTL_FILES:-$(ls rtl/*.sv)}
 mkdir -p "$build"
 
@@ -21,7 +22,7 @@ while read -r plusargs; do
     exit_status=0
     sh "$root/tools/simulate.sh" "$build/sim" venosa_hdr_tb -DQUEUE_SLACK_PROBE \
         $rtl tb/models/*.sv tb/queue_slack_probe.sv tb/venosa_hdr_tb.sv \
-        $plusargs +period_ns=$period > "$build/$name.log" 2>&1 || exit_status=$?
+        $plusargs +period_ns=$period $extra > "$build/$name.log" 2>&1 || exit_status=$?
 
     result=$(tail -n 1 "$build/$name.log")
     if [ "$exit_status" -ne 0 ] || [ "$result" != "BENCH PASS" ] || grep -q "BENCH FAIL" "$build/$name.log"; then
