@@ -23,6 +23,14 @@ DATA_DEPTH = 131072
 
 UNLISTED = [0x0B, 0x0F, 0x17, 0x1F, 0x30, 0x80, 0xFF]
 
+# Two sets of the fields that the merge and the corrector read, each field apart from
+# its reset value and from the other set
+FIRST_SET = {vm.RATIO: 0x03C0, vm.KNEE: 0x0ABC, vm.SAT_SLOPE: 0x0050, vm.SAT_LEVEL: 0x0E00,
+             vm.MOT_THRESH: 0x00C0, vm.MOT_SLOPE: 0x0060, vm.DEFECT_THRESH: 0x0800}
+SECOND_SET = {vm.RATIO: 0x0440, vm.KNEE: 0x0A00, vm.SAT_SLOPE: 0x0030, vm.SAT_LEVEL: 0x0D00,
+              vm.MOT_THRESH: 0x0080, vm.MOT_SLOPE: 0x0050, vm.DEFECT_THRESH: 0x0500}
+RESET_SET = {address: vm.shadowed_defaults()[address] for address in FIRST_SET}
+
 
 def set_window(run, m, x_start, x_end, y_start, y_end, enabled=True):
     run.write(vm.win_x_start(m), (0x8000 if enabled else 0) | x_start)
@@ -43,6 +51,32 @@ def check_status(run, clear=True):
     if clear:
         run.write(vm.STATUS, 0x1F)
         run.read(vm.STATUS)
+
+
+def write_fields(run, values):
+    for address, value in values.items():
+        run.write(address, value)
+
+
+def window_data(frame, configs):
+    """Window data of a taken frame, each row merged and corrected under its own set."""
+    merged = np.stack([vm.merge_row(row["long"], row["short"], config)
+                       for row, config in zip(frame["rows"], configs)])
+    corrected = vm.correct_and_flag(merged, [config[vm.DEFECT_THRESH] for config in configs])[0]
+    return [segment["data"] for segment in vm.window_segments(vm.bin_frame(corrected), configs[-1])]
+
+
+def check_stale_fields(run, index, *stale_sets):
+    """A copy of any one field that holds a stale value, in row 0 alone or in every row
+    of the frame, changes the frame's window data."""
+    frame, config = run.frames[index][:2]
+    expected = window_data(frame, [config] * frame["n"])
+    for stale in stale_sets:
+        for field, value in stale.items():
+            assert value != config[field], (run.name, field)
+            for rows in (1, frame["n"]):
+                configs = [{**config, field: value}] * rows + [config] * (frame["n"] - rows)
+                assert window_data(frame, configs) != expected, (run.name, index, field, value, rows)
 
 
 def single_frame(run, frame, during=()):
@@ -100,20 +134,34 @@ def workload(pool):
 
 def reset_core(pool):
     run = Run("reset_core", pool)
-    run.write(vm.KNEE, 0x0ABC)
+    write_fields(run, FIRST_SET)
     set_window(run, 1, 100, 900, 0, 2047)
     commit(run)
     counted_frame(run, Frame(6, scene_start=12))
+    check_stale_fields(run, -1, RESET_SET)
 
     # Reset in row 5 of an eight-row frame, with a register read in flight; the defect
-    # count of the frame before stays until the reset clears it
+    # count of the frame before stays until the reset clears it. The next frame comes
+    # without a COMMIT and runs on the reset values.
     frame = Frame(8, scene_start=2)
-    run.program(frame.build(), frame.length(), resets=[(RESET_CORE, 5 * LINE + 300)],
+    after = Frame(6, offset=9 * LINE, scene_start=7)
+    run.program(frame.build() + after.build(), after.length(), resets=[(RESET_CORE, 5 * LINE + 300)],
                 during=[lambda r: (r.read(vm.DEFECT_COUNT), poll_to_reset(r)),
                         lambda r: (r.read(vm.KNEE), poll_to_end(r))])
+    assert run.frames[-1][1] == vm.shadowed_defaults()
+    check_stale_fields(run, -1, FIRST_SET)
     run.read(vm.STATUS)
     run.read(vm.FRAME_ROWS)
     run.read(vm.DEFECT_COUNT)
+
+    # A reset, then a COMMIT of the other set well before the next frame, whose row 0
+    # must already use it
+    frame = Frame(6, offset=100 + 4 * LINE, scene_start=3)
+    run.program(frame.build(), frame.length(), resets=[(RESET_CORE, 100)],
+                before=[None, lambda r: (write_fields(r, SECOND_SET), commit(r))],
+                during=[None, poll_to_end])
+    check_stale_fields(run, -1, RESET_SET, FIRST_SET)
+    check_status(run)
 
     # A frame whose sof comes one edge after the reset ends is dropped. Program offsets
     # stop while a core reset is held, so the release is at the reset's own offset.

@@ -183,7 +183,7 @@ class Run:
 
     # Pixel programs
 
-    def program(self, segments, length, resets=(), during=(), finish_reads=()):
+    def program(self, segments, length, resets=(), during=(), before=(), finish_reads=()):
         """Launch a pixel program, issue commands alongside it, and wait for its end.
 
         resets: (kind, offset) pairs in time order. The bench holds each for the fewest
@@ -192,6 +192,9 @@ class Run:
         release edge is that offset. during: one callable per phase (before the first
         reset, then after each), called with the run once the phase's first frame has
         started in the model, so that its register writes land after that frame start.
+        before: one callable per phase, called before the phase's first frame starts;
+        the bench issues its commands as the phase begins, so that frame's sof must
+        leave them time.
         finish_reads: per taken frame, None or a lead in cycles; DEFECT_COUNT is then
         read from that many cycles before the frame's finish, and either the old or
         the new count passes.
@@ -226,6 +229,8 @@ class Run:
             if phase < len(resets):
                 kind, offset = resets[phase]
                 self.commands.append(command(RESET, (kind, 48, 8), (offset, 0, 32)))
+            if phase < len(before) and before[phase] is not None:
+                before[phase](self)
             stop = length
             for kind, offset in resets[phase:]:
                 if kind != RESET_REG:

@@ -181,8 +181,10 @@ def correct_frame(merged, threshold):
 
 
 def correct_and_flag(merged, threshold):
-    """Corrected image and the map of the pixels replaced by their median."""
+    """Corrected image and the map of the pixels replaced by their median; the
+    threshold may be given for each row."""
     n = merged.shape[0]
+    thresholds = np.broadcast_to(np.asarray(threshold), (n,))
     corrected = np.zeros_like(merged)
     replaced = np.zeros(merged.shape, dtype=bool)
     for r in range(n):
@@ -196,7 +198,7 @@ def correct_and_flag(merged, threshold):
         ])
         m = median_of_eight(neighbours)
         p = merged[r]
-        replaced[r] = np.abs(p - m) > threshold
+        replaced[r] = np.abs(p - m) > thresholds[r]
         corrected[r] = np.where(replaced[r], m, p)
     return corrected, replaced
 
