@@ -363,7 +363,8 @@ PATH_WORST = 10
 .PHONY: path-classes
 path-classes: $(PATH_REPORTS)/path_classes.tsv
 
-$(PATH_REPORTS)/path_classes.tsv: $(SDC) $(SHIFT_SDC) flow/path_classes.tcl scripts/path_classes.py \
+$(PATH_REPORTS)/path_classes.tsv: $(SDC) $(SHIFT_SDC) flow/path_classes.tcl flow/timing_session.tcl \
+                                  flow/path_class_table.tcl scripts/path_classes.py \
                                   $(if $(PATH_SPEF_DIR),,$(CHECKS)/layout/final.spef)
 	mkdir -p $(PATH_REPORTS)/path_classes
 	for run in $(PATH_SESSIONS); do \
