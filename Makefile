@@ -402,3 +402,33 @@ skew-view: $(CHECKS)/layout/arrivals_SS.tsv $(CHECKS)/layout/arrivals_FF.tsv $(P
 	$(PYTHON) scripts/skew_schedule_view.py --schedule $(SKEW_SCHEDULE) $(ARRIVAL_CORNERS) \
 	    --path-classes $(PATH_REPORTS)/path_classes.tsv --out $(VIEWS)/skew_schedule.rst
 
+
+# What-if timing of the 1.2 GHz grade on the final layout: one func session at
+# SS with clk_core at the grade's period and one at today's, with every other
+# constraint as it is, and the failing endpoints counted by path class. Not
+# part of the sign-off; the target fails only when a session or report fails.
+CENSUS_REPORTS ?= $(PATH_REPORTS)/census
+CENSUS_PERIODS = 833 909
+
+.PHONY: census
+census: $(CENSUS_REPORTS)/census.txt
+
+$(CENSUS_REPORTS)/census.txt: $(SDC) flow/census.tcl flow/timing_session.tcl flow/path_class_table.tcl \
+                              scripts/census.py scripts/census_flops.py checks/utilization.py $(RTL_FILES) \
+                              $(if $(PATH_SPEF_DIR),,$(CHECKS)/layout/final.spef) FORCE
+	rm -rf $(CENSUS_REPORTS) && mkdir -p $(CENSUS_REPORTS)
+	for period in $(CENSUS_PERIODS); do \
+	    $(PYTHON) scripts/census.py sdc --sdc $(SDC) --period $$period --out $(CENSUS_REPORTS)/func_$$period.sdc \
+	        || exit 1; \
+	    env FLOW_DIR=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) CENSUS_NAME=func_SS_$$period DEF_FILE=$(FINAL_DEF) \
+	        SPEF_FILE=$(if $(PATH_SPEF_DIR),$(PATH_SPEF_DIR)/SS.spef,$(CHECKS)/layout/final.spef) \
+	        SDC_FILE=$(CENSUS_REPORTS)/func_$$period.sdc OUT=$(CENSUS_REPORTS) \
+	        $(LAYOUT_SESSION) flow/census.tcl > $(CENSUS_REPORTS)/func_SS_$$period.log 2>&1 || true; \
+	done
+	$(PYTHON) checks/utilization.py --def $(FLOORPLAN_DEF) --lef $(CHECK_LEF) \
+	    --report $(CENSUS_REPORTS)/utilization.txt > /dev/null || true
+	$(PYTHON) scripts/census.py report $(foreach period,$(CENSUS_PERIODS),--session $(period) $(CENSUS_REPORTS) \
+	    func_SS_$(period)) --rtl rtl --lef $(CHECK_LEF) --utilization $(CENSUS_REPORTS)/utilization.txt \
+	    --report $(CENSUS_REPORTS)/census.txt \
+	    || { cat $(CENSUS_REPORTS)/census.txt; rm -f $(CENSUS_REPORTS)/census.txt; exit 1; }
+	cat $(CENSUS_REPORTS)/census.txt
