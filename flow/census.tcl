@@ -20,11 +20,22 @@ puts "census: clk_core_period_ps [format %.1f $period]"
 # A path is counted in the first class that holds it, so the lane stages and
 # the configuration fanout are kept out of the wider classes.
 set census_classes {
+    merge_ratio_product {
+        from {registers u_framer.pixel_data*} to {registers u_merge.g_lane*.u_lane.scale_product*}
+    }
+    merge_saturation_distance {
+        from {registers {u_merge.g_lane*.u_lane.scaled_2* u_merge.g_lane*.u_lane.long_2*}}
+        to {registers {u_merge.g_lane*.u_lane.distance_3* u_merge.g_lane*.u_lane.difference_3*}}
+    }
     merge_motion_product {
         from {registers u_merge.g_lane*.u_lane.motion_excess_4*} to {registers u_merge.g_lane*.u_lane.motion_product_5*}
     }
     merge_saturation_product {
         from {registers u_merge.g_lane*.u_lane.knee_excess_2*} to {registers u_merge.g_lane*.u_lane.sat_product_3*}
+    }
+    merge_weight_product {
+        from {registers {u_merge.g_lane*.u_lane.motion_product_5* u_merge.g_lane*.u_lane.sat_weight_5*}}
+        to {registers u_merge.g_lane*.u_lane.weight_6*}
     }
     merge_blend_product {
         from {registers {u_merge.g_lane*.u_lane.weight_6* u_merge.g_lane*.u_lane.difference_6*}}

@@ -267,7 +267,14 @@ def flop_estimate(args, grade, lanes, readers, flop_area, flop_lef, utilization,
     out.append("Fix 2, one more stage at each failing lane stage:")
     failing_stages = [row for row in grade["classes"] if row["group"] == "census" and not row["class"].startswith(
         "configuration_") and row["failing_endpoints"].isdigit() and int(row["failing_endpoints"]) > 0]
+    cut_classes = {row["class"] for row in failing_stages}
     for row in failing_stages:
+        shared = census_flops.SAME_STAGE.get(row["class"])
+        if shared in cut_classes:
+            out.append(f"  {row['class']}: cut with {shared}, in the same stage")
+            continue
+        if shared:
+            row = dict(row, **{"class": shared})
         if row["class"] not in census_flops.STAGE_CUTS:
             out.append(f"  {row['class']}: no stage cut is defined; left to fix 3")
             continue
@@ -282,10 +289,12 @@ def flop_estimate(args, grade, lanes, readers, flop_area, flop_lef, utilization,
         flops = bits * count + tags
         fix2 += flops
         out.append(f"  {row['class']}: ({'; '.join(terms)}) = {bits} a lane x {count} + {tags} tag bit(s) "
-                   f"= {flops} flip-flops")
+                   f"= {flops} flip-flops, {flops * flop_area:.1f} um2")
     if not failing_stages:
         out.append("  none")
-    out.append(f"  total {fix2} flip-flops")
+    merge_cuts = sum(1 for name in cut_classes if name in census_flops.STAGE_CUTS
+                     and census_flops.STAGE_CUTS[name]["unit"] == "merge")
+    out.append(f"  total {fix2} flip-flops; {merge_cuts} merge stage(s) cut, each a cycle more merge latency")
     out.append("Fix 3, SLVT on the failing cones: no flip-flops")
 
     # Room on the outline

@@ -12,6 +12,10 @@ SCAN_FLOP = "SDFHx1_ASAP7_75t_L"
 # other value that crosses the stage (the siblings) gets one more register of
 # its own width, and the unit's tag pipeline one more bit for each tag.
 STAGE_CUTS = {
+    "merge_ratio_product": {
+        "module": "merge_lane", "unit": "merge", "kind": "product", "operands": ("short_pixel", "ratio"),
+        "siblings": ("long_1",), "tags": ("stage_valid",),
+    },
     "merge_motion_product": {
         "module": "merge_lane", "unit": "merge", "kind": "product", "operands": ("motion_excess_4", "mot_slope"),
         "siblings": ("sat_weight_4", "difference_4", "long_4"), "tags": ("stage_valid",),
@@ -19,6 +23,10 @@ STAGE_CUTS = {
     "merge_saturation_product": {
         "module": "merge_lane", "unit": "merge", "kind": "product", "operands": ("knee_excess_2", "sat_slope"),
         "siblings": ("scaled_2", "long_2"), "tags": ("stage_valid",),
+    },
+    "merge_weight_product": {
+        "module": "merge_lane", "unit": "merge", "kind": "product", "operands": ("sat_weight_5", "static_share"),
+        "siblings": ("difference_5", "long_5"), "tags": ("stage_valid",),
     },
     "merge_blend_product": {
         "module": "merge_lane", "unit": "merge", "kind": "product", "operands": ("difference_6", "weight_6"),
@@ -29,6 +37,10 @@ STAGE_CUTS = {
         "siblings": ("centre_delay",), "tags": ("out_valid", "out_last_step"),
     },
 }
+
+# The distance and difference of stage 3 sit beside its saturation product, and
+# that stage's cut moves them behind the new register.
+SAME_STAGE = {"merge_saturation_distance": "merge_saturation_product"}
 
 
 def read(rtl, module):
