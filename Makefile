@@ -405,8 +405,8 @@ skew-view: $(CHECKS)/layout/arrivals_SS.tsv $(CHECKS)/layout/arrivals_FF.tsv $(P
 
 # What-if timing of the 1.2 GHz grade on the final layout: one func session at
 # SS with clk_core at the grade's period and one at today's, with every other
-# constraint as it is, and the failing endpoints counted by path class. Not
-# part of the sign-off; the target fails only when a session or report fails.
+# constraint as it is, and the failing endpoints counted by path class. It is
+# not part of the sign-off, and it fails only when a session or the report fails.
 CENSUS_REPORTS ?= $(PATH_REPORTS)/census
 CENSUS_PERIODS = 833 909
 
