@@ -393,8 +393,7 @@ listed read 0 and ignore writes. The access types are:
      - ID
      - RO
      - 0x7E02
-     - block identifier, revision 2 (release 1.2). The release 1.1 database
-       reads 0x7E01
+     - block identifier, revision 2
    * - 0x01
      - CTRL
      - RW
@@ -450,7 +449,7 @@ listed read 0 and ignore writes. The access types are:
      - RO
      - 0x0000
      - [15:0] pixels that the corrector replaced in the last finished frame,
-       saturating at 0xFFFF (release 1.2; the release 1.1 database reads 0)
+       saturating at 0xFFFF
    * - 0x10
      - RATIO
      - RWS
@@ -506,6 +505,9 @@ listed read 0 and ignore writes. The access types are:
      - RWS
      - 0x07FF
      - [10:0] Y_END
+
+Software can tell the revision from ID. A block of release 1.1 (revision 1)
+reads 0x7E01 at ID and 0 at 0x0A, because it has no defect count.
 
 The merge and corrector fields are defined by their arithmetic in the
 Venosa-HDR specification (sections Merge and Defect corrector). At the reset

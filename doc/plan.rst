@@ -6,8 +6,9 @@ Venosa-HDR (``venosa_hdr``) is the image pipeline of the sensor's logic die. It
 takes the column readout's dual-exposure rows, merges each long and short pair
 into one 16-bit linear row, replaces defective pixels by a 3x3 median, and bins
 the corrected image 3x3 with stride 2 into up to four region windows for the
-output formatter. It is one flat block in ASAP7 at 1.1 GHz, with about 50,000
-cells and ten fakeram_256x128 single-port SRAMs.
+output formatter. It also counts the pixels it replaces in each frame. It is
+one flat block in ASAP7 at 1.1 GHz, with about 50,000 cells and ten
+fakeram_256x128 single-port SRAMs. The design is block revision 2.
 
 The behaviour at the ports and registers, cycle by cycle, is given in the
 Venosa-HDR interface, and the chip-level view in the Venosa-HDR integration
@@ -257,8 +258,7 @@ write of merged row r+1, and written back into its own pool slot.
 Defect count
 ------------
 
-From release 1.2 the corrector also counts the pixels it replaces. A pixel
-counts when the corrector outputs the median in its place, that is when
+The corrector counts the pixels it replaces. A pixel counts when the corrector outputs the median in its place, that is when
 ``|p - m| > DEFECT_THRESH`` under the threshold in force for the frame, over the
 4,096 columns of rows 0 to n-1. The edge rule above applies to the neighbours
 as usual, but a column that a lane computes past the row's edge is never
@@ -793,8 +793,8 @@ four-state simulator gives the same figures.
 At four lanes the binner has no queues. Its reads run on the fixed grid into
 one-word buffers, where a retried read lands in the cycle of its load by
 design (section Priorities and stall budget), so the bench prints that least
-(0 in every run with a frame) without judging it. All eleven runs pass at four
-lanes.
+(0 in every run with a frame) without judging it. The eleven runs that came
+before the ``defect_count`` run pass at four lanes.
 
 
 Register file
@@ -804,14 +804,15 @@ Register file
 performs each access from the register port once. A read selects the register
 by address in a read multiplexer and loads the 16-bit read data register,
 which the port takes through the qualified crossing of the handshake. The ID
-register reads 0x7E02 from release 1.2, the block revision that tells software
-that DEFECT_COUNT (0x0A) is present. The database of release 1.1 reads 0x7E01
-at ID and 0 at 0x0A.
+register reads 0x7E02, block revision 2, which tells software that
+DEFECT_COUNT (0x0A) is present. Release 1.1, revision 1, reads 0x7E01 at ID
+and 0 at 0x0A.
 
-DEFECT_COUNT and its counter are two new 16-bit registers in clk_core, read
-through the same multiplexer and read data register, so release 1.2 adds no
-clock-domain crossing. The counter sits beside the corrector and the
-register near ``reg_file``. The register map is in the Venosa-HDR interface.
+DEFECT_COUNT and the frame's counter are 16-bit registers in clk_core.
+DEFECT_COUNT is read through the same multiplexer and read data register as
+the others, so the count needs no clock-domain crossing of its own. The
+counter sits beside the corrector and DEFECT_COUNT near ``reg_file``. The
+register map is in the Venosa-HDR interface.
 
 Clocks, resets and modes
 ========================
@@ -861,9 +862,73 @@ The minimum reset length is 4 clk_reg cycles (80 ns) at the port, for either
 reset and for both together. The clk_reg domain needs it. Its synchroniser
 takes up to 3 edges to assert the reset and one more edge applies it, and
 ``reg_port`` must also see a core reset through its own synchroniser of
-``rst_core_n``. At clk_core, 80 ns is 88 cycles, well beyond the synchroniser
-and every pipeline, because each gated register sees the reset through an
-opened gate.
+``rst_core_n``. At clk_core, 80 ns is about 88 cycles, well beyond the
+synchroniser and every pipeline, because each gated register sees the reset
+through an opened gate.
+
+Timing exceptions
+-----------------
+
+The constraints have no multicycle path. The exceptions are maximum-delay
+bounds on ports and on the register crossing, each with hold untimed where no
+clock launches the path or the clocks are asynchronous:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 22 42
+
+   * - Paths
+     - Mode
+     - Bound, and value at 1.1 GHz
+     - Reason
+   * - ``rst_core_n``, ``rst_reg_n`` to the synchronisers' first stages
+     - both
+     - one clk_core period (909 ps), hold untimed
+     - Either edge reaches every first stage within one cycle, which keeps
+       the synchronisers' delay of 2 to 3 cycles. The port has no launching
+       clock.
+   * - ``reg_port`` request, write flag, address and write data into
+       clk_core
+     - ``func``
+     - one clk_core period (909 ps), hold untimed
+     - The request enters a two-flop synchroniser, and the other signals are
+       held while it is up and used at least two core cycles after it
+       reaches the first stage.
+   * - ``reg_file`` acknowledge and read data into clk_reg
+     - ``func``
+     - one clk_core period (909 ps), hold untimed
+     - The acknowledge enters a synchroniser in the port, and the read data
+       is held while it is high. One clk_reg period would do, and the tighter
+       bound keeps the wires as short as on the other side.
+   * - ``scan_in`` to the block, the block to ``scan_out``
+     - ``func``
+     - the 10 ns shift period less the 4 ns budget (6,000 ps), hold
+       untimed on ``scan_in``
+     - Nothing samples the scan ports in ``func``, and the bound keeps this
+       mode from needing a slower path than ``shift``.
+   * - ``pix_*`` to the block
+     - ``shift``
+     - the clk_core period less the 364 ps budget (545 ps), hold untimed
+     - These ports have no budget in ``shift``. The top holds them steady
+       around the capture pulse (section Scan), and the bound keeps test
+       from needing a slower path than ``func``.
+   * - the block to ``win_*``
+     - ``shift``
+     - the clk_core period less the 409 ps budget (500 ps)
+     - as for ``pix_*``
+   * - register port inputs to the block, the block to ``reg_ack`` and
+       ``reg_rdata``
+     - ``shift``
+     - the clk_reg period less the 10 ns budget (10,000 ps), hold untimed on
+       the inputs
+     - as for ``pix_*``
+
+Every bound stated as one clk_core period or as the period less a budget is
+computed in the constraints from the clk_core period, and the register port's
+bounds in ``shift`` from the clk_reg period, so the bounds and their written
+reasons follow the clock when its period changes. At 0.833 ns, for example,
+the reset bound would be 833 ps and the pixel inputs' bound in ``shift``
+469 ps. At 1.1 GHz every bound keeps the value in the table.
 
 Clock gating
 ------------
@@ -1031,6 +1096,12 @@ Pins
 
 The east edge is the densest, with 148 pins on 140 um, which is about one pin
 per micrometre and well within the track capacity of one routing layer.
+
+The outline, pin positions and pin layers stay those of release 1.2, so the
+block drops into the same slot of the die. The project keeps release 1.2's
+LEF outline and pin table as a reference, and the hand-off views fail on a LEF
+that moves a pin, puts one on another layer, changes the outline, or drops or
+adds a pin (Venosa-HDR integration notes, section Hand-off views).
 
 Power grid
 ----------
@@ -1210,98 +1281,29 @@ skew, the skew schedule, Vt share, hold-buffer area and IR drop) are in the run
 records.
 
 
-ECO for release 1.2
-===================
-
-Release 1.1 is signed off and handed off, so the defect count enters as a
-functional ECO on its routed database. The RTL, model, testbench and flow
-scripts of release 1.1 stay as they are, and ``make`` still rebuilds that
-database from them. The RTL, model and testbench changes are patches in
-``eco/defect_count/``, which make applies to a copy under ``build/eco/``. The
-ECO itself is a scripted sequence of stages on the 1.1 database, each saving a
-database:
-
-#. The patched copy is synthesized with the same script and settings, and
-   that netlist is proved equal to the patched RTL.
-#. The fan-in cones of the new and changed registers are copied from that
-   netlist into the 1.1 database. Registers keep their names, so a cone's
-   inputs are found at the register outputs, ports and macro pins of the
-   database. Gates that no longer drive anything are removed.
-#. The new cells are placed near their loads with every start cell locked.
-#. The new flip-flops become scan flip-flops on clk_core chains only. Each
-   takes its clock from a leaf buffer of its own clock in the patched netlist
-   (the corrector's gated clock for the lane flags and the lane-valid mask,
-   the free-running clk_core for the flag sum, the counter and DEFECT_COUNT,
-   never the shadow registers' gated clock), and joins the chain next to a
-   flip-flop on that leaf net. The ECO writes its own stitch report.
-#. Timing and hold are repaired on the changed nets only, in both modes.
-#. The changed nets are routed incrementally, the die is filled and the GDS
-   and hand-off views are written.
-
-The changed registers are the 16 bits of the read data register in
-``reg_file``. Every bit of its cone changes, because address 0x0A now returns
-the count, and bits 0 and 1 also change for the ID. The new registers are the
-five lane flags, the lane-valid mask, the flag sum, the counter and
-DEFECT_COUNT, about 60 flip-flops.
-
-The ECO's own goal on cells added is derived from the cones that it copies,
-not from the difference between the two netlists:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Part
-     - Cells
-   * - Read multiplexer cone, copied whole (371 cells in the release 1.1
-       netlist)
-     - about 300 to 400
-   * - Five flag cones, each a 17-bit compare copied from the lane
-     - about 175
-   * - Mask, flag sum, saturating counter and DEFECT_COUNT
-     - about 250
-   * - Repair on the changed nets (hold on the scan and short paths, buffers)
-     - about 100
-   * - Total
-     - about 825 to 925
-
-The goal is at most 1,000 cells added, which leaves at least 75 cells for the
-difference between the estimate and what synthesis gives. The copy stage
-reports the cells that it copies, so the figure can be checked before
-placement.
-
-In run r10 the equivalence tool's point search between the 1.1 netlist and the
-patched one found the 16 read data bits changed and the 49 new flip-flops,
-and nothing else. The ECO copied 615 gates (298 in the read multiplexer cone,
-171 in the five flag cones, which repeat the lanes' compares, and 146 for the
-mask, flag sum, counter and DEFECT_COUNT) and the 49 flip-flops, and repair
-added 43 cells, for 707 cells added. It removed the 274 gates of the old read
-cone, moved and resized no start cell, and rerouted 1,457 nets. Taking a flag
-from the lane's existing compare net instead of copying the compare would save
-most of the 175. No start cell may move. The ECO has a sign-off configuration
-of its own name, ``signoff/venosa_hdr_defect_count.toml``, so its reports never
-replace those of release 1.1. It includes the locked limits of that name,
-``signoff/venosa_hdr_defect_count.limits.toml``, which hold the same limits as
-the block, and it names the patched copy's netlist as the synthesized netlist
-that the layout is proved against. It holds these goals and a frozen table on
-the 1.1 database (ports, pins and their order, the outline, the placement and
-the clock tree, with the removed cells and the added clock sinks listed as
-exceptions). Every target of the Timing and cell targets section applies to the ECO
-layout as it did to release 1.1, and the project's own checks run on both.
-
 Verification
 ============
 
 The testbench is written from this specification and the Venosa-HDR
 interface, and its expected data comes from the bit-exact reference model. Its
-eleven runs cover the workload, each reset alone and together, the reset
+twelve runs cover the workload, each reset alone and together, the reset
 sweeps over a register transfer, the register map, the pixel-port protocol,
-frame edges and window regions, and the design review's directed cases. The
-four-state simulator runs the same bench.
+frame edges and window regions, the design review's directed cases and the
+defect count. The four-state simulator runs the same bench.
 
-Release 1.2 adds a twelfth run, ``defect_count``, and every run reads
-DEFECT_COUNT after each frame and compares it with the model. The new run has
-a frame of 12 rows with a single hot pixel at column 4,095 of row 5, which
-reads 1, a frame with defects planted in columns 0 and 4,095, in the top and
+The bench takes the clk_core period from ``+period_ns``, and its timing
+follows that period. It holds each reset for the smallest whole number of clk_core cycles
+that covers the 80 ns minimum (89 cycles at 0.909 ns, 97 at 0.833 ns) and
+times everything that follows a reset from its release, so the reset and
+crossing runs keep their sequence at a clock ratio of 22:1 to clk_reg as well
+as at 24:1. It fails any reset shorter than 80 ns. ``make bench`` runs all
+twelve runs at 0.909 ns and at 0.833 ns, in CI as well. The sign-off command
+runs the bench, its mutants and coverage at 0.909 ns, the period of the
+design description.
+
+Every run reads DEFECT_COUNT after each frame and compares it with the model.
+The ``defect_count`` run has a frame of 12 rows with a single hot pixel at
+column 4,095 of row 5, which reads 1, a frame with defects planted in columns 0 and 4,095, in the top and
 bottom rows and in the middle, and a frame of 17 rows of random data at
 DEFECT_THRESH = 0, which reads 0xFFFF. A frame of 12 rows holds 49,152 pixels,
 so only the longer frame reaches the saturation. The run also steps a read
