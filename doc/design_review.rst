@@ -277,8 +277,11 @@ had no part in it and read the requirements, the plan's ECO section, the
 specification and the RTL. The cases were worked on the release 1.1 netlists
 and on a stand-in implementation of the specification outside the project.
 E1 to E5 were raised with the plan and E6 to E10 in this review. Each fix is
-in the Venosa-HDR specification (sections Defect corrector, Register file and
-ECO for release 1.2) or the Venosa-HDR interface (Register map).
+in the Venosa-HDR specification (sections Defect corrector and Register file),
+the Venosa-HDR release notes (section Defect-count ECO) or the Venosa-HDR
+interface (Register map). The ECO's checks named below belong to release 1.2
+(commit c243d04), which ``make release-1.2`` rebuilds. From release 1.3 the
+count is part of the sources, and the ECO and its checks are retired.
 
 .. list-table::
    :header-rows: 1
@@ -397,3 +400,124 @@ COMMIT between frames, a core reset mid-frame and in the finish cycle, a
 clk_reg reset alone, a read in the update cycle, four lanes (exactly 4,096
 columns), the 16-bit saturating add at 1.1 GHz (about 17 gates deep, an
 estimate), and the unchanged read-data crossing.
+
+
+Release 1.3 and the 1.2 GHz speed grade
+=======================================
+
+Release 1.3 carries release 1.2's function in its sources as revision 2, so
+that later work starts from one RTL, and the 1.2 GHz speed grade (release
+2.0) starts from release 1.3. The plan for both was reviewed against the
+requirements, both sets of locked limits, and the specification, interface and
+run records of release 1.2. The plan first locked release 1.2's testbench and
+started the speed work from it. Finding S1 moved the lock to the testbench of
+release 1.3, which no longer depends on the clk_core period.
+S1, S6 and S7 are fixed in release 1.3. S2 to S5 are fixed in release 2.0,
+where 0.833 ns is the clk_core period (1.2 GHz), and release 1.3 records the
+census that S3 and S4 need.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - The vectors held every reset for 89 clk_core cycles, and the bench
+       fails any reset under 80 ns. At 0.833 ns that hold is 74.1 ns, so the
+       three reset runs would end in a bench failure. Run at 0.909 ns
+       instead, the bench never simulates the grade's 97-cycle reset or its
+       24:1 ratio to clk_reg, and a locked bench could not be repaired.
+     - high
+     - Fixed in release 1.3. The bench derives each reset hold from the
+       period as the smallest whole number of cycles that covers 80 ns (89
+       at 0.909 ns, 97 at 0.833 ns) and times what follows a reset from its
+       release. This testbench is the one locked for release 2.0.
+     - ``make bench`` in CI, all twelve runs at 0.909 and at 0.833 ns; a
+       reset held one cycle short of the derived count, which the bench must
+       fail; the sign-off command's bench at 0.909 ns
+   * - S2
+     - A configuration copy inside a gated unit misses its load. When KNEE is
+       committed before the first frame, the shadow loads at L(0) + 3 while
+       the merge lane's gate stays shut until S(0), so row 0 merges with the
+       old knee (for L = 3,000, w_sat 0 in place of 15). After a
+       mid-frame core reset, a copy that follows only shadow loads keeps the
+       old value while the shadows are back at reset.
+     - high
+     - Release 2.0, where the copies are made. A copy sits on the
+       free-running clk_core or has its load in the unit's gate enable, loads
+       in the cycle after any shadow change, and resets with its domain to
+       the shadow's reset value. Release 2.0's specification argues both
+       cases. Release 1.3 has no such copy.
+     - release 2.0's locked bench, the reset and register runs at both
+       periods, and a four-state reset run with no unknown copy. The bench of
+       release 1.3 already has both cases (a COMMIT before the first frame,
+       and a core reset in mid-frame)
+   * - S3
+     - The corrector's median sort (``middle_high`` to ``median``, +66.9 ps
+       at 0.909 ns in run r08) would read about -9 ps at 0.833 ns, and no
+       planned fix touched it. Every endpoint under about +81 ps at 0.909 ns
+       fails at 0.833 ns, and only the ten worst were counted.
+     - medium
+     - Release 2.0. The failing endpoints are counted by class at 0.833 ns
+       on the release 1.3 layout before the fixes are chosen, and the median
+       class gets its own report and fix.
+     - the census in run r11's record (worst slack and failing endpoints by
+       class at 0.833 ns), and release 2.0's sign-off
+   * - S4
+     - The fixes can overflow the fixed outline. Utilization is held within
+       one point of 54%, and 54.50% (run r10) leaves about 212 um2. Splitting the
+       motion products (about 72 bits a lane, 576 scan flip-flops, 210 um2)
+       reaches 55.04% before any copy, and per-lane copies of three fields
+       add 272 flip-flops more (55.3%).
+     - medium
+     - Release 2.0. Its specification derives the flip-flops that each fix
+       adds against the area left, and chooses copies and cuts to fit.
+     - the flip-flops of each fix against the area left, in run r11's record,
+       and the floorplan and utilization checks of release 2.0's layout
+   * - S5
+     - Re-deriving the SRAM offsets serves no failing path. Both sides of the
+       macros lose the same 76 ps, so the best offset does not move, and
+       each picosecond taken from it at SS costs about 0.56 ps of FF hold at
+       the 1,316 macro inputs.
+     - low
+     - Release 2.0 keeps the planned offsets (100 ps at SS, 55 ps at FF) and
+       re-derives them only for a failing SRAM class.
+     - the skew schedule check of release 2.0's layout
+   * - S6
+     - The constraints held 909 ps bounds on both resets and the
+       register-port crossings, written as one clk_core period, and 545 and
+       500 ps bounds in ``shift``, written as 909 ps less a budget. At
+       0.833 ns the values and their written reasons would be wrong.
+     - low
+     - Fixed in release 1.3. Every such bound is computed from the clk_core
+       period in both modes, and the register port's bounds in ``shift``
+       from the clk_reg period, with reasons that name the period. At
+       1.1 GHz the values are unchanged (909, 545, 500 and 10,000 ps).
+     - the constraints, as run r11's sign-off times them at 1.1 GHz and
+       release 2.0's at 0.833 ns
+   * - S7
+     - Only the ECO's make compared a LEF with the one before it, against
+       the 1.1 LEF built in the same make. With the ECO retired, nothing
+       would catch a new layout that no longer fits release 1.2's slot.
+     - low
+     - Fixed in release 1.3. Release 1.2's LEF outline and pin table (name,
+       direction, layer, rectangle) is committed with its generator, and
+       ``make views`` compares every new LEF with it. ``make pin-reference``
+       writes the table again from the LEF of the release 1.2 rebuild and
+       compares.
+     - ``make views`` of run r11 and of release 2.0, which fails on a moved
+       pin, a changed layer or outline, or a pin missing or added; the
+       comparison's own failing cases (a pin moved, a pin on another layer,
+       the outline grown, a pin removed, the table or the LEF missing)
+
+Worked through in the same review and found sound: the absolute port budgets
+at 0.833 ns (about +136 ps in and +108 ps out at SS, estimates), the SRAM
+classes at the current offsets, the copies' timing at frame accept (the first
+uses come after the copy holds the new value), one added merge stage against
+the 12-cycle pool write, the counter-timed release at 2,880 cycles, IR at
+1.31 mW per SRAM (about 0.70% against 2.5%, an estimate), a single list of
+open items, and rebuilding release 1.2 under build/.
