@@ -43,13 +43,10 @@ Clock insertion delay
 The block's clock tree delays clk_core by 290 ps at SS and 177 ps at FF from
 the port to the mean arrival at its registers, and by 329 ps and 204 ps to the
 latest register (the release 1.2 layout in run r10, by the project's own
-extraction; the specification allows at most 350 ps). The ECO left the tree
-as release 1.1 built it, and the 1.1 layout's latest arrivals are within 1 ps
-of these by the same extraction. The skew schedule view gives the mean of the
-layout it comes with. The top should treat
-the ``clk_core`` port as a sink with that much delay behind it. When it
-balances clk_core across the
-die, it should deliver the edge to the block's port earlier than to the
+extraction; the specification allows at most 350 ps). The skew schedule view
+gives the mean of the layout it comes with. The top should treat the
+``clk_core`` port as a sink with that much delay behind it. When it balances
+clk_core across the die, it should deliver the edge to the block's port earlier than to the
 registers that exchange data with the block (the column readout's last
 register stage and the formatter's first), by the insertion delay of the
 corner. The block's registers then switch with theirs, and the port budgets
@@ -134,8 +131,8 @@ output keeps the 4 fF load in both modes.
 
 A port has no budget outside its own mode. The constraints instead hold it to
 the time that its own mode leaves inside the block (its period less its
-budget), for example 545 ps from a pixel input in ``shift`` and 6 ns from
-``scan_in`` in ``func``, so that neither mode needs a slower path than the
+budget), for example 545 ps from a pixel input in ``shift`` at 1.1 GHz and
+6 ns from ``scan_in`` in ``func``, so that neither mode needs a slower path than the
 other. In ``func`` nothing samples the scan ports, and ``scan_en`` is held at
 0 by case analysis. In ``shift`` the capture pulse does sample the pixel and
 register inputs, so the top must hold them steady around it (section Scan),
@@ -204,9 +201,9 @@ At reset, window 0 sends the whole binned image and windows 1 to 3 are off.
 Software should read STATUS after each frame and clear it by writing back the
 bits it has seen.
 
-From release 1.2, DEFECT_COUNT (0x0A) gives the number of pixels that the
-corrector replaced in the last finished frame, and ID reads 0x7E02. Software
-that finds ID at 0x7E01 is on a release 1.1 block, which reads 0 at 0x0A. The
+DEFECT_COUNT (0x0A) gives the number of pixels that the corrector replaced in
+the last finished frame, and ID reads 0x7E02 (revision 2). Software that finds
+ID at 0x7E01 is on a release 1.1 block, which reads 0 at 0x0A. The
 count is copied at the frame's finish together with FRAME_ROWS, so both can be
 read after the frame, before the next one finishes. A reading of 0xFFFF means
 that DEFECT_THRESH is set too low or that the sensor is failing.
@@ -271,14 +268,17 @@ run records.
 Hand-off views
 ==============
 
-The delivered layout of release 1.2 is the defect-count ECO on the routed
-database of release 1.1. ``make views-1.2`` builds its views into
-build/eco/flow/views/, and ``make views-1.1`` (the same as ``make views``)
-builds those of release 1.1 into build/flow/views/. The ECO keeps the ports,
-pins, pin order and outline of release 1.1, and the 1.2 views are checked to
-have a LEF whose outline and every pin shape equal the 1.1 LEF's, so a top
-level built on the 1.1 abstract takes the 1.2 block unchanged. Both releases
-get the views below, each checked to be complete:
+The abstract is pin-compatible with release 1.2. The project keeps release
+1.2's LEF outline and pin table (each pin's name, direction, layer and
+rectangle) as a reference, and ``make views`` compares every new LEF with it
+and fails on a moved pin, a pin on another layer, a changed outline, or a pin
+missing or added. A top level built on the 1.2 abstract therefore takes this
+block unchanged.
+
+``make views`` builds the block's views into build/flow/views/ and checks each
+to be complete. Release 1.2's own views come from ``make release-1.2``, which
+rebuilds that release from its commit under build/release-1.2/, with the
+views in build/release-1.2/build/eco/flow/views/.
 
 .. list-table::
    :header-rows: 1
@@ -335,8 +335,8 @@ since the M9 obstruction closes the straps' ends. The router's global and
 detailed route must leave no open net, no DRC violation and no top-level wire
 on block metal of another net, or the views fail. In run r10 the 1.2 LEF
 covers 143 M4 and 48 M5 shapes, as the 1.1 LEF of run r09 did, and the trial
-routes all 331 nets with no violation in 0.7 s on 4 threads. Its figures are
-in build/eco/flow/reports/trial_route.txt (build/flow/reports/ for 1.1).
+routes all 331 nets with no violation in 0.7 s on 4 threads. The trial's
+figures for a layout are in build/flow/reports/trial_route.txt.
 
 
 Timing models

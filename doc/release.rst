@@ -5,11 +5,56 @@ Venosa-HDR release notes
 Venosa-HDR (``venosa_hdr``) is the HDR merge, defect-correcting and binning
 block of the sensor's logic die, laid out in ASAP7 at 1.1 GHz with five
 corrector lanes and ten fakeram_256x128 SRAMs on a 296.35 x 151.2 um die.
-Release 1.2 adds a per-frame defect count as a functional ECO on the routed
-database of release 1.1. It is cut at commit c243d04, and the sign-off of
-both databases from a fresh checkout, first as ``make signoff`` and then
-with the release bars as ``make release``, is run r10 in the run records. Release 1.1 was commit ed7fd74, signed off in run
-r09, and release 1.0 was commit cb02c13, signed off in run r08.
+Release 1.3 carries the per-frame defect count of release 1.2 in its sources
+as block revision 2 and lays the block out afresh in release 1.2's outline and
+pins. Its layout is run r11 in the run records. Release 1.2 is commit c243d04,
+the defect count as a functional ECO on the routed database of release 1.1,
+and the sign-off of both its databases from a fresh checkout, first as
+``make signoff`` and then with the release bars as ``make release``, is run
+r10. Release 1.1 was commit ed7fd74, signed off in run r09, and release 1.0
+was commit cb02c13, signed off in run r08.
+
+
+Release 1.3
+===========
+
+Changes since release 1.2:
+
+- The defect count is part of the RTL, the model and the testbench, and the
+  design is revision 2 (ID 0x7E02, DEFECT_COUNT at 0x0A) in every test: the
+  model's cases, the units' smoke tests, the twelve bench runs and the
+  sign-off command's bench, mutants and coverage. The model writes the
+  vectors again for the folded design. Function and register map are those of
+  release 1.2.
+- The layout is built afresh from this RTL at 1.1 GHz with the same floorplan
+  scripts, outline, pin positions and layers, and ``venosa_hdr`` signs it off
+  against its locked limits, which are unchanged. ``make signoff`` and
+  ``make release`` sign off this one layout.
+- The ECO is retired. Its stages, its sign-off configuration
+  ``venosa_hdr_defect_count`` with the frozen table, its scripts and cases and
+  its CI steps are removed, because their start database is built from the
+  1.1 RTL. The locked limits of that name stay in signoff/, unchanged.
+- ``make release-1.2`` rebuilds release 1.2 from the repository's own history.
+  It checks commit c243d04 out under build/release-1.2/ and runs that
+  commit's own ``make signoff`` there, which lays out release 1.1, applies the
+  ECO and signs off both databases. It is not part of ``make signoff``.
+- reference/venosa_hdr_1.2_pins.tsv holds release 1.2's LEF outline and pin
+  table, written by scripts/lef_pins.py. ``make views`` compares every new LEF
+  with it (scripts/compare_lef.py) and fails on a moved pin, a changed layer
+  or outline, or a pin missing or added. ``make pin-reference`` writes the
+  table again from the LEF of the release 1.2 rebuild and compares the two
+  (design review finding S7).
+- The testbench derives each reset hold from ``+period_ns`` as the smallest
+  whole number of clk_core cycles that covers 80 ns (89 at 0.909 ns, 97 at
+  0.833 ns) and times what follows a reset from its release. ``make bench``
+  runs all twelve runs at 0.909 ns and at 0.833 ns in CI. The sign-off
+  command's bench, mutants and coverage run at 0.909 ns (finding S1).
+- The constraints compute every bound stated as one clk_core period, or as
+  the period less a budget, from the clk_core period, and the register port's
+  bounds in ``shift`` from the clk_reg period. At 1.1 GHz every value is
+  unchanged (finding S6).
+- Findings S2 to S5 are left to release 2.0, the 1.2 GHz speed grade. Run
+  r11's record gives the census at 0.833 ns that S3 and S4 need.
 
 
 Release 1.2
@@ -23,33 +68,113 @@ Changes since release 1.1:
   a read in the update cycle and of a core reset in the finish cycle. The
   change was reviewed before its RTL was written (design review findings E1
   to E10).
-- The change is an ECO on the routed 1.1 database. The RTL, model, testbench
-  and flow scripts of release 1.1 are unchanged, and their changes for 1.2
-  are patches in eco/defect_count/ that make applies to a copy. The ECO's
-  stages (eco/eco.mk) find the changed registers with the equivalence tool's
-  point search, copy their cones and the new registers into the database,
-  remove the gates left without loads, place, stitch and clock the new cells
-  without moving a start cell, repair and route the changed nets only, and
-  fill.
-- The ECO added 707 cells (615 copied gates, 49 flip-flops, 43 repair cells)
-  and removed 274, moved and resized none, and rerouted 1,457 nets. The 49
-  flip-flops joined clk_core chains 3 to 7 and 11 beside a flip-flop on a leaf
-  of their own clock, and the ECO writes its own stitch report.
-- The ECO has its own sign-off configuration,
-  signoff/venosa_hdr_defect_count.toml, with the locked limits of its name,
-  the patched netlist and design description, a frozen table on the 1.1
-  database whose exceptions are written from the ECO's cone report, and
-  goals of at most 1,000 cells added and no start cell moved.
-- The testbench has a twelfth run, ``defect_count``, and reads the count after
-  every frame in every run. The model counts each frame's replacements.
+- The change was an ECO on the routed 1.1 database, described in the next
+  section. The RTL, model, testbench and flow scripts of release 1.1 were
+  left unchanged, and their changes for 1.2 were patches that make applied to
+  a copy.
+- The testbench gained a twelfth run, ``defect_count``, and read the count
+  after every frame in every run. The model counts each frame's replacements.
 - The project's own layout sessions run in the place-and-route tool, which
   moved the own clock figures by about 11 ps against release 1.1's
   (tools/README.rst gives both on the 1.1 layout). The units' smoke tests and
   ``make bench`` run in the team's simulator. The reset check reads seven
   registers through the port after reset, ID and DEFECT_COUNT among them.
-- ``make signoff`` and ``make release`` sign off both databases and run the
-  own checks on both. The 1.2 views are checked to keep the 1.1 LEF's outline
-  and pins.
+- ``make signoff`` and ``make release`` signed off both databases and ran the
+  own checks on both. The 1.2 views were checked to keep the 1.1 LEF's
+  outline and pins.
+
+Defect-count ECO
+----------------
+
+Release 1.1 was signed off and handed off, so the defect count entered as a
+functional ECO on its routed database. The RTL, model, testbench and flow
+scripts of release 1.1 stayed as they were, and ``make`` still rebuilt that
+database from them. The RTL, model and testbench changes were patches in
+eco/defect_count/, which make applied to a copy under build/eco/. The ECO
+itself was a scripted sequence of stages on the 1.1 database (eco/eco.mk),
+each saving a database:
+
+#. The patched copy was synthesized with the same script and settings, and
+   that netlist was proved equal to the patched RTL.
+#. The fan-in cones of the new and changed registers were copied from that
+   netlist into the 1.1 database. Registers kept their names, so a cone's
+   inputs were found at the register outputs, ports and macro pins of the
+   database. Gates that no longer drove anything were removed.
+#. The new cells were placed near their loads with every start cell locked.
+#. The new flip-flops became scan flip-flops on clk_core chains only. Each
+   took its clock from a leaf buffer of its own clock in the patched netlist
+   (the corrector's gated clock for the lane flags and the lane-valid mask,
+   the free-running clk_core for the flag sum, the counter and DEFECT_COUNT,
+   never the shadow registers' gated clock), and joined the chain next to a
+   flip-flop on that leaf net. The ECO wrote its own stitch report.
+#. Timing and hold were repaired on the changed nets only, in both modes.
+#. The changed nets were routed incrementally, the die was filled and the
+   GDS and hand-off views were written.
+
+The changed registers were the 16 bits of the read data register in
+``reg_file``. Every bit of its cone changed, because address 0x0A returns the
+count, and bits 0 and 1 also changed for the ID. The new registers were the
+five lane flags, the lane-valid mask, the flag sum, the counter and
+DEFECT_COUNT, about 60 flip-flops.
+
+The ECO's own goal on cells added was derived from the cones that it copied,
+not from the difference between the two netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+   * - Read multiplexer cone, copied whole (371 cells in the release 1.1
+       netlist)
+     - about 300 to 400
+   * - Five flag cones, each a 17-bit compare copied from the lane
+     - about 175
+   * - Mask, flag sum, saturating counter and DEFECT_COUNT
+     - about 250
+   * - Repair on the changed nets (hold on the scan and short paths, buffers)
+     - about 100
+   * - Total
+     - about 825 to 925
+
+The goals were at most 1,000 cells added, which left at least 75 cells for
+the difference between the estimate and what synthesis gives, and no start
+cell moved. The copy stage reported the cells that it copied, so the figure could
+be checked before placement.
+
+In run r10 the equivalence checker's point search between the 1.1 netlist and
+the patched one found the 16 read data bits changed and the 49 new
+flip-flops, and nothing else. The ECO copied 615 gates (298 in the read
+multiplexer cone, 171 in the five flag cones, which repeat the lanes'
+compares, and 146 for the mask, flag sum, counter and DEFECT_COUNT) and the 49
+flip-flops, and repair added 43 cells, for 707 cells added. It removed the 274
+gates of the old read cone, moved and resized no start cell, and rerouted
+1,457 nets. The 49 flip-flops joined clk_core chains 3 to 7 and 11 beside a
+flip-flop on a leaf of their own clock.
+
+The ECO had a sign-off configuration of its own name,
+signoff/venosa_hdr_defect_count.toml, so its reports never replaced those of
+release 1.1. It included the locked limits of that name, which hold the same
+limits as the block, and named the patched copy's netlist as the synthesized
+netlist that the layout is proved against. It held the goals above and a
+frozen table on the 1.1 database (ports, pins and their order, the outline,
+the placement and the clock tree), whose exceptions, the removed cells and the
+added clock sinks, were written from the ECO's cone report. Every target of
+the Venosa-HDR specification (section Timing and cell targets) applied to the
+ECO layout as it did to release 1.1, and the project's own checks ran on both.
+
+Two limits of release 1.2 belonged to the ECO. In release 1.3 the RTL takes
+each flag from its lane's own compare, and the point search is retired with
+the ECO.
+
+- The ECO copied the five lane compares for the flags (171 of its 707 cells)
+  instead of tapping the existing compare nets. Chain 3 grew from 842 to 861
+  flip-flops, the longest chain, which lengthens shift by about 2%.
+- The point search that found the ECO's changed registers ran against a copy
+  of the 1.1 netlist with a tied-low register for each new one, because the
+  search refuses unpaired registers, and its result carries no certificate
+  (tools/README.rst).
+
 
 Release 1.1
 ===========
@@ -79,18 +204,18 @@ Changes since release 1.0:
 - The release notes no longer name a place for the locked limits outside the
   repository.
 
-The RTL is unchanged since release 1.0.
+The RTL was unchanged from release 1.0.
 
 
 Hand-off views
 ==============
 
-``make views-1.2`` builds every view of release 1.2 from the ECO layout into
-build/eco/flow/views/, and ``make views-1.1`` (or ``make views``) those of
-release 1.1 into build/flow/views/. Each fails unless its check passes, and
-the 1.2 LEF must also equal the 1.1 LEF in outline, class and every pin shape
-(scripts/compare_lef.py). The integration notes describe how the top level
-should use each view.
+``make views`` builds every view of the layout into build/flow/views/ and
+fails unless its check passes. The LEF must also keep release 1.2's outline
+and every pin's direction, layer and rectangle (scripts/compare_lef.py against
+reference/venosa_hdr_1.2_pins.tsv). Release 1.2's views are rebuilt by
+``make release-1.2`` under build/release-1.2/. The integration notes describe
+how the top level should use each view.
 
 .. list-table::
    :header-rows: 1
@@ -313,27 +438,22 @@ Known limits
   bench runs, since the sign-off command's bench may not reach inside the
   design. Its derivation takes the corrector's timing from the bench runs.
 - The four-word queues took five lanes to 58,121 cells (58,201 with the
-  defect count), so four lanes is now the count nearer 50,000. The count
-  stays at five, as the plan fixes it once after the first synthesis.
-- The ECO copies the five lane compares for the flags (171 of its 707 cells)
-  instead of tapping the existing compare nets. Chain 3 grew from 842 to 861
-  flip-flops, the longest chain, which lengthens shift by about 2%.
-- The point search that finds the ECO's changed registers runs against a copy
-  of the 1.1 netlist with a tied-low register for each new one, because the
-  search refuses unpaired registers, and its result carries no certificate
-  (tools/README.rst).
+  defect count in run r10), so four lanes is now the count nearer 50,000.
+  The count stays at five, as the plan fixes it once after the first
+  synthesis.
 - The bench cannot aim a register read at the exact cycle in which
   DEFECT_COUNT is updated. It sweeps reads over 66 cycles around the finish
   and expects both outcomes, which appear. A mutant that removes only the
   counter's own reset would survive, because every accepted frame clears the
-  counter first. Other draws of the sign-off command's mutants (seeds 2 and 3)
-  caught 25 of 30, every survivor in logic that the ECO did not change.
+  counter first. In run r10 other draws of the sign-off command's mutants
+  (seeds 2 and 3) caught 25 of 30, every survivor outside the defect count's
+  logic.
 - Three mutants survive that no specified input can tell apart, and at four
   lanes RELEASE_MARGIN cannot show an overtake. The specification's
   Verification section gives the reasoning for both.
-- CI's equivalence proof covers the placed 1.1 netlist, before the second
-  scan stitch. The sign-off command's equivalence and RTL checks cover both
-  final netlists.
+- CI's equivalence proof covers the placed netlist, before the second scan
+  stitch. The sign-off command's equivalence and RTL checks cover the final
+  netlist.
 - The equivalence reference is built with unknown values taken as don't-care,
   because the RTL gives unknowns from an index and from exclusive if chains
   that cannot reach a register (tools/README.rst).
@@ -344,8 +464,9 @@ Rebuilding from a clean checkout
 
 The project needs the installed sign-off command ``signoff``, the tools in
 tools/README.rst with the ASAP7 platform, OpenROAD for the pictures, KLayout,
-Verilator, GNU patch and Python 3 with NumPy. The sign-off compares the specification's locked limits where they
-are provided.
+Verilator and Python 3 with NumPy. ``make release-1.2`` also needs GNU patch,
+which release 1.2's ECO applies. The sign-off compares the specification's
+locked limits where they are provided.
 
 ::
 
@@ -353,10 +474,13 @@ are provided.
    mkdir -p /var/cache/venosa_hdr/build && ln -s /var/cache/venosa_hdr/build build
    make release THREADS=8
 
-``make release`` synthesizes the RTL, builds the 1.1 layout to GDS stage by
-stage, applies the ECO's patches to a copy and runs the ECO's stages on the
-routed 1.1 database, writes and checks the hand-off views of both, and for
-each runs the sign-off command with the release bars and then the project's
-own checks. ``make signoff`` does the same without the release bars, and
-``make ci`` runs the tests that CI runs. The layout stages repeat exactly at a
-fixed thread count. Run r10 gives the time of each.
+``make release`` synthesizes the RTL, builds the layout to GDS stage by stage,
+writes and checks the hand-off views, and runs the sign-off command with the
+release bars and then the project's own checks. ``make signoff`` does the same
+without the release bars, and ``make ci`` runs the tests that CI runs. The
+layout stages repeat exactly at a fixed thread count.
+
+Release 1.2 is rebuilt with ``make release-1.2``, which runs that commit's
+own ``make signoff`` on its two databases, and run r10 gives the time of each
+of its stages. ``make pin-reference`` then writes the pin table again from the
+rebuilt LEF and compares it with the committed one.
