@@ -411,10 +411,10 @@ that later work starts from one RTL, and the 1.2 GHz speed grade (release
 requirements, both sets of locked limits, and the specification, interface and
 run records of release 1.2. The plan first locked release 1.2's testbench and
 started the speed work from it. Finding S1 moved the lock to the testbench of
-release 1.3, which no longer depends on the clk_core period.
-S1, S6 and S7 are fixed in release 1.3. S2 to S5 are fixed in release 2.0,
-where 0.833 ns is the clk_core period (1.2 GHz), and release 1.3 records the
-census that S3 and S4 need.
+release 1.3, which no longer depends on the clk_core period. S1, S6 and S7
+are fixed in release 1.3. S2 to S5 are left to release 2.0, where the
+clk_core period is 0.833 ns (1.2 GHz), and release 1.3 records the census
+that S3 and S4 need.
 
 .. list-table::
    :header-rows: 1

@@ -258,12 +258,13 @@ write of merged row r+1, and written back into its own pool slot.
 Defect count
 ------------
 
-The corrector counts the pixels it replaces. A pixel counts when the corrector outputs the median in its place, that is when
-``|p - m| > DEFECT_THRESH`` under the threshold in force for the frame, over the
-4,096 columns of rows 0 to n-1. The edge rule above applies to the neighbours
-as usual, but a column that a lane computes past the row's edge is never
-counted, and neither is an output that the lanes hold through a stall or
-before the first and after the last step of a row.
+The corrector counts the pixels it replaces. A pixel counts when the corrector
+outputs the median in its place, that is when ``|p - m| > DEFECT_THRESH`` under
+the threshold in force for the frame, over the 4,096 columns of rows 0 to n-1.
+The edge rule above applies to the neighbours as usual, but a column that a
+lane computes past the row's edge is never counted, and neither is an output
+that the lanes hold through a stall or before the first and after the last step
+of a row.
 
 Each ``median_lane`` gives its compare result as a flag beside the corrected
 pixel, from the same register stage. At five lanes a step covers five
