@@ -1308,9 +1308,11 @@ column 4,095 of row 5, which reads 1, a frame with defects planted in columns 0 
 bottom rows and in the middle, and a frame of 17 rows of random data at
 DEFECT_THRESH = 0, which reads 0xFFFF. A frame of 12 rows holds 49,152 pixels,
 so only the longer frame reaches the saturation. The run also steps a read
-through the update cycle over 69 frames of 4 rows and expects both the old and
-the new count to appear, and changes the threshold through COMMIT between
-frames. The reset runs place a core reset mid-frame and at the finish, one
+through the update cycle over 75 frames of 4 rows. Each of these frames is a
+program of its own, started on a clk_reg edge and shifted by one core cycle a
+frame, so the reads meet every core cycle of a clk_reg period at either
+period, and the bench fails if one is missed. It expects both the old and the
+new count to appear, and changes the threshold through COMMIT between frames. The reset runs place a core reset mid-frame and at the finish, one
 cycle before to three after, and a register-side reset alone during a frame.
 
 The bench's own runs (``make bench``, and the four-state runs) bind a probe

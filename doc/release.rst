@@ -442,8 +442,9 @@ Known limits
   The count stays at five, as the plan fixes it once after the first
   synthesis.
 - The bench cannot aim a register read at the exact cycle in which
-  DEFECT_COUNT is updated. It sweeps reads over 66 cycles around the finish
-  and expects both outcomes, which appear. A mutant that removes only the
+  DEFECT_COUNT is updated. It sweeps reads over every core cycle of a clk_reg
+  period around the finish (75 frames) and expects both outcomes, which
+  appear. A mutant that removes only the
   counter's own reset would survive, because every accepted frame clears the
   counter first. In run r10 other draws of the sign-off command's mutants
   (seeds 2 and 3) caught 25 of 30, every survivor outside the defect count's
