@@ -436,9 +436,10 @@ that S3 and S4 need.
        period as the smallest whole number of cycles that covers 80 ns (89
        at 0.909 ns, 97 at 0.833 ns) and times what follows a reset from its
        release. This testbench is the one locked for release 2.0.
-     - ``make bench`` in CI, all twelve runs at 0.909 and at 0.833 ns; a
-       reset held one cycle short of the derived count, which the bench must
-       fail; the sign-off command's bench at 0.909 ns
+     - ``make bench`` in CI, all twelve runs at 0.909 and at 0.833 ns; the
+       reset hold case of ``make test-units``, in which ``reset_core`` and
+       ``reset_reg`` held 96 cycles at 0.833 ns (79.968 ns) must fail; the
+       sign-off command's bench at 0.909 ns
    * - S2
      - A configuration copy inside a gated unit misses its load. When KNEE is
        committed before the first frame, the shadow loads at L(0) + 3 while
@@ -465,8 +466,9 @@ that S3 and S4 need.
      - Release 2.0. The failing endpoints are counted by class at 0.833 ns
        on the release 1.3 layout before the fixes are chosen, and the median
        class gets its own report and fix.
-     - the census in run r11's record (worst slack and failing endpoints by
-       class at 0.833 ns), and release 2.0's sign-off
+     - the census in run r11's record (103 failing endpoints, worst
+       -36.3 ps in the merge's motion product, the median sort at -2.2 ps),
+       and release 2.0's sign-off
    * - S4
      - The fixes can overflow the fixed outline. Utilization is held within
        one point of 54%, and 54.50% (run r10) leaves about 212 um2. Splitting the
@@ -476,8 +478,10 @@ that S3 and S4 need.
      - medium
      - Release 2.0. Its specification derives the flip-flops that each fix
        adds against the area left, and chooses copies and cuts to fit.
-     - the flip-flops of each fix against the area left, in run r11's record,
-       and the floorplan and utilization checks of release 2.0's layout
+     - the flip-flops of each fix against the area left, in run r11's record
+       (copies of the five failing fields 456, 166 um2; a cut at every
+       failing stage 2,412, 879 um2; 196 um2 left at 54.54%), and the
+       floorplan and utilization checks of release 2.0's layout
    * - S5
      - Re-deriving the SRAM offsets serves no failing path. Both sides of the
        macros lose the same 76 ps, so the best offset does not move, and

@@ -40,9 +40,9 @@ so the switch between the functional clocks and clk_shift is made outside it.
 Clock insertion delay
 ---------------------
 
-The block's clock tree delays clk_core by 290 ps at SS and 177 ps at FF from
-the port to the mean arrival at its registers, and by 329 ps and 204 ps to the
-latest register (the release 1.2 layout in run r10, by the project's own
+The block's clock tree delays clk_core by 292 ps at SS and 180 ps at FF from
+the port to the mean arrival at its registers, and by 333 ps and 211 ps to the
+latest register (the release 1.3 layout in run r11, by the project's own
 extraction; the specification allows at most 350 ps). The skew schedule view
 gives the mean of the layout it comes with. The top should treat the
 ``clk_core`` port as a sink with that much delay behind it. When it balances
@@ -52,7 +52,7 @@ register stage and the formatter's first), by the insertion delay of the
 corner. The block's registers then switch with theirs, and the port budgets
 hold as stated, because they count from the mean arrival at the block's
 registers. If the port were balanced like a plain register pin instead, the
-block's registers would switch about 290 ps late at SS: the window outputs
+block's registers would switch about 292 ps late at SS: the window outputs
 would lose that much of their 409 ps budget and the pixel inputs would need
 that much more hold.
 
@@ -227,7 +227,7 @@ capture rules of the Venosa-HDR specification (section Scan):
   one shift period after the capture pulse, and both resets stay deasserted.
 
 At-speed capture is not timed. The scan-enable distribution inside the block,
-in the release 1.2 layout of run r10:
+in the release 1.3 layout of run r11:
 
 .. list-table::
    :header-rows: 1
@@ -236,16 +236,16 @@ in the release 1.2 layout of run r10:
      - SS
      - FF
    * - Delay from ``scan_en`` to the earliest SE pin
-     - 103.0 ps
-     - 57.2 ps
+     - 94.3 ps
+     - 54.1 ps
    * - Delay from ``scan_en`` to the latest SE pin
-     - 790.0 ps
-     - 483.6 ps
+     - 799.8 ps
+     - 468.4 ps
    * - Worst slew on the distribution
-     - 163.1 ps
-     - 119.3 ps
+     - 168.1 ps
+     - 96.7 ps
    * - Buffers between the port and the 12,739 SE pins
-     - 721
+     - 740
      -
 
 The ``shift`` models carry these delays in their ``scan_en`` setup and hold
@@ -333,9 +333,9 @@ the south and north, with a port facing each signal pin on the nearest die
 edge, and Pad straps joined to the ``VDD`` and ``VSS`` straps through V9,
 since the M9 obstruction closes the straps' ends. The router's global and
 detailed route must leave no open net, no DRC violation and no top-level wire
-on block metal of another net, or the views fail. In run r10 the 1.2 LEF
-covers 143 M4 and 48 M5 shapes, as the 1.1 LEF of run r09 did, and the trial
-routes all 331 nets with no violation in 0.7 s on 4 threads. The trial's
+on block metal of another net, or the views fail. In run r11 the LEF
+covers 131 M4 and 46 M5 shapes (143 and 48 in release 1.2's LEF of run r10),
+and the trial routes all 331 nets with no violation in 0.9 s on 4 threads. The trial's
 figures for a layout are in build/flow/reports/trial_route.txt.
 
 

@@ -271,9 +271,9 @@ how the top level should use each view.
 Sign-off figures
 ================
 
-Release 1.2's figures are from run r10, of the ECO layout, release 1.1's from
-run r09 and release 1.0's from run r08, each the sign-off of its release
-commit from a fresh checkout. Timing is on extracted parasitics with 5% OCV,
+Release 1.3's figures are from run r11, release 1.2's from run r10, of the ECO
+layout, release 1.1's from run r09 and release 1.0's from run r08, each the
+sign-off of its release commit from a fresh checkout. Timing is on extracted parasitics with 5% OCV,
 setup at SS and hold at SS, TT and FF in both modes.
 
 .. list-table::
@@ -284,44 +284,53 @@ setup at SS and hold at SS, TT and FF in both modes.
      - 1.0 (r08)
      - 1.1 (r09)
      - 1.2 (r10)
+     - 1.3 (r11)
    * - setup slack, worst mode and corner
      - at least 0 with 27 ps uncertainty
      - +52.5 ps (func, SS)
      - +57.7 ps (func, SS)
      - +58.1 ps (func, SS)
+     - +48.0 ps (func, SS)
    * - hold slack, worst mode and corner
      - at least 0 with 8 ps uncertainty
      - +11.1 ps (FF)
      - +12.1 ps (FF)
      - +12.1 ps (FF)
+     - +11.0 ps (FF)
    * - ``scan_en`` setup and hold slack in ``shift``
      - at least 0
      - not timed
      - +5,124.3 ps (SS), +24.5 ps (FF) [#own]_
      - +5,084.7 ps (SS), +22.2 ps (FF) [#own]_
+     - +5,032.2 ps (SS), +30.2 ps (FF) [#own]_
    * - timed endpoints, both modes
      -
      - 53,746
      - 66,436
+     - 66,681
      - 66,681
    * - clock insertion delay, SS and FF
      - at most 350 ps
      - 328.4 and 198.1 ps
      - 317.5 and 191.9 ps
      - 329.3 and 204.1 ps [#session]_
+     - 332.9 and 210.9 ps [#session]_
    * - register skew, SS and FF
      - at most 80 ps
      - 24.8 and 17.0 ps
      - 27.6 and 19.1 ps
      - 27.9 and 20.3 ps [#session]_
+     - 31.6 and 26.7 ps [#session]_
    * - SRAM clock offset, worst error against plan
      - within 15 ps
      - 11.7 ps
      - 11.2 ps
      - 11.0 ps [#session]_
+     - 13.6 ps [#session]_
    * - die area
      - at most 44,810 um2
      - 44,808 um2 (296.35 x 151.2 um)
+     - 44,808 um2
      - 44,808 um2
      - 44,808 um2
    * - starting utilization
@@ -329,28 +338,34 @@ setup at SS and hold at SS, TT and FF in both modes.
      - 54.50%
      - 54.50%
      - 54.50% (the 1.1 floorplan)
+     - 54.54%
    * - hold buffers
      - under 8% of cell area
      - 1.27%
      - 1.05%
      - 1.07%
+     - 1.03%
    * - SLVT cells
      - at most 32%
      - 5.76%
      - 5.89%
      - 5.85%
+     - 5.99%
    * - static IR drop per rail
      - at most 2.5%
      - 0.61% (estimate)
      - 0.65% (estimate)
+     - 0.64% (estimate)
      - 0.64% (estimate)
    * - workload power
      -
      - 62.4 mW (estimate)
      - 62.5 mW (estimate)
      - 62.6 mW (estimate)
+     - 62.1 mW (estimate)
    * - corrector cycles per row
      - at most 1,408
+     - 820
      - 820
      - 820
      - 820
@@ -359,18 +374,22 @@ setup at SS and hold at SS, TT and FF in both modes.
      - 2,880 on every binned line
      - 2,880 on every binned line
      - 2,880 on every binned line
+     - 2,880 on every binned line
    * - binner queue slack
      - at least 1 cycle
      - 2 cycles (``make bench``)
      - 2 cycles (``make bench``)
-     - 2 cycles (``make eco-bench``)
+     - 2 cycles (the patched copy's bench)
+     - 2 cycles (``make bench``, at 0.909 and 0.833 ns)
    * - synthesized cells
      - at most 100,000, planned 50,000
      - 58,121
      - 58,121
      - 58,201
+     - 58,201
    * - coverage, lines and branches
      - at least 90%
+     - 99.7% and 99.2%
      - 99.7% and 99.2%
      - 99.7% and 99.2%
      - 99.7% and 99.2%
@@ -379,9 +398,11 @@ setup at SS and hold at SS, TT and FF in both modes.
      - 93.3% and 95%
      - 93.3% and 95%
      - 93.3% and 95%
+     - 93.3% and 95%
    * - DRC, LVS, antenna
      - no error beyond a stock block's
      - pass, 7 of 7 LVS items, no antenna rules in the kit
+     - pass, 7 of 7 LVS items
      - pass, 7 of 7 LVS items
      - pass, 7 of 7 LVS items
    * - scan chains
@@ -389,9 +410,11 @@ setup at SS and hold at SS, TT and FF in both modes.
      - 16 of 16
      - 16 of 16
      - 16 of 16 (the ECO's stitch report)
+     - 16 of 16
    * - LEF trial route at a top level
      - every net connected, no DRC violation
      - not run
+     - 331 nets, 0 open, 0 violations
      - 331 nets, 0 open, 0 violations
      - 331 nets, 0 open, 0 violations
    * - ECO cells added, start cells moved
@@ -399,6 +422,13 @@ setup at SS and hold at SS, TT and FF in both modes.
      -
      -
      - 707, 0
+     -
+   * - LEF outline and pins against release 1.2's
+     - equal
+     -
+     -
+     -
+     - equal, 331 pins
 
 .. [#session] From the project's own checks, whose extraction now runs in the
    place-and-route tool and reads about 11 ps more insertion delay than the
