@@ -126,7 +126,20 @@ sign-off deck where it ran. Area is standard-cell area without fill and taps.
      - 10,115
      - SIGNOFF PASS of both databases in ``make signoff`` and ``make release``,
        all own checks pass on both
+   * - r11 release 1.3, revision 2 laid out afresh
+     - 5
+     - GDS, views, whole sign-off and release bars from a clean checkout,
+       limits provided
+     - +48.0
+     - 0
+     - +11.0
+     - 0 (79 edges over the adjusted capacity, all with free tracks)
+     - 0 (router and deck, 96 of 480 windows)
+     - 10,087
+     - SIGNOFF PASS in ``make signoff`` and ``make release``, all own checks
+       pass; release 1.2 rebuilt by ``make release-1.2``, both databases
+       SIGNOFF PASS
 
-runs/signoff.csv holds the main figures of r09 under ``venosa_hdr`` and those
-of the r10 ECO layout under ``venosa_hdr_defect_count``, which later sign-off
-runs are compared with.
+runs/signoff.csv holds the main figures of r11 under ``venosa_hdr``, which
+later sign-off runs are compared with. The rows of r09 and of the r10 ECO
+layout stand in commit c243d04, whose own sign-off compares with them.
