@@ -479,8 +479,9 @@ Known limits
   counter first. In run r10 other draws of the sign-off command's mutants
   (seeds 2 and 3) caught 25 of 30, every survivor outside the defect count's
   logic.
-- The longest bench run, ``defect_count``, takes 867,904 core cycles against
-  the bench's watchdog of 1,000,000 (run r11's ``make bench``).
+- The longest bench run, ``defect_count``, takes up to 867,904 core cycles
+  (at 0.833 ns) against the bench's watchdog of 1,000,000 (run r11's
+  ``make bench``).
 - Three mutants survive that no specified input can tell apart, and at four
   lanes RELEASE_MARGIN cannot show an overtake. The specification's
   Verification section gives the reasoning for both.
