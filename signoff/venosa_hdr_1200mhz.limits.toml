@@ -1,4 +1,4 @@
-# Venosa-HDR: the specification's limits for the defect-count ECO of venosa_hdr, the same as the level's own
+# Venosa-HDR: the specification's limits for the 1.2 GHz grade, venosa_hdr_1200mhz
 kind = "block"
 kit = "asap7"
 cells = 100000                         # ceiling: twice the planned 50,000
@@ -11,13 +11,13 @@ top_layer = "M7"                       # signals on M1 to M7
 top_supply_layer = "M9"                # M8 and M9 carry power
 
 [power]
-macro_mw.fakeram_256x128 = 1.2         # each SRAM at full access rate
+macro_mw.fakeram_256x128 = 1.31        # each SRAM at full access rate: 1.2 mW x 1.2 / 1.1 GHz
 
 # Clocks: SS 0.63 V 100 C for setup, SS and FF for hold
 [[timing.clock]]
 name = "clk_core"
 modes = ["func"]
-period_ns = 0.909                      # 1,408 cycles in a 1,280 ns line
+period_ns = 0.833                      # 1,408 cycles in a 1,173 ns line
 uncertainty_ns = [0.008, 0.027]
 
 [[timing.clock]]
@@ -79,7 +79,7 @@ figure = "bench_latency_cycles"
 min = 2880
 max = 2880
 
-# Outline at the 54% starting utilization, fixed at RTL freeze (296.35 x 151.2 um die)
+# The outline of release 1.2: the grade drops into the same slot (296.35 x 151.2 um die)
 [[goal]]
 figure = "die_area_um2"
 max = 44810
