@@ -26,6 +26,16 @@ EQ_LIBS = $(LIB_FILES)
 SDC = constraints/func.sdc
 SHIFT_SDC = constraints/shift.sdc
 
+# Each speed grade's constraints are written from one source per mode, and CI
+# fails when a committed file differs from what the generator writes.
+.PHONY: constraints check-constraints
+constraints:
+	$(PYTHON) scripts/constraints.py
+
+check-constraints:
+	$(PYTHON) scripts/constraints.py --check
+	$(PYTHON) tests/cases/constraints_test.py
+
 .PHONY: bench test-units pictures all synth floorplan place cts route final cell-counts ci ci-flow ci-checks-case \
         check-floorplan equivalence signoff-early signoff-ci signoff release test-flow clean FORCE
 .DELETE_ON_ERROR:
@@ -293,7 +303,7 @@ test-units:
 # The scan-shift check's failing case breaks a chain of the placed netlist
 test-checks: $(RESULTS)/3_place.odb
 
-ci: test-units bench test-flow test-checks signoff-ci ci-flow check-floorplan equivalence signoff-early
+ci: check-constraints test-units bench test-flow test-checks signoff-ci ci-flow check-floorplan equivalence signoff-early
 	@echo "ci: $(words $^) passed, 0 failed"
 
 # Pictures for the README and the run records: the final floorplan without
