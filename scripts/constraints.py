@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""Writes the constraints of each speed grade from one source per mode."""
+"""Writes the constraints of each speed grade from one source per mode, and each further
+grade's design file from design.json."""
 
 import argparse
+import json
 import os
 import re
 import sys
@@ -9,11 +11,13 @@ import tomllib
 
 SOURCES = {"func": "constraints/func.sdc.in", "shift": "constraints/shift.sdc.in"}
 PLACEHOLDER = "@CLK_CORE_PERIOD@"
+DESIGN = "design.json"
 
-# Each grade takes its clk_core period from the locked limits of its name.
+# Each grade takes its clk_core period from the locked limits of its name. The
+# first is design.json's own, which is written by hand and only checked here.
 GRADES = [
-    {"name": "venosa_hdr", "folder": "constraints"},
-    {"name": "venosa_hdr_1200mhz", "folder": "constraints/1200mhz"},
+    {"name": "venosa_hdr", "folder": "constraints", "design": DESIGN},
+    {"name": "venosa_hdr_1200mhz", "folder": "constraints/1200mhz", "design": "designs/venosa_hdr_1200mhz.json"},
 ]
 
 
@@ -65,15 +69,52 @@ def render_sdc(source, text, period, periods):
     return header + text.replace(PLACEHOLDER, str(period))
 
 
+def render_design(text, grade, period):
+    """A grade's design file: design.json with the grade's clk_core period and SDC."""
+    try:
+        design = json.loads(text)
+    except json.JSONDecodeError as error:
+        raise InputError(f"{DESIGN} does not parse: {error}")
+    clocks = [clock for clock in design.get("clocks") or [] if clock.get("port") == "clk_core"]
+    if len(clocks) != 1:
+        raise InputError(f"{DESIGN} has {len(clocks)} clk_core clocks, not exactly one")
+    base = GRADES[0]
+    for key in ("period_ns", "target_ns"):
+        value = clocks[0].get(key)
+        if not isinstance(value, (int, float)) or round(value * 1000.0, 6) != base["period"]:
+            raise InputError(f"{DESIGN}: clk_core {key} {value} is not the {base['period']} ps of "
+                             f"signoff/{base['name']}.limits.toml")
+    sdc = (design.get("flow") or {}).get("sdc") or []
+    known = [f"{base['folder']}/{mode}.sdc" for mode in SOURCES]
+    if not sdc or any(path not in known for path in sdc):
+        raise InputError(f"{DESIGN}: flow.sdc {sdc} names no SDC or one that the generator does not write "
+                         f"({', '.join(known)})")
+    if grade is base:
+        return None
+
+    clocks[0]["period_ns"] = clocks[0]["target_ns"] = period / 1000.0
+    design["flow"]["sdc"] = [path.replace(base["folder"] + "/", grade["folder"] + "/", 1) for path in sdc]
+    note = (f"written by scripts/constraints.py from {DESIGN} with clk_core at {period} ps; do not edit, "
+            f"change {DESIGN} and run make constraints")
+    return json.dumps({"generated": note, **design}, indent=2) + "\n"
+
+
 def outputs(root):
     """Every generated file and its text."""
-    periods = {grade["name"]: clk_core_period(root, grade["name"]) for grade in GRADES}
+    for grade in GRADES:
+        grade["period"] = clk_core_period(root, grade["name"])
+    periods = {grade["period"] for grade in GRADES}
     files = {}
     for mode, source in SOURCES.items():
         text = read(root, source)
         for grade in GRADES:
-            path = f"{grade['folder']}/{mode}.sdc"
-            files[path] = render_sdc(source, text, periods[grade["name"]], set(periods.values()))
+            files[f"{grade['folder']}/{mode}.sdc"] = render_sdc(source, text, grade["period"], periods)
+
+    design = read(root, DESIGN)
+    for grade in GRADES:
+        text = render_design(design, grade, grade["period"])
+        if text is not None:
+            files[grade["design"]] = text
     return files
 
 

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""The generated constraints: the committed sets differ only in the period, and the generator's
-check passes on a copy of the repository's inputs and fails on each bad change below."""
+"""The generated constraints and design file: the committed sets differ only in the period, and
+the generator's check passes on a copy of the repository's inputs and fails on each bad change below."""
 
+import json
 import pathlib
 import shutil
 import subprocess
@@ -10,10 +11,10 @@ import tempfile
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 GENERATOR = ROOT / "scripts" / "constraints.py"
-INPUTS = ["constraints/func.sdc.in", "constraints/shift.sdc.in", "signoff/venosa_hdr.limits.toml",
+INPUTS = ["constraints/func.sdc.in", "constraints/shift.sdc.in", "design.json", "signoff/venosa_hdr.limits.toml",
           "signoff/venosa_hdr_1200mhz.limits.toml"]
 GENERATED = ["constraints/func.sdc", "constraints/shift.sdc", "constraints/1200mhz/func.sdc",
-             "constraints/1200mhz/shift.sdc"]
+             "constraints/1200mhz/shift.sdc", "designs/venosa_hdr_1200mhz.json"]
 
 # Name, file, old text, new text (None removes the file), expected message
 BAD = [
@@ -31,6 +32,15 @@ BAD = [
     ("the period line twice in a source", "constraints/func.sdc.in",
      "set clk_core_period @CLK_CORE_PERIOD@\n", "set clk_core_period @CLK_CORE_PERIOD@\n" * 2,
      "FAIL constraints: constraints/func.sdc.in holds @CLK_CORE_PERIOD@ 2 times, not exactly once"),
+    ("an RTL file added to design.json alone", "design.json",
+     '"rtl/venosa_hdr.sv"', '"rtl/venosa_hdr.sv",\n    "rtl/extra.sv"',
+     "FAIL constraints: designs/venosa_hdr_1200mhz.json differs from the generator's output"),
+    ("design.json at another period than its limits", "design.json",
+     '"period_ns": 0.909', '"period_ns": 0.952',
+     "FAIL constraints: design.json: clk_core period_ns 0.952 is not the 909 ps of signoff/venosa_hdr.limits.toml"),
+    ("the grade's limits at a period of no whole ps", "signoff/venosa_hdr_1200mhz.limits.toml",
+     "period_ns = 0.833 ", "period_ns = 0.8333",
+     "FAIL constraints: signoff/venosa_hdr_1200mhz.limits.toml: clk_core period 0.8333 ns is not a whole number of ps"),
 ]
 
 
@@ -51,8 +61,27 @@ def period_only(first, second):
             and not (a.startswith("set clk_core_period ") and b.startswith("set clk_core_period "))]
 
 
+def design_differences():
+    """Keys where the grade's design file differs from design.json, beyond clk_core and flow.sdc."""
+    base = json.loads((ROOT / "design.json").read_text())
+    grade = json.loads((ROOT / "designs/venosa_hdr_1200mhz.json").read_text())
+    grade.pop("generated", None)
+    for design in (base, grade):
+        for clock in design["clocks"]:
+            if clock["port"] == "clk_core":
+                clock["period_ns"] = clock["target_ns"] = None
+        design["flow"]["sdc"] = None
+    return sorted(key for key in set(base) | set(grade) if base.get(key) != grade.get(key))
+
+
 def main():
     failed = 0
+    others = design_differences()
+    if others:
+        failed += 1
+        print(f"constraints test FAIL: the design files differ beyond clk_core and flow.sdc in {', '.join(others)}")
+    else:
+        print("constraints test PASS: the design files differ only in clk_core and flow.sdc")
     for mode in ("func", "shift"):
         others = period_only(f"constraints/{mode}.sdc", f"constraints/1200mhz/{mode}.sdc")
         if others:
