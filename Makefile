@@ -22,9 +22,13 @@ LIB_FILES = $(foreach vt,LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p
             AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
 EQ_LIBS = $(LIB_FILES)
 
-# Constraints by mode
-SDC = constraints/func.sdc
-SHIFT_SDC = constraints/shift.sdc
+# Constraints by mode. The one layout is closed at the 1.2 GHz grade's period,
+# so synthesis and every layout stage take the grade's set. The 1.1 GHz set
+# times the same layout in the venosa_hdr sign-off and in the views.
+SDC = constraints/1200mhz/func.sdc
+SHIFT_SDC = constraints/1200mhz/shift.sdc
+SDC_1100MHZ = constraints/func.sdc
+SHIFT_SDC_1100MHZ = constraints/shift.sdc
 
 # Each speed grade's constraints are written from one source per mode, and CI
 # fails when a committed file differs from what the generator writes.
@@ -160,7 +164,9 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final
 # Hand-off views of the final layout. Each corner's parasitics, and each
 # mode's timing model at each corner, come from a session with that corner
 # alone, since a session with several gives every model the slow corner's
-# clock-to-output.
+# clock-to-output. Each mode's constraints are written at both grades'
+# periods (venosa_hdr_1200mhz_MODE.sdc and venosa_hdr_1100mhz_MODE.sdc), and
+# the timing models from the 1.2 GHz set, which the layout is closed at.
 VIEWS = $(RESULTS)/views
 VIEW_CORNERS = SS TT FF
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -195,7 +201,7 @@ endef
 .PHONY: views
 views: $(VIEWS)/check.txt
 
-$(STAMPS)/views: $(RESULTS)/6_final.gds $(SDC) $(SHIFT_SDC) rtl/venosa_hdr.sv flow/views.tcl flow/model.tcl \
+$(STAMPS)/views: $(RESULTS)/6_final.gds $(SDC) $(SHIFT_SDC) $(SDC_1100MHZ) $(SHIFT_SDC_1100MHZ) rtl/venosa_hdr.sv flow/views.tcl flow/model.tcl \
                  flow/model_arcs.tcl flow/libraries.tcl flow/opening_shapes.tcl flow/trial_route.tcl \
                  scripts/check_views.py scripts/lef_openings.py scripts/read_abstract.tcl scripts/trial_top.py \
                  scripts/trial_route.py scripts/skew_schedule_view.py checks/skew_schedule.tsv \
@@ -216,8 +222,12 @@ $(VIEWS)/check.txt: $(STAMPS)/views
 	    --lef $(VIEWS)/venosa_hdr.lef --shapes $(OPENING_SHAPES) --report $(RESULTS)/reports/trial_route.txt
 	$(call layout_stage,views,views_TT,VIEWS=$(VIEWS) VIEW_CORNER=TT)
 	$(call layout_stage,views,views_FF,VIEWS=$(VIEWS) VIEW_CORNER=FF)
-	$(call layout_stage,views,views_func,VIEWS=$(VIEWS) VIEW_CORNER=SS VIEW_MODE=func SDC_FILE=$(SDC))
-	$(call layout_stage,views,views_shift,VIEWS=$(VIEWS) VIEW_CORNER=SS VIEW_MODE=shift SDC_FILE=$(SHIFT_SDC))
+	$(call layout_stage,views,views_func,VIEWS=$(VIEWS) VIEW_CORNER=SS VIEW_MODE=1200mhz_func SDC_FILE=$(SDC))
+	$(call layout_stage,views,views_shift,VIEWS=$(VIEWS) VIEW_CORNER=SS VIEW_MODE=1200mhz_shift SDC_FILE=$(SHIFT_SDC))
+	$(call layout_stage,views,views_func_1100mhz,VIEWS=$(VIEWS) VIEW_CORNER=SS VIEW_MODE=1100mhz_func \
+	    SDC_FILE=$(SDC_1100MHZ))
+	$(call layout_stage,views,views_shift_1100mhz,VIEWS=$(VIEWS) VIEW_CORNER=SS VIEW_MODE=1100mhz_shift \
+	    SDC_FILE=$(SHIFT_SDC_1100MHZ))
 	grep -v '^set_driving_cell' $(SDC) > $(VIEWS)/model_func.sdc
 	grep -v '^set_driving_cell' $(SHIFT_SDC) > $(VIEWS)/model_shift.sdc
 	$(call timing_model,func,SS)
@@ -230,7 +240,7 @@ $(VIEWS)/check.txt: $(STAMPS)/views
 	$(PYTHON) scripts/check_views.py --views $(VIEWS) --top venosa_hdr --rtl rtl/venosa_hdr.sv \
 	    --def $(RESULTS)/6_final.def --corners $(VIEW_CORNERS) --modes func shift --groups $(MODEL_GROUPS) \
 	    --mode-groups shift=$(MODEL_GROUPS_shift) --tech $(TECH_LEF) --libraries $(LEF_FILES) --session "$(LAYOUT_SESSION)" \
-	    --shapes $(OPENING_SHAPES) > $(VIEWS)/views_check.txt \
+	    --shapes $(OPENING_SHAPES) --grades 1200mhz 1100mhz > $(VIEWS)/views_check.txt \
 	    || { cat $(VIEWS)/views_check.txt; exit 1; }
 	$(PYTHON) scripts/compare_lef.py --reference $(PIN_REFERENCE) --lef $(VIEWS)/venosa_hdr.lef \
 	    > $(VIEWS)/lef_compare.txt || { cat $(VIEWS)/lef_compare.txt; exit 1; }
@@ -424,32 +434,31 @@ skew-view: $(CHECKS)/layout/arrivals_SS.tsv $(CHECKS)/layout/arrivals_FF.tsv $(P
 	    --path-classes $(PATH_REPORTS)/path_classes.tsv --out $(VIEWS)/skew_schedule.rst
 
 
-# What-if timing of the 1.2 GHz grade on the final layout: one func session at
-# SS with clk_core at the grade's period and one at today's, with every other
-# constraint as it is, and the failing endpoints counted by path class. It is
-# not part of the sign-off, and it fails only when a session or the report fails.
+# Failing setup endpoints by path class on the final layout, one func session at
+# SS with each grade's functional constraints, as scripts/constraints.py writes
+# them. It is not part of the sign-off, and it fails only when a session or the
+# report fails.
 CENSUS_REPORTS ?= $(PATH_REPORTS)/census
-CENSUS_PERIODS = 833 909
+CENSUS_SESSIONS = 833:$(SDC) 909:$(SDC_1100MHZ)
 
 .PHONY: census
 census: $(CENSUS_REPORTS)/census.txt
 
-$(CENSUS_REPORTS)/census.txt: $(SDC) flow/census.tcl flow/timing_session.tcl flow/path_class_table.tcl \
+$(CENSUS_REPORTS)/census.txt: $(SDC) $(SDC_1100MHZ) flow/census.tcl flow/timing_session.tcl flow/path_class_table.tcl \
                               scripts/census.py scripts/census_flops.py checks/utilization.py $(RTL_FILES) \
                               $(if $(PATH_SPEF_DIR),,$(CHECKS)/layout/final.spef) FORCE
 	rm -rf $(CENSUS_REPORTS) && mkdir -p $(CENSUS_REPORTS)
-	for period in $(CENSUS_PERIODS); do \
-	    $(PYTHON) scripts/census.py sdc --sdc $(SDC) --period $$period --out $(CENSUS_REPORTS)/func_$$period.sdc \
-	        || exit 1; \
+	for run in $(CENSUS_SESSIONS); do \
+	    period=$${run%%:*}; \
 	    env FLOW_DIR=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) CENSUS_NAME=func_SS_$$period DEF_FILE=$(FINAL_DEF) \
 	        SPEF_FILE=$(if $(PATH_SPEF_DIR),$(PATH_SPEF_DIR)/SS.spef,$(CHECKS)/layout/final.spef) \
-	        SDC_FILE=$(CENSUS_REPORTS)/func_$$period.sdc OUT=$(CENSUS_REPORTS) \
+	        SDC_FILE=$${run#*:} OUT=$(CENSUS_REPORTS) \
 	        $(LAYOUT_SESSION) flow/census.tcl > $(CENSUS_REPORTS)/func_SS_$$period.log 2>&1 || true; \
 	done
 	$(PYTHON) checks/utilization.py --def $(FLOORPLAN_DEF) --lef $(CHECK_LEF) \
 	    --report $(CENSUS_REPORTS)/utilization.txt > /dev/null || true
-	$(PYTHON) scripts/census.py report $(foreach period,$(CENSUS_PERIODS),--session $(period) $(CENSUS_REPORTS) \
-	    func_SS_$(period)) --rtl rtl --lef $(CHECK_LEF) --utilization $(CENSUS_REPORTS)/utilization.txt \
-	    --report $(CENSUS_REPORTS)/census.txt \
+	$(PYTHON) scripts/census.py report $(foreach run,$(CENSUS_SESSIONS),--session $(firstword $(subst :, ,$(run))) \
+	    $(CENSUS_REPORTS) func_SS_$(firstword $(subst :, ,$(run)))) --rtl rtl --lef $(CHECK_LEF) \
+	    --utilization $(CENSUS_REPORTS)/utilization.txt --report $(CENSUS_REPORTS)/census.txt \
 	    || { cat $(CENSUS_REPORTS)/census.txt; rm -f $(CENSUS_REPORTS)/census.txt; exit 1; }
 	cat $(CENSUS_REPORTS)/census.txt

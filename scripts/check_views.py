@@ -763,6 +763,9 @@ def main():
     parser.add_argument("--mode-groups", nargs="*", default=[], metavar="MODE=GROUP",
                         help="a further group whose arcs the models of one mode must match")
     parser.add_argument("--shapes", required=True, help="block shapes near the pins, from the final layout")
+    parser.add_argument("--grades", nargs="*", default=[], metavar="GRADE",
+                        help="speed grades whose constraints stand as TOP_GRADE_MODE.sdc; the models' arcs are "
+                             "judged with the first grade's, from which the models were written")
     args = parser.parse_args()
 
     faults = []
@@ -774,8 +777,9 @@ def main():
             sys.exit(f"FAIL views: --mode-groups {entry} names no group of a checked mode")
         mode_groups.setdefault(mode, []).append(group)
     models = [(m, c) for m in args.modes for c in args.corners]
+    grades = [f"_{grade}" for grade in args.grades] or [""]
     files = [f"{name}.gds", f"{name}.lef", f"{name}.v"] + [f"{name}_{m}_{c}.lib" for m, c in models] \
-        + [f"{name}_{c}.spef" for c in args.corners] + [f"{name}_{m}.sdc" for m in args.modes] \
+        + [f"{name}_{c}.spef" for c in args.corners] + [f"{name}{g}_{m}.sdc" for g in grades for m in args.modes] \
         + [os.path.join(args.views, "arcs", f"{args.top}_{m}_{c}.txt") for m, c in models]
     for path in files:
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
@@ -824,8 +828,9 @@ def main():
             continue
         print(f"liberty {mode} {corner}: {model['count']} pins, {model['clocked']} with an arc related to clk_core")
         arcs = os.path.join(args.views, "arcs", f"{args.top}_{mode}_{corner}.txt")
-        if os.path.isfile(arcs) and os.path.isfile(f"{name}_{mode}.sdc"):
-            check_arcs(model, arcs, f"{name}_{mode}.sdc", args.groups + mode_groups.get(mode, []), faults,
+        sdc = f"{name}{grades[0]}_{mode}.sdc"
+        if os.path.isfile(arcs) and os.path.isfile(sdc):
+            check_arcs(model, arcs, sdc, args.groups + mode_groups.get(mode, []), faults,
                        f"{mode} {corner}")
 
     nets = set()
