@@ -269,11 +269,28 @@ $(STAMPS)/equivalence: $(RESULTS)/3_2_global.odb $(RTL_FILES) tools/*.py tools/f
 $(RESULTS)/eq/proof.log: $(STAMPS)/equivalence
 	$(call prove_equal,$(RESULTS)/3_2_global.v,$(RESULTS)/eq)
 
-signoff-early: $(RESULTS)/3_place.odb
-	$(SIGNOFF) run signoff/venosa_hdr.toml --early $(RESULTS)/3_place.def --out $(BUILD)/signoff-early
+# Both speed grades sign off the one layout, venosa_hdr at 1.1 GHz and then
+# venosa_hdr_1200mhz, one run at a time. Every run goes on after a failure, and
+# the target fails at the end.
+SIGNOFF_CONFIGS = signoff/venosa_hdr.toml signoff/venosa_hdr_1200mhz.toml
 
+signoff-early: $(RESULTS)/3_place.odb
+	status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    $(SIGNOFF) run $$config --early $(RESULTS)/3_place.def \
+	        --out $(BUILD)/signoff-early/$$(basename $$config .toml) || status=1; \
+	done; \
+	exit $$status
+
+# Mutants and coverage judge the RTL and the bench, which are the same for both
+# grades, so they run once, at 1.1 GHz.
 signoff-ci:
-	$(SIGNOFF) run signoff/venosa_hdr.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
+	status=0; \
+	$(SIGNOFF) run signoff/venosa_hdr.toml --only lock,design,bench,mutants,coverage \
+	    --out $(BUILD)/signoff-ci/venosa_hdr || status=1; \
+	$(SIGNOFF) run signoff/venosa_hdr_1200mhz.toml --only lock,design,bench \
+	    --out $(BUILD)/signoff-ci/venosa_hdr_1200mhz || status=1; \
+	exit $$status
 
 # The checks' own cases; those of the CI checks change the placed design
 test-flow: $(RESULTS)/3_2_global.odb
@@ -327,8 +344,10 @@ pictures: $(RESULTS)/6_final.gds
 	$(PYTHON) scripts/congestion_map.py --def $(RESULTS)/3_place.def \
 	    --markers $(RESULTS)/reports/5_route_congestion.rpt --png $(RESULTS)/5_route_congestion.png
 
-# The whole sign-off: the layout to GDS and views, the command, and the project's
-# own checks. Both run, and the target fails at the end if either failed.
+# The whole sign-off: the layout to GDS and views once, the command for each
+# grade into build/signoff/NAME/, then the project's own checks and the hold
+# cells once. Everything runs, and the target fails at the end if any part
+# failed. SIGNOFF_FLAGS (such as --record) go to both runs of the command.
 signoff: $(RESULTS)/6_final.gds views
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
@@ -336,9 +355,12 @@ signoff: $(RESULTS)/6_final.gds views
 	exit $$status
 
 # The same with the release bars, under which nothing may stay open
+SIGNOFF_RELEASE_OUT ?= $(BUILD)/signoff-release
+
 release: $(RESULTS)/6_final.gds views
 	status=0; \
-	$(MAKE) --no-print-directory signoff-run SIGNOFF_FLAGS=--release SIGNOFF_OUT=$(BUILD)/signoff-release || status=1; \
+	$(MAKE) --no-print-directory signoff-run SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)" \
+	    SIGNOFF_OUT=$(SIGNOFF_RELEASE_OUT) || status=1; \
 	$(MAKE) --no-print-directory hold-cells || status=1; \
 	exit $$status
 

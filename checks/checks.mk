@@ -129,12 +129,15 @@ check-clock-slew:
 test-checks:
 	$(PYTHON) checks/run_cases.py tests/cases
 
-# The sign-off command, then the project's own checks
+# The sign-off command on each configuration in turn, each into a folder of its
+# name under SIGNOFF_OUT, then the project's own checks once
 SIGNOFF_OUT ?= $(BUILD)/signoff
-SIGNOFF_CONFIG ?= signoff/venosa_hdr.toml
+SIGNOFF_CONFIGS ?= signoff/venosa_hdr.toml
 
 signoff-run:
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    $(SIGNOFF) run $$config --out $(SIGNOFF_OUT)/$$(basename $$config .toml) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
 	$(CHECKS_MAKE) own-checks || status=1; \
 	exit $$status
