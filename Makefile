@@ -364,25 +364,39 @@ release: $(RESULTS)/6_final.gds views
 	$(MAKE) --no-print-directory hold-cells || status=1; \
 	exit $$status
 
-# Release 1.2 rebuilt from this repository's history: its commit checked out
-# under $(BUILD), and its own `make signoff` run there, which lays out release
-# 1.1, applies the defect-count ECO to it and signs off both databases. It is
-# not part of this release's sign-off.
-RELEASE_1_2_COMMIT = c243d04b343f337ea483d7384129b4acc43b65b9
-RELEASE_1_2_DIR = $(BUILD)/release-1.2
-
-.PHONY: release-1.2
-release-1.2:
-	rm -rf $(RELEASE_1_2_DIR)
-	git clone --quiet --no-checkout . $(RELEASE_1_2_DIR)
-	git -C $(RELEASE_1_2_DIR) checkout --quiet --detach $(RELEASE_1_2_COMMIT)
-	test "$$(git -C $(RELEASE_1_2_DIR) rev-parse HEAD)" = $(RELEASE_1_2_COMMIT)
-	cd $(RELEASE_1_2_DIR) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES make signoff \
+# An earlier release rebuilt from this repository's history: commit $(1)
+# checked out under folder $(2) and verified, and that commit's own `make
+# signoff` run there, with its SIGNOFF lines printed at the end
+define rebuild_release
+	rm -rf $(2)
+	git clone --quiet --no-checkout . $(2)
+	git -C $(2) checkout --quiet --detach $(1)
+	test "$$(git -C $(2) rev-parse HEAD)" = $(1)
+	cd $(2) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES make signoff \
 	    > signoff.log 2>&1; \
 	status=$$?; \
 	grep '^SIGNOFF ' signoff.log; \
 	tail -n 3 signoff.log; \
 	exit $$status
+endef
+
+# Release 1.2: its make signoff lays out release 1.1, applies the defect-count
+# ECO to it and signs off both databases. It is not part of this release's
+# sign-off.
+RELEASE_1_2_COMMIT = c243d04b343f337ea483d7384129b4acc43b65b9
+RELEASE_1_2_DIR = $(BUILD)/release-1.2
+
+# Release 1.3: its make signoff lays out revision 2 at 1.1 GHz and signs it
+# off as venosa_hdr. It is not part of this release's sign-off either.
+RELEASE_1_3_COMMIT = 04cd53880b04c774a8b93c265788f7852c31e470
+RELEASE_1_3_DIR = $(BUILD)/release-1.3
+
+.PHONY: release-1.2 release-1.3
+release-1.2:
+	$(call rebuild_release,$(RELEASE_1_2_COMMIT),$(RELEASE_1_2_DIR))
+
+release-1.3:
+	$(call rebuild_release,$(RELEASE_1_3_COMMIT),$(RELEASE_1_3_DIR))
 
 # The pin reference written again from the rebuilt release 1.2 LEF, beside the
 # committed one, which it must equal
