@@ -398,26 +398,6 @@ release-1.2:
 release-1.3:
 	$(call rebuild_release,$(RELEASE_1_3_COMMIT),$(RELEASE_1_3_DIR))
 
-# Release 1.3 rebuilt from this repository's history in the same way: its
-# commit checked out under $(BUILD), and its own `make signoff` run there, which
-# lays out revision 2 at 1.1 GHz and signs it off. It is not part of this
-# release's sign-off.
-RELEASE_1_3_COMMIT = 04cd53880b04c774a8b93c265788f7852c31e470
-RELEASE_1_3_DIR = $(BUILD)/release-1.3
-
-.PHONY: release-1.3
-release-1.3:
-	rm -rf $(RELEASE_1_3_DIR)
-	git clone --quiet --no-checkout . $(RELEASE_1_3_DIR)
-	git -C $(RELEASE_1_3_DIR) checkout --quiet --detach $(RELEASE_1_3_COMMIT)
-	test "$$(git -C $(RELEASE_1_3_DIR) rev-parse HEAD)" = $(RELEASE_1_3_COMMIT)
-	cd $(RELEASE_1_3_DIR) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES make signoff \
-	    > signoff.log 2>&1; \
-	status=$$?; \
-	grep '^SIGNOFF ' signoff.log; \
-	tail -n 3 signoff.log; \
-	exit $$status
-
 # The pin reference written again from the rebuilt release 1.2 LEF, beside the
 # committed one, which it must equal
 .PHONY: pin-reference
