@@ -7,8 +7,11 @@ takes the column readout's dual-exposure rows, merges each long and short pair
 into one 16-bit linear row, replaces defective pixels by a 3x3 median, and bins
 the corrected image 3x3 with stride 2 into up to four region windows for the
 output formatter. It also counts the pixels it replaces in each frame. It is
-one flat block in ASAP7 at 1.1 GHz, with about 50,000 cells and ten
-fakeram_256x128 single-port SRAMs. The design is block revision 2.
+one flat block in ASAP7, with about 50,000 cells and ten fakeram_256x128
+single-port SRAMs. The design is block revision 2, and it comes in two speed
+grades that share one layout: clk_core at 1.1 GHz (``venosa_hdr``) and at
+1.2 GHz (``venosa_hdr_1200mhz``). The grades differ only in the clock.
+Function, registers, ports and every cycle count at the ports are the same.
 
 The behaviour at the ports and registers, cycle by cycle, is given in the
 Venosa-HDR interface, and the chip-level view in the Venosa-HDR integration
@@ -23,6 +26,33 @@ row per line time of 1,280 ns, which is 3,125 line times a frame. At 1.1 GHz a
 line time is 1,408 clk_core cycles, and this is how the clock frequency was
 chosen. Of the 3,125 line times, 3,072 carry rows of 4,096 pixels (12.58
 Mpixel) and 53 are blank.
+
+The 1.2 GHz grade keeps 1,408 cycles a line and 3,125 lines a frame, so every
+cycle count in this specification holds at both grades, and only the times in
+nanoseconds shrink:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - clk_core
+     - Line time
+     - Frame time
+     - Frame rate
+   * - ``venosa_hdr``
+     - 1.1 GHz, 0.909 ns
+     - 1,280 ns
+     - 4.000 ms
+     - 250 fps
+   * - ``venosa_hdr_1200mhz``
+     - 1.2 GHz, 0.833 ns
+     - 1,173.3 ns
+     - 3.667 ms
+     - 272.7 fps
+
+The times follow from the PLL's frequency. The constraints round its period
+down to the whole picosecond (0.909 and 0.833 ns), which is a little tighter
+than the clock that the PLL delivers.
 
 A row comes twice, first as the long exposure and then as the short one. Each
 exposure is 4,096 pixels at eight pixels a beat, so 512 beats. The two rows
@@ -827,7 +857,8 @@ Clocks, resets and modes
      - Domain
    * - clk_core
      - sensor PLL, port ``clk_core`` on the west edge
-     - 0.909 ns (1.1 GHz)
+     - 0.909 ns (1.1 GHz) in ``venosa_hdr``, 0.833 ns (1.2 GHz) in
+       ``venosa_hdr_1200mhz``
      - all logic except the port side of the register interface
    * - clk_reg
      - serial-control block, port ``clk_reg`` on the south edge
@@ -863,9 +894,10 @@ The minimum reset length is 4 clk_reg cycles (80 ns) at the port, for either
 reset and for both together. The clk_reg domain needs it. Its synchroniser
 takes up to 3 edges to assert the reset and one more edge applies it, and
 ``reg_port`` must also see a core reset through its own synchroniser of
-``rst_core_n``. At clk_core, 80 ns is about 88 cycles, well beyond the
-synchroniser and every pipeline, because each gated register sees the reset
-through an opened gate.
+``rst_core_n``. In clk_core cycles the minimum is 89 cycles at 0.909 ns and
+97 at 0.833 ns, the fewest whole cycles that cover 80 ns. Either count is well
+beyond the synchroniser and every pipeline, because each gated register sees
+the reset through an opened gate.
 
 Timing exceptions
 -----------------
@@ -880,56 +912,66 @@ clock launches the path or the clocks are asynchronous:
 
    * - Paths
      - Mode
-     - Bound, and value at 1.1 GHz
+     - Bound, and value at 1.1 GHz / 1.2 GHz
      - Reason
    * - ``rst_core_n``, ``rst_reg_n`` to the synchronisers' first stages
      - both
-     - one clk_core period (909 ps), hold untimed
+     - one clk_core period (909 / 833 ps), hold untimed
      - Either edge reaches every first stage within one cycle, which keeps
        the synchronisers' delay of 2 to 3 cycles. The port has no launching
        clock.
    * - ``reg_port`` request, write flag, address and write data into
        clk_core
      - ``func``
-     - one clk_core period (909 ps), hold untimed
+     - one clk_core period (909 / 833 ps), hold untimed
      - The request enters a two-flop synchroniser, and the other signals are
        held while it is up and used at least two core cycles after it
        reaches the first stage.
    * - ``reg_file`` acknowledge and read data into clk_reg
      - ``func``
-     - one clk_core period (909 ps), hold untimed
+     - one clk_core period (909 / 833 ps), hold untimed
      - The acknowledge enters a synchroniser in the port, and the read data
        is held while it is high. One clk_reg period would do, and the tighter
        bound keeps the wires as short as on the other side.
    * - ``scan_in`` to the block, the block to ``scan_out``
      - ``func``
-     - the 10 ns shift period less the 4 ns budget (6,000 ps), hold
-       untimed on ``scan_in``
+     - the 10 ns shift period less the 4 ns budget (6,000 ps at both),
+       hold untimed on ``scan_in``
      - Nothing samples the scan ports in ``func``, and the bound keeps this
        mode from needing a slower path than ``shift``.
    * - ``pix_*`` to the block
      - ``shift``
-     - the clk_core period less the 364 ps budget (545 ps), hold untimed
+     - the clk_core period less the 364 ps budget (545 / 469 ps), hold
+       untimed
      - These ports have no budget in ``shift``. The top holds them steady
        around the capture pulse (section Scan), and the bound keeps test
        from needing a slower path than ``func``.
    * - the block to ``win_*``
      - ``shift``
-     - the clk_core period less the 409 ps budget (500 ps)
+     - the clk_core period less the 409 ps budget (500 / 424 ps)
      - as for ``pix_*``
    * - register port inputs to the block, the block to ``reg_ack`` and
        ``reg_rdata``
      - ``shift``
-     - the clk_reg period less the 10 ns budget (10,000 ps), hold untimed on
-       the inputs
+     - the clk_reg period less the 10 ns budget (10,000 ps at both), hold
+       untimed on the inputs
      - as for ``pix_*``
 
 Every bound stated as one clk_core period or as the period less a budget is
 computed in the constraints from the clk_core period, and the register port's
 bounds in ``shift`` from the clk_reg period, so the bounds and their written
-reasons follow the clock when its period changes. At 0.833 ns, for example,
-the reset bound would be 833 ps and the pixel inputs' bound in ``shift``
-469 ps. At 1.1 GHz every bound keeps the value in the table.
+reasons hold at both grades. The constraints of each mode are written for both
+grades from one source, by a generator that fills in the grade's clk_core
+period and nothing else, and CI fails when a committed set differs from the
+generator's output.
+
+The port budgets are absolute. The pixel inputs keep 364 ps and the window
+outputs 409 ps outside the block at both grades, counted from the mean clock
+arrival at the block's registers, because they stand for the top level's
+launch and wire delays, which do not shrink with the clock. At 1.2 GHz the
+block's own share of these paths is therefore 76 ps smaller, 469 ps from a
+pixel input and 424 ps to a window output, the same values that bound those
+ports in ``shift``.
 
 Clock gating
 ------------
@@ -1112,8 +1154,9 @@ M9 mesh. The M5 straps run over the macros' M4 supply pins and connect to
 them. The M9 straps are the block's supply pins (VDD, VSS). Signals use M1 to
 M7.
 
-For IR analysis each macro draws 1.2 mW, its figure at full access rate, which
-is 12 mW for the ten. The standard cells' power comes from the workload
+For IR analysis each macro draws its figure at full access rate, 1.2 mW at
+1.1 GHz and 1.31 mW at 1.2 GHz (an SRAM's power grows with its access rate,
+1.2 mW x 1.2 / 1.1), which is 12 mW and 13.1 mW for the ten. The standard cells' power comes from the workload
 simulation's activity. The static drop must stay within 2.5% of the supply on
 each rail, which is 17.5 mV at the nominal 0.7 V. Because the design is flat,
 this budget is not divided inside the block. It counts from the block's M9
@@ -1162,10 +1205,10 @@ registers that launch into them stayed within 11.7 ps of plan. The HB delay
 cells may be used for hold. The hold-buffer area is measured on the routed
 layout (1.27% of the cell area in run r08).
 
-The table gives what the offset does to each path class in run r08, from the
-path-class report of the final layout (``make path-classes``, which reads the
-project's own extraction, about 5 ps kinder to setup than the sign-off's at
-the worst path). Skew is the capture clock less the launch clock of the worst
+The table gives what the offset does to each path class in run r08, at
+0.909 ns, from the path-class report of the final layout (``make
+path-classes``, which then read the project's own extraction, about 5 ps
+kinder to setup than the sign-off's at the worst path). Skew is the capture clock less the launch clock of the worst
 path, so it adds to setup slack and takes from hold slack.
 
 .. list-table::
@@ -1255,7 +1298,10 @@ Timing and cell targets
    * - On-chip variation
      - 5% on cells and nets, 10% on the typical-only macros
    * - clk_core
-     - 1.1 GHz, 27 ps setup and 8 ps hold uncertainty
+     - 1.1 GHz (0.909 ns) in ``venosa_hdr``, 1.2 GHz (0.833 ns) in
+       ``venosa_hdr_1200mhz``, 27 ps setup and 8 ps hold uncertainty at both
+   * - SRAM power for IR analysis
+     - 1.2 mW per SRAM at 1.1 GHz, 1.31 mW at 1.2 GHz
    * - Insertion delay and skew
      - at most 350 ps and 80 ps, outside the planned offset
    * - SLVT share
@@ -1271,6 +1317,9 @@ Timing and cell targets
    * - Latency
      - 2,880 cycles on every binned line
 
+The two grades share every other target, port budgets included, and the same
+outline. Each grade's sign-off configuration holds its own copy of the limits.
+
 The design is flat. Synthesis and layout treat ``venosa_hdr`` as one level with
 no hardened partition inside it, so a check of flat timing across a hierarchy
 does not apply.
@@ -1280,6 +1329,202 @@ are estimates. Every measured figure in this specification names the run that
 made it. The layout figures (area and utilization, slack, insertion delay and
 skew, the skew schedule, Vt share, hold-buffer area and IR drop) are in the run
 records.
+
+
+The 1.2 GHz grade
+=================
+
+One layout serves both grades. Synthesis and every layout stage take the
+1.2 GHz constraints, in release 1.2's outline, pin positions, layers and
+floorplan scripts, and the same netlists, DEF and GDS are signed off twice, as
+``venosa_hdr`` against the 1.1 GHz targets and as ``venosa_hdr_1200mhz``
+against the 1.2 GHz ones. The grade has its own design description with
+clk_core at 0.833 ns, so its bench, gate-level runs and power workload run at
+the grade's clock. The RTL is that of release 1.3.
+
+We close the layout at the faster period because synthesis and repair stop
+once a path meets its clock, so a layout closed at 0.909 ns keeps only the
+margin that period asked for. Timed at 0.833 ns, the release 1.3 layout had
+103 failing endpoints, the worst at -36.3 ps (census of run r11). Going from
+0.833 to 0.909 ns gives every clk_core register path 76 ps, so a layout that
+meets the grade meets 1.1 GHz with that much to spare.
+
+The layout of run r12 is closed at 0.833 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, run r12
+     - Measured
+     - Target
+   * - Worst setup, SS, ``func``, sign-off command's slack check as
+       ``venosa_hdr_1200mhz``
+     - +52.2 ps
+     - above 0
+   * - Worst hold, SS, TT and FF, same check
+     - +8.4 ps
+     - above 0
+   * - Worst census class, own extraction, at 0.833 / 0.909 ns
+     - +41.9 / +117.9 ps
+     - above 0
+   * - SLVT share
+     - 10.54% of 65,276 cells
+     - at most 32%
+   * - Hold buffers
+     - 0.87% of standard-cell area
+     - under 8%
+   * - Starting utilization
+     - 54.54%
+     - 54%, within one point
+   * - Clock insertion delay, SS / FF
+     - 331.5 / 217.6 ps
+     - at most 350 ps
+   * - Register skew, SS / FF
+     - 38.8 / 37.6 ps
+     - at most 80 ps
+   * - Port registers from the mean arrival, SS / FF
+     - 21.7 / 20.4 ps
+     - within 30 ps
+   * - SRAM clock offsets against plan
+     - 14.3 ps worst
+     - within 15 ps
+   * - Synthesized cells, registers and area with macros
+     - 57,801, 12,735 and 22,181 um2
+     - at most 100,000 cells
+
+The slack check was run with ``--only slack,electrical``, and 13 of 13
+electrical and 36 of 36 slack items passed. The full sign-off of both
+configurations is not part of run r12. The other figures come from the
+project's own checks (``make own-checks``) and synthesis. The census
+(``make census``) times the layout at SS in ``func`` with each grade's
+constraints and sorts the endpoints into path classes. On the layout of run
+r12 it finds no failing endpoint at either period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Census class, run r12
+     - Worst setup at 0.909 ns
+     - Worst setup at 0.833 ns
+   * - merge ratio product
+     - +126.6 ps
+     - +50.6 ps
+   * - merge saturation distance
+     - +137.0 ps
+     - +61.0 ps
+   * - merge motion product
+     - +135.4 ps
+     - +59.4 ps
+   * - merge saturation product
+     - +126.2 ps
+     - +50.2 ps
+   * - merge weight product
+     - +144.2 ps
+     - +68.2 ps
+   * - merge blend product
+     - +131.0 ps
+     - +55.0 ps
+   * - median sort
+     - +138.8 ps
+     - +62.8 ps
+   * - median threshold
+     - +193.1 ps
+     - +117.1 ps
+   * - configuration to merge
+     - +117.9 ps
+     - +41.9 ps
+   * - configuration to corrector
+     - +177.5 ps
+     - +101.5 ps
+
+The census uses the project's own extraction. On the sign-off command's
+parasitics the same census reads +51.9 ps at 0.833 ns and +127.9 ps at
+0.909 ns.
+
+Fixes
+-----
+
+Three fixes were open to the grade, cheapest first: a local copy of each
+configuration field at the unit that reads it, SLVT cells on the critical
+cones, and a rebalance of a merge or median stage or one narrow register cut.
+Each was judged in that order against the path report of the layout at
+0.833 ns, and only the second is in the design:
+
+* No configuration copy is made, because no configuration field has a failing
+  path. The census lists each field that has one, and for this layout it
+  reads "Configuration fields with failing paths at 833 ps: none". The
+  fields' fan-out is still the worst class. On the sign-off command's
+  parasitics nine of the ten worst setup paths at SS run from
+  ``cfg_sat_slope[3]`` and ``cfg_mot_slope[3]`` into the merge lanes'
+  ``sat_product_3`` and ``motion_product_5`` at +51.9 to +58.2 ps, and the
+  tenth from the framer into the merge at +58.4 ps (``make path-classes``,
+  run r12).
+* SLVT is what synthesis chose by itself at the grade's period. It put SLVT
+  cells on the critical cones, 10.54% of all cells against 5.99% on the
+  release 1.3 layout (run r11), which leaves most of the 32% cap. Faster
+  cells cost hold at FF, so hold at FF was measured again on this layout:
+  +8.5 ps worst in ``func``, from ``pix_data[25]`` to
+  ``u_framer.pixel_data[25]``, with hold buffers at 0.87% of the cell area
+  (run r12).
+* No stage is rebalanced or cut, because no stage fails. The merge classes
+  keep +50.2 to +68.2 ps at 0.833 ns and the median classes +62.8 and
+  +117.1 ps.
+
+With no RTL change, no flip-flop is added and no cycle at the ports moves.
+The latency stays at 2,880 cycles (section Latency) and a row takes at most
+1,408 corrector cycles. The synthesized netlist keeps release 1.3's size
+(22,181 um2 against 22,182 um2 in run r11, cells and macros), so the
+utilization on the fixed outline is unchanged at 54.54%. The RTL and the
+bench are those of run r11, where ``make bench`` measured the binner's queue
+slack at 0.909 and at 0.833 ns, 2 cycles in every run with a frame at both.
+
+The SRAM clock offsets stay at 100 ps at SS and 55 ps at FF. Both sides of
+the macros lose the same 76 ps at 1.2 GHz, so the best offset does not move,
+and a smaller one would only cost hold at the 1,316 macro inputs. At 0.833 ns
+the SRAM classes keep ample setup at SS, on the sign-off command's parasitics
+(``make path-classes``, run r12):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - Setup slack, SS, 0.833 ns
+   * - framer to alignment SRAMs
+     - +173.9 ps
+   * - alignment SRAM read to merge lanes
+     - +541.8 ps
+   * - grant to pool address, enable and write strobe
+     - +390.2 ps
+   * - pool write data
+     - +115.1 ps
+   * - pool read to corrector window registers
+     - +161.1 ps
+   * - pool read to binner window registers
+     - +185.1 ps
+
+Configuration copies
+--------------------
+
+The units read the configuration shadows in ``reg_file`` directly, and the
+design has no copy of a configuration field. A later change that adds one,
+for example to cut the fan-out of a field into the merge lanes, must keep
+these rules:
+
+* the copy is clocked by the free-running clk_core, not by its unit's gated
+  clock,
+* it loads in the cycle after any change of its shadow,
+* it resets with its domain to the shadow's reset value.
+
+Otherwise the copy can hold a stale value, which is finding S2 of the
+Venosa-HDR design review (section Release 1.3 and the 1.2 GHz speed grade).
+A copy on a gated clock misses its load: when KNEE is committed before the
+first frame, the shadow loads at L(0) + 3 while the merge lane's gate stays
+shut until S(0), so row 0 would merge with the old knee. A copy that follows
+only shadow loads keeps the old value after a mid-frame core reset, while the
+shadows are back at their reset values. The ``reset_core`` bench run holds
+both cases at both periods. It commits every merge and corrector field just
+before a first frame, and runs a frame without COMMIT after a mid-frame core
+reset, and a stale copy of any one field changes the window data.
 
 
 Verification
@@ -1293,14 +1538,15 @@ frame edges and window regions, the design review's directed cases and the
 defect count. The four-state simulator runs the same bench.
 
 The bench takes the clk_core period from ``+period_ns``, and its timing
-follows that period. It holds each reset for the smallest whole number of clk_core cycles
-that covers the 80 ns minimum (89 cycles at 0.909 ns, 97 at 0.833 ns) and
+follows that period. It holds each reset for the fewest whole clk_core cycles
+that cover the 80 ns minimum (section Clocks, resets and modes) and
 times everything that follows a reset from its release, so the reset and
 crossing runs keep their sequence at a clock ratio of 22:1 to clk_reg as well
 as at 24:1. It fails any reset shorter than 80 ns. ``make bench`` runs all
 twelve runs at 0.909 ns and at 0.833 ns, in CI as well. The sign-off command
-runs the bench, its mutants and coverage at 0.909 ns, the period of the
-design description.
+runs the bench, its mutants and coverage at the period of each grade's design
+description, 0.909 ns for ``venosa_hdr`` and 0.833 ns for
+``venosa_hdr_1200mhz``.
 
 Every run reads DEFECT_COUNT after each frame and compares it with the model.
 The ``defect_count`` run has a frame of 12 rows with a single hot pixel at
