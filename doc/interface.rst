@@ -6,8 +6,9 @@ Venosa-HDR has three interfaces. The pixel port on the west edge takes the
 readout's dual-exposure rows, the four window streams on the east edge carry
 the binned image to the output formatter, and the register port on the south
 edge configures the block and reads its status. Every rule below can be
-checked at the ports. The architecture behind them is described in the
-Venosa-HDR specification.
+checked at the ports, and it holds at both speed grades (clk_core at 1.1 GHz
+and at 1.2 GHz) with the same cycle counts. The architecture behind the rules
+is described in the Venosa-HDR specification.
 
 
 Ports
@@ -28,7 +29,7 @@ Ports
      - in
      - west
      -
-     - 1.1 GHz (0.909 ns)
+     - 1.1 GHz (0.909 ns), or 1.2 GHz (0.833 ns) in the 1.2 GHz grade
    * - ``pix_valid``
      - 1
      - in
@@ -153,10 +154,12 @@ follows the same convention on clk_reg.
 
 The frame's line timer starts at the beat that carries an accepted
 ``pix_sof``, which is cycle L(0). Line r runs from L(r) = L(0) + 1,408 r for
-1,408 cycles. Its long row starts at line offset 0, in cycle L(r), and its
-short row at line offset 704, in cycle S(r) = L(r) + 704. S(r) is defined for
-every line, whether or not its rows arrived, including the tail lines after the
-last row.
+1,408 cycles, which is 1,280 ns at 1.1 GHz and 1,173.3 ns at 1.2 GHz. At the
+sensor's 3,125 line times a frame, the frame time is 4 ms at 1.1 GHz and
+3.667 ms at 1.2 GHz. The long row of line r starts at line offset 0, in cycle
+L(r), and its short row at line offset 704, in cycle S(r) = L(r) + 704. S(r)
+is defined for every line, whether or not its rows arrived, including the tail
+lines after the last row.
 
 
 Pixel port
@@ -271,8 +274,9 @@ Binned row j (j = 0 to ceil(n/2) - 1) holds 1,024 pairs. Pair k holds binned
 pixels 2k (bits 15:0) and 2k+1 (bits 31:16), and is on the port in cycle
 S(2j+2) + 64 + k. A full-width line is therefore 1,024 consecutive beats, and
 its first beat comes 2,880 cycles after the first short beat of its centre row
-2j. The release is timed by the line timer, so the latency is the same on every
-line, in every frame, whatever rows were missing.
+2j (2,618.2 ns at 1.1 GHz, 2,400 ns at 1.2 GHz). The release is timed by the
+line timer, so the latency is the same on every line, in every frame, whatever
+rows were missing.
 
 With L(0) = 100 as above, binned row 0 starts in cycle 804 + 2,880 = 3,684.
 
@@ -609,8 +613,9 @@ Resets
 ======
 
 Each reset is active low and asynchronous at the port. Its minimum length is 4
-clk_reg cycles (80 ns), for either reset alone and for both together. No port
-takes a transfer while the logic behind it is in reset.
+clk_reg cycles (80 ns), for either reset alone and for both together. Counted
+in whole clk_core cycles that is at least 89 cycles at 0.909 ns and 97 at
+0.833 ns. No port takes a transfer while the logic behind it is in reset.
 
 Core reset
 ----------
