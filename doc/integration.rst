@@ -5,9 +5,12 @@ Venosa-HDR integration notes
 Venosa-HDR is the only instance on the sensor's logic die. It sits between the
 column readout to the west and the output formatter to the east, with the
 register port and scan on the south edge and the ten SRAM macros along the
-north edge. These notes give what the die's top level has to provide and what
-it can rely on. The exact cycle rules are in the Venosa-HDR interface, and the
-design behind them in the Venosa-HDR specification.
+north edge. The block comes in two speed grades, with clk_core at 1.1 GHz and
+at 1.2 GHz, which share one layout and the same pins, function and cycle
+timing. A top level of either grade takes the same views, except for the
+constraints of its grade. These notes give what the die's top level has to
+provide and what it can rely on. The exact cycle rules are in the Venosa-HDR
+interface, and the design behind them in the Venosa-HDR specification.
 
 
 Clocks
@@ -22,7 +25,8 @@ Clocks
      - Edge
    * - ``clk_core``
      - sensor PLL
-     - 1.1 GHz (0.909 ns), 1,408 cycles per 1,280 ns line
+     - 1.1 GHz (0.909 ns), 1,408 cycles per 1,280 ns line, or in the 1.2 GHz
+       grade 1.2 GHz (0.833 ns), 1,408 cycles per 1,173.3 ns line
      - west
    * - ``clk_reg``
      - serial-control block, asynchronous to clk_core
@@ -40,19 +44,21 @@ so the switch between the functional clocks and clk_shift is made outside it.
 Clock insertion delay
 ---------------------
 
-The block's clock tree delays clk_core by 292 ps at SS and 180 ps at FF from
-the port to the mean arrival at its registers, and by 333 ps and 211 ps to the
-latest register (the release 1.3 layout in run r11, by the project's own
-extraction; the specification allows at most 350 ps). The skew schedule view
-gives the mean of the layout it comes with. The top should treat the
-``clk_core`` port as a sink with that much delay behind it. When it balances
+The block's clock tree delays clk_core by 278.3 ps at SS and 172.8 ps at FF
+from the port to the mean arrival at its registers (``make path-classes`` on
+the sign-off command's parasitics), and by 331.5 ps and 217.6 ps to the
+latest register (the project's own clock tree check), both in the layout of
+run r12. The specification allows at most 350 ps. The layout is the same at
+both grades, and so are these delays. The skew schedule view gives the mean
+of the layout it comes with. The top should treat the ``clk_core`` port as a
+sink with that much delay behind it. When it balances
 clk_core across the die, it should deliver the edge to the block's port earlier than to the
 registers that exchange data with the block (the column readout's last
 register stage and the formatter's first), by the insertion delay of the
 corner. The block's registers then switch with theirs, and the port budgets
 hold as stated, because they count from the mean arrival at the block's
 registers. If the port were balanced like a plain register pin instead, the
-block's registers would switch about 292 ps late at SS: the window outputs
+block's registers would switch about 278 ps late at SS, so the window outputs
 would lose that much of their 409 ps budget and the pixel inputs would need
 that much more hold.
 
@@ -73,6 +79,7 @@ Resets
 Both are active low and may be asserted and released asynchronously, because
 each passes a two-flop synchroniser inside the block. Each must stay low for at
 least 80 ns (4 clk_reg cycles), alone or together, and with its clock running.
+In clk_core cycles that is 89 at 0.909 ns and 97 at 0.833 ns.
 
 The two resets are independent. A core reset alone clears the pixel path and
 every register, and the register port waits for it to end. A clk_reg reset
@@ -86,7 +93,12 @@ Port budgets
 ============
 
 Each port has a budget in its own mode only. The table gives it with the
-driver and load that the constraints assume there.
+driver and load that the constraints assume there. The budgets are absolute,
+the same at both grades, because they stand for the top level's launch and
+wire delays, which do not shrink with the clock. At 1.2 GHz the time left
+inside the block on the pixel and window paths is therefore 76 ps shorter than
+at 1.1 GHz. The block meets its timing at 1.2 GHz with these same budgets
+(the sign-off command's slack check as ``venosa_hdr_1200mhz``, run r12).
 
 .. list-table::
    :header-rows: 1
@@ -132,9 +144,9 @@ output keeps the 4 fF load in both modes.
 A port has no budget outside its own mode. The constraints instead hold it to
 the time that its own mode leaves inside the block (its period less its
 budget), for example 545 ps from a pixel input in ``shift`` at 1.1 GHz and
-6 ns from ``scan_in`` in ``func``, so that neither mode needs a slower path than the
-other. In ``func`` nothing samples the scan ports, and ``scan_en`` is held at
-0 by case analysis. In ``shift`` the capture pulse does sample the pixel and
+469 ps at 1.2 GHz, and 6 ns from ``scan_in`` in ``func`` at both, so that
+neither mode needs a slower path than the other. In ``func`` nothing samples
+the scan ports, and ``scan_en`` is held at 0 by case analysis. In ``shift`` the capture pulse does sample the pixel and
 register inputs, so the top must hold them steady around it (section Scan),
 and ``scan_en`` is timed like ``scan_in``, with the 4 ns budget and hold at
 0, into every scan flip-flop and clock gate.
@@ -226,31 +238,13 @@ capture rules of the Venosa-HDR specification (section Scan):
 * the pixel and register inputs stay steady from the last shift pulse until
   one shift period after the capture pulse, and both resets stay deasserted.
 
-At-speed capture is not timed. The scan-enable distribution inside the block,
-in the release 1.3 layout of run r11:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - SS
-     - FF
-   * - Delay from ``scan_en`` to the earliest SE pin
-     - 94.3 ps
-     - 54.1 ps
-   * - Delay from ``scan_en`` to the latest SE pin
-     - 799.8 ps
-     - 468.4 ps
-   * - Worst slew on the distribution
-     - 168.1 ps
-     - 96.7 ps
-   * - Buffers between the port and the 12,739 SE pins
-     - 740
-     -
-
-The ``shift`` models carry these delays in their ``scan_en`` setup and hold
-arcs, so a top that times ``scan_en`` with them needs no figure from this
-table. The chain lengths are in the run records.
+At-speed capture is not timed. Scan test runs at the 10 ns shift period at
+both grades, and in ``shift`` only the bounds on the pixel and window ports
+follow the clk_core period (section Port budgets). The ``scan_en`` net is
+buffered from its port to every SE pin and clock-gate test enable. The
+``shift`` models carry its delays in their ``scan_en`` setup and hold arcs, so a top that times ``scan_en`` with them needs no further
+figure. ``make path-classes`` reports the distribution's delays, slew and
+buffers for a layout, and the chain lengths are in the run records.
 
 
 Power
@@ -260,54 +254,82 @@ The supply pins (``VDD``, ``VSS``) are the M9 straps of the block's power mesh,
 and the top connects to them on M9. M8 and M9 carry power only, and signals use
 M1 to M7. The static IR drop inside the block is held within 2.5% of the supply
 on each rail, counted from the M9 pins, so the die's own drop down to those
-pins is an extra share for the top to budget. Each SRAM is taken at 1.2 mW at
-full access rate. The block's total power at the workload activity is in the
-run records.
+pins is an extra share for the top to budget. Each SRAM is taken at its power
+at full access rate, 1.2 mW at 1.1 GHz and 1.31 mW at 1.2 GHz, so the IR
+analysis of the 1.2 GHz grade draws more current through the same grid. The
+block's total power at the workload activity is in the run records.
 
 
 Hand-off views
 ==============
 
-The abstract is pin-compatible with release 1.2. The project keeps release
-1.2's LEF outline and pin table (each pin's name, direction, layer and
-rectangle) as a reference, and ``make views`` compares every new LEF with it
-and fails on a moved pin, a pin on another layer, a changed outline, or a pin
-missing or added. A top level built on the 1.2 abstract therefore takes this
-block unchanged.
+The abstract is pin-compatible with release 1.2 at both grades. The layout
+keeps release 1.2's outline, pin positions, pin layers and floorplan. The
+project keeps release 1.2's LEF outline and pin table (each pin's name,
+direction, layer and rectangle) as a reference, and ``make views`` compares
+every new LEF with it and fails on a moved pin, a pin on another layer, a
+changed outline, or a pin missing or added. A top level built on the 1.2
+abstract therefore takes this block unchanged, at either grade.
 
 ``make views`` builds the block's views into build/flow/views/ and checks each
-to be complete. Release 1.2's own views come from ``make release-1.2``, which
-rebuilds that release from its commit under build/release-1.2/, with the
-views in build/release-1.2/build/eco/flow/views/.
+to be complete. One layout serves both grades, so every view but the
+constraints is one file for both. The constraints come as a pair of SDC files,
+``func`` and ``shift``, for each grade. Release 1.2's own views come from
+``make release-1.2``, which rebuilds that release from its commit under
+build/release-1.2/, with the views in build/release-1.2/build/eco/flow/views/.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - Grade
      - Contents
    * - GDS
-     - the block's layout, SRAM macros merged
+     - both
+     - the block's layout, SRAM macros merged (venosa_hdr.gds)
    * - LEF
+     - both
      - outline, pins and obstructions with an opening around each pin, and
-       the block's metal inside the openings covered
+       the block's metal inside the openings covered (venosa_hdr.lef)
    * - Liberty
+     - both
      - a timing model of each mode at SS, TT and FF (venosa_hdr_func_SS.lib
        to venosa_hdr_shift_FF.lib), described below
    * - Netlist
-     - the routed netlist
+     - both
+     - the routed netlist (venosa_hdr.v)
    * - SPEF
-     - extracted parasitics of the routed block at each corner (the kit has one
-       set of extraction rules, so the three files hold the same values)
+     - both
+     - extracted parasitics of the routed block at each corner
+       (venosa_hdr_SS.spef to venosa_hdr_FF.spef; the kit has one set of
+       extraction rules, so the three files hold the same values)
    * - SDC
-     - one file per mode (``func`` and ``shift``), written back by the timer
-       with the port budgets fixed to their reference pins; the written
-       reasons of the exceptions stay in the constraints folder
+     - 1.1 GHz
+     - venosa_hdr_1100mhz_func.sdc and venosa_hdr_1100mhz_shift.sdc, with
+       clk_core at 0.909 ns
+   * - SDC
+     - 1.2 GHz
+     - venosa_hdr_1200mhz_func.sdc and venosa_hdr_1200mhz_shift.sdc, with
+       clk_core at 0.833 ns
    * - Skew schedule
+     - both
      - skew_schedule.rst, generated from the final layout: each SRAM clock
        pin's planned and achieved offset at SS and FF against the mean
        register arrival, the registers that launch into the SRAMs, and the
        path classes each offset serves with their slack. The view fails when
        an offset is more than 15 ps from plan
+
+A top level picks its grade by the constraints alone. It reads the one GDS,
+LEF, netlist, SPEF, Liberty models and skew schedule, and the pair of SDC files
+of its grade, venosa_hdr_1100mhz_func.sdc and venosa_hdr_1100mhz_shift.sdc for
+1.1 GHz or venosa_hdr_1200mhz_func.sdc and venosa_hdr_1200mhz_shift.sdc for
+1.2 GHz. The two pairs differ only in the clk_core period and the bounds
+derived from it, which are the resets and the register-port crossings at one
+clk_core period and the pixel and window ports in ``shift`` (section Port
+budgets). Each file is written back by the timer from the project's
+constraints of that grade, with the port budgets fixed to their reference
+pins against this layout's clock arrivals. The written reasons of the
+exceptions stay in the project's constraints.
 
 Figures that rest on the SRAM model, whose timing is typical only, are
 estimates. The LEF's obstructions cover the whole die on M1 to M9 except for
@@ -333,21 +355,23 @@ the south and north, with a port facing each signal pin on the nearest die
 edge, and Pad straps joined to the ``VDD`` and ``VSS`` straps through V9,
 since the M9 obstruction closes the straps' ends. The router's global and
 detailed route must leave no open net, no DRC violation and no top-level wire
-on block metal of another net, or the views fail. In run r11 the LEF
-covers 131 M4 and 46 M5 shapes (143 and 48 in release 1.2's LEF of run r10),
-and the trial routes all 331 nets with no violation in 0.9 s on 4 threads. The trial's
-figures for a layout are in build/flow/reports/trial_route.txt.
+on block metal of another net, or the views fail. The trial's figures for a
+layout (the covered shapes on each layer, the nets routed and any violation)
+are in build/flow/reports/trial_route.txt, and those of a released layout in
+its run record.
 
 
 Timing models
 -------------
 
 Each model is written in a session with one corner loaded, from its mode's
-constraints without the set_driving_cell lines. Where one clock enters on both
-clock ports (clk_shift), the session makes it one clock a port, so every arc
-is related to the clock pin whose tree clocks it. Use the ``func`` models for
-the pixel, window and register ports and the ``shift`` models for the scan
-ports, ``scan_en`` included.
+1.2 GHz constraints without the set_driving_cell lines. The arcs are the
+block's own delays, which do not depend on the clk_core period, so the same
+models serve the 1.1 GHz grade. Where one clock enters on both clock ports
+(clk_shift), the session makes it one clock a port, so every arc is related
+to the clock pin whose tree clocks it. Use the ``func`` models for the pixel,
+window and register ports and the ``shift`` models for the scan ports,
+``scan_en`` included.
 
 ``make views`` holds every model to the block's own timing of the same layout
 and corner. For the worst and the median port of each group (``pix``,
@@ -376,10 +400,11 @@ count the block's derate twice. What else the models leave out:
      - The ports get ordinary setup and clock-to-output arcs against their
        clock, and no hold arc where the mode has a hold false path. These
        are pessimistic where the bound is longer than the clock period (6 ns
-       on the clk_core chains' scan ports against 909 ps) and optimistic
-       where it is shorter (545 ps from the pixel inputs against 10 ns, or
-       6 ns on the clk_reg chain's scan ports against 20 ns), unless the top
-       applies the mode's own exceptions.
+       on the clk_core chains' scan ports against 909 or 833 ps) and
+       optimistic where it is shorter (545 or 469 ps from the pixel inputs
+       against 10 ns, or 6 ns on the clk_reg chain's scan ports against
+       20 ns), unless the top applies the mode's own exceptions from the SDC
+       of its grade.
    * - ``scan_en`` in the ``func`` models, where case analysis holds it at 0
      - No arc. The top should hold it at 0 in functional mode and time it
        with the ``shift`` models.
