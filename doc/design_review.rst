@@ -412,9 +412,14 @@ requirements, both sets of locked limits, and the specification, interface and
 run records of release 1.2. The plan first locked release 1.2's testbench and
 started the speed work from it. Finding S1 moved the lock to the testbench of
 release 1.3, which no longer depends on the clk_core period. S1, S6 and S7
-are fixed in release 1.3. S2 to S5 are left to release 2.0, where the
+are fixed in release 1.3. S2 to S5 were left to release 2.0, where the
 clk_core period is 0.833 ns (1.2 GHz), and release 1.3 records the census
 that S3 and S4 need.
+
+Release 2.0 lays out the RTL of release 1.3 unchanged, closed at 0.833 ns
+(run r12), and signs the one layout off at both grades (run r13). It changes
+no RTL and no cycle at the ports, so the architecture needed no new review.
+The last column names what covers each finding in release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -436,10 +441,12 @@ that S3 and S4 need.
        period as the smallest whole number of cycles that covers 80 ns (89
        at 0.909 ns, 97 at 0.833 ns) and times what follows a reset from its
        release. This testbench is the one locked for release 2.0.
-     - ``make bench`` in CI, all twelve runs at 0.909 and at 0.833 ns; the
-       reset hold case of ``make test-units``, in which ``reset_core`` and
-       ``reset_reg`` held 96 cycles at 0.833 ns (79.968 ns) must fail; the
-       sign-off command's bench at 0.909 ns
+     - ``make bench`` in CI, all twelve runs at 0.909 and at 0.833 ns (run
+       r11); the reset hold case of ``make test-units``, in which
+       ``reset_core`` and ``reset_reg`` held 96 cycles at 0.833 ns
+       (79.968 ns) must fail; the sign-off command's bench at 0.909 ns as
+       ``venosa_hdr`` and at 0.833 ns as ``venosa_hdr_1200mhz``, from the
+       grade's own design description (run r13)
    * - S2
      - A configuration copy inside a gated unit misses its load. When KNEE is
        committed before the first frame, the shadow loads at L(0) + 3 while
@@ -448,27 +455,35 @@ that S3 and S4 need.
        mid-frame core reset, a copy that follows only shadow loads keeps the
        old value while the shadows are back at reset.
      - high
-     - Release 2.0, where the copies are made. A copy sits on the
-       free-running clk_core or has its load in the unit's gate enable, loads
-       in the cycle after any shadow change, and resets with its domain to
-       the shadow's reset value. Release 2.0's specification argues both
-       cases. Release 1.3 has no such copy.
-     - release 2.0's locked bench, the reset and register runs at both
-       periods, and a four-state reset run with no unknown copy. The bench of
-       release 1.3 already has both cases (a COMMIT before the first frame,
-       and a core reset in mid-frame)
+     - No copy is made in release 2.0, because no configuration field has a
+       failing path at 0.833 ns, so the hazard cannot arise. A later change
+       that adds a copy must clock it by the free-running clk_core, load it
+       in the cycle after any shadow change, and reset it with its domain to
+       the shadow's reset value (Venosa-HDR specification, section
+       Configuration copies).
+     - the census of run r12, whose line "Configuration fields with failing
+       paths at 833 ps: none" is the reason no copy exists; the locked
+       bench's reset and register runs, which pass at 0.909 and at 0.833 ns
+       (``make bench``, run r11, and the sign-off benches of run r13). The
+       ``reset_core`` run commits every merge and corrector field just
+       before a first frame and runs a frame after a mid-frame core reset
+       without COMMIT, so a later copy that breaks either case fails it. The
+       four-state reset run with no unknown copy has no copy to check
    * - S3
      - The corrector's median sort (``middle_high`` to ``median``, +66.9 ps
        at 0.909 ns in run r08) would read about -9 ps at 0.833 ns, and no
        planned fix touched it. Every endpoint under about +81 ps at 0.909 ns
        fails at 0.833 ns, and only the ten worst were counted.
      - medium
-     - Release 2.0. The failing endpoints are counted by class at 0.833 ns
-       on the release 1.3 layout before the fixes are chosen, and the median
-       class gets its own report and fix.
+     - Release 2.0. The failing endpoints were counted by class at 0.833 ns
+       on the release 1.3 layout before the fixes were chosen, and the median
+       classes have rows of their own in the census. On the layout closed at
+       0.833 ns no median path fails, so the median needs no fix.
      - the census in run r11's record (103 failing endpoints, worst
-       -36.3 ps in the merge's motion product, the median sort at -2.2 ps),
-       and release 2.0's sign-off
+       -36.3 ps in the merge's motion product, the median sort at -2.2 ps);
+       the census of run r12 at 0.833 ns (no failing endpoint, median sort
+       +62.8 ps, median threshold +117.1 ps); the sign-off of both grades in
+       run r13
    * - S4
      - The fixes can overflow the fixed outline. Utilization is held within
        one point of 54%, and 54.50% (run r10) leaves about 212 um2. Splitting the
@@ -476,21 +491,25 @@ that S3 and S4 need.
        reaches 55.04% before any copy, and per-lane copies of three fields
        add 272 flip-flops more (55.3%).
      - medium
-     - Release 2.0. Its specification derives the flip-flops that each fix
-       adds against the area left, and chooses copies and cuts to fit.
+     - Release 2.0 adds no flip-flop. No configuration copy and no stage cut
+       is made, and the netlist synthesized at 0.833 ns keeps release 1.3's
+       area, so the outline's utilization does not move.
      - the flip-flops of each fix against the area left, in run r11's record
        (copies of the five failing fields 456, 166 um2; a cut at every
-       failing stage 2,412, 879 um2; 196 um2 left at 54.54%), and the
-       floorplan and utilization checks of release 2.0's layout
+       failing stage 2,412, 879 um2; 196 um2 left at 54.54%); the
+       utilization check of run r12 (54.54%); the floorplan and utilization
+       checks of the sign-off in run r13
    * - S5
      - Re-deriving the SRAM offsets serves no failing path. Both sides of the
        macros lose the same 76 ps, so the best offset does not move, and
        each picosecond taken from it at SS costs about 0.56 ps of FF hold at
        the 1,316 macro inputs.
      - low
-     - Release 2.0 keeps the planned offsets (100 ps at SS, 55 ps at FF) and
-       re-derives them only for a failing SRAM class.
-     - the skew schedule check of release 2.0's layout
+     - Release 2.0 keeps the planned offsets (100 ps at SS, 55 ps at FF). No
+       SRAM class fails at 0.833 ns, so they are not re-derived.
+     - the skew schedule check of run r12 (every offset within 14.3 ps of
+       plan, against 15 ps), and the SRAM path classes of run r12 at
+       0.833 ns; the sign-off of run r13
    * - S6
      - The constraints held 909 ps bounds on both resets and the
        register-port crossings, written as one clk_core period, and 545 and
@@ -501,8 +520,11 @@ that S3 and S4 need.
        period in both modes, and the register port's bounds in ``shift``
        from the clk_reg period, with reasons that name the period. At
        1.1 GHz the values are unchanged (909, 545, 500 and 10,000 ps).
-     - the constraints, as run r11's sign-off times them at 1.1 GHz and
-       release 2.0's at 0.833 ns
+     - the constraints, as run r11's sign-off times them at 1.1 GHz; in
+       release 2.0 both grades' constraints are written from one source per
+       mode and CI compares them with the generator's output; the sign-off
+       command's slack check as ``venosa_hdr_1200mhz`` at 0.833 ns (run
+       r12) and the sign-off of both grades (run r13)
    * - S7
      - Only the ECO's make compared a LEF with the one before it, against
        the 1.1 LEF built in the same make. With the ECO retired, nothing
@@ -513,8 +535,8 @@ that S3 and S4 need.
        ``make views`` compares every new LEF with it. ``make pin-reference``
        writes the table again from the LEF of the release 1.2 rebuild and
        compares.
-     - ``make views`` of run r11 and of release 2.0, which fails on a moved
-       pin, a changed layer or outline, or a pin missing or added; the
+     - ``make views`` of run r11 and of release 2.0 (run r13), which fails
+       on a moved pin, a changed layer or outline, or a pin missing or added; the
        comparison's own failing cases (a pin moved, a pin on another layer,
        the outline grown, a pin removed, the table or the LEF missing)
 
