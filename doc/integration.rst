@@ -240,11 +240,32 @@ capture rules of the Venosa-HDR specification (section Scan):
 
 At-speed capture is not timed. Scan test runs at the 10 ns shift period at
 both grades, and in ``shift`` only the bounds on the pixel and window ports
-follow the clk_core period (section Port budgets). The ``scan_en`` net is
-buffered from its port to every SE pin and clock-gate test enable. The
-``shift`` models carry its delays in their ``scan_en`` setup and hold arcs, so a top that times ``scan_en`` with them needs no further
-figure. ``make path-classes`` reports the distribution's delays, slew and
-buffers for a layout, and the chain lengths are in the run records.
+follow the clk_core period (section Port budgets). The scan-enable
+distribution inside the block, in the layout of run r12 (``make
+path-classes``, on the own extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - Delay from ``scan_en`` to the earliest SE pin
+     - 129.2 ps
+     - 75.0 ps
+   * - Delay from ``scan_en`` to the latest SE pin
+     - 761.3 ps
+     - 466.0 ps
+   * - Worst slew on the distribution
+     - 167.7 ps
+     - 120.9 ps
+   * - Buffers between the port and the 12,739 SE pins
+     - 742
+     -
+
+The ``shift`` models carry these delays in their ``scan_en`` setup and hold
+arcs, so a top that times ``scan_en`` with them needs no figure from this
+table. The chain lengths are in the run records.
 
 
 Power
