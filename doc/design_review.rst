@@ -441,8 +441,8 @@ The last column names what covers each finding in release 2.0.
        period as the smallest whole number of cycles that covers 80 ns (89
        at 0.909 ns, 97 at 0.833 ns) and times what follows a reset from its
        release. This testbench is the one locked for release 2.0.
-     - ``make bench`` in CI, all twelve runs at 0.909 and at 0.833 ns (run
-       r11); the reset hold case of ``make test-units``, in which
+     - ``make bench`` in CI, all twelve runs at 0.909 and at 0.833 ns (runs
+       r11 and r13); the reset hold case of ``make test-units``, in which
        ``reset_core`` and ``reset_reg`` held 96 cycles at 0.833 ns
        (79.968 ns) must fail; the sign-off command's bench at 0.909 ns as
        ``venosa_hdr`` and at 0.833 ns as ``venosa_hdr_1200mhz``, from the
@@ -464,7 +464,7 @@ The last column names what covers each finding in release 2.0.
      - the census of run r12, whose line "Configuration fields with failing
        paths at 833 ps: none" is the reason no copy exists; the locked
        bench's reset and register runs, which pass at 0.909 and at 0.833 ns
-       (``make bench``, run r11, and the sign-off benches of run r13). The
+       (``make bench`` and the sign-off benches of run r13). The
        ``reset_core`` run commits every merge and corrector field just
        before a first frame and runs a frame after a mid-frame core reset
        without COMMIT, so a later copy that breaks either case fails it. The

@@ -1475,8 +1475,9 @@ The latency stays at 2,880 cycles (section Latency) and a row takes at most
 1,408 corrector cycles. The synthesized netlist keeps release 1.3's size
 (22,181 um2 against 22,182 um2 in run r11, cells and macros), so the
 utilization on the fixed outline is unchanged at 54.54%. The RTL and the
-bench are those of run r11, where ``make bench`` measured the binner's queue
-slack at 0.909 and at 0.833 ns, 2 cycles in every run with a frame at both.
+bench are those of run r11. ``make bench`` measured the binner's queue slack
+again in run r13, at 0.909 and at 0.833 ns: 2 cycles in every run with a
+frame at both, as in run r11.
 
 The SRAM clock offsets stay at 100 ps at SS and 55 ps at FF. Both sides of
 the macros lose the same 76 ps at 1.2 GHz, so the best offset does not move,

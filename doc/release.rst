@@ -3,16 +3,59 @@ Venosa-HDR release notes
 ==========================
 
 Venosa-HDR (``venosa_hdr``) is the HDR merge, defect-correcting and binning
-block of the sensor's logic die, laid out in ASAP7 at 1.1 GHz with five
-corrector lanes and ten fakeram_256x128 SRAMs on a 296.35 x 151.2 um die.
-Release 1.3 carries the per-frame defect count of release 1.2 in its sources
-as block revision 2 and lays the block out afresh in release 1.2's outline and
-pins. Its layout is run r11 in the run records. Release 1.2 is commit c243d04,
-the defect count as a functional ECO on the routed database of release 1.1,
-and the sign-off of both its databases from a fresh checkout, first as
-``make signoff`` and then with the release bars as ``make release``, is run
-r10. Release 1.1 was commit ed7fd74, signed off in run r09, and release 1.0
-was commit cb02c13, signed off in run r08.
+block of the sensor's logic die, laid out in ASAP7 with five corrector lanes
+and ten fakeram_256x128 SRAMs on a 296.35 x 151.2 um die. Release 2.0 adds a
+speed grade with clk_core at 1.2 GHz (``venosa_hdr_1200mhz``) beside the
+1.1 GHz grade (``venosa_hdr``). Both are one layout, whose sign-off from a
+fresh checkout under both configurations, first as ``make signoff`` and then
+with the release bars as ``make release``, is run r13. Release 1.3 is commit
+04cd538, block revision 2 laid out at 1.1 GHz and signed off in run r11.
+Release 1.2 is commit c243d04, the defect count as a functional ECO on the
+routed database of release 1.1, signed off in run r10. Release 1.1 was commit
+ed7fd74, signed off in run r09, and release 1.0 was commit cb02c13, signed off
+in run r08.
+
+Release 2.0
+===========
+
+Changes since release 1.3:
+
+- The block comes in two speed grades on one layout. The layout is
+  synthesized and laid out with clk_core at 0.833 ns in release 1.2's outline,
+  pin positions, layers and floorplan scripts, and the same netlists, DEF and
+  GDS are signed off as ``venosa_hdr`` against the 1.1 GHz limits and as
+  ``venosa_hdr_1200mhz`` against the grade's limits, which differ only in the
+  clk_core period and the SRAM power for IR (1.31 mW against 1.2 mW).
+- The RTL is that of release 1.3 (revision 2, ID 0x7E02), so function,
+  registers, ports, cycle counts at the ports and throughput are unchanged.
+  The layout closed at 0.833 ns on its first run (r12). The census of release
+  1.3 had timed a layout synthesized and repaired for 0.909 ns. Built for the
+  grade's clock, the same RTL keeps every path class positive at 0.833 ns,
+  with SLVT on 10.54% of the cells. No configuration copy, stage cut or ECO
+  was needed, and the specification's section "The 1.2 GHz grade" gives the
+  path reports behind each decision (design review findings S2 to S5).
+- The constraints of each mode come from one source (constraints/func.sdc.in,
+  shift.sdc.in). scripts/constraints.py writes the 1.1 GHz set, the grade's
+  set in constraints/1200mhz/ and the grade's design file
+  designs/venosa_hdr_1200mhz.json, and CI fails when a committed file differs
+  from its output. The port budgets are absolute at both grades. Synthesis
+  and every layout stage take the grade's set.
+- signoff/venosa_hdr_1200mhz.toml is the grade's sign-off configuration. It
+  shares the files, macro, crossings and inserted ports with ``venosa_hdr``
+  through signoff/venosa_hdr_common.toml, and its design file runs the bench,
+  the gate-level runs and the power workload at 0.833 ns. ``make signoff``
+  and ``make release`` run both configurations, and CI runs the lock, design
+  and bench checks and the early sign-off for both.
+- The hand-off views add the SDC of each mode at both periods
+  (venosa_hdr_1100mhz_func.sdc, venosa_hdr_1100mhz_shift.sdc,
+  venosa_hdr_1200mhz_func.sdc, venosa_hdr_1200mhz_shift.sdc). The other views
+  serve both grades, and the LEF equals release 1.2's reference.
+- The testbench of release 1.3 is locked, and tb/pending is the one list of
+  open sign-off items. signoff/pending and the locked limits of the retired
+  defect-count ECO are removed.
+- ``make release-1.3`` rebuilds release 1.3 from its commit under
+  build/release-1.3/ and runs its own ``make signoff``, as ``make
+  release-1.2`` does for release 1.2. Neither is part of ``make signoff``.
 
 
 Release 1.3
@@ -271,7 +314,8 @@ how the top level should use each view.
 Sign-off figures
 ================
 
-Release 1.3's figures are from run r11, release 1.2's from run r10, of the ECO
+Release 2.0's figures are from run r13, the same for both grades unless a
+grade is named, release 1.3's from run r11, release 1.2's from run r10, of the ECO
 layout, release 1.1's from run r09 and release 1.0's from run r08, each the
 sign-off of its release commit from a fresh checkout. Timing is on extracted parasitics with 5% OCV,
 setup at SS and hold at SS, TT and FF in both modes.
@@ -285,28 +329,33 @@ setup at SS and hold at SS, TT and FF in both modes.
      - 1.1 (r09)
      - 1.2 (r10)
      - 1.3 (r11)
+     - 2.0 (r13)
    * - setup slack, worst mode and corner
      - at least 0 with 27 ps uncertainty
      - +52.5 ps (func, SS)
      - +57.7 ps (func, SS)
      - +58.1 ps (func, SS)
      - +48.0 ps (func, SS)
+     - +128.2 ps at 0.909 ns, +52.2 ps at 0.833 ns (func, SS)
    * - hold slack, worst mode and corner
      - at least 0 with 8 ps uncertainty
      - +11.1 ps (FF)
      - +12.1 ps (FF)
      - +12.1 ps (FF)
      - +11.0 ps (FF)
+     - +8.4 ps (FF), both grades
    * - ``scan_en`` setup and hold slack in ``shift``
      - at least 0
      - not timed
      - +5,124.3 ps (SS), +24.5 ps (FF) [#own]_
      - +5,084.7 ps (SS), +22.2 ps (FF) [#own]_
      - +5,032.2 ps (SS), +30.2 ps (FF) [#own]_
+     - +5,047.5 ps (SS), +39.6 ps (FF) [#own]_
    * - timed endpoints, both modes
      -
      - 53,746
      - 66,436
+     - 66,681
      - 66,681
      - 66,681
    * - clock insertion delay, SS and FF
@@ -315,21 +364,25 @@ setup at SS and hold at SS, TT and FF in both modes.
      - 317.5 and 191.9 ps
      - 329.3 and 204.1 ps [#session]_
      - 332.9 and 210.9 ps [#session]_
+     - 331.5 and 217.6 ps [#session]_
    * - register skew, SS and FF
      - at most 80 ps
      - 24.8 and 17.0 ps
      - 27.6 and 19.1 ps
      - 27.9 and 20.3 ps [#session]_
      - 31.6 and 26.7 ps [#session]_
+     - 38.8 and 37.6 ps [#session]_
    * - SRAM clock offset, worst error against plan
      - within 15 ps
      - 11.7 ps
      - 11.2 ps
      - 11.0 ps [#session]_
      - 13.6 ps [#session]_
+     - 14.3 ps [#session]_
    * - die area
      - at most 44,810 um2
      - 44,808 um2 (296.35 x 151.2 um)
+     - 44,808 um2
      - 44,808 um2
      - 44,808 um2
      - 44,808 um2
@@ -339,32 +392,38 @@ setup at SS and hold at SS, TT and FF in both modes.
      - 54.50%
      - 54.50% (the 1.1 floorplan)
      - 54.54%
+     - 54.54%
    * - hold buffers
      - under 8% of cell area
      - 1.27%
      - 1.05%
      - 1.07%
      - 1.03%
+     - 0.87%
    * - SLVT cells
      - at most 32%
      - 5.76%
      - 5.89%
      - 5.85%
      - 5.99%
+     - 10.54%
    * - static IR drop per rail
      - at most 2.5%
      - 0.61% (estimate)
      - 0.65% (estimate)
      - 0.64% (estimate)
      - 0.64% (estimate)
+     - 0.64% at 1.2 mW, 0.70% at 1.31 mW per SRAM (estimate)
    * - workload power
      -
      - 62.4 mW (estimate)
      - 62.5 mW (estimate)
      - 62.6 mW (estimate)
      - 62.1 mW (estimate)
+     - 62.6 mW at 1.1 GHz, 68.0 mW at 1.2 GHz (estimate)
    * - corrector cycles per row
      - at most 1,408
+     - 820
      - 820
      - 820
      - 820
@@ -375,11 +434,13 @@ setup at SS and hold at SS, TT and FF in both modes.
      - 2,880 on every binned line
      - 2,880 on every binned line
      - 2,880 on every binned line
+     - 2,880 on every binned line
    * - binner queue slack
      - at least 1 cycle
      - 2 cycles (``make bench``)
      - 2 cycles (``make bench``)
      - 2 cycles (the patched copy's bench)
+     - 2 cycles (``make bench``, at 0.909 and 0.833 ns)
      - 2 cycles (``make bench``, at 0.909 and 0.833 ns)
    * - synthesized cells
      - at most 100,000, planned 50,000
@@ -387,8 +448,10 @@ setup at SS and hold at SS, TT and FF in both modes.
      - 58,121
      - 58,201
      - 58,201
+     - 57,791
    * - coverage, lines and branches
      - at least 90%
+     - 99.7% and 99.2%
      - 99.7% and 99.2%
      - 99.7% and 99.2%
      - 99.7% and 99.2%
@@ -399,9 +462,11 @@ setup at SS and hold at SS, TT and FF in both modes.
      - 93.3% and 95%
      - 93.3% and 95%
      - 93.3% and 95%
+     - 93.3% and 95%
    * - DRC, LVS, antenna
      - no error beyond a stock block's
      - pass, 7 of 7 LVS items, no antenna rules in the kit
+     - pass, 7 of 7 LVS items
      - pass, 7 of 7 LVS items
      - pass, 7 of 7 LVS items
      - pass, 7 of 7 LVS items
@@ -411,9 +476,11 @@ setup at SS and hold at SS, TT and FF in both modes.
      - 16 of 16
      - 16 of 16 (the ECO's stitch report)
      - 16 of 16
+     - 16 of 16
    * - LEF trial route at a top level
      - every net connected, no DRC violation
      - not run
+     - 331 nets, 0 open, 0 violations
      - 331 nets, 0 open, 0 violations
      - 331 nets, 0 open, 0 violations
      - 331 nets, 0 open, 0 violations
@@ -423,11 +490,13 @@ setup at SS and hold at SS, TT and FF in both modes.
      -
      - 707, 0
      -
+     -
    * - LEF outline and pins against release 1.2's
      - equal
      -
      -
      -
+     - equal, 331 pins
      - equal, 331 pins
 
 .. [#session] From the project's own checks, whose extraction now runs in the
@@ -442,7 +511,12 @@ Known limits
 
 - The SRAM has a typical-only timing view. Paths that touch it carry a 10%
   derate, and every SRAM-related figure (timing, the 1.2 mW per SRAM in
-  power, IR drop) is an estimate.
+  power, 1.31 mW at 1.2 GHz, IR drop) is an estimate.
+- Hold at FF keeps +8.4 ps and the skew schedule's worst error is 14.3 ps
+  against 15 ps in release 2.0's layout, so a later tree or placement has
+  little room on either.
+- The Liberty models are written once, from the 1.2 GHz constraints, and
+  serve both grades, since a model's arcs do not depend on the clock period.
 - The kit has one set of extraction rules, so the SS, TT and FF parasitics
   are the same wires, and TT and FF are optimistic against wire corners.
 - DRC ran on 96 of the die's 480 windows, as the sign-off command draws them.
@@ -510,11 +584,14 @@ locked limits where they are provided.
 
 ``make release`` synthesizes the RTL, builds the layout to GDS stage by stage,
 writes and checks the hand-off views, and runs the sign-off command with the
-release bars and then the project's own checks. ``make signoff`` does the same
+release bars for ``venosa_hdr`` and then for ``venosa_hdr_1200mhz``, and then
+the project's own checks once. ``make signoff`` does the same
 without the release bars, and ``make ci`` runs the tests that CI runs. The
 layout stages repeat exactly at a fixed thread count.
 
-Release 1.2 is rebuilt with ``make release-1.2``, which runs that commit's
+Release 1.3 is rebuilt with ``make release-1.3``, which runs that commit's
+own ``make signoff`` at 1.1 GHz under build/release-1.3/ (22 minutes in run
+r13). Release 1.2 is rebuilt with ``make release-1.2``, which runs that commit's
 own ``make signoff`` on its two databases, and run r10 gives the time of each
 of its stages. ``make pin-reference`` then writes the pin table again from the
 rebuilt LEF and compares it with the committed one.

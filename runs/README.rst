@@ -139,7 +139,34 @@ sign-off deck where it ran. Area is standard-cell area without fill and taps.
      - SIGNOFF PASS in ``make signoff`` and ``make release``, all own checks
        pass; release 1.2 rebuilt by ``make release-1.2``, both databases
        SIGNOFF PASS
+   * - r12 the layout at 0.833 ns
+     - 5
+     - GDS, views, the sign-off command's slack and electrical checks as
+       ``venosa_hdr_1200mhz``
+     - +52.2 at 0.833 ns
+     - 0
+     - +8.4
+     - 0 (283 edges over the adjusted capacity, all with free tracks)
+     - 0 (router)
+     - 10,110
+     - closed at 0.833 ns on the first run with the release 1.3 RTL; no
+       configuration copy, cut or ECO needed
+   * - r13 release 2.0, both grades
+     - 5
+     - GDS, views, whole sign-off of ``venosa_hdr`` and
+       ``venosa_hdr_1200mhz`` and release bars from a clean checkout, limits
+       provided
+     - +128.2 at 0.909 ns, +52.2 at 0.833 ns
+     - 0
+     - +8.4
+     - 0 (the r12 layout)
+     - 0 (router and deck)
+     - 10,110
+     - SIGNOFF PASS for both configurations in ``make signoff`` and ``make
+       release``, all own checks pass; release 1.3 rebuilt by ``make
+       release-1.3``, SIGNOFF PASS
 
-runs/signoff.csv holds the main figures of r11 under ``venosa_hdr``, which
-later sign-off runs are compared with. The rows of r09 and of the r10 ECO
-layout stand in commit c243d04, whose own sign-off compares with them.
+runs/signoff.csv holds the main figures of r13 under ``venosa_hdr`` and
+``venosa_hdr_1200mhz``, which later sign-off runs are compared with. Those of
+r11 stand in commit 04cd538, and the rows of r09 and of the r10 ECO layout in
+commit c243d04, and each commit's own sign-off compares with them.
