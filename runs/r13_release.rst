@@ -184,8 +184,8 @@ Release 1.3 rebuilt
 
 ``make release-1.3`` (as added in commit e19f750) checked commit 04cd538 out
 under build/release-1.3/ of the working checkout and ran its own ``make
-signoff`` there, in 22 minutes on 8 threads. The target's recipe was later
-shared with ``make release-1.2`` (commit 8aac87b), with the same commands. It laid out revision 2 at 1.1 GHz and signed it off:
+signoff`` there, in 22 minutes on 8 threads. It laid out revision 2 at
+1.1 GHz and signed it off:
 
 ::
 
@@ -197,7 +197,9 @@ shared with ``make release-1.2`` (commit 8aac87b), with the same commands. It la
 The record check compared its figures with that commit's runs/signoff.csv
 (22 of 22), and every own check passed. Its synthesized netlist and final DEF
 are byte-identical to those of run r11. The lock was not compared, because no
-locked copy of the limits lies beside a checkout under build/.
+locked copy of the limits lies beside a checkout under build/. The target's
+recipe was later shared with ``make release-1.2`` (commit 8aac87b), with the
+same commands.
 
 The bench at both periods
 -------------------------
