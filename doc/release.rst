@@ -591,7 +591,8 @@ layout stages repeat exactly at a fixed thread count.
 
 Release 1.3 is rebuilt with ``make release-1.3``, which runs that commit's
 own ``make signoff`` at 1.1 GHz under build/release-1.3/ (22 minutes in run
-r13). Release 1.2 is rebuilt with ``make release-1.2``, which runs that commit's
+r13). Release 1.2 is rebuilt with ``make release-1.2`` (41 minutes in run
+r13), which runs that commit's
 own ``make signoff`` on its two databases, and run r10 gives the time of each
 of its stages. ``make pin-reference`` then writes the pin table again from the
 rebuilt LEF and compares it with the committed one.

@@ -163,8 +163,9 @@ sign-off deck where it ran. Area is standard-cell area without fill and taps.
      - 0 (router and deck)
      - 10,110
      - SIGNOFF PASS for both configurations in ``make signoff`` and ``make
-       release``, all own checks pass; release 1.3 rebuilt by ``make
-       release-1.3``, SIGNOFF PASS
+       release``, all own checks pass; releases 1.3 and 1.2 rebuilt by
+       ``make release-1.3`` and ``make release-1.2``, every database SIGNOFF
+       PASS
 
 runs/signoff.csv holds the main figures of r13 under ``venosa_hdr`` and
 ``venosa_hdr_1200mhz``, which later sign-off runs are compared with. Those of

@@ -5,7 +5,7 @@ r13: release 2.0, both grades
 r13 is the sign-off of release 2.0: the layout of run r12, closed at
 0.833 ns, signed off as ``venosa_hdr`` against the 1.1 GHz limits and as
 ``venosa_hdr_1200mhz`` against the 1.2 GHz grade's limits. The run also
-rebuilt release 1.3 from its own commit.
+rebuilt releases 1.3 and 1.2 from their own commits.
 
 .. image:: r12_layout.png
    :width: 600
@@ -200,6 +200,24 @@ are byte-identical to those of run r11. The lock was not compared, because no
 locked copy of the limits lies beside a checkout under build/. The target's
 recipe was later shared with ``make release-1.2`` (commit 8aac87b), with the
 same commands.
+
+Release 1.2 rebuilt
+-------------------
+
+``make release-1.2`` checked commit c243d04 out under build/release-1.2/ of
+the working checkout at commit a084ae2 and ran its own ``make signoff``
+there, in 41 minutes on 8 threads. It laid out release 1.1, applied the ECO
+and signed off both databases, so the removal of the ECO's locked limits from
+this release's signoff/ does not touch it:
+
+::
+
+   SIGNOFF PASS venosa_hdr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS venosa_hdr_defect_count: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Every own check passed on both layouts, and ``make pin-reference`` wrote the
+pin table from the rebuilt 1.2 LEF equal to reference/venosa_hdr_1.2_pins.tsv.
+The lock was not compared, for the same reason as above.
 
 The bench at both periods
 -------------------------
@@ -399,9 +417,7 @@ What failed or went unchecked
 -----------------------------
 
 Nothing failed in the fresh checkout. The lock was not compared in the release 1.3 rebuild (see
-above). ``make release-1.2`` was not run again in this session; it last ran
-in r11, and its recipe is the same as that of ``make release-1.3``, which did
-run. The census uses the own extraction and is not a sign-off. The SRAM
+above) or the release 1.2 rebuild. The census uses the own extraction and is not a sign-off. The SRAM
 figures remain estimates from its typical-only view, and so do power and IR
 drop. The whole sign-off runs the bench, mutants and coverage of each
 configuration at its own clk_core period, while CI runs mutants and coverage
