@@ -413,6 +413,17 @@ period, except pool to corrector, which loses 114 ps and keeps +152.6 ps at
 readers, whose placement moved with the rest of the logic. The SRAM classes
 keep their margins, so the offsets stay as planned.
 
+CI
+--
+
+``make ci`` through .ci/run, with an empty HOME in a fresh clone and the
+locked files beside it, passed at commit 0400ad6 in 13 minutes and at commit
+922a6e5 in 11 minutes, 10 of 10 targets each. It checks the generated
+constraints, runs the lock, design and bench checks of both configurations
+with mutants and coverage of ``venosa_hdr``, the flow through global
+placement and the early sign-off of both configurations on the placed
+design.
+
 What failed or went unchecked
 -----------------------------
 
