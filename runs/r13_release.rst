@@ -20,15 +20,14 @@ First the working build at commit 28707c0 ran ``make signoff`` with
 ``--record``, in 32 minutes, and both configurations ended in SIGNOFF PASS.
 Its figures went into runs/signoff.csv, which commit 9defff0 holds, so that
 the record check has figures to compare with. A fresh clone of 9defff0 with
-the specification's locked limits and testbench provided then built the
-layout and views and ran ``make signoff`` (without ``--record``) in
-35 minutes. Its synthesized netlist and final DEF are
-byte-identical to those of the working build and of run r12. The same clone
-then ran ``make release``, which rebuilt no stage, in 32 minutes.
-The record check found every recorded figure of both runs within its bound
-of runs/signoff.csv (22 of 22 for each configuration), and every figure of
-the four sign-off reports equals that of the working build's report of the
-same configuration, the bench's run time aside.
+the specification's locked limits and testbench provided then built the layout
+and views and ran ``make signoff`` (without ``--record``) in 35 minutes. Its
+synthesized netlist and final DEF are byte-identical to those of the working
+build and of run r12. The same clone then ran ``make release``, which rebuilt
+no stage, in 32 minutes. The record check found every recorded figure of both
+runs within its bound of runs/signoff.csv (22 of 22 for each configuration),
+and every figure of the four sign-off reports equals that of the working
+build's report of the same configuration, the bench's run time aside.
 
 ``make signoff``:
 
@@ -427,9 +426,9 @@ design.
 What failed or went unchecked
 -----------------------------
 
-Nothing failed in the fresh checkout. The lock was not compared in the release 1.3 rebuild (see
-above) or the release 1.2 rebuild. The census uses the own extraction and is not a sign-off. The SRAM
-figures remain estimates from its typical-only view, and so do power and IR
-drop. The whole sign-off runs the bench, mutants and coverage of each
-configuration at its own clk_core period, while CI runs mutants and coverage
-under ``venosa_hdr`` only, at 0.909 ns.
+Nothing failed in the fresh checkout. The lock was not compared in the release
+1.3 rebuild (see above) or the release 1.2 rebuild. The census uses the own
+extraction and is not a sign-off. The SRAM figures remain estimates from its
+typical-only view, and so do power and IR drop. The whole sign-off runs the
+bench, mutants and coverage of each configuration at its own clk_core period,
+while CI runs mutants and coverage under ``venosa_hdr`` only, at 0.909 ns.
