@@ -39,6 +39,13 @@ if {$env(KEEP_UNITS) ne ""} {
     set_keep_hierarchy -in_place {*}$env(KEEP_UNITS)
 }
 
+# Spare cells and revision ties
+# Both stay as written: a spare's outputs are open, and a revision tie is a
+# constant that would otherwise be folded into the read mux.
+set_dont_touch [get_cells {g_spare_core[*].u_spare.* g_spare_reg[*].u_spare.* u_reg_file.u_revision.g_bit[*].*}]
+set_dont_touch [get_nets {g_spare_core[*].u_spare.tie_* g_spare_reg[*].u_spare.tie_*}]
+set_dont_touch [get_nets {u_reg_file.u_revision.g_bit[*].high u_reg_file.u_revision.g_bit[*].low u_reg_file.revision[*]}]
+
 # Constraints
 read_sdc -read_dir /opt/signoff $env(SDC_FILE)
 
