@@ -62,7 +62,8 @@ module reg_file (
     localparam logic [7:0] ADDRESS_MOT_SLOPE = 8'h15;
     localparam logic [7:0] ADDRESS_DEFECT_THRESH = 8'h16;
     localparam logic [3:0] ADDRESS_WINDOWS = 4'h2;
-    localparam logic [15:0] ID_VALUE = 16'h7E02;
+    localparam logic [7:0] IDENTIFIER = 8'h7E;
+    localparam logic [7:0] REVISION = 8'h02;
 
     // Request synchroniser
     logic request_seen;
@@ -301,6 +302,15 @@ module reg_file (
         end
     end
 
+    // Revision
+    logic [7:0] revision;
+
+    revision_ties #(
+        .REVISION (REVISION)
+    ) u_revision (
+        .revision (revision)
+    );
+
     // Read mux
     logic [15:0] read_value;
     logic [1:0]  read_window;
@@ -310,7 +320,7 @@ module reg_file (
     always_comb begin
         read_value = '0;
         case (core_address)
-            ADDRESS_ID: read_value = ID_VALUE;
+            ADDRESS_ID: read_value = {IDENTIFIER, revision};
             ADDRESS_CTRL: read_value = {15'd0, commit};
             ADDRESS_STATUS: read_value = {7'd0, frame_active, 3'd0, status};
             ADDRESS_ROW_CYCLES: read_value = {5'd0, row_cycles};

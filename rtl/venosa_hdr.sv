@@ -268,4 +268,22 @@ module venosa_hdr #(
         .cfg_win_y_end         (cfg_win_y_end)
     );
 
+    // Spare cells
+    // The floorplan places the clk_core groups on a grid over the logic rows and
+    // in the pin channels, and the clk_reg groups beside the register port.
+    localparam int SPARE_CORE_GROUPS = 57;
+    localparam int SPARE_REG_GROUPS = 2;
+
+    for (genvar group = 0; group < SPARE_CORE_GROUPS; group++) begin : g_spare_core
+        spare_group u_spare (
+            .clk (clk_core)
+        );
+    end
+
+    for (genvar group = 0; group < SPARE_REG_GROUPS; group++) begin : g_spare_reg
+        spare_group u_spare (
+            .clk (clk_reg)
+        );
+    end
+
 endmodule
