@@ -80,7 +80,7 @@ UNITS = pixel_framer align_buffer hdr_merge line_pool bank_scheduler defect_corr
 floorplan: $(RESULTS)/2_floorplan.odb
 
 $(STAMPS)/floorplan: $(NETLIST) $(SDC) scripts/floorplan.py scripts/pins.py scripts/netlist.py \
-                     flow/floorplan.tcl flow/libraries.tcl flow/settings.tcl flow/pdn.tcl flow/scan_swap.tcl FORCE
+                     flow/floorplan.tcl flow/libraries.tcl flow/settings.tcl flow/pdn.tcl flow/scan_swap.tcl flow/spare_cells.tcl FORCE
 	$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) --setting "tool=$(PNR_VERSION)"
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
@@ -91,13 +91,14 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 
 # Placement: a first global placement, the scan stitch by location, then the
 # timing-driven placement and repair
-$(STAMPS)/place_first: $(RESULTS)/2_floorplan.odb $(SDC) flow/place_first.tcl flow/libraries.tcl flow/settings.tcl FORCE
+$(STAMPS)/place_first: $(RESULTS)/2_floorplan.odb $(SDC) flow/place_first.tcl flow/spare_cells.tcl flow/libraries.tcl \
+                     flow/settings.tcl FORCE
 	$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(RESULTS)/2_floorplan.def --setting "tool=$(PNR_VERSION)"
 
 $(RESULTS)/3_1_first.odb: $(STAMPS)/place_first
 	$(call layout_stage,place_first)
 
-$(STAMPS)/place_global: $(RESULTS)/3_1_first.odb $(SDC) scripts/scan_stitch.py flow/place_global.tcl flow/scan_stitch.tcl \
+$(STAMPS)/place_global: $(RESULTS)/3_1_first.odb $(SDC) scripts/scan_stitch.py flow/place_global.tcl flow/scan_stitch.tcl flow/spare_cells.tcl \
                         flow/libraries.tcl flow/settings.tcl FORCE
 	$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(RESULTS)/3_1_first.def $(LEF_FILES) \
 	    --setting "tool=$(PNR_VERSION)"
@@ -125,7 +126,7 @@ place: $(RESULTS)/3_place.odb
 # repairs setup too.
 cts: $(RESULTS)/4_cts.odb
 
-$(STAMPS)/cts: $(RESULTS)/3_place.odb $(SDC) $(SHIFT_SDC) flow/cts.tcl flow/scan_leaf.tcl flow/scan_stitch.tcl \
+$(STAMPS)/cts: $(RESULTS)/3_place.odb $(SDC) $(SHIFT_SDC) flow/cts.tcl flow/scan_leaf.tcl flow/scan_stitch.tcl flow/spare_cells.tcl \
                scripts/scan_stitch.py flow/repair_mode.tcl flow/libraries.tcl flow/settings.tcl FORCE
 	$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(RESULTS)/3_place.def $(LEF_FILES) \
 	    --setting "tool=$(PNR_VERSION)"
@@ -391,12 +392,20 @@ RELEASE_1_2_DIR = $(BUILD)/release-1.2
 RELEASE_1_3_COMMIT = 04cd53880b04c774a8b93c265788f7852c31e470
 RELEASE_1_3_DIR = $(BUILD)/release-1.3
 
-.PHONY: release-1.2 release-1.3
+# Release 2.0: its make signoff lays out revision 2 at 0.833 ns and signs the
+# one layout off as venosa_hdr and as venosa_hdr_1200mhz, without spare cells.
+RELEASE_2_0_COMMIT = 9defff067d98c7fb20f42c114914fa01f3855933
+RELEASE_2_0_DIR = $(BUILD)/release-2.0
+
+.PHONY: release-1.2 release-1.3 release-2.0
 release-1.2:
 	$(call rebuild_release,$(RELEASE_1_2_COMMIT),$(RELEASE_1_2_DIR))
 
 release-1.3:
 	$(call rebuild_release,$(RELEASE_1_3_COMMIT),$(RELEASE_1_3_DIR))
+
+release-2.0:
+	$(call rebuild_release,$(RELEASE_2_0_COMMIT),$(RELEASE_2_0_DIR))
 
 # The pin reference written again from the rebuilt release 1.2 LEF, beside the
 # committed one, which it must equal

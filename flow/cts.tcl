@@ -13,6 +13,10 @@ set_dont_use $dont_use_cells
 set_max_fanout $max_fanout [current_design]
 set block [ord::get_db_block]
 
+# The spare flip-flops are leaves like any other.
+source $::env(FLOW_DIR)/flow/spare_cells.tcl
+release_spare_flops
+
 # SRAMs off the tree
 # The tree builder would give the SRAMs a macro tree of their own; they are
 # taken off and hung on the register tree at the planned early point.
@@ -171,6 +175,8 @@ puts "clock: clk_reg mean arrival [format %.1f $reg_mean] ps after $stage delay 
 global_connect
 detailed_placement
 estimate_parasitics -placement
+
+keep_spares
 
 # Reports
 set reports $::env(RESULTS)/reports

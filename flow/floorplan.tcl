@@ -1,4 +1,4 @@
-# Floorplan: outline, SRAM row, pins, taps, power grid and scan flip-flops
+# Floorplan: outline, SRAM row, pins, taps, scan flip-flops, spare cells and power grid
 source $::env(FLOW_DIR)/flow/libraries.tcl
 source $::env(FLOW_DIR)/flow/settings.tcl
 
@@ -44,6 +44,13 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 
 # Scan flip-flops
 source $::env(FLOW_DIR)/flow/scan_swap.tcl
+
+# Spare cells
+# Placed after the swap, which makes every flip-flop anew without a location.
+# The clk_reg groups and the revision ties follow the first global placement.
+source $::env(FLOW_DIR)/flow/spare_cells.tcl
+place_spare_grid
+keep_spares
 
 # Constraints
 # Read after the swap, which makes the flip-flops anew: exceptions read

@@ -1,6 +1,8 @@
 # Scan chains as the plan $scan_plan orders them; scan_out leaves its tie cell
 set block [ord::get_db_block]
 source $scan_plan
+source $::env(FLOW_DIR)/flow/spare_cells.tcl
+release_spare_flops
 
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
@@ -111,3 +113,4 @@ while {[llength $released] > 0} {
     incr removed
 }
 puts "scan: [expr {[llength $scan_chains] / 3}] chains stitched, $removed unloaded buffers removed"
+keep_spares

@@ -19,6 +19,15 @@ set clock_layers M4-M7
 # Scan
 set scan_chains 16
 
+# Spare cells
+# A grid over the logic band, two groups in each pin channel, and the clk_reg
+# groups either side of the register port (um)
+set spare_columns 13
+set spare_rows 3
+set spare_channel_heights {25 55}
+set spare_reg_offset 12
+set spare_pin_clearance 5
+
 # Placement
 set place_density 0.62
 set place_seed 1

@@ -18,6 +18,7 @@ EDGE_OF_PREFIX = [("pix_", "west"), ("clk_core", "west"), ("win_", "east"), ("re
 UPRIGHT = {"N": "east", "FN": "west"}
 TOP_SIGNAL_LAYER = 7
 SUPPLY_PIN_LAYER = "M9"
+SPARE = re.compile(r"^(g_spare_(core|reg)\[\d+\]\.u_spare|u_reg_file\.u_revision)\.")
 
 
 def layer_number(layer):
@@ -262,6 +263,34 @@ def check_chains(check, design, masters, settings):
         check.fault(f"scan: {len(plain)} flip-flops have no scan twin, such as {plain[:3]}")
 
 
+def check_spares(check, design, plan, settings):
+    """Spare cells and revision ties fixed, clear of the macro halos and of the pins."""
+    clearance = float(settings["spare_pin_clearance"])
+    halo_x, halo_y = float(settings["macro_halo_x"]), float(settings["macro_halo_y"])
+    width, height = plan["macro_size"]
+    halos = [(design.um(c["x"]) - halo_x, design.um(c["y"]) - halo_y, design.um(c["x"]) + width + halo_x,
+              design.um(c["y"]) + height + halo_y)
+             for c in design.components.values() if c["master"] == plan["macro_master"] and c["x"] is not None]
+    pins = [(design.um(p["x"]), design.um(p["y"])) for p in design.pins.values()
+            if p["use"] not in ("POWER", "GROUND") and p["x"] is not None]
+    spares = {n: c for n, c in design.components.items() if SPARE.match(n)}
+    if not spares:
+        check.fault("spare: no spare cells or revision ties in the design")
+        return
+    for name, cell in sorted(spares.items()):
+        if cell["status"] != "FIXED":
+            check.fault(f"spare: {name} is {cell['status'] or 'unplaced'}, not FIXED")
+            continue
+        x, y = design.um(cell["x"]), design.um(cell["y"])
+        if any(bx0 < x < bx1 and by0 < y < by1 for bx0, by0, bx1, by1 in halos):
+            check.fault(f"spare: {name} stands in a macro halo")
+        near = min(((px - x) ** 2 + (py - y) ** 2) ** 0.5 for px, py in pins)
+        if near < clearance:
+            check.fault(f"spare: {name} stands {near:.1f} um from a pin, within the {clearance} um keep-out")
+    groups = {SPARE.match(n).group(1) for n in spares}
+    check.note(f"spare: {len(spares)} cells in {len(groups) - 1} groups and the revision ties, all fixed")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -287,6 +316,7 @@ def main():
     check_pins(check, design, plan)
     check_layers(check, design, settings)
     check_chains(check, design, masters, settings)
+    check_spares(check, design, plan, settings)
 
     for note in check.notes:
         print(f"note: {note}")
