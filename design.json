@@ -23,7 +23,9 @@
     "rtl/window_stream.sv",
     "rtl/back_end.sv",
     "rtl/reg_port.sv",
+    "rtl/revision_ties.sv",
     "rtl/reg_file.sv",
+    "rtl/spare_group.sv",
     "rtl/venosa_hdr.sv"
   ],
   "inc": [],
@@ -38,6 +40,17 @@
     "files": [
       "tb/models/ICGx1_ASAP7_75t_L.sv",
       "tb/models/fakeram_256x128.sv",
+      "tb/models/DFFHQNx1_ASAP7_75t_L.sv",
+      "tb/models/INVx1_ASAP7_75t_L.sv",
+      "tb/models/NAND2x1_ASAP7_75t_L.sv",
+      "tb/models/NOR2x1_ASAP7_75t_L.sv",
+      "tb/models/AOI22x1_ASAP7_75t_L.sv",
+      "tb/models/OAI22x1_ASAP7_75t_L.sv",
+      "tb/models/XOR2x1_ASAP7_75t_L.sv",
+      "tb/models/AO22x1_ASAP7_75t_L.sv",
+      "tb/models/BUFx2_ASAP7_75t_L.sv",
+      "tb/models/TIEHIx1_ASAP7_75t_L.sv",
+      "tb/models/TIELOx1_ASAP7_75t_L.sv",
       "tb/venosa_hdr_tb.sv"
     ],
     "inc": [],
