@@ -206,7 +206,7 @@ $(STAMPS)/views: $(RESULTS)/6_final.gds $(SDC) $(SHIFT_SDC) $(SDC_1100MHZ) $(SHI
                  flow/model_arcs.tcl flow/libraries.tcl flow/opening_shapes.tcl flow/trial_route.tcl \
                  scripts/check_views.py scripts/lef_openings.py scripts/read_abstract.tcl scripts/trial_top.py \
                  scripts/trial_route.py scripts/skew_schedule_view.py checks/skew_schedule.tsv \
-                 scripts/compare_lef.py scripts/lef_pins.py $(PIN_REFERENCE) FORCE
+                 scripts/compare_lef.py scripts/lef_pins.py $(PIN_REFERENCE) checks/spare_cells.py FORCE
 	$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(RESULTS)/6_final.def --setting "tool=$(PNR_VERSION)" \
 	    --setting "model=$(MODEL_GROUPS) shift=$(MODEL_GROUPS_shift) $(MODEL_SLEW) $(MODEL_LOAD)"
 
@@ -248,6 +248,7 @@ $(VIEWS)/check.txt: $(STAMPS)/views
 	cat $(VIEWS)/views_check.txt $(VIEWS)/lef_compare.txt > $@
 	cat $@
 	$(MAKE) --no-print-directory skew-view
+	$(MAKE) --no-print-directory spare-view
 
 # Checks
 check-floorplan: $(RESULTS)/3_2_global.odb
@@ -327,6 +328,8 @@ test-units:
 	sh tests/cases/run_back_end_smoke.sh 5 > $(BUILD)/back_end_smoke_5.log
 	sh tests/cases/front_end_run.sh tests/cases/front_end_framer_tb.sv tests/cases/front_end_register_tb.sv
 	$(PYTHON) tests/cases/views_cases.py
+	$(PYTHON) tests/cases/cell_models_test.py
+	sh tests/cases/revision_tie_swap.sh
 
 # The scan-shift check's failing case breaks a chain of the placed netlist
 test-checks: $(RESULTS)/3_place.odb

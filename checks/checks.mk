@@ -11,7 +11,7 @@ STITCH_REPORT ?= $(RESULTS)/reports/scan_chains.txt
 SKEW_SCHEDULE ?= checks/skew_schedule.tsv
 SLEW_SDC ?= $(SDC) $(SHIFT_SDC)
 SLEW_RUNS ?= func:SS func:FF shift:SS shift:FF
-OWN_CHECKS = scan-shift reset-x utilization clock-tree skew-schedule vt-share hold-area clock-slew
+OWN_CHECKS = scan-shift reset-x utilization clock-tree skew-schedule vt-share hold-area clock-slew spare-cells
 
 include tools/checks.mk
 
@@ -106,6 +106,24 @@ check-hold-area:
 	mkdir -p $(CHECKS)
 	$(call judge,$(PYTHON) checks/hold_area.py --def $(FINAL_DEF) --before $(TREE_DEF) --lef $(CHECK_LEF) \
 	    --report $(CHECKS)/hold_area.txt,hold-area)
+
+# Spare groups and revision ties in the synthesized netlist and the final layout,
+# and the farthest register from a group
+SPARE_SOURCES = --top rtl/venosa_hdr.sv --register-file rtl/reg_file.sv --group rtl/spare_group.sv \
+                --revision rtl/revision_ties.sv
+SPARE_INPUTS = --netlist $(SYNTH_NETLIST) --def $(FINAL_DEF) --floorplan $(FLOORPLAN_DEF) --lef $(CHECK_LEF) \
+               $(SPARE_SOURCES)
+
+check-spare-cells:
+	mkdir -p $(CHECKS)
+	$(call judge,$(PYTHON) checks/spare_cells.py $(SPARE_INPUTS) --report $(CHECKS)/spare_cells.txt,spare-cells)
+
+# The same check's table of the groups and revision bits for the ECO engineer
+.PHONY: spare-view
+spare-view:
+	mkdir -p $(VIEWS)
+	$(PYTHON) checks/spare_cells.py $(SPARE_INPUTS) --report $(VIEWS)/spare_cells_check.txt \
+	    --table $(VIEWS)/spare_cells.rst > /dev/null || { cat $(VIEWS)/spare_cells_check.txt; exit 1; }
 
 # Clock-path slew, measured only where an SDC sets a limit
 check-clock-slew:
