@@ -40,7 +40,7 @@ foreach pin [get_pins -of_objects [get_cells -hier -filter "is_sequential == 1"]
     }
 }
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-set target [expr {$mean - $sram_clock_offset}]
+set target [expr {$mean - $sram_clock_offset + $sram_route_allowance}]
 puts "clock: mean register arrival [format %.1f $mean] ps over [llength $arrivals] pins, SRAM target [format %.1f $target] ps"
 
 # SRAM clock branch
@@ -48,7 +48,7 @@ puts "clock: mean register arrival [format %.1f $mean] ps over [llength $arrival
 # a trunk buffer at the top of the middle pin channel drives one buffer at the
 # top of each pair's channel, beside the two clock pins. A pair that comes
 # out early by more than half a delay buffer gets one more ahead of its
-# buffer, round by round, until it lands on the target.
+# buffer, round by round, until it lands nearest the target.
 set root [[[$block findBTerm clk_core] getNet] getName]
 set first [$block findInst clkbuf_0_$root]
 if {$first eq "NULL"} {
@@ -95,12 +95,32 @@ for {set round 0} {$round < $sram_delay_rounds} {incr round} {
     set grown 0
     set next [list]
     foreach branch $branches {
-        lassign $branch buffer pair length
+        lassign $branch buffer pair length last settled
         set arrival 0
         foreach sram $pair {
             set arrival [expr {max($arrival, [get_property [get_pins [$sram getName]/clk] arrival_max_rise])}]
         }
-        if {$target - $arrival > $sram_delay_step / 2.0} {
+
+        # A delay buffer is worth 15 to 20 ps here, more than its nominal step,
+        # so the last one comes out again if it took the pair further from the
+        # target than it was without it.
+        if {$last ne ""} {
+            lassign $last delay feed delayed before
+            if {abs($target - $arrival) >= abs($target - $before)} {
+                set input [$buffer findITerm A]
+                $input disconnect
+                $input connect $feed
+                odb::dbInst_destroy $delay
+                odb::dbNet_destroy $delayed
+                incr length -1
+                lappend next [list $buffer $pair $length "" 1]
+                incr grown
+                continue
+            }
+        }
+
+        set last ""
+        if {$settled ne 1 && $target - $arrival > $sram_delay_step / 2.0} {
             set input [$buffer findITerm A]
             set feed [$input getNet]
             $input disconnect
@@ -113,10 +133,11 @@ for {set round 0} {$round < $sram_delay_rounds} {incr round} {
             lassign [$buffer getLocation] bx by
             $delay setLocation $bx [expr {$by - 1500 * ($length + 1)}]
             $delay setPlacementStatus PLACED
+            set last [list $delay $feed $delayed $arrival]
             incr length
             incr grown
         }
-        lappend next [list $buffer $pair $length]
+        lappend next [list $buffer $pair $length $last $settled]
     }
     set branches $next
     if {$grown == 0} {

@@ -20,11 +20,12 @@ set clock_layers M4-M7
 set scan_chains 16
 
 # Spare cells
-# A grid over the logic band, two groups in each pin channel, and the clk_reg
-# groups either side of the register port (um)
+# A grid over the logic rows, two groups in each pin channel, and the clk_reg
+# groups either side of the register port (um). The upper channel group stands
+# within 20 um of the grant and address registers at the top of the channel.
 set spare_columns 13
 set spare_rows 3
-set spare_channel_heights {25 55}
+set spare_channel_heights {25 65}
 set spare_reg_offset 12
 set spare_pin_clearance 5
 
@@ -41,6 +42,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_wire_layer M5
 set clock_max_skew 40
 set sram_clock_offset 100
+# The routed tree reads the SRAM branch 7 to 16 ps earlier against the
+# registers at SS than the placement estimate that the branch is built on
+# (runs r12 and r14), so the branch aims 12 ps short of the plan.
+set sram_route_allowance 12
 set sram_trunk_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_delay_buffer BUFx2_ASAP7_75t_L
