@@ -1,6 +1,8 @@
-"""Draws the floorplan of a placed or routed DEF as a PNG: die, core rows, macros, cell density and block pins."""
+"""Draws the floorplan of a placed or routed DEF as a PNG: die, core rows, macros, cell density and block pins,
+and with --spares the spare groups and revision ties."""
 
 import argparse
+import re
 import sys
 
 from congestion_map import write_png
@@ -17,6 +19,8 @@ FULL = (20, 120, 60)
 PIN_COLOURS = [("pix_", (230, 120, 0)), ("win_", (150, 40, 160)), ("reg_", (200, 30, 30)),
                ("scan_", (200, 30, 30)), ("clk_", (0, 0, 0)), ("rst_", (0, 0, 0))]
 PHYSICAL = ("CORE SPACER", "CORE WELLTAP", "CORE ENDCAP")
+SPARE = re.compile(r"^(g_spare_\w+\[\d+\]\.u_spare|u_reg_file\.u_revision)\.")
+SPARE_MARK = (220, 0, 0)
 
 
 def blend(low, high, fraction):
@@ -32,6 +36,7 @@ def main():
     parser.add_argument("--scale", type=float, default=2.0, help="pixels per um")
     parser.add_argument("--bin", type=float, default=2.16, help="side of a density bin, um")
     parser.add_argument("--border", type=int, default=8, help="pixels around the die, where the pins are drawn")
+    parser.add_argument("--spares", action="store_true", help="mark each spare group and the revision ties")
     args = parser.parse_args()
 
     design = Def(args.def_file)
@@ -79,6 +84,7 @@ def main():
     columns = int((die[2] - die[0]) / size) + 1
     bins = [0.0] * (columns * (int((die[3] - die[1]) / size) + 1))
     macros = []
+    spares = {}
     cells = 0
     for name, component in design.components.items():
         master = masters.get(component["master"])
@@ -94,6 +100,10 @@ def main():
             macros.append((x, y, x + size_x, y + size_y))
             continue
         cells += 1
+        group = SPARE.match(name)
+        if group:
+            x0, y0, x1, y1 = spares.get(group.group(1), (x, y, x + size_x, y + size_y))
+            spares[group.group(1)] = (min(x0, x), min(y0, y), max(x1, x + size_x), max(y1, y + size_y))
         index = int((y + size_y / 2 - die[1]) / size) * columns + int((x + size_x / 2 - die[0]) / size)
         bins[index] += size_x * size_y
     for index, area in enumerate(bins):
@@ -108,6 +118,15 @@ def main():
     for box in macros:
         fill(*box, MACRO)
         outline(*box, MACRO_EDGE)
+
+    # Spare groups, each framed with a margin so that it shows at this scale
+    if args.spares:
+        if not spares:
+            sys.exit(f"floorplan picture: no spare groups in {args.def_file}")
+        for x0, y0, x1, y1 in spares.values():
+            margin = 1.5
+            outline(x0 - margin, y0 - margin, x1 + margin, y1 + margin, SPARE_MARK)
+            outline(x0 - margin + 0.5, y0 - margin + 0.5, x1 + margin - 0.5, y1 + margin - 0.5, SPARE_MARK)
 
     # Block pins as ticks across the die edge
     drawn = 0
@@ -128,7 +147,8 @@ def main():
         drawn += 1
 
     write_png(args.png, width, height, pixels)
-    print(f"floorplan picture: {cells} cells, {len(macros)} macros, {drawn} pins, {width} x {height} pixels")
+    marked = f", {len(spares)} spare groups and revision rows marked" if args.spares else ""
+    print(f"floorplan picture: {cells} cells, {len(macros)} macros, {drawn} pins{marked}, {width} x {height} pixels")
 
 
 if __name__ == "__main__":
