@@ -265,7 +265,11 @@ def check_chains(check, design, masters, settings):
 
 def check_spares(check, design, plan, settings):
     """Spare cells and revision ties fixed, clear of the macro halos and of the pins."""
-    clearance = float(settings["spare_pin_clearance"])
+    try:
+        clearance = float(settings["spare_pin_clearance"])
+    except (KeyError, ValueError):
+        check.fault("spare: the settings give no spare_pin_clearance")
+        return
     halo_x, halo_y = float(settings["macro_halo_x"]), float(settings["macro_halo_y"])
     width, height = plan["macro_size"]
     halos = [(design.um(c["x"]) - halo_x, design.um(c["y"]) - halo_y, design.um(c["x"]) + width + halo_x,

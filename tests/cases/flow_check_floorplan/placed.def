@@ -7,7 +7,7 @@ DIEAREA ( 0 0 ) ( 284320 144320 ) ;
 ROW ROW_0 asap7sc7p5t 2160 2160 N DO 5185 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 2160 2430 FS DO 5185 BY 1 STEP 54 0 ;
 ROW ROW_2 asap7sc7p5t 20040 60000 N DO 200 BY 1 STEP 54 0 ;
-COMPONENTS 14 ;
+COMPONENTS 17 ;
     - u_align.u_even.u_macro fakeram_256x128 + FIXED ( 2160 58160 ) FN ;
     - u_align.u_odd.u_macro fakeram_256x128 + FIXED ( 32880 58160 ) N ;
     - u_pool.bank\[0\].u_macro fakeram_256x128 + FIXED ( 49600 58160 ) FN ;
@@ -22,6 +22,9 @@ COMPONENTS 14 ;
     - u_core.second\[0\]$_DFF_P_ SDFHx1_ASAP7_75t_L + PLACED ( 12000 2160 ) N ;
     - u_reg_port.state\[0\]$_DFF_P_ SDFHx1_ASAP7_75t_L + PLACED ( 140000 2160 ) N ;
     - u_reg_port.state\[1\]$_DFF_P_ SDFHx1_ASAP7_75t_L + PLACED ( 142000 2160 ) N ;
+    - g_spare_core\[0\].u_spare.u_tie_low TIELOx1_ASAP7_75t_L + FIXED ( 60000 20250 ) N ;
+    - g_spare_core\[0\].u_spare.u_nand_0 NAND2x1_ASAP7_75t_L + FIXED ( 60162 20250 ) N ;
+    - u_reg_file.u_revision.g_bit\[0\].u_high TIEHIx1_ASAP7_75t_L + FIXED ( 130000 20250 ) N ;
 END COMPONENTS
 PINS 12 ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER

@@ -6,3 +6,4 @@ set core_area {2.16 2.16 282.16 142.16}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set scan_chains 2
+set spare_pin_clearance 5
