@@ -547,3 +547,108 @@ uses come after the copy holds the new value), one added merge stage against
 the 12-cycle pool write, the counter-timed release at 2,880 cycles, IR at
 1.31 mW per SRAM (about 0.70% against 2.5%, an estimate), a single list of
 open items, and rebuilding release 1.2 under build/.
+
+
+Release 2.1: spare cells and the metal revision
+===============================================
+
+Release 2.1 adds spare cells and a metal revision to the base layers of
+release 2.0, so that a later fix can be made in the metal layers alone
+(Venosa-HDR specification, section Spare cells and the metal revision).
+Function, registers, ports, cycle counts, outline and pins stay those of
+release 2.0. The change was reviewed against the requirements, the whole
+specification with its release 2.1 section, the sources, flow scripts and run
+records of release 2.0, the sign-off command's description of its logic and
+function checks, and the kit's LEF and Liberty. Every finding is fixed in
+release 2.1. Run r14 is the release 2.1 layout and run r15 its sign-off from
+a fresh clone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - Synthesis keeps a cell only for what it drives. A spare NAND2 with
+       both inputs tied and its output open is a constant with no load, so it
+       is removed with its ties. A revision tie that feeds the read
+       multiplexer is folded into it, as the whole ID word was in release
+       2.0, and the netlist has no tie left for a metal fix to move.
+       Equivalence still passes, because nothing observable changes. The
+       scan swap then replaces every DFFHQNx1 by a new SDFHx1 without a
+       location, so groups placed before it come back unplaced and without
+       dont_touch.
+     - high
+     - Fixed. Synthesis and every layout stage keep the spare and revision
+       cells and their tie nets (dont_touch). The groups are placed and fixed
+       after the scan swap. A project check finds every spare and revision
+       cell in the synthesized netlist and the final layout, and each
+       revision bit's net on its tie.
+     - the spare-cell check in ``make signoff`` on the synthesized netlist,
+       the floorplan and the final layout (run r14: 59 groups, 885 cells and
+       16 revision ties, revision 0x02; run r15 from a fresh clone); its case
+       in tests/cases, which fails it on a netlist with a group removed and
+       on eleven other faults
+   * - M2
+     - A grid over the logic band alone leaves the pin channels without
+       spares. The scheduler's grant and address registers sit near the SRAM
+       pins at the top of the channels, about 80 um above the band and
+       several grid pitches from the nearest band group. A spare flip-flop on
+       another leaf would also miss the listed latency that those registers
+       are held to.
+     - medium
+     - Fixed. Two groups stand in each of the five channels, 25 and 65 um
+       above the band, clocked from the leaf clusters of the channel's
+       registers and not from the SRAM clock branch. The grid also covers
+       the core rows east of the SRAM row. The spare-cell check reports the
+       largest distance from any register to a group.
+     - the spare-cell check's register distance: 20.5 um on the layout of
+       run r14, and 66.0 um on its first layout, before the rows east of the
+       SRAM row got groups; the skew schedule check of run r14 (worst error
+       10.9 ps)
+   * - M3
+     - The release 2.1 plan first lifted the testbench lock, to add
+       simulation models of the new kit cells and to make room for the bench
+       change of the first metal fix. The lock already allows new model files
+       beside the locked ones, and that bench change goes in a patch that
+       make applies to a copy. A lifted lock would let a changed ID word in
+       the expected vectors pass along with a changed revision.
+     - medium
+     - Fixed. The lock stays, and the bench gains only the new cells' models
+       as new files in tb/models/.
+     - the sign-off command's lock check, in CI and in runs r14 and r15
+   * - M4
+     - One clk_reg group holds two flip-flops, and a fix at the register-port
+       crossing (a synchronised copy of the core reset and a state bit) needs
+       three. A clk_core spare rewired to clk_reg in metal stays on a
+       clk_core chain, which the floorplan check fails as a chain that mixes
+       domains, and restitching it changes two chain lengths.
+     - medium
+     - Fixed. Two clk_reg groups (four flip-flops) stand beside the register
+       port, on the clk_reg chain.
+     - the floorplan check's chain domains, in CI and in run r14; the scan
+       shift check of the release 2.1 netlist (run r14, 16 of 16 chains,
+       the clk_reg chain 54 long)
+   * - M5
+     - A group is 15 cells, two of them ties, not 14. Counted at 14 a group,
+       the totals, the step in utilization and a cells-added goal for the
+       first metal fix derived from them would all come out short.
+     - low
+     - Fixed. The specification counts 15 cells and 1.925 um2 a group and
+       derives the totals from it: 59 groups of 885 cells and 113.55 um2, and
+       16 revision ties of 0.70 um2.
+     - the utilization check (54.95%, run r14); the spare-cell check's cell
+       count (885 cells, run r14)
+
+Worked through in the same review and found sound: utilization within one
+point of 54%, the SLVT share with the spare cells added (about 10.4% against
+10.54% in run r12, an estimate, and 9.85% measured in run r14), the size
+ceiling, the fan-out of a group's ties (27 inputs on two ties, against the
+flow's limit of 24 a net), scan domains found by tracing the clock, the spare
+flip-flops' constant D pins (not unconstrained endpoints), the power check's
+share of active pins, tie moves and spare rewiring as changes that keep the
+base layers, and IR drop.

@@ -44,23 +44,24 @@ so the switch between the functional clocks and clk_shift is made outside it.
 Clock insertion delay
 ---------------------
 
-The block's clock tree delays clk_core by 278.3 ps at SS and 172.8 ps at FF
-from the port to the mean arrival at its registers (``make path-classes`` on
-the sign-off command's parasitics), and by 331.5 ps and 217.6 ps to the
-latest register (the project's own clock tree check), both in the layout of
-run r12. The specification allows at most 350 ps. The layout is the same at
-both grades, and so are these delays. The skew schedule view gives the mean
-of the layout it comes with. The top should treat the ``clk_core`` port as a
-sink with that much delay behind it. When it balances
-clk_core across the die, it should deliver the edge to the block's port earlier than to the
-registers that exchange data with the block (the column readout's last
-register stage and the formatter's first), by the insertion delay of the
-corner. The block's registers then switch with theirs, and the port budgets
-hold as stated, because they count from the mean arrival at the block's
-registers. If the port were balanced like a plain register pin instead, the
-block's registers would switch about 278 ps late at SS, so the window outputs
-would lose that much of their 409 ps budget and the pixel inputs would need
-that much more hold.
+The block's clock tree delays clk_core by 299.7 ps at SS and 183.9 ps at FF
+from the port to the mean arrival at its registers (the sign-off command's
+clock arrival figures), and by 337.6 ps and 213.3 ps to the latest register
+(the project's own clock tree check), both in the layout of run r14. Release
+2.0's layout (run r12) had 278.3 and 172.8 ps to the mean and 331.5 and
+217.6 ps to the latest register. The specification allows at most 350 ps. The
+layout is the same at both grades, and so are these delays. The skew schedule
+view gives the mean of the layout it comes with. The top should treat the
+``clk_core`` port as a sink with that much delay behind it. When it balances
+clk_core across the die, it should deliver the edge to the block's port
+earlier than to the registers that exchange data with the block (the column
+readout's last register stage and the formatter's first), by the insertion
+delay of the corner. The block's registers then switch with theirs, and the
+port budgets hold as stated, because they count from the mean arrival at the
+block's registers. If the port were balanced like a plain register pin
+instead, the block's registers would switch about 300 ps late at SS, so the
+window outputs would lose that much of their 409 ps budget and the pixel
+inputs would need that much more hold.
 
 The timing models carry the insertion delay in their arcs, so a top timed
 with them and a propagated clock sees the effect either way. The tree builder
@@ -98,7 +99,8 @@ the same at both grades, because they stand for the top level's launch and
 wire delays, which do not shrink with the clock. At 1.2 GHz the time left
 inside the block on the pixel and window paths is therefore 76 ps shorter than
 at 1.1 GHz. The block meets its timing at 1.2 GHz with these same budgets
-(the sign-off command's slack check as ``venosa_hdr_1200mhz``, run r12).
+(the sign-off command's slack check as ``venosa_hdr_1200mhz``, runs r12 and
+r14).
 
 .. list-table::
    :header-rows: 1
@@ -241,27 +243,42 @@ capture rules of the Venosa-HDR specification (section Scan):
 At-speed capture is not timed. Scan test runs at the 10 ns shift period at
 both grades, and in ``shift`` only the bounds on the pixel and window ports
 follow the clk_core period (section Port budgets). The scan-enable
-distribution inside the block, in the layout of run r12 (``make
-path-classes``, on the own extraction):
+distribution inside the block, in the layout of run r14 (``make
+path-classes``, on the own extraction), with release 2.0's layout (run r12)
+beside it:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - SS
-     - FF
+     - SS, r14
+     - FF, r14
+     - SS, r12
+     - FF, r12
    * - Delay from ``scan_en`` to the earliest SE pin
+     - 103.3 ps
+     - 55.4 ps
      - 129.2 ps
      - 75.0 ps
    * - Delay from ``scan_en`` to the latest SE pin
+     - 771.7 ps
+     - 456.4 ps
      - 761.3 ps
      - 466.0 ps
    * - Worst slew on the distribution
+     - 225.0 ps
+     - 148.4 ps
      - 167.7 ps
      - 120.9 ps
-   * - Buffers between the port and the 12,739 SE pins
+   * - Buffers between the port and the SE pins
+     - 746
+     -
      - 742
      -
+
+The SE pins are those of the 12,853 scan flip-flops and the 4 clock gates in
+run r14 (12,857 pins), and 12,739 in run r12. The spare flip-flops add 118 of
+them.
 
 The ``shift`` models carry these delays in their ``scan_en`` setup and hold
 arcs, so a top that times ``scan_en`` with them needs no figure from this
@@ -279,6 +296,36 @@ pins is an extra share for the top to budget. Each SRAM is taken at its power
 at full access rate, 1.2 mW at 1.1 GHz and 1.31 mW at 1.2 GHz, so the IR
 analysis of the 1.2 GHz grade draws more current through the same grid. The
 block's total power at the workload activity is in the run records.
+
+
+Spare cells
+===========
+
+From release 2.1 the block carries spare cells, so that a later fix can be
+made in the metal layers alone. There are 59 groups of 15 cells (885 cells,
+113.55 um2), each with two flip-flops, eleven small gates and its own
+tie-high and tie-low cells, and 16 tie cells that set the revision byte of
+the ID register. Of the 57 groups on clk_core, 39 stand on a grid over the
+logic band along the south of the block, 8 on the same grid over the rows
+east of the SRAM row, and 10 in the five pin channels between the SRAM pairs,
+25 and 65 um above the band. The two clk_reg groups stand beside the register
+port. No register is more than 20.5 um from a group (run r14).
+
+Each spare flip-flop hangs on the free-running tree of its domain and is
+stitched into a scan chain of that domain, so the top's scan test shifts and
+captures it like any other flip-flop. The 118 spare flip-flops make the
+chains longer than in release 2.0, at 853 or 854 flip-flops on the 15
+clk_core chains and 54 on the clk_reg chain (run r14, against 845 or 846 and
+50), and a fix that uses a spare keeps these lengths.
+
+A metal-only release of this block changes its metal layers and nothing
+else. The LEF, the pins, the outline and the base layers stay as they are, so
+the top's floorplan and abstract need no change. The top takes that
+release's GDS, netlist, parasitics and timing models, and software reads the
+new revision byte (Venosa-HDR interface, section Register map). The
+spare-cell table among the hand-off views gives each group's centre and
+clock, the chain and position of each spare flip-flop, and the tie in use and
+the open tie of each revision bit.
 
 
 Hand-off views
@@ -339,6 +386,12 @@ build/release-1.2/, with the views in build/release-1.2/build/eco/flow/views/.
        register arrival, the registers that launch into the SRAMs, and the
        path classes each offset serves with their slack. The view fails when
        an offset is more than 15 ps from plan
+   * - Spare-cell table
+     - both
+     - spare_cells.rst, written from the final layout by the spare-cell
+       check: each spare group's instance, clock and centre, each spare
+       flip-flop's chain, position and location, and each revision bit's tie
+       in use and open tie, for a later metal-only fix
 
 A top level picks its grade by the constraints alone. It reads the one GDS,
 LEF, netlist, SPEF, Liberty models and skew schedule, and the pair of SDC files

@@ -397,7 +397,7 @@ listed read 0 and ignore writes. The access types are:
      - ID
      - RO
      - 0x7E02
-     - block identifier, revision 2
+     - [15:8] block identifier 0x7E, [7:0] revision, 0x02 in this release
    * - 0x01
      - CTRL
      - RW
@@ -510,8 +510,14 @@ listed read 0 and ignore writes. The access types are:
      - 0x07FF
      - [10:0] Y_END
 
-Software can tell the revision from ID. A block of release 1.1 (revision 1)
-reads 0x7E01 at ID and 0 at 0x0A, because it has no defect count.
+The identifier byte of ID stays 0x7E in every release. The revision byte can
+change in a release that alters only the metal layers, which raises it to
+mark the fix (Venosa-HDR specification, section Spare cells and the metal
+revision). Software should therefore recognise the block by comparing the
+identifier byte with 0x7E, and read the revision byte for its fix level
+instead of comparing the whole word with 0x7E02. Releases 1.2 to 2.1 read
+revision 2 (0x7E02). A block of release 1.1 (revision 1) reads 0x7E01 at ID
+and 0 at 0x0A, because it has no defect count.
 
 The merge and corrector fields are defined by their arithmetic in the
 Venosa-HDR specification (sections Merge and Defect corrector). At the reset

@@ -1091,7 +1091,9 @@ utilization, which the floorplan and utilization checks still hold to 54%
 within one point, and never the die. The floorplan check also fails when the
 layout's die differs from the frozen outline or exceeds the limit. With the
 four-word binner queues the same outline holds 9,334 um2 of cells at 54.50%
-(run r08).
+(run r08). Release 2.1's spare cells and revision ties count as standard cells
+here, and its starting utilization is 54.95% (run r14, section Spare cells and
+the metal revision).
 
 Macros and logic
 ----------------
@@ -1204,6 +1206,14 @@ the SRAMs were 92.8 to 106.7 ps early at SS and 53.0 to 58.6 ps at FF, and the
 registers that launch into them stayed within 11.7 ps of plan. The HB delay
 cells may be used for hold. The hold-buffer area is measured on the routed
 layout (1.27% of the cell area in run r08).
+
+Release 2.1 tunes the SRAM branch with two more rules. A delay buffer on the
+branch is worth 15 to 20 ps, more than the 12 ps step that the tuning
+assumes, so a buffer that takes a pair further from its target than it was
+without it comes out again. The branch is built on the placement estimate,
+and the routed tree reads it 7 to 16 ps earlier against the registers (runs
+r12 and r14), so the branch aims 12 ps short of plan. In run r14 every SRAM
+is then within 8.7 ps of plan at SS and 7.2 ps at FF.
 
 The table gives what the offset does to each path class in run r08, at
 0.909 ns, from the path-class report of the final layout (``make
@@ -1528,6 +1538,315 @@ before a first frame, and runs a frame without COMMIT after a mid-frame core
 reset, and a stale copy of any one field changes the window data.
 
 
+Spare cells and the metal revision
+==================================
+
+Once the die's base layers are fixed, a fix to this block has to be made in
+the metal layers alone. Release 2.1 therefore puts into the base layers what
+such a fix needs: groups of spare gates and flip-flops spread over the block,
+and a revision byte in the ID register that a metal change can step. Function,
+registers, ports, cycle counts, outline, pin positions, layers and LEF pins
+stay those of release 2.0, and both grades are signed off again on the new
+layout. Release 2.2 will be the first metal-only fix, made on release 2.1's
+routed database.
+
+Cell mix
+--------
+
+``spare_group`` is a wrapper, like ``clock_gate``, around 15 LVT kit cells
+(``_ASAP7_75t_L``). Every input sits on the group's own tie cells and every
+output is open. The NAND2, AOI22 and AO22 inputs are on the tie-high, and the
+INV, NOR2, OAI22, XOR2 and BUF inputs and the flip-flops' D on the tie-low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Cell
+     - Per group
+     - Typical use in a fix
+   * - DFFHQNx1 (SDFHx1 after the scan swap)
+     - 2
+     - a new register or state bit
+   * - INVx1
+     - 2
+     - polarity, the true output of a spare flip-flop, the inverted select of
+       an AO22
+   * - NAND2x1
+     - 2
+     - an enable or decode term, the synchronous reset of a new register
+   * - NOR2x1
+     - 2
+     - an enable or decode term
+   * - AOI22x1
+     - 1
+     - an and-or term, such as set-or-hold under reset for a state bit
+   * - OAI22x1
+     - 1
+     - an or-and term
+   * - XOR2x1
+     - 1
+     - compare, parity, inversion under control
+   * - AO22x1
+     - 1
+     - 2:1 select, with an INV on the select
+   * - BUFx2
+     - 1
+     - drive, hold delay
+   * - TIEHIx1, TIELOx1
+     - 1 each
+     - the group's constants, and any constant a fix needs
+
+The mix follows the faults that a metal fix in this block is likely to meet.
+The datapaths (merge products, median sort, binner sums) are wide and regular,
+and a fault there would need far more cells than the groups near one spot can
+offer, so it would go to a base-layer release. The likely metal fixes are in
+control: an enable or clock-gate term that misses a case, a state bit that a
+sequence lacks, a wrong polarity, a select between two signals that already
+exist, or a change at the register-port crossing. These need a few flip-flops
+and small two-level gates near the logic they change, which is what a group
+holds. Two flip-flops a group let a fix build a two-bit state or a
+synchroniser from one group.
+
+Count
+-----
+
+A group is 1.925 um2, with its two flip-flops counted as SDFHx1 (0.3645 um2
+each), the form they take after the scan swap. The count follows from the
+room that the fixed outline leaves and from how far a group can reach. The
+core is 292.032 x 146.88 um (42,893.7 um2), and the starting utilization must
+stay within one point of 54%. Release 2.0's layout was at 54.54% (run r12),
+so 55% leaves about 196.6 um2. The count was first set at about half of it,
+about 50 groups, with the other half kept for the growth of timing and hold
+repair.
+
+The groups now take 113.6 um2 of the 196.6 um2, more than that half, because
+the grid must also cover the core rows east of the SRAM row to keep every
+register within about 20 um of a group. Without groups there, a window
+register at the east edge was 66.0 um from the nearest one (run r14). The
+placement below gives 57 groups on clk_core and 2 on clk_reg:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Area
+   * - clk_core groups, ``g_spare_core[0]`` to ``g_spare_core[56]``
+     - 57
+     - 109.7 um2
+   * - clk_reg groups, ``g_spare_reg[0]`` and ``g_spare_reg[1]``
+     - 2
+     - 3.85 um2
+   * - Spare cells in all
+     - 885, of which 118 flip-flops
+     - 113.55 um2
+   * - Revision ties
+     - 16
+     - 0.70 um2
+
+The floorplan's utilization counts the spare cells and revision ties as
+standard cells. With them it is 54.95% (run r14), 0.05 points below the 55%
+bound of the floorplan check. The spares and ties alone would take
+release 2.0's 54.54% to about 54.81%. The rest is synthesis's own variation:
+the 57-group netlist holds 9,526 um2 of cells, while trial syntheses at 52,
+54, 55 and 56 groups gave 9,450, 9,426, 9,440 and 9,448 um2 (54.72% to
+54.77%). So the final netlist holds about 75 um2 more logic than its
+neighbours, while its last 8 groups are only 15.4 um2. A later change that
+adds cells must expect a swing of that size from synthesis alone.
+
+Placement
+---------
+
+The flow finds the groups by name and places them after the scan swap,
+because the swap makes every flip-flop anew without a location, and a group
+placed before it would come back unplaced. Each group is one row of its
+15 cells, 7.13 um long, with the two ties in the middle so that the tie nets
+stay short, and its placement is fixed.
+
+* 39 clk_core groups stand on a 13 x 3 grid over the logic band, which is the
+  core below the SRAM row's halo (292.0 x 61.8 um), one in the middle of each
+  grid cell at a pitch of 22.5 x 20.6 um.
+* 8 clk_core groups carry the same grid on over the core rows east of the SRAM
+  row, 2 columns by 4 rows. The five macro pairs take 237 um of the 292 um
+  core, so the rows east of x = 240.4 um reach up to the north edge and hold
+  logic such as the window registers.
+* 10 clk_core groups stand in the five pin channels, two in each, 25 and 65 um
+  above the band. The scheduler's grant and address registers sit near the
+  SRAM pins at the top of the channels, about 80 um above the band, too far
+  from the band's groups. The upper group was first planned at 55 um, where a
+  merge register at the top of the westernmost channel, at (30.6, 148.1) um,
+  was 29.5 um from its group (run r14). At 65 um the upper group stands within
+  20 um of the registers at the channel's top.
+* The two clk_reg groups are placed right after the first global placement,
+  12 um west and 12 um east of the mean position of ``reg_port``'s cells. The
+  16 revision ties are placed in the same step, in one row beside the read
+  data register of ``reg_file``. In run r14 the clk_reg rows start at
+  (115.56, 14.04) and (139.59, 14.04) um and the ties at (120.31, 28.62) um.
+
+No spare cell stands in a macro halo or within 5 um of a signal pin. In run
+r14 the farthest register from a group is 20.5 um away (a merge register at
+(77.79, 108.95) um, from ``g_spare_core[50]``). The spare-cell check reports
+this distance but does not hold it to a limit.
+
+Clocking and scan
+-----------------
+
+A spare flip-flop has D on its group's tie-low and CLK on the free-running
+clock of its domain, so a fix that uses it gets a register that the tree has
+already balanced. The clk_core groups are leaves of the clk_core tree like
+any register. A channel group joins the leaf clusters of the channel's
+registers, and not the SRAMs' clock branch, which the flow builds separately
+for the planned early offset (section Clock tree and skew schedule). The
+clk_reg groups are leaves of the clk_reg tree.
+
+The spare flip-flops are stitched by location into the scan chains of their
+own domain, like every other flip-flop. This gives 15 clk_core chains of 853
+or 854 flip-flops and a clk_reg chain of 54 (run r14), against 845 or 846 and
+50 in release 2.0. The spares are then shifted and tested with the rest, and
+a fix that uses one keeps its place on its chain, so no chain length changes.
+No chain ends on a spare flip-flop. A spare is dont_touch, so placement
+cannot put the buffer of the chain's ``scan_out`` port behind it, and
+scripts/scan_stitch.py moves another flip-flop to the end of such a chain.
+
+The 118 spare flip-flops are new clock sinks, so insertion delay, skew, the
+skew schedule and hold at FF were measured again on the release 2.1 layout
+(run r14, against run r12). Insertion is 337.6 ps at SS and 213.3 ps at FF
+(331.5 and 217.6 ps), register skew 21.4 ps at both corners (38.8 and
+37.6 ps), the skew schedule's worst error 10.9 ps (14.3 ps), and the
+sign-off's worst hold at FF +11.8 ps (+8.4 ps).
+
+Keeping the cells
+-----------------
+
+Synthesis keeps the spare and revision cells and their tie nets as written
+(dont_touch). Otherwise a spare gate with tied inputs and an open output is a
+constant with no load and is removed, and a revision tie that feeds the read
+multiplexer is folded into it as a constant. Every layout stage keeps them
+too, with dont_touch on the cells and the tie nets and a fixed placement. The
+one exception is that the spare flip-flops are freed while the clock tree is
+built and while the chains are stitched, because a dont_touch instance takes
+no new connection, and kept again at the end of each step. Repair never
+sizes, moves, removes or uses a spare cell. The tie nets need dont_touch as
+well as the cells, because placement's tie repair otherwise gives every spare
+input a tie cell of its own (1,237 of them in the first layout of run r14).
+
+Metal revision
+--------------
+
+The ID register (0x00) reads 0x7E02. Its upper byte, the block identifier
+0x7E, is a constant of the read multiplexer. Its lower byte, the revision
+0x02, comes from ``revision_ties`` in ``reg_file``, which holds a TIEHIx1 and
+a TIELOx1 for each of the eight bits. Each bit's net is on the cell that the
+REVISION parameter picks, and the other cell is left open. A metal-only
+release raises the revision by moving a bit's net to its other tie, and
+every metal-only release takes such a step so that software can tell it from
+the release before. For example, revision 0x03 moves bit 0 from its tie-low
+to its tie-high. Software reads 0x7E02 as before, and the Venosa-HDR
+interface (section Register map) tells it to recognise the block by the
+identifier byte.
+
+Using a group in a metal-only fix
+---------------------------------
+
+A fix takes the cells it needs from the nearest group on the right clock. The
+spare-cell table among the hand-off views gives each group's location, clock
+and scan chain. The fix cuts the used inputs from the group's ties and wires
+them and the outputs in metal. Cells that the fix does not use stay on their
+ties. A spare flip-flop keeps its clock pin
+on its free-running clock and its place on its chain. Its only data output is
+QN, the complement of the stored bit, so an INV gives Q. A register that the
+RTL would put behind a unit's clock gate takes the gate's enable as a select
+in front of D instead.
+
+In the table, ``reset_n`` is the domain's synchronised reset in its
+active-low form. The units receive the active-high ``reset``, so a fix may
+spend one INV to make ``reset_n``, which then serves every cell of the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Change
+     - Cells of one group
+     - Wiring
+   * - New register, reset to 0
+     - DFF, NAND2, INV, and a second INV for Q
+     - D = INV(NAND2(d, reset_n)), so D is 0 under reset, and Q = INV(QN)
+   * - New state bit that sets and holds until reset
+     - DFF, AOI22
+     - D = AOI22(reset_n, set, reset_n, QN), and QN is the bit (see below)
+   * - Gating or enable term
+     - NAND2 and INV, or NOR2 and INV
+     - a AND b = INV(NAND2(a, b)), a OR b = INV(NOR2(a, b))
+   * - 2:1 select
+     - AO22, INV
+     - y = AO22(s, a, INV(s), b), which is a when s is 1 and b when s is 0
+   * - Inversion under control
+     - XOR2
+     - y = XOR2(x, invert)
+   * - Hold or drive fix
+     - BUFx2
+     - in series with the net, in front of the load that fails
+   * - Constant
+     - TIEHIx1 or TIELOx1
+     - the input cut from its net and put on the group's tie
+   * - Revision step
+     - the revision ties
+     - one bit's net moved to its other tie
+
+Because QN is the complement, the INV in front of D can be left out. The
+flip-flop then stores the complement of the bit, QN is the bit itself, and it
+reads 0 after reset. This saves both INVs of the first row, and the second row
+is built that way. For example, a sticky status bit that must set when a
+condition ``hit`` is seen and clear under reset takes the second row with
+``hit`` as set. The AOI22 forms NOT(reset_n AND (hit OR bit)), the flip-flop
+stores it, and QN is the bit, which feeds back into the AOI22 and goes to the
+bit's reader. With an INV for ``reset_n`` that is three cells of one group,
+and the group's other cells stay on their ties.
+
+A fix at the register-port crossing, such as a second synchronised copy of
+the core reset (two flip-flops) and a state bit (one), needs three flip-flops
+on clk_reg. It uses the two clk_reg groups, which hold four. A clk_core spare
+must not be used there. Rewired to clk_reg in metal, it would stay on a
+clk_core chain, which would then mix domains, and restitching it would change
+two chain lengths.
+
+Checks
+------
+
+* The groups and the revision ties are in the RTL, so synthesis, equivalence
+  and the sign-off command's RTL check see them on both sides.
+* The spare-cell check (checks/spare_cells.py, in ``make signoff``) finds
+  every spare and revision cell in the synthesized netlist and in the final
+  layout, checks their placement and connections and each revision bit's net
+  on its tie, and reports the largest distance from any register to a group.
+  Its case (tests/cases/checks_spare_cells) fails it on a netlist with a group
+  removed and on eleven other faults.
+* The floorplan check in CI fails a spare cell that is not fixed, stands in a
+  macro halo or lies within 5 um of a signal pin, and a chain that mixes
+  clock domains.
+* A mutant that moves a revision bit's net to its other tie
+  (tests/cases/revision_tie_swap.sh) must fail the testbench's ID check.
+* The testbench is release 2.0's and stays locked. It gains only simulation
+  models of the new kit cells, as new files beside the locked ones, and
+  tests/cases/cell_models_test.py checks each model against its Liberty
+  function, since no spare output is observable in the bench.
+* The sign-off command's mutants check reads the RTL without the cells that
+  drive no load, so it draws no mutant in the spare cells. Of ``spare_group``
+  and ``revision_ties`` only the 8 revision ties in use remain in its reading.
+  The structure check finds nothing to excuse with the spares in place (6 of 6
+  items pass in run r14). The sign-off command refuses an entry that excuses
+  nothing, so neither the mutants' keep list nor the structure check's allow
+  rows has an entry for the spares. A keep entry for ``spare_group`` fails
+  with "fail keep/spare_group: the design has 0 instances of this module",
+  and an allow row for the spare outputs with "fail listed: 1 [[allow]] names
+  that match no finding: constant_output g_spare_core*".
+* ``make views`` writes the spare-cell table (spare_cells.rst) from the final
+  layout. It lists each group's instance, clock, chain and location, and each
+  revision bit's two ties.
+
+
 Verification
 ============
 
@@ -1536,7 +1855,10 @@ interface, and its expected data comes from the bit-exact reference model. Its
 twelve runs cover the workload, each reset alone and together, the reset
 sweeps over a register transfer, the register map, the pixel-port protocol,
 frame edges and window regions, the design review's directed cases and the
-defect count. The four-state simulator runs the same bench.
+defect count. The four-state simulator runs the same bench. Release 2.1
+keeps the bench locked and adds only simulation models of the new kit cells
+beside it, and a mutant that moves a revision bit to its other tie must fail
+the bench's ID check (section Spare cells and the metal revision).
 
 The bench takes the clk_core period from ``+period_ns``, and its timing
 follows that period. It holds each reset for the fewest whole clk_core cycles

@@ -4,16 +4,90 @@ Venosa-HDR release notes
 
 Venosa-HDR (``venosa_hdr``) is the HDR merge, defect-correcting and binning
 block of the sensor's logic die, laid out in ASAP7 with five corrector lanes
-and ten fakeram_256x128 SRAMs on a 296.35 x 151.2 um die. Release 2.0 adds a
-speed grade with clk_core at 1.2 GHz (``venosa_hdr_1200mhz``) beside the
-1.1 GHz grade (``venosa_hdr``). Both are one layout, whose sign-off from a
-fresh checkout under both configurations, first as ``make signoff`` and then
-with the release bars as ``make release``, is run r13. Release 1.3 is commit
-04cd538, block revision 2 laid out at 1.1 GHz and signed off in run r11.
-Release 1.2 is commit c243d04, the defect count as a functional ECO on the
-routed database of release 1.1, signed off in run r10. Release 1.1 was commit
-ed7fd74, signed off in run r09, and release 1.0 was commit cb02c13, signed off
-in run r08.
+and ten fakeram_256x128 SRAMs on a 296.35 x 151.2 um die, in two speed grades
+on one layout, with clk_core at 1.1 GHz (``venosa_hdr``) and at 1.2 GHz
+(``venosa_hdr_1200mhz``). Release 2.1 adds spare cells and a metal revision to
+release 2.0's design, so that a later fix can be made in the metal layers
+alone. Its layout and its sign-off in the working build are run r14, and run
+r15 is its sign-off from a fresh checkout under both configurations. Release
+2.0 is commit 9defff0, which added the 1.2 GHz grade and whose sign-off from a
+fresh checkout, first as ``make signoff`` and then with the release bars as
+``make release``, is run r13. Release 1.3 is commit 04cd538, block revision 2
+laid out at 1.1 GHz and signed off in run r11. Release 1.2 is commit c243d04,
+the defect count as a functional ECO on the routed database of release 1.1,
+signed off in run r10. Release 1.1 was commit ed7fd74, signed off in run r09,
+and release 1.0 was commit cb02c13, signed off in run r08.
+
+Release 2.1
+===========
+
+Changes since release 2.0:
+
+- The block carries 59 spare groups (``spare_group``), each of 15 LVT kit
+  cells: two flip-flops, two INVx1, two NAND2x1, two NOR2x1, AOI22x1,
+  OAI22x1, XOR2x1, AO22x1, BUFx2 and the group's own TIEHIx1 and TIELOx1.
+  Every input is on the group's ties and every output is open. Of the 57
+  groups on clk_core, 39 stand on a 13 x 3 grid over the logic band, 8 on the
+  same grid over the core rows east of the SRAM row and 10 in the five pin
+  channels, and 2 groups on clk_reg stand beside the register port. The
+  groups hold 885 cells and 113.55 um2, with 118 flip-flops, and no register
+  is more than 20.5 um from a group (run r14). The specification derives the
+  count from the room left within one point of 54% utilization on the fixed
+  outline and from the reach of a group. The floorplan's utilization with the
+  spares is 54.95% (run r14).
+- The revision byte of the ID register comes from 16 tie cells in
+  ``reg_file`` (``revision_ties``), a tie-high and a tie-low for each bit, so
+  a metal-only release can raise the revision by moving a bit's net to its
+  other tie. The identifier byte 0x7E stays a constant, and the block reads
+  0x7E02 as before. The interface now asks software to recognise the block by
+  the identifier byte and to read the revision byte for its fix level.
+- Synthesis and every layout stage keep the spare and revision cells and
+  their tie nets (dont_touch), and repair never sizes, moves, removes or uses
+  them. The floorplan places the clk_core groups by query after the scan
+  swap (flow/spare_cells.tcl), and the clk_reg groups and the revision ties
+  follow the first global placement. All are fixed. The spare flip-flops are
+  leaves of their domain's free-running clock tree and are stitched by
+  location into that domain's scan chains, which gives 15 clk_core chains of
+  853 or 854 flip-flops and a clk_reg chain of 54 (run r14). No chain ends on
+  a spare flip-flop.
+- The SRAM clock branch takes out a delay buffer that moves a pair further
+  from its target, and aims 12 ps short of plan, because the routed tree reads
+  the branch 7 to 16 ps earlier than the placement estimate (runs r12 and
+  r14). The skew schedule's worst error is 10.9 ps in run r14, against
+  14.3 ps in release 2.0.
+- The spare-cell check (checks/spare_cells.py, in ``make signoff``) finds
+  every spare and revision cell in the synthesized netlist and the final
+  layout, checks their placement, connections and revision ties, and reports
+  the largest distance from any register to a group. Its case in tests/cases
+  fails it on a netlist with a group removed and on eleven other faults. The
+  floorplan check in CI holds every spare cell fixed, out of the macro halos
+  and at least 5 um from any signal pin. tests/cases/revision_tie_swap.sh
+  moves each revision bit to its other tie in turn, and the bench's ID check
+  fails on each (run r14).
+- The sign-off configurations have no keep entry for the spare cells among
+  the mutants and no allow row for them in the structure check. The mutants
+  check draws no mutant in the spare cells and the structure check finds
+  nothing in them to excuse, and the sign-off command refuses an entry that
+  excuses nothing.
+- The testbench stays locked. It gains only simulation models of the new kit
+  cells, as new files in tb/models/.
+- The hand-off views add the spare-cell table (spare_cells.rst), written from
+  the final layout by ``make views``.
+- ``make release-2.0`` rebuilds release 2.0 from its commit under
+  build/release-2.0/ and runs its own ``make signoff`` there. It is not part
+  of ``make signoff``. It ran once, in 42 minutes (run r14), and ended in
+  SIGNOFF PASS for ``venosa_hdr`` and ``venosa_hdr_1200mhz`` (28 passed
+  each). The lock was not compared, because no locked copy lies beside a
+  checkout under build/.
+
+The design review's findings M1 to M5 are fixed in this release. Function,
+registers, ports, cycle counts at the ports and throughput are those of
+release 2.0, and so are the outline, pin positions, layers and LEF pins.
+``make signoff`` signs both grades off again on the new layout. In the
+working build (run r14) both ended in SIGNOFF PASS, and run r15 is the
+sign-off of both grades from a fresh clone. Release 2.2 will be the first
+metal-only fix, made on release 2.1's routed database.
+
 
 Release 2.0
 ===========
@@ -309,16 +383,26 @@ how the top level should use each view.
      - generated by scripts/skew_schedule_view.py from the final layout's
        clock arrivals and path classes. It fails when an achieved offset is
        more than 15 ps from plan
+   * - Spare-cell table
+     - spare_cells.rst
+     - written from the final layout by the spare-cell check
+       (checks/spare_cells.py): each spare group's instance, clock and
+       centre, each spare flip-flop's chain, position and location, and each
+       revision bit's tie in use and open tie
 
 
 Sign-off figures
 ================
 
-Release 2.0's figures are from run r13, the same for both grades unless a
-grade is named, release 1.3's from run r11, release 1.2's from run r10, of the ECO
-layout, release 1.1's from run r09 and release 1.0's from run r08, each the
-sign-off of its release commit from a fresh checkout. Timing is on extracted parasitics with 5% OCV,
-setup at SS and hold at SS, TT and FF in both modes.
+Release 2.1's figures are from run r14, the sign-off of both grades in the
+working build of the release 2.1 layout, whose figures commit b87570b records
+in runs/signoff.csv. Its sign-off from a fresh checkout is run r15. Release
+2.0's figures are from run r13, release 1.3's from run r11, release 1.2's from
+run r10, of the ECO layout, release 1.1's from run r09 and release 1.0's from
+run r08, each the sign-off of its release commit from a fresh checkout.
+Figures are the same for both grades unless a grade is named. Timing is on
+extracted parasitics with 5% OCV, setup at SS and hold at SS, TT and FF in
+both modes.
 
 .. list-table::
    :header-rows: 1
@@ -330,6 +414,7 @@ setup at SS and hold at SS, TT and FF in both modes.
      - 1.2 (r10)
      - 1.3 (r11)
      - 2.0 (r13)
+     - 2.1 (r14)
    * - setup slack, worst mode and corner
      - at least 0 with 27 ps uncertainty
      - +52.5 ps (func, SS)
@@ -337,6 +422,7 @@ setup at SS and hold at SS, TT and FF in both modes.
      - +58.1 ps (func, SS)
      - +48.0 ps (func, SS)
      - +128.2 ps at 0.909 ns, +52.2 ps at 0.833 ns (func, SS)
+     - +129.8 ps at 0.909 ns, +53.8 ps at 0.833 ns (func, SS)
    * - hold slack, worst mode and corner
      - at least 0 with 8 ps uncertainty
      - +11.1 ps (FF)
@@ -344,6 +430,7 @@ setup at SS and hold at SS, TT and FF in both modes.
      - +12.1 ps (FF)
      - +11.0 ps (FF)
      - +8.4 ps (FF), both grades
+     - +11.8 ps (FF), both grades
    * - ``scan_en`` setup and hold slack in ``shift``
      - at least 0
      - not timed
@@ -351,6 +438,7 @@ setup at SS and hold at SS, TT and FF in both modes.
      - +5,084.7 ps (SS), +22.2 ps (FF) [#own]_
      - +5,032.2 ps (SS), +30.2 ps (FF) [#own]_
      - +5,047.5 ps (SS), +39.6 ps (FF) [#own]_
+     - +5,005.8 ps (SS), +25.4 ps (FF) [#own]_
    * - timed endpoints, both modes
      -
      - 53,746
@@ -358,6 +446,7 @@ setup at SS and hold at SS, TT and FF in both modes.
      - 66,681
      - 66,681
      - 66,681
+     - 67,035
    * - clock insertion delay, SS and FF
      - at most 350 ps
      - 328.4 and 198.1 ps
@@ -365,6 +454,7 @@ setup at SS and hold at SS, TT and FF in both modes.
      - 329.3 and 204.1 ps [#session]_
      - 332.9 and 210.9 ps [#session]_
      - 331.5 and 217.6 ps [#session]_
+     - 337.6 and 213.3 ps [#session]_
    * - register skew, SS and FF
      - at most 80 ps
      - 24.8 and 17.0 ps
@@ -372,6 +462,7 @@ setup at SS and hold at SS, TT and FF in both modes.
      - 27.9 and 20.3 ps [#session]_
      - 31.6 and 26.7 ps [#session]_
      - 38.8 and 37.6 ps [#session]_
+     - 21.4 and 21.4 ps [#session]_
    * - SRAM clock offset, worst error against plan
      - within 15 ps
      - 11.7 ps
@@ -379,9 +470,11 @@ setup at SS and hold at SS, TT and FF in both modes.
      - 11.0 ps [#session]_
      - 13.6 ps [#session]_
      - 14.3 ps [#session]_
+     - 10.9 ps, 8.7 ps at the SRAM pins [#session]_
    * - die area
      - at most 44,810 um2
      - 44,808 um2 (296.35 x 151.2 um)
+     - 44,808 um2
      - 44,808 um2
      - 44,808 um2
      - 44,808 um2
@@ -393,6 +486,7 @@ setup at SS and hold at SS, TT and FF in both modes.
      - 54.50% (the 1.1 floorplan)
      - 54.54%
      - 54.54%
+     - 54.95%
    * - hold buffers
      - under 8% of cell area
      - 1.27%
@@ -400,6 +494,7 @@ setup at SS and hold at SS, TT and FF in both modes.
      - 1.07%
      - 1.03%
      - 0.87%
+     - 0.92%
    * - SLVT cells
      - at most 32%
      - 5.76%
@@ -407,6 +502,7 @@ setup at SS and hold at SS, TT and FF in both modes.
      - 5.85%
      - 5.99%
      - 10.54%
+     - 9.85%
    * - static IR drop per rail
      - at most 2.5%
      - 0.61% (estimate)
@@ -414,6 +510,7 @@ setup at SS and hold at SS, TT and FF in both modes.
      - 0.64% (estimate)
      - 0.64% (estimate)
      - 0.64% at 1.2 mW, 0.70% at 1.31 mW per SRAM (estimate)
+     - 0.71% at 1.2 mW, 0.78% at 1.31 mW per SRAM (estimate)
    * - workload power
      -
      - 62.4 mW (estimate)
@@ -421,8 +518,10 @@ setup at SS and hold at SS, TT and FF in both modes.
      - 62.6 mW (estimate)
      - 62.1 mW (estimate)
      - 62.6 mW at 1.1 GHz, 68.0 mW at 1.2 GHz (estimate)
+     - 62.4 mW at 1.1 GHz, 67.8 mW at 1.2 GHz (estimate)
    * - corrector cycles per row
      - at most 1,408
+     - 820
      - 820
      - 820
      - 820
@@ -435,6 +534,7 @@ setup at SS and hold at SS, TT and FF in both modes.
      - 2,880 on every binned line
      - 2,880 on every binned line
      - 2,880 on every binned line
+     - 2,880 on every binned line
    * - binner queue slack
      - at least 1 cycle
      - 2 cycles (``make bench``)
@@ -442,6 +542,7 @@ setup at SS and hold at SS, TT and FF in both modes.
      - 2 cycles (the patched copy's bench)
      - 2 cycles (``make bench``, at 0.909 and 0.833 ns)
      - 2 cycles (``make bench``, at 0.909 and 0.833 ns)
+     - not measured in r14
    * - synthesized cells
      - at most 100,000, planned 50,000
      - 58,121
@@ -449,8 +550,10 @@ setup at SS and hold at SS, TT and FF in both modes.
      - 58,201
      - 58,201
      - 57,791
+     - 59,622
    * - coverage, lines and branches
      - at least 90%
+     - 99.7% and 99.2%
      - 99.7% and 99.2%
      - 99.7% and 99.2%
      - 99.7% and 99.2%
@@ -463,9 +566,11 @@ setup at SS and hold at SS, TT and FF in both modes.
      - 93.3% and 95%
      - 93.3% and 95%
      - 93.3% and 95%
+     - 93.3% and 95%
    * - DRC, LVS, antenna
      - no error beyond a stock block's
      - pass, 7 of 7 LVS items, no antenna rules in the kit
+     - pass, 7 of 7 LVS items
      - pass, 7 of 7 LVS items
      - pass, 7 of 7 LVS items
      - pass, 7 of 7 LVS items
@@ -477,9 +582,11 @@ setup at SS and hold at SS, TT and FF in both modes.
      - 16 of 16 (the ECO's stitch report)
      - 16 of 16
      - 16 of 16
+     - 16 of 16
    * - LEF trial route at a top level
      - every net connected, no DRC violation
      - not run
+     - 331 nets, 0 open, 0 violations
      - 331 nets, 0 open, 0 violations
      - 331 nets, 0 open, 0 violations
      - 331 nets, 0 open, 0 violations
@@ -491,11 +598,13 @@ setup at SS and hold at SS, TT and FF in both modes.
      - 707, 0
      -
      -
+     -
    * - LEF outline and pins against release 1.2's
      - equal
      -
      -
      -
+     - equal, 331 pins
      - equal, 331 pins
      - equal, 331 pins
 
@@ -512,9 +621,18 @@ Known limits
 - The SRAM has a typical-only timing view. Paths that touch it carry a 10%
   derate, and every SRAM-related figure (timing, the 1.2 mW per SRAM in
   power, 1.31 mW at 1.2 GHz, IR drop) is an estimate.
-- Hold at FF keeps +8.4 ps and the skew schedule's worst error is 14.3 ps
-  against 15 ps in release 2.0's layout, so a later tree or placement has
-  little room on either.
+- Three margins are small in release 2.1's layout (run r14). Hold at FF
+  keeps +11.8 ps (a scan path from ``u_reg_file.core_read_data[14]`` into
+  the core reset synchroniser), the skew schedule's worst error is 10.9 ps
+  against 15 ps, and the starting utilization of 54.95% is 0.05 points under
+  its 55% bound. A later netlist can move utilization by more than that,
+  since synthesis alone varied by about 75 um2 (0.17 points) between
+  neighbouring group counts.
+- No metal-only fix has been made with the spare cells yet. The spare-cell
+  check shows that every group is present, fixed and on its ties, but whether
+  the routing around a group leaves room for a fix's wires is first seen in
+  release 2.2. The check reports the largest distance from a register to a
+  group (20.5 um in run r14) but does not hold it to a limit.
 - The Liberty models are written once, from the 1.2 GHz constraints, and
   serve both grades, since a model's arcs do not depend on the clock period.
 - The kit has one set of extraction rules, so the SS, TT and FF parasitics
@@ -589,6 +707,11 @@ the project's own checks once. ``make signoff`` does the same
 without the release bars, and ``make ci`` runs the tests that CI runs. The
 layout stages repeat exactly at a fixed thread count.
 
+Release 2.0 is rebuilt with ``make release-2.0``, which checks commit 9defff0
+out under build/release-2.0/ and runs its own ``make signoff`` there (42
+minutes in run r14). That lays out release 2.0 at 0.833 ns, without spare
+cells, and signs the layout off as ``venosa_hdr`` and as
+``venosa_hdr_1200mhz``.
 Release 1.3 is rebuilt with ``make release-1.3``, which runs that commit's
 own ``make signoff`` at 1.1 GHz under build/release-1.3/ (22 minutes in run
 r13). Release 1.2 is rebuilt with ``make release-1.2`` (41 minutes in run

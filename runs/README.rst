@@ -166,8 +166,22 @@ sign-off deck where it ran. Area is standard-cell area without fill and taps.
        release``, all own checks pass; releases 1.3 and 1.2 rebuilt by
        ``make release-1.3`` and ``make release-1.2``, every database SIGNOFF
        PASS
+   * - r14 release 2.1 layout, spare cells
+     - 5
+     - GDS, views, whole sign-off of ``venosa_hdr`` and
+       ``venosa_hdr_1200mhz`` in the working build
+     - +129.8 at 0.909 ns, +53.8 at 0.833 ns
+     - 0
+     - +11.8
+     - 0 (72 edges over the adjusted capacity, all with free tracks)
+     - 0 (router and deck, 96 of 480 windows)
+     - 10,229
+     - SIGNOFF PASS for both configurations in ``make signoff``, all own
+       checks pass with 59 spare groups placed; release 2.0 rebuilt by
+       ``make release-2.0``, both configurations SIGNOFF PASS
 
-runs/signoff.csv holds the main figures of r13 under ``venosa_hdr`` and
+runs/signoff.csv holds the main figures of r14 under ``venosa_hdr`` and
 ``venosa_hdr_1200mhz``, which later sign-off runs are compared with. Those of
-r11 stand in commit 04cd538, and the rows of r09 and of the r10 ECO layout in
-commit c243d04, and each commit's own sign-off compares with them.
+r13 stand in commit 9defff0, those of r11 in commit 04cd538, and the rows of
+r09 and of the r10 ECO layout in commit c243d04, and each commit's own
+sign-off compares with them.
