@@ -8,8 +8,10 @@ and ten fakeram_256x128 SRAMs on a 296.35 x 151.2 um die, in two speed grades
 on one layout, with clk_core at 1.1 GHz (``venosa_hdr``) and at 1.2 GHz
 (``venosa_hdr_1200mhz``). Release 2.1 adds spare cells and a metal revision to
 release 2.0's design, so that a later fix can be made in the metal layers
-alone. Its layout and its sign-off in the working build are run r14, and run
-r15 is its sign-off from a fresh checkout under both configurations. Release
+alone. Release 2.1 is commit ab08cf6. Its layout and its sign-off in the
+working build are run r14, and run r15 is its sign-off from a fresh checkout
+under both configurations, first as ``make signoff`` and then with the
+release bars as ``make release``, both SIGNOFF PASS. Release
 2.0 is commit 9defff0, which added the 1.2 GHz grade and whose sign-off from a
 fresh checkout, first as ``make signoff`` and then with the release bars as
 ``make release``, is run r13. Release 1.3 is commit 04cd538, block revision 2
@@ -84,8 +86,10 @@ The design review's findings M1 to M5 are fixed in this release. Function,
 registers, ports, cycle counts at the ports and throughput are those of
 release 2.0, and so are the outline, pin positions, layers and LEF pins.
 ``make signoff`` signs both grades off again on the new layout. In the
-working build (run r14) both ended in SIGNOFF PASS, and run r15 is the
-sign-off of both grades from a fresh clone. Release 2.2 will be the first
+working build (run r14) both ended in SIGNOFF PASS. From a fresh clone of
+commit ab08cf6 (run r15), ``make signoff`` and ``make release`` ended in
+SIGNOFF PASS for both grades, 29 passed each with the lock and the record
+compared, on a layout byte-identical to r14's. Release 2.2 will be the first
 metal-only fix, made on release 2.1's routed database.
 
 
@@ -396,7 +400,8 @@ Sign-off figures
 
 Release 2.1's figures are from run r14, the sign-off of both grades in the
 working build of the release 2.1 layout, whose figures commit b87570b records
-in runs/signoff.csv. Its sign-off from a fresh checkout is run r15. Release
+in runs/signoff.csv. Its sign-off from a fresh checkout, run r15, built the
+same layout byte for byte and gave the same figures. Release
 2.0's figures are from run r13, release 1.3's from run r11, release 1.2's from
 run r10, of the ECO layout, release 1.1's from run r09 and release 1.0's from
 run r08, each the sign-off of its release commit from a fresh checkout.
@@ -542,7 +547,7 @@ both modes.
      - 2 cycles (the patched copy's bench)
      - 2 cycles (``make bench``, at 0.909 and 0.833 ns)
      - 2 cycles (``make bench``, at 0.909 and 0.833 ns)
-     - not measured in r14
+     - 2 cycles (``make bench`` in CI, at 0.909 and 0.833 ns)
    * - synthesized cells
      - at most 100,000, planned 50,000
      - 58,121

@@ -179,6 +179,20 @@ sign-off deck where it ran. Area is standard-cell area without fill and taps.
      - SIGNOFF PASS for both configurations in ``make signoff``, all own
        checks pass with 59 spare groups placed; release 2.0 rebuilt by
        ``make release-2.0``, both configurations SIGNOFF PASS
+   * - r15 release 2.1, both grades
+     - 5
+     - GDS, views, whole sign-off of ``venosa_hdr`` and
+       ``venosa_hdr_1200mhz`` and release bars from a clean checkout, limits
+       provided
+     - +129.8 at 0.909 ns, +53.8 at 0.833 ns
+     - 0
+     - +11.8
+     - 0 (the r14 layout)
+     - 0 (router and deck)
+     - 10,229
+     - SIGNOFF PASS for both configurations in ``make signoff`` and ``make
+       release``, record compared, all own checks pass, layout byte-identical
+       to r14's
 
 runs/signoff.csv holds the main figures of r14 under ``venosa_hdr`` and
 ``venosa_hdr_1200mhz``, which later sign-off runs are compared with. Those of
