@@ -9,8 +9,8 @@ scripts, and signed off in the working build as ``venosa_hdr`` and as
 ``venosa_hdr_1200mhz``. The layout failed checks on the way, and each was
 fixed in the flow before the next layout. The figures below are those of the
 final layout, made by the committed flow. The run also rebuilt release 2.0
-with ``make release-2.0``. The sign-off of the release 2.1 candidate (commit
-b87570b) from a fresh clone is run r15 and is not part of this record.
+with ``make release-2.0``. The sign-off of release 2.1 from a fresh clone, at
+commit ab08cf6, is run r15 and is not part of this record.
 
 .. image:: r14_spares.png
    :width: 600
