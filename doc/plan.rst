@@ -8,10 +8,12 @@ into one 16-bit linear row, replaces defective pixels by a 3x3 median, and bins
 the corrected image 3x3 with stride 2 into up to four region windows for the
 output formatter. It also counts the pixels it replaces in each frame. It is
 one flat block in ASAP7, with about 50,000 cells and ten fakeram_256x128
-single-port SRAMs. The design is block revision 2, and it comes in two speed
-grades that share one layout: clk_core at 1.1 GHz (``venosa_hdr``) and at
-1.2 GHz (``venosa_hdr_1200mhz``). The grades differ only in the clock.
-Function, registers, ports and every cycle count at the ports are the same.
+single-port SRAMs. The design is block revision 3 (release 2.2), a fix in the
+metal layers alone on the layout of release 2.1, which is revision 2. It
+comes in two speed grades that share one layout: clk_core at 1.1 GHz
+(``venosa_hdr``) and at 1.2 GHz (``venosa_hdr_1200mhz``). The grades differ
+only in the clock. Function, registers, ports and every cycle count at the
+ports are the same.
 
 The behaviour at the ports and registers, cycle by cycle, is given in the
 Venosa-HDR interface, and the chip-level view in the Venosa-HDR integration
@@ -834,10 +836,18 @@ Register file
 ``reg_file`` holds the configuration and status registers in clk_core and
 performs each access from the register port once. A read selects the register
 by address in a read multiplexer and loads the 16-bit read data register,
-which the port takes through the qualified crossing of the handshake. The ID
-register reads 0x7E02, block revision 2, which tells software that
-DEFECT_COUNT (0x0A) is present. Release 1.1, revision 1, reads 0x7E01 at ID
-and 0 at 0x0A.
+which the port takes through the qualified crossing of the handshake. The
+register loads only in the cycle in which an access is performed and then
+holds, so the port never samples a changing value. The ID register reads
+0x7E03, block revision 3, which tells software that STATUS bit 5
+(FRAME_DONE) is present. Revision 2 (releases 1.2 to 2.1) reads 0x7E02 and
+has DEFECT_COUNT (0x0A) but no FRAME_DONE. Release 1.1, revision 1, reads
+0x7E01 at ID and 0 at 0x0A.
+
+FRAME_DONE is held in a spare flip-flop, and its logic is made of spare gates
+wired in metal on release 2.1's layout (section Frame-done metal fix
+(release 2.2)). Apart from it and the ID's revision byte, the registers are
+those of release 2.1.
 
 DEFECT_COUNT and the frame's counter are 16-bit registers in clk_core.
 DEFECT_COUNT is read through the same multiplexer and read data register as
@@ -1547,8 +1557,8 @@ such a fix needs: groups of spare gates and flip-flops spread over the block,
 and a revision byte in the ID register that a metal change can step. Function,
 registers, ports, cycle counts, outline, pin positions, layers and LEF pins
 stay those of release 2.0, and both grades are signed off again on the new
-layout. Release 2.2 will be the first metal-only fix, made on release 2.1's
-routed database.
+layout. Release 2.2 is the first metal-only fix, made on release 2.1's
+routed database (section Frame-done metal fix (release 2.2)).
 
 Cell mix
 --------
@@ -1734,16 +1744,16 @@ input a tie cell of its own (1,237 of them in the first layout of run r14).
 Metal revision
 --------------
 
-The ID register (0x00) reads 0x7E02. Its upper byte, the block identifier
-0x7E, is a constant of the read multiplexer. Its lower byte, the revision
-0x02, comes from ``revision_ties`` in ``reg_file``, which holds a TIEHIx1 and
-a TIELOx1 for each of the eight bits. Each bit's net is on the cell that the
-REVISION parameter picks, and the other cell is left open. A metal-only
-release raises the revision by moving a bit's net to its other tie, and
-every metal-only release takes such a step so that software can tell it from
-the release before. For example, revision 0x03 moves bit 0 from its tie-low
-to its tie-high. Software reads 0x7E02 as before, and the Venosa-HDR
-interface (section Register map) tells it to recognise the block by the
+In release 2.1 the ID register (0x00) reads 0x7E02. Its upper byte, the
+block identifier 0x7E, is a constant of the read multiplexer. Its lower byte,
+the revision 0x02, comes from ``revision_ties`` in ``reg_file``, which holds a
+TIEHIx1 and a TIELOx1 for each of the eight bits. Each bit's net is on the
+cell that the REVISION parameter picks, and the other cell is left open. A
+metal-only release raises the revision by moving a bit's net to its other
+tie, and every metal-only release takes such a step so that software can tell
+it from the release before. Release 2.2 takes revision 0x03 by moving bit 0
+from its tie-low to its tie-high, and reads 0x7E03. The Venosa-HDR interface
+(section Register map) tells software to recognise the block by the
 identifier byte.
 
 Using a group in a metal-only fix
@@ -1803,7 +1813,10 @@ condition ``hit`` is seen and clear under reset takes the second row with
 ``hit`` as set. The AOI22 forms NOT(reset_n AND (hit OR bit)), the flip-flop
 stores it, and QN is the bit, which feeds back into the AOI22 and goes to the
 bit's reader. With an INV for ``reset_n`` that is three cells of one group,
-and the group's other cells stay on their ties.
+and the group's other cells stay on their ties. A bit that software also
+clears needs the clear in its hold term. Release 2.2's FRAME_DONE is such a
+bit, and it finds its reset and its terms already inverted on existing nets
+(section Frame-done metal fix (release 2.2)).
 
 A fix at the register-port crossing, such as a second synchronised copy of
 the core reset (two flip-flops) and a state bit (one), needs three flip-flops
@@ -1847,6 +1860,312 @@ Checks
   revision bit's two ties.
 
 
+Frame-done metal fix (release 2.2)
+==================================
+
+Release 2.2 adds one status bit, FRAME_DONE, and steps the revision to 3,
+using spare cells and the metal layers of release 2.1's routed layout. The
+base layers are release 2.1's, with the same cells in the same places, fill
+and taps included. Ports, pins, outline, LEF, cycle counts and both grades
+otherwise stay those of release 2.1. The release 2.1 sources are left as they
+are, so make still rebuilds release 2.1's routed database, which is where the
+fix starts.
+
+Function
+--------
+
+Software reads FRAME_ROWS and DEFECT_COUNT after each frame, but two frames
+can give the same figures, so it cannot tell a new frame's figures from the
+last one's. FRAME_DONE is STATUS bit 5, a sticky W1C bit like bits 0 to 4. It
+is set by the framer's finish strobe, the one that loads FRAME_ROWS and
+DEFECT_COUNT at S(n+2), so the bit and both figures change on the same
+clk_core edge. A write of STATUS with bit 5 set clears it, unless a frame
+finishes in the same cycle, and a core reset clears it. A frame that a core
+reset cuts never finishes, so it never sets the bit. The outcomes against
+reads, writes and resets, and the sequence in which software reads a matching
+pair of figures, are given in the Venosa-HDR interface (section Register
+map).
+
+Logic from one spare group
+--------------------------
+
+The bit is built from group ``g_spare_core[18]``, which stands beside the
+register file, about 4 um above the revision ties and 10 um above bit 5 of
+the read data register in run r14's layout. The fix uses six of the group's
+fifteen cells: the first flip-flop, the OAI22, both NAND2, the first INV and
+the AO22. The flip-flop, INV, two NOR2, AOI22, XOR2 and BUFx2 that are left
+stay on the group's ties.
+
+We write w for a write of STATUS performed in this cycle, d5 for write data
+bit 5, f for the frame-finish strobe, s for the address 0x02 and r for the
+core reset. Nets of release 2.1 already carry every term that the bit needs,
+each in the polarity that the spare cells take, so no decode or inverter has
+to be added. The names are those of release 2.1's routed layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Term
+     - Net
+     - Driver in release 2.1
+   * - NOT w, no write of STATUS in this cycle
+     - ``_052972_``
+     - the inverted STATUS write strobe, which also gates the clear of
+       STATUS bits 0 to 4
+   * - NOT d5, write data bit 5 at 0
+     - ``_007016_``
+     - QN of bit 5 of the write data register in ``reg_port``
+   * - NOT f, no frame finish in this cycle
+     - ``_012683_``
+     - QN of the framer's finish flip-flop
+   * - ``reset_n``, core reset inactive
+     - ``net3848``
+     - an inverter on the synchronised core reset
+   * - NOT s, address is not STATUS
+     - ``_047713_``
+     - the register file's address decode
+   * - v5, read value bit 5 of the other registers
+     - ``_059290_``
+     - one of the two terms of read value bit 5, into the input cell of
+       the read data register's bit 5
+
+A spare flip-flop has only the inverted output QN, so the bit is stored
+inverted. D takes the complement of the next state, and QN is FRAME_DONE
+itself. With b for FRAME_DONE and clear = w AND d5, the cells compute:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Cell
+     - Inputs
+     - Output
+   * - OAI22 (``u_oai22``)
+     - A1 = b, A2 on the group's tie-low, B1 = NOT w, B2 = NOT d5
+     - p = NOT(b AND (NOT w OR NOT d5)) = NOT(b AND NOT clear)
+   * - NAND2 (``u_nand_0``)
+     - p, NOT f
+     - q = NOT(p AND NOT f) = (b AND NOT clear) OR f
+   * - NAND2 (``u_nand_1``)
+     - q, ``reset_n``
+     - D = NOT(q AND NOT r)
+   * - Flip-flop (``u_flop_0``)
+     - D, on the free-running clk_core
+     - QN = q AND NOT r from the next edge, the new b
+   * - INV (``u_inv_0``)
+     - NOT s
+     - s, address is STATUS
+   * - AO22 (``u_ao22``)
+     - A1 = v5, A2 on the group's tie-high, B1 = s, B2 = b
+     - v5 OR (s AND b), the new read value bit 5
+
+So D = NAND2(NAND2(OAI22(QN, 0, NOT w, NOT d5), NOT f), ``reset_n``), and
+the bit's next value is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core reset r
+     - Finish f
+     - clear
+     - Next FRAME_DONE
+   * - 1
+     - any
+     - any
+     - 0
+   * - 0
+     - 1
+     - any
+     - 1
+   * - 0
+     - 0
+     - 1
+     - 0
+   * - 0
+     - 0
+     - 0
+     - b, held
+
+It is easiest to check from the last NAND2 back. Under reset ``reset_n`` is 0,
+so D is 1 whatever q is, and QN reads 0 after the edge. That also covers a
+finish in the cycle in which the reset takes effect, which therefore never
+sets the bit. Out of reset, a finish makes NOT f 0, so q is 1 and D is 0, and
+the bit sets even when a clear comes in the same cycle. Without a finish, q
+is NOT p, which is b unless clear is 1, so the bit holds until a write of
+STATUS with bit 5 at 1. A write of STATUS with bit 5 at 0, or a write to
+another address, leaves NOT w or NOT d5 at 1, so the OAI22 passes b and the
+bit stays as it was.
+
+The flip-flop keeps its clock pin on its clk_core leaf and its place on its
+scan chain. Its QN already drives the scan input of the next flip-flop on the
+chain and keeps that load, so the chain's order and length do not change.
+
+Read path
+---------
+
+In release 2.1 bit 5 of the read value is 0 at address 0x02, so v5 is 0 there
+and the AO22 gives b. At every other address s is 0 and the AO22 passes v5
+unchanged. The AO22's output takes the place of v5 at its one load, the
+input cell of the read data register's bit 5 (an AO221 in run r14's layout).
+That cell forms the register's D from the read value ANDed with the load
+enable, ORed with the register's hold term. The read term therefore feeds the
+AND term that the enable gates, and FRAME_DONE is sampled only in the cycle
+in which the access is performed.
+
+The read term must sit in front of the enable, never at the D pin behind it.
+``reg_addr``, and with it the core's address, stays at 0x02 for the whole
+handshake. Behind the enable, a FRAME_DONE that sets after the access would
+reach the held register and change read data bit 5 while ``reg_port``
+samples it. The qualified crossing of the read data relies on that data
+being stable, and the read would also return a value from after its access.
+
+Revision 3
+----------
+
+Revision bit 0 steps from 0 to 1. The bit's net runs from its tie pair to the
+read multiplexer, and in release 2.1 its wiring has an M6 segment, which the
+fix may not touch. The bit's tie-high and tie-low stand side by side, so we
+change the net's driver and leave its wiring alone. The tie-high's output
+joins the bit's net, and the tie-low's output moves to the open net that the
+tie-high had. Only the via onto the tie pin and a short M2 end of the bit's
+net change. The net keeps its synthesized name,
+``u_reg_file.u_revision.g_bit[0].low``, although a tie-high now drives it.
+
+RTL
+---
+
+The RTL change is a patch (eco/frame_done/rtl.patch) that make applies to a
+copy of the sources, as release 1.2's was, so rtl/ and tb/ stay those of
+release 2.1. The patch keeps the bit in the spare flip-flop itself:
+
+* ``spare_group`` gains the parameter FLOP_0_USED and the ports
+  ``flop_0_d`` and ``flop_0_qn``. With the parameter set, the first
+  flip-flop takes D from ``flop_0_d`` instead of its tie-low.
+* ``venosa_hdr`` sets the parameter for group 18 alone and reads that
+  group's ``flop_0_qn`` as ``frame_done_bit``.
+* ``reg_file`` computes the flip-flop's next state in complement form,
+  ``frame_done_next_n = reset | ~((frame_done_bit & ~frame_done_clear) |
+  frame_done)`` with ``frame_done_clear = write_status &
+  core_write_data[5]``, returns ``frame_done_bit`` as STATUS bit 5, and sets
+  REVISION to 0x03.
+
+We write it this way so that the register has one name,
+``g_spare_core[18].u_spare.u_flop_0``, in the RTL, the synthesized netlist and
+the layout. The sign-off command's equivalence and RTL checks then match it
+by name and compare its next-state logic by function. In the RTL the group's
+gates stay on their ties. Only the change list says which of them carry the
+logic in the layout, and the checks need no match for them, because they
+compare that logic by function. The patched copy is synthesized once, as the equivalence reference of the two
+release 2.2 configurations, and that netlist is not laid out.
+
+Change list and routing
+-----------------------
+
+No tool maps a change onto spare cells, so the mapping is the change list
+(eco/frame_done/changes.tsv), one connection a line against the names of
+release 2.1's routed layout. Each line moves one pin from one net to another:
+
+* 12 lines take the used inputs of the six cells off the group's ties and
+  onto their nets: the flip-flop's D, the OAI22's A1, B1 and B2, both inputs
+  of each NAND2, the INV's input and the AO22's A1, B1 and B2.
+* 1 line cuts v5 from pin B2 of the read data register's input cell and puts
+  the AO22's output there.
+* 2 lines make the revision step at the tie pair.
+
+The flow applies the list by query to the routed database and routes only
+the changed nets, holding every other net as it was. The changed nets are
+routed on M2 to M5 with V1 to V4 alone. M1 then changes only where a V1 via
+lands on a cell pin, and no V5 via is added or removed. The masks that may
+change are M1, V1 to V4 and M2 to M5, nine in all, and the base layers, V5,
+M6 to M9 and V6 to V9 stay as they were.
+
+Routing a net again removes its old wiring, so every net that the router
+routes again must have its release 2.1 wiring in M1 to M5. A project check
+reads that from release 2.1's routed DEF before the list is applied. The
+revision bit's net is not routed again. Its M6 segment stays in place, and
+only its end at the tie pair is redrawn. Timing must close at both grades
+on the fix's layout, setup at SS and hold at FF included. Hold may be fixed
+only with spare BUFx2 cells, and each one used adds nets to the change list
+and to the bound below.
+
+Sign-off
+--------
+
+``make signoff`` signs off four configurations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Layout
+     - Limits
+   * - ``venosa_hdr``
+     - release 2.1
+     - the specification's 1.1 GHz limits
+   * - ``venosa_hdr_1200mhz``
+     - release 2.1
+     - the specification's 1.2 GHz limits
+   * - ``venosa_hdr_frame_done``
+     - release 2.2
+     - the 1.1 GHz limits, locked under the configuration's own name
+   * - ``venosa_hdr_frame_done_1200mhz``
+     - release 2.2
+     - the 1.2 GHz limits, locked under the configuration's own name
+
+Each release 2.2 configuration has a frozen table. Its start is release
+2.1's routed DEF. It keeps the ports, clock tree, placement, base layers,
+pins, pin order and outline, and the layers M6 to M9 and V6 to V9, with no
+exception. The frozen check counts a via on both of its layers, so a V5 via
+would count as an M6 change and a V1 via as an M1 change, which is why the
+layers start at M6 and V6. The goals are 0 cells added, removed, moved and
+resized, and at most 16 nets rerouted. The 16 follow from the change list:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 76 24
+
+   * - Nets whose connections change
+     - Count
+   * - the six terms taken from release 2.1 (NOT w, NOT d5, NOT f,
+       ``reset_n``, NOT s, and v5, which gains the AO22 and loses the read
+       data register's input cell)
+     - 6
+   * - the bit's QN net, which gains the OAI22 and the AO22
+     - 1
+   * - the outputs of the OAI22, both NAND2, the INV and the AO22, open in
+       release 2.1
+     - 5
+   * - group 18's tie-high and tie-low, which lose 7 and 5 inputs
+     - 2
+   * - revision bit 0's net and the open net that the tie-high had
+     - 2
+   * - Total
+     - 16
+
+The clock tree, the chain lengths and the skew schedule stay those of release
+2.1, and the project's own checks measure them again on the fix's layout.
+
+Checks
+------
+
+* The spare-cell check learns the change list. On the fix's layout every
+  listed pin must be on its listed net, every other spare input on its
+  group's tie, and the revision bits must read 0x03. Its case in tests/cases
+  must fail it on a change list that the layout does not match.
+* The testbench change is a patch that make applies to the copy, so the
+  locked bench stays as it is. It checks FRAME_DONE against the rules of the
+  Venosa-HDR interface (reset, set, hold, clear, a finish in the clear cycle
+  and a core reset mid-frame), ID 0x7E03 and the software sequence with a
+  frame finishing inside it. The mutants and coverage checks run on the
+  patched RTL. The runs and their results are in the Venosa-HDR release
+  notes (section Release 2.2).
+* The hand-off views are rebuilt from the fix's layout. The spare-cell table
+  shows what each group has left, and a comparison of release 2.1's and
+  release 2.2's GDS lists the layers whose shapes differ, which must lie
+  within M1, V1 to V4 and M2 to M5.
+
+
 Verification
 ============
 
@@ -1858,7 +2177,10 @@ frame edges and window regions, the design review's directed cases and the
 defect count. The four-state simulator runs the same bench. Release 2.1
 keeps the bench locked and adds only simulation models of the new kit cells
 beside it, and a mutant that moves a revision bit to its other tie must fail
-the bench's ID check (section Spare cells and the metal revision).
+the bench's ID check (section Spare cells and the metal revision). Release
+2.2 adds its checks of FRAME_DONE and of ID 0x7E03 as a patch that make
+applies to a copy of the bench, and the locked bench stays as it is (section
+Frame-done metal fix (release 2.2)).
 
 The bench takes the clk_core period from ``+period_ns``, and its timing
 follows that period. It holds each reset for the fewest whole clk_core cycles
