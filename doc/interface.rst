@@ -251,7 +251,8 @@ For example, an 8-row frame that loses row 7's short exposure, and with it
 A frame that loses both exposures of a middle row is cut there.
 
 After the last row the line timer runs on for the tail lines n and n+1. The
-frame finishes at S(n+2), and FRAME_ROWS then holds n. Odd n is allowed.
+frame finishes at S(n+2), FRAME_ROWS then holds n, and FRAME_DONE is set
+(section Frame done). Odd n is allowed.
 
 These cases are unspecified, and a testbench must not check them:
 
@@ -396,8 +397,8 @@ listed read 0 and ignore writes. The access types are:
    * - 0x00
      - ID
      - RO
-     - 0x7E02
-     - [15:8] block identifier 0x7E, [7:0] revision, 0x02 in this release
+     - 0x7E03
+     - [15:8] block identifier 0x7E, [7:0] revision, 0x03 in this release
    * - 0x01
      - CTRL
      - RW
@@ -409,8 +410,9 @@ listed read 0 and ignore writes. The access types are:
      - W1C
      - 0x0000
      - sticky bits 0 LONG_MISSING, 1 SHORT_MISSING, 2 FRAME_CUT, 3 PROTOCOL,
-       4 SOF_IGNORED. Bit 8 FRAME_ACTIVE is read only and live, 1 from an
-       accepted ``pix_sof`` until the frame finishes at S(n+2)
+       4 SOF_IGNORED, 5 FRAME_DONE (see Frame done). Bit 8 FRAME_ACTIVE is
+       read only and live, 1 from an accepted ``pix_sof`` until the frame
+       finishes at S(n+2)
    * - 0x03
      - ROW_CYCLES
      - RO/WC
@@ -515,9 +517,12 @@ change in a release that alters only the metal layers, which raises it to
 mark the fix (Venosa-HDR specification, section Spare cells and the metal
 revision). Software should therefore recognise the block by comparing the
 identifier byte with 0x7E, and read the revision byte for its fix level
-instead of comparing the whole word with 0x7E02. Releases 1.2 to 2.1 read
-revision 2 (0x7E02). A block of release 1.1 (revision 1) reads 0x7E01 at ID
-and 0 at 0x0A, because it has no defect count.
+instead of comparing the whole word with 0x7E02. Release 2.2 reads revision
+3 (0x7E03), and releases 1.2 to 2.1 read revision 2 (0x7E02). A block of
+revision 2 has no FRAME_DONE, and its STATUS bit 5 always reads 0, so
+software must see revision 3 or later before it waits for the bit. A block
+of release 1.1 (revision 1) reads 0x7E01 at ID and 0 at 0x0A, because it has
+no defect count.
 
 The merge and corrector fields are defined by their arithmetic in the
 Venosa-HDR specification (sections Merge and Defect corrector). At the reset
@@ -548,6 +553,51 @@ less, and otherwise reads 17 or more. It is not reliable for a read that comes
 before the word's write-back, because the time it then looks up belongs to
 another word. Simulation catches that case with the RTL assertion that the
 binner never reads a word before its write-back.
+
+Frame done
+----------
+
+FRAME_DONE (STATUS bit 5) tells software that a frame has finished since it
+last cleared the bit. It is set when a frame finishes at S(n+2), in the same
+clk_core cycle in which FRAME_ROWS and DEFECT_COUNT take that frame's
+figures, so a read that returns FRAME_DONE at 1 comes after both figures are
+in place. Every frame that finishes sets it, cut frames and frames with
+missing exposures included. It reads 0 after a core reset. Once set, it
+stays at 1 until a write of STATUS with bit 5 at 1 or a core reset clears it.
+A write of STATUS with bit 5 at 0 leaves it, and so does a clk_reg reset
+alone. Bits 0 to 5 clear independently, so a write of 0x0020 clears
+FRAME_DONE alone and a write of 0x001F leaves it.
+
+To read a matching pair of figures, software runs this sequence:
+
+#. Read STATUS until FRAME_DONE is 1.
+#. Write 0x0020 to STATUS, which clears FRAME_DONE.
+#. Read FRAME_ROWS and DEFECT_COUNT.
+#. Read STATUS. If FRAME_DONE is 0, both figures come from the same frame.
+   If it is 1, a frame finished at or after the clear, the figures may come
+   from two frames, and software goes back to step 2.
+
+The clear must come before the figure reads. If software read the figures
+first and cleared afterwards, a frame that finished between the two reads
+would give FRAME_ROWS of one frame and DEFECT_COUNT of the next, and the
+clear would then erase the only sign of it. Cleared first, the bit is set
+again by any finish after the clear, and step 4 sees it. Accesses are
+performed in their order and each sees the effect of the one before
+(section Handshake), and a finish in the cycle of the clear keeps the bit
+set, so no finish is missed. If the read of step 4 meets a finish and
+returns 0, both figure reads came before that finish, so the pair still
+matches, and the bit is found set at the next poll.
+
+For example, frame k finishes with 8 rows, software sees FRAME_DONE, clears
+it and reads FRAME_ROWS = 8. Frame k+1, of 12 rows, then finishes, and the
+DEFECT_COUNT read returns frame k+1's count. Step 4 reads FRAME_DONE at 1, so
+software clears it again and reads 12 and frame k+1's count. Two finishes are
+at least 7 line times apart (a frame of at least 4 rows and 3 blank line
+times), which is 9,856 clk_core cycles (9.0 us at 1.1 GHz, 8.2 us at
+1.2 GHz). An access takes about 0.5 us at the handshake bounds (24 clk_reg
+cycles and the master's own response), so the second pass sees no further
+finish unless software pauses between its accesses for several
+microseconds.
 
 Shadowing
 ---------
@@ -591,6 +641,13 @@ Requests that meet
        frame uses the whole old or the whole new set.
    * - W1C write to STATUS and an event on the same bit in the same cycle
      - The bit stays set.
+   * - Write of STATUS with bit 5 at 1 in the cycle a frame finishes
+     - FRAME_DONE stays set, and FRAME_ROWS and DEFECT_COUNT hold the
+       finished frame's figures.
+   * - Read of STATUS in the cycle a frame finishes
+     - The order is free. FRAME_DONE reads its value from before or after the
+       finish. If it reads 0, a later read returns 1 unless a clear or a core
+       reset comes between.
    * - Write to ROW_CYCLES, RELEASE_MARGIN or a STALL register in the cycle of
        its line update
      - The update is kept, and the register holds the new line's figure.
@@ -631,12 +688,14 @@ working registers, shadows, status and figures take their reset values, COMMIT
 clears, no pixel is taken and no status is set by the pixel port, every
 ``win_*`` output is 0, and ``reg_ack`` stays low for an access that has not
 been acknowledged. A frame in progress is lost, and the pixel path is idle
-after the reset. FRAME_ROWS and DEFECT_COUNT read 0 after a core reset. When a
-frame's finish at S(n+2) falls in the cycle in which the core reset takes
-effect, the reset wins: neither register takes the frame, and the frame is not
-reported. A finish in an earlier cycle is copied as usual and then cleared by
-the reset. A register-side reset alone leaves both registers and the running
-count as they are.
+after the reset. FRAME_ROWS, DEFECT_COUNT and FRAME_DONE read 0 after a core
+reset. When a frame's finish at S(n+2) falls in the cycle in which the core
+reset takes effect, the reset wins: neither register takes the frame,
+FRAME_DONE is not set, and the frame is not reported. A finish in an earlier
+cycle is copied and sets FRAME_DONE as usual, and the reset then clears all
+three. A frame that the reset cuts never finishes and never sets FRAME_DONE.
+A register-side reset alone leaves both registers, FRAME_DONE and the
+running count as they are.
 
 Let F be the first clk_core edge that samples ``rst_core_n`` low and E the
 first edge that samples it high again.
