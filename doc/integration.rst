@@ -212,15 +212,23 @@ set, and never a mix of old and new values. Without COMMIT, writes wait in the
 working registers.
 
 At reset, window 0 sends the whole binned image and windows 1 to 3 are off.
-Software should read STATUS after each frame and clear it by writing back the
-bits it has seen.
+Software should read STATUS after each frame and clear bits 0 to 4 by writing
+back those it has seen, with bit 5 at 0, so that FRAME_DONE is cleared only
+in the sequence below.
 
 DEFECT_COUNT (0x0A) gives the number of pixels that the corrector replaced in
-the last finished frame, and ID reads 0x7E02 (revision 2). Software that finds
-ID at 0x7E01 is on a release 1.1 block, which reads 0 at 0x0A. The
-count is copied at the frame's finish together with FRAME_ROWS, so both can be
-read after the frame, before the next one finishes. A reading of 0xFFFF means
-that DEFECT_THRESH is set too low or that the sensor is failing.
+the last finished frame. The count is copied at the frame's finish together
+with FRAME_ROWS, and FRAME_DONE (STATUS bit 5) is set in the same cycle. To
+read a matching pair of figures, software clears FRAME_DONE first, reads both
+figures and reads STATUS again, and reads them again if FRAME_DONE is 1 again
+(Venosa-HDR interface, section Frame done). A reading of 0xFFFF means that
+DEFECT_THRESH is set too low or that the sensor is failing.
+
+ID reads 0x7E03 (revision 3) in release 2.2 and 0x7E02 (revision 2) in
+releases 1.2 to 2.1. A revision 2 block has no FRAME_DONE and reads STATUS
+bit 5 as 0, so software must see revision 3 or later before it waits for the
+bit. Software that finds ID at 0x7E01 is on a release 1.1 block, which reads
+0 at 0x0A.
 
 
 Scan
@@ -328,6 +336,37 @@ clock, the chain and position of each spare flip-flop, and the tie in use and
 the open tie of each revision bit.
 
 
+Frame-done metal fix (release 2.2)
+==================================
+
+Release 2.2 is a fix in the metal layers alone on release 2.1's layout. It
+adds FRAME_DONE (STATUS bit 5) and reads ID 0x7E03, and nothing changes at
+the pins. The outline, pin positions, pin layers and LEF pins are those of
+release 2.1, and so are the base layers, so the top's floorplan, abstract and
+power connection stay as they are. ``make views`` compares the new LEF with
+release 1.2's reference as for every release.
+
+The masks that may differ from release 2.1 are M1, V1 to V4 and M2 to M5.
+M1 changes only where vias land on the pins of the used spare cells. The
+base layers, V5, M6 to M9 and V6 to V9 are unchanged. A comparison of the
+two releases' GDS among the views lists the layers whose shapes differ.
+
+The top takes release 2.2's GDS, netlist, parasitics and timing models, and
+the constraints of its grade, which are those of release 2.1. The fix keeps
+the clock tree's cells, places and sinks and reroutes no clock net, so the
+top balances clk_core as it does for release 2.1. The release notes give the
+fix layout's own clock figures.
+
+The scan chains keep their order and lengths. The spare flip-flop that now
+holds FRAME_DONE (``g_spare_core[18].u_spare.u_flop_0``) keeps its place on
+its chain, but it and bit 5 of the read data register capture new logic, so
+the test patterns must be generated again from release 2.2's netlist.
+
+The fix uses six of the fifteen cells of group ``g_spare_core[18]``, and the
+other groups are untouched. The spare-cell table among the views shows what
+each group has left for a later fix.
+
+
 Hand-off views
 ==============
 
@@ -340,7 +379,8 @@ changed outline, or a pin missing or added. A top level built on the 1.2
 abstract therefore takes this block unchanged, at either grade.
 
 ``make views`` builds the block's views into build/flow/views/ and checks each
-to be complete. One layout serves both grades, so every view but the
+to be complete. Release 2.2's views are built and checked the same way from
+the fix's layout. One layout serves both grades, so every view but the
 constraints is one file for both. The constraints come as a pair of SDC files,
 ``func`` and ``shift``, for each grade. Release 1.2's own views come from
 ``make release-1.2``, which rebuilds that release from its commit under
@@ -392,6 +432,10 @@ build/release-1.2/, with the views in build/release-1.2/build/eco/flow/views/.
        check: each spare group's instance, clock and centre, each spare
        flip-flop's chain, position and location, and each revision bit's tie
        in use and open tie, for a later metal-only fix
+   * - Mask list
+     - both
+     - from release 2.2, the layers whose shapes differ between release
+       2.1's GDS and this release's, from a comparison of the two
 
 A top level picks its grade by the constraints alone. It reads the one GDS,
 LEF, netlist, SPEF, Liberty models and skew schedule, and the pair of SDC files
