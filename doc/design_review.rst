@@ -652,3 +652,76 @@ flow's limit of 24 a net), scan domains found by tracing the clock, the spare
 flip-flops' constant D pins (not unconstrained endpoints), the power check's
 share of active pins, tie moves and spare rewiring as changes that keep the
 base layers, and IR drop.
+
+
+Release 2.2: frame-done metal fix
+=================================
+
+Release 2.2 adds FRAME_DONE (STATUS bit 5) and revision 3 in the metal layers
+of release 2.1's layout (Venosa-HDR specification, section Frame-done metal
+fix (release 2.2)). The plan of the fix was reviewed by one reviewer who had
+no part in it and read only the requirements and the plan. Every finding is
+fixed in the specification and the interface. The runs that cover them are
+named here as the release 2.2 sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - The frozen layers listed M1 beside M6 to M9 and V6 to V9. The frozen
+       check counts a via on both of its layers, so every V1 via that lands
+       on a used spare cell's pin (about ten) counts as an M1 change. A
+       tapped net whose release 2.1 wiring has M6 or M7 segments loses them
+       when it is routed again. Neither fix configuration could pass.
+     - high
+     - Fixed. The frozen layers are M6 to M9 and V6 to V9 alone, and the
+       changed nets are routed on M2 to M5 with V1 to V4. A project check
+       reads from release 2.1's routed DEF that every net routed again has
+       its wiring in M1 to M5. The revision bit's net, whose wiring has an
+       M6 segment, keeps it, because the fix changes its driver at the tie
+       pair instead of routing it again.
+     - the frozen check of ``venosa_hdr_frame_done`` and
+       ``venosa_hdr_frame_done_1200mhz``, the project's layer check on the
+       release 2.1 DEF and the mask list from the GDS comparison, all in the
+       release 2.2 sign-off run
+   * - F2
+     - Software read FRAME_ROWS and DEFECT_COUNT and then cleared FRAME_DONE.
+       A frame that finishes between the two reads gives figures of two
+       frames, and the clear that follows erases the bit that would show it.
+     - high
+     - Fixed. Software clears FRAME_DONE first, reads both figures, reads
+       STATUS again, and reads the figures again if FRAME_DONE is 1 again
+       (Venosa-HDR interface, section Frame done).
+     - the bench case with a finish after the clear and between the two
+       figure reads, in the release 2.2 sign-off run
+   * - F3
+     - The listed cells computed the complement of the next state, while the
+       flip-flop was to store the bit itself with an INV on QN. The bit then
+       reads 1 after reset and toggles.
+     - low
+     - Fixed. The bit is stored inverted. D takes the complement of the next
+       state and QN is FRAME_DONE, which reads 0 after reset. The change
+       list builds it from six cells of ``g_spare_core[18]``, one group, as
+       nets of release 2.1 already carry the inverted terms, the reset and
+       the address decode.
+     - the sign-off command's equivalence and RTL checks, tried on the
+       netlist with the change list applied before routing and run on the
+       fix's layout in the release 2.2 sign-off run, and the bench's read of
+       STATUS after reset in the same run
+   * - F4
+     - The bound on nets rerouted counted only the change list's nets. Each
+       used group's tie-high and tie-low nets lose pins and are rerouted
+       too, so a correct layout would fail the goal.
+     - low
+     - Fixed. The bound adds the two tie nets of each group used and the
+       revision bit's two nets to the 12 nets of the change list, 16 in all
+       (Venosa-HDR specification, section Frame-done metal fix (release
+       2.2)).
+     - the goals check of both fix configurations in the release 2.2
+       sign-off run
