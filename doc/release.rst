@@ -6,7 +6,10 @@ Venosa-HDR (``venosa_hdr``) is the HDR merge, defect-correcting and binning
 block of the sensor's logic die, laid out in ASAP7 with five corrector lanes
 and ten fakeram_256x128 SRAMs on a 296.35 x 151.2 um die, in two speed grades
 on one layout, with clk_core at 1.1 GHz (``venosa_hdr``) and at 1.2 GHz
-(``venosa_hdr_1200mhz``). Release 2.1 adds spare cells and a metal revision to
+(``venosa_hdr_1200mhz``). Release 2.2 adds a frame-done status bit to
+release 2.1 as a fix in the metal layers alone, and reads ID 0x7E03. Release
+2.2 is commit FIGURE-PENDING, and run FIGURE-PENDING is its sign-off from a
+fresh checkout. Release 2.1 adds spare cells and a metal revision to
 release 2.0's design, so that a later fix can be made in the metal layers
 alone. Release 2.1 is commit ab08cf6. Its layout and its sign-off in the
 working build are run r14, and run r15 is its sign-off from a fresh checkout
@@ -19,6 +22,62 @@ laid out at 1.1 GHz and signed off in run r11. Release 1.2 is commit c243d04,
 the defect count as a functional ECO on the routed database of release 1.1,
 signed off in run r10. Release 1.1 was commit ed7fd74, signed off in run r09,
 and release 1.0 was commit cb02c13, signed off in run r08.
+
+Release 2.2
+===========
+
+Release 2.2 is the first fix in the metal layers alone, made on release 2.1's
+routed database. Its base layers, pins, outline, LEF pins and constraints are
+those of release 2.1.
+
+Changes since release 2.1:
+
+- STATUS bit 5, FRAME_DONE, is a sticky W1C bit that is set when a frame
+  finishes at S(n+2), in the cycle in which FRAME_ROWS and DEFECT_COUNT take
+  the frame's figures. A write of STATUS with bit 5 set clears it, a finish
+  in the clear cycle keeps it set, and a core reset clears it. The interface
+  gives the outcomes in the finish cycle and the sequence in which software
+  reads a matching pair of figures, clearing the bit first (design review
+  finding F2).
+- ID reads 0x7E03. Revision bit 0 moves from its tie-low to its tie-high by
+  a change of the net's driver at the tie pair, so the bit's wiring, with
+  its M6 segment, stays as it was.
+- The bit is made of six cells of spare group ``g_spare_core[18]``: the
+  first flip-flop, the OAI22, both NAND2, the first INV and the AO22. They
+  are wired to nets of release 2.1 that already carry the inverted STATUS
+  write strobe, write data bit 5, finish strobe, core reset and STATUS
+  address, so no other group is used. The flip-flop stores the bit inverted
+  (finding F3), and the read term enters the read data register's input in
+  front of its load enable.
+- The change list (eco/frame_done/changes.tsv) has 15 lines against release
+  2.1's routed layout, one for each pin that leaves its tie or net. The RTL
+  change (eco/frame_done/rtl.patch) and the bench's change are patches that
+  make applies to a copy of the sources under build/eco/src. rtl/ and tb/
+  stay those of release 2.1, and make still rebuilds release 2.1's layout
+  from them.
+- Only the changed nets are routed, on M2 to M5 with V1 to V4, and every
+  other net is held as it was. The masks that may change are M1, V1 to V4
+  and M2 to M5 (finding F1).
+- ``make signoff`` and ``make release`` sign off four configurations:
+  ``venosa_hdr`` and ``venosa_hdr_1200mhz`` on release 2.1's layout, and
+  ``venosa_hdr_frame_done`` and ``venosa_hdr_frame_done_1200mhz`` on the
+  fix's layout. Each fix configuration holds its grade's limits under its
+  own name, a frozen table on release 2.1's routed DEF and the goals of no
+  cell added, removed, moved or resized and at most 16 nets rerouted
+  (finding F4).
+- The spare-cell check reads the change list on the fix's layout. The views
+  of the fix's layout add the list of layers whose shapes differ from
+  release 2.1's GDS.
+
+In run FIGURE-PENDING, from a fresh clone of commit FIGURE-PENDING, ``make
+signoff`` and ``make release`` ended in FIGURE-PENDING for the four
+configurations. The fix added, removed, moved and resized FIGURE-PENDING
+cells and rerouted FIGURE-PENDING nets against a bound of 16. The layers
+whose shapes differ from release 2.1's GDS are FIGURE-PENDING. The patched
+bench's runs at 0.909 ns and at 0.833 ns gave FIGURE-PENDING, and their
+details are in that run's record. The design review's findings F1 to F4 are
+fixed in this release.
+
 
 Release 2.1
 ===========
@@ -89,7 +148,7 @@ release 2.0, and so are the outline, pin positions, layers and LEF pins.
 working build (run r14) both ended in SIGNOFF PASS. From a fresh clone of
 commit ab08cf6 (run r15), ``make signoff`` and ``make release`` ended in
 SIGNOFF PASS for both grades, 29 passed each with the lock and the record
-compared, on a layout byte-identical to r14's. Release 2.2 will be the first
+compared, on a layout byte-identical to r14's. Release 2.2 is the first
 metal-only fix, made on release 2.1's routed database.
 
 
@@ -332,7 +391,8 @@ Hand-off views
 ==============
 
 ``make views`` builds every view of the layout into build/flow/views/ and
-fails unless its check passes. The LEF must also keep release 1.2's outline
+fails unless its check passes. Release 2.2's views are built and checked the
+same way from the fix's layout. The LEF must also keep release 1.2's outline
 and every pin's direction, layer and rectangle (scripts/compare_lef.py against
 reference/venosa_hdr_1.2_pins.tsv). Release 1.2's views are rebuilt by
 ``make release-1.2`` under build/release-1.2/. The integration notes describe
@@ -393,16 +453,22 @@ how the top level should use each view.
        (checks/spare_cells.py): each spare group's instance, clock and
        centre, each spare flip-flop's chain, position and location, and each
        revision bit's tie in use and open tie
+   * - Changed layers
+     - changed_layers.txt
+     - release 2.2 only: the layers whose shapes differ between release
+       2.1's GDS and the fix's, from a comparison of the two files
 
 
 Sign-off figures
 ================
 
-Release 2.1's figures are from run r14, the sign-off of both grades in the
-working build of the release 2.1 layout, whose figures commit b87570b records
-in runs/signoff.csv. Its sign-off from a fresh checkout, run r15, built the
-same layout byte for byte and gave the same figures. Release
-2.0's figures are from run r13, release 1.3's from run r11, release 1.2's from
+Release 2.2's figures are from run FIGURE-PENDING, the sign-off of the fix's
+layout as ``venosa_hdr_frame_done`` and ``venosa_hdr_frame_done_1200mhz``
+from a fresh checkout. Release 2.1's figures are from run r14, the sign-off
+of both grades in the working build of the release 2.1 layout, whose figures
+commit b87570b records in runs/signoff.csv. Its sign-off from a fresh
+checkout, run r15, built the same layout byte for byte and gave the same
+figures. Release 2.0's figures are from run r13, release 1.3's from run r11, release 1.2's from
 run r10, of the ECO layout, release 1.1's from run r09 and release 1.0's from
 run r08, each the sign-off of its release commit from a fresh checkout.
 Figures are the same for both grades unless a grade is named. Timing is on
@@ -420,6 +486,7 @@ both modes.
      - 1.3 (r11)
      - 2.0 (r13)
      - 2.1 (r14)
+     - 2.2 (FIGURE-PENDING)
    * - setup slack, worst mode and corner
      - at least 0 with 27 ps uncertainty
      - +52.5 ps (func, SS)
@@ -428,6 +495,7 @@ both modes.
      - +48.0 ps (func, SS)
      - +128.2 ps at 0.909 ns, +52.2 ps at 0.833 ns (func, SS)
      - +129.8 ps at 0.909 ns, +53.8 ps at 0.833 ns (func, SS)
+     - FIGURE-PENDING
    * - hold slack, worst mode and corner
      - at least 0 with 8 ps uncertainty
      - +11.1 ps (FF)
@@ -436,6 +504,7 @@ both modes.
      - +11.0 ps (FF)
      - +8.4 ps (FF), both grades
      - +11.8 ps (FF), both grades
+     - FIGURE-PENDING
    * - ``scan_en`` setup and hold slack in ``shift``
      - at least 0
      - not timed
@@ -444,6 +513,7 @@ both modes.
      - +5,032.2 ps (SS), +30.2 ps (FF) [#own]_
      - +5,047.5 ps (SS), +39.6 ps (FF) [#own]_
      - +5,005.8 ps (SS), +25.4 ps (FF) [#own]_
+     - FIGURE-PENDING
    * - timed endpoints, both modes
      -
      - 53,746
@@ -452,6 +522,7 @@ both modes.
      - 66,681
      - 66,681
      - 67,035
+     - FIGURE-PENDING
    * - clock insertion delay, SS and FF
      - at most 350 ps
      - 328.4 and 198.1 ps
@@ -460,6 +531,7 @@ both modes.
      - 332.9 and 210.9 ps [#session]_
      - 331.5 and 217.6 ps [#session]_
      - 337.6 and 213.3 ps [#session]_
+     - FIGURE-PENDING
    * - register skew, SS and FF
      - at most 80 ps
      - 24.8 and 17.0 ps
@@ -468,6 +540,7 @@ both modes.
      - 31.6 and 26.7 ps [#session]_
      - 38.8 and 37.6 ps [#session]_
      - 21.4 and 21.4 ps [#session]_
+     - FIGURE-PENDING
    * - SRAM clock offset, worst error against plan
      - within 15 ps
      - 11.7 ps
@@ -476,6 +549,7 @@ both modes.
      - 13.6 ps [#session]_
      - 14.3 ps [#session]_
      - 10.9 ps, 8.7 ps at the SRAM pins [#session]_
+     - FIGURE-PENDING
    * - die area
      - at most 44,810 um2
      - 44,808 um2 (296.35 x 151.2 um)
@@ -484,6 +558,7 @@ both modes.
      - 44,808 um2
      - 44,808 um2
      - 44,808 um2
+     - FIGURE-PENDING
    * - starting utilization
      - 54%
      - 54.50%
@@ -492,6 +567,7 @@ both modes.
      - 54.54%
      - 54.54%
      - 54.95%
+     - FIGURE-PENDING
    * - hold buffers
      - under 8% of cell area
      - 1.27%
@@ -500,6 +576,7 @@ both modes.
      - 1.03%
      - 0.87%
      - 0.92%
+     - FIGURE-PENDING
    * - SLVT cells
      - at most 32%
      - 5.76%
@@ -508,6 +585,7 @@ both modes.
      - 5.99%
      - 10.54%
      - 9.85%
+     - FIGURE-PENDING
    * - static IR drop per rail
      - at most 2.5%
      - 0.61% (estimate)
@@ -516,6 +594,7 @@ both modes.
      - 0.64% (estimate)
      - 0.64% at 1.2 mW, 0.70% at 1.31 mW per SRAM (estimate)
      - 0.71% at 1.2 mW, 0.78% at 1.31 mW per SRAM (estimate)
+     - FIGURE-PENDING
    * - workload power
      -
      - 62.4 mW (estimate)
@@ -524,6 +603,7 @@ both modes.
      - 62.1 mW (estimate)
      - 62.6 mW at 1.1 GHz, 68.0 mW at 1.2 GHz (estimate)
      - 62.4 mW at 1.1 GHz, 67.8 mW at 1.2 GHz (estimate)
+     - FIGURE-PENDING
    * - corrector cycles per row
      - at most 1,408
      - 820
@@ -532,6 +612,7 @@ both modes.
      - 820
      - 820
      - 820
+     - FIGURE-PENDING
    * - latency
      - exactly 2,880 cycles
      - 2,880 on every binned line
@@ -540,6 +621,7 @@ both modes.
      - 2,880 on every binned line
      - 2,880 on every binned line
      - 2,880 on every binned line
+     - FIGURE-PENDING
    * - binner queue slack
      - at least 1 cycle
      - 2 cycles (``make bench``)
@@ -548,6 +630,7 @@ both modes.
      - 2 cycles (``make bench``, at 0.909 and 0.833 ns)
      - 2 cycles (``make bench``, at 0.909 and 0.833 ns)
      - 2 cycles (``make bench`` in CI, at 0.909 and 0.833 ns)
+     - FIGURE-PENDING
    * - synthesized cells
      - at most 100,000, planned 50,000
      - 58,121
@@ -556,6 +639,7 @@ both modes.
      - 58,201
      - 57,791
      - 59,622
+     - FIGURE-PENDING
    * - coverage, lines and branches
      - at least 90%
      - 99.7% and 99.2%
@@ -564,6 +648,7 @@ both modes.
      - 99.7% and 99.2%
      - 99.7% and 99.2%
      - 99.7% and 99.2%
+     - FIGURE-PENDING
    * - mutants caught, all and control
      - at least 85% and 70%
      - 93.3% and 95%
@@ -572,6 +657,7 @@ both modes.
      - 93.3% and 95%
      - 93.3% and 95%
      - 93.3% and 95%
+     - FIGURE-PENDING
    * - DRC, LVS, antenna
      - no error beyond a stock block's
      - pass, 7 of 7 LVS items, no antenna rules in the kit
@@ -580,6 +666,7 @@ both modes.
      - pass, 7 of 7 LVS items
      - pass, 7 of 7 LVS items
      - pass, 7 of 7 LVS items
+     - FIGURE-PENDING
    * - scan chains
      - every chain delivers
      - 16 of 16
@@ -588,6 +675,7 @@ both modes.
      - 16 of 16
      - 16 of 16
      - 16 of 16
+     - FIGURE-PENDING
    * - LEF trial route at a top level
      - every net connected, no DRC violation
      - not run
@@ -596,6 +684,7 @@ both modes.
      - 331 nets, 0 open, 0 violations
      - 331 nets, 0 open, 0 violations
      - 331 nets, 0 open, 0 violations
+     - FIGURE-PENDING
    * - ECO cells added, start cells moved
      - at most 1,000, none
      -
@@ -604,6 +693,34 @@ both modes.
      -
      -
      -
+     -
+   * - metal fix cells added, removed, moved and resized
+     - none
+     -
+     -
+     -
+     -
+     -
+     -
+     - FIGURE-PENDING
+   * - metal fix nets rerouted
+     - at most 16
+     -
+     -
+     -
+     -
+     -
+     -
+     - FIGURE-PENDING
+   * - layers changed against release 2.1's GDS
+     - within M1, V1 to V4 and M2 to M5
+     -
+     -
+     -
+     -
+     -
+     -
+     - FIGURE-PENDING
    * - LEF outline and pins against release 1.2's
      - equal
      -
@@ -612,6 +729,7 @@ both modes.
      - equal, 331 pins
      - equal, 331 pins
      - equal, 331 pins
+     - FIGURE-PENDING
 
 .. [#session] From the project's own checks, whose extraction now runs in the
    place-and-route tool and reads about 11 ps more insertion delay than the
@@ -633,11 +751,14 @@ Known limits
   its 55% bound. A later netlist can move utilization by more than that,
   since synthesis alone varied by about 75 um2 (0.17 points) between
   neighbouring group counts.
-- No metal-only fix has been made with the spare cells yet. The spare-cell
-  check shows that every group is present, fixed and on its ties, but whether
-  the routing around a group leaves room for a fix's wires is first seen in
-  release 2.2. The check reports the largest distance from a register to a
-  group (20.5 um in run r14) but does not hold it to a limit.
+- Release 2.2 is the only metal-only fix made with the spare cells so far,
+  and it uses one group beside the register file. Whether the routing around
+  the other groups leaves room for a fix's wires has not been tried. The
+  spare-cell check reports the largest distance from a register to a group
+  (20.5 um in run r14) but does not hold it to a limit.
+- The bound of 16 rerouted nets holds for the change list as it stands. A
+  spare BUFx2 used for hold on the fix's layout would add nets to the list
+  and to the bound.
 - The Liberty models are written once, from the 1.2 GHz constraints, and
   serve both grades, since a model's arcs do not depend on the clock period.
 - The kit has one set of extraction rules, so the SS, TT and FF parasitics
@@ -695,8 +816,8 @@ Rebuilding from a clean checkout
 
 The project needs the installed sign-off command ``signoff``, the tools in
 tools/README.rst with the ASAP7 platform, OpenROAD for the pictures, KLayout,
-Verilator and Python 3 with NumPy. ``make release-1.2`` also needs GNU patch,
-which release 1.2's ECO applies. The sign-off compares the specification's
+Verilator and Python 3 with NumPy, and GNU patch, which applies release 2.2's
+patches and, in ``make release-1.2``, release 1.2's. The sign-off compares the specification's
 locked limits where they are provided.
 
 ::
@@ -708,7 +829,12 @@ locked limits where they are provided.
 ``make release`` synthesizes the RTL, builds the layout to GDS stage by stage,
 writes and checks the hand-off views, and runs the sign-off command with the
 release bars for ``venosa_hdr`` and then for ``venosa_hdr_1200mhz``, and then
-the project's own checks once. ``make signoff`` does the same
+the project's own checks once. It then makes release 2.2 from that layout.
+It patches a copy of the sources, synthesizes the copy for the equivalence
+reference, applies the change list to the routed database, routes the
+changed nets, writes the fix's views and signs it off as
+``venosa_hdr_frame_done`` and ``venosa_hdr_frame_done_1200mhz``, with the
+project's own checks on the fix's layout. ``make signoff`` does the same
 without the release bars, and ``make ci`` runs the tests that CI runs. The
 layout stages repeat exactly at a fixed thread count.
 
