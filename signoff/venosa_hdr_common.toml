@@ -1,14 +1,4 @@
-# Venosa-HDR: the sign-off settings that both speed grades share on the one layout
-
-[files]
-synth = "build/flow/synth/venosa_hdr.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
-
-# SRAM
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
+# Venosa-HDR: the sign-off settings of both speed grades on either layout
 
 # Resets
 [[crossing]]
