@@ -284,11 +284,12 @@ signoff-early: $(RESULTS)/3_place.odb
 	done; \
 	exit $$status
 
-# Mutants and coverage judge the RTL and the bench, which are the same for both
-# grades, so they run once, at 1.1 GHz.
+# Mutants and coverage judge the RTL and the bench. Release 2.2 ships the
+# patched RTL, so they run on the fix's configuration in eco-signoff-ci, and on
+# release 2.1's only in the whole sign-off.
 signoff-ci:
 	status=0; \
-	$(SIGNOFF) run signoff/venosa_hdr.toml --only lock,design,bench,mutants,coverage \
+	$(SIGNOFF) run signoff/venosa_hdr.toml --only lock,design,bench \
 	    --out $(BUILD)/signoff-ci/venosa_hdr || status=1; \
 	$(SIGNOFF) run signoff/venosa_hdr_1200mhz.toml --only lock,design,bench \
 	    --out $(BUILD)/signoff-ci/venosa_hdr_1200mhz || status=1; \
@@ -334,7 +335,8 @@ test-units:
 # The scan-shift check's failing case breaks a chain of the placed netlist
 test-checks: $(RESULTS)/3_place.odb
 
-ci: check-constraints test-units bench test-flow test-checks signoff-ci ci-flow check-floorplan equivalence signoff-early
+ci: check-constraints test-units bench eco-bench test-flow test-checks signoff-ci eco-signoff-ci ci-flow check-floorplan \
+    equivalence signoff-early
 	@echo "ci: $(words $^) passed, 0 failed"
 
 # Pictures for the README and the run records: the final floorplan without
