@@ -41,8 +41,9 @@ $(ECO_STAMPS):
 	mkdir -p $@
 
 # The frozen sources copied and patched. The vectors come from the patched
-# model. The bench finds them by a plusarg, because sign-off runs it from the
-# project's root, where tb/vectors are release 2.1's.
+# model. Every bench run gets the copy's vectors folder as a plusarg, because
+# sign-off runs the bench from the project's root, where tb/vectors are
+# release 2.1's.
 eco-source: $(ECO_SRC)/patched
 
 $(ECO_STAMPS)/source: $(ECO_PATCHES) $(ECO_SOURCES) FORCE | $(ECO_STAMPS)
@@ -58,7 +59,9 @@ $(ECO_SRC)/patched: $(ECO_STAMPS)/source
 	done
 	mkdir -p $(ECO_SRC)/tb/vectors
 	cd $(ECO_SRC)/model && $(PYTHON) make_vectors.py ../tb/vectors > ../vectors.log
-	sed -i -E 's#"(rtl|tb|model)/#"$(ECO_SRC)/\1/#g; s#"(\+test=[^"]*)"#"\1 +vectors=$(ECO_SRC)/tb/vectors"#' \
+	sed -i -E 's#"(rtl|tb|model)/#"$(ECO_SRC)/\1/#g; s#\+vectors=tb/vectors#+vectors=$(ECO_SRC)/tb/vectors#g' \
+	    $(ECO_SRC)/design.json $(ECO_SRC)/designs/*.json
+	sed -i -E '/\+vectors=/!s#"(\+test=[^"]*)"#"\1 +vectors=$(ECO_SRC)/tb/vectors"#' \
 	    $(ECO_SRC)/design.json $(ECO_SRC)/designs/*.json
 	printf '%s\n' $(ECO_PATCHES) > $@
 
