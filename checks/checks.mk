@@ -112,7 +112,12 @@ check-hold-area:
 SPARE_SOURCES = --top rtl/venosa_hdr.sv --register-file rtl/reg_file.sv --group rtl/spare_group.sv \
                 --revision rtl/revision_ties.sv
 SPARE_INPUTS = --netlist $(SYNTH_NETLIST) --def $(FINAL_DEF) --floorplan $(FLOORPLAN_DEF) --lef $(CHECK_LEF) \
-               $(SPARE_SOURCES)
+               $(SPARE_SOURCES) $(if $(SPARE_CHANGES),--changes $(SPARE_CHANGES) --start $(SPARE_START_DEF))
+
+# A metal fix's change list, which the final layout must carry out on the start layout. The
+# sources above stay the unpatched RTL, whose revision the list steps.
+SPARE_CHANGES ?=
+SPARE_START_DEF ?= $(BUILD)/flow/6_final.def
 
 check-spare-cells:
 	mkdir -p $(CHECKS)

@@ -9,6 +9,7 @@ from collections import defaultdict
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "scripts"))
+from change_list import KINDS, ChangeListError, read_changes
 from check_floorplan import scan_loads
 from netlist import Def, lef_macros
 from scan_stitch import SCAN_MASTER, Connectivity
@@ -90,7 +91,7 @@ def read_group_cells(path):
     cells = []
     for match in re.finditer(r"^\s*(\w+_ASAP7_75t_\w+)\s+(\w+)\s*\((.*?)\)\s*;", body.group(1), re.S | re.M):
         pins = {pin: (net or None) for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\w*)\s*\)", match.group(3))}
-        cells.append({"name": match.group(2), "master": match.group(1), "pins": pins})
+        cells.append({"name": match.group(2), "master": match.group(1), "pins": pins, "order": len(cells)})
     if not cells or not clock:
         raise InputError(f"{path}: no kit cells or no clock input in spare_group")
     return cells, clock.group(1)
@@ -243,14 +244,20 @@ def um_point(design, component, masters):
     return design.um(component["x"]) + width / 2, design.um(component["y"]) + height / 2
 
 
-def check_groups(check, view, plan, cells, clock_input):
-    """Every cell of every group with its planned master and connections; returns the cells found."""
-    design = view.design
+def group_ties(cells, masters):
+    """The group's tie nets in the RTL, each with its tie cell and pin."""
     ties = {}
     for cell in cells:
         for pin, net in cell["pins"].items():
-            if net and view_direction(view, cell, pin) == "OUTPUT":
+            if net and masters.get(cell["master"], {"pins": {}})["pins"].get(pin) == "OUTPUT":
                 ties[net] = (cell["name"], pin)
+    return ties
+
+
+def check_groups(check, view, plan, cells, clock_input, fix=None):
+    """Every cell of every group with its planned master and connections; returns the cells found."""
+    design = view.design
+    ties = group_ties(cells, view.masters)
     found = {}
     for group in plan:
         prefix_pattern = re.compile(re.escape(group["block"]) + r"\[(\d+)\]\." + re.escape(group["instance"]) + r"\.")
@@ -279,7 +286,8 @@ def check_groups(check, view, plan, cells, clock_input):
                 if master not in view.masters:
                     check.fault(f"{view.label}: {name}: no LEF macro {master}")
                     continue
-                check_pins(check, view, name, cell, prefix, ties, clock_input, group["clock"], planned != cell["master"])
+                check_pins(check, view, name, cell, prefix, ties, clock_input, group["clock"], planned != cell["master"],
+                           fix)
 
             # A group's ties serve its own cells alone
             for net_name, (tie, pin) in ties.items():
@@ -290,13 +298,14 @@ def check_groups(check, view, plan, cells, clock_input):
     return found
 
 
-def view_direction(view, cell, pin):
-    return view.masters.get(cell["master"], {"pins": {}})["pins"].get(pin)
-
-
-def check_pins(check, view, name, cell, prefix, ties, clock_input, domain, twin):
+def check_pins(check, view, name, cell, prefix, ties, clock_input, domain, twin, fix=None):
+    listed = fix is not None and name in fix.cells
     for pin, rtl_net in cell["pins"].items():
         direction = view.direction(name, pin)
+        if listed and (name, pin) in fix.pins:
+            if not view.layout:
+                check_listed_synthesis(check, view, name, cell, pin, prefix, ties, rtl_net, fix)
+            continue
         if rtl_net in ties:
             tie, tie_pin = ties[rtl_net]
             net = view.net_of.get((name, pin))
@@ -313,10 +322,201 @@ def check_pins(check, view, name, cell, prefix, ties, clock_input, domain, twin)
                 check.fault(f"{view.label}: {name} {pin} is clocked from {source or 'no port'}, not {domain}")
         elif rtl_net is None and direction == "OUTPUT" and not (twin and view.layout):
             net, loads = view.loads(name, pin)
+            if loads and listed and (not view.layout or net in fix.joined):
+                continue
             if loads:
                 check.fault(f"{view.label}: {name} {pin} drives {', '.join(loads[:3])} on net {net}; it must be open")
     if twin and view.layout and not view.scan_enable(name):
         check.fault(f"{view.label}: {name} SE is not on scan_en")
+
+
+def check_listed_synthesis(check, view, name, cell, pin, prefix, ties, rtl_net, fix):
+    """A listed pin in the patched RTL's synthesis."""
+    # A flip-flop that the fix uses holds state, and equivalence pairs it with the patched RTL's
+    # register only if that RTL keeps the state in this same flip-flop. A listed gate's logic is
+    # synthesized from the patched RTL with cells of its own, so its pins may stay on the ties.
+    if not PLAIN_FLOP.match(cell["master"]) or rtl_net not in ties:
+        return
+    tie, tie_pin = ties[rtl_net]
+    net = view.net_of.get((name, pin))
+    driver = view.connectivity.driver(net) if net else None
+    listed = fix.pins[name, pin]
+    if net is None:
+        check.fault(f"{view.label}: {name} {pin} is open, but {listed.where()} uses this flip-flop")
+    elif driver == (f"{prefix}.{tie}", tie_pin):
+        check.fault(f"{view.label}: {name} {pin} is still on the group's {rtl_net}, but {listed.where()} uses this "
+                    f"flip-flop, so the patched RTL must drive {pin} from logic")
+    else:
+        source = "no driver" if driver is None else f"port {driver[1]}" if driver[0] == "PIN" else \
+            f"{driver[0]} {driver[1]}"
+        fix.notes.append(f"{view.label}: {name} {pin} is on net {net} from {source}, off the group's {rtl_net} as "
+                         f"{listed.where()} expects")
+
+
+# The metal fix's change list against the start and final layouts
+
+class Fix:
+    """The change list as the checks use it."""
+
+    def __init__(self, path, changes):
+        self.path = path
+        self.changes = changes
+        self.pins = {(change.instance, change.pin): change for change in changes}
+        self.cells = {change.instance for change in changes}
+        self.joined = {change.to_net for change in changes}
+        self.notes = []
+
+
+def spare_names(plan, cells):
+    """Every planned spare cell with its group."""
+    names = {}
+    for group in plan:
+        for index in range(group["count"]):
+            prefix = f"{group['block']}[{index}].{group['instance']}"
+            for cell in cells:
+                names[f"{prefix}.{cell['name']}"] = (prefix, cell)
+    return names
+
+
+def revision_names(revision):
+    """Every revision tie as {name: (bit, kind)}."""
+    names = {}
+    for bit in range(revision["bits"]):
+        for kind in ("high", "low"):
+            names[f"{revision['path']}.{revision['label']}[{bit}].{revision[kind][1]}"] = (bit, kind)
+    return names
+
+
+def check_list(check, start, fix, spares, ties, revision):
+    """Every line names a cell, pin and nets of the start layout, of the right kind."""
+    design = start.design
+    for change in fix.changes:
+        where = change.where()
+        component = design.components.get(change.instance)
+        if component is None:
+            check.fault(f"{where}: no cell {change.instance} in the start DEF")
+            continue
+        if start.direction(change.instance, change.pin) is None:
+            check.fault(f"{where}: {change.instance} ({component['master']}) has no pin {change.pin}")
+            continue
+        net = start.net_of.get((change.instance, change.pin))
+        if net != change.from_net:
+            check.fault(f"{where}: {change.instance} {change.pin} is on net {net or 'none'} in the start DEF, "
+                        f"listed from {change.from_net}")
+        if change.to_net not in design.nets:
+            check.fault(f"{where}: no net {change.to_net} in the start DEF")
+
+        if change.kind == "connect":
+            if change.instance not in spares:
+                check.fault(f"{where}: connect names {change.instance}, which is no spare cell")
+                continue
+            prefix, cell = spares[change.instance]
+            rtl_net = cell["pins"].get(change.pin)
+            if rtl_net not in ties:
+                check.fault(f"{where}: {change.instance} {change.pin} is not on a tie in the RTL")
+            elif start.connectivity.driver(change.from_net) != (f"{prefix}.{ties[rtl_net][0]}", ties[rtl_net][1]):
+                check.fault(f"{where}: {change.from_net} is not the {rtl_net} net of {prefix}")
+        elif change.kind == "cut":
+            if change.instance in spares or change.instance in revision:
+                check.fault(f"{where}: cut names {change.instance}, a spare or revision cell; a connect or "
+                            "revision line moves those")
+        elif change.instance not in revision:
+            check.fault(f"{where}: revision names {change.instance}, which is no revision tie")
+        elif start.direction(change.instance, change.pin) != "OUTPUT":
+            check.fault(f"{where}: {change.instance} {change.pin} is not the tie's output")
+
+
+def listed_revision(check, fix, revision, names, start_rows):
+    """The revision that the list makes of the start layout's: a tie that joins a bit's net sets the bit."""
+    value = revision["value"]
+    moves = defaultdict(lambda: {"joins": [], "leaves": []})
+    for change in fix.changes:
+        if change.kind != "revision" or change.instance not in names:
+            continue
+        bit, kind = names[change.instance]
+        net = start_rows[bit].get("net")
+        if change.to_net == net:
+            moves[bit]["joins"].append(kind)
+        elif change.from_net == net:
+            moves[bit]["leaves"].append(kind)
+        else:
+            check.fault(f"{change.where()}: {change.instance} {change.pin} neither joins nor leaves revision bit "
+                        f"{bit}'s net {net or 'none'}")
+    for bit, move in sorted(moves.items()):
+        used = "high" if (revision["value"] >> bit) & 1 else "low"
+        if move["joins"] != ["low" if used == "high" else "high"] or move["leaves"] != [used]:
+            check.fault(f"change list: revision bit {bit} must move its net from the tie-{used} to the other tie in "
+                        f"two lines; it has {len(move['joins'])} joining and {len(move['leaves'])} leaving")
+            continue
+        value ^= 1 << bit
+    return value
+
+
+def check_changes(check, final, start, fix):
+    """The final layout as the list makes it of the start layout; returns each line's result."""
+    results = []
+    for change in fix.changes:
+        if change.instance not in final.design.components:
+            check.fault(f"{final.label}: no cell {change.instance} ({change.where()})")
+            results.append((change, False, None))
+            continue
+        net = final.net_of.get((change.instance, change.pin))
+        results.append((change, True, net))
+        if net != change.to_net:
+            check.fault(f"{final.label}: {change.instance} {change.pin} is on net {net or 'none'}, listed on "
+                        f"{change.to_net} ({change.where()})")
+
+    # Other pins of a listed cell stay on their nets
+    pins = defaultdict(dict)
+    for label, view in (("start", start), ("final", final)):
+        for (instance, pin), net in view.net_of.items():
+            if instance in fix.cells:
+                pins[instance, pin][label] = net
+    for (instance, pin), nets in sorted(pins.items()):
+        if (instance, pin) not in fix.pins and nets.get("start") != nets.get("final"):
+            check.fault(f"{final.label}: {instance} {pin} moved from net {nets.get('start') or 'none'} to "
+                        f"{nets.get('final') or 'none'}, which the change list does not list")
+
+    # Every net that the list names holds exactly its start pins, less those that leave and with those that join
+    touched = sorted({change.from_net for change in fix.changes} | fix.joined)
+    for net in touched:
+        expected = set(start.design.nets.get(net, []))
+        expected -= {(change.instance, change.pin) for change in fix.changes if change.from_net == net}
+        expected |= {(change.instance, change.pin) for change in fix.changes if change.to_net == net}
+        actual = set(final.design.nets.get(net, []))
+        for instance, pin in sorted(actual - expected):
+            if (instance, pin) not in fix.pins:
+                check.fault(f"{final.label}: net {net} also reaches {instance} {pin}, which the change list does "
+                            "not bring to it")
+        for instance, pin in sorted(expected - actual):
+            if (instance, pin) not in fix.pins:
+                check.fault(f"{final.label}: net {net} no longer reaches {instance} {pin}")
+    return results
+
+
+def check_places(check, final, start, names):
+    """Every spare and revision cell in the start layout's master, place and orientation."""
+    for name in sorted(names):
+        before = start.design.components.get(name)
+        after = final.design.components.get(name)
+        if before is None or after is None:
+            continue
+        if (before["master"], before["x"], before["y"], before["orient"]) != \
+                (after["master"], after["x"], after["y"], after["orient"]):
+            check.fault(f"{final.label}: {name} is {after['master']} at ({final.design.um(after['x'] or 0)}, "
+                        f"{final.design.um(after['y'] or 0)}) {after['orient']}, in the start DEF "
+                        f"{before['master']} at ({start.design.um(before['x'] or 0)}, "
+                        f"{start.design.um(before['y'] or 0)}) {before['orient']}")
+
+
+def used_cells(fix, found):
+    """Spare cells that the list uses, by group."""
+    used = defaultdict(list)
+    for name in sorted(fix.cells):
+        if name in found:
+            used[found[name]["group"]].append(found[name]["cell"])
+    return {group: [cell["name"] for cell in sorted(members, key=lambda cell: cell["order"])]
+            for group, members in used.items()}
 
 
 def check_revision(check, view, revision):
@@ -447,7 +647,7 @@ def rst_table(header, rows):
     return lines + [rule]
 
 
-def write_table(path, args, view, found, centres, chains, revision, revision_rows):
+def write_table(path, args, view, found, centres, chains, revision, revision_rows, cells, fix=None):
     design = view.design
 
     def at(name):
@@ -475,6 +675,22 @@ def write_table(path, args, view, found, centres, chains, revision, revision_row
             rows.append([group, domain, centre, flop.rsplit(".", 1)[1],
                          f"{chain[0]}" if chain else "none", f"{chain[1]} of {chain[2]}" if chain else "none", at(flop)])
     lines += rst_table(["group", "clock", "centre", "flip-flop", "chain", "position", "flip-flop at"], rows)
+
+    if fix is not None:
+        logic = [cell["name"] for cell in cells if not cell["master"].startswith(("TIEHI", "TIELO"))]
+        used = used_cells(fix, found)
+        lines += ["", "Cells left", "----------", "",
+                  f"The metal fix of the change list {fix.path} uses the cells below. Every other spare cell is "
+                  "still on its group's ties with its outputs open. The ties serve every cell of their group and "
+                  "are not counted.", ""]
+        rows = []
+        for group in sorted(centres, key=group_key):
+            domain = next(s["domain"] for s in found.values() if s["group"] == group)
+            names = used.get(group, [])
+            left = [name for name in logic if name not in names]
+            rows.append([group, domain, f"{len(left)} of {len(logic)}", ", ".join(names) or "none",
+                         (", ".join(left) or "none") if names else "all"])
+        lines += rst_table(["group", "clock", "left", "used by the fix", "cells left"], rows)
 
     lines += ["", "Revision bits", "-------------", "",
               f"The revision is {revision['value']:#04x}. A metal-only fix moves a bit's net from the tie in use "
@@ -504,22 +720,28 @@ def main():
                         help="generate blocks whose groups the floorplan places and fixes")
     parser.add_argument("--report", required=True)
     parser.add_argument("--table", help="reStructuredText table of the groups and revision bits")
+    parser.add_argument("--changes", help="change list of a metal fix, which the final layout must carry out")
+    parser.add_argument("--start", help="routed DEF that the change list is written against")
     args = parser.parse_args()
 
     check = Check()
     lines = [f"Spare cells and revision ties in {args.netlist} and {args.def_file}", ""]
     try:
+        if bool(args.changes) != bool(args.start):
+            raise InputError("--changes and --start go together")
         top, plan = read_groups(args.top)
         cells, clock_input = read_group_cells(args.group)
         revision = read_revision(args.revision, args.register_file, args.top)
         masters = lef_macros(args.lef)
-        for path in (args.netlist, args.def_file, args.floorplan):
+        fix = Fix(args.changes, read_changes(args.changes)) if args.changes else None
+        for path in (args.netlist, args.def_file, args.floorplan) + ((args.start,) if fix else ()):
             if not os.path.isfile(path):
                 raise InputError(f"no file {path}")
         synthesized = View("synthesized netlist", VerilogNetlist(args.netlist, top), masters, False)
         final = View("final DEF", Def(args.def_file), masters, True)
         floorplan = Def(args.floorplan)
-    except (InputError, ValueError, IndexError) as error:
+        start = View("start DEF", Def(args.start), masters, True) if fix else None
+    except (InputError, ChangeListError, ValueError, IndexError) as error:
         for name in ("spare_groups", "spare_cells", "spare_area_um2", "revision_ties", "spare_register_distance_um"):
             print(f"FIGURE {name} none")
         print(f"FAIL spare cells: {error}")
@@ -532,11 +754,26 @@ def main():
                  + ", ".join(f"{g['count']} {g['block']} on {g['clock']}" for g in plan)
                  + f"), {2 * revision['bits']} revision ties, revision {revision['value']:#04x}")
 
-    check_groups(check, synthesized, plan, cells, clock_input)
+    # The revision that the list makes of the RTL's, from the start layout's ties
+    if fix:
+        spares = spare_names(plan, cells)
+        revision_ties = revision_names(revision)
+        check_list(check, start, fix, spares, group_ties(cells, masters), revision_ties)
+        start_rows = check_revision(check, start, revision)
+        listed = listed_revision(check, fix, revision, revision_ties, start_rows)
+        lines.append(f"change list {fix.path} on {args.start}: {len(fix.changes)} lines ("
+                     + ", ".join(f"{sum(c.kind == kind for c in fix.changes)} {kind}" for kind in KINDS)
+                     + f"), revision {revision['value']:#04x} becomes {listed:#04x}")
+        revision = dict(revision, value=listed)
+
+    check_groups(check, synthesized, plan, cells, clock_input, fix)
     check_revision(check, synthesized, revision)
-    found = check_groups(check, final, plan, cells, clock_input)
+    found = check_groups(check, final, plan, cells, clock_input, fix)
     revision_rows = check_revision(check, final, revision)
     chains, domains, breaks = check_layout(check, final, floorplan, found, set(args.fixed_blocks), revision_rows)
+    if fix:
+        results = check_changes(check, final, start, fix)
+        check_places(check, final, start, set(spares) | set(revision_ties))
 
     # Figures of the final layout
     complete = defaultdict(int)
@@ -565,6 +802,22 @@ def main():
         lines.append(f"{group} {members[0][1]['domain']} at ({centres[group][0]:.2f}, {centres[group][1]:.2f}): "
                      + ", ".join(flops))
     lines.append("")
+    if fix:
+        lines.append("change list lines in the final DEF:")
+        for change, present, net in results:
+            state = "no cell" if not present else "as listed" if net == change.to_net else \
+                f"on {net or 'no net'}, not as listed"
+            lines.append(f"line {change.line} {change.kind} {change.instance} {change.pin}: {change.from_net} -> "
+                         f"{change.to_net}: {state}")
+        lines.append("")
+        lines.append("the synthesized netlist's listed flip-flop pins:")
+        lines += fix.notes or ["none off their ties"]
+        lines.append("The listed gate pins are not judged in the synthesized netlist, which builds that logic from the "
+                     "patched RTL with cells of its own.")
+        lines.append("")
+        for group, names in sorted(used_cells(fix, found).items(), key=lambda item: group_key(item[0])):
+            lines.append(f"{group} used by the fix: {', '.join(names)}")
+        lines.append("")
     if worst:
         lines.append(f"largest distance from a register to its nearest group: {worst[0]:.1f} um, {worst[1]} at "
                      f"({worst[3][0]:.2f}, {worst[3][1]:.2f}), nearest {worst[2]}; {registers} registers (not judged)")
@@ -574,7 +827,7 @@ def main():
     with open(args.report, "w") as out:
         out.write("\n".join(lines) + "\n")
     if args.table:
-        write_table(args.table, args, final, found, centres, chains, revision, revision_rows)
+        write_table(args.table, args, final, found, centres, chains, revision, revision_rows, cells, fix)
 
     print(f"FIGURE spare_groups {groups}")
     print(f"FIGURE spare_cells {len(found)}")
@@ -589,6 +842,11 @@ def main():
         if len(check.faults) > SHOWN_FAULTS:
             print(f"FAIL spare cells: {len(check.faults) - SHOWN_FAULTS} more in {args.report}")
         sys.exit(1)
+    if fix:
+        print(f"PASS spare cells: {groups} groups and {2 * revision['bits']} revision ties in both netlists as planned "
+              f"with the {len(fix.changes)} changes of {fix.path}, fixed in place, revision {revision['value']:#04x} "
+              "on its ties")
+        return
     print(f"PASS spare cells: {groups} groups and {2 * revision['bits']} revision ties in both netlists as planned, "
           f"fixed in place, revision {revision['value']:#04x} on its ties")
 

@@ -1,11 +1,14 @@
 """Writes the spare-cell check's fixture: a small block with two clk_core groups, one clk_reg group,
 four revision bits and three registers, as RTL, a synthesized netlist, a floorplan DEF and a final DEF.
-With --edit it writes the same block with one fault, for the check's bad cases."""
+With --eco it writes a small metal fix of that block instead: its change list, the block's final DEF as
+the start, the fixed layout as the final DEF and the patched RTL's netlist. With --edit it writes the
+same block with one fault, for the check's bad cases."""
 
 import argparse
 import os
 
 EDITS = ["remove-group", "swap-revision", "foreign-clock", "used-output", "off-chain", "off-tie"]
+ECO_EDITS = ["listed-on-tie", "revision-kept", "unpatched-netlist", "extra-load", "off-tie"]
 HEADER = "Written by tests/cases/checks_spare_cells/make_fixture.py"
 
 # Group, clock, origin of its row (DEF units, on the 54 by 270 site grid), placed at the floorplan
@@ -113,7 +116,7 @@ endmodule
 """)
 
 
-def block(edit, layout):
+def block(edit, layout, revision=REVISION):
     """Instances as [name, master, {pin: net}, (x, y), placed at the floorplan]; with layout, the final DEF's."""
     instances = []
     for group, clock, x, y, at_floorplan in GROUPS:
@@ -138,7 +141,7 @@ def block(edit, layout):
 
     for bit in range(BITS):
         prefix = f"u_reg_file.u_revision.g_bit[{bit}]"
-        high = bool(REVISION >> bit & 1)
+        high = bool(revision >> bit & 1)
         for cell, master, pin, kind in (("u_high", "TIEHIx1_ASAP7_75t_L", "H", True),
                                         ("u_low", "TIELOx1_ASAP7_75t_L", "L", False)):
             net = f"{prefix}.{'high' if kind else 'low'}" if kind == high else f"open_tie_{bit}_{pin}"
@@ -197,12 +200,70 @@ PORTS = [("clk_core", "INPUT"), ("clk_reg", "INPUT"), ("data_in", "INPUT"), ("sc
         [(f"rdata[{bit}]", "OUTPUT") for bit in range(BITS)]
 
 
-def write_netlist(out, edit):
+# Metal fix of the fixture: group 0 holds a bit from data_in and q_a, read by reg_b through the
+# group's inverter, and revision bit 0 moves to its tie-high (0x6 to 0x7).
+ECO_GROUP = "g_spare_core[0].u_spare"
+ECO_REVISION = 0x7
+
+
+def eco_changes(instances):
+    """The change list as (kind, instance, pin, from, to, purpose), its 'from' nets read off the start layout."""
+    nets = {(instance[0], pin): net for instance in instances for pin, net in instance[2].items()}
+    bit = "u_reg_file.u_revision.g_bit[0]"
+    rows = [("connect", f"{ECO_GROUP}.u_nand", "A", "data_in", "frame finish"),
+            ("connect", f"{ECO_GROUP}.u_nand", "B", "q_a", "bit held"),
+            ("connect", f"{ECO_GROUP}.u_flop_0", "D", nets[f"{ECO_GROUP}.u_nand", "Y"], "next state, inverted"),
+            ("connect", f"{ECO_GROUP}.u_inv", "A", nets[f"{ECO_GROUP}.u_flop_0", "QN"], "the bit"),
+            ("cut", "reg_b", "D", nets[f"{ECO_GROUP}.u_inv", "Y"], "reg_b takes the bit"),
+            ("revision", f"{bit}.u_high", "H", f"{bit}.low", "revision bit 0 is 1"),
+            ("revision", f"{bit}.u_low", "L", nets[f"{bit}.u_high", "H"], "the tie-low left open")]
+    return [(kind, instance, pin, nets[instance, pin], to, purpose) for kind, instance, pin, to, purpose in rows]
+
+
+def eco_block(edit):
+    """The start layout with the change list carried out, less what the edit leaves undone."""
+    instances = block(edit if edit == "off-tie" else None, True)
+    by_name = {instance[0]: instance for instance in instances}
+    for kind, instance, pin, _, to, _ in eco_changes(block(None, True)):
+        if edit == "listed-on-tie" and (instance, pin) == (f"{ECO_GROUP}.u_nand", "A"):
+            continue
+        if edit == "revision-kept" and kind == "revision":
+            continue
+        by_name[instance][2][pin] = to
+    if edit == "extra-load":
+        by_name["reg_c"][2]["D"] = by_name[f"{ECO_GROUP}.u_nand"][2]["Y"]
+    return instances
+
+
+def eco_netlist(edit):
+    """The patched RTL's synthesis: the group's first flip-flop holds the bit, and new gates of its own
+    build the logic around it."""
+    if edit == "unpatched-netlist":
+        return block(None, False)
+    instances = block(None, False, ECO_REVISION)
+    by_name = {instance[0]: instance for instance in instances}
+    flop = by_name[f"{ECO_GROUP}.u_flop_0"][2]
+    flop["D"] = "frame_next"
+    instances.append(["eco_next", "NAND2x1_ASAP7_75t_L", {"A": "data_in", "B": "q_a", "Y": "frame_next"},
+                      None, False])
+    instances.append(["eco_read", "INVx1_ASAP7_75t_L", {"A": flop["QN"], "Y": "frame_bit"}, None, False])
+    by_name["reg_b"][2]["D"] = "frame_bit"
+    return instances
+
+
+def write_changes(path):
+    lines = [f"# {HEADER}", "# kind\tinstance\tpin\tfrom\tto\tpurpose"]
+    lines += ["\t".join(row) for row in eco_changes(block(None, True))]
+    with open(path, "w") as f:
+        f.write("\n".join(lines) + "\n")
+
+
+def write_netlist(out, edit, instances=None):
     lines = [f"// {HEADER}",
              "module venosa_hdr(clk_core, clk_reg, data_in, scan_en, scan_in, scan_out, rdata);",
              "  input clk_core;", "  input clk_reg;", "  input data_in;", "  input scan_en;",
              "  input [1:0] scan_in;", "  output [1:0] scan_out;", f"  output [{BITS - 1}:0] rdata;"]
-    for name, master, nets, _, _ in block(edit, False):
+    for name, master, nets, _, _ in instances or block(edit, False):
         pins = ",\n".join(f"    .{pin}({verilog_net(net)})" for pin, net in nets.items())
         lines.append(f"  {master} {verilog_net(name)} (\n{pins}\n  );")
     lines += ["  assign scan_out[0] = 1'b0;", "  assign scan_out[1] = 1'b0;", "endmodule", ""]
@@ -249,13 +310,22 @@ def write_def(path, instances, floorplan):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
-    parser.add_argument("--edit", choices=EDITS)
+    parser.add_argument("--eco", action="store_true", help="a metal fix of the block")
+    parser.add_argument("--edit", choices=sorted(set(EDITS + ECO_EDITS)))
     args = parser.parse_args()
+    if args.edit and args.edit not in (ECO_EDITS if args.eco else EDITS):
+        parser.error(f"--edit {args.edit} is {'not ' if args.eco else ''}an edit of the metal fix")
 
     write_rtl(args.out)
-    write_netlist(args.out, args.edit)
     write_def(os.path.join(args.out, "floorplan.def"), block(None, True), True)
-    write_def(os.path.join(args.out, "final.def"), block(args.edit, True), False)
+    if not args.eco:
+        write_netlist(args.out, args.edit)
+        write_def(os.path.join(args.out, "final.def"), block(args.edit, True), False)
+        return
+    write_changes(os.path.join(args.out, "changes.tsv"))
+    write_netlist(args.out, args.edit, eco_netlist(args.edit))
+    write_def(os.path.join(args.out, "start.def"), block(None, True), False)
+    write_def(os.path.join(args.out, "final.def"), eco_block(args.edit), False)
 
 
 if __name__ == "__main__":
