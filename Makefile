@@ -335,7 +335,7 @@ test-units:
 # The scan-shift check's failing case breaks a chain of the placed netlist
 test-checks: $(RESULTS)/3_place.odb
 
-ci: check-constraints test-units bench eco-bench test-flow test-checks signoff-ci eco-signoff-ci ci-flow check-floorplan \
+ci: check-constraints test-units bench eco-bench eco-units test-flow test-checks signoff-ci eco-signoff-ci ci-flow check-floorplan \
     equivalence signoff-early
 	@echo "ci: $(words $^) passed, 0 failed"
 

@@ -35,7 +35,7 @@ ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_RESULTS)/6_final.gds -o $(ECO_N
 # rules are not needed and the netlist's would stand over the Makefile's.
 ifneq ($(RESULTS),$(ECO_RESULTS))
 
-.PHONY: eco-source eco-synth eco-bench eco-signoff-ci eco-views eco-own-checks eco-hold-cells eco-signoff
+.PHONY: eco-source eco-synth eco-bench eco-units eco-signoff-ci eco-views eco-own-checks eco-hold-cells eco-signoff
 
 $(ECO_STAMPS):
 	mkdir -p $@
@@ -87,6 +87,13 @@ eco-bench: $(ECO_SRC)/patched
 	        sh scripts/run_bench.sh $(BENCH_RUNS) || status=1; \
 	done; \
 	exit $$status
+
+# The register file's unit bench of FRAME_DONE on the patched RTL, which places a
+# clear and a read in exact core cycles around a finish, as the top-level bench
+# across the asynchronous crossing cannot
+eco-units: $(ECO_SRC)/patched
+	RTL_DIR=$(ECO_SRC)/rtl BUILD_DIR=$(CURDIR)/$(ECO)/rtl_front \
+	    sh tests/cases/front_end_run.sh tests/cases/frame_done_register_tb.sv
 
 # The patched RTL is the one shipped, so its mutants and coverage run here, at
 # 1.1 GHz, since they judge the RTL and the bench, which both grades share.
