@@ -38,6 +38,16 @@ def run(command, case, scratch):
     return result.returncode, result.stdout + result.stderr
 
 
+def prepared(spec, case, scratch, name, what):
+    """Runs the case's own prepare, which writes inputs that every run of it reads; True when it did."""
+    if "prepare" not in spec:
+        return True
+    status, output = run(spec["prepare"], case, scratch)
+    if status != 0:
+        print(f"FAIL {name}: {what}: the case's inputs could not be made\n{output}")
+    return status == 0
+
+
 def main():
     folder = sys.argv[1]
     cases = sorted(name for name in os.listdir(folder) if name.startswith("checks_"))
@@ -52,6 +62,9 @@ def main():
             with tempfile.TemporaryDirectory() as scratch:
                 case = os.path.join(scratch, "case")
                 shutil.copytree(source, case)
+                if not prepared(spec, case, scratch, name, "as written"):
+                    failed += 1
+                    continue
                 status, output = run(spec["command"], case, scratch)
             if status == 0 and spec["good"] in output:
                 passed += 1
@@ -64,6 +77,9 @@ def main():
             with tempfile.TemporaryDirectory() as scratch:
                 case = os.path.join(scratch, "case")
                 shutil.copytree(source, case)
+                if not prepared(spec, case, scratch, name, bad["name"]):
+                    failed += 1
+                    continue
                 if "file" in bad:
                     path = os.path.join(case, bad["file"])
                     with open(path) as f:
