@@ -52,7 +52,7 @@ foreach net [$block getNets] {
     }
 }
 
-save_image -area $area -resolution 0.05 \
+save_image -area $area -resolution 0.08 \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Misc/Instances/Pins false} -display_option {Misc/Instances/Blockages false} \
     -display_option {Layers/M1 false} \
