@@ -105,13 +105,16 @@ eco-signoff-ci: $(ECO_SRC)/patched
 	    --out $(BUILD)/signoff-ci/venosa_hdr_frame_done_1200mhz || status=1; \
 	exit $$status
 
+# The masks that a fix on M2 to M5 may change: V1 vias land on M1 pins.
+ECO_MASKS = M1 M2 M3 M4 M5 V1 V2 V3 V4
+
 # Release 2.1's views from the fix's layout, with the LEF held to the pin
 # reference and the spare-cell table, then the layers whose shapes differ
 # from release 2.1's GDS: the masks that the fix changes
 eco-views: eco-final eco-synth
 	$(ECO_MAKE) views
 	$(PYTHON) scripts/gds_layer_diff.py --before $(FROZEN_RESULTS)/6_final.gds --after $(ECO_RESULTS)/6_final.gds \
-	    --report $(ECO_RESULTS)/views/changed_layers.txt
+	    --report $(ECO_RESULTS)/views/changed_layers.txt --allowed $(ECO_MASKS)
 	cat $(ECO_RESULTS)/views/changed_layers.txt
 
 eco-own-checks: eco-final eco-synth
