@@ -193,9 +193,26 @@ sign-off deck where it ran. Area is standard-cell area without fill and taps.
      - SIGNOFF PASS for both configurations in ``make signoff`` and ``make
        release``, record compared, all own checks pass, layout byte-identical
        to r14's
+   * - r16 release 2.2 frame-done metal fix
+     - 5
+     - change list applied to r14's routed database, 14 nets routed with the
+       others held, GDS, views, whole sign-off of ``venosa_hdr_frame_done``
+       and ``venosa_hdr_frame_done_1200mhz`` in the working build
+     - +129.8 at 0.909 ns, +53.8 at 0.833 ns
+     - 0
+     - +11.8
+     - 0 (global route of the 14 nets)
+     - 0 (router over the whole die, and deck)
+     - 10,229
+     - SIGNOFF PASS for both configurations with ``--record``, frozen check
+       and goals pass (no cell added, removed, moved or resized, 15 nets
+       rerouted of at most 16), masks M2 to M5 and V1 to V4 changed, all own
+       checks pass
 
 runs/signoff.csv holds the main figures of r14 under ``venosa_hdr`` and
-``venosa_hdr_1200mhz``, which later sign-off runs are compared with. Those of
+``venosa_hdr_1200mhz``, and those of r16 under ``venosa_hdr_frame_done`` and
+``venosa_hdr_frame_done_1200mhz``, which later sign-off runs are compared
+with. Those of
 r13 stand in commit 9defff0, those of r11 in commit 04cd538, and the rows of
 r09 and of the r10 ECO layout in commit c243d04, and each commit's own
 sign-off compares with them.
