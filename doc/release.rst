@@ -7,9 +7,8 @@ block of the sensor's logic die, laid out in ASAP7 with five corrector lanes
 and ten fakeram_256x128 SRAMs on a 296.35 x 151.2 um die, in two speed grades
 on one layout, with clk_core at 1.1 GHz (``venosa_hdr``) and at 1.2 GHz
 (``venosa_hdr_1200mhz``). Release 2.2 adds a frame-done status bit to
-release 2.1 as a fix in the metal layers alone, and reads ID 0x7E03. Release
-2.2 is commit FIGURE-PENDING, and run FIGURE-PENDING is its sign-off from a
-fresh checkout. Release 2.1 adds spare cells and a metal revision to
+release 2.1 as a fix in the metal layers alone, and reads ID 0x7E03. Its layout
+and sign-off in the working build are run r16. Release 2.1 adds spare cells and a metal revision to
 release 2.0's design, so that a later fix can be made in the metal layers
 alone. Release 2.1 is commit ab08cf6. Its layout and its sign-off in the
 working build are run r14, and run r15 is its sign-off from a fresh checkout
@@ -69,13 +68,13 @@ Changes since release 2.1:
   of the fix's layout add the list of layers whose shapes differ from
   release 2.1's GDS.
 
-In run FIGURE-PENDING, from a fresh clone of commit FIGURE-PENDING, ``make
-signoff`` and ``make release`` ended in FIGURE-PENDING for the four
-configurations. The fix added, removed, moved and resized FIGURE-PENDING
-cells and rerouted FIGURE-PENDING nets against a bound of 16. The layers
-whose shapes differ from release 2.1's GDS are FIGURE-PENDING. The patched
-bench's runs at 0.909 ns and at 0.833 ns gave FIGURE-PENDING, and their
-details are in that run's record. The design review's findings F1 to F4 are
+In run r16, in the working build, both fix configurations ended in SIGNOFF
+PASS, 29 passed each. The fix added, removed, moved and resized no cell and
+rerouted 15 nets against a bound of 16. The layers whose shapes differ from
+release 2.1's GDS are M2 to M5 and V1 to V4, eight masks, and M1 is not
+among them. The patched bench passed all twelve runs at 0.909 ns and at
+0.833 ns, and the register file's unit bench of FRAME_DONE passed on the
+patched RTL. The design review's findings F1 to F4 are
 fixed in this release.
 
 
@@ -462,9 +461,10 @@ how the top level should use each view.
 Sign-off figures
 ================
 
-Release 2.2's figures are from run FIGURE-PENDING, the sign-off of the fix's
-layout as ``venosa_hdr_frame_done`` and ``venosa_hdr_frame_done_1200mhz``
-from a fresh checkout. Release 2.1's figures are from run r14, the sign-off
+Release 2.2's figures are from run r16, the sign-off of the fix's layout as
+``venosa_hdr_frame_done`` and ``venosa_hdr_frame_done_1200mhz`` in the
+working build, whose figures commit c3e958f records in runs/signoff.csv, and
+from its own checks and ``make eco-bench``. Release 2.1's figures are from run r14, the sign-off
 of both grades in the working build of the release 2.1 layout, whose figures
 commit b87570b records in runs/signoff.csv. Its sign-off from a fresh
 checkout, run r15, built the same layout byte for byte and gave the same
@@ -486,7 +486,7 @@ both modes.
      - 1.3 (r11)
      - 2.0 (r13)
      - 2.1 (r14)
-     - 2.2 (FIGURE-PENDING)
+     - 2.2 (r16)
    * - setup slack, worst mode and corner
      - at least 0 with 27 ps uncertainty
      - +52.5 ps (func, SS)
@@ -495,7 +495,7 @@ both modes.
      - +48.0 ps (func, SS)
      - +128.2 ps at 0.909 ns, +52.2 ps at 0.833 ns (func, SS)
      - +129.8 ps at 0.909 ns, +53.8 ps at 0.833 ns (func, SS)
-     - FIGURE-PENDING
+     - +129.8 ps at 0.909 ns, +53.8 ps at 0.833 ns (func, SS)
    * - hold slack, worst mode and corner
      - at least 0 with 8 ps uncertainty
      - +11.1 ps (FF)
@@ -504,7 +504,7 @@ both modes.
      - +11.0 ps (FF)
      - +8.4 ps (FF), both grades
      - +11.8 ps (FF), both grades
-     - FIGURE-PENDING
+     - +11.8 ps (FF), both grades
    * - ``scan_en`` setup and hold slack in ``shift``
      - at least 0
      - not timed
@@ -513,7 +513,7 @@ both modes.
      - +5,032.2 ps (SS), +30.2 ps (FF) [#own]_
      - +5,047.5 ps (SS), +39.6 ps (FF) [#own]_
      - +5,005.8 ps (SS), +25.4 ps (FF) [#own]_
-     - FIGURE-PENDING
+     - +5,005.2 ps (SS), +24.8 ps (FF) [#own]_
    * - timed endpoints, both modes
      -
      - 53,746
@@ -522,7 +522,7 @@ both modes.
      - 66,681
      - 66,681
      - 67,035
-     - FIGURE-PENDING
+     - 67,037
    * - clock insertion delay, SS and FF
      - at most 350 ps
      - 328.4 and 198.1 ps
@@ -531,7 +531,7 @@ both modes.
      - 332.9 and 210.9 ps [#session]_
      - 331.5 and 217.6 ps [#session]_
      - 337.6 and 213.3 ps [#session]_
-     - FIGURE-PENDING
+     - 337.6 and 213.3 ps [#session]_
    * - register skew, SS and FF
      - at most 80 ps
      - 24.8 and 17.0 ps
@@ -540,7 +540,7 @@ both modes.
      - 31.6 and 26.7 ps [#session]_
      - 38.8 and 37.6 ps [#session]_
      - 21.4 and 21.4 ps [#session]_
-     - FIGURE-PENDING
+     - 21.4 and 21.4 ps [#session]_
    * - SRAM clock offset, worst error against plan
      - within 15 ps
      - 11.7 ps
@@ -549,7 +549,7 @@ both modes.
      - 13.6 ps [#session]_
      - 14.3 ps [#session]_
      - 10.9 ps, 8.7 ps at the SRAM pins [#session]_
-     - FIGURE-PENDING
+     - 10.9 ps, 8.7 ps at the SRAM pins [#session]_
    * - die area
      - at most 44,810 um2
      - 44,808 um2 (296.35 x 151.2 um)
@@ -558,7 +558,7 @@ both modes.
      - 44,808 um2
      - 44,808 um2
      - 44,808 um2
-     - FIGURE-PENDING
+     - 44,808 um2
    * - starting utilization
      - 54%
      - 54.50%
@@ -567,7 +567,7 @@ both modes.
      - 54.54%
      - 54.54%
      - 54.95%
-     - FIGURE-PENDING
+     - 54.95% (release 2.1's floorplan)
    * - hold buffers
      - under 8% of cell area
      - 1.27%
@@ -576,7 +576,7 @@ both modes.
      - 1.03%
      - 0.87%
      - 0.92%
-     - FIGURE-PENDING
+     - 0.92%
    * - SLVT cells
      - at most 32%
      - 5.76%
@@ -585,7 +585,7 @@ both modes.
      - 5.99%
      - 10.54%
      - 9.85%
-     - FIGURE-PENDING
+     - 9.85%
    * - static IR drop per rail
      - at most 2.5%
      - 0.61% (estimate)
@@ -594,7 +594,7 @@ both modes.
      - 0.64% (estimate)
      - 0.64% at 1.2 mW, 0.70% at 1.31 mW per SRAM (estimate)
      - 0.71% at 1.2 mW, 0.78% at 1.31 mW per SRAM (estimate)
-     - FIGURE-PENDING
+     - 0.71% at 1.2 mW, 0.78% at 1.31 mW per SRAM (estimate)
    * - workload power
      -
      - 62.4 mW (estimate)
@@ -603,7 +603,7 @@ both modes.
      - 62.1 mW (estimate)
      - 62.6 mW at 1.1 GHz, 68.0 mW at 1.2 GHz (estimate)
      - 62.4 mW at 1.1 GHz, 67.8 mW at 1.2 GHz (estimate)
-     - FIGURE-PENDING
+     - 62.4 mW at 1.1 GHz, 67.8 mW at 1.2 GHz (estimate)
    * - corrector cycles per row
      - at most 1,408
      - 820
@@ -612,7 +612,7 @@ both modes.
      - 820
      - 820
      - 820
-     - FIGURE-PENDING
+     - 820
    * - latency
      - exactly 2,880 cycles
      - 2,880 on every binned line
@@ -621,7 +621,7 @@ both modes.
      - 2,880 on every binned line
      - 2,880 on every binned line
      - 2,880 on every binned line
-     - FIGURE-PENDING
+     - 2,880 on every binned line
    * - binner queue slack
      - at least 1 cycle
      - 2 cycles (``make bench``)
@@ -630,7 +630,7 @@ both modes.
      - 2 cycles (``make bench``, at 0.909 and 0.833 ns)
      - 2 cycles (``make bench``, at 0.909 and 0.833 ns)
      - 2 cycles (``make bench`` in CI, at 0.909 and 0.833 ns)
-     - FIGURE-PENDING
+     - 2 cycles (``make eco-bench``, at 0.909 and 0.833 ns)
    * - synthesized cells
      - at most 100,000, planned 50,000
      - 58,121
@@ -639,7 +639,7 @@ both modes.
      - 58,201
      - 57,791
      - 59,622
-     - FIGURE-PENDING
+     - 59,252 (the patched RTL's reference synthesis; the layout keeps release 2.1's cells)
    * - coverage, lines and branches
      - at least 90%
      - 99.7% and 99.2%
@@ -648,7 +648,7 @@ both modes.
      - 99.7% and 99.2%
      - 99.7% and 99.2%
      - 99.7% and 99.2%
-     - FIGURE-PENDING
+     - 99.7% and 99.2% (the patched RTL)
    * - mutants caught, all and control
      - at least 85% and 70%
      - 93.3% and 95%
@@ -657,7 +657,7 @@ both modes.
      - 93.3% and 95%
      - 93.3% and 95%
      - 93.3% and 95%
-     - FIGURE-PENDING
+     - 93.3% and 95% (the patched RTL)
    * - DRC, LVS, antenna
      - no error beyond a stock block's
      - pass, 7 of 7 LVS items, no antenna rules in the kit
@@ -666,7 +666,7 @@ both modes.
      - pass, 7 of 7 LVS items
      - pass, 7 of 7 LVS items
      - pass, 7 of 7 LVS items
-     - FIGURE-PENDING
+     - pass, 7 of 7 LVS items
    * - scan chains
      - every chain delivers
      - 16 of 16
@@ -675,7 +675,7 @@ both modes.
      - 16 of 16
      - 16 of 16
      - 16 of 16
-     - FIGURE-PENDING
+     - 16 of 16 (release 2.1's chains)
    * - LEF trial route at a top level
      - every net connected, no DRC violation
      - not run
@@ -684,7 +684,7 @@ both modes.
      - 331 nets, 0 open, 0 violations
      - 331 nets, 0 open, 0 violations
      - 331 nets, 0 open, 0 violations
-     - FIGURE-PENDING
+     - 331 nets, 0 open, 0 violations
    * - ECO cells added, start cells moved
      - at most 1,000, none
      -
@@ -702,7 +702,7 @@ both modes.
      -
      -
      -
-     - FIGURE-PENDING
+     - 0, 0, 0 and 0
    * - metal fix nets rerouted
      - at most 16
      -
@@ -711,7 +711,7 @@ both modes.
      -
      -
      -
-     - FIGURE-PENDING
+     - 15
    * - layers changed against release 2.1's GDS
      - within M1, V1 to V4 and M2 to M5
      -
@@ -720,7 +720,7 @@ both modes.
      -
      -
      -
-     - FIGURE-PENDING
+     - M2 to M5 and V1 to V4, eight masks
    * - LEF outline and pins against release 1.2's
      - equal
      -
@@ -729,7 +729,7 @@ both modes.
      - equal, 331 pins
      - equal, 331 pins
      - equal, 331 pins
-     - FIGURE-PENDING
+     - equal, 331 pins
 
 .. [#session] From the project's own checks, whose extraction now runs in the
    place-and-route tool and reads about 11 ps more insertion delay than the
