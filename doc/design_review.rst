@@ -661,8 +661,8 @@ Release 2.2 adds FRAME_DONE (STATUS bit 5) and revision 3 in the metal layers
 of release 2.1's layout (Venosa-HDR specification, section Frame-done metal
 fix (release 2.2)). The plan of the fix was reviewed by one reviewer who had
 no part in it and read only the requirements and the plan. Every finding is
-fixed in the specification and the interface. The runs that cover them are
-named here as the release 2.2 sign-off run.
+fixed in the specification and the interface, and run r16 covers each of
+them.
 
 .. list-table::
    :header-rows: 1
@@ -688,8 +688,8 @@ named here as the release 2.2 sign-off run.
        pair instead of routing it again.
      - the frozen check of ``venosa_hdr_frame_done`` and
        ``venosa_hdr_frame_done_1200mhz``, the project's layer check on the
-       release 2.1 DEF and the mask list from the GDS comparison, all in the
-       release 2.2 sign-off run
+       release 2.1 DEF and the mask list from the GDS comparison, all in
+       run r16
    * - F2
      - Software read FRAME_ROWS and DEFECT_COUNT and then cleared FRAME_DONE.
        A frame that finishes between the two reads gives figures of two
@@ -699,7 +699,7 @@ named here as the release 2.2 sign-off run.
        STATUS again, and reads the figures again if FRAME_DONE is 1 again
        (Venosa-HDR interface, section Frame done).
      - the bench case with a finish after the clear and between the two
-       figure reads, in the release 2.2 sign-off run
+       figure reads, in the patched bench of run r16
    * - F3
      - The listed cells computed the complement of the next state, while the
        flip-flop was to store the bit itself with an INV on QN. The bit then
@@ -712,7 +712,7 @@ named here as the release 2.2 sign-off run.
        the address decode.
      - the sign-off command's equivalence and RTL checks, tried on the
        netlist with the change list applied before routing and run on the
-       fix's layout in the release 2.2 sign-off run, and the bench's read of
+       fix's layout in run r16, and the bench's read of
        STATUS after reset in the same run
    * - F4
      - The bound on nets rerouted counted only the change list's nets. Each
@@ -723,5 +723,4 @@ named here as the release 2.2 sign-off run.
        revision bit's two nets to the 12 nets of the change list, 16 in all
        (Venosa-HDR specification, section Frame-done metal fix (release
        2.2)).
-     - the goals check of both fix configurations in the release 2.2
-       sign-off run
+     - the goals check of both fix configurations in run r16
