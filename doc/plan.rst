@@ -2154,12 +2154,26 @@ Checks
   group's tie, and the revision bits must read 0x03. Its case in tests/cases
   must fail it on a change list that the layout does not match.
 * The testbench change is a patch that make applies to the copy, so the
-  locked bench stays as it is. It checks FRAME_DONE against the rules of the
-  Venosa-HDR interface (reset, set, hold, clear, a finish in the clear cycle
-  and a core reset mid-frame), ID 0x7E03 and the software sequence with a
-  frame finishing inside it. The mutants and coverage checks run on the
-  patched RTL. The runs and their results are in the Venosa-HDR release
-  notes (section Release 2.2).
+  locked bench stays as it is. The patched model sets FRAME_DONE at every
+  finish and reads ID 0x7E03, so every ID read and status check of the
+  twelve runs checks them, and the runs stay twelve. The registers run
+  checks the bit at 0 after reset, held over several frames, kept by writes
+  of bit 5 to other addresses and by STATUS writes of 0x001F and 0xFFDF, and
+  cleared by 0x0020 and 0xFFFF, and it runs the software sequence with a
+  frame finishing between the two figure reads, which the second STATUS
+  read must show. The reset runs check that a core reset mid-frame, and in
+  each cycle from one before to three after a finish, leaves the bit at 0,
+  and that a clk_reg reset alone leaves it. The edges run sweeps 50 clears
+  and the directed run 50 STATUS reads over the clk_reg period around a
+  finish, and each must see both outcomes.
+* The bench cannot aim an access at one exact core cycle across the
+  asynchronous crossing, so the register file's unit bench
+  (tests/cases/frame_done_register_tb.sv, ``make eco-units``) places a clear
+  and a read in the finish cycle itself, with the bit in a spare group's
+  flip-flop as in the block. A copy of the RTL in which the clear wins over
+  a finish passes the top-level bench and fails the unit bench.
+* The mutants and coverage checks run on the patched RTL. The results are in
+  the Venosa-HDR release notes (section Release 2.2).
 * The hand-off views are rebuilt from the fix's layout. The spare-cell table
   shows what each group has left, and a comparison of release 2.1's and
   release 2.2's GDS lists the layers whose shapes differ, which must lie
