@@ -208,6 +208,20 @@ sign-off deck where it ran. Area is standard-cell area without fill and taps.
        and goals pass (no cell added, removed, moved or resized, 15 nets
        rerouted of at most 16), masks M2 to M5 and V1 to V4 changed, all own
        checks pass
+   * - r17 release 2.2, four configurations
+     - 5
+     - GDS, views, whole sign-off of all four configurations from a clean
+       checkout, limits provided; release 2.1 rebuilt; CI
+     - +129.8 at 0.909 ns, +53.8 at 0.833 ns
+     - 0
+     - +11.8
+     - 0 (the r14 and r16 layouts)
+     - 0 (router and deck)
+     - 10,229
+     - SIGNOFF PASS for all four configurations in ``make signoff``, record
+       compared, all own checks pass, both layouts byte-identical to r14's
+       and r16's; ``make release-2.1`` SIGNOFF PASS for both of its
+       configurations; CI 13 passed
 
 runs/signoff.csv holds the main figures of r14 under ``venosa_hdr`` and
 ``venosa_hdr_1200mhz``, and those of r16 under ``venosa_hdr_frame_done`` and
