@@ -7,10 +7,11 @@ block of the sensor's logic die, laid out in ASAP7 with five corrector lanes
 and ten fakeram_256x128 SRAMs on a 296.35 x 151.2 um die, in two speed grades
 on one layout, with clk_core at 1.1 GHz (``venosa_hdr``) and at 1.2 GHz
 (``venosa_hdr_1200mhz``). Release 2.2 adds a frame-done status bit to
-release 2.1 as a fix in the metal layers alone, and reads ID 0x7E03. Its layout
-and sign-off in the working build are run r16. Release 2.1 adds spare cells and a metal revision to
-release 2.0's design, so that a later fix can be made in the metal layers
-alone. Release 2.1 is commit ab08cf6. Its layout and its sign-off in the
+release 2.1 as a fix in the metal layers alone, and reads ID 0x7E03. Its
+layout and sign-off in the working build are run r16, and run r17 is its
+sign-off from a fresh checkout under all four configurations. Release 2.1
+adds spare cells and a metal revision to release 2.0's design, so that a
+later fix can be made in the metal layers alone. Release 2.1 is commit ab08cf6. Its layout and its sign-off in the
 working build are run r14, and run r15 is its sign-off from a fresh checkout
 under both configurations, first as ``make signoff`` and then with the
 release bars as ``make release``, both SIGNOFF PASS. Release
@@ -74,7 +75,9 @@ rerouted 15 nets against a bound of 16. The layers whose shapes differ from
 release 2.1's GDS are M2 to M5 and V1 to V4, eight masks, and M1 is not
 among them. The patched bench passed all twelve runs at 0.909 ns and at
 0.833 ns, and the register file's unit bench of FRAME_DONE passed on the
-patched RTL. The design review's findings F1 to F4 are
+patched RTL. In run r17, from a fresh clone of commit c3e958f,
+``make signoff`` built both layouts byte for byte as in runs r14 and r16 and
+ended in SIGNOFF PASS for all four configurations, with the record compared. The design review's findings F1 to F4 are
 fixed in this release.
 
 
