@@ -77,8 +77,8 @@ among them. The patched bench passed all twelve runs at 0.909 ns and at
 0.833 ns, and the register file's unit bench of FRAME_DONE passed on the
 patched RTL. In run r17, from a fresh clone of commit c3e958f,
 ``make signoff`` built both layouts byte for byte as in runs r14 and r16 and
-ended in SIGNOFF PASS for all four configurations, with the record compared. The design review's findings F1 to F4 are
-fixed in this release.
+ended in SIGNOFF PASS for all four configurations, with the record
+compared. The design review's findings F1 to F4 are fixed in this release.
 
 
 Release 2.1
