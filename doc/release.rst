@@ -9,7 +9,9 @@ on one layout, with clk_core at 1.1 GHz (``venosa_hdr``) and at 1.2 GHz
 (``venosa_hdr_1200mhz``). Release 2.2 adds a frame-done status bit to
 release 2.1 as a fix in the metal layers alone, and reads ID 0x7E03. Its
 layout and sign-off in the working build are run r16, and run r17 is its
-sign-off from a fresh checkout under all four configurations. Release 2.1
+sign-off from a fresh checkout under all four configurations, first as
+``make signoff`` and then with the release bars as ``make release``, both
+SIGNOFF PASS. Release 2.1
 adds spare cells and a metal revision to release 2.0's design, so that a
 later fix can be made in the metal layers alone. Release 2.1 is commit ab08cf6. Its layout and its sign-off in the
 working build are run r14, and run r15 is its sign-off from a fresh checkout
@@ -78,7 +80,8 @@ among them. The patched bench passed all twelve runs at 0.909 ns and at
 patched RTL. In run r17, from a fresh clone of commit c3e958f,
 ``make signoff`` built both layouts byte for byte as in runs r14 and r16 and
 ended in SIGNOFF PASS for all four configurations, with the record
-compared. The design review's findings F1 to F4 are fixed in this release.
+compared, and ``make release`` ended in SIGNOFF PASS for all four under the
+release bars. The design review's findings F1 to F4 are fixed in this release.
 
 
 Release 2.1

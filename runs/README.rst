@@ -211,15 +211,15 @@ sign-off deck where it ran. Area is standard-cell area without fill and taps.
    * - r17 release 2.2, four configurations
      - 5
      - GDS, views, whole sign-off of all four configurations from a clean
-       checkout, limits provided; release 2.1 rebuilt; CI
+       checkout, limits provided, and release bars; release 2.1 rebuilt; CI
      - +129.8 at 0.909 ns, +53.8 at 0.833 ns
      - 0
      - +11.8
      - 0 (the r14 and r16 layouts)
      - 0 (router and deck)
      - 10,229
-     - SIGNOFF PASS for all four configurations in ``make signoff``, record
-       compared, all own checks pass, both layouts byte-identical to r14's
+     - SIGNOFF PASS for all four configurations in ``make signoff`` and
+       ``make release``, record compared, all own checks pass, both layouts byte-identical to r14's
        and r16's; ``make release-2.1`` SIGNOFF PASS for both of its
        configurations; CI 13 passed
 

@@ -2,7 +2,8 @@
 r17: release 2.2, four configurations
 =======================================
 
-r17 is the sign-off of release 2.2 from a fresh clone: release 2.1's layout
+r17 is the sign-off of release 2.2 from a fresh clone, with ``make signoff``
+and then with the release bars in ``make release``: release 2.1's layout
 as ``venosa_hdr`` and ``venosa_hdr_1200mhz``, and the frame-done fix's layout
 of run r16 as ``venosa_hdr_frame_done`` and ``venosa_hdr_frame_done_1200mhz``.
 The run also rebuilt release 2.1 with ``make release-2.1`` and ran CI's test
@@ -48,6 +49,16 @@ and the project's own checks on the fix's layout, among them::
    PASS skew schedule: every listed latency within 15.0 ps of plan at every corner
    PASS spare cells: 59 groups and 16 revision ties in both netlists as planned with the 15 changes
         of eco/frame_done/changes.tsv, fixed in place, revision 0x03 on its ties
+
+The same clone then ran ``make release``, which rebuilt no stage, in 85
+minutes on 8 threads with nothing else running. All four configurations
+ended in SIGNOFF PASS under the release bars, with nothing open, and the
+target ended with status 0::
+
+   SIGNOFF PASS venosa_hdr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS venosa_hdr_1200mhz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS venosa_hdr_frame_done: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS venosa_hdr_frame_done_1200mhz: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Release 2.1 and CI
 ------------------
