@@ -6,24 +6,23 @@ Venosa-HDR (``venosa_hdr``) is the HDR merge, defect-correcting and binning
 block of the sensor's logic die, laid out in ASAP7 with five corrector lanes
 and ten fakeram_256x128 SRAMs on a 296.35 x 151.2 um die, in two speed grades
 on one layout, with clk_core at 1.1 GHz (``venosa_hdr``) and at 1.2 GHz
-(``venosa_hdr_1200mhz``). Release 2.2 adds a frame-done status bit to
-release 2.1 as a fix in the metal layers alone, and reads ID 0x7E03. Its
-layout and sign-off in the working build are run r16, and run r17 is its
-sign-off from a fresh checkout under all four configurations, first as
-``make signoff`` and then with the release bars as ``make release``, both
-SIGNOFF PASS. Release 2.1
-adds spare cells and a metal revision to release 2.0's design, so that a
-later fix can be made in the metal layers alone. Release 2.1 is commit ab08cf6. Its layout and its sign-off in the
-working build are run r14, and run r15 is its sign-off from a fresh checkout
-under both configurations, first as ``make signoff`` and then with the
-release bars as ``make release``, both SIGNOFF PASS. Release
-2.0 is commit 9defff0, which added the 1.2 GHz grade and whose sign-off from a
-fresh checkout, first as ``make signoff`` and then with the release bars as
-``make release``, is run r13. Release 1.3 is commit 04cd538, block revision 2
-laid out at 1.1 GHz and signed off in run r11. Release 1.2 is commit c243d04,
-the defect count as a functional ECO on the routed database of release 1.1,
-signed off in run r10. Release 1.1 was commit ed7fd74, signed off in run r09,
-and release 1.0 was commit cb02c13, signed off in run r08.
+(``venosa_hdr_1200mhz``). Release 2.2 adds a frame-done status bit to release
+2.1 as a fix in the metal layers alone, and reads ID 0x7E03. Its layout and
+sign-off in the working build are run r16, and run r17 is its sign-off from a
+fresh checkout under all four configurations, first as ``make signoff`` and
+then with the release bars as ``make release``, both SIGNOFF PASS. Release 2.1
+adds spare cells and a metal revision to release 2.0's design, so that a later
+fix can be made in the metal layers alone. Release 2.1 is commit ab08cf6. Its
+layout and its sign-off in the working build are run r14, and run r15 is its
+sign-off from a fresh checkout under both configurations, first as ``make
+signoff`` and then with the release bars as ``make release``, both SIGNOFF
+PASS. Release 2.0 is commit 9defff0, which added the 1.2 GHz grade and whose
+sign-off from a fresh checkout, first as ``make signoff`` and then with the
+release bars as ``make release``, is run r13. Release 1.3 is commit 04cd538,
+block revision 2 laid out at 1.1 GHz and signed off in run r11. Release 1.2 is
+commit c243d04, the defect count as a functional ECO on the routed database of
+release 1.1, signed off in run r10. Release 1.1 was commit ed7fd74, signed off
+in run r09, and release 1.0 was commit cb02c13, signed off in run r08.
 
 Release 2.2
 ===========
