@@ -7,7 +7,8 @@ block of the sensor's logic die, laid out in ASAP7 with five corrector lanes
 and ten fakeram_256x128 SRAMs on a 296.35 x 151.2 um die, in two speed grades
 on one layout, with clk_core at 1.1 GHz (``venosa_hdr``) and at 1.2 GHz
 (``venosa_hdr_1200mhz``). Release 2.2 adds a frame-done status bit to release
-2.1 as a fix in the metal layers alone, and reads ID 0x7E03. Its layout and
+2.1 as a fix in the metal layers alone, and reads ID 0x7E03. Release 2.2 is
+commit c3e958f. Its layout and
 sign-off in the working build are run r16, and run r17 is its sign-off from a
 fresh checkout under all four configurations, first as ``make signoff`` and
 then with the release bars as ``make release``, both SIGNOFF PASS. Release 2.1
