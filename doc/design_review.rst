@@ -272,9 +272,8 @@ Release 1.2: defect count
 =========================
 
 The defect-count ECO changes the architecture, so its specification change was
-reviewed in the same way before the RTL patch was written, by one reviewer who
-had no part in it and read the requirements, the plan's ECO section, the
-specification and the RTL. The cases were worked on the release 1.1 netlists
+reviewed in the same way before the RTL patch was written, against the
+requirements, the plan's ECO section, the specification and the RTL. The cases were worked on the release 1.1 netlists
 and on a stand-in implementation of the specification outside the project.
 E1 to E5 were raised with the plan and E6 to E10 in this review. Each fix is
 in the Venosa-HDR specification (sections Defect corrector and Register file),
@@ -659,10 +658,11 @@ Release 2.2: frame-done metal fix
 
 Release 2.2 adds FRAME_DONE (STATUS bit 5) and revision 3 in the metal layers
 of release 2.1's layout (Venosa-HDR specification, section Frame-done metal
-fix (release 2.2)). The plan of the fix was reviewed by one reviewer who had
-no part in it and read only the requirements and the plan. Every finding is
-fixed in the specification and the interface, and run r16 covers each of
-them.
+fix (release 2.2)). The plan of the fix was reviewed against the
+requirements and the plan alone. Every finding is fixed in the specification
+and the interface. Run r16 covers each of them on the fix's layout, and run
+r18 covers them again after the RTL patch took the used cells out of their
+group.
 
 .. list-table::
    :header-rows: 1
@@ -710,10 +710,11 @@ them.
        list builds it from six cells of ``g_spare_core[18]``, one group, as
        nets of release 2.1 already carry the inverted terms, the reset and
        the address decode.
-     - the sign-off command's equivalence and RTL checks, tried on the
-       netlist with the change list applied before routing and run on the
-       fix's layout in run r16, and the bench's read of
-       STATUS after reset in the same run
+     - the sign-off command's equivalence and RTL checks, on the netlist
+       with the change list applied before routing (``make eco-precheck``)
+       and on the fix's layout, in run r16 with the bit in the spare's own
+       name and in run r18 against ``u_reg_file.status[5]`` held true in the
+       RTL, and the bench's read of STATUS after reset in both runs
    * - F4
      - The bound on nets rerouted counted only the change list's nets. Each
        used group's tie-high and tie-low nets lose pins and are rerouted

@@ -358,9 +358,10 @@ top balances clk_core as it does for release 2.1. The release notes give the
 fix layout's own clock figures.
 
 The scan chains keep their order and lengths. The spare flip-flop that now
-holds FRAME_DONE (``g_spare_core[18].u_spare.u_flop_0``) keeps its place on
-its chain, but it and bit 5 of the read data register capture new logic, so
-the test patterns must be generated again from release 2.2's netlist.
+holds FRAME_DONE (``g_spare_core[18].u_spare.u_flop_0``, bit 5 of
+``u_reg_file.status`` in the RTL) keeps its place on its chain, but it and bit
+5 of the read data register capture new logic, so the test patterns must be
+generated again from release 2.2's netlist.
 
 The fix uses six of the fifteen cells of group ``g_spare_core[18]``, and the
 other groups are untouched. The spare-cell table among the views shows what

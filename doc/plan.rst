@@ -2037,27 +2037,35 @@ RTL
 
 The RTL change is a patch (eco/frame_done/rtl.patch) that make applies to a
 copy of the sources, as release 1.2's was, so rtl/ and tb/ stay those of
-release 2.1. The patch keeps the bit in the spare flip-flop itself:
+release 2.1. The patch writes the change as a register file change and takes
+the used cells out of their group:
 
-* ``spare_group`` gains the parameter FLOP_0_USED and the ports
-  ``flop_0_d`` and ``flop_0_qn``. With the parameter set, the first
-  flip-flop takes D from ``flop_0_d`` instead of its tie-low.
-* ``venosa_hdr`` sets the parameter for group 18 alone and reads that
-  group's ``flop_0_qn`` as ``frame_done_bit``.
-* ``reg_file`` computes the flip-flop's next state in complement form,
-  ``frame_done_next_n = reset | ~((frame_done_bit & ~frame_done_clear) |
-  frame_done)`` with ``frame_done_clear = write_status &
-  core_write_data[5]``, returns ``frame_done_bit`` as STATUS bit 5, and sets
-  REVISION to 0x03.
+* ``reg_file`` widens its sticky status register from five bits to six. Bit
+  5 takes ``frame_done`` as its event, so it sets at a finish, clears on a
+  STATUS write with bit 5 at 1, keeps a finish that comes in the clear cycle
+  and clears at a core reset, in the same statement as bits 0 to 4. STATUS
+  returns it as bit 5, and REVISION becomes 0x03.
+* ``spare_group`` gains the parameter FRAME_DONE_CELLS_USED. With it set, the
+  group leaves out the six cells that the fix uses (``u_flop_0``,
+  ``u_oai22``, ``u_nand_0``, ``u_nand_1``, ``u_inv_0`` and ``u_ao22``), so no
+  spare in the RTL keeps the name of a cell that carries the fix.
+* ``venosa_hdr`` sets the parameter for core group 18 alone.
 
-We write it this way so that the register has one name,
-``g_spare_core[18].u_spare.u_flop_0``, in the RTL, the synthesized netlist and
-the layout. The sign-off command's equivalence and RTL checks then match it
-by name and compare its next-state logic by function. In the RTL the group's
-gates stay on their ties. Only the change list says which of them carry the
-logic in the layout, and the checks need no match for them, because they
-compare that logic by function. The patched copy is synthesized once, as the equivalence reference of the two
-release 2.2 configurations, and that netlist is not laid out.
+The six cells of every group sit in one conditional generate block of
+``spare_group``, so in the patched copy's netlist the unused groups' copies
+of those cells carry the block's name as well
+(``g_spare_core[5].u_spare.g_frame_done_cells.u_flop_0`` for
+``g_spare_core[5].u_spare.u_flop_0``). That netlist is only the equivalence
+reference of the two release 2.2 configurations and is never laid out: the
+layout keeps every name of release 2.1.
+
+The register thus has two names: ``u_reg_file.status[5]``, held true, in
+the RTL and the reference netlist, and ``g_spare_core[18].u_spare.u_flop_0``,
+held inverted, in the layout. The sign-off command's equivalence and RTL
+checks match registers that are renamed, so the bit needs no second group to
+be held true. Both checks proved the layout against the patched RTL with the
+bit held inverted (section Frame-done metal fix in the Venosa-HDR release
+notes gives the run).
 
 Change list and routing
 -----------------------
@@ -2157,8 +2165,9 @@ Checks
   locked bench stays as it is. The patched model sets FRAME_DONE at every
   finish and reads ID 0x7E03, so every ID read and status check of the
   twelve runs checks them, and the runs stay twelve. The registers run
-  checks the bit at 0 after reset, held over several frames, kept by writes
-  of bit 5 to other addresses and by STATUS writes of 0x001F and 0xFFDF, and
+  checks the bit at 0 after reset, held over several frames, read at 1 with
+  FRAME_ACTIVE in one read while the next frame runs, kept by writes of bit
+  5 to other addresses and by STATUS writes of 0x001F and 0xFFDF, and
   cleared by 0x0020 and 0xFFFF, and it runs the software sequence with a
   frame finishing between the two figure reads, which the second STATUS
   read must show. The reset runs check that a core reset mid-frame, and in
@@ -2169,9 +2178,10 @@ Checks
 * The bench cannot aim an access at one exact core cycle across the
   asynchronous crossing, so the register file's unit bench
   (tests/cases/frame_done_register_tb.sv, ``make eco-units``) places a clear
-  and a read in the finish cycle itself, with the bit in a spare group's
-  flip-flop as in the block. A copy of the RTL in which the clear wins over
-  a finish passes the top-level bench and fails the unit bench.
+  and a read in the finish cycle itself. A copy of the RTL in which the
+  clear wins over a finish passes the top-level bench and fails the unit
+  bench, and tests/cases/frame_done_clear_wins.sh, run by ``make
+  eco-units``, fails unless the unit bench catches that copy.
 * The mutants and coverage checks run on the patched RTL. The results are in
   the Venosa-HDR release notes (section Release 2.2).
 * The hand-off views are rebuilt from the fix's layout. The spare-cell table

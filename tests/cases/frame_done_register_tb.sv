@@ -25,8 +25,8 @@ module frame_done_register_tb;
 
     always @(posedge clk) cycle <= cycle + 1;
 
-    // Design under test: the register file, with the bit held in the first flip-flop of
-    // a spare group as in the block
+    // Design under test: the register file of the patched RTL, which holds the bit as
+    // STATUS bit 5
     logic        core_req = 1'b0;
     logic        core_write = 1'b0;
     logic [7:0]  core_address = '0;
@@ -36,8 +36,6 @@ module frame_done_register_tb;
 
     logic        frame_done = 1'b0;
     logic [4:0]  status_events = '0;
-    logic        frame_done_bit;
-    logic        frame_done_next_n;
 
     logic [10:0]      cfg_ratio;
     logic [11:0]      cfg_knee;
@@ -66,8 +64,6 @@ module frame_done_register_tb;
         .status_events         (status_events),
         .frame_active          (1'b0),
         .frame_done            (frame_done),
-        .frame_done_bit        (frame_done_bit),
-        .frame_done_next_n     (frame_done_next_n),
         .frame_rows            (12'd0),
         .frame_defects         (16'd0),
         .stat_valid            (1'b0),
@@ -91,14 +87,6 @@ module frame_done_register_tb;
         .cfg_win_x_end         (cfg_win_x_end),
         .cfg_win_y_start       (cfg_win_y_start),
         .cfg_win_y_end         (cfg_win_y_end)
-    );
-
-    spare_group #(
-        .FLOP_0_USED (1'b1)
-    ) u_spare (
-        .clk       (clk),
-        .flop_0_d  (frame_done_next_n),
-        .flop_0_qn (frame_done_bit)
     );
 
     int errors = 0;
@@ -218,7 +206,7 @@ module frame_done_register_tb;
 
         // Reset from an unknown bit
         repeat (3) @(negedge clk);
-        if (frame_done_bit !== 1'b0) fail("bit not 0 in reset");
+        if (u_file.status[5] !== 1'b0) fail("bit not 0 in reset");
         reset = 1'b0;
         repeat (3) @(negedge clk);
 
