@@ -35,7 +35,7 @@ ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_RESULTS)/6_final.gds -o $(ECO_N
 # rules are not needed and the netlist's would stand over the Makefile's.
 ifneq ($(RESULTS),$(ECO_RESULTS))
 
-.PHONY: eco-source eco-synth eco-bench eco-units eco-signoff-ci eco-views eco-own-checks eco-hold-cells eco-signoff
+.PHONY: eco-source eco-synth eco-bench eco-units eco-signoff-ci eco-precheck eco-views eco-own-checks eco-hold-cells eco-signoff
 
 $(ECO_STAMPS):
 	mkdir -p $@
@@ -90,10 +90,13 @@ eco-bench: $(ECO_SRC)/patched
 
 # The register file's unit bench of FRAME_DONE on the patched RTL, which places a
 # clear and a read in exact core cycles around a finish, as the top-level bench
-# across the asynchronous crossing cannot
+# across the asynchronous crossing cannot, and its case: it must fail on a copy
+# in which the clear wins over a finish
 eco-units: $(ECO_SRC)/patched
 	RTL_DIR=$(ECO_SRC)/rtl BUILD_DIR=$(CURDIR)/$(ECO)/rtl_front \
 	    sh tests/cases/front_end_run.sh tests/cases/frame_done_register_tb.sv
+	RTL_DIR=$(CURDIR)/$(ECO_SRC)/rtl BUILD_DIR=$(CURDIR)/$(ECO)/clear_wins \
+	    sh tests/cases/frame_done_clear_wins.sh
 
 # The patched RTL is the one shipped, so its mutants and coverage run here, at
 # 1.1 GHz, since they judge the RTL and the bench, which both grades share.
@@ -117,17 +120,25 @@ eco-views: eco-final eco-synth
 	    --report $(ECO_RESULTS)/views/changed_layers.txt --allowed $(ECO_MASKS)
 	cat $(ECO_RESULTS)/views/changed_layers.txt
 
+# The equivalence and RTL checks of the 1.1 GHz fix configuration on the change
+# list applied before any routing (the apply stage's DEF with the revision
+# net's tie end moved): the connections alone must give the patched RTL.
+eco-precheck: eco-apply eco-synth
+	$(SIGNOFF) run signoff/venosa_hdr_frame_done.toml --only equiv,rtl -D fix_def=$(ECO_RESULTS)/1_splice.def \
+	    --out $(BUILD)/signoff-precheck/venosa_hdr_frame_done
+
 eco-own-checks: eco-final eco-synth
 	$(ECO_MAKE) own-checks
 
 eco-hold-cells: eco-final
 	$(ECO_MAKE) hold-cells
 
-# The fix's sign-off: its views, both grades' configurations into SIGNOFF_OUT,
-# the own checks and the hold-cell report. Every part runs, and the target
-# fails at the end if any failed.
+# The fix's sign-off: the checks before routing, its views, both grades'
+# configurations into SIGNOFF_OUT, the own checks and the hold-cell report.
+# Every part runs, and the target fails at the end if any failed.
 eco-signoff: eco-source eco-synth eco-final
 	status=0; \
+	$(MAKE) --no-print-directory eco-precheck || status=1; \
 	$(MAKE) --no-print-directory eco-views || status=1; \
 	$(ECO_MAKE) signoff-run || status=1; \
 	$(ECO_MAKE) hold-cells || status=1; \

@@ -1,8 +1,14 @@
 # Venosa-HDR release 2.2: the frame-done metal fix on release 2.1's layout, for both speed grades
 
+# fix_def names the layout that is judged: the fix's final DEF, or for the
+# equivalence and RTL checks before routing, the DEF with the change list
+# applied (make eco-precheck)
+[vars]
+fix_def = "build/eco/flow/6_final.def"
+
 [files]
 synth = "build/eco/synth/venosa_hdr.v"
-def = "build/eco/flow/6_final.def"
+def = "$fix_def"
 gds = "build/eco/flow/6_final.gds"
 
 # SRAM
