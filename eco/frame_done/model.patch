@@ -76,7 +76,7 @@
                                                    poll_to_end(r))])
      run.read(vm.STATUS)
      run.read(vm.FRAME_ROWS)
-@@ -367,10 +377,88 @@
+@@ -367,10 +377,94 @@
      for address in range(vm.STALL_ROW_WRITE, vm.STALL_WRITE_BACK + 1):
          run.write(address, 0x00FF)
          run.read(address, 0)
@@ -101,6 +101,12 @@
 +    # Set again by the next finish, kept by a write of every other bit, cleared among them
 +    single_frame(run, Frame(6, scene_start=13))
 +    run.read(vm.STATUS)
++
++    # FRAME_ACTIVE and FRAME_DONE in one read: a frame read a line before its finish,
++    # with FRAME_DONE still set by the frame before
++    assert run.registers.status & vm.FRAME_DONE
++    frame = Frame(6, scene_start=5)
++    run.program(frame.build(), frame.length(), at_finish=[poll_frame_done])
 +    run.write(vm.STATUS, 0xFFFF & ~vm.FRAME_DONE)
 +    run.read(vm.STATUS)
 +    run.write(vm.STATUS, 0xFFFF)
@@ -121,7 +127,7 @@
  
 +def poll_frame_done(run, frame):
 +    """STATUS as software polls it: a line before the finish the frame is active and
-+    FRAME_DONE reads 0, and after the finish FRAME_DONE reads 1."""
++    FRAME_DONE reads as the frames before left it, and after the finish it reads 1."""
 +    run.wait_offset(frame["finish"] - LINE)
 +    run.read(vm.STATUS, run.registers.read(vm.STATUS) | vm.FRAME_ACTIVE)
 +    run.frame_finish(frame)
@@ -165,7 +171,7 @@
  def protocol_rows(pool):
      run = Run("protocol_rows", pool)
      cases = [
-@@ -503,6 +591,14 @@
+@@ -503,6 +597,14 @@
      commit(run)
      single_frame(run, Frame(9, scene_start=2))
      check_status(run)
@@ -180,7 +186,7 @@
      run.end()
      return run
  
-@@ -527,6 +623,15 @@
+@@ -527,6 +629,15 @@
      commit(run)
      single_frame(run, Frame(8, scene_start=8))
      check_status(run)
@@ -196,7 +202,7 @@
      run.end()
      return run
  
-@@ -608,6 +713,18 @@
+@@ -608,6 +719,18 @@
  SWEEP_FRAMES = 25
  SWEEP_LEADS = (45, 23, 1)
  
