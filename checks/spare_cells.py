@@ -254,11 +254,30 @@ def group_ties(cells, masters):
     return ties
 
 
+def patched_name(design, prefix, cell):
+    """A spare cell in the patched RTL's netlist: under its own name, or inside one generate block
+    of its group, where the patched RTL keeps the cells that a fix may take out."""
+    name = f"{prefix}.{cell}"
+    if name in design.components:
+        return name
+    nested = re.compile(re.escape(prefix) + r"\.\w+\." + re.escape(cell) + "$")
+    matches = [other for other in design.components if nested.match(other)]
+    return matches[0] if len(matches) == 1 else None
+
+
 def check_groups(check, view, plan, cells, clock_input, fix=None):
-    """Every cell of every group with its planned master and connections; returns the cells found."""
+    """Every cell of every group with its planned master and connections; returns the cells found.
+    With a change list, the synthesized netlist is the patched RTL's: the cells that the list uses
+    must be out of their group there, and the others may sit inside a generate block of it."""
     design = view.design
     ties = group_ties(cells, view.masters)
     found = {}
+    patched = fix is not None and not view.layout
+    taken = {}
+    if patched:
+        for change in fix.changes:
+            if change.kind == "connect":
+                taken.setdefault(change.instance, change)
     for group in plan:
         prefix_pattern = re.compile(re.escape(group["block"]) + r"\[(\d+)\]\." + re.escape(group["instance"]) + r"\.")
         extra = sorted({m.group(0)[:-1] for name in design.components
@@ -268,16 +287,27 @@ def check_groups(check, view, plan, cells, clock_input, fix=None):
 
         for index in range(group["count"]):
             prefix = f"{group['block']}[{index}].{group['instance']}"
-            missing = [cell for cell in cells if f"{prefix}.{cell['name']}" not in design.components]
-            if len(missing) == len(cells):
-                check.fault(f"{view.label}: group {prefix} is missing ({len(cells)} cells)")
+            names = {}
+            for cell in cells:
+                planned_name = f"{prefix}.{cell['name']}"
+                name = patched_name(design, prefix, cell["name"]) if patched else \
+                    planned_name if planned_name in design.components else None
+                if planned_name in taken:
+                    if name is not None:
+                        check.fault(f"{view.label}: {name} is used by {taken[planned_name].where()}, so the patched "
+                                    "RTL must take it out of its group")
+                    continue
+                names[cell["name"]] = name
+            missing = [cell for cell in cells if cell["name"] in names and names[cell["name"]] is None]
+            if len(missing) == len(names):
+                check.fault(f"{view.label}: group {prefix} is missing ({len(names)} cells)")
                 continue
             for cell in missing:
                 check.fault(f"{view.label}: {prefix}.{cell['name']} ({cell['master']}) is missing")
             for cell in cells:
-                name = f"{prefix}.{cell['name']}"
-                if cell in missing:
+                if cell["name"] not in names or cell in missing:
                     continue
+                name = names[cell["name"]]
                 planned = scan_twin(cell["master"]) if view.layout else cell["master"]
                 master = design.components[name]["master"]
                 found[name] = {"group": prefix, "cell": cell, "domain": group["clock"], "master": master}
@@ -303,8 +333,6 @@ def check_pins(check, view, name, cell, prefix, ties, clock_input, domain, twin,
     for pin, rtl_net in cell["pins"].items():
         direction = view.direction(name, pin)
         if listed and (name, pin) in fix.pins:
-            if not view.layout:
-                check_listed_synthesis(check, view, name, cell, pin, prefix, ties, rtl_net, fix)
             continue
         if rtl_net in ties:
             tie, tie_pin = ties[rtl_net]
@@ -330,29 +358,6 @@ def check_pins(check, view, name, cell, prefix, ties, clock_input, domain, twin,
         check.fault(f"{view.label}: {name} SE is not on scan_en")
 
 
-def check_listed_synthesis(check, view, name, cell, pin, prefix, ties, rtl_net, fix):
-    """A listed pin in the patched RTL's synthesis."""
-    # A flip-flop that the fix uses holds state, and equivalence pairs it with the patched RTL's
-    # register only if that RTL keeps the state in this same flip-flop. A listed gate's logic is
-    # synthesized from the patched RTL with cells of its own, so its pins may stay on the ties.
-    if not PLAIN_FLOP.match(cell["master"]) or rtl_net not in ties:
-        return
-    tie, tie_pin = ties[rtl_net]
-    net = view.net_of.get((name, pin))
-    driver = view.connectivity.driver(net) if net else None
-    listed = fix.pins[name, pin]
-    if net is None:
-        check.fault(f"{view.label}: {name} {pin} is open, but {listed.where()} uses this flip-flop")
-    elif driver == (f"{prefix}.{tie}", tie_pin):
-        check.fault(f"{view.label}: {name} {pin} is still on the group's {rtl_net}, but {listed.where()} uses this "
-                    f"flip-flop, so the patched RTL must drive {pin} from logic")
-    else:
-        source = "no driver" if driver is None else f"port {driver[1]}" if driver[0] == "PIN" else \
-            f"{driver[0]} {driver[1]}"
-        fix.notes.append(f"{view.label}: {name} {pin} is on net {net} from {source}, off the group's {rtl_net} as "
-                         f"{listed.where()} expects")
-
-
 # The metal fix's change list against the start and final layouts
 
 class Fix:
@@ -364,7 +369,6 @@ class Fix:
         self.pins = {(change.instance, change.pin): change for change in changes}
         self.cells = {change.instance for change in changes}
         self.joined = {change.to_net for change in changes}
-        self.notes = []
 
 
 def spare_names(plan, cells):
@@ -810,10 +814,9 @@ def main():
             lines.append(f"line {change.line} {change.kind} {change.instance} {change.pin}: {change.from_net} -> "
                          f"{change.to_net}: {state}")
         lines.append("")
-        lines.append("the synthesized netlist's listed flip-flop pins:")
-        lines += fix.notes or ["none off their ties"]
-        lines.append("The listed gate pins are not judged in the synthesized netlist, which builds that logic from the "
-                     "patched RTL with cells of its own.")
+        lines.append("The synthesized netlist is the patched RTL's, which builds the fix's logic with cells of its own "
+                     "and has none of the cells that the list uses in their groups; the equivalence checks pair the "
+                     "two.")
         lines.append("")
         for group, names in sorted(used_cells(fix, found).items(), key=lambda item: group_key(item[0])):
             lines.append(f"{group} used by the fix: {', '.join(names)}")

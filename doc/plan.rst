@@ -2159,8 +2159,11 @@ Checks
 
 * The spare-cell check learns the change list. On the fix's layout every
   listed pin must be on its listed net, every other spare input on its
-  group's tie, and the revision bits must read 0x03. Its case in tests/cases
-  must fail it on a change list that the layout does not match.
+  group's tie, and the revision bits must read 0x03. In the patched RTL's
+  netlist every cell that the list uses must be out of its group, under its
+  own name or in a generate block, and every other spare cell in place. Its
+  case in tests/cases must fail it on a change list that the layout does not
+  match, and on a patched netlist that keeps a used cell.
 * The testbench change is a patch that make applies to the copy, so the
   locked bench stays as it is. The patched model sets FRAME_DONE at every
   finish and reads ID 0x7E03, so every ID read and status check of the

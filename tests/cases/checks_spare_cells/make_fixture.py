@@ -8,7 +8,7 @@ import argparse
 import os
 
 EDITS = ["remove-group", "swap-revision", "foreign-clock", "used-output", "off-chain", "off-tie"]
-ECO_EDITS = ["listed-on-tie", "revision-kept", "unpatched-netlist", "extra-load", "off-tie"]
+ECO_EDITS = ["listed-on-tie", "revision-kept", "unpatched-netlist", "used-cell-kept", "extra-load", "off-tie"]
 HEADER = "Written by tests/cases/checks_spare_cells/make_fixture.py"
 
 # Group, clock, origin of its row (DEF units, on the 54 by 270 site grid), placed at the floorplan
@@ -204,6 +204,10 @@ PORTS = [("clk_core", "INPUT"), ("clk_reg", "INPUT"), ("data_in", "INPUT"), ("sc
 # group's inverter, and revision bit 0 moves to its tie-high (0x6 to 0x7).
 ECO_GROUP = "g_spare_core[0].u_spare"
 ECO_REVISION = 0x7
+# The cells that the fix may take from a group, which the patched RTL keeps in a generate block of
+# every group that it does not take them from
+FIX_CELLS = ("u_flop_0", "u_nand", "u_inv")
+FIX_BLOCK = "g_fix_cells"
 
 
 def eco_changes(instances):
@@ -236,18 +240,26 @@ def eco_block(edit):
 
 
 def eco_netlist(edit):
-    """The patched RTL's synthesis: the group's first flip-flop holds the bit, and new gates of its own
-    build the logic around it."""
+    """The patched RTL's synthesis: the cells that the fix uses are out of group 0, the other groups
+    keep theirs inside a generate block, and the register file holds the bit in a flip-flop of its own
+    with new gates around it."""
     if edit == "unpatched-netlist":
         return block(None, False)
-    instances = block(None, False, ECO_REVISION)
-    by_name = {instance[0]: instance for instance in instances}
-    flop = by_name[f"{ECO_GROUP}.u_flop_0"][2]
-    flop["D"] = "frame_next"
+    used = {row[1] for row in eco_changes(block(None, True)) if row[0] == "connect"}
+    instances = []
+    for instance in block(None, False, ECO_REVISION):
+        group, _, cell = instance[0].rpartition(".")
+        if instance[0] in used and not (edit == "used-cell-kept" and cell == "u_flop_0"):
+            continue
+        if group.startswith(("g_spare_core", "g_spare_reg")) and cell in FIX_CELLS:
+            instance[0] = f"{group}.{FIX_BLOCK}.{cell}"
+        instances.append(instance)
     instances.append(["eco_next", "NAND2x1_ASAP7_75t_L", {"A": "data_in", "B": "q_a", "Y": "frame_next"},
                       None, False])
-    instances.append(["eco_read", "INVx1_ASAP7_75t_L", {"A": flop["QN"], "Y": "frame_bit"}, None, False])
-    by_name["reg_b"][2]["D"] = "frame_bit"
+    instances.append(["u_reg_file.frame_bit_reg", "DFFHQNx1_ASAP7_75t_L",
+                      {"QN": "frame_bit_n", "CLK": "clk_core", "D": "frame_next"}, None, False])
+    instances.append(["eco_read", "INVx1_ASAP7_75t_L", {"A": "frame_bit_n", "Y": "frame_bit"}, None, False])
+    next(instance for instance in instances if instance[0] == "reg_b")[2]["D"] = "frame_bit"
     return instances
 
 

@@ -13,37 +13,23 @@ module venosa_hdr(clk_core, clk_reg, data_in, scan_en, scan_in, scan_out, rdata)
   TIELOx1_ASAP7_75t_L \g_spare_core[0].u_spare.u_tie_low  (
     .L(\g_spare_core[0].u_spare.tie_low )
   );
-  DFFHQNx1_ASAP7_75t_L \g_spare_core[0].u_spare.u_flop_0  (
-    .QN(open_2),
-    .CLK(clk_core),
-    .D(frame_next)
-  );
-  NAND2x1_ASAP7_75t_L \g_spare_core[0].u_spare.u_nand  (
-    .Y(open_3),
-    .A(\g_spare_core[0].u_spare.tie_high ),
-    .B(\g_spare_core[0].u_spare.tie_high )
-  );
-  INVx1_ASAP7_75t_L \g_spare_core[0].u_spare.u_inv  (
-    .Y(open_4),
-    .A(\g_spare_core[0].u_spare.tie_low )
-  );
   TIEHIx1_ASAP7_75t_L \g_spare_core[1].u_spare.u_tie_high  (
     .H(\g_spare_core[1].u_spare.tie_high )
   );
   TIELOx1_ASAP7_75t_L \g_spare_core[1].u_spare.u_tie_low  (
     .L(\g_spare_core[1].u_spare.tie_low )
   );
-  DFFHQNx1_ASAP7_75t_L \g_spare_core[1].u_spare.u_flop_0  (
+  DFFHQNx1_ASAP7_75t_L \g_spare_core[1].u_spare.g_fix_cells.u_flop_0  (
     .QN(open_7),
     .CLK(clk_core),
     .D(\g_spare_core[1].u_spare.tie_low )
   );
-  NAND2x1_ASAP7_75t_L \g_spare_core[1].u_spare.u_nand  (
+  NAND2x1_ASAP7_75t_L \g_spare_core[1].u_spare.g_fix_cells.u_nand  (
     .Y(open_8),
     .A(\g_spare_core[1].u_spare.tie_high ),
     .B(\g_spare_core[1].u_spare.tie_high )
   );
-  INVx1_ASAP7_75t_L \g_spare_core[1].u_spare.u_inv  (
+  INVx1_ASAP7_75t_L \g_spare_core[1].u_spare.g_fix_cells.u_inv  (
     .Y(open_9),
     .A(\g_spare_core[1].u_spare.tie_low )
   );
@@ -53,17 +39,17 @@ module venosa_hdr(clk_core, clk_reg, data_in, scan_en, scan_in, scan_out, rdata)
   TIELOx1_ASAP7_75t_L \g_spare_reg[0].u_spare.u_tie_low  (
     .L(\g_spare_reg[0].u_spare.tie_low )
   );
-  DFFHQNx1_ASAP7_75t_L \g_spare_reg[0].u_spare.u_flop_0  (
+  DFFHQNx1_ASAP7_75t_L \g_spare_reg[0].u_spare.g_fix_cells.u_flop_0  (
     .QN(open_12),
     .CLK(clk_reg),
     .D(\g_spare_reg[0].u_spare.tie_low )
   );
-  NAND2x1_ASAP7_75t_L \g_spare_reg[0].u_spare.u_nand  (
+  NAND2x1_ASAP7_75t_L \g_spare_reg[0].u_spare.g_fix_cells.u_nand  (
     .Y(open_13),
     .A(\g_spare_reg[0].u_spare.tie_high ),
     .B(\g_spare_reg[0].u_spare.tie_high )
   );
-  INVx1_ASAP7_75t_L \g_spare_reg[0].u_spare.u_inv  (
+  INVx1_ASAP7_75t_L \g_spare_reg[0].u_spare.g_fix_cells.u_inv  (
     .Y(open_14),
     .A(\g_spare_reg[0].u_spare.tie_low )
   );
@@ -127,8 +113,13 @@ module venosa_hdr(clk_core, clk_reg, data_in, scan_en, scan_in, scan_out, rdata)
     .B(q_a),
     .Y(frame_next)
   );
+  DFFHQNx1_ASAP7_75t_L \u_reg_file.frame_bit_reg  (
+    .QN(frame_bit_n),
+    .CLK(clk_core),
+    .D(frame_next)
+  );
   INVx1_ASAP7_75t_L eco_read (
-    .A(open_2),
+    .A(frame_bit_n),
     .Y(frame_bit)
   );
   assign scan_out[0] = 1'b0;
