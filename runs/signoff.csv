@@ -56,7 +56,7 @@ venosa_hdr_frame_done,max_delays_ns,17.954
 venosa_hdr_frame_done,period_ns,0.909
 venosa_hdr_frame_done,power_mw,62.3564
 venosa_hdr_frame_done,setup_slack_ns,0.129795
-venosa_hdr_frame_done,synth_cells,59252
+venosa_hdr_frame_done,synth_cells,59607
 venosa_hdr_frame_done,timed_endpoints,67037
 venosa_hdr_frame_done,wire_length_um,553931
 venosa_hdr_frame_done_1200mhz,bench_latency_cycles,2880
@@ -76,6 +76,6 @@ venosa_hdr_frame_done_1200mhz,max_delays_ns,17.726
 venosa_hdr_frame_done_1200mhz,period_ns,0.833
 venosa_hdr_frame_done_1200mhz,power_mw,67.7899
 venosa_hdr_frame_done_1200mhz,setup_slack_ns,0.053795
-venosa_hdr_frame_done_1200mhz,synth_cells,59252
+venosa_hdr_frame_done_1200mhz,synth_cells,59607
 venosa_hdr_frame_done_1200mhz,timed_endpoints,67037
 venosa_hdr_frame_done_1200mhz,wire_length_um,553931
