@@ -2063,9 +2063,9 @@ The register thus has two names: ``u_reg_file.status[5]``, held true, in
 the RTL and the reference netlist, and ``g_spare_core[18].u_spare.u_flop_0``,
 held inverted, in the layout. The sign-off command's equivalence and RTL
 checks match registers that are renamed, so the bit needs no second group to
-be held true. Both checks proved the layout against the patched RTL with the
-bit held inverted (section Frame-done metal fix in the Venosa-HDR release
-notes gives the run).
+be held true. Both checks proved the layout, and the change list applied
+before routing, against the patched RTL with the bit held inverted (run r18,
+in the Venosa-HDR release notes, section Release 2.2).
 
 Change list and routing
 -----------------------

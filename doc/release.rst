@@ -8,10 +8,11 @@ and ten fakeram_256x128 SRAMs on a 296.35 x 151.2 um die, in two speed grades
 on one layout, with clk_core at 1.1 GHz (``venosa_hdr``) and at 1.2 GHz
 (``venosa_hdr_1200mhz``). Release 2.2 adds a frame-done status bit to release
 2.1 as a fix in the metal layers alone, and reads ID 0x7E03. Release 2.2 is
-commit c3e958f. Its layout and
-sign-off in the working build are run r16, and run r17 is its sign-off from a
-fresh checkout under all four configurations, first as ``make signoff`` and
-then with the release bars as ``make release``, both SIGNOFF PASS. Release 2.1
+commit 3c305d3. Its layout and sign-off in the working build are run r16,
+and run r18 is its sign-off from a fresh checkout under all four
+configurations with the final RTL patch, first as ``make signoff`` and then
+with the release bars as ``make release``, both SIGNOFF PASS. Run r17 had
+signed off the same layout with the earlier RTL patch (commit c3e958f). Release 2.1
 adds spare cells and a metal revision to release 2.0's design, so that a later
 fix can be made in the metal layers alone. Release 2.1 is commit ab08cf6. Its
 layout and its sign-off in the working build are run r14, and run r15 is its
@@ -57,6 +58,14 @@ Changes since release 2.1:
   make applies to a copy of the sources under build/eco/src. rtl/ and tb/
   stay those of release 2.1, and make still rebuilds release 2.1's layout
   from them.
+- The RTL patch makes FRAME_DONE bit 5 of the register file's sticky status
+  register and takes the six used cells out of group 18 (parameter
+  FRAME_DONE_CELLS_USED of ``spare_group``), so no spare in the RTL keeps
+  the name of a used cell. The sign-off command's equivalence and RTL
+  checks match ``u_reg_file.status[5]``, held true, to the layout's spare
+  flip-flop ``g_spare_core[18].u_spare.u_flop_0``, which holds it inverted,
+  both on the change list applied before routing (``make eco-precheck``)
+  and on the fix's layout.
 - Only the changed nets are routed, on M2 to M5 with V1 to V4, and every
   other net is held as it was. The masks that may change are M1, V1 to V4
   and M2 to M5 (finding F1).
@@ -74,14 +83,21 @@ Changes since release 2.1:
 In run r16, in the working build, both fix configurations ended in SIGNOFF
 PASS, 29 passed each. The fix added, removed, moved and resized no cell and
 rerouted 15 nets against a bound of 16. The layers whose shapes differ from
-release 2.1's GDS are M2 to M5 and V1 to V4, eight masks, and M1 is not
-among them. The patched bench passed all twelve runs at 0.909 ns and at
-0.833 ns, and the register file's unit bench of FRAME_DONE passed on the
-patched RTL. In run r17, from a fresh clone of commit c3e958f,
-``make signoff`` built both layouts byte for byte as in runs r14 and r16 and
-ended in SIGNOFF PASS for all four configurations, with the record
-compared, and ``make release`` ended in SIGNOFF PASS for all four under the
-release bars. The design review's findings F1 to F4 are fixed in this release.
+release 2.1's GDS are M2 to M5 and V1 to V4, eight masks, and M1 is not among
+them. The patched bench passed all twelve runs at 0.909 ns and at 0.833 ns,
+and the register file's unit bench of FRAME_DONE passed on the patched RTL. In
+run r17, from a fresh clone of commit c3e958f, ``make signoff`` built both
+layouts byte for byte as in runs r14 and r16 and ended in SIGNOFF PASS for all
+four configurations, with the record compared, and ``make release`` ended in
+SIGNOFF PASS for all four under the release bars. Run r18 signed the release
+off again after the RTL patch took the used cells out of their group: from a
+fresh clone, ``make signoff`` with ``--record`` rebuilt both layouts byte for
+byte as in runs r14 and r16 and ended in SIGNOFF PASS for all four
+configurations, with the checks before routing passing, and only the patched
+RTL's synthesized cell count changed among the recorded figures. ``make
+release`` at commit 3c305d3 then ended in SIGNOFF PASS for all four under the
+release bars, with the record compared. The design review's findings F1 to F4
+are fixed in this release.
 
 
 Release 2.1
@@ -469,8 +485,10 @@ Sign-off figures
 
 Release 2.2's figures are from run r16, the sign-off of the fix's layout as
 ``venosa_hdr_frame_done`` and ``venosa_hdr_frame_done_1200mhz`` in the
-working build, whose figures commit c3e958f records in runs/signoff.csv, and
-from its own checks and ``make eco-bench``. Release 2.1's figures are from run r14, the sign-off
+working build, and from its own checks and ``make eco-bench``, except the
+patched RTL's figures (its reference synthesis, mutants and coverage), which
+are from run r18. Commit 3c305d3 records run r18's figures in
+runs/signoff.csv. Release 2.1's figures are from run r14, the sign-off
 of both grades in the working build of the release 2.1 layout, whose figures
 commit b87570b records in runs/signoff.csv. Its sign-off from a fresh
 checkout, run r15, built the same layout byte for byte and gave the same
@@ -645,7 +663,7 @@ both modes.
      - 58,201
      - 57,791
      - 59,622
-     - 59,252 (the patched RTL's reference synthesis; the layout keeps release 2.1's cells)
+     - 59,607 (the patched RTL's reference synthesis, run r18; the layout keeps release 2.1's cells)
    * - coverage, lines and branches
      - at least 90%
      - 99.7% and 99.2%

@@ -223,10 +223,26 @@ sign-off deck where it ran. Area is standard-cell area without fill and taps.
        and r16's; ``make release-2.1`` SIGNOFF PASS for both of its
        configurations; CI 13 passed
 
+   * - r18 release 2.2 with the used cells out of the RTL
+     - 5
+     - RTL patch that takes the used cells out of their group, checks before
+       routing, whole sign-off of all four configurations from a clean
+       checkout with ``--record``, limits provided, and release bars; CI
+     - +129.8 at 0.909 ns, +53.8 at 0.833 ns
+     - 0
+     - +11.8
+     - 0 (the r14 and r16 layouts)
+     - 0 (router and deck)
+     - 10,229
+     - SIGNOFF PASS for all four configurations in ``make signoff`` and
+       ``make release``, record compared, equivalence and RTL checks match ``u_reg_file.status[5]``
+       to the inverted spare flip-flop, both layouts byte-identical to r14's
+       and r16's; CI 13 passed
+
 runs/signoff.csv holds the main figures of r14 under ``venosa_hdr`` and
 ``venosa_hdr_1200mhz``, and those of r16 under ``venosa_hdr_frame_done`` and
-``venosa_hdr_frame_done_1200mhz``, which later sign-off runs are compared
-with. Those of
+``venosa_hdr_frame_done_1200mhz`` with the patched RTL's synthesized cells of
+r18, which later sign-off runs are compared with. Those of
 r13 stand in commit 9defff0, those of r11 in commit 04cd538, and the rows of
 r09 and of the r10 ECO layout in commit c243d04, and each commit's own
 sign-off compares with them.
