@@ -73,8 +73,9 @@ and fails with release 2.1's netlist on all six used cells::
 
 Its fixture's patched netlist follows the new patch, and a new case keeps a
 used flip-flop in its group's block (26 of 26 cases of both spare-cell
-fixtures pass). ``make eco-own-checks`` and ``make eco-views`` passed in the
-working build before the clone was started.
+fixtures pass). ``make eco-own-checks`` passed in the working build before
+the clone's sign-off was started again, and ``make eco-views`` passed there
+in its first minutes.
 
 Sign-off from a fresh clone
 ---------------------------
