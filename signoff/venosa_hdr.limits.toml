@@ -83,3 +83,8 @@ max = 2880
 [[goal]]
 figure = "die_area_um2"
 max = 44810
+
+# Workload power at the typical corner, SRAM figures included, from release 3.0 (62.4 mW in release 2.1)
+[[goal]]
+figure = "power_mw"
+max = 44.0
