@@ -123,6 +123,11 @@ class Run:
         self.framer = vm.Framer(self.pool_words)
         self.status_unknown = 0
         self.frames = []
+        self.finished = 0
+
+    def frame_finish(self, frame):
+        self.registers.frame_finish(frame)
+        self.finished += 1
 
     # Register port
 
@@ -141,10 +146,10 @@ class Run:
         self.commands.append(command(code, (address, 48, 8), (expect & mask, 32, 16),
                                      (mask, 16, 16), (alternative & mask, 0, 16)))
 
-    def read_either(self, address, before, after):
+    def read_either(self, address, before, after, mask=0xFFFF):
         """Read that meets an update: either value passes, and the bench counts which came."""
-        assert before != after
-        self.read(address, before, alternative=after, code=READ_EITHER)
+        assert before & mask != after & mask
+        self.read(address, before, mask=mask, alternative=after, code=READ_EITHER)
 
     def either_report(self):
         self.commands.append(command(EITHER_REPORT))
@@ -183,7 +188,8 @@ class Run:
 
     # Pixel programs
 
-    def program(self, segments, length, resets=(), during=(), before=(), finish_reads=()):
+    def program(self, segments, length, resets=(), during=(), before=(), finish_reads=(),
+                at_finish=()):
         """Launch a pixel program, issue commands alongside it, and wait for its end.
 
         resets: (kind, offset) pairs in time order. The bench holds each for the fewest
@@ -198,6 +204,10 @@ class Run:
         finish_reads: per taken frame, None or a lead in cycles; DEFECT_COUNT is then
         read from that many cycles before the frame's finish, and either the old or
         the new count passes.
+        at_finish: per taken frame, None or a callable taking the run and the frame,
+        which issues accesses timed to the frame's finish and applies the finish to the
+        model itself, by frame_finish, between the accesses that come before it and
+        those after.
         """
         stream = vm.PixelStream(length)
         beats_index = len(self.beats)
@@ -247,13 +257,19 @@ class Run:
                 found, merged, corrected, binned = vm.process_frame(frame, config)
                 segments_out += [s for s in found if s["cycle"] < stop]
                 lead = finish_reads[taken] if taken < len(finish_reads) else None
+                action = at_finish[taken] if taken < len(at_finish) else None
                 taken += 1
                 if frame["finish"] <= stop:
                     if lead is not None:
                         self.wait_offset(frame["finish"] - lead)
                         self.read_either(vm.DEFECT_COUNT, self.registers.defect_count,
                                          frame["defects"])
-                    self.registers.frame_finish(frame)
+                    if action is not None:
+                        finished = self.finished
+                        action(self, frame)
+                        assert self.finished == finished + 1, "the finish applied once"
+                    else:
+                        self.frame_finish(frame)
                 self.frames.append((frame, config, merged, corrected, binned))
             if pending is not None:
                 pending(self)

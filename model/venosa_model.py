@@ -15,7 +15,9 @@ SHORT_MISSING = 1 << 1
 FRAME_CUT = 1 << 2
 PROTOCOL = 1 << 3
 SOF_IGNORED = 1 << 4
+FRAME_DONE = 1 << 5
 FRAME_ACTIVE = 1 << 8
+STATUS_STICKY = LONG_MISSING | SHORT_MISSING | FRAME_CUT | PROTOCOL | SOF_IGNORED | FRAME_DONE
 
 # Register addresses
 ID = 0x00
@@ -36,7 +38,7 @@ SAT_LEVEL = 0x13
 MOT_THRESH = 0x14
 MOT_SLOPE = 0x15
 DEFECT_THRESH = 0x16
-ID_VALUE = 0x7E02
+ID_VALUE = 0x7E03
 COUNT_LIMIT = 0xFFFF
 
 
@@ -111,7 +113,7 @@ class Registers:
         elif address == CTRL:
             self.commit = data & 1
         elif address == STATUS:
-            self.status &= ~(data & 0x1F)
+            self.status &= ~(data & STATUS_STICKY)
 
     def read(self, address):
         """Value of a register whose contents the model knows, or None."""
@@ -134,6 +136,7 @@ class Registers:
 
     def frame_finish(self, frame):
         self.frame_rows = frame["n"]
+        self.status |= FRAME_DONE
         # DEFECT_COUNT of a frame under 4 rows is unspecified, and a read of it fails here
         self.defect_count = frame["defects"] if frame["n"] >= 4 else None
 

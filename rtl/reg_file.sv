@@ -63,7 +63,7 @@ module reg_file (
     localparam logic [7:0] ADDRESS_DEFECT_THRESH = 8'h16;
     localparam logic [3:0] ADDRESS_WINDOWS = 4'h2;
     localparam logic [7:0] IDENTIFIER = 8'h7E;
-    localparam logic [7:0] REVISION = 8'h02;
+    localparam logic [7:0] REVISION = 8'h03;
 
     // Request synchroniser
     logic request_seen;
@@ -221,14 +221,15 @@ module reg_file (
         end
     end
 
-    // Sticky status; an event in the clear cycle keeps its bit
-    logic [4:0] status;
+    // Sticky status; an event in the clear cycle keeps its bit. Bit 5,
+    // FRAME_DONE, records each frame's finish, when the frame figures update.
+    logic [5:0] status;
 
     always_ff @(posedge clk) begin
         if (reset) begin
             status <= '0;
         end else begin
-            status <= (status & ~(write_status ? core_write_data[4:0] : 5'd0)) | status_events;
+            status <= (status & ~(write_status ? core_write_data[5:0] : 6'd0)) | {frame_done, status_events};
         end
     end
 
@@ -322,7 +323,7 @@ module reg_file (
         case (core_address)
             ADDRESS_ID: read_value = {IDENTIFIER, revision};
             ADDRESS_CTRL: read_value = {15'd0, commit};
-            ADDRESS_STATUS: read_value = {7'd0, frame_active, 3'd0, status};
+            ADDRESS_STATUS: read_value = {7'd0, frame_active, 2'd0, status};
             ADDRESS_ROW_CYCLES: read_value = {5'd0, row_cycles};
             ADDRESS_RELEASE_MARGIN: read_value = release_margin;
             ADDRESS_STALL: read_value = {5'd0, stall[0]};

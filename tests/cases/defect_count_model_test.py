@@ -84,7 +84,7 @@ def main():
         ("median counts", check_median(1, 3), check_median(1, 2)),
         ("hot pixel at column 4,095", check_hot_edge(1), check_hot_edge(5)),
         ("saturation", check_saturation(0xFFFF), check_saturation(17 * vm.WIDTH)),
-        ("registers", check_registers(0x7E02), check_registers(0x7E01)),
+        ("registers", check_registers(0x7E03), check_registers(0x7E02)),
     ]
     for name, right, wrong in checks:
         if not right:

@@ -131,7 +131,7 @@ module front_end_register_tb;
     );
 
     // Release 1.1 reads ID 0x7E01 and 0 at 0x0A
-    localparam logic [15:0] ID_VALUE = 16'h7E02;
+    localparam logic [15:0] ID_VALUE = 16'h7E03;
 
     int errors = 0;
 
