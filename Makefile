@@ -335,8 +335,7 @@ test-units:
 # The scan-shift check's failing case breaks a chain of the placed netlist
 test-checks: $(RESULTS)/3_place.odb
 
-ci: check-constraints test-units bench eco-bench eco-units test-flow test-checks signoff-ci eco-signoff-ci ci-flow check-floorplan \
-    equivalence signoff-early
+ci: check-constraints test-units bench test-flow test-checks signoff-ci ci-flow check-floorplan equivalence signoff-early
 	@echo "ci: $(words $^) passed, 0 failed"
 
 # Pictures for the README and the run records: the final floorplan without
@@ -352,17 +351,15 @@ pictures: $(RESULTS)/6_final.gds
 	$(PYTHON) scripts/congestion_map.py --def $(RESULTS)/3_place.def \
 	    --markers $(RESULTS)/reports/5_route_congestion.rpt --png $(RESULTS)/5_route_congestion.png
 
-# The whole sign-off of both releases. Release 2.1's layout goes to GDS and
-# views once, the command runs for each grade into build/signoff/NAME/, then
-# the project's own checks and the hold cells run once. The frame-done fix of
-# release 2.2 then does the same on its own layout, with its two
-# configurations. Everything runs, and the target fails at the end if any part
-# failed. SIGNOFF_FLAGS (such as --record) go to every run of the command.
+# The whole sign-off: the layout goes to GDS and views once, the command runs
+# for each grade into build/signoff/NAME/, then the project's own checks and
+# the hold cells run once. Everything runs, and the target fails at the end if
+# any part failed. SIGNOFF_FLAGS (such as --record) go to every run of the
+# command.
 signoff: $(RESULTS)/6_final.gds views
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory hold-cells || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # The same with the release bars, under which nothing may stay open
@@ -373,8 +370,6 @@ release: $(RESULTS)/6_final.gds views
 	$(MAKE) --no-print-directory signoff-run SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)" \
 	    SIGNOFF_OUT=$(SIGNOFF_RELEASE_OUT) || status=1; \
 	$(MAKE) --no-print-directory hold-cells || status=1; \
-	$(MAKE) --no-print-directory eco-signoff SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)" \
-	    SIGNOFF_OUT=$(SIGNOFF_RELEASE_OUT) || status=1; \
 	exit $$status
 
 # An earlier release rebuilt from this repository's history: commit $(1)
@@ -410,13 +405,17 @@ RELEASE_2_0_COMMIT = 9defff067d98c7fb20f42c114914fa01f3855933
 RELEASE_2_0_DIR = $(BUILD)/release-2.0
 
 # Release 2.1: its make signoff lays out revision 2 with the spare cells and
-# signs the one layout off as venosa_hdr and as venosa_hdr_1200mhz. Release
-# 2.2's fix starts from the same layout, which this repository's make signoff
-# builds in build/flow/.
+# signs the one layout off as venosa_hdr and as venosa_hdr_1200mhz.
 RELEASE_2_1_COMMIT = ab08cf692d9bd3c64cfd85b22a43f106391c1de0
 RELEASE_2_1_DIR = $(BUILD)/release-2.1
 
-.PHONY: release-1.2 release-1.3 release-2.0 release-2.1
+# Release 2.2: its make signoff lays out release 2.1, applies the frame-done
+# metal fix to that routed database and signs off both layouts, each at both
+# grades. It is not part of this release's sign-off.
+RELEASE_2_2_COMMIT = 3c305d33e84ca19b3b5c465fa440a5ae37ca8927
+RELEASE_2_2_DIR = $(BUILD)/release-2.2
+
+.PHONY: release-1.2 release-1.3 release-2.0 release-2.1 release-2.2
 release-1.2:
 	$(call rebuild_release,$(RELEASE_1_2_COMMIT),$(RELEASE_1_2_DIR))
 
@@ -428,6 +427,9 @@ release-2.0:
 
 release-2.1:
 	$(call rebuild_release,$(RELEASE_2_1_COMMIT),$(RELEASE_2_1_DIR))
+
+release-2.2:
+	$(call rebuild_release,$(RELEASE_2_2_COMMIT),$(RELEASE_2_2_DIR))
 
 # The pin reference written again from the rebuilt release 1.2 LEF, beside the
 # committed one, which it must equal
@@ -449,14 +451,6 @@ FORCE:
 
 # The project's own checks on the final layout
 include checks/checks.mk
-
-# Release 2.2's frame-done fix: its sources, synthesis, bench and sign-off,
-# then its layout stages. Those stages are left out of the sub-make that runs
-# release 2.1's views and checks on the fix's layout, whose folder they write.
-include eco/eco.mk
-ifneq ($(RESULTS),$(ECO_RESULTS))
--include eco/layout.mk
-endif
 
 # Worst slack by path class on the final layout, one timing session for each
 # mode and corner. The parasitics are the own extraction at both corners, or

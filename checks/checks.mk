@@ -112,18 +112,13 @@ check-hold-area:
 SPARE_SOURCES = --top rtl/venosa_hdr.sv --register-file rtl/reg_file.sv --group rtl/spare_group.sv \
                 --revision rtl/revision_ties.sv
 SPARE_INPUTS = --netlist $(SYNTH_NETLIST) --def $(FINAL_DEF) --floorplan $(FLOORPLAN_DEF) --lef $(CHECK_LEF) \
-               $(SPARE_SOURCES) $(if $(SPARE_CHANGES),--changes $(SPARE_CHANGES) --start $(SPARE_START_DEF))
-
-# A metal fix's change list, which the final layout must carry out on the start layout. The
-# sources above stay the unpatched RTL, whose revision the list steps.
-SPARE_CHANGES ?=
-SPARE_START_DEF ?= $(BUILD)/flow/6_final.def
+               $(SPARE_SOURCES)
 
 check-spare-cells:
 	mkdir -p $(CHECKS)
 	$(call judge,$(PYTHON) checks/spare_cells.py $(SPARE_INPUTS) --report $(CHECKS)/spare_cells.txt,spare-cells)
 
-# The same check's table of the groups and revision bits for the ECO engineer
+# The same check's table of the groups and revision bits, for a later metal fix
 .PHONY: spare-view
 spare-view:
 	mkdir -p $(VIEWS)
