@@ -5,6 +5,7 @@
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
+    "rtl/macro_clock_gate.sv",
     "rtl/sram_256x128.sv",
     "rtl/pixel_framer.sv",
     "rtl/align_buffer.sv",
@@ -58,6 +59,7 @@
     "top": "venosa_hdr_tb",
     "files": [
       "tb/models/ICGx1_ASAP7_75t_L.sv",
+      "tb/models/ICGx5_ASAP7_75t_L.sv",
       "tb/models/fakeram_256x128.sv",
       "tb/models/DFFHQNx1_ASAP7_75t_L.sv",
       "tb/models/INVx1_ASAP7_75t_L.sv",

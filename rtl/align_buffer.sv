@@ -1,6 +1,7 @@
 // Long-row store: even words in one macro, odd words in the other, 96 of 128 bits used
 module align_buffer (
     input  logic        clk,
+    input  logic        scan_en,
 
     input  logic        write,
     input  logic [8:0]  write_word,
@@ -25,21 +26,23 @@ module align_buffer (
     assign address = write ? write_word[8:1] : read_word[8:1];
 
     sram_256x128 u_even_bank (
-        .clk        (clk),
-        .enable     (even_enable),
-        .write      (write),
-        .address    (address),
-        .write_data ({32'd0, write_data}),
-        .read_data  (even_read_data)
+        .clk         (clk),
+        .test_enable (scan_en),
+        .enable      (even_enable),
+        .write       (write),
+        .address     (address),
+        .write_data  ({32'd0, write_data}),
+        .read_data   (even_read_data)
     );
 
     sram_256x128 u_odd_bank (
-        .clk        (clk),
-        .enable     (odd_enable),
-        .write      (write),
-        .address    (address),
-        .write_data ({32'd0, write_data}),
-        .read_data  (odd_read_data)
+        .clk         (clk),
+        .test_enable (scan_en),
+        .enable      (odd_enable),
+        .write       (write),
+        .address     (address),
+        .write_data  ({32'd0, write_data}),
+        .read_data   (odd_read_data)
     );
 
     always_ff @(posedge clk) begin

@@ -141,6 +141,7 @@ module back_end #(
         .WRITE_BACK (WRITE_BACK)
     ) u_pool (
         .clk             (clk),
+        .scan_en         (scan_en),
         .bank_enable     (bank_enable),
         .bank_write      (bank_write),
         .bank_write_back (bank_write_back),

@@ -6,6 +6,7 @@ module line_pool #(
     parameter int WRITE_BACK = 3
 ) (
     input  logic                clk,
+    input  logic                scan_en,
 
     input  logic [7:0]          bank_enable,
     input  logic [7:0]          bank_write,
@@ -44,12 +45,13 @@ module line_pool #(
 
     for (genvar b = 0; b < 8; b++) begin : g_bank
         sram_256x128 u_bank (
-            .clk        (clk),
-            .enable     (bank_enable[b]),
-            .write      (bank_write[b]),
-            .address    (bank_address[b]),
-            .write_data (bank_write_back[b] ? write_back_hold : row_write_hold),
-            .read_data  (bank_read_data[b])
+            .clk         (clk),
+            .test_enable (scan_en),
+            .enable      (bank_enable[b]),
+            .write       (bank_write[b]),
+            .address     (bank_address[b]),
+            .write_data  (bank_write_back[b] ? write_back_hold : row_write_hold),
+            .read_data   (bank_read_data[b])
         );
     end
 

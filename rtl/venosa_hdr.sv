@@ -104,6 +104,7 @@ module venosa_hdr #(
 
     align_buffer u_align (
         .clk        (clk_core),
+        .scan_en    (scan_en),
         .write      (align_write),
         .write_word (align_write_word),
         .write_data (pixel_data),
