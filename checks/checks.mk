@@ -11,7 +11,8 @@ STITCH_REPORT ?= $(RESULTS)/reports/scan_chains.txt
 SKEW_SCHEDULE ?= checks/skew_schedule.tsv
 SLEW_SDC ?= $(SDC) $(SHIFT_SDC)
 SLEW_RUNS ?= func:SS func:FF shift:SS shift:FF
-OWN_CHECKS = scan-shift reset-x utilization clock-tree skew-schedule vt-share hold-area clock-slew spare-cells
+OWN_CHECKS = scan-shift reset-x utilization clock-tree skew-schedule vt-share hold-area clock-slew spare-cells \
+             sram-clocks-open
 
 include tools/checks.mk
 
@@ -142,6 +143,20 @@ check-clock-slew:
 	$(call judge,$(PYTHON) checks/clock_slew.py --sdc $(SLEW_SDC) --report $(CHECKS)/clock_slew.txt \
 	    $(if $(shell grep -s -e '-clock_path' $(SLEW_SDC)),--slews $(foreach run,$(SLEW_RUNS),\
 	    $(run):$(CHECKS)/layout/slews_$(subst :,_,$(run)).tsv:$(CHECKS)/layout/slews_$(subst :,_,$(run)).log)),clock-slew)
+
+# The locked bench's runs at both grades' periods with every SRAM clock gate held open,
+# so that a macro's unknown read data after an idle cycle reaches any consumer that takes it
+SRAM_CHECK_RTL ?= rtl
+SRAM_CHECK_PERIODS ?= 0.909 0.833
+
+.PHONY: test-sram-clocks-open
+check-sram-clocks-open:
+	mkdir -p $(CHECKS)
+	$(call judge,$(PYTHON) checks/sram_clocks_open.py --rtl $(SRAM_CHECK_RTL) --periods $(SRAM_CHECK_PERIODS) \
+	    --build $(CHECKS)/sram_clocks_open,sram-clocks-open)
+
+test-sram-clocks-open:
+	BUILD_DIR=$(CURDIR)/$(BUILD)/sram_clocks_open_case sh tests/cases/sram_clocks_open_case.sh
 
 # Each check fails on a bad input of its own
 test-checks:
