@@ -318,19 +318,27 @@ bench:
 	done; \
 	exit $$status
 
-# The model's own cases, the vectors' regeneration and the units' smoke tests
+# The model's own cases, the vectors' regeneration, the units' smoke tests, and
+# the register file's unit bench of FRAME_DONE with its clear-wins mutant. That
+# bench alone places a clear and a read in the cycle of a frame's finish, which
+# the top-level bench cannot do across the asynchronous crossing.
+UNITS_BUILD = $(abspath $(BUILD))
+
 test-units:
 	mkdir -p $(BUILD)
 	$(PYTHON) tests/cases/model_test.py
 	$(PYTHON) tests/cases/defect_count_model_test.py
 	$(PYTHON) tests/cases/vectors_test.py
-	sh tests/cases/reset_hold_case.sh
-	sh tests/cases/run_back_end_smoke.sh 4 > $(BUILD)/back_end_smoke_4.log
-	sh tests/cases/run_back_end_smoke.sh 5 > $(BUILD)/back_end_smoke_5.log
-	sh tests/cases/front_end_run.sh tests/cases/front_end_framer_tb.sv tests/cases/front_end_register_tb.sv
+	BUILD_DIR=$(UNITS_BUILD)/reset_hold_case sh tests/cases/reset_hold_case.sh
+	BUILD_DIR=$(UNITS_BUILD)/rtl_back sh tests/cases/run_back_end_smoke.sh 4 > $(BUILD)/back_end_smoke_4.log
+	BUILD_DIR=$(UNITS_BUILD)/rtl_back sh tests/cases/run_back_end_smoke.sh 5 > $(BUILD)/back_end_smoke_5.log
+	BUILD_DIR=$(UNITS_BUILD)/rtl_front sh tests/cases/front_end_run.sh tests/cases/front_end_framer_tb.sv \
+	    tests/cases/front_end_register_tb.sv
 	$(PYTHON) tests/cases/views_cases.py
 	$(PYTHON) tests/cases/cell_models_test.py
-	sh tests/cases/revision_tie_swap.sh
+	BUILD_DIR=$(UNITS_BUILD)/revision_tie_swap sh tests/cases/revision_tie_swap.sh
+	BUILD_DIR=$(UNITS_BUILD)/frame_done_register sh tests/cases/front_end_run.sh tests/cases/frame_done_register_tb.sv
+	RTL_DIR=$(CURDIR)/rtl BUILD_DIR=$(UNITS_BUILD)/frame_done_clear_wins sh tests/cases/frame_done_clear_wins.sh
 
 # The scan-shift check's failing case breaks a chain of the placed netlist
 test-checks: $(RESULTS)/3_place.odb

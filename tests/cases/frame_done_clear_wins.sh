@@ -1,11 +1,11 @@
 #!/bin/sh
 # The clear-wins mutant of FRAME_DONE: the register file's unit bench passes on the
-# patched RTL and fails on a copy in which a STATUS write of bit 5 clears the bit even
-# when a frame finishes in the same cycle. RTL_DIR names the patched RTL.
+# RTL and fails on a copy in which a STATUS write of bit 5 clears the bit even when a
+# frame finishes in the same cycle. RTL_DIR names another copy of the RTL.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-rtl=${RTL_DIR:?RTL_DIR must name the patched RTL}
+rtl=$(cd "${RTL_DIR:-$root/rtl}" && pwd) || exit 1
 build=${BUILD_DIR:-$root/build/frame_done_clear_wins}
 rm -rf "$build"
 mkdir -p "$build/rtl"

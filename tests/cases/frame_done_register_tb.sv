@@ -1,4 +1,4 @@
-// FRAME_DONE of release 2.2 in the register file, at exact core cycles
+// FRAME_DONE in the register file, at exact core cycles
 `timescale 1ns/1ps
 
 module frame_done_register_tb;
@@ -25,8 +25,7 @@ module frame_done_register_tb;
 
     always @(posedge clk) cycle <= cycle + 1;
 
-    // Design under test: the register file of the patched RTL, which holds the bit as
-    // STATUS bit 5
+    // Design under test: the register file, which holds the bit as STATUS bit 5
     logic        core_req = 1'b0;
     logic        core_write = 1'b0;
     logic [7:0]  core_address = '0;
