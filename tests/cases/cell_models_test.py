@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """The kit-cell models in tb/models against the kit's Liberty: each gate and tie over every input
-combination, and each flip-flop over a run of clock edges, in Verilator; a NAND model with its
-output not inverted must fail."""
+combination, each flip-flop over a run of clock edges and each clock gate over every single-input
+change of its state table, in Verilator; a NAND model with its output not inverted and clock gate
+models with the wrong latch phase or without the test enable must fail."""
 
 import gzip
 import glob
@@ -63,7 +64,7 @@ def liberty_cells(names):
             for pin in re.finditer(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)", body):
                 statements = top_level(block(body, pin.end()))
                 direction = re.search(r"\bdirection\s*:\s*\"?(\w+)", statements)
-                function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", statements)
+                function = re.search(r"\b(?:state_)?function\s*:\s*\"([^\"]*)\"", statements)
                 if direction and direction.group(1) in ("input", "output"):
                     cell["pins"][pin.group(1)] = (direction.group(1), function.group(1) if function else None)
             flop = re.search(r"\bff\s*\(\s*\"?(\w+)\"?\s*,\s*\"?(\w+)\"?\s*\)", body)
@@ -72,10 +73,58 @@ def liberty_cells(names):
                 cell["ff"] = {"state": flop.group(1), "inverse": flop.group(2),
                               "clock": re.search(r"clocked_on\s*:\s*\"(\w+)\"", statements).group(1),
                               "next": re.search(r"next_state\s*:\s*\"([^\"]*)\"", statements).group(1)}
-            if re.search(r"\b(latch|statetable|clock_gating_integrated_cell)\b", body):
+            gate = clock_gate(body)
+            if gate:
+                cell["gate"] = gate
+            elif re.search(r"\b(latch|statetable|clock_gating_integrated_cell)\b", body):
                 cell["unsupported"] = True
             cells[name] = cell
     return cells
+
+
+def clock_gate(body):
+    """A clock gate's state table (inputs, internal node, rows), or None where the cell has none
+    that the bench can follow (levels L, H and don't-care, next state L, H or N)."""
+    if not re.search(r"\bclock_gating_integrated_cell\b", body):
+        return None
+    table = re.search(r"\bstatetable\s*\(\s*\"([^\"]*)\"\s*,\s*\"([^\"]*)\"\s*\)\s*\{\s*table\s*:\s*\"([^\"]*)\"",
+                      body.replace("\\\n", " "))
+    if not table or len(table.group(2).split()) != 1:
+        return None
+    inputs = table.group(1).split()
+    rows = []
+    for row in table.group(3).split(","):
+        fields = [field.split() for field in row.split(":")]
+        if len(fields) != 3 or len(fields[0]) != len(inputs) or len(fields[2]) != 1:
+            return None
+        if not set(fields[0] + fields[1]) <= {"L", "H", "-"} or fields[2][0] not in ("L", "H", "N"):
+            return None
+        rows.append((fields[0], fields[1], fields[2][0]))
+    return {"inputs": inputs, "node": table.group(2).strip(), "rows": rows}
+
+
+def gate_walk(inputs):
+    """Input levels that change one input a step and take every such change once, from all low."""
+    count = len(inputs)
+    unused = {state: [state ^ (1 << bit) for bit in range(count)] for state in range(1 << count)}
+    stack, walk = [0], []
+    while stack:
+        if unused[stack[-1]]:
+            stack.append(unused[stack[-1]].pop())
+        else:
+            walk.append(stack.pop())
+    return [{pin: (state >> (count - 1 - position)) & 1 for position, pin in enumerate(inputs)}
+            for state in reversed(walk)]
+
+
+def gate_state(gate, levels, state):
+    """The internal node after the inputs settle at the given levels; None while unknown."""
+    for row_inputs, row_state, following in gate["rows"]:
+        if all(value == "-" or value == "LH"[levels[pin]] for pin, value in zip(gate["inputs"], row_inputs)):
+            if row_state[0] != "-" and (state is None or row_state[0] != "LH"[state]):
+                continue
+            return state if following == "N" else int(following == "H")
+    return None
 
 
 def expression(function, names):
@@ -122,6 +171,24 @@ def bench(cells):
                     steps.append(f"        if ({signal[pin]} !== {value}) $display(\"MISMATCH {name} {pin} "
                                  f"between edges {step}\");")
             steps.append(f"        $display(\"CHECKED {name} {len(patterns)} edges\");")
+            continue
+
+        if cell.get("gate"):
+            gate = cell["gate"]
+            walk = gate_walk(gate["inputs"])
+            state = None
+            for step, levels in enumerate(walk):
+                assignments = " ".join(f"{signal[pin]} = 1'b{levels[pin]};" for pin in gate["inputs"])
+                steps.append(f"        {assignments} #1;")
+                state = gate_state(gate, levels, state)
+                if state is None:
+                    continue
+                constants = {pin: f"1'b{levels[pin]}" for pin in gate["inputs"]}
+                constants[gate["node"]] = f"1'b{state}"
+                for pin in outputs:
+                    steps.append(f"        if ({signal[pin]} !== ({expression(cell['pins'][pin][1], constants)})) "
+                                 f"$display(\"MISMATCH {name} {pin} at step {step}\");")
+            steps.append(f"        $display(\"CHECKED {name} {len(walk) - 1} single-input changes\");")
             continue
 
         combinations = 1 << len(inputs)
@@ -177,37 +244,46 @@ def judge(models, scratch):
     return lines, notes
 
 
+# Bad models: each file, its line and the wrong line
+MUTANTS = [
+    ("a NAND model that ANDs", "NAND2x1_ASAP7_75t_L", "assign Y = ~(A & B);", "assign Y = (A & B);"),
+    ("a clock gate whose latch is open while the clock is high", "ICGx5_ASAP7_75t_L",
+     "if (!CLK) begin", "if (CLK) begin"),
+    ("a clock gate that ignores its test enable", "ICGx5_ASAP7_75t_L",
+     "enable_latched = ENA | SE;", "enable_latched = ENA;"),
+]
+
+
 def main():
     models = sorted(glob.glob(str(ROOT / "tb" / "models" / "*_ASAP7_75t_L.sv")))
     status = 0
     with tempfile.TemporaryDirectory() as scratch:
         lines, notes = judge(models, scratch)
+    lines += [f"FAIL cell models: {note}" for note in notes]
     for line in lines:
         print(line)
-    for note in notes:
-        print(f"note: {note}")
     if not lines or any(line.startswith("FAIL") for line in lines):
         status = 1
 
-    # Bad model: a NAND that ANDs
-    with tempfile.TemporaryDirectory() as scratch:
-        copies = []
-        for path in models:
-            copy = os.path.join(scratch, os.path.basename(path))
-            shutil.copy(path, copy)
-            copies.append(copy)
-        nand = os.path.join(scratch, "NAND2x1_ASAP7_75t_L.sv")
-        text = pathlib.Path(nand).read_text()
-        pathlib.Path(nand).write_text(text.replace("assign Y = ~(A & B);", "assign Y = (A & B);"))
-        lines, _ = judge(copies, scratch)
-    caught = [line for line in lines if line.startswith("FAIL cell models: NAND2x1_ASAP7_75t_L: MISMATCH")]
-    if text.count("assign Y = ~(A & B);") == 1 and caught:
-        print(f"PASS cell models: a NAND model that ANDs fails: {caught[0]}")
-    else:
-        print("FAIL cell models: a NAND model that ANDs was not caught")
-        status = 1
+    for description, cell, line, wrong in MUTANTS:
+        with tempfile.TemporaryDirectory() as scratch:
+            copies = []
+            for path in models:
+                copy = os.path.join(scratch, os.path.basename(path))
+                shutil.copy(path, copy)
+                copies.append(copy)
+            model = pathlib.Path(scratch) / f"{cell}.sv"
+            text = model.read_text()
+            model.write_text(text.replace(line, wrong))
+            lines, _ = judge(copies, scratch)
+        caught = [result for result in lines if result.startswith(f"FAIL cell models: {cell}: MISMATCH")]
+        others = [result for result in lines if result.startswith("FAIL") and cell not in result]
+        if text.count(line) == 1 and caught and not others:
+            print(f"PASS cell models: {description} fails: {caught[0]}")
+        else:
+            print(f"FAIL cell models: {description} was not caught, or other models failed with it")
+            status = 1
     sys.exit(status)
-
 
 if __name__ == "__main__":
     main()
