@@ -1,4 +1,4 @@
-# Clock tree: registers balanced from the west-edge root, SRAMs hung early
+# Clock tree: registers balanced from the west-edge root, SRAM gates hung early
 set timing_corners {SS FF}
 source $::env(FLOW_DIR)/flow/libraries.tcl
 source $::env(FLOW_DIR)/flow/settings.tcl
@@ -17,15 +17,29 @@ set block [ord::get_db_block]
 source $::env(FLOW_DIR)/flow/spare_cells.tcl
 release_spare_flops
 
-# SRAMs off the tree
-# The tree builder would give the SRAMs a macro tree of their own; they are
-# taken off and hung on the register tree at the planned early point.
+# SRAM gates off the tree
+# Each SRAM's clock comes from its own clock gate. The tree builder would
+# balance the macro pins behind the gates with the registers, so the gates
+# are taken off and hung on the register tree at the planned early point.
 set srams [list]
+set gates [dict create]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $macro_master} {
-        lappend srams $inst
-        [$inst findITerm clk] disconnect
+    if {[[$inst getMaster] getName] ne $macro_master} {
+        continue
     }
+    set gate ""
+    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "clock: [$inst getName] is not clocked by a clock gate"
+    }
+    lappend srams $inst
+    dict set gates [$inst getName] $gate
+    [[$inst findITerm clk] getNet] setSigType CLOCK
+    [$gate findITerm CLK] disconnect
 }
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
@@ -44,24 +58,22 @@ set target [expr {$mean - $sram_clock_offset + $sram_route_allowance}]
 puts "clock: mean register arrival [format %.1f $mean] ps over [llength $arrivals] pins, SRAM target [format %.1f $target] ps"
 
 # SRAM clock branch
-# The SRAMs hang on a branch of their own from the first buffer of the tree:
-# a trunk buffer at the top of the middle pin channel drives one buffer at the
-# top of each pair's channel, beside the two clock pins. A pair that comes
-# out early by more than half a delay buffer gets one more ahead of its
-# buffer, round by round, until it lands nearest the target.
+# The SRAM gates hang on a branch of their own from the first buffer of the
+# tree: a trunk buffer at the top of the middle pin channel drives the ten
+# gates, each beside its macro's clock pin. A gate whose macro comes out early
+# gets delay cells ahead of its clock input until the macro lands nearest the
+# target.
 set root [[[$block findBTerm clk_core] getNet] getName]
 set first [$block findInst clkbuf_0_$root]
 if {$first eq "NULL"} {
     error "clock: no first tree buffer clkbuf_0_$root"
 }
-set pairs [dict create]
+set channels [list]
 foreach sram $srams {
     lassign [[$sram findITerm clk] getAvgXY] - px py
-    set channel [expr {[$sram getOrient] eq "MY" ? $px + $sram_channel_half : $px - $sram_channel_half}]
-    dict lappend pairs [expr {round($channel)}] $sram
+    lappend channels [expr {round([$sram getOrient] eq "MY" ? $px + $sram_channel_half : $px - $sram_channel_half)}]
 }
-set channels [lsort -integer [dict keys $pairs]]
-set middle [lindex $channels [expr {[llength $channels] / 2}]]
+set middle [lindex [lsort -integer $channels] [expr {[llength $channels] / 2}]]
 set top_y [expr {$py - 2000}]
 
 set trunk [odb::dbInst_create $block [[ord::get_db] findMaster $sram_trunk_buffer] sram_clk_trunk]
@@ -72,76 +84,75 @@ $trunk_net setSigType CLOCK
 $trunk setLocation $middle [expr {$top_y - 3000}]
 $trunk setPlacementStatus PLACED
 
-set delay_master [[ord::get_db] findMaster $sram_delay_buffer]
-set branches [list]
-foreach channel $channels {
-    set index [llength $branches]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clkbuf_$index]
-    set net [odb::dbNet_create $block sram_clk_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $trunk_net
-    [$buffer findITerm Y] connect $net
-    foreach sram [dict get $pairs $channel] {
-        [$sram findITerm clk] connect $net
-    }
-    $buffer setLocation $channel $top_y
-    $buffer setPlacementStatus PLACED
-    lappend branches [list $buffer [dict get $pairs $channel] 0]
+# Each gate stands between its macro's clock pin and the channel centre, and
+# drives the pin with no buffer.
+foreach sram $srams channel $channels {
+    set gate [dict get $gates [$sram getName]]
+    [$gate findITerm CLK] connect $trunk_net
+    lassign [[$sram findITerm clk] getAvgXY] - px py
+    $gate setLocation [expr {round($px + $sram_gate_inset * ($channel - $px))}] [expr {$py - 1000}]
+    $gate setPlacementStatus PLACED
 }
 
+# Delay ahead of each gate
+# One stage at a time, every gate tries each delay cell ahead of its clock
+# input and keeps the one that brings its macro nearest the target, or none.
+# A delay cell also sharpens the slew at the gate, which then switches faster,
+# so the cells' steps here (13 to 31 ps) are not their nominal delays.
+# Cells added to one gate change the trunk's load and the others' arrivals,
+# so a second sweep lets every gate try again.
 set step 0
-for {set round 0} {$round < $sram_delay_rounds} {incr round} {
-    estimate_parasitics -placement
-    set grown 0
-    set next [list]
-    foreach branch $branches {
-        lassign $branch buffer pair length last settled
-        set arrival 0
-        foreach sram $pair {
-            set arrival [expr {max($arrival, [get_property [get_pins [$sram getName]/clk] arrival_max_rise])}]
-        }
-
-        # A delay buffer is worth 15 to 20 ps here, more than its nominal step,
-        # so the last one comes out again if it took the pair further from the
-        # target than it was without it.
-        if {$last ne ""} {
-            lassign $last delay feed delayed before
-            if {abs($target - $arrival) >= abs($target - $before)} {
-                set input [$buffer findITerm A]
-                $input disconnect
-                $input connect $feed
-                odb::dbInst_destroy $delay
-                odb::dbNet_destroy $delayed
-                incr length -1
-                lappend next [list $buffer $pair $length "" 1]
-                incr grown
+set stages [dict create]
+foreach name [dict keys $gates] {
+    dict set stages $name 0
+}
+for {set sweep 0} {$sweep < $sram_delay_sweeps} {incr sweep} {
+    set open_gates [dict keys $gates]
+    while {[llength $open_gates] > 0} {
+        set still_open [list]
+        foreach name $open_gates {
+            if {[dict get $stages $name] >= $sram_delay_stages} {
                 continue
             }
-        }
-
-        set last ""
-        if {$settled ne 1 && $target - $arrival > $sram_delay_step / 2.0} {
-            set input [$buffer findITerm A]
+            set gate [dict get $gates $name]
+            set pin [get_pins $name/clk]
+            set input [$gate findITerm CLK]
             set feed [$input getNet]
-            $input disconnect
-            set delay [odb::dbInst_create $block $delay_master sram_clkdly_[incr step]]
+            estimate_parasitics -placement
+            set best_error [expr {abs($target - [get_property $pin arrival_max_rise])}]
+            set best ""
+            lassign [$gate getLocation] gx gy
+            set delay [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $sram_delay_cells 0]] \
+                sram_clkdly_[incr step]]
             set delayed [odb::dbNet_create $block sram_delayed_clk_$step]
             $delayed setSigType CLOCK
             [$delay findITerm A] connect $feed
             [$delay findITerm Y] connect $delayed
+            $input disconnect
             $input connect $delayed
-            lassign [$buffer getLocation] bx by
-            $delay setLocation $bx [expr {$by - 1500 * ($length + 1)}]
+            $delay setLocation $gx [expr {$gy - 1500 * ([dict get $stages $name] + 1)}]
             $delay setPlacementStatus PLACED
-            set last [list $delay $feed $delayed $arrival]
-            incr length
-            incr grown
-        }
-        lappend next [list $buffer $pair $length $last $settled]
+            foreach cell $sram_delay_cells {
+                $delay swapMaster [[ord::get_db] findMaster $cell]
+                estimate_parasitics -placement
+                set error [expr {abs($target - [get_property $pin arrival_max_rise])}]
+                if {$error < $best_error} {
+                    set best_error $error
+                    set best $cell
+                }
+            }
+            if {$best eq ""} {
+                $input disconnect
+                $input connect $feed
+                odb::dbInst_destroy $delay
+                odb::dbNet_destroy $delayed
+            } else {
+                $delay swapMaster [[ord::get_db] findMaster $best]
+                dict incr stages $name
+                lappend still_open $name
+            }
     }
-    set branches $next
-    if {$grown == 0} {
-        break
+    set open_gates $still_open
     }
 }
 global_connect
@@ -151,10 +162,13 @@ estimate_parasitics -placement
 # SRAM clock report
 set report [open $::env(RESULTS)/reports/4_cts_sram_clock.txt w]
 puts $report "mean register arrival [format %.1f $mean] ps, planned SRAM offset $sram_clock_offset ps"
-puts $report "sram arrival_ps offset_ps"
+puts $report "sram arrival_ps offset_ps gate_arrival_ps gate_delay_ps"
 foreach sram $srams {
     set arrival [get_property [get_pins [$sram getName]/clk] arrival_max_rise]
-    puts $report "[$sram getName] [format %.1f $arrival] [format %.1f [expr {$mean - $arrival}]]"
+    set gate [dict get $gates [$sram getName]]
+    set gate_arrival [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]
+    puts $report "[$sram getName] [format %.1f $arrival] [format %.1f [expr {$mean - $arrival}]]\
+        [format %.1f $gate_arrival] [format %.1f [expr {$arrival - $gate_arrival}]]"
 }
 close $report
 

@@ -46,12 +46,16 @@ set sram_clock_offset 100
 # registers at SS than the placement estimate that the branch is built on
 # (runs r12 and r14), so the branch aims 12 ps short of the plan.
 set sram_route_allowance 12
-set sram_trunk_buffer BUFx12f_ASAP7_75t_L
-set sram_clock_buffer BUFx8_ASAP7_75t_L
-set sram_delay_buffer BUFx2_ASAP7_75t_L
-set sram_delay_step 12
-set sram_delay_rounds 12
+set sram_trunk_buffer BUFx12f_ASAP7_75t_SL
+# Delay cells ahead of an SRAM gate, which add 13 to 31 ps there
+set sram_delay_cells {BUFx3_ASAP7_75t_SL BUFx6f_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_SL
+    BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set sram_delay_stages 3
+set sram_delay_sweeps 2
 set sram_channel_half 7000
+# Fraction of the way from a macro's clock pin to its channel's centre at
+# which the macro's clock gate is placed
+set sram_gate_inset 0.3
 set hold_margin 10
 # The setup repair after the tree resizes every cell for area once any endpoint
 # fails its estimate, and takes met paths down to the margin. 30 ps keeps the
