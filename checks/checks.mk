@@ -158,6 +158,18 @@ check-sram-clocks-open:
 test-sram-clocks-open:
 	BUILD_DIR=$(CURDIR)/$(BUILD)/sram_clocks_open_case sh tests/cases/sram_clocks_open_case.sh
 
+# Each SRAM's enabled cycles in the workload run, derived from its frame plan, against
+# ce_in, the macro clock and the macro power of each grade's sign-off. It reads the
+# sign-off's outputs, so it runs after make signoff.
+SRAM_ENABLES_CONFIGS ?= venosa_hdr venosa_hdr_1200mhz
+
+.PHONY: sram-enables test-sram-enables
+sram-enables:
+	$(PYTHON) scripts/sram_enables.py --platform $(PLATFORM_DIR) $(addprefix $(SIGNOFF_OUT)/,$(SRAM_ENABLES_CONFIGS))
+
+test-sram-enables:
+	$(PYTHON) tests/cases/sram_enables_test.py
+
 # Each check fails on a bad input of its own
 test-checks:
 	$(PYTHON) checks/run_cases.py tests/cases
