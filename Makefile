@@ -284,12 +284,11 @@ signoff-early: $(RESULTS)/3_place.odb
 	done; \
 	exit $$status
 
-# Mutants and coverage judge the RTL and the bench. Release 2.2 ships the
-# patched RTL, so they run on the fix's configuration in eco-signoff-ci, and on
-# release 2.1's only in the whole sign-off.
+# Mutants and coverage judge the RTL and the bench, which both grades share, so
+# they run at 1.1 GHz alone.
 signoff-ci:
 	status=0; \
-	$(SIGNOFF) run signoff/venosa_hdr.toml --only lock,design,bench \
+	$(SIGNOFF) run signoff/venosa_hdr.toml --only lock,design,bench,mutants,coverage \
 	    --out $(BUILD)/signoff-ci/venosa_hdr || status=1; \
 	$(SIGNOFF) run signoff/venosa_hdr_1200mhz.toml --only lock,design,bench \
 	    --out $(BUILD)/signoff-ci/venosa_hdr_1200mhz || status=1; \
