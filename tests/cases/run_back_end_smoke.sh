@@ -10,8 +10,8 @@ mkdir -p "$build"
 
 status=0
 sh "$root/tools/simulate.sh" "$build" back_end_smoke_tb -GLANES="$lanes" ${DEFINES:-} \
-    "$root"/tb/models/fakeram_256x128.sv "$root"/tb/models/ICGx1_ASAP7_75t_L.sv \
-    "$rtl"/sram_256x128.sv "$rtl"/clock_gate.sv \
+    "$root"/tb/models/fakeram_256x128.sv "$root"/tb/models/ICGx1_ASAP7_75t_L.sv "$root"/tb/models/ICGx5_ASAP7_75t_L.sv \
+    "$rtl"/sram_256x128.sv "$rtl"/macro_clock_gate.sv "$rtl"/clock_gate.sv \
     "$rtl"/row_reader.sv "$rtl"/row_queue_reader.sv "$rtl"/median_lane.sv \
     "$rtl"/corrector_four_lanes.sv "$rtl"/corrector_five_lanes.sv "$rtl"/defect_corrector.sv \
     "$rtl"/binner.sv "$rtl"/window_stream.sv "$rtl"/bank_scheduler.sv \
