@@ -8,12 +8,15 @@ into one 16-bit linear row, replaces defective pixels by a 3x3 median, and bins
 the corrected image 3x3 with stride 2 into up to four region windows for the
 output formatter. It also counts the pixels it replaces in each frame. It is
 one flat block in ASAP7, with about 50,000 cells and ten fakeram_256x128
-single-port SRAMs. The design is block revision 3 (release 2.2), a fix in the
-metal layers alone on the layout of release 2.1, which is revision 2. It
-comes in two speed grades that share one layout: clk_core at 1.1 GHz
-(``venosa_hdr``) and at 1.2 GHz (``venosa_hdr_1200mhz``). The grades differ
-only in the clock. Function, registers, ports and every cycle count at the
-ports are the same.
+single-port SRAMs. The design is block revision 3 in release 3.0, a new
+implementation in every layer. It carries the FRAME_DONE status bit in its
+sources, which release 2.2 first added as a fix in the metal layers, and it
+clocks each SRAM only in the cycles that access it, through a clock gate in
+front of the macro, to bring the workload power within its goals (section
+Power). It comes in two speed grades that share one layout: clk_core at
+1.1 GHz (``venosa_hdr``) and at 1.2 GHz (``venosa_hdr_1200mhz``). The grades
+differ only in the clock. Function, registers, ports and every cycle count at
+the ports are the same at both, and they are those of release 2.2.
 
 The behaviour at the ports and registers, cycle by cycle, is given in the
 Venosa-HDR interface, and the chip-level view in the Venosa-HDR integration
@@ -558,7 +561,8 @@ The scheduler's grant registers drive bank address, enable, write strobe and
 the busy state in one cycle. Read data goes from the macro through the 8:1 bank
 mux into the consumer's window registers in the access cycle. The macro model's
 output is undefined in a cycle after its enable was low, so read data is taken
-only in the cycle after a granted read.
+only in the cycle after a granted read. The SRAM clock gates hide that unknown
+in the bench, and a check of its own keeps it in view (section Clock gating).
 
 
 Latency
@@ -840,14 +844,25 @@ which the port takes through the qualified crossing of the handshake. The
 register loads only in the cycle in which an access is performed and then
 holds, so the port never samples a changing value. The ID register reads
 0x7E03, block revision 3, which tells software that STATUS bit 5
-(FRAME_DONE) is present. Revision 2 (releases 1.2 to 2.1) reads 0x7E02 and
-has DEFECT_COUNT (0x0A) but no FRAME_DONE. Release 1.1, revision 1, reads
-0x7E01 at ID and 0 at 0x0A.
+(FRAME_DONE) is present. Revision 3 first shipped as release 2.2, a fix in
+the metal layers of release 2.1 (section Frame-done metal fix (release 2.2)),
+and release 3.0 carries it in the RTL. Revision 2 (releases 1.2 to 2.1) reads
+0x7E02 and has DEFECT_COUNT (0x0A) but no FRAME_DONE. Release 1.1, revision 1,
+reads 0x7E01 at ID and 0 at 0x0A.
 
-FRAME_DONE is held in a spare flip-flop, and its logic is made of spare gates
-wired in metal on release 2.1's layout (section Frame-done metal fix
-(release 2.2)). Apart from it and the ID's revision byte, the registers are
-those of release 2.1.
+STATUS bits 0 to 5 are one sticky register of six bits. A bit sets on its
+event and clears when software writes STATUS with that bit at 1, and an event
+in the clear cycle keeps the bit set. A core reset clears all six. Bits 0 to 4
+take the framer's row, frame and protocol events. Bit 5, FRAME_DONE, takes the
+framer's finish strobe, the one that loads FRAME_ROWS and DEFECT_COUNT at
+S(n+2), so the bit and both figures change on the same clk_core edge. A frame
+that a core reset cuts never finishes and never sets the bit.
+
+Software needs FRAME_DONE because two frames can give the same FRAME_ROWS and
+DEFECT_COUNT, so the figures alone do not tell a new frame from the last one.
+It clears the bit before it reads the figures and reads STATUS again after
+them. The sequence and the outcomes of a read, a clear or a core reset in the
+finish cycle are given in the Venosa-HDR interface (section Frame done).
 
 DEFECT_COUNT and the frame's counter are 16-bit registers in clk_core.
 DEFECT_COUNT is read through the same multiplexer and read data register as
@@ -1008,6 +1023,59 @@ last words of a row are not frozen in the merge when the short row ends. The
 domain's synchronised reset also opens every gate, so registers behind a shut
 gate are reset within the minimum reset length.
 
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+From release 3.0 each SRAM has a clock gate of its own. ``sram_256x128`` puts
+``macro_clock_gate``, a wrapper around an ICGx5_ASAP7_75t_L, in front of the
+macro's clock pin, so the macro sees an edge only at the end of a cycle that
+accesses it. The gate's enable is the term that drives the macro's ``ce_in``,
+which is the scheduler's grant for a pool bank and the framer's long-row term
+with the word's parity for an alignment macro. Its test enable is on
+``scan_en``, as on the other gates. ``ce_in`` stays driven as before, because
+the gate is held open in scan shift and the macro must then still write
+nothing unless it is enabled.
+
+No lookahead is needed. The gate's latch follows the enable while the clock is
+low and holds it from the rising edge, so the gate passes the edge that ends
+the cycle in which the enable is high. That is the edge at which the macro
+samples ``ce_in``, so the term that drives ``ce_in`` opens the gate for
+exactly its own access, and no state is added to make it a cycle early. The
+cost is setup time. The gate's clock input is reached earlier than the macro's
+pin by the gate's own delay, and the gate's setup is longer than the macro's,
+so each enable path has about 60 ps less than the same term into ``ce_in``.
+Both enables had ample slack before the gates (section Power, Gate enables).
+
+The gate drives the macro's clock pin without a buffer. The pin and its wire
+are about 26 fF, where an ICGx1 would give a transition near 195 ps at TT
+against the 60 ps limit at clock pins, so we use the ICGx5, which gives about
+45 ps. The gate stands beside the pin (section Clock tree and skew schedule).
+
+Read data after an idle cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM model's read data is unknown after a cycle with ``ce_in`` low
+(section Fixed paths). A gated macro sees no edge in such a cycle and keeps
+its last read data, so with the gates in place a consumer that took read data
+one cycle late would read the held word and the bench could still pass. Every
+consumer takes read data only in the cycle after its granted read, and the
+read pattern is that of release 2.2. To keep that rule under test, the
+SRAM-clocks-open check (checks/sram_clocks_open.py, one of the project's own
+checks in ``make signoff``) builds the locked bench with the simulation-only
+define SRAM_CLOCKS_OPEN, which holds every SRAM gate open, and binds a probe
+into every SRAM wrapper. It runs all twelve runs at 0.909 and 0.833 ns, and
+each must end in BENCH PASS with every macro clocked in every cycle without an
+access. The sign-off command builds its bench once for every run and cannot
+take a define for one of them, so the check runs beside it.
+
+On the RTL of release 3.0 all 24 runs pass, and in the workload run at
+0.909 ns the ten macros take 360,030 clock edges in their 360,030 idle cycles.
+The check's case (``make test-sram-clocks-open``) shows that without the
+define no macro is clocked in an idle cycle, and it takes a copy whose merge
+reads the alignment data two edges after the access. That copy passes the
+locked bench with the gates as built and fails the check on unknown read
+data.
+
 Scan
 ----
 
@@ -1103,7 +1171,7 @@ layout's die differs from the frozen outline or exceeds the limit. With the
 four-word binner queues the same outline holds 9,334 um2 of cells at 54.50%
 (run r08). Release 2.1's spare cells and revision ties count as standard cells
 here, and its starting utilization is 54.95% (run r14, section Spare cells and
-the metal revision).
+the metal revision). Release 3.0's is 54.81% (run r19, section Power).
 
 Macros and logic
 ----------------
@@ -1199,10 +1267,10 @@ against the mean register arrival, by 100 ps at SS. This has three effects:
 * The grant-to-address path loses the offset and keeps about 370 ps of slack at
   SS in the plan.
 
-The SRAMs hang on a clock trunk of their own, with one buffer for each pin
-channel, tuned by delay buffers, so the offset is cell delay. At FF a cell
-is about 0.56 times as slow as at SS while wire delay is the same, so the same
-tree gives about 55 ps at FF. The skew schedule therefore plans the offset per
+The SRAMs hang on a clock branch of their own, tuned by delay cells (see SRAM
+branch below), so the offset is cell delay. At FF a cell is about 0.56 times
+as slow as at SS while wire delay is the same, so the same tree gives about
+55 ps at FF. The skew schedule therefore plans the offset per
 corner, 100 ps at SS and about 55 ps at FF, and every achieved latency must be
 within 15 ps of its plan at each corner. The registers that launch into the
 macros (grant, address, enable and write data) are held to a listed latency
@@ -1216,14 +1284,6 @@ the SRAMs were 92.8 to 106.7 ps early at SS and 53.0 to 58.6 ps at FF, and the
 registers that launch into them stayed within 11.7 ps of plan. The HB delay
 cells may be used for hold. The hold-buffer area is measured on the routed
 layout (1.27% of the cell area in run r08).
-
-Release 2.1 tunes the SRAM branch with two more rules. A delay buffer on the
-branch is worth 15 to 20 ps, more than the 12 ps step that the tuning
-assumes, so a buffer that takes a pair further from its target than it was
-without it comes out again. The branch is built on the placement estimate,
-and the routed tree reads it 7 to 16 ps earlier against the registers (runs
-r12 and r14), so the branch aims 12 ps short of plan. In run r14 every SRAM
-is then within 8.7 ps of plan at SS and 7.2 ps at FF.
 
 The table gives what the offset does to each path class in run r08, at
 0.909 ns, from the path-class report of the final layout (``make
@@ -1303,6 +1363,288 @@ setup and have over 100 ps of hold to give. The worst setup paths of the
 block are in the merge lanes' multipliers and their configuration inputs
 (+57 to +67 ps in this report, +52.5 ps in the sign-off), not at the SRAMs.
 
+SRAM branch
+-----------
+
+From release 3.0 each macro's clock comes from its clock gate (section Clock
+gating), so the branch drives the ten gates, and the gates drive the macro
+pins. The flow first builds the register tree without the gates' clock
+inputs. A trunk buffer (BUFx12f, SLVT) at the top of the middle pin channel,
+fed from the first buffer of the tree, then drives the ten gates. Each gate
+stands beside its macro's clock pin, between the pin and the channel's
+centre, and drives the pin with no buffer in between.
+
+Each gate then takes the delay cell ahead of its clock input that brings its
+macro nearest the target. The cells run from BUFx3 SLVT to BUFx4 LVT and add
+13 to 31 ps there. A delay cell also sharpens the slew at the gate's input,
+so the gate switches faster and the macro moves by less than the cell's own
+delay. A cell added ahead of one gate changes the trunk's load and so the
+other gates' arrivals, and the choice is therefore made in two sweeps over
+the ten gates.
+
+The branch is built on the placement estimate, and the routed tree reads it 7
+to 16 ps earlier against the registers (runs r12 and r14), so it aims 12 ps
+short of plan, at 88 ps at SS. In release 2.1 that aim brought every SRAM
+within 8.7 ps of plan at SS and 7.2 ps at FF (run r14). Release 2.1's branch,
+a BUFx8 for each pin channel, put the macros only 61 to 77 ps ahead of the
+registers once the gates stood behind it, against the planned 100 ps. A
+single LVT trunk buffer still left the end macros 10 ps short of the aim
+without any delay cell, and the SLVT trunk gains about 12 ps on it. The
+flow's own figures for release 3.0 at 0.833 ns and SS are below, those up to
+the tree on the placement estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, run r19
+     - Value
+   * - Mean register arrival
+     - 313.3 ps
+   * - Macro clock pins ahead of the mean
+     - 87.5 to 93.5 ps, against the aim of 88 ps
+   * - Gate delay, clock input to macro pin
+     - about 54 ps
+   * - Worst setup slack after the tree, and after routing
+     - +38.3 ps and +41.9 ps
+
+The skew schedule gains the ten gates' clock pins as a row of their own. The
+plan of that row is the macros' plan less the gate's delay,
+FIGURE-PENDING(planned latency of the SRAM gates' clock pins in the skew
+schedule at SS and at FF). The gates' enable paths, from the scheduler's grant
+and from the framer, are listed among the paths that pay for the offset
+(section Power, Gate enables).
+
+
+Power
+=====
+
+Release 3.0 sets the block's first power goals, on the workload bench run at
+the typical corner with each SRAM's IR figure included (section Timing and
+cell targets). Release 2.1 drew 62.4 mW at 1.1 GHz and 67.8 mW at 1.2 GHz (run
+r15), so release 3.0 has to cut about 29% at each grade while function,
+ports, cycle counts, outline and pins stay as they are.
+
+Where the power goes
+--------------------
+
+The sign-off's breakdown of release 2.1 (run r15, on run r14's layout) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part, release 2.1
+     - 1.1 GHz
+     - 1.2 GHz
+   * - SRAM macros
+     - 43.81 mW
+     - 47.69 mW
+   * - Clock tree
+     - 3.98 mW
+     - 4.33 mW
+   * - Sequential cells
+     - 9.63 mW
+     - 10.45 mW
+   * - Combinational cells
+     - 4.93 mW
+     - 5.33 mW
+   * - Total
+     - 62.36 mW
+     - 67.79 mW
+
+Leakage is 1.46 mW of the total at 1.1 GHz, and 1.29 mW of it is in the
+macros. The macros' part is mostly their clock pins. The sign-off adds each
+SRAM's IR figure (section Power grid) to the macro's power from its Liberty
+view, and the Liberty view charges the clock pin 1.345 pJ on every rising and
+every falling edge, whether ``ce_in`` is high or not. At 1.1 GHz that is
+2.96 mW a macro and 29.59 mW for the ten. With the 12.0 mW of IR figures, the
+1.29 mW of leakage and about 1 mW on the other pins, it makes up the macros'
+43.81 mW. At 1.2 GHz the same charge gives 32.29 mW, and with 13.1 mW of IR
+figures and the same leakage and other pins the sum again matches the macros'
+part. The standard cells draw the other 18.5 mW at 1.1 GHz. Our estimate
+before this breakdown was about 44 mW in the SRAMs and 18.5 mW in the
+standard cells. The breakdown confirms it within 2 mW, so the budget below
+builds on the same terms.
+
+We cut the largest part. A macro needs its clock only in the cycles that
+access it, and the SRAM clock gates (section Clock gating) remove the edges of
+every other cycle. The standard cells are left as they are. Holding the banks'
+write data while they are idle would save toggles at the macro inputs, but
+the eight banks share two write-data registers, so a hold per bank would cost
+about 1,024 cells, which the area does not allow (section Area below). No
+write-data hold is added.
+
+Enabled cycles in the workload run
+----------------------------------
+
+A gate that opens in more cycles than its macro needs shows only in power, so
+we derive each macro's enabled cycles in the workload run from the run's frame
+plan and hold the sign-off's activity and power to them.
+
+The workload run sends two frames of 12 rows, the second starting 15 line
+times after the first. Each long row's 512 words are written into the
+alignment buffer once and read back once in step with the short row, even
+words in one macro and odd words in the other. Each alignment macro is
+therefore enabled 512 cycles a row, 12,288 cycles in the run.
+
+In the pool every row is written once from the merge and written back once
+after correction, 512 accesses each. The corrector reads the rows above, at
+and below each row, and the binner reads the same three rows around each even
+row. At a frame's top and bottom edge the replicated row is not read a second
+time, so such a window takes 1,024 reads instead of 1,536. A frame of 12 rows
+takes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pool access
+     - In a 12-row frame
+   * - Row write
+     - 6,144
+   * - Write-back
+     - 6,144
+   * - Corrector reads, 10 x 1,536 + 2 x 1,024
+     - 17,408
+   * - Binner reads, 5 x 1,536 + 1,024
+     - 8,704
+   * - Total
+     - 38,400
+
+Every sweep of a row covers the eight banks equally (section Slots and bank
+mapping), so each bank is enabled in 2 x 38,400 / 8 = 9,600 cycles of the
+run. The workload window is 41,943 ns at 1.1 GHz and 38,743 ns at 1.2 GHz,
+which gives these duties:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Enabled cycles
+     - Duty, 1.1 GHz (46,142 cycles)
+     - Duty, 1.2 GHz (46,511 cycles)
+   * - Alignment, each of 2
+     - 12,288
+     - 0.266
+     - 0.264
+   * - Pool bank, each of 8
+     - 9,600
+     - 0.208
+     - 0.206
+
+Release 2.1's activity gives ``ce_in`` duties of 0.266307 and 0.208052 at
+1.1 GHz, which are the derived figures to within a cycle. Our first estimate
+of about 24% for a bank was high.
+
+``make sram-enables`` runs after ``make signoff`` and reads each grade's
+activity and power. It fails on a ``ce_in`` that is more than 8 cycles off
+the derivation, on a macro clocked in more cycles than its ``ce_in`` is high
+(by more than 1% and 4 cycles), and on macro internal power more than 0.05 mW
+above what the clock pin's edges give. Release 2.1's ungated macros fail it.
+
+Budget
+------
+
+Gated, the ten clock pins see 2 x 12,288 + 8 x 9,600 = 101,376 enabled
+macro-cycles in the run, at 2 x 1.345 pJ each. That is 6.50 mW over the
+41,943 ns window at 1.1 GHz and 7.04 mW over 38,743 ns at 1.2 GHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.1 GHz
+     - 1.2 GHz
+   * - Release 2.1 (run r15)
+     - 62.36 mW
+     - 67.79 mW
+   * - SRAM clock pins in every cycle, taken out
+     - -29.59 mW
+     - -32.29 mW
+   * - SRAM clock pins in enabled cycles, derived
+     - +6.50 mW
+     - +7.04 mW
+   * - Release 3.0, derived
+     - 39.3 mW
+     - 42.5 mW
+   * - Goal
+     - 44.0 mW
+     - 48.0 mW
+   * - Release 3.0, sign-off (run r19)
+     - FIGURE-PENDING(workload power_mw at 1.1 GHz, run r19)
+     - FIGURE-PENDING(workload power_mw at 1.2 GHz, run r19)
+
+The goals leave 4.7 mW at 1.1 GHz and 5.5 mW at 1.2 GHz for the gates and the
+trunk buffer, which switch in every cycle, for the changed clock tree and for
+the error of the estimate. The SRAM figures rest on the typical-only macro
+model, so every power figure here is an estimate. The IR analysis keeps each
+SRAM at its figure at full access rate, 1.2 mW at 1.1 GHz and 1.31 mW at
+1.2 GHz, as before, since the gates change how often a macro is accessed and
+not what an access draws.
+
+Area
+----
+
+Utilization at the floorplan must stay within one point of 54%, and the
+floorplan check allows at most 55.0%. Release 2.1 stood at 54.95% (run r14),
+about 21 um2 under that bound in the fixed core of 42,893.7 um2. Release 3.0
+gives group 18 its six cells back, makes FRAME_DONE ordinary logic in the
+register file and adds the ten ICGx5, which take 3.21 um2 (0.32076 um2
+each). Synthesis of the folded and gated RTL gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1 (run r14)
+     - Release 3.0 (run r19)
+   * - Synthesized cells, macros included
+     - 59,632
+     - 59,131
+   * - Area of cells and macros
+     - 22,348.5 um2
+     - 22,287.8 um2
+   * - Utilization at the floorplan
+     - 54.95%
+     - 54.81%
+
+The netlist has 12,854 registers. It came out 60.7 um2 smaller than release
+2.1's, although it holds the gates, which is within the swing that synthesis
+shows on its own (section Count). The utilization stays under the bound, so
+every spare group stays. Had it not fit, band-grid groups would have given
+way one at a time (1.93 um2 each), as long as every register stayed within
+25 um of a group.
+
+Gate enables
+------------
+
+A gate's enable path ends at the gate's latch, whose clock comes before the
+macro's by the gate's delay, and the gate's setup is longer than the macro's,
+so the enable has about 60 ps less than the same term into ``ce_in``. Hold at
+the gate gains the early clock. The pool's enable is the scheduler's grant in
+the access cycle, the architecture's one-cycle path to the bank address and
+enable. The alignment's enable is the framer's long-row term and the word's
+parity. Each has a path class of its own in ``make path-classes``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - Same term into the macros, setup at SS, 0.833 ns (run r12)
+     - Setup at SS, 0.833 ns (run r19)
+     - Hold at FF (run r19)
+   * - ``grant_to_pool_gates``
+     - +390.2 ps
+     - FIGURE-PENDING(grant_to_pool_gates worst setup slack at SS, 0.833 ns, run r19)
+     - FIGURE-PENDING(grant_to_pool_gates worst hold slack at FF, run r19)
+   * - ``framer_to_align_gates``
+     - +173.9 ps
+     - FIGURE-PENDING(framer_to_align_gates worst setup slack at SS, 0.833 ns, run r19)
+     - FIGURE-PENDING(framer_to_align_gates worst hold slack at FF, run r19)
+
+The alignment gates have the smaller margin. Should ``framer_to_align_gates``
+fall under +40 ps at SS at 0.833 ns, the long-row term is to be registered one
+cycle earlier in the framer.
+
+
 Timing and cell targets
 =======================
 
@@ -1336,6 +1678,8 @@ Timing and cell targets
      - at most 1,408 corrector cycles on any row, stalls included
    * - Latency
      - 2,880 cycles on every binned line
+   * - Workload power, typical corner, SRAM IR figures included
+     - at most 44.0 mW at 1.1 GHz and 48.0 mW at 1.2 GHz, from release 3.0
 
 The two grades share every other target, port budgets included, and the same
 outline. Each grade's sign-off configuration holds its own copy of the limits.
@@ -1360,7 +1704,8 @@ floorplan scripts, and the same netlists, DEF and GDS are signed off twice, as
 ``venosa_hdr`` against the 1.1 GHz targets and as ``venosa_hdr_1200mhz``
 against the 1.2 GHz ones. The grade has its own design description with
 clk_core at 0.833 ns, so its bench, gate-level runs and power workload run at
-the grade's clock. The RTL is that of release 1.3.
+the grade's clock. Release 2.0 introduced the grade on the RTL of release
+1.3.
 
 We close the layout at the faster period because synthesis and repair stop
 once a path meets its clock, so a layout closed at 0.909 ns keeps only the
@@ -1558,7 +1903,9 @@ and a revision byte in the ID register that a metal change can step. Function,
 registers, ports, cycle counts, outline, pin positions, layers and LEF pins
 stay those of release 2.0, and both grades are signed off again on the new
 layout. Release 2.2 is the first metal-only fix, made on release 2.1's
-routed database (section Frame-done metal fix (release 2.2)).
+routed database (section Frame-done metal fix (release 2.2)). Release 3.0
+keeps the 59 groups and the revision ties in its new base layers, every group
+whole, with the same placement rules.
 
 Cell mix
 --------
@@ -1751,10 +2098,13 @@ TIEHIx1 and a TIELOx1 for each of the eight bits. Each bit's net is on the
 cell that the REVISION parameter picks, and the other cell is left open. A
 metal-only release raises the revision by moving a bit's net to its other
 tie, and every metal-only release takes such a step so that software can tell
-it from the release before. Release 2.2 takes revision 0x03 by moving bit 0
-from its tie-low to its tie-high, and reads 0x7E03. The Venosa-HDR interface
-(section Register map) tells software to recognise the block by the
-identifier byte.
+it from the release before. Release 2.2 took revision 0x03 by moving bit 0
+from its tie-low to its tie-high, and read 0x7E03. The revision byte follows
+what software can see, so a base-layer release that changes no register keeps
+it. Release 1.3 kept revision 2 when it folded release 1.2, and release 3.0
+keeps revision 3, with ``revision_ties`` built for 0x03 in the base layers.
+The Venosa-HDR interface (section Register map) tells software to recognise
+the block by the identifier byte.
 
 Using a group in a metal-only fix
 ---------------------------------
@@ -1841,10 +2191,10 @@ Checks
   clock domains.
 * A mutant that moves a revision bit's net to its other tie
   (tests/cases/revision_tie_swap.sh) must fail the testbench's ID check.
-* The testbench is release 2.0's and stays locked. It gains only simulation
-  models of the new kit cells, as new files beside the locked ones, and
-  tests/cases/cell_models_test.py checks each model against its Liberty
-  function, since no spare output is observable in the bench.
+* The locked testbench gains only simulation models of the spare cells, as
+  new files beside the locked ones, and tests/cases/cell_models_test.py
+  checks each model against its Liberty function, since no spare output is
+  observable in the bench (section Verification).
 * The sign-off command's mutants check reads the RTL without the cells that
   drive no load, so it draws no mutant in the spare cells. Of ``spare_group``
   and ``revision_ties`` only the 8 revision ties in use remain in its reading.
@@ -1863,334 +2213,41 @@ Checks
 Frame-done metal fix (release 2.2)
 ==================================
 
-Release 2.2 adds one status bit, FRAME_DONE, and steps the revision to 3,
-using spare cells and the metal layers of release 2.1's routed layout. The
-base layers are release 2.1's, with the same cells in the same places, fill
-and taps included. Ports, pins, outline, LEF, cycle counts and both grades
-otherwise stay those of release 2.1. The release 2.1 sources are left as they
-are, so make still rebuilds release 2.1's routed database, which is where the
-fix starts.
+Revision 3 first shipped as release 2.2, a fix in the metal layers alone on
+release 2.1's routed layout, and release 3.0 folds it into the sources, as
+release 1.3 folded release 1.2's defect count.
 
-Function
---------
+The fix built FRAME_DONE from six cells of ``g_spare_core[18]``, the group
+beside the register file: the first flip-flop, the OAI22, both NAND2, the
+first INV and the AO22. Nets of release 2.1 already carried every term that
+the bit needs in the polarity that these cells take (the inverted STATUS
+write strobe, write data bit 5, the finish strobe, the core reset and the
+STATUS address decode), so no other group was used. A spare flip-flop has
+only QN, so the bit was stored inverted, with D the complement of the next
+state and QN the bit, which reads 0 after reset. The read term entered the
+input cell of the read data register's bit 5 in front of its load enable, so
+the bit is sampled only in the cycle of the access. Revision bit 0 moved to
+its tie-high by a change of the net's driver at the tie pair, which kept the
+net's M6 segment in place.
 
-Software reads FRAME_ROWS and DEFECT_COUNT after each frame, but two frames
-can give the same figures, so it cannot tell a new frame's figures from the
-last one's. FRAME_DONE is STATUS bit 5, a sticky W1C bit like bits 0 to 4. It
-is set by the framer's finish strobe, the one that loads FRAME_ROWS and
-DEFECT_COUNT at S(n+2), so the bit and both figures change on the same
-clk_core edge. A write of STATUS with bit 5 set clears it, unless a frame
-finishes in the same cycle, and a core reset clears it. A frame that a core
-reset cuts never finishes, so it never sets the bit. The outcomes against
-reads, writes and resets, and the sequence in which software reads a matching
-pair of figures, are given in the Venosa-HDR interface (section Register
-map).
+The change list held 15 connections against the names of release 2.1's
+routed layout. The flow applied it by query and routed only the changed nets,
+on M2 to M5 with V1 to V4, with every other net held. The bound of 16
+rerouted nets counted the list's 12 nets, group 18's tie-high and tie-low,
+and revision bit 0's net with the open net that its tie-high had. The fix
+added, removed, moved and resized no cell, rerouted 15 nets and changed eight
+masks, M2 to M5 and V1 to V4 (run r16). Two configurations of their own
+signed it off beside release 2.1's, each with a frozen table on release 2.1's
+routed DEF that kept the base layers and M6 to M9 with V6 to V9.
 
-Logic from one spare group
---------------------------
-
-The bit is built from group ``g_spare_core[18]``, which stands beside the
-register file, about 4 um above the revision ties and 10 um above bit 5 of
-the read data register in run r14's layout. The fix uses six of the group's
-fifteen cells: the first flip-flop, the OAI22, both NAND2, the first INV and
-the AO22. The flip-flop, INV, two NOR2, AOI22, XOR2 and BUFx2 that are left
-stay on the group's ties.
-
-We write w for a write of STATUS performed in this cycle, d5 for write data
-bit 5, f for the frame-finish strobe, s for the address 0x02 and r for the
-core reset. Nets of release 2.1 already carry every term that the bit needs,
-each in the polarity that the spare cells take, so no decode or inverter has
-to be added. The names are those of release 2.1's routed layout:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 16 54
-
-   * - Term
-     - Net
-     - Driver in release 2.1
-   * - NOT w, no write of STATUS in this cycle
-     - ``_052972_``
-     - the inverted STATUS write strobe, which also gates the clear of
-       STATUS bits 0 to 4
-   * - NOT d5, write data bit 5 at 0
-     - ``_007016_``
-     - QN of bit 5 of the write data register in ``reg_port``
-   * - NOT f, no frame finish in this cycle
-     - ``_012683_``
-     - QN of the framer's finish flip-flop
-   * - ``reset_n``, core reset inactive
-     - ``net3848``
-     - an inverter on the synchronised core reset
-   * - NOT s, address is not STATUS
-     - ``_047713_``
-     - the register file's address decode
-   * - v5, read value bit 5 of the other registers
-     - ``_059290_``
-     - one of the two terms of read value bit 5, into the input cell of
-       the read data register's bit 5
-
-A spare flip-flop has only the inverted output QN, so the bit is stored
-inverted. D takes the complement of the next state, and QN is FRAME_DONE
-itself. With b for FRAME_DONE and clear = w AND d5, the cells compute:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 40 42
-
-   * - Cell
-     - Inputs
-     - Output
-   * - OAI22 (``u_oai22``)
-     - A1 = b, A2 on the group's tie-low, B1 = NOT w, B2 = NOT d5
-     - p = NOT(b AND (NOT w OR NOT d5)) = NOT(b AND NOT clear)
-   * - NAND2 (``u_nand_0``)
-     - p, NOT f
-     - q = NOT(p AND NOT f) = (b AND NOT clear) OR f
-   * - NAND2 (``u_nand_1``)
-     - q, ``reset_n``
-     - D = NOT(q AND NOT r)
-   * - Flip-flop (``u_flop_0``)
-     - D, on the free-running clk_core
-     - QN = q AND NOT r from the next edge, the new b
-   * - INV (``u_inv_0``)
-     - NOT s
-     - s, address is STATUS
-   * - AO22 (``u_ao22``)
-     - A1 = v5, A2 on the group's tie-high, B1 = s, B2 = b
-     - v5 OR (s AND b), the new read value bit 5
-
-So D = NAND2(NAND2(OAI22(QN, 0, NOT w, NOT d5), NOT f), ``reset_n``), and
-the bit's next value is:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Core reset r
-     - Finish f
-     - clear
-     - Next FRAME_DONE
-   * - 1
-     - any
-     - any
-     - 0
-   * - 0
-     - 1
-     - any
-     - 1
-   * - 0
-     - 0
-     - 1
-     - 0
-   * - 0
-     - 0
-     - 0
-     - b, held
-
-It is easiest to check from the last NAND2 back. Under reset ``reset_n`` is 0,
-so D is 1 whatever q is, and QN reads 0 after the edge. That also covers a
-finish in the cycle in which the reset takes effect, which therefore never
-sets the bit. Out of reset, a finish makes NOT f 0, so q is 1 and D is 0, and
-the bit sets even when a clear comes in the same cycle. Without a finish, q
-is NOT p, which is b unless clear is 1, so the bit holds until a write of
-STATUS with bit 5 at 1. A write of STATUS with bit 5 at 0, or a write to
-another address, leaves NOT w or NOT d5 at 1, so the OAI22 passes b and the
-bit stays as it was.
-
-The flip-flop keeps its clock pin on its clk_core leaf and its place on its
-scan chain. Its QN already drives the scan input of the next flip-flop on the
-chain and keeps that load, so the chain's order and length do not change.
-
-Read path
----------
-
-In release 2.1 bit 5 of the read value is 0 at address 0x02, so v5 is 0 there
-and the AO22 gives b. At every other address s is 0 and the AO22 passes v5
-unchanged. The AO22's output takes the place of v5 at its one load, the
-input cell of the read data register's bit 5 (an AO221 in run r14's layout).
-That cell forms the register's D from the read value ANDed with the load
-enable, ORed with the register's hold term. The read term therefore feeds the
-AND term that the enable gates, and FRAME_DONE is sampled only in the cycle
-in which the access is performed.
-
-The read term must sit in front of the enable, never at the D pin behind it.
-``reg_addr``, and with it the core's address, stays at 0x02 for the whole
-handshake. Behind the enable, a FRAME_DONE that sets after the access would
-reach the held register and change read data bit 5 while ``reg_port``
-samples it. The qualified crossing of the read data relies on that data
-being stable, and the read would also return a value from after its access.
-
-Revision 3
-----------
-
-Revision bit 0 steps from 0 to 1. The bit's net runs from its tie pair to the
-read multiplexer, and in release 2.1 its wiring has an M6 segment, which the
-fix may not touch. The bit's tie-high and tie-low stand side by side, so we
-change the net's driver and leave its wiring alone. The tie-high's output
-joins the bit's net, and the tie-low's output moves to the open net that the
-tie-high had. Only the via onto the tie pin and a short M2 end of the bit's
-net change. The net keeps its synthesized name,
-``u_reg_file.u_revision.g_bit[0].low``, although a tie-high now drives it.
-
-RTL
----
-
-The RTL change is a patch (eco/frame_done/rtl.patch) that make applies to a
-copy of the sources, as release 1.2's was, so rtl/ and tb/ stay those of
-release 2.1. The patch writes the change as a register file change and takes
-the used cells out of their group:
-
-* ``reg_file`` widens its sticky status register from five bits to six. Bit
-  5 takes ``frame_done`` as its event, so it sets at a finish, clears on a
-  STATUS write with bit 5 at 1, keeps a finish that comes in the clear cycle
-  and clears at a core reset, in the same statement as bits 0 to 4. STATUS
-  returns it as bit 5, and REVISION becomes 0x03.
-* ``spare_group`` gains the parameter FRAME_DONE_CELLS_USED. With it set, the
-  group leaves out the six cells that the fix uses (``u_flop_0``,
-  ``u_oai22``, ``u_nand_0``, ``u_nand_1``, ``u_inv_0`` and ``u_ao22``), so no
-  spare in the RTL keeps the name of a cell that carries the fix.
-* ``venosa_hdr`` sets the parameter for core group 18 alone.
-
-The six cells of every group sit in one conditional generate block of
-``spare_group``, so in the patched copy's netlist the unused groups' copies
-of those cells carry the block's name as well
-(``g_spare_core[5].u_spare.g_frame_done_cells.u_flop_0`` for
-``g_spare_core[5].u_spare.u_flop_0``). That netlist is only the equivalence
-reference of the two release 2.2 configurations and is never laid out: the
-layout keeps every name of release 2.1.
-
-The register thus has two names: ``u_reg_file.status[5]``, held true, in
-the RTL and the reference netlist, and ``g_spare_core[18].u_spare.u_flop_0``,
-held inverted, in the layout. The sign-off command's equivalence and RTL
-checks match registers that are renamed, so the bit needs no second group to
-be held true. Both checks proved the layout, and the change list applied
-before routing, against the patched RTL with the bit held inverted (run r18,
-in the Venosa-HDR release notes, section Release 2.2).
-
-Change list and routing
------------------------
-
-No tool maps a change onto spare cells, so the mapping is the change list
-(eco/frame_done/changes.tsv), one connection a line against the names of
-release 2.1's routed layout. Each line moves one pin from one net to another:
-
-* 12 lines take the used inputs of the six cells off the group's ties and
-  onto their nets: the flip-flop's D, the OAI22's A1, B1 and B2, both inputs
-  of each NAND2, the INV's input and the AO22's A1, B1 and B2.
-* 1 line cuts v5 from pin B2 of the read data register's input cell and puts
-  the AO22's output there.
-* 2 lines make the revision step at the tie pair.
-
-The flow applies the list by query to the routed database and routes only
-the changed nets, holding every other net as it was. The changed nets are
-routed on M2 to M5 with V1 to V4 alone. M1 then changes only where a V1 via
-lands on a cell pin, and no V5 via is added or removed. The masks that may
-change are M1, V1 to V4 and M2 to M5, nine in all, and the base layers, V5,
-M6 to M9 and V6 to V9 stay as they were.
-
-Routing a net again removes its old wiring, so every net that the router
-routes again must have its release 2.1 wiring in M1 to M5. A project check
-reads that from release 2.1's routed DEF before the list is applied. The
-revision bit's net is not routed again. Its M6 segment stays in place, and
-only its end at the tie pair is redrawn. Timing must close at both grades
-on the fix's layout, setup at SS and hold at FF included. Hold may be fixed
-only with spare BUFx2 cells, and each one used adds nets to the change list
-and to the bound below.
-
-Sign-off
---------
-
-``make signoff`` signs off four configurations:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Configuration
-     - Layout
-     - Limits
-   * - ``venosa_hdr``
-     - release 2.1
-     - the specification's 1.1 GHz limits
-   * - ``venosa_hdr_1200mhz``
-     - release 2.1
-     - the specification's 1.2 GHz limits
-   * - ``venosa_hdr_frame_done``
-     - release 2.2
-     - the 1.1 GHz limits, locked under the configuration's own name
-   * - ``venosa_hdr_frame_done_1200mhz``
-     - release 2.2
-     - the 1.2 GHz limits, locked under the configuration's own name
-
-Each release 2.2 configuration has a frozen table. Its start is release
-2.1's routed DEF. It keeps the ports, clock tree, placement, base layers,
-pins, pin order and outline, and the layers M6 to M9 and V6 to V9, with no
-exception. The frozen check counts a via on both of its layers, so a V5 via
-would count as an M6 change and a V1 via as an M1 change, which is why the
-layers start at M6 and V6. The goals are 0 cells added, removed, moved and
-resized, and at most 16 nets rerouted. The 16 follow from the change list:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 76 24
-
-   * - Nets whose connections change
-     - Count
-   * - the six terms taken from release 2.1 (NOT w, NOT d5, NOT f,
-       ``reset_n``, NOT s, and v5, which gains the AO22 and loses the read
-       data register's input cell)
-     - 6
-   * - the bit's QN net, which gains the OAI22 and the AO22
-     - 1
-   * - the outputs of the OAI22, both NAND2, the INV and the AO22, open in
-       release 2.1
-     - 5
-   * - group 18's tie-high and tie-low, which lose 7 and 5 inputs
-     - 2
-   * - revision bit 0's net and the open net that the tie-high had
-     - 2
-   * - Total
-     - 16
-
-The clock tree, the chain lengths and the skew schedule stay those of release
-2.1, and the project's own checks measure them again on the fix's layout.
-
-Checks
-------
-
-* The spare-cell check learns the change list. On the fix's layout every
-  listed pin must be on its listed net, every other spare input on its
-  group's tie, and the revision bits must read 0x03. In the patched RTL's
-  netlist every cell that the list uses must be out of its group, under its
-  own name or in a generate block, and every other spare cell in place. Its
-  case in tests/cases must fail it on a change list that the layout does not
-  match, and on a patched netlist that keeps a used cell.
-* The testbench change is a patch that make applies to the copy, so the
-  locked bench stays as it is. The patched model sets FRAME_DONE at every
-  finish and reads ID 0x7E03, so every ID read and status check of the
-  twelve runs checks them, and the runs stay twelve. The registers run
-  checks the bit at 0 after reset, held over several frames, read at 1 with
-  FRAME_ACTIVE in one read while the next frame runs, kept by writes of bit
-  5 to other addresses and by STATUS writes of 0x001F and 0xFFDF, and
-  cleared by 0x0020 and 0xFFFF, and it runs the software sequence with a
-  frame finishing between the two figure reads, which the second STATUS
-  read must show. The reset runs check that a core reset mid-frame, and in
-  each cycle from one before to three after a finish, leaves the bit at 0,
-  and that a clk_reg reset alone leaves it. The edges run sweeps 50 clears
-  and the directed run 50 STATUS reads over the clk_reg period around a
-  finish, and each must see both outcomes.
-* The bench cannot aim an access at one exact core cycle across the
-  asynchronous crossing, so the register file's unit bench
-  (tests/cases/frame_done_register_tb.sv, ``make eco-units``) places a clear
-  and a read in the finish cycle itself. A copy of the RTL in which the
-  clear wins over a finish passes the top-level bench and fails the unit
-  bench, and tests/cases/frame_done_clear_wins.sh, run by ``make
-  eco-units``, fails unless the unit bench catches that copy.
-* The mutants and coverage checks run on the patched RTL. The results are in
-  the Venosa-HDR release notes (section Release 2.2).
-* The hand-off views are rebuilt from the fix's layout. The spare-cell table
-  shows what each group has left, and a comparison of release 2.1's and
-  release 2.2's GDS lists the layers whose shapes differ, which must lie
-  within M1, V1 to V4 and M2 to M5.
+In release 3.0 FRAME_DONE is bit 5 of the register file's sticky status
+register (section Register file), and group 18 has its six cells back. The
+fix's stages, patches and sign-off configurations have left the flow, and
+``make release-2.2`` rebuilds release 2.2 from its commit (3c305d3), whose
+specification gives the fix's derivation in full. The checks that a later
+metal fix needs stay, each with its case in tests/cases: the spare-cell check
+with a change list, the change list's net check, and the list of the layers
+whose shapes differ between two GDS files.
 
 
 Verification
@@ -2201,13 +2258,38 @@ interface, and its expected data comes from the bit-exact reference model. Its
 twelve runs cover the workload, each reset alone and together, the reset
 sweeps over a register transfer, the register map, the pixel-port protocol,
 frame edges and window regions, the design review's directed cases and the
-defect count. The four-state simulator runs the same bench. Release 2.1
-keeps the bench locked and adds only simulation models of the new kit cells
-beside it, and a mutant that moves a revision bit to its other tie must fail
-the bench's ID check (section Spare cells and the metal revision). Release
-2.2 adds its checks of FRAME_DONE and of ID 0x7E03 as a patch that make
-applies to a copy of the bench, and the locked bench stays as it is (section
-Frame-done metal fix (release 2.2)).
+defect count. The four-state simulator runs the same bench.
+
+The bench is locked. Release 3.0 locks release 2.2's bench with its checks of
+FRAME_DONE applied and the vectors that release 2.2's model writes, and the
+model of this release writes the same 49 files. Beside the locked files the
+bench gains only simulation models of kit cells, those of release 2.1's spare
+cells and the ICGx5 of the SRAM gates. tests/cases/cell_models_test.py holds
+each model to its Liberty function, and walks each clock gate through every
+single-input change of CLK, ENA and SE against the Liberty's state table. A
+mutant that moves a revision bit to its other tie must fail the bench's ID
+check (section Spare cells and the metal revision).
+
+Every ID read of the twelve runs expects 0x7E03, and every status check
+expects FRAME_DONE to set at each finish. The registers run reads the bit at
+0 after reset, held over several frames, and at 1 together with FRAME_ACTIVE
+while the next frame runs. It checks that writes of bit 5 to other addresses
+and STATUS writes of 0x001F and 0xFFDF keep the bit, that 0x0020 and 0xFFFF
+clear it, and it runs the software sequence with a frame finishing between the
+two figure reads, which the second STATUS read must show. The reset runs
+check that a core reset mid-frame, and in each cycle from one before to three
+after a finish, leaves the bit at 0, and that a clk_reg reset alone leaves it
+as it was. The edges run sweeps 50 clears and the directed run 50 STATUS reads
+over the clk_reg period around a finish, and each must see both outcomes.
+
+The bench cannot aim an access at one exact core cycle across the
+asynchronous crossing, so the register file's unit bench
+(tests/cases/frame_done_register_tb.sv, in ``make test-units``) places a clear
+and a read in the finish cycle itself. A copy of the RTL in which the clear
+wins over a finish passes the top-level bench, and
+tests/cases/frame_done_clear_wins.sh, also in ``make test-units``, fails
+unless the unit bench catches that copy. The SRAM-clocks-open check runs the
+twelve runs once more with every SRAM clock held open (section Clock gating).
 
 The bench takes the clk_core period from ``+period_ns``, and its timing
 follows that period. It holds each reset for the fewest whole clk_core cycles
