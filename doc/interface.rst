@@ -10,6 +10,11 @@ checked at the ports, and it holds at both speed grades (clk_core at 1.1 GHz
 and at 1.2 GHz) with the same cycle counts. The architecture behind the rules
 is described in the Venosa-HDR specification.
 
+The rules are those of block revision 3, which release 2.2 introduced as a
+fix in the metal layers and release 3.0 carries in its base layers. Release
+3.0 changes nothing at the ports or registers. Its SRAM clock gates are
+invisible at the ports, and every cycle count is the same as in release 2.2.
+
 
 Ports
 =====
@@ -512,17 +517,18 @@ listed read 0 and ignore writes. The access types are:
      - 0x07FF
      - [10:0] Y_END
 
-The identifier byte of ID stays 0x7E in every release. The revision byte can
-change in a release that alters only the metal layers, which raises it to
-mark the fix (Venosa-HDR specification, section Spare cells and the metal
+The identifier byte of ID stays 0x7E in every release. The revision byte
+follows what software can see. A release that alters only the metal layers
+raises it to mark the fix, and a base-layer release keeps it unless a
+register changes (Venosa-HDR specification, section Spare cells and the metal
 revision). Software should therefore recognise the block by comparing the
 identifier byte with 0x7E, and read the revision byte for its fix level
-instead of comparing the whole word with 0x7E02. Release 2.2 reads revision
-3 (0x7E03), and releases 1.2 to 2.1 read revision 2 (0x7E02). A block of
-revision 2 has no FRAME_DONE, and its STATUS bit 5 always reads 0, so
-software must see revision 3 or later before it waits for the bit. A block
-of release 1.1 (revision 1) reads 0x7E01 at ID and 0 at 0x0A, because it has
-no defect count.
+instead of comparing the whole word with a fixed value. Releases 2.2 and 3.0
+read revision 3 (0x7E03) and have the same registers, and releases 1.2 to
+2.1 read revision 2 (0x7E02). A block of revision 2 has no FRAME_DONE, and
+its STATUS bit 5 always reads 0, so software must see revision 3 or later
+before it waits for the bit. A block of release 1.1 (revision 1) reads
+0x7E01 at ID and 0 at 0x0A, because it has no defect count.
 
 The merge and corrector fields are defined by their arithmetic in the
 Venosa-HDR specification (sections Merge and Defect corrector). At the reset
