@@ -8,9 +8,11 @@ register port and scan on the south edge and the ten SRAM macros along the
 north edge. The block comes in two speed grades, with clk_core at 1.1 GHz and
 at 1.2 GHz, which share one layout and the same pins, function and cycle
 timing. A top level of either grade takes the same views, except for the
-constraints of its grade. These notes give what the die's top level has to
-provide and what it can rely on. The exact cycle rules are in the Venosa-HDR
-interface, and the design behind them in the Venosa-HDR specification.
+constraints of its grade. Release 3.0 is a new layout in every layer that drops
+into the slot of releases 2.1 and 2.2 (section Release 3.0). These notes give
+what the die's top level has to provide and what it can rely on. The exact
+cycle rules are in the Venosa-HDR interface, and the design behind them in the
+Venosa-HDR specification.
 
 
 Clocks
@@ -44,33 +46,36 @@ so the switch between the functional clocks and clk_shift is made outside it.
 Clock insertion delay
 ---------------------
 
-The block's clock tree delays clk_core by 299.7 ps at SS and 183.9 ps at FF
-from the port to the mean arrival at its registers (the sign-off command's
-clock arrival figures), and by 337.6 ps and 213.3 ps to the latest register
-(the project's own clock tree check), both in the layout of run r14. Release
-2.0's layout (run r12) had 278.3 and 172.8 ps to the mean and 331.5 and
-217.6 ps to the latest register. The specification allows at most 350 ps. The
-layout is the same at both grades, and so are these delays. The skew schedule
-view gives the mean of the layout it comes with. The top should treat the
-``clk_core`` port as a sink with that much delay behind it. When it balances
-clk_core across the die, it should deliver the edge to the block's port
-earlier than to the registers that exchange data with the block (the column
-readout's last register stage and the formatter's first), by the insertion
-delay of the corner. The block's registers then switch with theirs, and the
-port budgets hold as stated, because they count from the mean arrival at the
-block's registers. If the port were balanced like a plain register pin
+The block's clock tree delays clk_core in release 3.0's layout (run r19) by
+FIGURE-PENDING(clk_core insertion delay to the mean register arrival at SS and
+FF, sign-off command's clock arrivals, run r19) from the port to the mean
+arrival at its registers (the sign-off command's clock arrival figures), and by
+FIGURE-PENDING(insertion delay to the latest register at SS and FF, own clock
+tree check, run r19) to the latest register (the project's own clock tree
+check). Release 2.1's layout (run r14) had 299.7 and 183.9 ps to the mean and
+337.6 and 213.3 ps to the latest register. The specification allows at most 350
+ps. The layout is the same at both grades, and so are these delays. The skew
+schedule view gives the mean of the layout it comes with. The top should treat
+the ``clk_core`` port as a sink with that much delay behind it. When it
+balances clk_core across the die, it should deliver the edge to the block's
+port earlier than to the registers that exchange data with the block (the
+column readout's last register stage and the formatter's first), by the
+insertion delay of the corner. The block's registers then switch with theirs,
+and the port budgets hold as stated, because they count from the mean arrival
+at the block's registers. If the port were balanced like a plain register pin
 instead, the block's registers would switch about 300 ps late at SS, so the
-window outputs would lose that much of their 409 ps budget and the pixel
-inputs would need that much more hold.
+window outputs would lose that much of their 409 ps budget and the pixel inputs
+would need that much more hold.
 
-The timing models carry the insertion delay in their arcs, so a top timed
-with them and a propagated clock sees the effect either way. The tree builder
-does not read it from the arcs, so give it the figure as the block pin's
-insertion delay. The SRAM clock pins inside the block are reached about
-100 ps (SS) and 55 ps (FF) before the registers on purpose. That offset is
-internal and needs nothing from the top. clk_reg is delayed inside the block
-to clk_core's latency, but the two are asynchronous, so clk_reg needs only
-the same treatment against the register master's own registers.
+The timing models carry the insertion delay in their arcs, so a top timed with
+them and a propagated clock sees the effect either way. The tree builder does
+not read it from the arcs, so give it the figure as the block pin's insertion
+delay. The SRAM clock pins inside the block are reached about 100 ps (SS) and
+55 ps (FF) before the registers on purpose, and from release 3.0 the clock
+gates in front of them earlier still, by the gates' own delay. That offset is
+internal and needs nothing from the top. clk_reg is delayed inside the block to
+clk_core's latency, but the two are asynchronous, so clk_reg needs only the
+same treatment against the register master's own registers.
 
 
 Resets
@@ -224,8 +229,8 @@ figures and reads STATUS again, and reads them again if FRAME_DONE is 1 again
 (Venosa-HDR interface, section Frame done). A reading of 0xFFFF means that
 DEFECT_THRESH is set too low or that the sensor is failing.
 
-ID reads 0x7E03 (revision 3) in release 2.2 and 0x7E02 (revision 2) in
-releases 1.2 to 2.1. A revision 2 block has no FRAME_DONE and reads STATUS
+ID reads 0x7E03 (revision 3) in releases 2.2 and 3.0 and 0x7E02 (revision 2)
+in releases 1.2 to 2.1. A revision 2 block has no FRAME_DONE and reads STATUS
 bit 5 as 0, so software must see revision 3 or later before it waits for the
 bit. Software that finds ID at 0x7E01 is on a release 1.1 block, which reads
 0 at 0x0A.
@@ -250,10 +255,21 @@ capture rules of the Venosa-HDR specification (section Scan):
 
 At-speed capture is not timed. Scan test runs at the 10 ns shift period at
 both grades, and in ``shift`` only the bounds on the pixel and window ports
-follow the clk_core period (section Port budgets). The scan-enable
-distribution inside the block, in the layout of run r14 (``make
-path-classes``, on the own extraction), with release 2.0's layout (run r12)
-beside it:
+follow the clk_core period (section Port budgets).
+
+From release 3.0 every SRAM has a clock gate whose test enable is on
+``scan_en``, so the gates are open in shift and the macros are clocked in
+every shift cycle, as they were before the gates. The macros' enables stay
+driven from the design's logic, so a macro writes in shift only where its
+enable is high. The chains of release 3.0 hold
+FIGURE-PENDING(scan chain lengths of release 3.0, 15 clk_core chains and the
+clk_reg chain, run r19) (run r19), against 853 or 854 on the clk_core chains
+and 54 on the clk_reg chain in release 2.1 (run r14). The test patterns must
+be generated from release 3.0's netlist.
+
+The scan-enable distribution inside the block, in release 2.1's layout (run
+r14, ``make path-classes``, on the own extraction), with release 2.0's layout
+(run r12) beside it:
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +302,9 @@ beside it:
 
 The SE pins are those of the 12,853 scan flip-flops and the 4 clock gates in
 run r14 (12,857 pins), and 12,739 in run r12. The spare flip-flops add 118 of
-them.
+them. Release 3.0 adds the test enables of the ten SRAM gates, and its
+distribution is FIGURE-PENDING(scan_en delay to the earliest and latest SE
+pin at SS and FF, worst slew and buffer count, run r19).
 
 The ``shift`` models carry these delays in their ``scan_en`` setup and hold
 arcs, so a top that times ``scan_en`` with them needs no figure from this
@@ -302,8 +320,31 @@ M1 to M7. The static IR drop inside the block is held within 2.5% of the supply
 on each rail, counted from the M9 pins, so the die's own drop down to those
 pins is an extra share for the top to budget. Each SRAM is taken at its power
 at full access rate, 1.2 mW at 1.1 GHz and 1.31 mW at 1.2 GHz, so the IR
-analysis of the 1.2 GHz grade draws more current through the same grid. The
-block's total power at the workload activity is in the run records.
+analysis of the 1.2 GHz grade draws more current through the same grid.
+Release 3.0 keeps these figures, because its SRAM clock gates change how
+often a macro is accessed and not what an access draws.
+
+The block's power at the workload activity, at the typical corner with the
+SRAM figures above included, falls in release 3.0 with the SRAM clock gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Release 2.1 (run r15)
+     - Goal
+     - Release 3.0 (run r19)
+   * - 1.1 GHz
+     - 62.4 mW
+     - at most 44.0 mW
+     - FIGURE-PENDING(workload power_mw at 1.1 GHz, run r19)
+   * - 1.2 GHz
+     - 67.8 mW
+     - at most 48.0 mW
+     - FIGURE-PENDING(workload power_mw at 1.2 GHz, run r19)
+
+The figures rest on the typical-only SRAM model and are estimates. The
+Venosa-HDR specification (section Power) derives them.
 
 
 Spare cells
@@ -317,14 +358,16 @@ the ID register. Of the 57 groups on clk_core, 39 stand on a grid over the
 logic band along the south of the block, 8 on the same grid over the rows
 east of the SRAM row, and 10 in the five pin channels between the SRAM pairs,
 25 and 65 um above the band. The two clk_reg groups stand beside the register
-port. No register is more than 20.5 um from a group (run r14).
+port. In release 2.1 no register was more than 20.5 um from a group (run
+r14). Release 3.0 keeps every group whole in its new base layers, group 18
+included, whose six cells carried release 2.2's fix.
 
 Each spare flip-flop hangs on the free-running tree of its domain and is
 stitched into a scan chain of that domain, so the top's scan test shifts and
-captures it like any other flip-flop. The 118 spare flip-flops make the
-chains longer than in release 2.0, at 853 or 854 flip-flops on the 15
-clk_core chains and 54 on the clk_reg chain (run r14, against 845 or 846 and
-50), and a fix that uses a spare keeps these lengths.
+captures it like any other flip-flop. The 118 spare flip-flops made the
+chains longer than in release 2.0 (845 or 846 on the clk_core chains and 50
+on the clk_reg chain), and a fix that uses a spare keeps the lengths of the
+layout it is made on (section Scan).
 
 A metal-only release of this block changes its metal layers and nothing
 else. The LEF, the pins, the outline and the base layers stay as they are, so
@@ -336,36 +379,40 @@ clock, the chain and position of each spare flip-flop, and the tie in use and
 the open tie of each revision bit.
 
 
-Frame-done metal fix (release 2.2)
-==================================
+Release 3.0
+===========
 
-Release 2.2 is a fix in the metal layers alone on release 2.1's layout. It
-adds FRAME_DONE (STATUS bit 5) and reads ID 0x7E03, and nothing changes at
-the pins. The outline, pin positions, pin layers and LEF pins are those of
-release 2.1, and so are the base layers, so the top's floorplan, abstract and
-power connection stay as they are. ``make views`` compares the new LEF with
-release 1.2's reference as for every release.
+Release 3.0 is a new implementation in every layer, one layout for both
+grades. It carries FRAME_DONE (STATUS bit 5) in its sources, reads ID 0x7E03
+like release 2.2, and puts a clock gate in front of each SRAM to cut the
+workload power (section Power). For the top it drops into the slot of
+releases 2.1 and 2.2:
 
-The masks that may differ from release 2.1 are M1, V1 to V4 and M2 to M5.
-M1 changes only where vias land on the pins of the used spare cells. The
-base layers, V5, M6 to M9 and V6 to V9 are unchanged. A comparison of the
-two releases' GDS among the views lists the layers whose shapes differ.
+* The outline, pin positions, pin layers and LEF pins are unchanged, and
+  ``make views`` compares the new LEF with release 1.2's reference as for
+  every release. The top's floorplan, abstract and power connection stay as
+  they are.
+* The constraints are unchanged. The SDC views are written again against this
+  layout's clock arrivals, as for every layout.
+* The GDS, netlist, SPEF and Liberty models are new, and every mask changes,
+  so the top takes all of them from this release. There is no list of
+  changed masks, which only a metal-only release has.
+* The skew schedule gains a row for the ten SRAM gates' clock pins, which are
+  reached before the macro pins by the gates' own delay. The offsets stay
+  internal to the block (section Clock insertion delay).
+* The clock insertion delay, the scan chains and the workload power are new
+  figures (sections Clock insertion delay, Scan and Power).
+* The per-SRAM figures for IR analysis are unchanged, 1.2 mW at 1.1 GHz and
+  1.31 mW at 1.2 GHz.
 
-The top takes release 2.2's GDS, netlist, parasitics and timing models, and
-the constraints of its grade, which are those of release 2.1. The fix keeps
-the clock tree's cells, places and sinks and reroutes no clock net, so the
-top balances clk_core as it does for release 2.1. The release notes give the
-fix layout's own clock figures.
+Software sees the same registers and cycle counts as in release 2.2
+(Venosa-HDR interface).
 
-The scan chains keep their order and lengths. The spare flip-flop that now
-holds FRAME_DONE (``g_spare_core[18].u_spare.u_flop_0``, bit 5 of
-``u_reg_file.status`` in the RTL) keeps its place on its chain, but it and bit
-5 of the read data register capture new logic, so the test patterns must be
-generated again from release 2.2's netlist.
-
-The fix uses six of the fifteen cells of group ``g_spare_core[18]``, and the
-other groups are untouched. The spare-cell table among the views shows what
-each group has left for a later fix.
+Release 2.2 was a fix in the metal layers alone on release 2.1's layout. It
+changed M2 to M5 and V1 to V4 and used six cells of spare group
+``g_spare_core[18]``, and its chains, clock tree and constraints were
+release 2.1's. ``make release-2.2`` rebuilds it from its commit under
+build/release-2.2/.
 
 
 Hand-off views
@@ -380,12 +427,13 @@ changed outline, or a pin missing or added. A top level built on the 1.2
 abstract therefore takes this block unchanged, at either grade.
 
 ``make views`` builds the block's views into build/flow/views/ and checks each
-to be complete. Release 2.2's views are built and checked the same way from
-the fix's layout. One layout serves both grades, so every view but the
+to be complete. One layout serves both grades, so every view but the
 constraints is one file for both. The constraints come as a pair of SDC files,
 ``func`` and ``shift``, for each grade. Release 1.2's own views come from
 ``make release-1.2``, which rebuilds that release from its commit under
-build/release-1.2/, with the views in build/release-1.2/build/eco/flow/views/.
+build/release-1.2/, with the views in build/release-1.2/build/eco/flow/views/,
+and release 2.2's from ``make release-2.2``, with the fix's views in
+build/release-2.2/build/eco/flow/views/.
 
 .. list-table::
    :header-rows: 1
@@ -424,9 +472,10 @@ build/release-1.2/, with the views in build/release-1.2/build/eco/flow/views/.
      - both
      - skew_schedule.rst, generated from the final layout: each SRAM clock
        pin's planned and achieved offset at SS and FF against the mean
-       register arrival, the registers that launch into the SRAMs, and the
-       path classes each offset serves with their slack. The view fails when
-       an offset is more than 15 ps from plan
+       register arrival, from release 3.0 the SRAM gates' clock pins, the
+       registers that launch into the SRAMs, and the path classes each offset
+       serves or costs, with their slack. The view fails when an offset is
+       more than 15 ps from plan
    * - Spare-cell table
      - both
      - spare_cells.rst, written from the final layout by the spare-cell
@@ -435,8 +484,8 @@ build/release-1.2/, with the views in build/release-1.2/build/eco/flow/views/.
        in use and open tie, for a later metal-only fix
    * - Mask list
      - both
-     - from release 2.2, the layers whose shapes differ between release
-       2.1's GDS and this release's, from a comparison of the two
+     - release 2.2 only, the layers whose shapes differ between release
+       2.1's GDS and the fix's, from a comparison of the two
 
 A top level picks its grade by the constraints alone. It reads the one GDS,
 LEF, netlist, SPEF, Liberty models and skew schedule, and the pair of SDC files
