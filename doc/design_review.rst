@@ -662,7 +662,9 @@ fix (release 2.2)). The plan of the fix was reviewed against the
 requirements and the plan alone. Every finding is fixed in the specification
 and the interface. Run r16 covers each of them on the fix's layout, and run
 r18 covers them again after the RTL patch took the used cells out of their
-group.
+group. The fix's stages and configurations named below belong to release 2.2
+(commit 3c305d3), which ``make release-2.2`` rebuilds. From release 3.0
+FRAME_DONE is part of the sources, and the fix's stages are retired.
 
 .. list-table::
    :header-rows: 1
@@ -725,3 +727,101 @@ group.
        (Venosa-HDR specification, section Frame-done metal fix (release
        2.2)).
      - the goals check of both fix configurations in run r16
+
+
+Release 3.0: SRAM clock gates
+=============================
+
+Release 3.0 folds release 2.2's fix into the sources and puts a clock gate in
+front of each SRAM, to bring the workload power within its goals of 44.0 mW at
+1.1 GHz and 48.0 mW at 1.2 GHz (Venosa-HDR specification, sections Clock
+gating and Power). Function, registers, ports, cycle counts, outline and pins
+stay those of release 2.2. The plan of the change was reviewed against the
+requirements and the plan alone. Every finding is fixed in the
+specification, the flow or the project's checks. Run r19 is the release 3.0
+layout in the working build and its sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The plan gave the gates and the fold no area. Release 2.1 stood at
+       54.95% at the floorplan (run r14), about 21 um2 under the floorplan
+       check's 55.0% in the fixed core. An ICGx1 that drives a macro's clock
+       pin of about 26 fF gives a transition near 195 ps at TT against the
+       60 ps limit at clock pins, so the gates must be large. A hold of the
+       banks' write data, which the eight banks take from two shared
+       registers, would cost about 1,024 cells.
+     - medium
+     - Fixed. The specification derives the area from the first synthesis of
+       the folded and gated RTL. The gates are ICGx5 (3.21 um2 for the ten),
+       each beside its macro's pin and driving it with no buffer, and no
+       write-data hold is added. Band-grid spare groups were to give way one
+       at a time, with every register within 25 um of a group, and none had
+       to.
+     - the utilization check (54.81% at the floorplan, run r19); the
+       sign-off command's clock and electrical checks at the macro clock
+       pins and the spare-cell check's register distance, in run r19
+   * - P2
+     - The first plan left the vectors out of the lock. A gate that dropped a
+       status update could then be matched by a model edit and new vectors,
+       and all twelve runs would pass on the locked bench. Its reason, a new
+       revision, did not hold either, because the revision follows what
+       software sees and stayed 2 when release 1.3 folded release 1.2.
+     - medium
+     - Fixed. The revision stays 3 (ID 0x7E03). The lock holds release 2.2's
+       bench with its patch applied and the vectors that release 2.2's
+       patched model writes, and the model of release 3.0 writes the same 49
+       files.
+     - the sign-off command's lock check, in CI and in run r19
+   * - P3
+     - A bench run of the RTL with the SRAM gates held open cannot be built
+       inside the sign-off. The command builds the bench once and runs every
+       entry on that build, the run list is locked, and the design check
+       rejects system tasks in the RTL.
+     - low
+     - Fixed. A project check outside tb/ builds the locked bench with the
+       simulation-only define SRAM_CLOCKS_OPEN, which holds the SRAM gates
+       open, and runs all twelve runs at 0.909 and 0.833 ns.
+     - the SRAM-clocks-open check among the own checks of ``make signoff``
+       (24 of 24 runs pass on the release RTL); its case, ``make
+       test-sram-clocks-open``, where a copy whose merge reads the alignment
+       data two edges after the access passes the locked bench and fails the
+       check
+   * - P4
+     - The alignment gates are enabled by the framer's long-row term and the
+       word's parity, not by the scheduler's grant. The gate's delay and
+       setup take about 60 ps from that class, which leaves about +80 ps at
+       0.833 ns. The plan also counted the enable paths among the paths that
+       the SRAM offset serves, while the offset costs them setup.
+     - low
+     - Fixed. The specification states both gate classes from the path
+       report, and the long-row term is registered a cycle earlier if the
+       alignment class falls under +40 ps. The skew schedule lists the enable
+       paths among the paths that pay for the offset.
+     - ``make path-classes`` (classes ``framer_to_align_gates`` and
+       ``grant_to_pool_gates``) and the sign-off command's setup at SS at
+       0.833 ns, in run r19
+   * - P5
+     - The comparison of each macro's power used steady-state duties (36%
+       and 29.5%), while the workload run's are lower. A gate open 25% more
+       often than its macro is accessed would still read as matching.
+     - low
+     - Fixed. The specification derives each macro's enabled cycles in the
+       workload run from the run's frame plan (12,288 for an alignment macro
+       and 9,600 for a bank), and ``make sram-enables`` holds the sign-off's
+       activity and macro power to them. The power goals are set on the
+       workload run.
+     - ``make sram-enables`` in run r19's record; the power goals of both
+       grades' locked limits in run r19
+
+Worked through in the same review and found sound: the power sums from the
+SRAM Liberty view and the access counts, the setup of each pool and
+alignment gate's enable before the early edge that it passes, and the rule
+that every consumer takes read data only with its valid.
