@@ -6,17 +6,20 @@ Venosa-HDR (``venosa_hdr``) is the HDR merge, defect-correcting and binning
 block of the sensor's logic die, laid out in ASAP7 with five corrector lanes
 and ten fakeram_256x128 SRAMs on a 296.35 x 151.2 um die, in two speed grades
 on one layout, with clk_core at 1.1 GHz (``venosa_hdr``) and at 1.2 GHz
-(``venosa_hdr_1200mhz``). Release 2.2 adds a frame-done status bit to release
-2.1 as a fix in the metal layers alone, and reads ID 0x7E03. Release 2.2 is
-commit 3c305d3. Its layout and sign-off in the working build are run r16,
-and run r18 is its sign-off from a fresh checkout under all four
+(``venosa_hdr_1200mhz``). Release 3.0 is a new layout of block revision 3 that
+carries release 2.2's frame-done bit in its sources and clocks each SRAM only
+in the cycles that access it, to cut the workload power. Its layout and
+sign-off in the working build are run r19. Release 2.2 adds a frame-done status
+bit to release 2.1 as a fix in the metal layers alone, and reads ID 0x7E03.
+Release 2.2 is commit 3c305d3. Its layout and sign-off in the working build are
+run r16, and run r18 is its sign-off from a fresh checkout under all four
 configurations with the final RTL patch, first as ``make signoff`` and then
 with the release bars as ``make release``, both SIGNOFF PASS. Run r17 had
-signed off the same layout with the earlier RTL patch (commit c3e958f). Release 2.1
-adds spare cells and a metal revision to release 2.0's design, so that a later
-fix can be made in the metal layers alone. Release 2.1 is commit ab08cf6. Its
-layout and its sign-off in the working build are run r14, and run r15 is its
-sign-off from a fresh checkout under both configurations, first as ``make
+signed off the same layout with the earlier RTL patch (commit c3e958f). Release
+2.1 adds spare cells and a metal revision to release 2.0's design, so that a
+later fix can be made in the metal layers alone. Release 2.1 is commit ab08cf6.
+Its layout and its sign-off in the working build are run r14, and run r15 is
+its sign-off from a fresh checkout under both configurations, first as ``make
 signoff`` and then with the release bars as ``make release``, both SIGNOFF
 PASS. Release 2.0 is commit 9defff0, which added the 1.2 GHz grade and whose
 sign-off from a fresh checkout, first as ``make signoff`` and then with the
@@ -25,6 +28,132 @@ block revision 2 laid out at 1.1 GHz and signed off in run r11. Release 1.2 is
 commit c243d04, the defect count as a functional ECO on the routed database of
 release 1.1, signed off in run r10. Release 1.1 was commit ed7fd74, signed off
 in run r09, and release 1.0 was commit cb02c13, signed off in run r08.
+
+Release 3.0
+===========
+
+Release 3.0 is a new implementation of block revision 3 in every layer. It
+carries release 2.2's FRAME_DONE in its sources and clocks each SRAM only in
+the cycles that access it, to bring the workload power within the new goals
+of 44.0 mW at 1.1 GHz and 48.0 mW at 1.2 GHz. Function, registers, ports,
+every cycle count at the ports, the outline, pin positions, layers, LEF pins
+and constraints are those of release 2.2, and both grades share one layout as
+before. Run r19 is its layout and sign-off in the working build.
+
+Changes since release 2.2:
+
+- Release 2.2's RTL, model and bench changes are part of rtl/, model/ and
+  tb/. FRAME_DONE is bit 5 of the register file's sticky status register,
+  ``revision_ties`` carries 0x03, so ID reads 0x7E03, and every spare group
+  is whole again. Group 18 has its six cells back, which gives 59 groups of
+  885 cells and 16 revision ties, as in release 2.1.
+- The locked testbench is release 2.2's bench with its patch applied and the
+  vectors that release 2.2's patched model writes. The model of this release
+  writes the same 49 files (design review finding P2). The register file's
+  unit bench of FRAME_DONE and its clear-wins case run on rtl/ in ``make
+  test-units``.
+- The fix's stages, patches and sign-off configurations have left the flow,
+  and ``make signoff`` and ``make release`` sign off ``venosa_hdr`` and
+  ``venosa_hdr_1200mhz`` on the one layout. ``make release-2.2`` rebuilds
+  release 2.2 (commit 3c305d3) from the repository's history. The checks that
+  a later metal fix needs stay with their cases: the spare-cell check with a
+  change list, the change list's net check and the list of changed masks.
+- ``sram_256x128`` puts ``macro_clock_gate``, an ICGx5_ASAP7_75t_L, in front
+  of each macro's clock. The gate is enabled by the term that drives
+  ``ce_in``, its test enable is on ``scan_en``, and ``ce_in`` stays driven.
+  The bench gains the ICGx5's model beside the locked files, and
+  tests/cases/cell_models_test.py walks the ICGx1 and ICGx5 models through
+  every single-input change of CLK, ENA and SE against the Liberty's state
+  table.
+- The SRAM-clocks-open check (checks/sram_clocks_open.py) joins the project's
+  own checks in ``make signoff``. It builds the locked bench with the
+  simulation-only define SRAM_CLOCKS_OPEN, which holds the gates open, and
+  runs all twelve runs at 0.909 and 0.833 ns, each of which must pass with
+  every macro clocked in every idle cycle. On the release RTL 24 of 24 pass.
+  Its case, ``make test-sram-clocks-open``, takes a copy whose merge reads
+  the alignment data two edges after the access, which the locked bench
+  passes with the gates as built and the check fails (finding P3).
+- ``make sram-enables`` (scripts/sram_enables.py) runs after ``make
+  signoff``. It derives each macro's enabled cycles in the workload run from
+  the run's frame plan, 12,288 for an alignment macro and 9,600 for a pool
+  bank, and fails on a ``ce_in`` more than 8 cycles off the derivation, on a
+  macro clocked in more cycles than its ``ce_in`` is high, and on macro power
+  that does not follow the clock pin's edges. Release 2.1's ``ce_in`` duties
+  agree with the derivation, and its ungated macros fail (finding P5).
+- The SRAM branch of the clock tree drives the ten gates, not the macros. An
+  SLVT trunk buffer at the top of the middle pin channel drives the gates,
+  each gate stands beside its macro's clock pin and drives it with no buffer,
+  and each gate takes the delay cell that brings its macro nearest the
+  target. On the placement estimate at 0.833 ns every macro lands 87.5 to
+  93.5 ps ahead of the mean register arrival (run r19). The skew schedule
+  gains the gates' clock pins as a row, and the path classes gain
+  ``framer_to_align_gates`` and ``grant_to_pool_gates`` (finding P4).
+- Both grades' locked limits gain the workload power goal, and every other
+  limit is unchanged.
+- CI's sign-off run takes mutants and coverage on ``venosa_hdr``, since the
+  shipped RTL is rtl/ again. On the release RTL it caught 93.3% of the
+  mutants and 95% on control, with the same three survivors as in release
+  2.0, and covered 99.7% of the lines and 99.2% of the branches.
+
+The specification derives the gated power from release 2.1's breakdown (run
+r15). The ten SRAM clock pins take 6.50 mW at 1.1 GHz and 7.04 mW at 1.2 GHz
+in the workload run, against 29.59 and 32.29 mW ungated, which brings the
+block to about 39.3 and 42.5 mW. Synthesis of the folded and gated RTL gives
+59,131 cells with the macros and 22,287.8 um2, against 59,632 cells and
+22,348.5 um2 for release 2.1, and the floorplan's utilization is 54.81% (run
+r19), so every spare group stays. The gates are ICGx5, sized for the slew at
+the macro clock pins, and no write-data hold was added (finding P1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit or target
+     - 2.1 (r15)
+     - 3.0 (r19)
+   * - workload power, 1.1 GHz
+     - at most 44.0 mW
+     - 62.4 mW
+     - FIGURE-PENDING(workload power_mw at 1.1 GHz, run r19)
+   * - workload power, 1.2 GHz
+     - at most 48.0 mW
+     - 67.8 mW
+     - FIGURE-PENDING(workload power_mw at 1.2 GHz, run r19)
+   * - power of the ten SRAM macros, 1.1 and 1.2 GHz
+     -
+     - 43.81 and 47.69 mW
+     - FIGURE-PENDING(macro power of the ten SRAMs at 1.1 and 1.2 GHz, run r19)
+   * - ``make sram-enables``
+     - every macro within the derivation
+     - ungated macros fail
+     - FIGURE-PENDING(make sram-enables verdict on run r19's sign-off)
+   * - sign-off verdict, ``venosa_hdr`` and ``venosa_hdr_1200mhz``
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 29 passed each
+     - FIGURE-PENDING(sign-off verdict and passed count of both configurations, run r19)
+
+The other figures of run r19 are in section Sign-off figures. The design
+review's findings P1 to P5 are fixed in this release.
+
+Open items of release 3.0:
+
+- Release 3.0 has not been signed off from a fresh checkout with ``make
+  signoff`` and ``make release``, as releases 2.1 and 2.2 were (runs r15 and
+  r18).
+- ``make sram-enables`` reads the sign-off's outputs, so it runs by hand after
+  ``make signoff`` and is not part of CI. Its case runs in ``make
+  test-units``.
+- The power figures rest on the typical-only SRAM model and its clock-pin
+  charge of 1.345 pJ an edge, so they are estimates. The standard cells'
+  18.5 mW at 1.1 GHz are not cut.
+- The alignment gates' enable class has the smaller margin. If it falls under
+  +40 ps at SS at 0.833 ns, the long-row term is to be registered a cycle
+  earlier in the framer (Venosa-HDR specification, section Power).
+- The sign-off command's bench runs with the gates as built, in which a macro
+  keeps its read data through an idle cycle. Only the project's
+  SRAM-clocks-open check runs the bench with the macros clocked in idle
+  cycles.
+
 
 Release 2.2
 ===========
@@ -412,11 +541,11 @@ Hand-off views
 ==============
 
 ``make views`` builds every view of the layout into build/flow/views/ and
-fails unless its check passes. Release 2.2's views are built and checked the
-same way from the fix's layout. The LEF must also keep release 1.2's outline
+fails unless its check passes. The LEF must also keep release 1.2's outline
 and every pin's direction, layer and rectangle (scripts/compare_lef.py against
 reference/venosa_hdr_1.2_pins.tsv). Release 1.2's views are rebuilt by
-``make release-1.2`` under build/release-1.2/. The integration notes describe
+``make release-1.2`` under build/release-1.2/, and release 2.2's by ``make
+release-2.2`` under build/release-2.2/. The integration notes describe
 how the top level should use each view.
 
 .. list-table::
@@ -466,8 +595,9 @@ how the top level should use each view.
    * - Skew schedule
      - skew_schedule.rst
      - generated by scripts/skew_schedule_view.py from the final layout's
-       clock arrivals and path classes. It fails when an achieved offset is
-       more than 15 ps from plan
+       clock arrivals and path classes, with a row for the SRAM gates' clock
+       pins from release 3.0. It fails when an achieved offset is more than
+       15 ps from plan
    * - Spare-cell table
      - spare_cells.rst
      - written from the final layout by the spare-cell check
@@ -483,7 +613,10 @@ how the top level should use each view.
 Sign-off figures
 ================
 
-Release 2.2's figures are from run r16, the sign-off of the fix's layout as
+Release 3.0's figures are from run r19, the layout of release 3.0 and its
+sign-off as ``venosa_hdr`` and ``venosa_hdr_1200mhz`` in the working build,
+except mutants and coverage, which are from CI's sign-off run on the same
+RTL. Release 2.2's figures are from run r16, the sign-off of the fix's layout as
 ``venosa_hdr_frame_done`` and ``venosa_hdr_frame_done_1200mhz`` in the
 working build, and from its own checks and ``make eco-bench``, except the
 patched RTL's figures (its reference synthesis, mutants and coverage), which
@@ -511,6 +644,7 @@ both modes.
      - 2.0 (r13)
      - 2.1 (r14)
      - 2.2 (r16)
+     - 3.0 (r19)
    * - setup slack, worst mode and corner
      - at least 0 with 27 ps uncertainty
      - +52.5 ps (func, SS)
@@ -520,6 +654,7 @@ both modes.
      - +128.2 ps at 0.909 ns, +52.2 ps at 0.833 ns (func, SS)
      - +129.8 ps at 0.909 ns, +53.8 ps at 0.833 ns (func, SS)
      - +129.8 ps at 0.909 ns, +53.8 ps at 0.833 ns (func, SS)
+     - FIGURE-PENDING(worst setup slack at 0.909 and 0.833 ns, func SS, run r19)
    * - hold slack, worst mode and corner
      - at least 0 with 8 ps uncertainty
      - +11.1 ps (FF)
@@ -529,6 +664,7 @@ both modes.
      - +8.4 ps (FF), both grades
      - +11.8 ps (FF), both grades
      - +11.8 ps (FF), both grades
+     - FIGURE-PENDING(worst hold slack and its corner, both grades, run r19)
    * - ``scan_en`` setup and hold slack in ``shift``
      - at least 0
      - not timed
@@ -538,6 +674,7 @@ both modes.
      - +5,047.5 ps (SS), +39.6 ps (FF) [#own]_
      - +5,005.8 ps (SS), +25.4 ps (FF) [#own]_
      - +5,005.2 ps (SS), +24.8 ps (FF) [#own]_
+     - FIGURE-PENDING(scan_en setup slack at SS and hold slack at FF in shift, make path-classes, run r19) [#own]_
    * - timed endpoints, both modes
      -
      - 53,746
@@ -547,6 +684,7 @@ both modes.
      - 66,681
      - 67,035
      - 67,037
+     - FIGURE-PENDING(timed endpoints in both modes, run r19)
    * - clock insertion delay, SS and FF
      - at most 350 ps
      - 328.4 and 198.1 ps
@@ -556,6 +694,7 @@ both modes.
      - 331.5 and 217.6 ps [#session]_
      - 337.6 and 213.3 ps [#session]_
      - 337.6 and 213.3 ps [#session]_
+     - FIGURE-PENDING(clock insertion delay at SS and FF, own checks, run r19) [#session]_
    * - register skew, SS and FF
      - at most 80 ps
      - 24.8 and 17.0 ps
@@ -565,6 +704,7 @@ both modes.
      - 38.8 and 37.6 ps [#session]_
      - 21.4 and 21.4 ps [#session]_
      - 21.4 and 21.4 ps [#session]_
+     - FIGURE-PENDING(register skew at SS and FF, own checks, run r19) [#session]_
    * - SRAM clock offset, worst error against plan
      - within 15 ps
      - 11.7 ps
@@ -574,9 +714,11 @@ both modes.
      - 14.3 ps [#session]_
      - 10.9 ps, 8.7 ps at the SRAM pins [#session]_
      - 10.9 ps, 8.7 ps at the SRAM pins [#session]_
+     - FIGURE-PENDING(skew schedule worst error, SRAM pins and gate pins, run r19) [#session]_
    * - die area
      - at most 44,810 um2
      - 44,808 um2 (296.35 x 151.2 um)
+     - 44,808 um2
      - 44,808 um2
      - 44,808 um2
      - 44,808 um2
@@ -592,6 +734,7 @@ both modes.
      - 54.54%
      - 54.95%
      - 54.95% (release 2.1's floorplan)
+     - 54.81%
    * - hold buffers
      - under 8% of cell area
      - 1.27%
@@ -601,6 +744,7 @@ both modes.
      - 0.87%
      - 0.92%
      - 0.92%
+     - FIGURE-PENDING(hold-buffer share of cell area, run r19)
    * - SLVT cells
      - at most 32%
      - 5.76%
@@ -610,6 +754,7 @@ both modes.
      - 10.54%
      - 9.85%
      - 9.85%
+     - FIGURE-PENDING(SLVT share of cells, run r19)
    * - static IR drop per rail
      - at most 2.5%
      - 0.61% (estimate)
@@ -619,6 +764,7 @@ both modes.
      - 0.64% at 1.2 mW, 0.70% at 1.31 mW per SRAM (estimate)
      - 0.71% at 1.2 mW, 0.78% at 1.31 mW per SRAM (estimate)
      - 0.71% at 1.2 mW, 0.78% at 1.31 mW per SRAM (estimate)
+     - FIGURE-PENDING(static IR drop at 1.2 and 1.31 mW per SRAM, run r19) (estimate)
    * - workload power
      -
      - 62.4 mW (estimate)
@@ -628,6 +774,7 @@ both modes.
      - 62.6 mW at 1.1 GHz, 68.0 mW at 1.2 GHz (estimate)
      - 62.4 mW at 1.1 GHz, 67.8 mW at 1.2 GHz (estimate)
      - 62.4 mW at 1.1 GHz, 67.8 mW at 1.2 GHz (estimate)
+     - FIGURE-PENDING(workload power_mw at 1.1 and 1.2 GHz, run r19) (estimate)
    * - corrector cycles per row
      - at most 1,408
      - 820
@@ -637,6 +784,7 @@ both modes.
      - 820
      - 820
      - 820
+     - FIGURE-PENDING(bench row_cycles, run r19)
    * - latency
      - exactly 2,880 cycles
      - 2,880 on every binned line
@@ -646,6 +794,7 @@ both modes.
      - 2,880 on every binned line
      - 2,880 on every binned line
      - 2,880 on every binned line
+     - FIGURE-PENDING(bench latency on every binned line, run r19)
    * - binner queue slack
      - at least 1 cycle
      - 2 cycles (``make bench``)
@@ -655,6 +804,7 @@ both modes.
      - 2 cycles (``make bench``, at 0.909 and 0.833 ns)
      - 2 cycles (``make bench`` in CI, at 0.909 and 0.833 ns)
      - 2 cycles (``make eco-bench``, at 0.909 and 0.833 ns)
+     - FIGURE-PENDING(queue_slack_cycles of make bench at 0.909 and 0.833 ns on the release RTL)
    * - synthesized cells
      - at most 100,000, planned 50,000
      - 58,121
@@ -664,6 +814,7 @@ both modes.
      - 57,791
      - 59,622
      - 59,607 (the patched RTL's reference synthesis, run r18; the layout keeps release 2.1's cells)
+     - FIGURE-PENDING(synth_cells of the sign-off, run r19)
    * - coverage, lines and branches
      - at least 90%
      - 99.7% and 99.2%
@@ -673,6 +824,7 @@ both modes.
      - 99.7% and 99.2%
      - 99.7% and 99.2%
      - 99.7% and 99.2% (the patched RTL)
+     - 99.7% and 99.2% (CI)
    * - mutants caught, all and control
      - at least 85% and 70%
      - 93.3% and 95%
@@ -682,6 +834,7 @@ both modes.
      - 93.3% and 95%
      - 93.3% and 95%
      - 93.3% and 95% (the patched RTL)
+     - 93.3% and 95% (CI)
    * - DRC, LVS, antenna
      - no error beyond a stock block's
      - pass, 7 of 7 LVS items, no antenna rules in the kit
@@ -691,6 +844,7 @@ both modes.
      - pass, 7 of 7 LVS items
      - pass, 7 of 7 LVS items
      - pass, 7 of 7 LVS items
+     - FIGURE-PENDING(DRC, LVS and antenna result, run r19)
    * - scan chains
      - every chain delivers
      - 16 of 16
@@ -700,6 +854,7 @@ both modes.
      - 16 of 16
      - 16 of 16
      - 16 of 16 (release 2.1's chains)
+     - FIGURE-PENDING(chains delivering in the scan shift check, run r19)
    * - LEF trial route at a top level
      - every net connected, no DRC violation
      - not run
@@ -709,11 +864,23 @@ both modes.
      - 331 nets, 0 open, 0 violations
      - 331 nets, 0 open, 0 violations
      - 331 nets, 0 open, 0 violations
+     - FIGURE-PENDING(trial route nets, opens and violations, run r19)
+   * - SRAM-clocks-open check, twelve runs at 0.909 and 0.833 ns
+     - every run passes with every macro clocked in every idle cycle
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 24 of 24 (``make check-sram-clocks-open`` on the release RTL)
    * - ECO cells added, start cells moved
      - at most 1,000, none
      -
      -
      - 707, 0
+     -
      -
      -
      -
@@ -727,6 +894,7 @@ both modes.
      -
      -
      - 0, 0, 0 and 0
+     -
    * - metal fix nets rerouted
      - at most 16
      -
@@ -736,6 +904,7 @@ both modes.
      -
      -
      - 15
+     -
    * - layers changed against release 2.1's GDS
      - within M1, V1 to V4 and M2 to M5
      -
@@ -745,6 +914,7 @@ both modes.
      -
      -
      - M2 to M5 and V1 to V4, eight masks
+     -
    * - LEF outline and pins against release 1.2's
      - equal
      -
@@ -754,6 +924,7 @@ both modes.
      - equal, 331 pins
      - equal, 331 pins
      - equal, 331 pins
+     - FIGURE-PENDING(LEF compared with release 1.2's reference, run r19)
 
 .. [#session] From the project's own checks, whose extraction now runs in the
    place-and-route tool and reads about 11 ps more insertion delay than the
@@ -767,22 +938,24 @@ Known limits
 
 - The SRAM has a typical-only timing view. Paths that touch it carry a 10%
   derate, and every SRAM-related figure (timing, the 1.2 mW per SRAM in
-  power, 1.31 mW at 1.2 GHz, IR drop) is an estimate.
-- Three margins are small in release 2.1's layout (run r14). Hold at FF
-  keeps +11.8 ps (a scan path from ``u_reg_file.core_read_data[14]`` into
-  the core reset synchroniser), the skew schedule's worst error is 10.9 ps
-  against 15 ps, and the starting utilization of 54.95% is 0.05 points under
-  its 55% bound. A later netlist can move utilization by more than that,
-  since synthesis alone varied by about 75 um2 (0.17 points) between
-  neighbouring group counts.
+  power, 1.31 mW at 1.2 GHz, IR drop, and the clock pin's 1.345 pJ an edge
+  behind the workload power) is an estimate.
+- Three margins were small in release 2.1's layout (run r14). Hold at FF
+  kept +11.8 ps (a scan path from ``u_reg_file.core_read_data[14]`` into
+  the core reset synchroniser), the skew schedule's worst error was 10.9 ps
+  against 15 ps, and the starting utilization of 54.95% was 0.05 points
+  under its 55% bound. Release 3.0's utilization is 54.81% (run r19), and
+  its hold and skew schedule figures are in the sign-off table. A later
+  netlist can move utilization by more than its margin, since synthesis
+  alone varied by about 75 um2 (0.17 points) between neighbouring group
+  counts, and release 3.0's netlist came out 60.7 um2 smaller than release
+  2.1's with the gates added.
 - Release 2.2 is the only metal-only fix made with the spare cells so far,
-  and it uses one group beside the register file. Whether the routing around
-  the other groups leaves room for a fix's wires has not been tried. The
-  spare-cell check reports the largest distance from a register to a group
-  (20.5 um in run r14) but does not hold it to a limit.
-- The bound of 16 rerouted nets holds for the change list as it stands. A
-  spare BUFx2 used for hold on the fix's layout would add nets to the list
-  and to the bound.
+  and it used one group beside the register file, which release 3.0 gives
+  back. Whether the routing around the other groups leaves room for a fix's
+  wires has not been tried. The spare-cell check reports the largest
+  distance from a register to a group (20.5 um in run r14) but does not hold
+  it to a limit.
 - The Liberty models are written once, from the 1.2 GHz constraints, and
   serve both grades, since a model's arcs do not depend on the clock period.
 - The kit has one set of extraction rules, so the SS, TT and FF parasitics
@@ -840,9 +1013,9 @@ Rebuilding from a clean checkout
 
 The project needs the installed sign-off command ``signoff``, the tools in
 tools/README.rst with the ASAP7 platform, OpenROAD for the pictures, KLayout,
-Verilator and Python 3 with NumPy, and GNU patch, which applies release 2.2's
-patches and, in ``make release-1.2``, release 1.2's. The sign-off compares the specification's
-locked limits where they are provided.
+Verilator and Python 3 with NumPy, and GNU patch, which ``make release-1.2``
+and ``make release-2.2`` use to apply those releases' patches. The sign-off
+compares the specification's locked limits where they are provided.
 
 ::
 
@@ -853,14 +1026,16 @@ locked limits where they are provided.
 ``make release`` synthesizes the RTL, builds the layout to GDS stage by stage,
 writes and checks the hand-off views, and runs the sign-off command with the
 release bars for ``venosa_hdr`` and then for ``venosa_hdr_1200mhz``, and then
-the project's own checks once. It then makes release 2.2 from that layout.
-It patches a copy of the sources, synthesizes the copy for the equivalence
-reference, applies the change list to the routed database, routes the
-changed nets, writes the fix's views and signs it off as
-``venosa_hdr_frame_done`` and ``venosa_hdr_frame_done_1200mhz``, with the
-project's own checks on the fix's layout. ``make signoff`` does the same
-without the release bars, and ``make ci`` runs the tests that CI runs. The
-layout stages repeat exactly at a fixed thread count.
+the project's own checks once, the SRAM-clocks-open check among them.
+``make signoff`` does the same without the release bars, and ``make ci`` runs
+the tests that CI runs. After ``make signoff``, ``make sram-enables`` reads
+both grades' outputs. The layout stages repeat exactly at a fixed thread
+count.
+
+Release 2.2 is rebuilt with ``make release-2.2``, which checks commit 3c305d3
+out under build/release-2.2/ and runs its own ``make signoff`` there. That
+lays out release 2.1, applies the frame-done fix to its routed database and
+signs off both layouts at both grades.
 
 Release 2.0 is rebuilt with ``make release-2.0``, which checks commit 9defff0
 out under build/release-2.0/ and runs its own ``make signoff`` there (42
