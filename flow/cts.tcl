@@ -57,6 +57,74 @@ set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 set target [expr {$mean - $sram_clock_offset + $sram_route_allowance}]
 puts "clock: mean register arrival [format %.1f $mean] ps over [llength $arrivals] pins, SRAM target [format %.1f $target] ps"
 
+# Leaves of the registers that launch into the SRAMs
+# The skew schedule holds these registers at the mean, and the tree builder
+# may leave a leaf well off it, since it spends skew on timing. A leaf with a
+# launching register more than the aim from the mean takes the delay cell
+# ahead of its buffer that brings its launching registers nearest the mean,
+# if one does.
+set sram_inputs [get_pins -of_objects [get_cells -hier -filter "ref_name == $macro_master"] \
+    -filter "direction == input && name != clk"]
+set leaves [dict create]
+foreach cell [get_fanin -to $sram_inputs -startpoints_only -only_cells -flat] {
+    set pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
+    if {[llength $pin] != 1} {
+        continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set leaf [get_full_name [get_cells -of_objects $driver]]
+    if {[llength $driver] == 1 && [string match clkbuf_* $leaf]} {
+        dict lappend leaves $leaf $pin
+    }
+}
+
+set held 0
+dict for {name pins} $leaves {
+    set leaf [$block findInst $name]
+    set spread [lmap pin $pins {expr {[get_property $pin arrival_max_rise] - $mean}}]
+    set worst [expr {max(abs([tcl::mathfunc::min {*}$spread]), abs([tcl::mathfunc::max {*}$spread]))}]
+    if {$worst <= $sram_launch_aim} {
+        continue
+    }
+    set input [$leaf findITerm A]
+    set feed [$input getNet]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $sram_delay_cells 0]] launch_clkdly_$held]
+    set delayed [odb::dbNet_create $block launch_delayed_clk_$held]
+    $delayed setSigType CLOCK
+    [$delay findITerm A] connect $feed
+    [$delay findITerm Y] connect $delayed
+    $input disconnect
+    $input connect $delayed
+    lassign [$leaf getLocation] lx ly
+    $delay setLocation $lx [expr {$ly - 1000}]
+    $delay setPlacementStatus PLACED
+    set best ""
+    set best_worst $worst
+    foreach cell $sram_delay_cells {
+        $delay swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics -placement
+        set spread [lmap pin $pins {expr {[get_property $pin arrival_max_rise] - $mean}}]
+        set candidate [expr {max(abs([tcl::mathfunc::min {*}$spread]), abs([tcl::mathfunc::max {*}$spread]))}]
+        if {$candidate < $best_worst} {
+            set best $cell
+            set best_worst $candidate
+        }
+    }
+    if {$best eq ""} {
+        $input disconnect
+        $input connect $feed
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $delayed
+    } else {
+        $delay swapMaster [[ord::get_db] findMaster $best]
+        puts "clock: leaf $name of [llength $pins] SRAM launch registers moved from [format %.1f $worst]\
+            to [format %.1f $best_worst] ps off the mean by $best"
+        incr held
+    }
+}
+estimate_parasitics -placement
+puts "clock: $held leaves of SRAM launch registers delayed"
+
 # SRAM clock branch
 # The SRAM gates hang on a branch of their own from the first buffer of the
 # tree: a trunk buffer at the top of the middle pin channel drives the ten

@@ -51,6 +51,9 @@ set sram_trunk_buffer BUFx12f_ASAP7_75t_SL
 set sram_delay_cells {BUFx3_ASAP7_75t_SL BUFx6f_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_SL
     BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set sram_delay_stages 3
+# A leaf whose registers launch into the SRAMs is held within this of the
+# mean register arrival (ps), leaving room under the skew schedule's 15 ps
+set sram_launch_aim 6
 set sram_delay_sweeps 2
 set sram_channel_half 7000
 # Fraction of the way from a macro's clock pin to its channel's centre at
