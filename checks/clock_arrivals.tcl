@@ -1,4 +1,4 @@
-# Clock arrival at every register and SRAM clock pin, one corner a session
+# Clock arrival at every register, SRAM clock pin and SRAM clock gate, one corner a session
 set timing_corners [list $::env(CORNER)]
 source $::env(FLOW_DIR)/flow/libraries.tcl
 source $::env(FLOW_DIR)/flow/settings.tcl
@@ -61,6 +61,19 @@ foreach clock {clk_core clk_reg} {
 foreach sram $srams {
     set pin [get_pins -of_objects $sram -filter "name == clk"]
     puts $out [join [list sram clk_core [get_full_name $sram] clk \
+        [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] 0 0 0 0] \t]
+}
+
+# The clock gate in front of each SRAM
+foreach sram $srams {
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $sram -filter "name == clk"]] \
+        -filter "direction == output"]
+    set gate [get_cells -of_objects $driver]
+    if {[llength $driver] != 1 || ![string match ICG* [get_property $gate ref_name]]} {
+        error "arrivals: [get_full_name $sram] is not clocked by a clock gate"
+    }
+    set pin [get_pins -of_objects $gate -filter "name == CLK"]
+    puts $out [join [list gate clk_core [get_full_name $gate] CLK \
         [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] 0 0 0 0] \t]
 }
 close $out

@@ -38,7 +38,7 @@ def main():
     schedule = read_schedule(args.schedule)
     lines = [f"Skew schedule {args.schedule} against the routed design, func mode, extracted parasitics", "",
              "Latency is the mean of the early and late arrival, less the mean over the clk_core registers.",
-             "A row's plan binds its SRAM clock pin, or the registers it matches that launch into an SRAM.", ""]
+             "A row's plan binds its SRAM clock pin, SRAM clock gate, or the registers it matches that launch into an SRAM.", ""]
     faults = []
     worst = 0.0
     for corner, arrivals, log in args.corner:
@@ -52,9 +52,9 @@ def main():
         lines.append(f"{corner}: mean register latency {mean:.1f} ps over {len(registers)} registers")
         lines.append(f"{'element':18s} {'pins':>5s} {'plan':>6s} {'least':>7s} {'most':>7s} {'error':>6s}")
 
-        # Pins the schedule must cover: every SRAM clock pin, and every register launching into one
+        # Pins the schedule must cover: every SRAM clock pin and clock gate, and every register launching into an SRAM
         covered = set()
-        targets = [pin for pin in pins if pin["kind"] == "sram"] + [pin for pin in registers if pin["to_sram"] == "1"]
+        targets = [pin for pin in pins if pin["kind"] in ("sram", "gate")] + [pin for pin in registers if pin["to_sram"] == "1"]
         for row in schedule:
             plan = float(row[f"{corner.lower()}_ps"])
             match = pattern(row["match"])

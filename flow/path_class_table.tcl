@@ -65,7 +65,11 @@ proc kind {pin} {
     if {$pin eq ""} {
         return port
     }
-    expr {[get_property [get_cells -of_objects $pin] ref_name] eq $::macro_master ? "sram" : "register"}
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {$master eq $::macro_master} {
+        return sram
+    }
+    expr {[string match ICG* $master] ? "gate" : "register"}
 }
 
 proc latency {pin} {
@@ -123,6 +127,12 @@ set func_classes {
         from {registers {u_reg_file.core_ack* u_reg_file.core_read_data*}} to {clock clk_reg}
         hold "false path: asynchronous crossing, held by the handshake"
     }
+    framer_to_align_gates {
+        from {registers u_framer.*} to {gates u_align.*}
+    }
+    grant_to_pool_gates {
+        from {registers u_back_end.u_scheduler.bank_*} to {gates u_back_end.u_pool.*}
+    }
     gate_enables {
         from {any} to {gates}
     }
@@ -167,7 +177,7 @@ proc side {spec} {
         srams { return [srams [lindex $arguments 0]] }
         sram_pins { return [sram_pins {*}$arguments] }
         clock { return [get_clocks -quiet [lindex $arguments 0]] }
-        gates { return [gate_enables] }
+        gates { return [gate_enables {*}$arguments] }
         scan { return [scan_inputs] }
         enables { return [scan_enables] }
         domain { return [domain_cells [lindex $arguments 0]] }

@@ -73,7 +73,7 @@ foreach {class spec} $classes {
     }
     set sram_match -
     foreach side_spec [list [dict get $spec from] [dict get $spec to]] {
-        if {[lindex $side_spec 0] in {srams sram_pins}} {
+        if {[lindex $side_spec 0] in {srams sram_pins} || ([lindex $side_spec 0] eq "gates" && [llength $side_spec] > 1)} {
             set sram_match [lindex $side_spec 1]
         }
     }

@@ -117,8 +117,8 @@ proc sram_pins {pattern names} {
     return $pins
 }
 
-proc gate_enables {} {
-    get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "name == ENA"
+proc gate_enables {{pattern *}} {
+    get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" $pattern] -filter "name == ENA"
 }
 
 proc scan_inputs {} {

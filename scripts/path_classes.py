@@ -141,28 +141,29 @@ def main():
             out.append(f"  mean latency of {clock} over {count} registers {mean:.1f}, "
                        f"worst setup {setup:+.1f}, worst hold {hold:+.1f}")
     out.append("")
-    out.append(f"{'class':20s} {'mode':5s} {'corner':6s} {'check':5s} {'slack':>16s}  {'startpoint':58s} {'endpoint':58s} report")
+    out.append(f"{'class':22s} {'mode':5s} {'corner':6s} {'check':5s} {'slack':>16s}  {'startpoint':58s} {'endpoint':58s} report")
     for row in lines_out:
         if row["slack_ps"] == "-":
-            out.append(f"{row['class']:20s} {row['mode']:5s} {row['corner']:6s} {row['check']:5s} {'-':>16s}  {row['report']}")
+            out.append(f"{row['class']:22s} {row['mode']:5s} {row['corner']:6s} {row['check']:5s} {'-':>16s}  {row['report']}")
         else:
-            out.append(f"{row['class']:20s} {row['mode']:5s} {row['corner']:6s} {row['check']:5s} {slack_text(row):>16s}  "
+            out.append(f"{row['class']:22s} {row['mode']:5s} {row['corner']:6s} {row['check']:5s} {slack_text(row):>16s}  "
                        f"{row['startpoint']:58s} {row['endpoint']:58s} {row['report']}")
 
     # Clock latency at both ends of the worst SRAM paths
     out += ["", "Clock latency at both ends of the worst path of each SRAM class, against the mode's mean register "
             "latency", "(skew = capture latency - launch latency; it adds to setup slack and takes from hold slack)", ""]
-    out.append(f"{'class':20s} {'corner':6s} {'check':5s} {'slack':>8s} {'launch':>8s} {'capture':>8s} {'mean':>7s} "
+    out.append(f"{'class':22s} {'corner':6s} {'check':5s} {'slack':>8s} {'launch':>8s} {'capture':>8s} {'mean':>7s} "
                f"{'sram-mean':>9s} {'reg-mean':>8s} {'skew':>7s}")
     for row in lines_out:
-        if row["slack_ps"] == "-" or "sram" not in (row["launch_kind"], row["capture_kind"]):
+        kinds = {row["launch_kind"], row["capture_kind"]}
+        if row["slack_ps"] == "-" or not ("sram" in kinds or ("gate" in kinds and row["sram_match"] != "-")):
             continue
         mean = sessions[(row["mode"], row["corner"])][0]["mean"][2]
         launch = float(row["launch_latency_ps"])
         capture = float(row["capture_latency_ps"])
-        sram = launch if row["launch_kind"] == "sram" else capture
-        register = capture if row["launch_kind"] == "sram" else launch
-        out.append(f"{row['class']:20s} {row['corner']:6s} {row['check']:5s} {float(row['slack_ps']):+8.1f} "
+        sram = launch if row["launch_kind"] in ("sram", "gate") else capture
+        register = capture if row["launch_kind"] in ("sram", "gate") else launch
+        out.append(f"{row['class']:22s} {row['corner']:6s} {row['check']:5s} {float(row['slack_ps']):+8.1f} "
                    f"{launch:8.1f} {capture:8.1f} {mean:7.1f} {sram - mean:+9.1f} {register - mean:+8.1f} "
                    f"{capture - launch:+7.1f}")
 
