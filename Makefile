@@ -348,7 +348,8 @@ ci: check-constraints test-units bench test-flow test-checks signoff-ci ci-flow 
 	@echo "ci: $(words $^) passed, 0 failed"
 
 # Pictures for the README and the run records: the final floorplan without
-# routing, the same with the spare groups marked, the final layout, small, and
+# routing, the same with the spare groups marked, the same with the SRAM
+# clock gates and branch marked, the final layout, small, and
 # the congestion markers of the first global route over the placed die
 pictures: export RESOLUTION = 0.5
 pictures: $(RESULTS)/6_final.gds
@@ -356,6 +357,8 @@ pictures: $(RESULTS)/6_final.gds
 	    --png $(RESULTS)/6_final_floorplan.png
 	$(PYTHON) scripts/floorplan_picture.py --def $(RESULTS)/6_final.def --lef $(LEF_FILES) --spares \
 	    --png $(RESULTS)/6_final_spares.png
+	$(PYTHON) scripts/floorplan_picture.py --def $(RESULTS)/6_final.def --lef $(LEF_FILES) --sram-clock \
+	    --png $(RESULTS)/6_final_sram_clock.png
 	$(call draw,$(RESULTS)/6_final.def,$(RESULTS)/6_final_small.png)
 	$(PYTHON) scripts/congestion_map.py --def $(RESULTS)/3_place.def \
 	    --markers $(RESULTS)/reports/5_route_congestion.rpt --png $(RESULTS)/5_route_congestion.png

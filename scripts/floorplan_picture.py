@@ -21,6 +21,8 @@ PIN_COLOURS = [("pix_", (230, 120, 0)), ("win_", (150, 40, 160)), ("reg_", (200,
 PHYSICAL = ("CORE SPACER", "CORE WELLTAP", "CORE ENDCAP")
 SPARE = re.compile(r"^(g_spare_\w+\[\d+\]\.u_spare|u_reg_file\.u_revision)\.")
 SPARE_MARK = (220, 0, 0)
+SRAM_CLOCK = re.compile(r"^(sram_clk_trunk|sram_clkdly_\d+|.*\.u_clock_gate\.u_icg)$")
+SRAM_CLOCK_MARK = (255, 200, 0)
 
 
 def blend(low, high, fraction):
@@ -37,6 +39,8 @@ def main():
     parser.add_argument("--bin", type=float, default=2.16, help="side of a density bin, um")
     parser.add_argument("--border", type=int, default=8, help="pixels around the die, where the pins are drawn")
     parser.add_argument("--spares", action="store_true", help="mark each spare group and the revision ties")
+    parser.add_argument("--sram-clock", action="store_true",
+                        help="mark the SRAM clock gates, the SRAM branch's trunk and its delay cells")
     args = parser.parse_args()
 
     design = Def(args.def_file)
@@ -85,6 +89,7 @@ def main():
     bins = [0.0] * (columns * (int((die[3] - die[1]) / size) + 1))
     macros = []
     spares = {}
+    branch = []
     cells = 0
     for name, component in design.components.items():
         master = masters.get(component["master"])
@@ -100,6 +105,8 @@ def main():
             macros.append((x, y, x + size_x, y + size_y))
             continue
         cells += 1
+        if SRAM_CLOCK.match(name):
+            branch.append((x, y, x + size_x, y + size_y))
         group = SPARE.match(name)
         if group:
             x0, y0, x1, y1 = spares.get(group.group(1), (x, y, x + size_x, y + size_y))
@@ -128,6 +135,13 @@ def main():
             outline(x0 - margin, y0 - margin, x1 + margin, y1 + margin, SPARE_MARK)
             outline(x0 - margin + 0.5, y0 - margin + 0.5, x1 + margin - 0.5, y1 + margin - 0.5, SPARE_MARK)
 
+    # SRAM clock branch, each cell framed with a margin so that it shows
+    if args.sram_clock:
+        if not branch:
+            sys.exit(f"floorplan picture: no SRAM clock gates or branch cells in {args.def_file}")
+        for x0, y0, x1, y1 in branch:
+            fill(x0 - 1.0, y0 - 1.0, x1 + 1.0, y1 + 1.0, SRAM_CLOCK_MARK)
+
     # Block pins as ticks across the die edge
     drawn = 0
     for name, pin in design.pins.items():
@@ -148,6 +162,7 @@ def main():
 
     write_png(args.png, width, height, pixels)
     marked = f", {len(spares)} spare groups and revision rows marked" if args.spares else ""
+    marked += f", {len(branch)} SRAM clock cells marked" if args.sram_clock else ""
     print(f"floorplan picture: {cells} cells, {len(macros)} macros, {drawn} pins{marked}, {width} x {height} pixels")
 
 
