@@ -160,7 +160,7 @@ test-sram-clocks-open:
 
 # Each SRAM's enabled cycles in the workload run, derived from its frame plan, against
 # ce_in, the macro clock and the macro power of each grade's sign-off. It reads the
-# sign-off's outputs, so it runs after make signoff.
+# sign-off's outputs, so signoff-run runs it after the sign-off command.
 SRAM_ENABLES_CONFIGS ?= venosa_hdr venosa_hdr_1200mhz
 
 .PHONY: sram-enables test-sram-enables
@@ -175,7 +175,8 @@ test-checks:
 	$(PYTHON) checks/run_cases.py tests/cases
 
 # The sign-off command on each configuration in turn, each into a folder of its
-# name under SIGNOFF_OUT, then the project's own checks once
+# name under SIGNOFF_OUT, then the SRAM enabled-cycle check on their outputs and
+# the project's own checks once
 SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_CONFIGS ?= signoff/venosa_hdr.toml
 
@@ -184,5 +185,6 @@ signoff-run:
 	for config in $(SIGNOFF_CONFIGS); do \
 	    $(SIGNOFF) run $$config --out $(SIGNOFF_OUT)/$$(basename $$config .toml) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
+	$(CHECKS_MAKE) sram-enables || status=1; \
 	$(CHECKS_MAKE) own-checks || status=1; \
 	exit $$status
