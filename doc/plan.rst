@@ -1048,8 +1048,10 @@ Both enables had ample slack before the gates (section Power, Gate enables).
 
 The gate drives the macro's clock pin without a buffer. The pin and its wire
 are about 26 fF, where an ICGx1 would give a transition near 195 ps at TT
-against the 60 ps limit at clock pins, so we use the ICGx5, which gives about
-45 ps. The gate stands beside the pin (section Clock tree and skew schedule).
+against the 60 ps limit at clock pins, so we use the ICGx5. On the layout of
+run r19 the macro pins see 35.0 to 37.1 ps at TT and 52.1 to 54.3 ps at SS
+(the project's own extraction). The gate stands beside the pin (section Clock
+tree and skew schedule).
 
 Read data after an idle cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1405,12 +1407,21 @@ the tree on the placement estimate.
    * - Gate delay, clock input to macro pin
      - about 54 ps
    * - Worst setup slack after the tree, and after routing
-     - +38.3 ps and +41.9 ps
+     - +39.1 ps and +44.4 ps
+
+The registers that launch into the SRAMs are held near the mean in the same
+stage. The tree builder spends skew on timing, so it can leave a leaf well off
+the mean, and in the first routed layout of run r19 the framer's
+``beat_valid`` register read 15.2 ps early at SS against the schedule's
+15 ps. After the tree, a leaf with such a register more than 6 ps off the
+mean on the placement estimate now takes the delay cell ahead of its buffer
+that brings its launching registers nearest the mean, if one does. In run r19
+one leaf took a BUFx3, and the framer's registers then read -11.7 to
++9.0 ps at SS on the routed layout.
 
 The skew schedule gains the ten gates' clock pins as a row of their own. The
 plan of that row is the macros' plan less the gate's delay,
-FIGURE-PENDING(planned latency of the SRAM gates' clock pins in the skew
-schedule at SS and at FF). The gates' enable paths, from the scheduler's grant
+150 ps ahead of the mean at SS and 85 ps at FF (the macros' 100 and 55 ps and the gate's delay, about 50 ps at SS and 30 ps at FF on the routed layout of run r19). The gates' enable paths, from the scheduler's grant
 and from the framer, are listed among the paths that pay for the offset
 (section Power, Gate enables).
 
@@ -1534,11 +1545,15 @@ Release 2.1's activity gives ``ce_in`` duties of 0.266307 and 0.208052 at
 1.1 GHz, which are the derived figures to within a cycle. Our first estimate
 of about 24% for a bank was high.
 
-``make sram-enables`` runs after ``make signoff`` and reads each grade's
-activity and power. It fails on a ``ce_in`` that is more than 8 cycles off
-the derivation, on a macro clocked in more cycles than its ``ce_in`` is high
-(by more than 1% and 4 cycles), and on macro internal power more than 0.05 mW
-above what the clock pin's edges give. Release 2.1's ungated macros fail it.
+``make sram-enables`` runs in ``make signoff`` after the sign-off command and
+reads each grade's activity and power. It fails on a ``ce_in`` that is more
+than 8 cycles off the derivation, on a macro clocked in more cycles than its
+``ce_in`` is high (by more than 1% and 4 cycles), and on macro internal power
+more than 0.05 mW above what the clock pin's edges give. Release 2.1's
+ungated macros fail it. On run r19's sign-off every macro's ``ce_in`` is high
+in exactly its derived cycles at both grades, the macros are clocked in no
+other cycle, and their clock pins draw 6.50 mW at 1.1 GHz and 7.04 mW at
+1.2 GHz.
 
 Budget
 ------
@@ -1569,8 +1584,8 @@ macro-cycles in the run, at 2 x 1.345 pJ each. That is 6.50 mW over the
      - 44.0 mW
      - 48.0 mW
    * - Release 3.0, sign-off (run r19)
-     - FIGURE-PENDING(workload power_mw at 1.1 GHz, run r19)
-     - FIGURE-PENDING(workload power_mw at 1.2 GHz, run r19)
+     - 38.75 mW
+     - 41.98 mW
 
 The goals leave 4.7 mW at 1.1 GHz and 5.5 mW at 1.2 GHz for the gates and the
 trunk buffer, which switch in every cycle, for the changed clock tree and for
@@ -1633,12 +1648,12 @@ parity. Each has a path class of its own in ``make path-classes``:
      - Hold at FF (run r19)
    * - ``grant_to_pool_gates``
      - +390.2 ps
-     - FIGURE-PENDING(grant_to_pool_gates worst setup slack at SS, 0.833 ns, run r19)
-     - FIGURE-PENDING(grant_to_pool_gates worst hold slack at FF, run r19)
+     - +368.6 ps
+     - +130.6 ps
    * - ``framer_to_align_gates``
      - +173.9 ps
-     - FIGURE-PENDING(framer_to_align_gates worst setup slack at SS, 0.833 ns, run r19)
-     - FIGURE-PENDING(framer_to_align_gates worst hold slack at FF, run r19)
+     - +165.9 ps
+     - +127.7 ps
 
 The alignment gates have the smaller margin. Should ``framer_to_align_gates``
 fall under +40 ps at SS at 0.833 ns, the long-row term is to be registered one

@@ -114,23 +114,23 @@ the macro clock pins, and no write-data hold was added (finding P1).
    * - workload power, 1.1 GHz
      - at most 44.0 mW
      - 62.4 mW
-     - FIGURE-PENDING(workload power_mw at 1.1 GHz, run r19)
+     - 38.75 mW
    * - workload power, 1.2 GHz
      - at most 48.0 mW
      - 67.8 mW
-     - FIGURE-PENDING(workload power_mw at 1.2 GHz, run r19)
+     - 41.98 mW
    * - power of the ten SRAM macros, 1.1 and 1.2 GHz
      -
      - 43.81 and 47.69 mW
-     - FIGURE-PENDING(macro power of the ten SRAMs at 1.1 and 1.2 GHz, run r19)
+     - 20.27 and 21.95 mW
    * - ``make sram-enables``
      - every macro within the derivation
      - ungated macros fail
-     - FIGURE-PENDING(make sram-enables verdict on run r19's sign-off)
+     - pass at both grades, every macro enabled in exactly its derived cycles and clocked in no others
    * - sign-off verdict, ``venosa_hdr`` and ``venosa_hdr_1200mhz``
      - SIGNOFF PASS
      - SIGNOFF PASS, 29 passed each
-     - FIGURE-PENDING(sign-off verdict and passed count of both configurations, run r19)
+     - SIGNOFF PASS, 28 passed each (record written)
 
 The other figures of run r19 are in section Sign-off figures. The design
 review's findings P1 to P5 are fixed in this release.
@@ -140,9 +140,9 @@ Open items of release 3.0:
 - Release 3.0 has not been signed off from a fresh checkout with ``make
   signoff`` and ``make release``, as releases 2.1 and 2.2 were (runs r15 and
   r18).
-- ``make sram-enables`` reads the sign-off's outputs, so it runs by hand after
-  ``make signoff`` and is not part of CI. Its case runs in ``make
-  test-units``.
+- ``make sram-enables`` reads the sign-off's outputs, so it runs in ``make
+  signoff`` and ``make release`` after the sign-off command and is not part
+  of CI. Its case runs in ``make test-units``.
 - The power figures rest on the typical-only SRAM model and its clock-pin
   charge of 1.345 pJ an edge, so they are estimates. The standard cells'
   18.5 mW at 1.1 GHz are not cut.
@@ -614,9 +614,8 @@ Sign-off figures
 ================
 
 Release 3.0's figures are from run r19, the layout of release 3.0 and its
-sign-off as ``venosa_hdr`` and ``venosa_hdr_1200mhz`` in the working build,
-except mutants and coverage, which are from CI's sign-off run on the same
-RTL. Release 2.2's figures are from run r16, the sign-off of the fix's layout as
+sign-off as ``venosa_hdr`` and ``venosa_hdr_1200mhz`` in the working build.
+Release 2.2's figures are from run r16, the sign-off of the fix's layout as
 ``venosa_hdr_frame_done`` and ``venosa_hdr_frame_done_1200mhz`` in the
 working build, and from its own checks and ``make eco-bench``, except the
 patched RTL's figures (its reference synthesis, mutants and coverage), which
@@ -654,7 +653,7 @@ both modes.
      - +128.2 ps at 0.909 ns, +52.2 ps at 0.833 ns (func, SS)
      - +129.8 ps at 0.909 ns, +53.8 ps at 0.833 ns (func, SS)
      - +129.8 ps at 0.909 ns, +53.8 ps at 0.833 ns (func, SS)
-     - FIGURE-PENDING(worst setup slack at 0.909 and 0.833 ns, func SS, run r19)
+     - +126.1 ps at 0.909 ns, +50.1 ps at 0.833 ns (func, SS)
    * - hold slack, worst mode and corner
      - at least 0 with 8 ps uncertainty
      - +11.1 ps (FF)
@@ -664,7 +663,7 @@ both modes.
      - +8.4 ps (FF), both grades
      - +11.8 ps (FF), both grades
      - +11.8 ps (FF), both grades
-     - FIGURE-PENDING(worst hold slack and its corner, both grades, run r19)
+     - +11.2 ps (FF), both grades
    * - ``scan_en`` setup and hold slack in ``shift``
      - at least 0
      - not timed
@@ -674,7 +673,7 @@ both modes.
      - +5,047.5 ps (SS), +39.6 ps (FF) [#own]_
      - +5,005.8 ps (SS), +25.4 ps (FF) [#own]_
      - +5,005.2 ps (SS), +24.8 ps (FF) [#own]_
-     - FIGURE-PENDING(scan_en setup slack at SS and hold slack at FF in shift, make path-classes, run r19) [#own]_
+     - +4,708.0 ps (SS), +23.1 ps (FF) [#own]_
    * - timed endpoints, both modes
      -
      - 53,746
@@ -684,7 +683,7 @@ both modes.
      - 66,681
      - 67,035
      - 67,037
-     - FIGURE-PENDING(timed endpoints in both modes, run r19)
+     - 67,070
    * - clock insertion delay, SS and FF
      - at most 350 ps
      - 328.4 and 198.1 ps
@@ -694,7 +693,7 @@ both modes.
      - 331.5 and 217.6 ps [#session]_
      - 337.6 and 213.3 ps [#session]_
      - 337.6 and 213.3 ps [#session]_
-     - FIGURE-PENDING(clock insertion delay at SS and FF, own checks, run r19) [#session]_
+     - 325.6 and 204.1 ps [#session]_
    * - register skew, SS and FF
      - at most 80 ps
      - 24.8 and 17.0 ps
@@ -704,7 +703,7 @@ both modes.
      - 38.8 and 37.6 ps [#session]_
      - 21.4 and 21.4 ps [#session]_
      - 21.4 and 21.4 ps [#session]_
-     - FIGURE-PENDING(register skew at SS and FF, own checks, run r19) [#session]_
+     - 22.8 and 18.1 ps [#session]_
    * - SRAM clock offset, worst error against plan
      - within 15 ps
      - 11.7 ps
@@ -714,7 +713,7 @@ both modes.
      - 14.3 ps [#session]_
      - 10.9 ps, 8.7 ps at the SRAM pins [#session]_
      - 10.9 ps, 8.7 ps at the SRAM pins [#session]_
-     - FIGURE-PENDING(skew schedule worst error, SRAM pins and gate pins, run r19) [#session]_
+     - 11.7 ps (framer registers at SS); SRAM pins 5.2 ps, gates 4.6 ps [#session]_
    * - die area
      - at most 44,810 um2
      - 44,808 um2 (296.35 x 151.2 um)
@@ -744,7 +743,7 @@ both modes.
      - 0.87%
      - 0.92%
      - 0.92%
-     - FIGURE-PENDING(hold-buffer share of cell area, run r19)
+     - 0.87%
    * - SLVT cells
      - at most 32%
      - 5.76%
@@ -754,7 +753,7 @@ both modes.
      - 10.54%
      - 9.85%
      - 9.85%
-     - FIGURE-PENDING(SLVT share of cells, run r19)
+     - 11.46%
    * - static IR drop per rail
      - at most 2.5%
      - 0.61% (estimate)
@@ -764,7 +763,7 @@ both modes.
      - 0.64% at 1.2 mW, 0.70% at 1.31 mW per SRAM (estimate)
      - 0.71% at 1.2 mW, 0.78% at 1.31 mW per SRAM (estimate)
      - 0.71% at 1.2 mW, 0.78% at 1.31 mW per SRAM (estimate)
-     - FIGURE-PENDING(static IR drop at 1.2 and 1.31 mW per SRAM, run r19) (estimate)
+     - 0.74% and 0.81% (estimate)
    * - workload power
      -
      - 62.4 mW (estimate)
@@ -774,7 +773,7 @@ both modes.
      - 62.6 mW at 1.1 GHz, 68.0 mW at 1.2 GHz (estimate)
      - 62.4 mW at 1.1 GHz, 67.8 mW at 1.2 GHz (estimate)
      - 62.4 mW at 1.1 GHz, 67.8 mW at 1.2 GHz (estimate)
-     - FIGURE-PENDING(workload power_mw at 1.1 and 1.2 GHz, run r19) (estimate)
+     - 38.75 and 41.98 mW (estimate)
    * - corrector cycles per row
      - at most 1,408
      - 820
@@ -784,7 +783,7 @@ both modes.
      - 820
      - 820
      - 820
-     - FIGURE-PENDING(bench row_cycles, run r19)
+     - 820
    * - latency
      - exactly 2,880 cycles
      - 2,880 on every binned line
@@ -794,7 +793,7 @@ both modes.
      - 2,880 on every binned line
      - 2,880 on every binned line
      - 2,880 on every binned line
-     - FIGURE-PENDING(bench latency on every binned line, run r19)
+     - 2,880
    * - binner queue slack
      - at least 1 cycle
      - 2 cycles (``make bench``)
@@ -804,7 +803,7 @@ both modes.
      - 2 cycles (``make bench``, at 0.909 and 0.833 ns)
      - 2 cycles (``make bench`` in CI, at 0.909 and 0.833 ns)
      - 2 cycles (``make eco-bench``, at 0.909 and 0.833 ns)
-     - FIGURE-PENDING(queue_slack_cycles of make bench at 0.909 and 0.833 ns on the release RTL)
+     - 2 cycles (``make bench``, at 0.909 and 0.833 ns)
    * - synthesized cells
      - at most 100,000, planned 50,000
      - 58,121
@@ -814,7 +813,7 @@ both modes.
      - 57,791
      - 59,622
      - 59,607 (the patched RTL's reference synthesis, run r18; the layout keeps release 2.1's cells)
-     - FIGURE-PENDING(synth_cells of the sign-off, run r19)
+     - 59,121
    * - coverage, lines and branches
      - at least 90%
      - 99.7% and 99.2%
@@ -824,7 +823,7 @@ both modes.
      - 99.7% and 99.2%
      - 99.7% and 99.2%
      - 99.7% and 99.2% (the patched RTL)
-     - 99.7% and 99.2% (CI)
+     - 99.7% and 99.2%
    * - mutants caught, all and control
      - at least 85% and 70%
      - 93.3% and 95%
@@ -834,7 +833,7 @@ both modes.
      - 93.3% and 95%
      - 93.3% and 95%
      - 93.3% and 95% (the patched RTL)
-     - 93.3% and 95% (CI)
+     - 93.3% and 95%
    * - DRC, LVS, antenna
      - no error beyond a stock block's
      - pass, 7 of 7 LVS items, no antenna rules in the kit
@@ -844,7 +843,7 @@ both modes.
      - pass, 7 of 7 LVS items
      - pass, 7 of 7 LVS items
      - pass, 7 of 7 LVS items
-     - FIGURE-PENDING(DRC, LVS and antenna result, run r19)
+     - pass, 7 of 7 LVS items
    * - scan chains
      - every chain delivers
      - 16 of 16
@@ -854,7 +853,7 @@ both modes.
      - 16 of 16
      - 16 of 16
      - 16 of 16 (release 2.1's chains)
-     - FIGURE-PENDING(chains delivering in the scan shift check, run r19)
+     - 16 of 16
    * - LEF trial route at a top level
      - every net connected, no DRC violation
      - not run
@@ -864,7 +863,7 @@ both modes.
      - 331 nets, 0 open, 0 violations
      - 331 nets, 0 open, 0 violations
      - 331 nets, 0 open, 0 violations
-     - FIGURE-PENDING(trial route nets, opens and violations, run r19)
+     - 331 nets, 0 open, 0 violations
    * - SRAM-clocks-open check, twelve runs at 0.909 and 0.833 ns
      - every run passes with every macro clocked in every idle cycle
      -
@@ -924,7 +923,7 @@ both modes.
      - equal, 331 pins
      - equal, 331 pins
      - equal, 331 pins
-     - FIGURE-PENDING(LEF compared with release 1.2's reference, run r19)
+     - equal, 331 pins
 
 .. [#session] From the project's own checks, whose extraction now runs in the
    place-and-route tool and reads about 11 ps more insertion delay than the
@@ -1028,8 +1027,8 @@ writes and checks the hand-off views, and runs the sign-off command with the
 release bars for ``venosa_hdr`` and then for ``venosa_hdr_1200mhz``, and then
 the project's own checks once, the SRAM-clocks-open check among them.
 ``make signoff`` does the same without the release bars, and ``make ci`` runs
-the tests that CI runs. After ``make signoff``, ``make sram-enables`` reads
-both grades' outputs. The layout stages repeat exactly at a fixed thread
+the tests that CI runs. Both then run ``make sram-enables`` on both grades'
+outputs. The layout stages repeat exactly at a fixed thread
 count.
 
 Release 2.2 is rebuilt with ``make release-2.2``, which checks commit 3c305d3
