@@ -713,7 +713,7 @@ both modes.
      - 14.3 ps [#session]_
      - 10.9 ps, 8.7 ps at the SRAM pins [#session]_
      - 10.9 ps, 8.7 ps at the SRAM pins [#session]_
-     - 11.7 ps (framer registers at SS); SRAM pins 5.2 ps, gates 4.6 ps [#session]_
+     - 11.7 ps (framer registers at SS); SRAM pins 7.1 ps, gates 4.6 ps [#session]_
    * - die area
      - at most 44,810 um2
      - 44,808 um2 (296.35 x 151.2 um)

@@ -238,11 +238,26 @@ sign-off deck where it ran. Area is standard-cell area without fill and taps.
        ``make release``, record compared, equivalence and RTL checks match ``u_reg_file.status[5]``
        to the inverted spare flip-flop, both layouts byte-identical to r14's
        and r16's; CI 13 passed
+   * - r19 release 3.0, SRAM clock gates
+     - 5
+     - release 2.2 folded, a clock gate at each SRAM, two routed layouts,
+       GDS, views, whole sign-off of both configurations with ``--record``;
+       CI
+     - +126.1 at 0.909 ns, +50.1 at 0.833 ns
+     - 0
+     - +11.2
+     - 0 (134 gcell edges over the adjusted capacity, all with free tracks)
+     - 0 (router and deck)
+     - 10,165
+     - first routed layout failed the skew schedule (gates not planned, a
+       framer register 15.2 ps early), fixed in the flow; then SIGNOFF PASS
+       for both configurations, workload power 38.75 and 41.98 mW against
+       44.0 and 48.0, all own checks and ``make sram-enables`` pass; CI 10
+       passed
 
-runs/signoff.csv holds the main figures of r14 under ``venosa_hdr`` and
-``venosa_hdr_1200mhz``, and those of r16 under ``venosa_hdr_frame_done`` and
-``venosa_hdr_frame_done_1200mhz`` with the patched RTL's synthesized cells of
-r18, which later sign-off runs are compared with. Those of
-r13 stand in commit 9defff0, those of r11 in commit 04cd538, and the rows of
+runs/signoff.csv holds the main figures of r19 under ``venosa_hdr`` and
+``venosa_hdr_1200mhz``, which later sign-off runs are compared with. Those of
+r14 stand in commit ab08cf6, those of r16 and r18 in commit 3c305d3, those of
+r13 in commit 9defff0, those of r11 in commit 04cd538, and the rows of
 r09 and of the r10 ECO layout in commit c243d04, and each commit's own
 sign-off compares with them.
