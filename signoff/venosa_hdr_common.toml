@@ -1,4 +1,4 @@
-# Venosa-HDR: the sign-off settings of both speed grades on either layout
+# Venosa-HDR: the sign-off settings of both speed grades
 
 # Resets
 [[crossing]]

@@ -1,4 +1,4 @@
-# Venosa-HDR: release 2.1's layout, which both speed grades sign off
+# Venosa-HDR: the layout that both speed grades sign off
 
 [files]
 synth = "build/flow/synth/venosa_hdr.v"
