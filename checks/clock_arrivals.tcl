@@ -45,7 +45,7 @@ set from_sram [names [get_fanout -from $sram_outputs -endpoints_only -only_cells
 # Early and late arrivals both carry the SDC's derates; the checks take their
 # mean as the latency of the tree.
 set out [open $::env(ARRIVALS) w]
-puts $out "kind\tclock\tinstance\tpin\tearly_ps\tlate_ps\tfrom_port\tto_port\tto_sram\tfrom_sram"
+puts $out "kind\tclock\tinstance\tpin\tearly_ps\tlate_ps\tfrom_port\tto_port\tto_sram\tfrom_sram\tslew_ps"
 foreach clock {clk_core clk_reg} {
     foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
         set cell [get_cells -of_objects $pin]
@@ -55,13 +55,15 @@ foreach clock {clk_core clk_reg} {
         set name [get_full_name $cell]
         set flags [lmap set [list $from_port $to_port $to_sram $from_sram] {dict exists $set $name}]
         puts $out [join [list register $clock $name [get_name $pin] \
-            [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] {*}$flags] \t]
+            [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] {*}$flags \
+            [get_property $pin slew_max]] \t]
     }
 }
 foreach sram $srams {
     set pin [get_pins -of_objects $sram -filter "name == clk"]
     puts $out [join [list sram clk_core [get_full_name $sram] clk \
-        [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] 0 0 0 0] \t]
+        [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] 0 0 0 0 \
+        [get_property $pin slew_max]] \t]
 }
 
 # The clock gate in front of each SRAM
@@ -74,7 +76,8 @@ foreach sram $srams {
     }
     set pin [get_pins -of_objects $gate -filter "name == CLK"]
     puts $out [join [list gate clk_core [get_full_name $gate] CLK \
-        [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] 0 0 0 0] \t]
+        [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] 0 0 0 0 \
+        [get_property $pin slew_max]] \t]
 }
 close $out
 puts "arrivals: $::env(CORNER) written to $::env(ARRIVALS)"

@@ -1,4 +1,5 @@
-"""Insertion delay, register skew and port-register offset at each corner, outside the SRAM offset."""
+"""Insertion delay, register skew and port-register offset at each corner, outside the SRAM offset,
+and the slew at the SRAM clock pins, which their clock gates drive unbuffered."""
 
 import argparse
 import os
@@ -14,12 +15,14 @@ def main():
     parser.add_argument("--insertion", type=float, default=350.0)
     parser.add_argument("--skew", type=float, default=80.0)
     parser.add_argument("--port-offset", type=float, default=30.0)
+    parser.add_argument("--sram-slew", type=float, default=60.0, help="limit at the SRAM clock pins, ps")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
     lines = ["Clock tree at each corner, func mode, extracted parasitics", "",
              "Latency is the mean of the early and late arrival (the SDC's derates applied to each);",
-             "insertion is the late arrival. SRAM clock pins are left out: their offset is planned.", ""]
+             "insertion is the late arrival. SRAM clock pins are left out of insertion and skew, since",
+             "their offset is planned, and are held to the slew limit.", ""]
     faults = []
     figures = []
     for corner, arrivals, log in args.corner:
@@ -62,6 +65,23 @@ def main():
                 faults.append(f"{corner} {clock}: skew {skew:.1f} ps over {args.skew}")
             if offset > args.port_offset:
                 faults.append(f"{corner} {clock}: port register {far['instance']} {offset:.1f} ps from the mean")
+
+        # The sign-off's clock-pin slew limit covers the registers at TT alone, so the
+        # SRAM pins, each behind its gate, are held to it here at the corners measured.
+        srams = [pin for pin in pins if pin["kind"] == "sram"]
+        if not srams:
+            faults.append(f"{corner}: no SRAM clock pins")
+        elif any(pin.get("slew_ps") in (None, "") for pin in srams):
+            faults.append(f"{corner}: no slew at the SRAM clock pins in {arrivals}")
+        else:
+            slowest = max(srams, key=lambda pin: float(pin["slew_ps"]))
+            slew = float(slowest["slew_ps"])
+            figures.append((f"sram_clock_slew_{corner.lower()}_ps", slew))
+            lines.append(f"{corner}: {len(srams)} SRAM clock pins, slew at most {slew:.1f} ps at "
+                         f"{slowest['instance']} (limit {args.sram_slew})")
+            if slew > args.sram_slew:
+                faults.append(f"{corner}: SRAM clock pin slew {slew:.1f} ps at {slowest['instance']} "
+                              f"over {args.sram_slew}")
         figures.append((f"clock_skew_{corner.lower()}_ps", skew_worst))
         figures.append((f"port_register_offset_{corner.lower()}_ps", port_worst))
         lines.append("")
@@ -76,7 +96,7 @@ def main():
         for fault in faults:
             print(f"FAIL clock tree: {fault}")
         sys.exit(1)
-    print("PASS clock tree: insertion, skew and port registers within limits at every corner")
+    print("PASS clock tree: insertion, skew, port registers and SRAM clock slew within limits at every corner")
 
 
 if __name__ == "__main__":

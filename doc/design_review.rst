@@ -765,9 +765,11 @@ layout in the working build and its sign-off.
        write-data hold is added. Band-grid spare groups were to give way one
        at a time, with every register within 25 um of a group, and none had
        to.
-     - the utilization check (54.81% at the floorplan, run r19); the
-       sign-off command's clock and electrical checks at the macro clock
-       pins and the spare-cell check's register distance, in run r19
+     - the utilization check (54.81% at the floorplan, run r19); the own
+       clock tree check, which holds the macro clock pins to 60 ps at SS
+       and FF (54.3 and 28.1 ps, run r19), since the sign-off command's
+       clock-pin slew check covers the registers alone; the spare-cell
+       check's register distance, in run r19
    * - P2
      - The first plan left the vectors out of the lock. A gate that dropped a
        status update could then be matched by a model edit and new vectors,

@@ -1048,10 +1048,12 @@ Both enables had ample slack before the gates (section Power, Gate enables).
 
 The gate drives the macro's clock pin without a buffer. The pin and its wire
 are about 26 fF, where an ICGx1 would give a transition near 195 ps at TT
-against the 60 ps limit at clock pins, so we use the ICGx5. On the layout of
-run r19 the macro pins see 35.0 to 37.1 ps at TT and 52.1 to 54.3 ps at SS
-(the project's own extraction). The gate stands beside the pin (section Clock
-tree and skew schedule).
+against the 60 ps limit at clock pins, so we use the ICGx5. The sign-off
+command holds only the registers' clock pins to that limit, at TT, so the
+project's clock tree check holds the macro pins to it at SS and FF. On the
+layout of run r19 the macro pins see at most 54.3 ps at SS and 28.1 ps at FF
+(35.0 to 37.1 ps at TT, from a session of the clock-slew script). The gate
+stands beside the pin (section Clock tree and skew schedule).
 
 Read data after an idle cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
