@@ -8,8 +8,9 @@ and ten fakeram_256x128 SRAMs on a 296.35 x 151.2 um die, in two speed grades
 on one layout, with clk_core at 1.1 GHz (``venosa_hdr``) and at 1.2 GHz
 (``venosa_hdr_1200mhz``). Release 3.0 is a new layout of block revision 3 that
 carries release 2.2's frame-done bit in its sources and clocks each SRAM only
-in the cycles that access it, to cut the workload power. Its layout and
-sign-off in the working build are run r19. Release 2.2 adds a frame-done status
+in the cycles that access it, to cut the workload power. It is commit
+5cb9fb2, and run r19 is its layout and sign-off, in the working build and
+from a fresh clone. Release 2.2 adds a frame-done status
 bit to release 2.1 as a fix in the metal layers alone, and reads ID 0x7E03.
 Release 2.2 is commit 3c305d3. Its layout and sign-off in the working build are
 run r16, and run r18 is its sign-off from a fresh checkout under all four
@@ -38,7 +39,11 @@ the cycles that access it, to bring the workload power within the new goals
 of 44.0 mW at 1.1 GHz and 48.0 mW at 1.2 GHz. Function, registers, ports,
 every cycle count at the ports, the outline, pin positions, layers, LEF pins
 and constraints are those of release 2.2, and both grades share one layout as
-before. Run r19 is its layout and sign-off in the working build.
+before. Run r19 is its layout and sign-off in the working build, and its
+sign-off under the release bars from a fresh clone of commit d312316, which
+built the same layout byte for byte. Release 3.0 is commit 5cb9fb2, which
+adds the SRAM clock pins' slew to the own clock tree check, and the same
+clone passed the own checks again at that commit.
 
 Changes since release 2.2:
 
@@ -130,16 +135,14 @@ the macro clock pins, and no write-data hold was added (finding P1).
    * - sign-off verdict, ``venosa_hdr`` and ``venosa_hdr_1200mhz``
      - SIGNOFF PASS
      - SIGNOFF PASS, 29 passed each
-     - SIGNOFF PASS, 28 passed each (record written)
+     - SIGNOFF PASS, 29 passed each under the release bars from a fresh
+       clone (28 in the working build, the record being written)
 
 The other figures of run r19 are in section Sign-off figures. The design
 review's findings P1 to P5 are fixed in this release.
 
 Open items of release 3.0:
 
-- Release 3.0 has not been signed off from a fresh checkout with ``make
-  signoff`` and ``make release``, as releases 2.1 and 2.2 were (runs r15 and
-  r18).
 - ``make sram-enables`` reads the sign-off's outputs, so it runs in ``make
   signoff`` and ``make release`` after the sign-off command and is not part
   of CI. Its case runs in ``make test-units``.

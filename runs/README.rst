@@ -242,7 +242,7 @@ sign-off deck where it ran. Area is standard-cell area without fill and taps.
      - 5
      - release 2.2 folded, a clock gate at each SRAM, two routed layouts,
        GDS, views, whole sign-off of both configurations with ``--record``;
-       CI
+       ``make release`` from a clean checkout, limits provided; CI
      - +126.1 at 0.909 ns, +50.1 at 0.833 ns
      - 0
      - +11.2
@@ -252,8 +252,9 @@ sign-off deck where it ran. Area is standard-cell area without fill and taps.
      - first routed layout failed the skew schedule (gates not planned, a
        framer register 15.2 ps early), fixed in the flow; then SIGNOFF PASS
        for both configurations, workload power 38.75 and 41.98 mW against
-       44.0 and 48.0, all own checks and ``make sram-enables`` pass; CI 10
-       passed
+       44.0 and 48.0, all own checks and ``make sram-enables`` pass; from
+       the clean checkout SIGNOFF PASS for both under the release bars,
+       record compared, layout byte-identical; CI 10 passed
 
 runs/signoff.csv holds the main figures of r19 under ``venosa_hdr`` and
 ``venosa_hdr_1200mhz``, which later sign-off runs are compared with. Those of

@@ -260,7 +260,34 @@ empty HOME, in 23.7 minutes beside the sign-off).
 Sign-off from a fresh clone
 ---------------------------
 
-Not yet run for release 3.0.
+A clone of commit d312316, with the specification's locked limits and
+testbench provided beside it (rsync of the lock changed no file, LOCK PASS),
+ran ``make release`` from an empty build folder in 50 minutes on 8 threads:
+synthesis, the layout to GDS, the views, the sign-off command with the
+release bars for both grades, the SRAM enabled-cycle check and every own
+check. It ended with status 0::
+
+   SIGNOFF PASS venosa_hdr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS venosa_hdr_1200mhz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS sram-enables venosa_hdr: every macro's ce_in within 8 cycles of its derived 12288 or 9600 cycles, clocked in no more cycles than enabled, and charged for those clock edges
+   PASS sram-enables venosa_hdr_1200mhz: every macro's ce_in within 8 cycles of its derived 12288 or 9600 cycles, clocked in no more cycles than enabled, and charged for those clock edges
+
+The lock and the record were compared, so the clone's figures lie within 2%
+of the working build's in runs/signoff.csv. The clone's synthesized netlist,
+final DEF and final netlist are byte-identical to the working build's. The
+GDS files differ in bytes, and the project's GDS comparison
+(scripts/gds_layer_diff.py) finds no layer whose shapes differ.
+
+Commit 5cb9fb2 then added the SRAM clock pins' slew to the own clock tree
+check. The commits after d312316 change no input of the layout, and in the
+sign-off configurations only the first comment line of two shared files, so
+the clone was brought to commit 5cb9fb2 and ran ``make own-checks`` again on
+the same layout, in one minute, every check passing::
+
+   PASS clock tree: insertion, skew, port registers and SRAM clock slew within limits at every corner
+   FIGURE sram_clock_slew_ss_ps 54.3
+
+The commits after 5cb9fb2 change only documents and the run records.
 
 Not run or not checked
 ----------------------
@@ -271,3 +298,8 @@ Not run or not checked
 - The SRAM power, timing and IR drop rest on the typical-only SRAM view and
   the limits' SRAM power, and are estimates.
 - ``make release-2.2`` was not run.
+- The clone's ``make release`` ran the sign-off under the release bars only,
+  not ``make signoff`` as well, as the release runs of 2.1 and 2.2 did. The
+  release bars include everything that ``make signoff`` runs.
+- CI's test command ran on commit d32e2e4 beside the working build's
+  sign-off, and again on the last commit (section CI below).
