@@ -289,6 +289,18 @@ the same layout, in one minute, every check passing::
 
 The commits after 5cb9fb2 change only documents and the run records.
 
+CI
+--
+
+CI's test command (``.ci/run``, which calls ``make ci``) ran in a fresh clone
+of commit 5881f55 with an empty HOME, alone on the machine, in 18.5 minutes
+(about 20 minutes is the aim) and ended with ``ci: 10 passed, 0 failed``.
+Among its steps the sign-off command's lock, design, bench, mutants and
+coverage of ``venosa_hdr`` and lock, design and bench of
+``venosa_hdr_1200mhz`` passed (the lock reads N/A there, since no locked copy
+lies beside such a clone), as did the early sign-off of both grades on the
+placed design and the equivalence proof of the placed netlist.
+
 Not run or not checked
 ----------------------
 
@@ -302,4 +314,4 @@ Not run or not checked
   not ``make signoff`` as well, as the release runs of 2.1 and 2.2 did. The
   release bars include everything that ``make signoff`` runs.
 - CI's test command ran on commit d32e2e4 beside the working build's
-  sign-off, and again on the last commit (section CI below).
+  sign-off, and again on commit 5881f55 (section CI).
