@@ -301,6 +301,22 @@ coverage of ``venosa_hdr`` and lock, design and bench of
 lies beside such a clone), as did the early sign-off of both grades on the
 placed design and the equivalence proof of the placed netlist.
 
+Release 2.2 rebuilt
+-------------------
+
+``make release-2.2`` checked commit 3c305d3 out under build/release-2.2/ and
+ran its own ``make signoff`` there, in 109 minutes on 8 threads. It laid out
+release 2.1, applied the frame-done fix to its routed database and ended
+with status 0::
+
+   SIGNOFF PASS venosa_hdr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS venosa_hdr_1200mhz: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS venosa_hdr_frame_done: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS venosa_hdr_frame_done_1200mhz: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+with the record compared against that commit's runs/signoff.csv. The lock
+is not compared there, because no locked copy lies beside that checkout.
+
 Not run or not checked
 ----------------------
 
@@ -309,7 +325,6 @@ Not run or not checked
   out, as in every earlier run.
 - The SRAM power, timing and IR drop rest on the typical-only SRAM view and
   the limits' SRAM power, and are estimates.
-- ``make release-2.2`` was not run.
 - The clone's ``make release`` ran the sign-off under the release bars only,
   not ``make signoff`` as well, as the release runs of 2.1 and 2.2 did. The
   release bars include everything that ``make signoff`` runs.
