@@ -1037,7 +1037,8 @@ count.
 Release 2.2 is rebuilt with ``make release-2.2``, which checks commit 3c305d3
 out under build/release-2.2/ and runs its own ``make signoff`` there. That
 lays out release 2.1, applies the frame-done fix to its routed database and
-signs off both layouts at both grades.
+signs off both layouts at both grades. In run r19 it ended in SIGNOFF PASS
+for all four configurations, in 109 minutes.
 
 Release 2.0 is rebuilt with ``make release-2.0``, which checks commit 9defff0
 out under build/release-2.0/ and runs its own ``make signoff`` there (42
