@@ -340,6 +340,7 @@ test-units:
 	RTL_DIR=$(CURDIR)/rtl BUILD_DIR=$(UNITS_BUILD)/frame_done_clear_wins sh tests/cases/frame_done_clear_wins.sh
 	BUILD_DIR=$(UNITS_BUILD)/sram_clocks_open_case sh tests/cases/sram_clocks_open_case.sh
 	$(PYTHON) tests/cases/sram_enables_test.py
+	$(PYTHON) tests/cases/power_breakdown_test.py
 
 # The scan-shift check's failing case breaks a chain of the placed netlist
 test-checks: $(RESULTS)/3_place.odb

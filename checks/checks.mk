@@ -170,13 +170,33 @@ sram-enables:
 test-sram-enables:
 	$(PYTHON) tests/cases/sram_enables_test.py
 
+# Each grade's workload power by part, by SRAM macro and by unit, from the
+# sign-off's report and per-instance power table and the final netlist, written
+# beside the sign-off's outputs as CONFIG.power_breakdown.txt and .tsv. It fails
+# when the table does not add up to the report or a cell has no unit.
+POWER_CONFIGS ?= $(SRAM_ENABLES_CONFIGS)
+
+.PHONY: power-breakdown test-power-breakdown
+power-breakdown:
+	status=0; \
+	for config in $(POWER_CONFIGS); do \
+	    $(PYTHON) scripts/power_breakdown.py --signoff $(SIGNOFF_OUT)/$$config --netlist $(FINAL_NETLIST) \
+	        --limits signoff/$$config.limits.toml --table $(SIGNOFF_OUT)/$$config.power_breakdown.tsv \
+	        > $(SIGNOFF_OUT)/$$config.power_breakdown.txt || status=1; \
+	    tail -1 $(SIGNOFF_OUT)/$$config.power_breakdown.txt; \
+	done; \
+	exit $$status
+
+test-power-breakdown:
+	$(PYTHON) tests/cases/power_breakdown_test.py
+
 # Each check fails on a bad input of its own
 test-checks:
 	$(PYTHON) checks/run_cases.py tests/cases
 
 # The sign-off command on each configuration in turn, each into a folder of its
-# name under SIGNOFF_OUT, then the SRAM enabled-cycle check on their outputs and
-# the project's own checks once
+# name under SIGNOFF_OUT, then the SRAM enabled-cycle check and the power
+# breakdown on their outputs and the project's own checks once
 SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_CONFIGS ?= signoff/venosa_hdr.toml
 
@@ -186,5 +206,6 @@ signoff-run:
 	    $(SIGNOFF) run $$config --out $(SIGNOFF_OUT)/$$(basename $$config .toml) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(CHECKS_MAKE) sram-enables || status=1; \
+	$(CHECKS_MAKE) power-breakdown || status=1; \
 	$(CHECKS_MAKE) own-checks || status=1; \
 	exit $$status
