@@ -163,11 +163,13 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final
 	$(call draw,$(RESULTS)/6_final.def,$(RESULTS)/6_final.png)
 
 # Hand-off views of the final layout. Each corner's parasitics, and each
-# mode's timing model at each corner, come from a session with that corner
-# alone, since a session with several gives every model the slow corner's
-# clock-to-output. Each mode's constraints are written at both grades'
-# periods (venosa_hdr_1200mhz_MODE.sdc and venosa_hdr_1100mhz_MODE.sdc), and
-# the timing models from the 1.2 GHz set, which the layout is closed at.
+# timing model, come from a session with that corner alone, since a session
+# with several gives every model the slow corner's clock-to-output. Each
+# mode's constraints are written at both grades' periods
+# (venosa_hdr_1200mhz_MODE.sdc and venosa_hdr_1100mhz_MODE.sdc), and each
+# mode's timing model at each corner from each grade's constraints
+# (venosa_hdr_GRADE_MODE_CORNER.lib), each held to the block's own timing
+# under the same constraints.
 VIEWS = $(RESULTS)/views
 VIEW_CORNERS = SS TT FF
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -190,14 +192,22 @@ MODEL_GROUPS_shift = scan_en
 MODEL_SLEW = 30
 MODEL_LOAD = 4
 
-# Timing model of mode $(1) at corner $(2), and the block's own timing of its
-# chosen arcs in a session of its own
+# Timing model of grade $(1) and mode $(2) at corner $(3), and the block's own
+# timing of its chosen arcs, each in a session of its own
 define timing_model
-	$(call layout_stage,model,model_$(1)_$(2),VIEWS=$(VIEWS) VIEW_CORNER=$(2) VIEW_MODE=$(1) \
-	    SDC_FILE=$(VIEWS)/model_$(1).sdc)
-	$(call layout_stage,model_arcs,model_arcs_$(1)_$(2),VIEWS=$(VIEWS) VIEW_CORNER=$(2) VIEW_MODE=$(1) \
-	    SDC_FILE=$(VIEWS)/model_$(1).sdc MODEL_GROUPS="$(MODEL_GROUPS) $(MODEL_GROUPS_$(1))" MODEL_SLEW=$(MODEL_SLEW) MODEL_LOAD=$(MODEL_LOAD))
+	$(call layout_stage,model,model_$(1)_$(2)_$(3),VIEWS=$(VIEWS) VIEW_CORNER=$(3) VIEW_MODE=$(1)_$(2) \
+	    SDC_FILE=$(VIEWS)/model_$(1)_$(2).sdc)
+	$(call layout_stage,model_arcs,model_arcs_$(1)_$(2)_$(3),VIEWS=$(VIEWS) VIEW_CORNER=$(3) VIEW_MODE=$(1)_$(2) \
+	    SDC_FILE=$(VIEWS)/model_$(1)_$(2).sdc MODEL_GROUPS="$(MODEL_GROUPS) $(MODEL_GROUPS_$(2))" MODEL_SLEW=$(MODEL_SLEW) MODEL_LOAD=$(MODEL_LOAD))
 endef
+
+# The speed grades, the first the one the layout is closed at, and each
+# grade's constraints of each mode
+GRADES = 1200mhz 1100mhz
+SDC_func_1200mhz = $(SDC)
+SDC_shift_1200mhz = $(SHIFT_SDC)
+SDC_func_1100mhz = $(SDC_1100MHZ)
+SDC_shift_1100mhz = $(SHIFT_SDC_1100MHZ)
 
 .PHONY: views
 views: $(VIEWS)/check.txt
@@ -208,7 +218,7 @@ $(STAMPS)/views: $(RESULTS)/6_final.gds $(SDC) $(SHIFT_SDC) $(SDC_1100MHZ) $(SHI
                  scripts/trial_route.py scripts/skew_schedule_view.py checks/skew_schedule.tsv \
                  scripts/compare_lef.py scripts/lef_pins.py $(PIN_REFERENCE) checks/spare_cells.py FORCE
 	$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(RESULTS)/6_final.def --setting "tool=$(PNR_VERSION)" \
-	    --setting "model=$(MODEL_GROUPS) shift=$(MODEL_GROUPS_shift) $(MODEL_SLEW) $(MODEL_LOAD)"
+	    --setting "model=$(MODEL_GROUPS) shift=$(MODEL_GROUPS_shift) $(MODEL_SLEW) $(MODEL_LOAD) grades=$(GRADES)"
 
 $(VIEWS)/check.txt: $(STAMPS)/views
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
@@ -229,19 +239,27 @@ $(VIEWS)/check.txt: $(STAMPS)/views
 	    SDC_FILE=$(SDC_1100MHZ))
 	$(call layout_stage,views,views_shift_1100mhz,VIEWS=$(VIEWS) VIEW_CORNER=SS VIEW_MODE=1100mhz_shift \
 	    SDC_FILE=$(SHIFT_SDC_1100MHZ))
-	grep -v '^set_driving_cell' $(SDC) > $(VIEWS)/model_func.sdc
-	grep -v '^set_driving_cell' $(SHIFT_SDC) > $(VIEWS)/model_shift.sdc
-	$(call timing_model,func,SS)
-	$(call timing_model,func,TT)
-	$(call timing_model,func,FF)
-	$(call timing_model,shift,SS)
-	$(call timing_model,shift,TT)
-	$(call timing_model,shift,FF)
-	rm $(VIEWS)/model_func.sdc $(VIEWS)/model_shift.sdc
+	grep -v '^set_driving_cell' $(SDC_func_1200mhz) > $(VIEWS)/model_1200mhz_func.sdc
+	grep -v '^set_driving_cell' $(SDC_shift_1200mhz) > $(VIEWS)/model_1200mhz_shift.sdc
+	grep -v '^set_driving_cell' $(SDC_func_1100mhz) > $(VIEWS)/model_1100mhz_func.sdc
+	grep -v '^set_driving_cell' $(SDC_shift_1100mhz) > $(VIEWS)/model_1100mhz_shift.sdc
+	$(call timing_model,1200mhz,func,SS)
+	$(call timing_model,1200mhz,func,TT)
+	$(call timing_model,1200mhz,func,FF)
+	$(call timing_model,1200mhz,shift,SS)
+	$(call timing_model,1200mhz,shift,TT)
+	$(call timing_model,1200mhz,shift,FF)
+	$(call timing_model,1100mhz,func,SS)
+	$(call timing_model,1100mhz,func,TT)
+	$(call timing_model,1100mhz,func,FF)
+	$(call timing_model,1100mhz,shift,SS)
+	$(call timing_model,1100mhz,shift,TT)
+	$(call timing_model,1100mhz,shift,FF)
+	rm $(foreach grade,$(GRADES),$(VIEWS)/model_$(grade)_func.sdc $(VIEWS)/model_$(grade)_shift.sdc)
 	$(PYTHON) scripts/check_views.py --views $(VIEWS) --top venosa_hdr --rtl rtl/venosa_hdr.sv \
 	    --def $(RESULTS)/6_final.def --corners $(VIEW_CORNERS) --modes func shift --groups $(MODEL_GROUPS) \
 	    --mode-groups shift=$(MODEL_GROUPS_shift) --tech $(TECH_LEF) --libraries $(LEF_FILES) --session "$(LAYOUT_SESSION)" \
-	    --shapes $(OPENING_SHAPES) --grades 1200mhz 1100mhz > $(VIEWS)/views_check.txt \
+	    --shapes $(OPENING_SHAPES) --grades $(GRADES) > $(VIEWS)/views_check.txt \
 	    || { cat $(VIEWS)/views_check.txt; exit 1; }
 	$(PYTHON) scripts/compare_lef.py --reference $(PIN_REFERENCE) --lef $(VIEWS)/venosa_hdr.lef \
 	    > $(VIEWS)/lef_compare.txt || { cat $(VIEWS)/lef_compare.txt; exit 1; }

@@ -445,9 +445,14 @@ build/release-2.2/build/eco/flow/views/.
      - outline, pins and obstructions with an opening around each pin, and
        the block's metal inside the openings covered (venosa_hdr.lef)
    * - Liberty
-     - both
-     - a timing model of each mode at SS, TT and FF (venosa_hdr_func_SS.lib
-       to venosa_hdr_shift_FF.lib), described below
+     - 1.1 GHz
+     - a timing model of each mode at SS, TT and FF, from the 1.1 GHz
+       constraints (venosa_hdr_1100mhz_func_SS.lib to
+       venosa_hdr_1100mhz_shift_FF.lib), described below
+   * - Liberty
+     - 1.2 GHz
+     - the same from the 1.2 GHz constraints (venosa_hdr_1200mhz_func_SS.lib
+       to venosa_hdr_1200mhz_shift_FF.lib)
    * - Netlist
      - both
      - the routed netlist (venosa_hdr.v)
@@ -483,11 +488,12 @@ build/release-2.2/build/eco/flow/views/.
      - release 2.2 only, the layers whose shapes differ between release
        2.1's GDS and the fix's, from a comparison of the two
 
-A top level picks its grade by the constraints alone. It reads the one GDS,
-LEF, netlist, SPEF, Liberty models and skew schedule, and the pair of SDC files
-of its grade, venosa_hdr_1100mhz_func.sdc and venosa_hdr_1100mhz_shift.sdc for
-1.1 GHz or venosa_hdr_1200mhz_func.sdc and venosa_hdr_1200mhz_shift.sdc for
-1.2 GHz. The two pairs differ only in the clk_core period and the bounds
+A top level picks its grade by the constraints and timing models alone. It
+reads the one GDS, LEF, netlist, SPEF and skew schedule, and the SDC files and
+Liberty models of its grade: venosa_hdr_1100mhz_func.sdc,
+venosa_hdr_1100mhz_shift.sdc and venosa_hdr_1100mhz_*.lib for 1.1 GHz, or
+venosa_hdr_1200mhz_func.sdc, venosa_hdr_1200mhz_shift.sdc and
+venosa_hdr_1200mhz_*.lib for 1.2 GHz. The two pairs differ only in the clk_core period and the bounds
 derived from it, which are the resets and the register-port crossings at one
 clk_core period and the pixel and window ports in ``shift`` (section Port
 budgets). Each file is written back by the timer from the project's
@@ -528,17 +534,18 @@ its run record.
 Timing models
 -------------
 
-Each model is written in a session with one corner loaded, from its mode's
-1.2 GHz constraints without the set_driving_cell lines. The arcs are the
-block's own delays, which do not depend on the clk_core period, so the same
-models serve the 1.1 GHz grade. Where one clock enters on both clock ports
-(clk_shift), the session makes it one clock a port, so every arc is related
-to the clock pin whose tree clocks it. Use the ``func`` models for the pixel,
+Each model is written in a session with one corner loaded, from its grade's
+constraints of its mode without the set_driving_cell lines. The arcs are the
+block's own delays, which do not depend on the clk_core period, and ``make
+views`` reports how far the two grades' models of a mode and corner differ:
+on run r20's views the tables are the same within 0.0001 ps. Where one
+clock enters on both clock ports (clk_shift), the session makes it one clock
+a port, so every arc is related to the clock pin whose tree clocks it. Use the ``func`` models for the pixel,
 window and register ports and the ``shift`` models for the scan ports,
 ``scan_en`` included.
 
-``make views`` holds every model to the block's own timing of the same layout
-and corner. For the worst and the median port of each group (``pix``,
+``make views`` holds every model, of either grade, to the block's own timing
+of the same layout and corner under the same constraints. For the worst and the median port of each group (``pix``,
 ``win``, ``reg`` and ``scan``, inputs and outputs apart, and ``scan_en`` alone
 in the ``shift`` models) the timer reports setup, hold and clock-to-output
 with 30 ps of slew on every input and 4 fF on every output, each port's delay

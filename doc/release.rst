@@ -576,10 +576,13 @@ how the top level should use each view.
        flow/trial_route.tcl, scripts/trial_route.py) must connect every
        signal pin and both supplies with no violation in the router's DRC
    * - Timing models
-     - venosa_hdr_func_SS.lib to venosa_hdr_shift_FF.lib
-     - one model for each mode at SS, TT and FF, each written in a session
-       with one corner loaded from the mode's constraints without driving
-       cells (flow/model.tcl). The check compares setup, hold and
+     - venosa_hdr_1100mhz_func_SS.lib to venosa_hdr_1200mhz_shift_FF.lib
+     - one model for each grade and mode at SS, TT and FF (from release 3.0;
+       before it, one model for each mode, written from the 1.2 GHz
+       constraints and named venosa_hdr_func_SS.lib to
+       venosa_hdr_shift_FF.lib), each written in a session with one corner
+       loaded from the grade's constraints of the mode without driving cells
+       (flow/model.tcl). The check compares setup, hold and
        clock-to-output of the worst and the median port of each group, and
        of ``scan_en`` in the ``shift`` models, with the block's own timing of
        the same layout (flow/model_arcs.tcl) within 2 ps plus the table's
@@ -591,8 +594,9 @@ how the top level should use each view.
      - venosa_hdr_SS.spef, _TT, _FF
      - extracted from the routed layout, checked to annotate every net
    * - Constraints
-     - venosa_hdr_func.sdc, venosa_hdr_shift.sdc
-     - written back by the timer with the port budgets resolved against the
+     - venosa_hdr_1100mhz_func.sdc to venosa_hdr_1200mhz_shift.sdc
+     - one file for each grade and mode from release 2.0 (before it,
+       venosa_hdr_func.sdc and venosa_hdr_shift.sdc), written back by the timer with the port budgets resolved against the
        layout's clock arrivals. The written reasons of the exceptions are in
        the constraints folder
    * - Skew schedule
@@ -958,8 +962,6 @@ Known limits
   wires has not been tried. The spare-cell check reports the largest
   distance from a register to a group (20.5 um in run r14) but does not hold
   it to a limit.
-- The Liberty models are written once, from the 1.2 GHz constraints, and
-  serve both grades, since a model's arcs do not depend on the clock period.
 - The kit has one set of extraction rules, so the SS, TT and FF parasitics
   are the same wires, and TT and FF are optimistic against wire corners.
 - DRC ran on 96 of the die's 480 windows, as the sign-off command draws them.

@@ -764,8 +764,9 @@ def main():
                         help="a further group whose arcs the models of one mode must match")
     parser.add_argument("--shapes", required=True, help="block shapes near the pins, from the final layout")
     parser.add_argument("--grades", nargs="*", default=[], metavar="GRADE",
-                        help="speed grades whose constraints stand as TOP_GRADE_MODE.sdc; the models' arcs are "
-                             "judged with the first grade's, from which the models were written")
+                        help="speed grades whose constraints stand as TOP_GRADE_MODE.sdc and whose timing models "
+                             "stand as TOP_GRADE_MODE_CORNER.lib, each model's arcs judged with its grade's "
+                             "constraints")
     args = parser.parse_args()
 
     faults = []
@@ -776,11 +777,12 @@ def main():
         if not group or mode not in args.modes:
             sys.exit(f"FAIL views: --mode-groups {entry} names no group of a checked mode")
         mode_groups.setdefault(mode, []).append(group)
-    models = [(m, c) for m in args.modes for c in args.corners]
     grades = [f"_{grade}" for grade in args.grades] or [""]
-    files = [f"{name}.gds", f"{name}.lef", f"{name}.v"] + [f"{name}_{m}_{c}.lib" for m, c in models] \
+    # (grade, mode, corner) of each timing model
+    models = [(g, m, c) for g in grades for m in args.modes for c in args.corners]
+    files = [f"{name}.gds", f"{name}.lef", f"{name}.v"] + [f"{name}{g}_{m}_{c}.lib" for g, m, c in models] \
         + [f"{name}_{c}.spef" for c in args.corners] + [f"{name}{g}_{m}.sdc" for g in grades for m in args.modes] \
-        + [os.path.join(args.views, "arcs", f"{args.top}_{m}_{c}.txt") for m, c in models]
+        + [os.path.join(args.views, "arcs", f"{args.top}{g}_{m}_{c}.txt") for g, m, c in models]
     for path in files:
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             faults.append(f"missing or empty: {path}")
@@ -819,19 +821,41 @@ def main():
             read_at_top(args.session, args.tech, args.libraries, f"{name}.lef", args.top, die[0], die[1],
                              spacings, layers, faults)
 
-    for mode, corner in models:
-        path = f"{name}_{mode}_{corner}.lib"
+    for grade, mode, corner in models:
+        path = f"{name}{grade}_{mode}_{corner}.lib"
         if not os.path.isfile(path):
             continue
-        model = check_liberty(path, args.top, ports, faults, f"{mode} {corner}")
+        label = f"{grade[1:]} {mode} {corner}".strip()
+        model = check_liberty(path, args.top, ports, faults, label)
         if not model:
             continue
-        print(f"liberty {mode} {corner}: {model['count']} pins, {model['clocked']} with an arc related to clk_core")
-        arcs = os.path.join(args.views, "arcs", f"{args.top}_{mode}_{corner}.txt")
-        sdc = f"{name}{grades[0]}_{mode}.sdc"
+        print(f"liberty {label}: {model['count']} pins, {model['clocked']} with an arc related to clk_core")
+        arcs = os.path.join(args.views, "arcs", f"{args.top}{grade}_{mode}_{corner}.txt")
+        sdc = f"{name}{grade}_{mode}.sdc"
         if os.path.isfile(arcs) and os.path.isfile(sdc):
-            check_arcs(model, arcs, sdc, args.groups + mode_groups.get(mode, []), faults,
-                       f"{mode} {corner}")
+            check_arcs(model, arcs, sdc, args.groups + mode_groups.get(mode, []), faults, label)
+    # How far the grades' models of a mode and corner differ, which the arcs do not depend on the
+    # clk_core period for; each model is judged on its own above, so this is reported only
+    number = re.compile(r"-?\d+\.?\d*(?:[eE][-+]?\d+)?")
+    for mode in args.modes:
+        for corner in args.corners:
+            texts = {}
+            for grade in grades:
+                path = f"{name}{grade}_{mode}_{corner}.lib"
+                if os.path.isfile(path):
+                    with open(path) as f:
+                        texts[grade] = re.sub(r"^(\s*library\s*\().*?\)", r"\1)", f.read(), count=1, flags=re.M)
+            if len(texts) < 2:
+                continue
+            first, *others = texts.values()
+            shapes = {number.sub("#", text) for text in texts.values()}
+            if len(shapes) > 1:
+                print(f"liberty {mode} {corner}: the models of {', '.join(g[1:] for g in texts)} differ in form")
+                continue
+            largest = max((abs(float(a) - float(b)) for other in others
+                           for a, b in zip(number.findall(first), number.findall(other))), default=0.0)
+            print(f"liberty {mode} {corner}: the models of {', '.join(g[1:] for g in texts)} hold the same "
+                  f"tables, values within {largest:.5f}")
 
     nets = set()
     if os.path.isfile(f"{name}.v"):
