@@ -1597,6 +1597,201 @@ SRAM at its figure at full access rate, 1.2 mW at 1.1 GHz and 1.31 mW at
 1.2 GHz, as before, since the gates change how often a macro is accessed and
 not what an access draws.
 
+Breakdown after the gates
+-------------------------
+
+``make power-breakdown`` (scripts/power_breakdown.py) runs in ``make signoff``
+after the sign-off command. It reads each grade's sign-off report and its
+per-instance power table with the final netlist, and writes the power by
+part, by macro and by unit beside the sign-off's outputs. A macro's power is
+its own, from its Liberty view and the workload's activity, plus the limits'
+figure for its IR analysis (1.2 mW at 1.1 GHz, 1.31 mW at 1.2 GHz), which the
+sign-off adds to every macro. The figures below are run r20's reading of the
+sign-off outputs of release 2.1's layout (as in run r15) and of release 3.0's
+(run r19).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (mW)
+     - 1.1 GHz, 2.1
+     - 1.1 GHz, 3.0
+     - 1.2 GHz, 2.1
+     - 1.2 GHz, 3.0
+   * - SRAM macros, IR figures included
+     - 43.81
+     - 20.27
+     - 47.69
+     - 21.95
+   * - Clock tree
+     - 3.98
+     - 4.02
+     - 4.33
+     - 4.37
+   * - Sequential cells
+     - 9.63
+     - 9.62
+     - 10.45
+     - 10.43
+   * - Combinational cells
+     - 4.93
+     - 4.84
+     - 5.33
+     - 5.23
+   * - Total
+     - 62.36
+     - 38.75
+     - 67.79
+     - 41.98
+   * - Leakage, included above
+     - 1.46
+     - 1.46
+     - 1.46
+     - 1.46
+   * - SRAM leakage, included above
+     - 1.29
+     - 1.29
+     - 1.29
+     - 1.29
+
+Each macro's own power fell by 2.2 to 2.4 mW at 1.1 GHz and by 2.4 to
+2.6 mW at 1.2 GHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro, own power (mW)
+     - 1.1 GHz, 2.1
+     - 1.1 GHz, 3.0
+     - 1.2 GHz, 2.1
+     - 1.2 GHz, 3.0
+   * - Alignment, even words
+     - 3.110
+     - 0.929
+     - 3.382
+     - 0.996
+   * - Alignment, odd words
+     - 3.101
+     - 0.926
+     - 3.372
+     - 0.992
+   * - Pool banks 0 to 7
+     - 3.159 to 3.235
+     - 0.781 to 0.823
+     - 3.434 to 3.517
+     - 0.834 to 0.881
+   * - Ten macros, own
+     - 31.81
+     - 8.27
+     - 34.59
+     - 8.85
+   * - Ten macros, with the IR figures
+     - 43.81
+     - 20.27
+     - 47.69
+     - 21.95
+
+An alignment macro draws more than a bank, since it is enabled in 12,288
+cycles of the run against a bank's 9,600 (section Enabled cycles in the
+workload run). Of a macro's own power at 1.1 GHz, 0.129 mW is leakage and 0.002
+to 0.073 mW the switching of its inputs; the rest is its clock pin, in
+exactly the enabled cycles (``make sram-enables``).
+
+The standard cells' part, 18.5 mW at 1.1 GHz, by unit. A cell counts for the
+unit in whose hierarchy it is named, a cell on the clock network for the
+clock tree, and a gate that synthesis left without a unit's name for the unit
+that most of its loads belong to. The clock tree found so draws the
+sign-off's clock figure to the microwatt at both grades and layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit, 1.1 GHz (mW)
+     - Cells, 3.0
+     - Registers, 3.0
+     - Total, 2.1
+     - Total, 3.0
+   * - Defect corrector
+     - 26,070
+     - 4.95
+     - 7.43
+     - 7.41
+   * - Clock tree
+     - 784
+     -
+     - 3.98
+     - 4.03
+   * - Binner
+     - 11,698
+     - 1.12
+     - 2.03
+     - 2.00
+   * - HDR merge
+     - 16,723
+     - 1.34
+     - 1.95
+     - 1.89
+   * - Line pool (standard cells)
+     - 2,882
+     - 0.38
+     - 1.02
+     - 1.04
+   * - Register file
+     - 2,256
+     - 0.55
+     - 0.55
+     - 0.55
+   * - Statistics
+     - 1,161
+     - 0.38
+     - 0.41
+     - 0.41
+   * - Pool scheduler
+     - 892
+     - 0.26
+     - 0.37
+     - 0.36
+   * - Framer
+     - 762
+     - 0.31
+     - 0.34
+     - 0.35
+   * - Spare cells
+     - 935
+     - 0.16
+     - 0.16
+     - 0.16
+   * - Other units and port buffers
+     - 2,119
+     - 0.18
+     - 0.32
+     - 0.30
+   * - All standard cells
+     - 66,282
+     - 9.62
+     - 18.54
+     - 18.48
+
+Further cuts
+------------
+
+No further cut is made. The registers draw 9.6 mW of the standard cells'
+18.5 mW (the sign-off's sequential part). Every register's clock pin is
+charged in every cycle, and the registers of the merge and the binner draw
+about 0.55 uW each, against 0.81 uW in the corrector. The one part large
+enough to matter is the corrector's 6,139 registers at 4.95 mW. The corrector
+reads the pool in 34,816 of the run's 46,142 cycles, so gating its registers'
+clocks in the other cycles could save at most about a quarter of their power,
+about 1.2 mW or 3% of the block, and less once the gates draw their own.
+That would take clock gates in every lane with their own tree branches, in a
+layout whose utilization stands 0.19 points under its bound and whose skew
+schedule is 11.7 ps from its 15 ps limit, while the goals are met by 5.2 and
+6.0 mW without it. The clock tree's 4.0 mW serves 12,854 registers and the
+ten gates. The pool's 0.65 mW of logic drives the banks' addresses and write
+data, and holding the write data while a bank is idle does not fit the area
+(section Where the power goes). Every unit's power changed by under 0.1 mW between the two layouts.
+
+
 Area
 ----
 
@@ -1647,15 +1842,23 @@ parity. Each has a path class of its own in ``make path-classes``:
    * - Path class
      - Same term into the macros, setup at SS, 0.833 ns (run r12)
      - Setup at SS, 0.833 ns (run r19)
-     - Hold at FF (run r19)
+     - Setup at SS, 0.909 ns (run r20)
+     - Hold at FF, both periods (run r19)
    * - ``grant_to_pool_gates``
      - +390.2 ps
      - +368.6 ps
+     - +444.6 ps
      - +130.6 ps
    * - ``framer_to_align_gates``
      - +173.9 ps
      - +165.9 ps
+     - +241.9 ps
      - +127.7 ps
+
+The 0.909 ns figures are run r20's path classes on run r19's layout with the
+1.1 GHz constraints (``make path-classes SDC=constraints/func.sdc
+SHIFT_SDC=constraints/shift.sdc``), 76 ps above those at 0.833 ns, the
+difference of the periods.
 
 The alignment gates have the smaller margin. Should ``framer_to_align_gates``
 fall under +40 ps at SS at 0.833 ns, the long-row term is to be registered one

@@ -317,6 +317,88 @@ with status 0::
 with the record compared against that commit's runs/signoff.csv. The lock
 is not compared there, because no locked copy lies beside that checkout.
 
+Against release 2.1
+-------------------
+
+Release 2.1's figures are those of its layout (run r14) and its sign-off
+(run r15). Release 3.0's are from this run's sign-off in the working build
+and the own checks, in ps where no unit is given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1 (r14, r15)
+     - Release 3.0 (r19)
+   * - setup at 0.909 ns, func SS / TT / FF
+     - +129.8 / +289.2 / +329.8
+     - +126.1 / +285.0 / +326.5
+   * - setup at 0.909 ns, shift SS / TT / FF
+     - +247.4 / +316.6 / +356.7
+     - +242.4 / +313.2 / +354.8
+   * - setup at 0.833 ns, func SS / TT / FF
+     - +53.8 / +213.2 / +253.8
+     - +50.1 / +209.0 / +250.5
+   * - setup at 0.833 ns, shift SS / TT / FF
+     - +171.4 / +240.6 / +280.7
+     - +166.4 / +237.2 / +278.8
+   * - hold, func SS / TT / FF, both periods
+     - +29.7 / +17.9 / +11.8
+     - +29.0 / +17.4 / +11.2
+   * - hold, shift SS / TT / FF, both periods
+     - +29.7 / +17.9 / +11.8
+     - +29.0 / +17.6 / +11.2
+   * - mean clock arrival SS / FF (sign-off)
+     - 299.7 / 183.9 ps
+     - 288.4 / 176.7 ps
+   * - clock insertion SS / FF, latest register (own)
+     - 337.6 / 213.3 ps
+     - 325.6 / 204.1 ps
+   * - register skew SS / FF (own)
+     - 21.4 / 21.4 ps
+     - 22.8 / 18.1 ps
+   * - port registers from the mean, SS / FF (own)
+     - 11.2 / 9.2 ps
+     - 11.7 / 5.1 ps
+   * - skew schedule, worst error (own)
+     - 10.9 ps
+     - 11.7 ps
+   * - SLVT cells (own)
+     - 9.85% of 66,818
+     - 11.46% of 66,282
+   * - hold buffers (own)
+     - 0.92% (1,510 new hold cells)
+     - 0.87% (1,424 new hold cells)
+   * - synthesized / placed cells (sign-off)
+     - 59,622 / 66,818
+     - 59,121 / 66,282
+   * - timed endpoints
+     - 67,035
+     - 67,070
+   * - starting utilization (own)
+     - 54.95%
+     - 54.81%
+   * - standard-cell area
+     - 10,228.8 um2
+     - 10,164.9 um2
+   * - wire length
+     - 553,787 um
+     - 581,109 um
+   * - workload power at 1.1 / 1.2 GHz (estimate)
+     - 62.36 / 67.79 mW
+     - 38.75 / 41.98 mW
+   * - static IR drop, worst rail, at 1.1 / 1.2 GHz (estimate)
+     - 0.71% / 0.78% (4.98 / 5.43 mV)
+     - 0.74% / 0.81% (5.21 / 5.68 mV)
+
+Setup fell by 1.9 to 5.0 ps in every mode and corner and hold at FF by
+0.6 ps, while the mean clock arrival came 11.3 ps earlier at SS. The SRAM
+branch now drives ten gates and no channel buffers, and the flow's leaf
+delay cell for the framer's registers is new; the rest of the tree is built
+as before. The wire length grew by 27,322 um (4.9%). We did not trace either
+change further. The power breakdown by macro and by unit, before and after,
+is in run r20's record.
+
 Not run or not checked
 ----------------------
 
