@@ -9,8 +9,8 @@ on one layout, with clk_core at 1.1 GHz (``venosa_hdr``) and at 1.2 GHz
 (``venosa_hdr_1200mhz``). Release 3.0 is a new layout of block revision 3 that
 carries release 2.2's frame-done bit in its sources and clocks each SRAM only
 in the cycles that access it, to cut the workload power. It is commit
-5cb9fb2, and run r19 is its layout and sign-off, in the working build and
-from a fresh clone. Release 2.2 adds a frame-done status
+271ccd1. Run r19 is its layout and sign-off, and run r20 its sign-off from
+a fresh clone, which built the same layout again. Release 2.2 adds a frame-done status
 bit to release 2.1 as a fix in the metal layers alone, and reads ID 0x7E03.
 Release 2.2 is commit 3c305d3. Its layout and sign-off in the working build are
 run r16, and run r18 is its sign-off from a fresh checkout under all four
@@ -41,9 +41,12 @@ every cycle count at the ports, the outline, pin positions, layers, LEF pins
 and constraints are those of release 2.2, and both grades share one layout as
 before. Run r19 is its layout and sign-off in the working build, and its
 sign-off under the release bars from a fresh clone of commit d312316, which
-built the same layout byte for byte. Release 3.0 is commit 5cb9fb2, which
-adds the SRAM clock pins' slew to the own clock tree check, and the same
-clone passed the own checks again at that commit.
+built the same layout byte for byte. Release 3.0 is commit 271ccd1, which
+adds the SRAM clock pins' slew to the own clock tree check, the power
+breakdown by part, macro and unit, and the timing models of both grades, and
+changes no input of the layout. In run r20 a fresh clone of commit 271ccd1
+ran ``make signoff`` and then ``make release``, built run r19's layout again
+byte for byte, and ended in SIGNOFF PASS for both grades each time.
 
 Changes since release 2.2:
 
@@ -93,6 +96,16 @@ Changes since release 2.2:
   93.5 ps ahead of the mean register arrival (run r19). The skew schedule
   gains the gates' clock pins as a row, and the path classes gain
   ``framer_to_align_gates`` and ``grant_to_pool_gates`` (finding P4).
+- ``make power-breakdown`` (scripts/power_breakdown.py) runs in ``make
+  signoff`` and ``make release`` after the sign-off command. It writes each
+  grade's workload power by part, by SRAM macro (its own power and the
+  limits' IR figure) and by unit beside the sign-off's outputs, and fails
+  when the per-instance table does not add up to the report or a cell finds
+  no unit. Its case, in ``make test-units``, refuses ten such faults.
+- The views hold a timing model of each grade, mode and corner, each written
+  from its grade's constraints and held to the block's own timing under them
+  (venosa_hdr_1100mhz_func_SS.lib to venosa_hdr_1200mhz_shift_FF.lib, where
+  earlier releases shipped one set written from the 1.2 GHz constraints).
 - Both grades' locked limits gain the workload power goal, and every other
   limit is unchanged.
 - CI's sign-off run takes mutants and coverage on ``venosa_hdr``, since the
@@ -143,12 +156,16 @@ review's findings P1 to P5 are fixed in this release.
 
 Open items of release 3.0:
 
-- ``make sram-enables`` reads the sign-off's outputs, so it runs in ``make
-  signoff`` and ``make release`` after the sign-off command and is not part
-  of CI. Its case runs in ``make test-units``.
+- ``make sram-enables`` and ``make power-breakdown`` read the sign-off's
+  outputs, so they run in ``make signoff`` and ``make release`` after the
+  sign-off command and are not part of CI. Their cases run in ``make
+  test-units``.
 - The power figures rest on the typical-only SRAM model and its clock-pin
   charge of 1.345 pJ an edge, so they are estimates. The standard cells'
-  18.5 mW at 1.1 GHz are not cut.
+  18.5 mW at 1.1 GHz are not cut; the largest part, the corrector's
+  registers at 4.95 mW, could give at most about 1.2 mW, and the area stands
+  0.19 points under its bound (Venosa-HDR specification, section Further
+  cuts).
 - The alignment gates' enable class has the smaller margin. If it falls under
   +40 ps at SS at 0.833 ns, the long-row term is to be registered a cycle
   earlier in the framer (Venosa-HDR specification, section Power).

@@ -255,6 +255,22 @@ sign-off deck where it ran. Area is standard-cell area without fill and taps.
        44.0 and 48.0, all own checks and ``make sram-enables`` pass; from
        the clean checkout SIGNOFF PASS for both under the release bars,
        record compared, layout byte-identical; CI 10 passed
+   * - r20 release 3.0 from a fresh clone
+     - 5
+     - run r19's layout built again from a clean checkout, limits provided;
+       ``make signoff`` then ``make release``; power breakdown of r15's and
+       r19's sign-off outputs; enable paths at 0.909 ns; CI
+     - +126.1 at 0.909 ns, +50.1 at 0.833 ns
+     - 0
+     - +11.2
+     - 0 (as r19)
+     - 0 (router and deck)
+     - 10,165
+     - netlists and DEF byte-identical to r19's, GDS with the same shapes;
+       SIGNOFF PASS for both configurations in both runs, lock and record
+       compared, power breakdown, enabled cycles and every own check pass;
+       timing models of both grades within 0.0001 ps of each other; CI 10
+       passed
 
 runs/signoff.csv holds the main figures of r19 under ``venosa_hdr`` and
 ``venosa_hdr_1200mhz``, which later sign-off runs are compared with. Those of
