@@ -1777,8 +1777,8 @@ Further cuts
 
 No further cut is made. The registers draw 9.6 mW of the standard cells'
 18.5 mW (the sign-off's sequential part). Every register's clock pin is
-charged in every cycle, and the registers of the merge and the binner draw
-about 0.55 uW each, against 0.81 uW in the corrector. The one part large
+charged in every cycle, and the registers of the binner and the merge draw
+0.47 and 0.55 uW each, against 0.81 uW in the corrector. The one part large
 enough to matter is the corrector's 6,139 registers at 4.95 mW. The corrector
 reads the pool in 34,816 of the run's 46,142 cycles, so gating its registers'
 clocks in the other cycles could save at most about a quarter of their power,
