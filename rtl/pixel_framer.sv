@@ -132,7 +132,7 @@ module pixel_framer (
     assign long_missing = taking & at_short_first & ~long_present & sol_beat;
     assign short_missing = taking & at_short_first & long_present & ~sol_beat;
     assign frame_cut = taking & at_short_first & ~long_present & ~sol_beat;
-    assign eof_taken = taking & beat_valid & beat_eof & in_row & ~frame_rows_valid;
+    assign eof_taken = beat_valid & beat_eof & in_row & (accept | (taking & ~frame_rows_valid));
     assign finish = busy & ~taking & (tail_lines == 2'd2) & at_finish;
 
     // Inside a present row every beat must be valid, with sol only first and eol only
@@ -181,9 +181,9 @@ module pixel_framer (
             frame_rows_valid <= 1'b0;
         end else if (accept) begin
             taking <= 1'b1;
-            eof_seen <= 1'b0;
+            eof_seen <= eof_taken;
             tail_lines <= '0;
-            frame_rows_valid <= 1'b0;
+            frame_rows_valid <= eof_taken;
         end else begin
             if (frame_cut || (at_line_last && frame_rows_valid)) begin
                 taking <= 1'b0;
@@ -278,13 +278,11 @@ module pixel_framer (
             frame_start <= 1'b0;
             line_go <= 1'b0;
             status_events <= '0;
-            frame_done <= 1'b0;
         end else begin
             accept_delayed <= accept;
             frame_start <= accept_delayed;
             line_go <= busy & at_short_first;
             status_events <= {sof_ignored, protocol, frame_cut, short_missing, long_missing};
-            frame_done <= finish;
         end
     end
 
@@ -294,7 +292,10 @@ module pixel_framer (
         end
     end
 
+    // The register file loads FRAME_DONE and the frame figures from the finish cycle
+    // itself, so they change on the edge at which frame_active falls.
     assign frame_active = busy;
+    assign frame_done = finish;
 
     // Checks wait for the first reset, because the state before it is arbitrary
     bit assertions_armed = 1'b0;

@@ -332,7 +332,7 @@ module front_end_framer_tb;
                 if (t < 0) continue;
                 expect_start |= t == 3;
                 expect_active |= t >= 2 && t <= (f.rows + 2) * LINE + SHORT_OFFSET;
-                expect_done |= t == (f.rows + 2) * LINE + SHORT_OFFSET + 1;
+                expect_done |= t == (f.rows + 2) * LINE + SHORT_OFFSET;
                 if (offset == SHORT_OFFSET + 2 && row <= f.rows + 1) begin
                     expect_line_go = 1'b1;
                     if (line_go) begin
