@@ -28,7 +28,7 @@ BAD = [
      "FAIL constraints: constraints/1200mhz/shift.sdc is missing"),
     ("a bound typed in as the period", "constraints/shift.sdc.in",
      "set_max_delay $clk_core_period -ignore_clock_latency", "set_max_delay 909 -ignore_clock_latency",
-     "FAIL constraints: constraints/shift.sdc.in: line 69 holds the period 909 ps as a number"),
+     "FAIL constraints: constraints/shift.sdc.in: line 77 holds the period 909 ps as a number"),
     ("the period line twice in a source", "constraints/func.sdc.in",
      "set clk_core_period @CLK_CORE_PERIOD@\n", "set clk_core_period @CLK_CORE_PERIOD@\n" * 2,
      "FAIL constraints: constraints/func.sdc.in holds @CLK_CORE_PERIOD@ 2 times, not exactly once"),
