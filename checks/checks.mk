@@ -73,7 +73,7 @@ check-reset-x: $(CHECKS)/cells.v
 check-utilization:
 	mkdir -p $(CHECKS)
 	$(call judge,$(PYTHON) checks/utilization.py --def $(FLOORPLAN_DEF) --lef $(CHECK_LEF) \
-	    --report $(CHECKS)/utilization.txt,utilization)
+	    --target 54 --tolerance 1 --report $(CHECKS)/utilization.txt,utilization)
 
 # Extracted parasitics and clock arrivals, one corner a session
 $(CHECKS)/layout/final.spef: $(FINAL_DEF) checks/extract.tcl checks/rename_nets.tcl tools/flow.mk

@@ -13,7 +13,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--target", type=float, default=54.0)
-    parser.add_argument("--tolerance", type=float, default=2.0)
+    parser.add_argument("--tolerance", type=float, default=1.0)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
