@@ -119,7 +119,7 @@ or the run records, not in this table.
        a reset.
      - low
      - The interface gives both windows in clk_core cycles (``pix_sof`` taken
-       from edge E+4, outputs 0 from edge F+3).
+       from edge E+4, outputs 0 in cycle F+3 and later).
      - reset_core bench run (``pix_sof`` at E+1 and E+4, outputs after the
        reset edge)
    * - R10

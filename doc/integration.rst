@@ -222,9 +222,11 @@ in the sequence below.
 DEFECT_COUNT (0x0A) gives the number of pixels that the corrector replaced in
 the last finished frame. The count is copied at the frame's finish together
 with FRAME_ROWS, and FRAME_DONE (STATUS bit 5) is set in the same cycle. To
-read a matching pair of figures, software clears FRAME_DONE first, reads both
-figures and reads STATUS again, and reads them again if FRAME_DONE is 1 again
-(Venosa-HDR interface, section Frame done). A reading of 0xFFFF means that
+read a matching pair of figures, software clears FRAME_DONE first, reads
+DEFECT_COUNT and then FRAME_ROWS, and reads STATUS again. It reads them again
+if FRAME_DONE is 1 again, and waits for the next FRAME_DONE if FRAME_ROWS
+reads 0, which means that a core reset has cleared the figures (Venosa-HDR
+interface, section Frame done). A reading of 0xFFFF means that
 DEFECT_THRESH is set too low or that the sensor is failing.
 
 ID reads 0x7E03 (revision 3) in releases 2.2 and 3.0 and 0x7E02 (revision 2)

@@ -246,8 +246,9 @@ Frame end
 The frame's row count n is fixed by whichever comes first:
 
 1. A valid beat with ``pix_eof`` inside a present exposure of row r gives
-   n = r + 1. Later rows are not taken, and any valid beat after it, until the
-   next accepted ``pix_sof``, sets PROTOCOL.
+   n = r + 1. The rest of that exposure is taken and checked as usual. Later
+   rows are not taken, and any valid beat after that exposure, until the next
+   accepted ``pix_sof``, sets PROTOCOL.
 2. A line r with neither a long nor a short exposure gives n = r and sets
    FRAME_CUT. Nothing more is taken until the next accepted ``pix_sof``.
 
@@ -264,7 +265,8 @@ These cases are unspecified, and a testbench must not check them:
 * the output and the DEFECT_COUNT of a frame with fewer than 4 rows (the
   block still returns to idle at S(n+2), and FRAME_ROWS holds n),
 * whether PROTOCOL is set by a valid beat after a frame ended by the second
-  rule, or by a valid beat before the first frame after a reset,
+  rule, or by a valid beat other than a ``pix_sof`` beat without ``pix_sol``
+  before the first frame after a reset,
 * the outcome when ``pix_eof`` falls in a long exposure that is followed by
   the short exposure of the same row,
 * frames longer than 3,072 rows.
@@ -416,8 +418,8 @@ listed read 0 and ignore writes. The access types are:
      - 0x0000
      - sticky bits 0 LONG_MISSING, 1 SHORT_MISSING, 2 FRAME_CUT, 3 PROTOCOL,
        4 SOF_IGNORED, 5 FRAME_DONE (see Frame done). Bit 8 FRAME_ACTIVE is
-       read only and live, 1 from an accepted ``pix_sof`` until the frame
-       finishes at S(n+2)
+       read only and live, 1 from cycle L(0) + 1 of an accepted ``pix_sof``
+       until the frame finishes in cycle S(n+2)
    * - 0x03
      - ROW_CYCLES
      - RO/WC
@@ -535,7 +537,9 @@ Venosa-HDR specification (sections Merge and Defect corrector). At the reset
 values, window 0 sends the whole binned image and windows 1 to 3 are disabled.
 ROW_CYCLES, RELEASE_MARGIN and the STALL registers are updated once a line,
 ROW_CYCLES on lines where a row was corrected and RELEASE_MARGIN on binning
-lines.
+lines. STATUS bits 0 to 4 are set in cycle c + 2 for a beat in cycle c
+(PROTOCOL, SOF_IGNORED) and in cycle S(r) + 2 of their row or line r
+(LONG_MISSING, SHORT_MISSING, FRAME_CUT).
 
 DEFECT_COUNT counts the pixels of rows 0 to n-1 that the corrector replaced
 by the median, with the threshold in force for the frame, as defined in the
@@ -578,14 +582,21 @@ To read a matching pair of figures, software runs this sequence:
 
 #. Read STATUS until FRAME_DONE is 1.
 #. Write 0x0020 to STATUS, which clears FRAME_DONE.
-#. Read FRAME_ROWS and DEFECT_COUNT.
-#. Read STATUS. If FRAME_DONE is 0, both figures come from the same frame.
-   If it is 1, a frame finished at or after the clear, the figures may come
-   from two frames, and software goes back to step 2.
+#. Read DEFECT_COUNT, then FRAME_ROWS.
+#. Read STATUS. If FRAME_DONE is 0 and FRAME_ROWS is not 0, both figures
+   come from the same frame. If FRAME_ROWS is 0, a core reset has cleared the
+   figures and no frame has finished since, so software discards them and
+   goes back to step 1. If FRAME_DONE is 1, a frame finished at or after the
+   clear, the figures may come from two frames, and software goes back to
+   step 2.
+
+Every finished frame has n of at least 1, and a core reset clears both
+figures. A core reset before or between the two reads therefore leaves
+FRAME_ROWS at 0, and one after them leaves a pair from one frame.
 
 The clear must come before the figure reads. If software read the figures
 first and cleared afterwards, a frame that finished between the two reads
-would give FRAME_ROWS of one frame and DEFECT_COUNT of the next, and the
+would give DEFECT_COUNT of one frame and FRAME_ROWS of the next, and the
 clear would then erase the only sign of it. Cleared first, the bit is set
 again by any finish after the clear, and step 4 sees it. Accesses are
 performed in their order and each sees the effect of the one before
@@ -595,9 +606,9 @@ returns 0, both figure reads came before that finish, so the pair still
 matches, and the bit is found set at the next poll.
 
 For example, frame k finishes with 8 rows, software sees FRAME_DONE, clears
-it and reads FRAME_ROWS = 8. Frame k+1, of 12 rows, then finishes, and the
-DEFECT_COUNT read returns frame k+1's count. Step 4 reads FRAME_DONE at 1, so
-software clears it again and reads 12 and frame k+1's count. Two finishes are
+it and reads frame k's DEFECT_COUNT. Frame k+1, of 12 rows, then finishes,
+and the FRAME_ROWS read returns 12. Step 4 reads FRAME_DONE at 1, so software
+clears it again and reads frame k+1's count and 12. Two finishes are
 at least 7 line times apart (a frame of at least 4 rows and 3 blank line
 times), which is 9,856 clk_core cycles (9.0 us at 1.1 GHz, 8.2 us at
 1.2 GHz). An access takes about 0.5 us at the handshake bounds (24 clk_reg
@@ -701,13 +712,15 @@ FRAME_DONE is not set, and the frame is not reported. A finish in an earlier
 cycle is copied and sets FRAME_DONE as usual, and the reset then clears all
 three. A frame that the reset cuts never finishes and never sets FRAME_DONE.
 A register-side reset alone leaves both registers, FRAME_DONE and the
-running count as they are.
+running count as they are. The block keeps no record of a core reset, so the
+system that drives ``rst_core_n`` must tell software, which then writes the
+whole configuration again with COMMIT.
 
 Let F be the first clk_core edge that samples ``rst_core_n`` low and E the
 first edge that samples it high again.
 
-* Every ``win_*`` output is 0 from edge F+3. Before that the outputs are
-  unspecified.
+* Every ``win_*`` output is 0 in cycle F+3 and later. Before that the
+  outputs are unspecified.
 * A ``pix_sof`` sampled at edge E+4 or later is taken. One sampled at edge
   E+1 or earlier is ignored and sets no status. At E+2 and E+3 the outcome is
   unspecified.
@@ -746,12 +759,15 @@ port sees the core out of reset.
 Register-side reset
 -------------------
 
-While ``rst_reg_n`` is low, the port is idle: ``reg_ack`` and ``reg_rdata``
-are 0 and no new access is started. The clk_core side runs on, and the pixel
+From clk_reg cycle 4 after ``rst_reg_n`` falls, cycle 1 ending at the first
+edge that samples it low, until the reset ends, the port is idle: ``reg_ack``
+and ``reg_rdata`` are 0 and no new access is started. Before cycle 4,
+``reg_ack`` can still rise for an access that the core had performed. The
+clk_core side runs on, and the pixel
 and window streams and every register keep going.
 
 An access that the core had already seen is completed on the core side and is
-not acknowledged. An access whose ``reg_req`` is sampled within 3 clk_reg
+acknowledged only before cycle 4. An access whose ``reg_req`` is sampled within 3 clk_reg
 cycles after ``rst_reg_n`` falls may or may not be performed. In either case an
 access is performed at most once. After the reset, the port starts no new
 access until it sees the core's acknowledge of the old one at 0.
