@@ -570,9 +570,9 @@ Frame done
 FRAME_DONE (STATUS bit 5) tells software that a frame has finished since it
 last cleared the bit. It is set when a frame finishes at S(n+2), in the same
 clk_core cycle in which FRAME_ROWS and DEFECT_COUNT take that frame's
-figures, so a read that returns FRAME_DONE at 1 comes after both figures are
-in place. Every frame that finishes sets it, cut frames and frames with
-missing exposures included. It reads 0 after a core reset. Once set, it
+figures and FRAME_ACTIVE falls, so a read that returns FRAME_DONE at 1 comes
+after both figures are in place. Every frame that finishes sets it, cut
+frames and frames with missing exposures included. It reads 0 after a core reset. Once set, it
 stays at 1 until a write of STATUS with bit 5 at 1 or a core reset clears it.
 A write of STATUS with bit 5 at 0 leaves it, and so does a clk_reg reset
 alone. Bits 0 to 5 clear independently, so a write of 0x0020 clears

@@ -854,8 +854,9 @@ STATUS bits 0 to 5 are one sticky register of six bits. A bit sets on its
 event and clears when software writes STATUS with that bit at 1, and an event
 in the clear cycle keeps the bit set. A core reset clears all six. Bits 0 to 4
 take the framer's row, frame and protocol events. Bit 5, FRAME_DONE, takes the
-framer's finish strobe, the one that loads FRAME_ROWS and DEFECT_COUNT at
-S(n+2), so the bit and both figures change on the same clk_core edge. A frame
+framer's finish strobe in its own cycle, the strobe that loads FRAME_ROWS and
+DEFECT_COUNT at S(n+2), so the bit and both figures change on the clk_core
+edge at which FRAME_ACTIVE falls. A frame
 that a core reset cuts never finishes and never sets the bit.
 
 Software needs FRAME_DONE because two frames can give the same FRAME_ROWS and
