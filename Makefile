@@ -446,7 +446,13 @@ RELEASE_2_1_DIR = $(BUILD)/release-2.1
 RELEASE_2_2_COMMIT = 3c305d33e84ca19b3b5c465fa440a5ae37ca8927
 RELEASE_2_2_DIR = $(BUILD)/release-2.2
 
-.PHONY: release-1.2 release-1.3 release-2.0 release-2.1 release-2.2
+# Release 3.0: its make signoff lays out revision 3 with the SRAM clock gates
+# and signs the one layout off at both grades. It is not part of this
+# release's sign-off.
+RELEASE_3_0_COMMIT = 271ccd1f1db06f748cafd42fa3c055958a1e5efd
+RELEASE_3_0_DIR = $(BUILD)/release-3.0
+
+.PHONY: release-1.2 release-1.3 release-2.0 release-2.1 release-2.2 release-3.0
 release-1.2:
 	$(call rebuild_release,$(RELEASE_1_2_COMMIT),$(RELEASE_1_2_DIR))
 
@@ -461,6 +467,9 @@ release-2.1:
 
 release-2.2:
 	$(call rebuild_release,$(RELEASE_2_2_COMMIT),$(RELEASE_2_2_DIR))
+
+release-3.0:
+	$(call rebuild_release,$(RELEASE_3_0_COMMIT),$(RELEASE_3_0_DIR))
 
 # The pin reference written again from the rebuilt release 1.2 LEF, beside the
 # committed one, which it must equal
