@@ -335,10 +335,12 @@ bench:
 	done; \
 	exit $$status
 
-# The model's own cases, the vectors' regeneration, the units' smoke tests, and
-# the register file's unit bench of FRAME_DONE with its clear-wins mutant. That
-# bench alone places a clear and a read in the cycle of a frame's finish, which
-# the top-level bench cannot do across the asynchronous crossing.
+# The model's own cases, the vectors' regeneration, the units' smoke tests, the
+# register file's unit bench of FRAME_DONE with its clear-wins mutant, and the
+# frame-edge bench. The unit bench alone places a clear in the cycle of a
+# frame's finish. The frame-edge bench aims reads through the register port at
+# the cycles around a finish, placing each frame by the core's access time, and
+# runs frames whose eof comes on the first beat of a row.
 UNITS_BUILD = $(abspath $(BUILD))
 
 test-units:
@@ -357,6 +359,7 @@ test-units:
 	BUILD_DIR=$(UNITS_BUILD)/frame_done_register sh tests/cases/front_end_run.sh tests/cases/frame_done_register_tb.sv
 	RTL_DIR=$(CURDIR)/rtl BUILD_DIR=$(UNITS_BUILD)/frame_done_clear_wins sh tests/cases/frame_done_clear_wins.sh
 	BUILD_DIR=$(UNITS_BUILD)/sram_clocks_open_case sh tests/cases/sram_clocks_open_case.sh
+	BUILD_DIR=$(UNITS_BUILD)/frame_edges sh tests/cases/frame_edges.sh
 	$(PYTHON) tests/cases/sram_enables_test.py
 	$(PYTHON) tests/cases/power_breakdown_test.py
 
