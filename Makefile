@@ -193,7 +193,11 @@ MODEL_SLEW = 30
 MODEL_LOAD = 4
 
 # Timing model of grade $(1) and mode $(2) at corner $(3), and the block's own
-# timing of its chosen arcs, each in a session of its own
+# timing of its chosen arcs, each in a session of its own. Both read the mode's
+# constraints without set_driving_cell, which the model would add to every arc,
+# and without the clock ports' source latency. That latency is the top's own
+# clock arrival, which the top times the model with, and the timer would also add
+# it to the arcs of every port of the clock.
 define timing_model
 	$(call layout_stage,model,model_$(1)_$(2)_$(3),VIEWS=$(VIEWS) VIEW_CORNER=$(3) VIEW_MODE=$(1)_$(2) \
 	    SDC_FILE=$(VIEWS)/model_$(1)_$(2).sdc)
@@ -239,10 +243,10 @@ $(VIEWS)/check.txt: $(STAMPS)/views
 	    SDC_FILE=$(SDC_1100MHZ))
 	$(call layout_stage,views,views_shift_1100mhz,VIEWS=$(VIEWS) VIEW_CORNER=SS VIEW_MODE=1100mhz_shift \
 	    SDC_FILE=$(SHIFT_SDC_1100MHZ))
-	grep -v '^set_driving_cell' $(SDC_func_1200mhz) > $(VIEWS)/model_1200mhz_func.sdc
-	grep -v '^set_driving_cell' $(SDC_shift_1200mhz) > $(VIEWS)/model_1200mhz_shift.sdc
-	grep -v '^set_driving_cell' $(SDC_func_1100mhz) > $(VIEWS)/model_1100mhz_func.sdc
-	grep -v '^set_driving_cell' $(SDC_shift_1100mhz) > $(VIEWS)/model_1100mhz_shift.sdc
+	grep -v -e '^set_driving_cell' -e '^set_clock_latency -source' $(SDC_func_1200mhz) > $(VIEWS)/model_1200mhz_func.sdc
+	grep -v -e '^set_driving_cell' -e '^set_clock_latency -source' $(SDC_shift_1200mhz) > $(VIEWS)/model_1200mhz_shift.sdc
+	grep -v -e '^set_driving_cell' -e '^set_clock_latency -source' $(SDC_func_1100mhz) > $(VIEWS)/model_1100mhz_func.sdc
+	grep -v -e '^set_driving_cell' -e '^set_clock_latency -source' $(SDC_shift_1100mhz) > $(VIEWS)/model_1100mhz_shift.sdc
 	$(call timing_model,1200mhz,func,SS)
 	$(call timing_model,1200mhz,func,TT)
 	$(call timing_model,1200mhz,func,FF)
