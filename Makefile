@@ -500,11 +500,12 @@ FORCE:
 include checks/checks.mk
 
 # Worst slack by path class on the final layout, one timing session for each
-# mode and corner. The parasitics are the own extraction at both corners, or
-# DIR/SS.spef and DIR/FF.spef with PATH_SPEF_DIR=DIR, such as the sign-off's.
+# mode and corner. The parasitics are the own extraction at every corner, or
+# DIR/CORNER.spef with PATH_SPEF_DIR=DIR, such as the sign-off's. Shift is also
+# timed at TT, for hold between the two clock ports.
 # Every session runs; the report then fails on any session that did not finish.
 PATH_REPORTS ?= $(RESULTS)/reports
-PATH_SESSIONS = func:SS func:FF shift:SS shift:FF
+PATH_SESSIONS = func:SS func:FF shift:SS shift:TT shift:FF
 PATH_WORST = 10
 
 .PHONY: path-classes

@@ -5,8 +5,10 @@ import os
 import re
 import sys
 
-# Setup is judged at SS, hold at SS and FF, as the specification sets them.
+# Setup is judged at SS, hold at SS and FF, as the specification sets them, and
+# hold also at any other corner that a mode has a session at.
 WANTED = {("SS", "setup"), ("SS", "hold"), ("FF", "hold")}
+CORNER_ORDER = {"SS": 0, "TT": 1, "FF": 2}
 
 
 def read_session(path, log):
@@ -114,8 +116,13 @@ def main():
     if not classes:
         faults.append("no path class in any session")
     lines_out = []
+    wanted = {}
+    for mode, corner in sessions:
+        wanted.setdefault(mode, set(WANTED))
+        if corner not in ("SS", "FF"):
+            wanted[mode].add((corner, "hold"))
     for (mode, name), found in classes.items():
-        for corner, check in sorted(WANTED, key=lambda want: (want[0] != "SS", want[1] != "setup")):
+        for corner, check in sorted(wanted[mode], key=lambda want: (want[1] != "setup", CORNER_ORDER.get(want[0], 3))):
             row = found.get((corner, check))
             if row is None:
                 faults.append(f"class {name} has no {check} line at {corner} in {mode}")
