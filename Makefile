@@ -126,8 +126,8 @@ place: $(RESULTS)/3_place.odb
 # repairs setup too.
 cts: $(RESULTS)/4_cts.odb
 
-$(STAMPS)/cts: $(RESULTS)/3_place.odb $(SDC) $(SHIFT_SDC) flow/cts.tcl flow/scan_leaf.tcl flow/scan_stitch.tcl flow/spare_cells.tcl \
-               scripts/scan_stitch.py flow/repair_mode.tcl flow/libraries.tcl flow/settings.tcl FORCE
+$(STAMPS)/cts: $(RESULTS)/3_place.odb $(SDC) $(SHIFT_SDC) flow/cts.tcl flow/sram_launch_leaves.tcl flow/scan_leaf.tcl \
+               flow/scan_stitch.tcl flow/spare_cells.tcl scripts/scan_stitch.py flow/repair_mode.tcl flow/libraries.tcl flow/settings.tcl FORCE
 	$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(RESULTS)/3_place.def $(LEF_FILES) \
 	    --setting "tool=$(PNR_VERSION)"
 
@@ -154,7 +154,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route
 # Fill, final views and GDS
 final: $(RESULTS)/6_final.gds
 
-$(STAMPS)/final: $(RESULTS)/5_route.odb flow/finish.tcl flow/libraries.tcl flow/settings.tcl scripts/merge_gds.py FORCE
+$(STAMPS)/final: $(RESULTS)/5_route.odb flow/finish.tcl flow/sram_launch_leaves.tcl flow/libraries.tcl flow/settings.tcl scripts/merge_gds.py FORCE
 	$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(RESULTS)/5_route.def --setting "tool=$(PNR_VERSION)"
 
 $(RESULTS)/6_final.gds: $(STAMPS)/final

@@ -63,20 +63,8 @@ puts "clock: mean register arrival [format %.1f $mean] ps over [llength $arrival
 # launching register more than the aim from the mean takes the delay cell
 # ahead of its buffer that brings its launching registers nearest the mean,
 # if one does.
-set sram_inputs [get_pins -of_objects [get_cells -hier -filter "ref_name == $macro_master"] \
-    -filter "direction == input && name != clk"]
-set leaves [dict create]
-foreach cell [get_fanin -to $sram_inputs -startpoints_only -only_cells -flat] {
-    set pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
-    if {[llength $pin] != 1} {
-        continue
-    }
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    set leaf [get_full_name [get_cells -of_objects $driver]]
-    if {[llength $driver] == 1 && [string match clkbuf_* $leaf]} {
-        dict lappend leaves $leaf $pin
-    }
-}
+source $::env(FLOW_DIR)/flow/sram_launch_leaves.tcl
+set leaves [sram_launch_leaves]
 
 set held 0
 dict for {name pins} $leaves {
@@ -164,11 +152,21 @@ foreach sram $srams channel $channels {
 
 # Delay ahead of each gate
 # One stage at a time, every gate tries each delay cell ahead of its clock
-# input and keeps the one that brings its macro nearest the target, or none.
-# A delay cell also sharpens the slew at the gate, which then switches faster,
-# so the cells' steps here (13 to 31 ps) are not their nominal delays.
-# Cells added to one gate change the trunk's load and the others' arrivals,
-# so a second sweep lets every gate try again.
+# input and keeps the one that brings its macro and its own clock pin nearest
+# their targets, judged by the larger of the two errors, or none. A delay cell
+# also sharpens the slew at the gate, which then switches faster, so the
+# cells' steps here (13 to 31 ps) are not their nominal delays. A gate left on
+# the trunk's slow slew takes about 12 ps longer, and judged by its macro alone
+# it stood 17 ps early against its own plan once routed. Cells added to one
+# gate change the trunk's load and the others' arrivals, so a second sweep
+# lets every gate try again.
+set gate_target [expr {$target - ($sram_gate_offset - $sram_clock_offset)}]
+proc gate_error {name gate} {
+    global target gate_target
+    set macro_error [expr {abs($target - [get_property [get_pins $name/clk] arrival_max_rise])}]
+    set gate_error [expr {abs($gate_target - [get_property [get_pins [$gate getName]/CLK] arrival_max_rise])}]
+    return [expr {max($macro_error, $gate_error)}]
+}
 set step 0
 set stages [dict create]
 foreach name [dict keys $gates] {
@@ -183,11 +181,10 @@ for {set sweep 0} {$sweep < $sram_delay_sweeps} {incr sweep} {
                 continue
             }
             set gate [dict get $gates $name]
-            set pin [get_pins $name/clk]
             set input [$gate findITerm CLK]
             set feed [$input getNet]
             estimate_parasitics -placement
-            set best_error [expr {abs($target - [get_property $pin arrival_max_rise])}]
+            set best_error [gate_error $name $gate]
             set best ""
             lassign [$gate getLocation] gx gy
             set delay [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $sram_delay_cells 0]] \
@@ -203,7 +200,7 @@ for {set sweep 0} {$sweep < $sram_delay_sweeps} {incr sweep} {
             foreach cell $sram_delay_cells {
                 $delay swapMaster [[ord::get_db] findMaster $cell]
                 estimate_parasitics -placement
-                set error [expr {abs($target - [get_property $pin arrival_max_rise])}]
+                set error [gate_error $name $gate]
                 if {$error < $best_error} {
                     set best_error $error
                     set best $cell

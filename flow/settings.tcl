@@ -42,6 +42,8 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_wire_layer M5
 set clock_max_skew 40
 set sram_clock_offset 100
+# The SRAM gates' clock pins are planned earlier still, by the gate's delay
+set sram_gate_offset 150
 # The routed tree reads the SRAM branch 7 to 16 ps earlier against the
 # registers at SS than the placement estimate that the branch is built on
 # (runs r12 and r14), so the branch aims 12 ps short of the plan.
@@ -54,6 +56,9 @@ set sram_delay_stages 3
 # A leaf whose registers launch into the SRAMs is held within this of the
 # mean register arrival (ps), leaving room under the skew schedule's 15 ps
 set sram_launch_aim 6
+# and on the routed wires within this, leaving 5 ps for the difference from the
+# sign-off's extraction
+set sram_launch_trim 10
 set sram_delay_sweeps 2
 set sram_channel_half 7000
 # Fraction of the way from a macro's clock pin to its channel's centre at
