@@ -195,9 +195,9 @@ MODEL_LOAD = 4
 # Timing model of grade $(1) and mode $(2) at corner $(3), and the block's own
 # timing of its chosen arcs, each in a session of its own. Both read the mode's
 # constraints without set_driving_cell, which the model would add to every arc,
-# and without the clock ports' source latency. That latency is the top's own
-# clock arrival, which the top times the model with, and the timer would also add
-# it to the arcs of every port of the clock.
+# and without the clocks' source latency. That latency stands for the top's own
+# clock arrivals, which the top times the model with, and the timer would also
+# add it to the arcs of every port of the clock.
 define timing_model
 	$(call layout_stage,model,model_$(1)_$(2)_$(3),VIEWS=$(VIEWS) VIEW_CORNER=$(3) VIEW_MODE=$(1)_$(2) \
 	    SDC_FILE=$(VIEWS)/model_$(1)_$(2).sdc)

@@ -16,12 +16,12 @@ set clk_reg_period 20000
 create_clock -name clk_shift -period 10000 [get_ports {clk_core clk_reg}]
 
 # The test controller puts the two ports' edges within 20 ps of each other, either way.
-# clk_reg's source latency spans that window, so the paths between the two ports'
-# registers lose 20 ps at setup and at hold. Paths within one port keep their margin,
-# because the latency is common to launch and capture and reconvergence pessimism
-# removal takes it out.
-set_clock_latency -source -early -20 [get_ports clk_reg]
-set_clock_latency -source -late 20 [get_ports clk_reg]
+# A source latency of -10 to +10 ps lets each port's edge fall anywhere in that window,
+# so the paths between the two ports' registers, which share no clock pin, lose 20 ps
+# at setup and hold. Within one port the latency is common to launch and capture, and
+# reconvergence pessimism removal takes it out. The scan ports lose the 20 ps as well.
+set_clock_latency -source -early -10 [get_clocks clk_shift]
+set_clock_latency -source -late 10 [get_clocks clk_shift]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
