@@ -254,8 +254,10 @@ or the run records, not in this table.
      - Fixed. ``scan_en`` is a data input in ``shift`` with the 4 ns budget
        and is buffered at its port, and the ``shift`` hold repairs see its
        checks. Both functional domains capture on the same clk_shift pulse,
-       so the paths between them are timed as one clock with no exception.
-       The capture rules are in the Venosa-HDR specification, section Scan.
+       so the paths between them are timed as one clock with no exception,
+       and the clock's source latency of -10 to +10 ps holds them to the
+       20 ps that the two ports' edges may stand apart. The capture rules
+       are in the Venosa-HDR specification, section Scan.
      - sign-off's ``shift`` timing at SS, TT and FF; ``make path-classes``
        (classes scan_enable and capture_*); the ``shift`` models' scan_en
        arcs in ``make views``.

@@ -46,11 +46,12 @@ so the switch between the functional clocks and clk_shift is made outside it.
 Clock insertion delay
 ---------------------
 
-The block's clock tree delays clk_core in release 3.0's layout (run r19) by
-288.4 and 176.7 ps from the port to the mean
+The block's clock tree delays clk_core in release 3.1's layout (run r21) by
+284.7 and 174.7 ps from the port to the mean
 arrival at its registers (the sign-off command's clock arrival figures), and by
-325.6 and 204.1 ps to the latest register (the project's own clock tree
-check). Release 2.1's layout (run r14) had 299.7 and 183.9 ps to the mean and
+321.2 and 203.6 ps to the latest register (the project's own clock tree
+check). Release 3.0's layout (run r19) had 288.4 and 176.7 ps to the mean and
+325.6 and 204.1 ps to the latest register, and release 2.1's (run r14) had 299.7 and 183.9 ps to the mean and
 337.6 and 213.3 ps to the latest register. The specification allows at most 350
 ps. The layout is the same at both grades, and so are these delays. The skew
 schedule view gives the mean of the layout it comes with. The top should treat
@@ -248,7 +249,8 @@ functional domains as one clock. The top's test controller must follow the
 capture rules of the Venosa-HDR specification (section Scan):
 
 * every pulse, shift and capture, reaches both clock ports together, their
-  edges within 20 ps of each other,
+  edges within 20 ps of each other, which the block's ``shift`` constraints
+  time as a source latency of -10 to +10 ps on clk_shift,
 * ``scan_en`` changes only between pulses, within its 4 ns budget,
 * the pixel and register inputs stay steady from the last shift pulse until
   one shift period after the capture pulse, and both resets stay deasserted.
@@ -261,10 +263,10 @@ From release 3.0 every SRAM has a clock gate whose test enable is on
 ``scan_en``, so the gates are open in shift and the macros are clocked in
 every shift cycle, as they were before the gates. The macros' enables stay
 driven from the design's logic, so a macro writes in shift only where its
-enable is high. The chains of release 3.0 hold
-853 or 854 flip-flops on each of the 15 clk_core chains and 54 on the clk_reg chain (run r19), against 853 or 854 on the clk_core chains
-and 54 on the clk_reg chain in release 2.1 (run r14). The test patterns must
-be generated from release 3.0's netlist.
+enable is high. The chains of release 3.1 hold 853 or 854 flip-flops on each
+of the 15 clk_core chains and 54 on the clk_reg chain (run r21), as in
+releases 3.0 (run r19) and 2.1 (run r14). The test patterns must be generated
+from release 3.1's netlist.
 
 The scan-enable distribution inside the block, in release 2.1's layout (run
 r14, ``make path-classes``, on the own extraction), with release 2.0's layout
@@ -302,7 +304,11 @@ r14, ``make path-classes``, on the own extraction), with release 2.0's layout
 The SE pins are those of the 12,853 scan flip-flops and the 4 clock gates in
 run r14 (12,857 pins), and 12,739 in run r12. The spare flip-flops add 118 of
 them. Release 3.0 adds the test enables of the ten SRAM gates, and its
-distribution is 115.4 to 1,052.9 ps at SS and 58.1 to 628.4 ps at FF over 12,868 SE pins, through 712 buffers, with a worst slew of 219.4 ps at SS (run r19, ``make path-classes``).
+distribution is 115.4 to 1,052.9 ps at SS and 58.1 to 628.4 ps at FF over
+12,868 SE pins, through 712 buffers, with a worst slew of 219.4 ps at SS (run
+r19, ``make path-classes``). Release 3.1's is 98.8 to 1,125.9 ps at SS and
+54.5 to 672.9 ps at FF over 12,867 SE pins, through 742 buffers, with a worst
+slew of 225.7 ps at SS (run r21).
 
 The ``shift`` models carry these delays in their ``scan_en`` setup and hold
 arcs, so a top that times ``scan_en`` with them needs no figure from this
@@ -332,14 +338,17 @@ SRAM figures above included, falls in release 3.0 with the SRAM clock gates:
      - Release 2.1 (run r15)
      - Goal
      - Release 3.0 (run r19)
+     - Release 3.1 (run r21)
    * - 1.1 GHz
      - 62.4 mW
      - at most 44.0 mW
      - 38.75 mW
+     - 38.63 mW
    * - 1.2 GHz
      - 67.8 mW
      - at most 48.0 mW
      - 41.98 mW
+     - 41.85 mW
 
 The figures rest on the typical-only SRAM model and are estimates. The
 Venosa-HDR specification (section Power) derives them.
@@ -376,6 +385,29 @@ spare-cell table among the hand-off views gives each group's centre and
 clock, the chain and position of each spare flip-flop, and the tie in use and
 the open tie of each revision bit.
 
+
+Release 3.1
+===========
+
+Release 3.1 is a new implementation of release 3.0's design in every layer,
+one layout for both grades, with two fixes in the pixel framer. It reads ID
+0x7E03, like releases 2.2 and 3.0, so software cannot tell it apart by ID.
+For the top it drops into the slot of release 3.0:
+
+* The outline, pin positions, pin layers and LEF pins are unchanged, and
+  ``make views`` compares the new LEF with release 1.2's reference as for
+  every release.
+* The ``func`` constraints are unchanged. The ``shift`` constraints give
+  clk_shift a source latency of -10 to +10 ps for the 20 ps by which the two
+  clock ports' edges may stand apart in scan test (section Scan). The timing
+  models leave it out.
+* The GDS, netlist, SPEF and Liberty models are new, and every mask changes.
+  The test patterns must be generated from this netlist.
+* FRAME_DONE, FRAME_ROWS and DEFECT_COUNT change on the edge at which
+  FRAME_ACTIVE falls, one clk_core cycle earlier than in release 3.0, and a
+  ``pix_eof`` on a frame's first beat ends the frame with one row. A
+  frame-done sequence written to the interface's order (DEFECT_COUNT, then
+  FRAME_ROWS) works on both releases.
 
 Release 3.0
 ===========
@@ -537,7 +569,10 @@ Timing models
 -------------
 
 Each model is written in a session with one corner loaded, from its grade's
-constraints of its mode without the set_driving_cell lines. The arcs are the
+constraints of its mode without the set_driving_cell lines and without the
+source latency that the ``shift`` constraints give clk_shift for the scan
+capture window (section Scan). That window is the top's own clock arrival,
+which the top times the model with. The arcs are the
 block's own delays, which do not depend on the clk_core period, and ``make
 views`` reports how far the two grades' models of a mode and corner differ:
 on run r20's views the tables are the same within 0.0001 ps. Where one

@@ -1105,7 +1105,13 @@ both clock ports together. Both domains therefore capture on the same edge,
 and the ``shift`` constraints time every functional path at the 10 ns
 period as one clock, including the paths between the clk_reg and clk_core
 registers that are asynchronous in ``func``. These need no exception,
-because they meet setup and hold on the one clock. The capture is at the
+because they meet setup and hold on the one clock. The two ports' edges may
+stand up to 20 ps apart either way, so the constraints give clk_shift a
+source latency of -10 to +10 ps. The paths between the two ports'
+registers, which share no clock pin, lose those 20 ps at setup and hold. The
+paths within one port lose nothing, since the latency is common to their
+launch and capture and reconvergence pessimism removal takes it out. The
+scan ports' hold checks lose the 20 ps as well. The capture is at the
 shift rate (stuck-at test), and no mode times an at-speed capture.
 
 ``scan_en`` is a data input on clk_shift with the same 4 ns budget as
@@ -1117,8 +1123,9 @@ follow these rules:
 
 * pulse ``clk_core`` and ``clk_reg`` together from one clk_shift source, in
   shift and in capture, with the two ports' edges within 20 ps of each other
-  (the worst hold slack between the domains in ``shift`` is +28.0 ps at FF
-  in run r09),
+  (with that allowance in the constraints, the worst hold slack between the
+  domains in ``shift`` is +69.8 ps at SS, +46.3 ps at TT and +24.5 ps at FF
+  in run r21),
 * change ``scan_en`` only between pulses, within the 4 ns input budget,
 * hold the pixel and register inputs steady from the last shift pulse until
   one shift period after the capture pulse, because the specification gives
@@ -1773,6 +1780,11 @@ sign-off's clock figure to the microwatt at both grades and layouts.
      - 18.54
      - 18.48
 
+Release 3.1's layout (run r21) draws 38.63 mW at 1.1 GHz and 41.85 mW at
+1.2 GHz. Its SRAM macros take 20.24 and 21.91 mW, its 66,514 standard cells
+18.39 mW at 1.1 GHz, and every part and unit of the tables above lies within
+0.1 mW of release 3.0's.
+
 Further cuts
 ------------
 
@@ -1785,9 +1797,9 @@ reads the pool in 34,816 of the run's 46,142 cycles, so gating its registers'
 clocks in the other cycles could save at most about a quarter of their power,
 about 1.2 mW or 3% of the block, and less once the gates draw their own.
 That would take clock gates in every lane with their own tree branches, in a
-layout whose utilization stands 0.19 points under its bound and whose skew
-schedule is 11.7 ps from its 15 ps limit, while the goals are met by 5.2 and
-6.0 mW without it. The clock tree's 4.0 mW serves 12,854 registers and the
+layout whose utilization stands 0.24 points under its bound and whose skew
+schedule error is 12.8 ps against its 15 ps limit (run r21), while the goals
+are met by 5.4 and 6.2 mW without it. The clock tree's 4.0 mW serves 12,854 registers and the
 ten gates. The pool's 0.65 mW of logic drives the banks' addresses and write
 data, and holding the write data while a bank is idle does not fit the area
 (section Where the power goes). Every unit's power changed by under 0.1 mW between the two layouts.
@@ -1819,7 +1831,9 @@ each). Synthesis of the folded and gated RTL gives:
      - 54.95%
      - 54.81%
 
-The netlist has 12,854 registers. It came out 60.7 um2 smaller than release
+Release 3.1's netlist (run r21) has 59,485 cells and 12,853 registers, one
+fewer than release 3.0's, and stands at 54.76% at the floorplan. Release
+3.0's netlist has 12,854 registers. It came out 60.7 um2 smaller than release
 2.1's, although it holds the gates, which is within the swing that synthesis
 shows on its own (section Count). The utilization stays under the bound, so
 every spare group stays. Had it not fit, band-grid groups would have given
@@ -1859,7 +1873,10 @@ parity. Each has a path class of its own in ``make path-classes``:
 The 0.909 ns figures are run r20's path classes on run r19's layout with the
 1.1 GHz constraints (``make path-classes SDC=constraints/func.sdc
 SHIFT_SDC=constraints/shift.sdc``), 76 ps above those at 0.833 ns, the
-difference of the periods.
+difference of the periods. On release 3.1's layout (run r21) the two classes
+hold +263.8 ps (``grant_to_pool_gates``) and +146.5 ps
+(``framer_to_align_gates``) of setup at SS at 0.833 ns, and +130.9 and
++137.9 ps of hold at FF.
 
 The alignment gates have the smaller margin. Should ``framer_to_align_gates``
 fall under +40 ps at SS at 0.833 ns, the long-row term is to be registered one

@@ -6,7 +6,10 @@ Venosa-HDR (``venosa_hdr``) is the HDR merge, defect-correcting and binning
 block of the sensor's logic die, laid out in ASAP7 with five corrector lanes
 and ten fakeram_256x128 SRAMs on a 296.35 x 151.2 um die, in two speed grades
 on one layout, with clk_core at 1.1 GHz (``venosa_hdr``) and at 1.2 GHz
-(``venosa_hdr_1200mhz``). Release 3.0 is a new layout of block revision 3 that
+(``venosa_hdr_1200mhz``). Release 3.1 is a new layout of release 3.0's
+design with two fixes in the pixel framer, and it times the scan capture
+window between the two clock ports. It is commit f64a73c, laid out and
+signed off in run r21. Release 3.0 is a new layout of block revision 3 that
 carries release 2.2's frame-done bit in its sources and clocks each SRAM only
 in the cycles that access it, to cut the workload power. It is commit
 271ccd1. Run r19 is its layout and sign-off, and run r20 its sign-off from
@@ -29,6 +32,53 @@ block revision 2 laid out at 1.1 GHz and signed off in run r11. Release 1.2 is
 commit c243d04, the defect count as a functional ECO on the routed database of
 release 1.1, signed off in run r10. Release 1.1 was commit ed7fd74, signed off
 in run r09, and release 1.0 was commit cb02c13, signed off in run r08.
+
+Release 3.1
+===========
+
+Release 3.1 is a new implementation of release 3.0's design in every layer,
+still block revision 3 (ID 0x7E03). Outline, pins, layers, LEF pins,
+registers and the ``func`` constraints are those of release 3.0.
+
+Function
+--------
+
+- FRAME_DONE, FRAME_ROWS and DEFECT_COUNT load from the framer's finish
+  strobe in its own cycle, so they change on the clk_core edge at which
+  FRAME_ACTIVE falls, in cycle S(n+2). In release 3.0 the strobe was
+  registered first, and a STATUS read performed in cycle S(n+2) + 1 returned
+  0x0000.
+- The framer's eof term includes the beat that accepts the frame, so a
+  ``pix_eof`` on the ``pix_sof`` beat gives n = 1 and the frame finishes at
+  S(3). Release 3.0 dropped that eof, took the following rows and ended the
+  frame at the readout's next eof.
+
+The locked testbench passes all twelve runs at 0.909 and 0.833 ns on the new
+RTL, and the frame-edge bench, which fails on release 3.0's RTL, passes at 4
+and 5 lanes and at both periods (``make test-units``).
+
+Constraints, checks and flow
+----------------------------
+
+- The ``shift`` constraints give clk_shift a source latency of -10 to +10 ps,
+  so the paths between the two ports' registers are timed with the 20 ps by
+  which the test controller may set the ports' edges apart. With it the
+  worst of them holds +69.8, +46.3 and +24.5 ps at SS, TT and FF (run r21,
+  ``make path-classes``, which now times ``shift`` at TT as well). The timing
+  models leave the latency out.
+- The utilization check holds the floorplan within one point of 54%, where
+  it took two, and ``make signoff`` names the target and tolerance.
+- The clock tree places each SRAM gate's delay cells by the larger of the
+  gate's and the macro's error against plan. The final stage extracts the
+  routed wires and moves any SRAM launch leaf still more than 10 ps from the
+  mean by its buffer's threshold voltage (three leaves in run r21).
+- ``make release-3.0`` rebuilds release 3.0 from its own commit.
+
+Run r21 signed off the layout in a fresh clone with the locked limits and
+testbench beside it: SIGNOFF PASS for both grades, with ``make
+sram-enables``, ``make power-breakdown`` and every own check passing, and
+the figures recorded in runs/signoff.csv. The figures are in section
+Sign-off figures.
 
 Release 3.0
 ===========
@@ -637,6 +687,8 @@ how the top level should use each view.
 Sign-off figures
 ================
 
+Release 3.1's figures are from run r21, the layout of release 3.1 and its
+sign-off as ``venosa_hdr`` and ``venosa_hdr_1200mhz`` in a fresh clone.
 Release 3.0's figures are from run r19, the layout of release 3.0 and its
 sign-off as ``venosa_hdr`` and ``venosa_hdr_1200mhz`` in the working build.
 Release 2.2's figures are from run r16, the sign-off of the fix's layout as
@@ -668,6 +720,7 @@ both modes.
      - 2.1 (r14)
      - 2.2 (r16)
      - 3.0 (r19)
+     - 3.1 (r21)
    * - setup slack, worst mode and corner
      - at least 0 with 27 ps uncertainty
      - +52.5 ps (func, SS)
@@ -678,6 +731,7 @@ both modes.
      - +129.8 ps at 0.909 ns, +53.8 ps at 0.833 ns (func, SS)
      - +129.8 ps at 0.909 ns, +53.8 ps at 0.833 ns (func, SS)
      - +126.1 ps at 0.909 ns, +50.1 ps at 0.833 ns (func, SS)
+     - +135.8 ps at 0.909 ns, +59.8 ps at 0.833 ns (func, SS)
    * - hold slack, worst mode and corner
      - at least 0 with 8 ps uncertainty
      - +11.1 ps (FF)
@@ -688,6 +742,7 @@ both modes.
      - +11.8 ps (FF), both grades
      - +11.8 ps (FF), both grades
      - +11.2 ps (FF), both grades
+     - +10.8 ps (func, FF), both grades
    * - ``scan_en`` setup and hold slack in ``shift``
      - at least 0
      - not timed
@@ -698,7 +753,9 @@ both modes.
      - +5,005.8 ps (SS), +25.4 ps (FF) [#own]_
      - +5,005.2 ps (SS), +24.8 ps (FF) [#own]_
      - +4,708.0 ps (SS), +23.1 ps (FF) [#own]_
+     - +4,557.4 ps (SS), +31.6 ps (FF) [#own]_
    * - timed endpoints, both modes
+     - 67,065
      -
      - 53,746
      - 66,436
@@ -718,6 +775,7 @@ both modes.
      - 337.6 and 213.3 ps [#session]_
      - 337.6 and 213.3 ps [#session]_
      - 325.6 and 204.1 ps [#session]_
+     - 321.2 and 203.6 ps [#session]_
    * - register skew, SS and FF
      - at most 80 ps
      - 24.8 and 17.0 ps
@@ -728,6 +786,7 @@ both modes.
      - 21.4 and 21.4 ps [#session]_
      - 21.4 and 21.4 ps [#session]_
      - 22.8 and 18.1 ps [#session]_
+     - 21.5 and 19.6 ps [#session]_
    * - SRAM clock offset, worst error against plan
      - within 15 ps
      - 11.7 ps
@@ -738,9 +797,11 @@ both modes.
      - 10.9 ps, 8.7 ps at the SRAM pins [#session]_
      - 10.9 ps, 8.7 ps at the SRAM pins [#session]_
      - 11.7 ps (framer registers at SS); SRAM pins 7.1 ps, gates 4.6 ps [#session]_
+     - 12.8 ps (grant and write-data registers at FF); SRAM pins 8.8 ps, gates 7.2 ps [#session]_
    * - die area
      - at most 44,810 um2
      - 44,808 um2 (296.35 x 151.2 um)
+     - 44,808 um2
      - 44,808 um2
      - 44,808 um2
      - 44,808 um2
@@ -758,6 +819,7 @@ both modes.
      - 54.95%
      - 54.95% (release 2.1's floorplan)
      - 54.81%
+     - 54.76%
    * - hold buffers
      - under 8% of cell area
      - 1.27%
@@ -768,6 +830,7 @@ both modes.
      - 0.92%
      - 0.92%
      - 0.87%
+     - 0.74%
    * - SLVT cells
      - at most 32%
      - 5.76%
@@ -778,6 +841,7 @@ both modes.
      - 9.85%
      - 9.85%
      - 11.46%
+     - 11.05%
    * - static IR drop per rail
      - at most 2.5%
      - 0.61% (estimate)
@@ -788,7 +852,9 @@ both modes.
      - 0.71% at 1.2 mW, 0.78% at 1.31 mW per SRAM (estimate)
      - 0.71% at 1.2 mW, 0.78% at 1.31 mW per SRAM (estimate)
      - 0.74% and 0.81% (estimate)
+     - 0.60% and 0.66% (estimate)
    * - workload power
+     - 38.63 and 41.85 mW (estimate)
      -
      - 62.4 mW (estimate)
      - 62.5 mW (estimate)
@@ -808,6 +874,7 @@ both modes.
      - 820
      - 820
      - 820
+     - 820
    * - latency
      - exactly 2,880 cycles
      - 2,880 on every binned line
@@ -817,6 +884,7 @@ both modes.
      - 2,880 on every binned line
      - 2,880 on every binned line
      - 2,880 on every binned line
+     - 2,880
      - 2,880
    * - binner queue slack
      - at least 1 cycle
@@ -828,6 +896,7 @@ both modes.
      - 2 cycles (``make bench`` in CI, at 0.909 and 0.833 ns)
      - 2 cycles (``make eco-bench``, at 0.909 and 0.833 ns)
      - 2 cycles (``make bench``, at 0.909 and 0.833 ns)
+     - 2 cycles (``make bench`` in CI at commit 8b96334, at 0.909 and 0.833 ns)
    * - synthesized cells
      - at most 100,000, planned 50,000
      - 58,121
@@ -838,6 +907,7 @@ both modes.
      - 59,622
      - 59,607 (the patched RTL's reference synthesis, run r18; the layout keeps release 2.1's cells)
      - 59,121
+     - 59,485
    * - coverage, lines and branches
      - at least 90%
      - 99.7% and 99.2%
@@ -847,6 +917,7 @@ both modes.
      - 99.7% and 99.2%
      - 99.7% and 99.2%
      - 99.7% and 99.2% (the patched RTL)
+     - 99.7% and 99.2%
      - 99.7% and 99.2%
    * - mutants caught, all and control
      - at least 85% and 70%
@@ -858,9 +929,11 @@ both modes.
      - 93.3% and 95%
      - 93.3% and 95% (the patched RTL)
      - 93.3% and 95%
+     - 93.3% and 95%
    * - DRC, LVS, antenna
      - no error beyond a stock block's
      - pass, 7 of 7 LVS items, no antenna rules in the kit
+     - pass, 7 of 7 LVS items
      - pass, 7 of 7 LVS items
      - pass, 7 of 7 LVS items
      - pass, 7 of 7 LVS items
@@ -878,6 +951,7 @@ both modes.
      - 16 of 16
      - 16 of 16 (release 2.1's chains)
      - 16 of 16
+     - 16 of 16
    * - LEF trial route at a top level
      - every net connected, no DRC violation
      - not run
@@ -888,8 +962,10 @@ both modes.
      - 331 nets, 0 open, 0 violations
      - 331 nets, 0 open, 0 violations
      - 331 nets, 0 open, 0 violations
+     - 331 nets, 0 open, 0 violations
    * - SRAM-clocks-open check, twelve runs at 0.909 and 0.833 ns
      - every run passes with every macro clocked in every idle cycle
+     - 24 of 24 (``make check-sram-clocks-open`` on the release RTL)
      -
      -
      -
@@ -900,6 +976,7 @@ both modes.
      - 24 of 24 (``make check-sram-clocks-open`` on the release RTL)
    * - ECO cells added, start cells moved
      - at most 1,000, none
+     -
      -
      -
      - 707, 0
@@ -916,10 +993,12 @@ both modes.
      -
      -
      -
+     -
      - 0, 0, 0 and 0
      -
    * - metal fix nets rerouted
      - at most 16
+     -
      -
      -
      -
@@ -936,10 +1015,12 @@ both modes.
      -
      -
      -
+     -
      - M2 to M5 and V1 to V4, eight masks
      -
    * - LEF outline and pins against release 1.2's
      - equal
+     - equal, 331 pins
      -
      -
      -
@@ -967,8 +1048,9 @@ Known limits
   kept +11.8 ps (a scan path from ``u_reg_file.core_read_data[14]`` into
   the core reset synchroniser), the skew schedule's worst error was 10.9 ps
   against 15 ps, and the starting utilization of 54.95% was 0.05 points
-  under its 55% bound. Release 3.0's utilization is 54.81% (run r19), and
-  its hold and skew schedule figures are in the sign-off table. A later
+  under its 55% bound. Release 3.0's utilization is 54.81% (run r19) and
+  release 3.1's 54.76% (run r21), and their hold and skew schedule figures
+  are in the sign-off table. A later
   netlist can move utilization by more than its margin, since synthesis
   alone varied by about 75 um2 (0.17 points) between neighbouring group
   counts, and release 3.0's netlist came out 60.7 um2 smaller than release
@@ -991,7 +1073,12 @@ Known limits
   that the top holds them steady around the capture pulse, which it does not
   verify.
 - The timing models turn the port bounds set by set_max_delay into ordinary
-  clocked arcs. The integration notes list each and the way it errs.
+  clocked arcs. The integration notes list each and the way it errs. The
+  models also leave out the ``shift`` constraints' source latency, which
+  stands for the top's own clock arrivals.
+- The scan capture window's source latency also reaches the scan ports'
+  hold checks in ``shift``, which count from a register's clock pin and
+  share no clock path with it, so they carry the 20 ps as well.
 - The LEF's pin openings are exactly the pin grown by the layer's spacing, so
   a top-level wire fits only over the pin, and the LEF58 corner rules are not
   read. A pin's own wire stays open for 0.048 um past the pin's end, the
@@ -1007,10 +1094,11 @@ Known limits
   defect count in run r10), so four lanes is now the count nearer 50,000.
   The count stays at five, as the plan fixes it once after the first
   synthesis.
-- The bench cannot aim a register read at the exact cycle in which
+- The locked bench cannot aim a register read at the exact cycle in which
   DEFECT_COUNT is updated. It sweeps reads over every core cycle of a clk_reg
   period around the finish (75 frames) and expects both outcomes, which
-  appear. A mutant that removes only the
+  appear. The frame-edge bench aims its reads by the core's own access time,
+  a stamp taken inside the design, which the locked bench does not use. A mutant that removes only the
   counter's own reset would survive, because every accepted frame clears the
   counter first. In run r10 other draws of the sign-off command's mutants
   (seeds 2 and 3) caught 25 of 30, every survivor outside the defect count's
