@@ -1875,8 +1875,8 @@ The 0.909 ns figures are run r20's path classes on run r19's layout with the
 SHIFT_SDC=constraints/shift.sdc``), 76 ps above those at 0.833 ns, the
 difference of the periods. On release 3.1's layout (run r21) the two classes
 hold +263.8 ps (``grant_to_pool_gates``) and +146.5 ps
-(``framer_to_align_gates``) of setup at SS at 0.833 ns, and +130.9 and
-+137.9 ps of hold at FF.
+(``framer_to_align_gates``) of setup at SS at 0.833 ns, +339.8 and +222.5 ps
+at 0.909 ns, and +130.9 and +137.9 ps of hold at FF.
 
 The alignment gates have the smaller margin. Should ``framer_to_align_gates``
 fall under +40 ps at SS at 0.833 ns, the long-row term is to be registered one

@@ -271,10 +271,28 @@ sign-off deck where it ran. Area is standard-cell area without fill and taps.
        compared, power breakdown, enabled cycles and every own check pass;
        timing models of both grades within 0.0001 ps of each other; CI 10
        passed
+   * - r21 release 3.1, framer fixes and scan window
+     - 5
+     - the framer's finish and early-eof fixes, the scan capture window in
+       ``shift``, three routed layouts from a fresh clone, limits provided;
+       whole sign-off of both configurations with ``--record``, then
+       ``make release``; CI
+     - +135.8 at 0.909 ns, +59.8 at 0.833 ns
+     - 0
+     - +10.8
+     - 0 (79 gcell edges one or two tracks over the adjusted capacity)
+     - 0 (router and deck)
+     - 10,159
+     - first layout failed the skew schedule (three gates 17.4 ps early, two
+       leaves 15.5 ps late), fixed in the tree and the final stage; second
+       failed only the sign-off's constraints check on a port's source
+       latency, moved to the clock; third SIGNOFF PASS for both
+       configurations, power 38.63 and 41.85 mW, every own check passing;
+       CI 10 passed
 
-runs/signoff.csv holds the main figures of r19 under ``venosa_hdr`` and
+runs/signoff.csv holds the main figures of r21 under ``venosa_hdr`` and
 ``venosa_hdr_1200mhz``, which later sign-off runs are compared with. Those of
-r14 stand in commit ab08cf6, those of r16 and r18 in commit 3c305d3, those of
-r13 in commit 9defff0, those of r11 in commit 04cd538, and the rows of
-r09 and of the r10 ECO layout in commit c243d04, and each commit's own
-sign-off compares with them.
+r19 stand in commit 271ccd1, those of r14 in commit ab08cf6, those of r16 and
+r18 in commit 3c305d3, those of r13 in commit 9defff0, those of r11 in commit
+04cd538, and the rows of r09 and of the r10 ECO layout in commit c243d04, and
+each commit's own sign-off compares with them.
