@@ -243,6 +243,15 @@ new HOME, beside that layout's flow and sign-off, in 13.5 minutes, and ended
 with ``ci: 10 passed, 0 failed``. Its bench runs gave the binner's queue
 slack as 2 cycles in all 20 runs with a frame, at both periods.
 
+``make release-3.0`` then ran in the working repository on 8 threads, in 39
+minutes. It checked commit 271ccd1 out under build/release-3.0/, where that
+commit's own ``make signoff`` laid release 3.0 out again and ended in status
+0 with SIGNOFF PASS for both grades (28 passed each; the lock is not
+compared there, since no locked copy lies beside that checkout) and every own
+check passing. Its figures equal run r19's record: setup +126.1 and
++50.1 ps, hold +11.2 ps, power 38.752 and 41.979 mW, wire length 581,110 um,
+59,121 synthesized cells.
+
 Not run or not checked
 ----------------------
 
