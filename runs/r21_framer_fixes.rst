@@ -241,7 +241,9 @@ CI's test command (``.ci/run``) ran in a fresh clone of commit 8b96334, whose
 inputs are those of f64a73c but the record, with an empty environment and a
 new HOME, beside that layout's flow and sign-off, in 13.5 minutes, and ended
 with ``ci: 10 passed, 0 failed``. Its bench runs gave the binner's queue
-slack as 2 cycles in all 20 runs with a frame, at both periods.
+slack as 2 cycles in all 20 runs with a frame, at both periods. After the
+documents were written, CI ran again in a fresh clone of commit a8cc0cc,
+alone on the machine, in 14.8 minutes, with the same result.
 
 ``make release-3.0`` then ran in the working repository on 8 threads, in 39
 minutes. It checked commit 271ccd1 out under build/release-3.0/, where that
