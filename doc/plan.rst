@@ -1387,10 +1387,15 @@ stands beside its macro's clock pin, between the pin and the channel's
 centre, and drives the pin with no buffer in between.
 
 Each gate then takes the delay cell ahead of its clock input that brings its
-macro nearest the target. The cells run from BUFx3 SLVT to BUFx4 LVT and add
-13 to 31 ps there. A delay cell also sharpens the slew at the gate's input,
-so the gate switches faster and the macro moves by less than the cell's own
-delay. A cell added ahead of one gate changes the trunk's load and so the
+macro and its own clock pin nearest their targets, judged by the larger of
+the two errors. The cells run from BUFx3 SLVT to BUFx4 LVT and add 13 to
+31 ps there. A delay cell also sharpens the slew at the gate's input, so the
+gate switches faster and the macro moves by less than the cell's own delay.
+A gate left on the trunk's slow slew takes about 12 ps longer to reach its
+macro. Judged by the macro alone, three gates of the first routed layout of
+run r21 stayed on the trunk and stood 17.4 ps early against their own plan;
+judged by both, every gate of the final layout took a cell and the gates
+read 7.2 ps from plan at worst. A cell added ahead of one gate changes the trunk's load and so the
 other gates' arrivals, and the choice is therefore made in two sweeps over
 the ten gates.
 
@@ -1427,7 +1432,14 @@ the mean, and in the first routed layout of run r19 the framer's
 mean on the placement estimate now takes the delay cell ahead of its buffer
 that brings its launching registers nearest the mean, if one does. In run r19
 one leaf took a BUFx3, and the framer's registers then read -11.7 to
-+9.0 ps at SS on the routed layout.
++9.0 ps at SS on the routed layout. A leaf can still drift up to about 10 ps
+in routing, and a late one cannot be mended by a delay cell. The final stage
+therefore extracts the routed wires and moves a leaf still more than 10 ps
+from the mean by its buffer's threshold voltage: a late LVT buffer becomes
+SLVT and an early SLVT one LVT, with the same outline and pins, so the
+routing stands. In run r21 three late leaves moved from 15.7 to 17.3 ps to
+7.3 to 8.8 ps on that stage's extraction, and the skew schedule's worst
+error was then 12.8 ps.
 
 The skew schedule gains the ten gates' clock pins as a row of their own. The
 plan of that row is the macros' plan less the gate's delay,
